@@ -1,0 +1,658 @@
+Design specification
+====================
+
+The transmit gather translator (``txg``) turns scatter-gather entries in I/O
+virtual addresses into byte-packed packets. It translates each page through the
+device's ATS cache, reads the data from host memory and sends it on a 512-bit
+AXI4-Stream to the transmit pipeline, in order within each of 16 queues. The
+NIC carries two blocks, one per PCIe Gen5 x16 host link. The block is one flat
+level on ASAP7 with the metal stack cut at M7, runs at 1.06 GHz (943 ps), and is
+planned at about 47,000 placed cells and 21 SRAM macros. What you see at its
+ports is given in the interface specification. This document gives how the
+block works, how it is sized and how it is laid out.
+
+``TRACKER_DEPTH`` sets the number of pages in flight. It is 24 by default and
+may be set from 16 to 32 to bring the first synthesis nearest 47,000 cells.
+
+Units
+-----
+
+Every unit is one module in its own file. Every macro, clock gate and
+synchronizer is reached through a wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 45 15
+
+   * - Unit
+     - Module
+     - Job
+     - Macros
+   * - Descriptor input
+     - ``txg_desc_in``
+     - accepts 256-bit beats, decodes register writes, holds the registers,
+       drives ``desc_pause``
+     - none
+   * - Splitter
+     - ``txg_splitter``
+     - holds two entries per queue, cuts them at 512-byte boundaries into
+       fragments, gives each fragment its ring entry, chunks and entry record
+     - none
+   * - Translation tracker
+     - ``txg_tracker``
+     - CAM of ``TRACKER_DEPTH`` pages keyed by queue and IOVA page, sends
+       translation requests and takes the answers
+     - results, 32x46
+   * - Read issuer
+     - ``txg_issuer``
+     - issues each queue's fragments in order as their pages are translated,
+       builds the read request
+     - none
+   * - Order tracking
+     - ``txg_order``
+     - per-queue fragment lists, pools and reserves, pause and replay state
+     - fragment ring 128x64, entry list 64x64
+   * - Payload buffer
+     - ``txg_paybuf``, four ``txg_paybuf_slice``
+     - 64 KB in 1,024 lines, tag table, completion write path, read port for the
+       stitcher
+     - sixteen 256x128, tag table two 128x64
+   * - Stitcher
+     - ``txg_stitcher``
+     - reads lines in packet order, byte-aligns fragments, parks paused packets,
+       drives the payload stream
+     - none
+   * - Event port
+     - ``txg_event``
+     - page-request events out and resumes in, across to ``ev_clk``
+     - none
+
+Data flow
+---------
+
+A descriptor beat holds one scatter-gather entry or one register write. The
+descriptor input decodes it and passes entries to the splitter, which holds two
+entries per queue, the one being cut and one waiting. The splitter serves the
+queues round robin and cuts one fragment per cycle. A fragment lies inside one
+512-byte-aligned block, so it never crosses a 4 KB page and its completion is at
+most eight lines.
+
+The two held entries per queue are enough because ``desc_pause[q]`` rises at the
+edge that accepts an entry of queue q, and a sender that reacts one cycle late
+can then send only one more. To rise at that edge, the pause flops decode the
+beat at the pin, in parallel with the input register. This is the only logic
+between a pin and its first flop, and it must fit in the descriptor port's
+380 ps budget.
+
+Each fragment is looked up in the tracker's CAM by queue and page. The CAM
+compares and allocates in one cycle, so a fragment on the page that the previous
+cycle allocated finds that entry. A miss allocates an entry and queues a
+translation request, and the requests leave in allocation order. The answer's
+host page is written into the result memory.
+
+The issuer keeps, for each queue, the next fragment to issue, and issues it as
+soon as its entry is valid. It picks among ready queues round robin, one read per
+cycle. The tag is {parity, ring index} and the tag table records the fragment's
+chunks and line count. Completion lines pass the input registers under their
+pins, the tag lookup, the address computation and the write queue into the
+payload buffer, and set the line's valid bit when the write retires.
+
+The stitcher takes packets round robin among the queues, sends one packet to its
+end before it starts another, reads each line only once its valid bit is set,
+and byte-aligns the fragments into 64-byte beats.
+
+Pools and reserves
+------------------
+
+A fragment holds its ring entry and its chunks from the splitter until the
+stitcher has sent it. Each queue has its own reserve, and no queue can take
+another queue's reserve, so every queue that is not paused keeps flowing however
+many queues are paused. A fragment takes shared resources while they last, and
+otherwise its queue's reserve. A reserve is returned when the fragment that
+holds it is freed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 18 12 36
+
+   * - Pool
+     - Size
+     - Reserved
+     - Shared
+     - Held
+   * - Fragment ring
+     - 128 entries
+     - 1 per queue
+     - 112
+     - from the split until the fragment is sent
+   * - Chunks (4 lines)
+     - 256
+     - 2 per queue, with the reserved ring entry; 4 for parking
+     - 220
+     - with the ring entry
+   * - Parking lines
+     - 16 lines
+     - 1 per queue
+     - none
+     - from a mid-packet pause until the packet goes on
+   * - Entry list
+     - 64 records
+     - 1 per queue
+     - 48
+     - from an entry's first fragment until its last fragment has issued
+   * - Translation entries
+     - ``TRACKER_DEPTH``
+     - none
+     - all
+     - from the lookup until no fragment refers to the entry and its answer
+       has come back
+   * - Tags
+     - 256
+     - none
+     - all
+     - from issue until every line has arrived
+
+The sizes follow from the buffer and the line rate:
+
+* The buffer has 1,024 lines of 64 bytes (64 KB), which is 256 chunks of four
+  lines. A chunk is one macro address.
+* Chunks 252 to 255 hold the 16 parking lines (queue q uses line q mod 4 of chunk
+  252 + q/4). The other 252 chunks go with ring entries.
+* A reserve is one ring entry with two chunks, enough for any fragment, so every
+  queue can always move one fragment. The reserves take 16 ring entries and 32
+  chunks, which leaves 112 entries and 220 chunks shared.
+* 128 ring entries of 256-byte fragments cover 512 lines, which is 512 cycles
+  at line rate.
+* A fragment's tag is {parity, ring index}, so 256 tags cover the 128 ring
+  entries twice.
+* The entry list records each entry's IOVA page, because a replay needs the
+  page of every fragment again after the tracker has released it, and the
+  64-bit ring word has no room for 52 more bits. Each fragment's ring word
+  carries its page offset from the entry's first page.
+
+The splitter makes a queue wait, in order, when the queue has no ring entry,
+chunk or entry record left. It gives ring entries and chunks in split order, so
+the oldest fragment always holds its space.
+
+A packet becomes eligible for the stitcher when its last fragment is in the
+ring. To avoid a deadlock when a packet is larger than the ring can hold for one
+queue, a queue's oldest packet also becomes eligible while the queue waits for a
+ring entry or chunk. The stitcher then starts it, and its later fragments come in
+as the earlier ones are sent and free their entries. The queue's own reserve
+guarantees that each later fragment finds an entry.
+
+Issue in order within a queue
+-----------------------------
+
+The issuer issues a queue's fragments strictly in order, each as soon as its
+entry is valid. Queues do not wait for each other. In-order issue was chosen for
+these reasons:
+
+* When a queue pauses at fragment k, nothing of the queue after k has been
+  issued, so no completion needs dropping and no chunk is freed while its lines
+  are still in the write path.
+* An older fragment always meets its fault first, so the fault point is always
+  the oldest faulted fragment, and each pause sends exactly one event.
+* Every ring allocation issues exactly once, so {parity, ring index} is a unique
+  tag with no free list. A ring entry is freed only after its lines have been
+  sent, and by then its tag has completed.
+
+The cost is that a queue's reads wait behind its oldest untranslated page. The
+throughput budget already takes the ATS latency as the longest answer time, so
+the line rate is unchanged, and other queues issue meanwhile.
+
+Translation tracker
+-------------------
+
+A CAM entry is free, waiting (request queued or sent), valid or faulted. Each
+entry counts the fragments that refer to it, up to 128. Issuing a fragment
+releases its reference. An entry is freed when its count is 0 and it is not
+waiting, so a late answer never lands in an entry that another queue has taken.
+A lookup never hits a faulted entry, and allocates a new one instead. A miss
+with no free entry stalls the lookup. The result memory holds each valid entry's
+46-bit host page.
+
+Faults and order
+----------------
+
+When the next fragment k of queue q finds its entry faulted, q pauses at k:
+
+#. Nothing of q from k on is issued.
+#. A release walk drops the CAM references of q's fragments from k on.
+#. One page-request event for (q, page of k) is queued for the event port.
+#. The stitcher sends q's data up to fragment k, parks the partial output line
+   (the bytes after the last full beat) in q's parking line with its byte count,
+   and serves other queues.
+
+q's fragments keep their ring entries, chunks and entry records, and q's older
+fragments complete and are sent. The splitter cuts nothing more of q while it is
+paused.
+
+A resume for q is acted on once the release walk has finished. q's fragments
+from k on are then looked up again in order, with the page taken from the entry
+record plus the fragment's page offset, and issued as usual. When k is issued
+again, the stitcher takes up the packet, reading the parking line first. If k
+faults again, q pauses again and sends another event. A resume for a queue that
+is not paused is ignored. After an event reset alone, the core queues the event
+of every paused queue again.
+
+The order and replay rules are model-checked in Murphi before the RTL of the
+tracker, issuer, order tracking and stitcher is written. One model covers the
+messages between the units and the neighbours, with two queues, two pages, a
+fault and every pool at its smallest useful size with the reserves. The other
+covers the tracker pipeline cycle by cycle, with its CAM, its results and the
+allocate and release paths.
+
+Memories
+--------
+
+All 21 macros are ASAP7 fakeram views. Their Liberty is typical only, so every
+timing figure through a macro carries a 10% derate and is an estimate. The
+project writes a behavioural model of each macro with the pins of its LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 8 16 32
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Ports
+   * - Payload buffer
+     - ``fakeram_256x128``
+     - 16
+     - 16.72 x 84.0
+     - one read-or-write port, no write mask
+   * - Translation results
+     - ``fakeregfile_32x46``
+     - 1
+     - 6.08 x 16.8
+     - one read, one write
+   * - Tag table
+     - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - one read, one write
+   * - Fragment ring
+     - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - one read, one write
+   * - Entry list
+     - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.0
+     - one read, one write
+
+The buffer is sliced by byte lane. Slice s holds bytes 16s to 16s+15 of every
+line in four macros, one for each bank group. Line j of a fragment is line
+j mod 4 of chunk c (its first chunk for j < 4, its second otherwise), stored in
+bank group (j mod 4 + c) mod 4 at macro address c. Consecutive lines of a
+fragment then fall in different macros, and the same line of many tags, which
+the host can return together, spreads over all four groups.
+
+In each cycle one bank group can be read, all four slices at one address, and up
+to three other groups written. Reads have priority, and completion lines wait in
+an 8-line write queue. Completions can't be held off, so the stitcher yields its
+read cycle when the queue holds 6 or more lines. The queue's occupancy is
+counted in the centre at the read address stage, and a read decided there
+reaches the macros two cycles later. In those two cycles the lines already past
+the tag lookup, at most two at one line per cycle, still enter the queue, and 6
+plus 2 fills the 8 lines exactly. No line is read before its write has retired,
+so no bypass is needed.
+
+Read path
+---------
+
+A buffer read reaches the payload output register in 6 cycles, counted from the
+read address register. Every slice takes the same stages, because the quarters
+of a line must meet at the aligner.
+
+===== ====================================================== ===========
+Edge  Register or step                                       Place
+===== ====================================================== ===========
+0     read address register                                  centre
+1     slice-edge register                                    slice
+2     macro access                                           slice
+3     slice read register, after the bank-group multiplexer  slice
+4     centre-edge register                                   centre
+5     aligner                                                centre
+6     output register                                        centre
+===== ====================================================== ===========
+
+A stall on ``tx_tready`` is absorbed by an 8-beat skid FIFO between the aligner
+and the output register. The stitcher takes a credit for a FIFO slot at the read
+address register, so a read is started only when its beat has a place, and no
+beat is lost whatever ``tx_tready`` does.
+
+Throughput
+----------
+
+With the host answering at one line per cycle, the block takes one completion
+line and sends one payload beat per cycle for fragments of 256 bytes or more. A
+fragment holds its ring entry and its lines from the splitter to the stitcher,
+so the latencies add. In the bounds below, the ATS latency is counted from a
+request's transfer to its answer, and the host latency from a read request's
+transfer to its first line.
+
+A 256-byte fragment is four lines, so at line rate one starts every 4 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Limit
+     - Derivation
+     - Bound on the latencies
+   * - Fragment ring, one queue
+     - 112 shared entries plus the queue's reserve hold 113 fragments, which is
+       452 cycles
+     - ATS + host + about 22 cycles of the block's own pipeline <= 452 cycles
+   * - Translation entries
+     - with every fragment on its own page, a page starts every 4 cycles and
+       holds its entry at least for the ATS latency
+     - ATS + the tracker's own cycles <= 4 x ``TRACKER_DEPTH`` (96 cycles at
+       24, 64 at 16, 128 at 32)
+   * - Entry list, one queue
+     - with one fragment per entry, 49 records hold entries for 196 cycles from
+       split to issue
+     - ATS + the tracker's own cycles <= 196 cycles
+   * - Chunks and tags
+     - a 256-byte fragment on a 64-byte boundary uses one chunk, and every ring
+       entry has two tags
+     - not binding
+
+For example, an ATS latency of 48 cycles and a host latency of 380 cycles meet
+every bound. Fragments on sequential pages share a translation entry for 16
+fragments, so the tracker bound is then far from binding.
+
+The testbench's workload uses these two latencies. It prints
+``FIGURE completion_line_pct`` and ``FIGURE payload_line_pct``, each the
+percentage of cycles that moved a line in the 4,096 cycles that start at the
+1,024th payload beat, on 256-byte-aligned entries whose lengths are multiples of
+256 bytes. Both must be 100. Runs on other alignments print their rates for
+information.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 18 36
+
+   * - Clock
+     - Port
+     - Period
+     - Shift period
+     - Uncertainty, setup / hold
+   * - Core
+     - ``clk``
+     - 0.943 ns
+     - 10 ns
+     - 28.3 ps / 8 ps (func), 300 ps / 8 ps (shift)
+   * - Event
+     - ``ev_clk``
+     - 2.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - 60 ps / 8 ps (func), 300 ps / 8 ps (shift)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Mode
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 0
+     - normal operation at full speed
+   * - ``shift``
+     - 1
+     - scan shift at 100 MHz on both clocks
+
+The SDC clock names equal the port names in both modes. Capture at speed is not
+a required mode. Every flop is on a scan chain except the reset and crossing
+synchronizers. Chains 0 to 14 hold core flops and chain 15 the event domain.
+Clock gates are ICG cells with their test enable on ``scan_en``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Reset
+     - Domain
+     - Clears
+   * - ``rst_n``
+     - core
+     - every core flop, and the event side of the two event FIFOs through a
+       two-flop synchronizer into ``ev_clk``
+   * - ``ev_rst_n``
+     - event
+     - every event flop, and the core side of the two event FIFOs through a
+       two-flop synchronizer into ``clk``
+
+Each reset is synchronized by two flops in its own domain, for assertion and
+release alike, and every flop takes its domain's synchronized reset
+synchronously, because ASAP7 scan flops have no reset pin. Every ready and valid
+output is a flop cleared by that reset, so it falls at the edge at which the
+internal reset starts. It does not change between edges, so it never moves
+inside a neighbour's setup window. The neighbours void every transfer of the
+domain from the first edge with the reset low, which covers the edges before the
+synchronized reset takes effect.
+
+The minimum length of either reset is 16 ``ev_clk`` cycles (32 ns). Counted at
+the slower clock (2.0 ns), a reset needs these edges:
+
+===================================================================== =====
+Step                                                                  Edges
+===================================================================== =====
+own two-flop synchronizer, one more edge for a fall close to an edge  3
+flops, ready and valid outputs take the reset                         1
+crossing into the other domain to clear its side of the event FIFOs   3
+the other side's flops take the clear                                 1
+**total, 16 ns at 2.0 ns**                                            8
+===================================================================== =====
+
+The minimum is twice this, so that the clears of both domains overlap in time
+whatever the phase of the two clocks, and so that the neighbours have at least
+30 core cycles to discard the block's outstanding reads, translation requests
+and answers, and open packets before the block leaves reset. The same length
+holds when both resets are asserted together.
+
+A core reset is a function reset. The block drops any completion for a tag that
+is not allocated, and after a core reset every queue is empty and not paused,
+so a resume for it is ignored.
+
+Ports
+-----
+
+Each budget is the time the block may spend between its port and its first or
+last register. The SDC external delay is the period less the budget, which is
+the stricter reading for every input. Every port is registered next to its pin.
+The driving cell is ``BUFx2_ASAP7_75t_L`` and the load 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 37 9 13 16
+
+   * - Interface
+     - Edge
+     - Ports
+     - Clock
+     - Budget
+     - SDC delay
+   * - Descriptors
+     - north
+     - ``desc_valid``, ``desc_ready``, ``desc_data``, ``desc_pause``
+     - clk
+     - 380 ps
+     - 563 ps
+   * - ATS request
+     - north
+     - ``ats_req_valid``, ``ats_req_ready``, ``ats_req_data``
+     - clk
+     - 425 ps
+     - 518 ps
+   * - ATS answer
+     - north
+     - ``ats_rsp_valid``, ``ats_rsp_data``
+     - clk
+     - 425 ps
+     - 518 ps
+   * - Read request
+     - north
+     - ``rd_req_valid``, ``rd_req_ready``, ``rd_req_data``
+     - clk
+     - 380 ps
+     - 563 ps
+   * - Completions
+     - north
+     - ``cpl_valid``, ``cpl_tag``, ``cpl_line``, ``cpl_data``
+     - clk
+     - 470 ps
+     - 473 ps
+   * - Payload stream
+     - south
+     - ``tx_tvalid``, ``tx_tdata``, ``tx_tkeep``, ``tx_tlast``, ``tx_tdest``
+     - clk
+     - 425 ps
+     - 518 ps
+   * - Payload ready
+     - south
+     - ``tx_tready``
+     - clk
+     - 380 ps
+     - 563 ps
+   * - Events
+     - west
+     - ``evt_out_valid``, ``evt_out_ready``, ``evt_out_data``
+     - ev_clk
+     - 1.0 ns
+     - 1.0 ns
+   * - Resumes
+     - west
+     - ``evt_in_valid``, ``evt_in_ready``, ``evt_in_data``
+     - ev_clk
+     - 1.0 ns
+     - 1.0 ns
+   * - Scan
+     - east
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - both
+     - shift only
+     - 3.0 ns
+   * - Clocks and resets
+     - north centre, west
+     - ``clk``, ``rst_n``, ``ev_clk``, ``ev_rst_n``
+     -
+     -
+     -
+
+Floorplan
+---------
+
+The outline is a 6:1 strip with its long edges north and south, between the
+host DMA engine and ATS cache to the north and the transmit pipeline to the
+south. The first estimate is 7,500 um\ :sup:`2` of cells and 23,651
+um\ :sup:`2` of macros at 50% utilization, which gives 62,302 um\ :sup:`2` and a
+core of about 611 x 102 um. This outline is to be replaced by the measured area
+of the first synthesis, and is fixed at RTL freeze.
+
+========================= ===============================================================
+x (um, first estimate)    Contents
+========================= ===============================================================
+0 to 100                  slice 0, the event domain and its pins at the west edge
+100 to 200                slice 1
+200 to 411                control units, the five register files, the completion tag path
+                          and the stitcher
+411 to 511                slice 2
+511 to 611                slice 3, the scan pins at the east edge
+========================= ===============================================================
+
+In each slice the four buffer macros stand upright against the south edge of the
+core, as two facing pairs, the first of each pair mirrored (MY) and the second
+unrotated (R0), so that their pin edges face each other. Between the pin edges of
+a pair is a channel of at least 14 um, so that every row there gets taps. Four
+macros and two channels take 4 x 16.72 + 2 x 14 = 94.9 um of the 100 um slice.
+Each channel holds the write-queue lanes and read multiplexers of its two
+macros. The band of about 18 um above the 84 um macros carries the slice's
+completion input registers and the read return toward the centre.
+
+The completion data pins of slice s (``cpl_data[128s+127:128s]``) sit on the
+north edge above slice s, so completion data never runs along the strip. The
+centre holds the other north pins, with ``clk`` and ``rst_n``, and the whole
+payload stream on the south edge. No 512-bit bus runs the strip's length. The
+longest buses are the 128-bit read returns of slices 0 and 3, which cross the
+neighbouring slice to the centre edge, and no slice is more than about 150 um
+from the centre edge.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails under the rows and straps on M5 and M7 (north to
+south) and M6 (east to west). The straps take at most 15% of the M5 and M6
+tracks and 25% of the M7 tracks. M5 straps cross every macro, whose supply pins
+are M4 stripes. Supply enters at both ends of each M7 strap, on the north and
+south edges.
+
+Static IR drop is at most 3% on VDD and on VSS. For the analysis each 256x128
+macro counts 3.0 mW and each register file 0.8 mW, 52 mW for all macros. The
+block is one flat level, so the whole 3% belongs to it.
+
+Clock structure
+---------------
+
+The core clock enters at the north centre. Its tree is a trunk along the strip
+with one branch for each slice and one for the centre. Macro clock pins join the
+register tree after clock tree synthesis, so the macros and the registers that
+talk to them are balanced. ``ev_clk`` has its own small tree at the west end.
+
+The block is one flat level, so the flat timing across a hierarchy is met by the
+level's own timing.
+
+Technology
+----------
+
+A setup script builds the M7 platform at build time from the installed ASAP7
+kit. It deletes M8, M9, V7 and V8 from the technology LEF, the extraction rules
+and the routing layers, and changes nothing else, so the kit's decks apply as
+shipped. Signals and the power grid share M1 to M7, and the GDS holds no M8, M9,
+V7 or V8 shape. Synthesis uses LVT cells, with SLVT on critical paths for at most
+35% of cells.
+
+Changes since the reviewed version
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - The 64x64 macro holds an entry list, one record per scatter-gather
+       entry with its IOVA page, instead of a packet list
+     - A replay needs each fragment's page after the tracker has released it.
+       The ring entries carry the packet marks, so no packet list is needed.
+   * - Tags are {parity, ring index} instead of taken from a free list
+     - With in-order issue each ring allocation issues once, so the tag is
+       unique and needs no free list.
+   * - Fragments of a queue issue in order instead of as soon as translated
+     - No completion is dropped at a fault, and each pause has one fault point
+       and one event.
+   * - A queue's oldest packet becomes eligible while the queue waits for a
+       ring entry or chunk
+     - A packet larger than the ring share of its queue, or two queues with
+       large packets, would otherwise deadlock the ring.
+   * - Reset assertion is synchronized, and ready and valid outputs fall from
+       flops at the edge that starts the internal reset, instead of being gated
+       by the asynchronous reset
+     - An asynchronous fall can land inside a neighbour's setup window. The
+       neighbours void the transfers from the first edge with the reset low.
+   * - The ATS cache discards the block's outstanding requests and queued
+       answers at ``rst_n``
+     - An answer from before a core reset could otherwise be taken for a new
+       page with the same tag.
