@@ -35,11 +35,373 @@ module txg_paybuf (
     input  wire [511:0] park_data
 );
 
-    assign tag_free = 1'b0;
-    assign tag_free_tag = 8'd0;
-    assign read_data = 512'd0;
-    assign check_valid = 1'b0;
-    assign write_yield = 1'b0;
-    assign park_ready = 1'b0;
+    genvar slice;
+    integer index;
+    integer other;
+
+    // completion input registers
+    reg          cpl_valid_q;
+    reg  [7:0]   cpl_tag_q;
+    reg  [2:0]   cpl_line_q;
+
+    // tag state
+    reg  [3:0]   tag_count [0:127];
+    reg  [127:0] tag_parity;
+    wire [6:0]   cpl_index;
+    wire [3:0]   cpl_count;
+    wire         cpl_live;
+    reg          tag_free_q;
+    reg  [7:0]   tag_free_tag_q;
+    wire [63:0]  tag_word0;
+    wire [63:0]  tag_word1;
+    wire [63:0]  tag_word;
+
+    // tag lookup stage
+    reg          lookup_valid;
+    reg  [2:0]   lookup_slot;
+    reg          lookup_parity;
+    reg  [2:0]   lookup_line;
+    wire [7:0]   lookup_chunk;
+    wire [1:0]   lookup_group;
+    wire         lookup_in_range;
+
+    // write queue
+    reg  [7:0]   slot_busy;
+    reg  [7:0]   slot_queued;
+    reg  [7:0]   slot_chunk [0:7];
+    reg  [3:0]   slot_group [0:7];
+    reg  [7:0]   slot_older [0:7];
+    reg  [7:0]   cpl_pick;
+    wire [7:0]   fill;
+    wire [7:0]   entering;
+    wire         park_accept;
+    wire [1:0]   park_group;
+    reg  [3:0]   busy_count;
+
+    // scheduler
+    wire [1:0]   read_group_index;
+    wire [3:0]   read_group;
+    reg  [7:0]   eligible [0:3];
+    reg  [7:0]   pick [0:3];
+    reg  [3:0]   write_group;
+    reg  [31:0]  write_address;
+    reg  [31:0]  write_slot;
+    wire [7:0]   retire;
+    wire [3:0]   mem_enable;
+    wire [31:0]  mem_address;
+
+    // line valid bits, one bank per group indexed by chunk
+    reg  [255:0] line_valid [0:3];
+    reg  [3:0]   retire_group;
+    reg  [31:0]  retire_chunk;
+    wire [1:0]   check_group;
+
+    // read return
+    reg          read_stage1;
+    reg          read_stage2;
+    reg          read_stage3;
+    wire [511:0] slice_data;
+    wire         return_clk;
+    reg  [511:0] read_data_q;
+
+    // Register the completion controls next to their pins
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            cpl_valid_q <= 1'b0;
+        end else begin
+            cpl_valid_q <= cpl_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        cpl_tag_q <= cpl_tag;
+        cpl_line_q <= cpl_line;
+    end
+
+    // Check that the tag is live
+    assign cpl_index = cpl_tag_q[6:0];
+    assign cpl_count = tag_count[cpl_index];
+    assign cpl_live = cpl_valid_q && (cpl_count != 4'd0) && (tag_parity[cpl_index] == cpl_tag_q[7]);
+
+    // Count the lines still expected per ring index
+    // Only one parity of a ring index is live at a time, because a ring entry is reallocated only after all its lines were read.
+    always @(posedge clk) begin
+        for (index = 0; index < 128; index = index + 1) begin
+            if (!rst_sync_n) begin
+                tag_count[index] <= 4'd0;
+            end else if (tag_write && (tag_write_tag[6:0] == index[6:0])) begin
+                tag_count[index] <= tag_write_lines;
+            end else if (cpl_live && (cpl_index == index[6:0])) begin
+                tag_count[index] <= cpl_count - 4'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (tag_write) begin
+            tag_parity[tag_write_tag[6:0]] <= tag_write_tag[7];
+        end
+    end
+
+    // Report the last line of a tag
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            tag_free_q <= 1'b0;
+        end else begin
+            tag_free_q <= cpl_live && (cpl_count == 4'd1);
+        end
+    end
+
+    always @(posedge clk) begin
+        tag_free_tag_q <= cpl_tag_q;
+    end
+
+    assign tag_free = tag_free_q;
+    assign tag_free_tag = tag_free_tag_q;
+
+    // Keep the tag words, one table per tag parity
+    txg_regfile_128x64 u_tag_mem0 (
+        .clk           (clk),
+        .write_enable  (tag_write && !tag_write_tag[7]),
+        .write_address (tag_write_tag[6:0]),
+        .write_data    ({44'd0, tag_write_lines, tag_write_chunk1, tag_write_chunk0}),
+        .read_enable   (cpl_valid_q),
+        .read_address  (cpl_index),
+        .read_data     (tag_word0)
+    );
+
+    txg_regfile_128x64 u_tag_mem1 (
+        .clk           (clk),
+        .write_enable  (tag_write && tag_write_tag[7]),
+        .write_address (tag_write_tag[6:0]),
+        .write_data    ({44'd0, tag_write_lines, tag_write_chunk1, tag_write_chunk0}),
+        .read_enable   (cpl_valid_q),
+        .read_address  (cpl_index),
+        .read_data     (tag_word1)
+    );
+
+    // Pick a free slot, slot 7 last
+    always @(*) begin
+        cpl_pick = 8'd0;
+        for (index = 6; index >= 0; index = index - 1) begin
+            if (!slot_busy[index]) begin
+                cpl_pick = 8'd1 << index;
+            end
+        end
+        if ((cpl_pick == 8'd0) && !slot_busy[7]) begin
+            cpl_pick = 8'h80;
+        end
+    end
+
+    // Fill the slot lanes even for a dropped line, which leaves its slot free
+    assign fill[6:0] = {7{cpl_valid_q}} & cpl_pick[6:0];
+    assign park_accept = park_write && park_ready;
+    assign fill[7] = (cpl_valid_q && cpl_pick[7]) || park_accept;
+    assign entering = ({8{cpl_live}} & cpl_pick) | {park_accept, 7'd0};
+
+    // Count the busy slots
+    always @(*) begin
+        busy_count = 4'd0;
+        for (index = 0; index < 8; index = index + 1) begin
+            busy_count = busy_count + {3'd0, slot_busy[index]};
+        end
+    end
+
+    assign write_yield = busy_count >= 4'd6;
+    assign park_ready = !slot_busy[7] && !(cpl_valid_q && cpl_pick[7]) && (busy_count <= 4'd4);
+
+    // Hold the slot of a line during its tag lookup
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            lookup_valid <= 1'b0;
+        end else begin
+            lookup_valid <= cpl_live;
+        end
+    end
+
+    always @(posedge clk) begin
+        lookup_slot <= {cpl_pick[7] | cpl_pick[6] | cpl_pick[5] | cpl_pick[4], cpl_pick[7] | cpl_pick[6] | cpl_pick[3] | cpl_pick[2], cpl_pick[7] | cpl_pick[5] | cpl_pick[3] | cpl_pick[1]};
+        lookup_parity <= cpl_tag_q[7];
+        lookup_line <= cpl_line_q;
+    end
+
+    // Compute the line address
+    assign tag_word = lookup_parity ? tag_word1 : tag_word0;
+    assign lookup_chunk = lookup_line[2] ? tag_word[15:8] : tag_word[7:0];
+    assign lookup_group = lookup_line[1:0] + lookup_chunk[1:0];
+    assign lookup_in_range = {1'b0, lookup_line} < tag_word[19:16];
+    assign park_group = park_address[1:0] + park_address[3:2];
+
+    // Track the slots
+    always @(posedge clk) begin
+        for (index = 0; index < 8; index = index + 1) begin
+            if (!rst_sync_n) begin
+                slot_busy[index] <= 1'b0;
+                slot_queued[index] <= 1'b0;
+            end else if (entering[index]) begin
+                slot_busy[index] <= 1'b1;
+                slot_queued[index] <= park_accept && (index == 7);
+            end else if (retire[index]) begin
+                slot_busy[index] <= 1'b0;
+                slot_queued[index] <= 1'b0;
+            end else if (lookup_valid && (lookup_slot == index[2:0])) begin
+                slot_busy[index] <= lookup_in_range;
+                slot_queued[index] <= lookup_in_range;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (index = 0; index < 8; index = index + 1) begin
+            if (park_accept && (index == 7)) begin
+                slot_chunk[index] <= park_address[9:2];
+                slot_group[index] <= 4'd1 << park_group;
+            end else if (lookup_valid && (lookup_slot == index[2:0])) begin
+                slot_chunk[index] <= lookup_chunk;
+                slot_group[index] <= 4'd1 << lookup_group;
+            end
+        end
+    end
+
+    // Order the slots by age
+    // A line entering a slot is younger than every line already queued; a parking line is younger than a completion entering with it.
+    always @(posedge clk) begin
+        for (index = 0; index < 8; index = index + 1) begin
+            for (other = 0; other < 8; other = other + 1) begin
+                if (!rst_sync_n) begin
+                    slot_older[index][other] <= 1'b0;
+                end else if (entering[other] && (other != index)) begin
+                    slot_older[index][other] <= !entering[index] || (other == 7);
+                end else if (entering[index]) begin
+                    slot_older[index][other] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Block the group that the stitcher reads
+    assign read_group_index = read_address[1:0] + read_address[3:2];
+    assign read_group = {4{read_enable}} & (4'd1 << read_group_index);
+
+    // Pick the oldest line of every other group
+    always @(*) begin
+        for (index = 0; index < 4; index = index + 1) begin
+            for (other = 0; other < 8; other = other + 1) begin
+                eligible[index][other] = slot_queued[other] && slot_group[other][index] && !read_group[index];
+            end
+        end
+        for (index = 0; index < 32; index = index + 1) begin
+            pick[index / 8][index % 8] = eligible[index / 8][index % 8];
+            for (other = 0; other < 8; other = other + 1) begin
+                if (eligible[index / 8][other] && slot_older[other][index % 8]) begin
+                    pick[index / 8][index % 8] = 1'b0;
+                end
+            end
+        end
+        write_address = 32'd0;
+        for (index = 0; index < 4; index = index + 1) begin
+            write_group[index] = |eligible[index];
+            write_slot[8 * index +: 8] = pick[index];
+            for (other = 0; other < 8; other = other + 1) begin
+                write_address[8 * index +: 8] = write_address[8 * index +: 8] | ({8{pick[index][other]}} & slot_chunk[other]);
+            end
+        end
+    end
+
+    assign retire = pick[0] | pick[1] | pick[2] | pick[3];
+    assign mem_enable = write_group | read_group;
+    assign mem_address[7:0] = write_group[0] ? write_address[7:0] : read_address[9:2];
+    assign mem_address[15:8] = write_group[1] ? write_address[15:8] : read_address[9:2];
+    assign mem_address[23:16] = write_group[2] ? write_address[23:16] : read_address[9:2];
+    assign mem_address[31:24] = write_group[3] ? write_address[31:24] : read_address[9:2];
+
+    // Set a line valid as its write retires into the macro
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            retire_group <= 4'd0;
+        end else begin
+            retire_group <= write_group;
+        end
+    end
+
+    always @(posedge clk) begin
+        retire_chunk <= write_address;
+    end
+
+    // Clear a line valid as the stitcher reads it
+    always @(posedge clk) begin
+        for (index = 0; index < 1024; index = index + 1) begin
+            if (!rst_sync_n) begin
+                line_valid[index / 256][index % 256] <= 1'b0;
+            end else if (retire_group[index / 256] && (retire_chunk[8 * (index / 256) +: 8] == index[7:0])) begin
+                line_valid[index / 256][index % 256] <= 1'b1;
+            end else if (read_group[index / 256] && (read_address[9:2] == index[7:0])) begin
+                line_valid[index / 256][index % 256] <= 1'b0;
+            end
+        end
+    end
+
+    assign check_group = check_address[1:0] + check_address[3:2];
+    assign check_valid = line_valid[check_group][check_address[9:2]];
+
+    // Place the byte-lane slices
+    generate
+        for (slice = 0; slice < 4; slice = slice + 1) begin : slice_lanes
+            txg_paybuf_slice u_slice (
+                .clk         (clk),
+                .rst_sync_n  (rst_sync_n),
+                .scan_en     (scan_en),
+                .cpl_data    (cpl_data[128 * slice +: 128]),
+                .fill        (fill),
+                .park_fill   (park_accept),
+                .park_data   (park_data[128 * slice +: 128]),
+                .mem_enable  (mem_enable),
+                .mem_write   (write_group),
+                .mem_address (mem_address),
+                .write_slot  (write_slot),
+                .read_group  (read_group),
+                .read_data   (slice_data[128 * slice +: 128])
+            );
+        end
+    endgenerate
+
+    // Register the line at the centre edge
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            read_stage1 <= 1'b0;
+            read_stage2 <= 1'b0;
+            read_stage3 <= 1'b0;
+        end else begin
+            read_stage1 <= read_enable;
+            read_stage2 <= read_stage1;
+            read_stage3 <= read_stage2;
+        end
+    end
+
+    txg_clock_gate u_return_gate (
+        .clk         (clk),
+        .enable      (read_stage3),
+        .test_enable (scan_en),
+        .gated_clk   (return_clk)
+    );
+
+    always @(posedge return_clk) begin
+        read_data_q <= slice_data;
+    end
+
+    assign read_data = read_data_q;
+
+    // Check the queue and the tag words
+    always @(posedge clk) begin
+        if (rst_sync_n && cpl_live) begin
+            assert (cpl_pick != 8'd0);
+        end
+        if (rst_sync_n && tag_write) begin
+            assert (tag_count[tag_write_tag[6:0]] == 4'd0);
+        end
+        if (rst_sync_n && lookup_valid) begin
+            assert (tag_word[63:20] == 44'd0);
+        end
+    end
 
 endmodule

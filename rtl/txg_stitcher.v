@@ -47,26 +47,634 @@ module txg_stitcher (
     output wire [511:0] park_data
 );
 
-    assign tx_tvalid = 1'b0;
-    assign tx_tdata = 512'd0;
-    assign tx_tkeep = 64'd0;
-    assign tx_tlast = 1'b0;
-    assign tx_tdest = 4'd0;
-    assign info_request = 1'b0;
-    assign info_queue = 4'd0;
-    assign pop = 1'b0;
-    assign pop_queue = 4'd0;
-    assign release_entry = 1'b0;
-    assign release_index = 7'd0;
-    assign release_chunk0 = 8'd0;
-    assign release_chunk1 = 8'd0;
-    assign release_two = 1'b0;
-    assign parked = 16'd0;
-    assign read_enable = 1'b0;
-    assign read_address = 10'd0;
-    assign check_address = 10'd0;
-    assign park_write = 1'b0;
-    assign park_address = 10'd0;
-    assign park_data = 512'd0;
+    genvar slot;
+    integer index;
+
+    // request side
+    reg          request_q;
+    reg  [3:0]   request_queue_q;
+    reg          outstanding;
+    reg          outstanding_first;
+    reg          outstanding_resume;
+    reg          open;
+    reg  [3:0]   open_queue;
+    reg          retry_wait;
+    reg          park_pending;
+    reg          pop_q;
+    reg  [3:0]   pop_queue_q;
+    reg  [3:0]   round_robin;
+    reg  [15:0]  parked_q;
+    reg  [5:0]   park_count [0:15];
+    wire [15:0]  ready_parked;
+    wire [15:0]  candidates;
+    wire [15:0]  candidates_above;
+    wire [15:0]  choice_mask;
+    wire [15:0]  choice;
+    reg  [3:0]   choice_queue;
+    wire         continue_request;
+    wire         start_request;
+    wire         nxt_free;
+    wire         answer_ok;
+    wire         unused_word;
+
+    // answered fragment
+    wire [5:0]   answer_offset;
+    wire [9:0]   answer_length;
+    wire [6:0]   answer_room;
+    wire         answer_single;
+    wire [6:0]   answer_bytes;
+    reg          nxt_valid;
+    reg          nxt_resume;
+    reg  [5:0]   nxt_park_count;
+    reg  [3:0]   nxt_queue;
+    reg  [6:0]   nxt_index;
+    reg  [7:0]   nxt_chunk0;
+    reg  [7:0]   nxt_chunk1;
+    reg          nxt_two;
+    reg          nxt_last_packet;
+    reg  [5:0]   nxt_offset;
+    reg  [6:0]   nxt_bytes;
+    reg  [9:0]   nxt_remaining;
+    reg          nxt_single;
+
+    // fragment being read
+    reg  [6:0]   cur_index;
+    reg  [7:0]   cur_chunk0;
+    reg  [7:0]   cur_chunk1;
+    reg          cur_two;
+    reg          cur_last_packet;
+    reg  [2:0]   cur_line;
+    reg  [9:0]   cur_remaining;
+
+    // line to read next
+    reg          cand_valid;
+    reg  [9:0]   cand_address;
+    reg  [5:0]   cand_offset;
+    reg  [6:0]   cand_bytes;
+    reg          cand_last_fragment;
+    reg          cand_last_packet;
+    reg          cand_park;
+    reg  [3:0]   cand_queue;
+    wire         more_lines;
+    wire         take_nxt;
+    wire         take_park;
+    wire [2:0]   next_line;
+    wire [6:0]   next_bytes;
+
+    // read issue
+    reg  [5:0]   packing;
+    reg  [3:0]   credits;
+    reg          bubble;
+    wire [6:0]   issue_sum;
+    wire         issue_full;
+    wire         issue_tail;
+    wire [1:0]   issue_beats;
+    wire         issue;
+    reg          read_enable_q;
+    reg  [9:0]   read_address_q;
+    reg          release_q;
+    reg  [6:0]   release_index_q;
+    reg  [7:0]   release_chunk0_q;
+    reg  [7:0]   release_chunk1_q;
+    reg          release_two_q;
+
+    // line side information, one entry per read stage
+    reg  [4:0]   side_valid;
+    reg  [5:0]   side_rotate [0:4];
+    reg  [5:0]   side_packing [0:4];
+    reg  [6:0]   side_sum [0:4];
+    reg  [4:0]   side_last;
+    reg  [3:0]   side_queue [0:4];
+    wire         drained;
+
+    // parking
+    reg          park_write_q;
+    reg  [3:0]   park_queue;
+    wire         park_done;
+
+    // aligner
+    wire [511:0] rotate1;
+    wire [511:0] rotate2;
+    wire [511:0] rotate4;
+    wire [511:0] rotate8;
+    wire [511:0] rotate16;
+    wire [511:0] rotated;
+    reg  [63:0]  above_packing;
+    wire [63:0]  merge_mask;
+    wire [63:0]  keep_mask;
+    wire [511:0] beat;
+    reg  [511:0] partial;
+    wire         partial_clk;
+    wire         line_full;
+    wire         line_tail;
+    reg          tail_pending;
+    reg  [5:0]   tail_count;
+    reg  [3:0]   tail_queue;
+    wire         push;
+    wire         push_last;
+    wire [5:0]   push_count;
+    wire [3:0]   push_queue;
+
+    // skid buffer
+    reg  [7:0]   write_pointer;
+    reg  [7:0]   read_pointer;
+    reg  [3:0]   fill_count;
+    wire [7:0]   slot_clk;
+    wire [4095:0] slot_data;
+    wire [87:0]  slot_control;
+    reg  [511:0] head_data;
+    reg  [10:0]  head_control;
+    wire         load;
+    reg          load_q;
+    wire         output_clk;
+
+    // output register
+    reg          tvalid_q;
+    reg  [511:0] tdata_q;
+    reg  [63:0]  tkeep_q;
+    reg          tlast_q;
+    reg  [3:0]   tdest_q;
+
+    // Choose the next queue, parked queues first
+    assign ready_parked = queue_ready & parked_q;
+    assign candidates = (ready_parked != 16'd0) ? ready_parked : queue_ready;
+    assign candidates_above = candidates & ~((16'd2 << round_robin) - 16'd1);
+    assign choice_mask = (candidates_above != 16'd0) ? candidates_above : candidates;
+    assign choice = choice_mask & (~choice_mask + 16'd1);
+
+    always @(*) begin
+        choice_queue = 4'd0;
+        for (index = 0; index < 16; index = index + 1) begin
+            if (choice[index]) begin
+                choice_queue = index[3:0];
+            end
+        end
+    end
+
+    // Request the head fragment of a queue
+    // A request waits one cycle after a pop so that the answer describes the new head.
+    assign nxt_free = !nxt_valid || take_nxt;
+    assign continue_request = open && !park_pending && (!retry_wait || queue_ready[open_queue] || queue_paused[open_queue]);
+    assign start_request = !open && (candidates != 16'd0);
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            request_q <= 1'b0;
+            request_queue_q <= 4'd0;
+            round_robin <= 4'd15;
+        end else if (!outstanding && !request_q && nxt_free && continue_request) begin
+            request_q <= 1'b1;
+            request_queue_q <= open_queue;
+        end else if (!outstanding && !request_q && nxt_free && start_request) begin
+            request_q <= 1'b1;
+            request_queue_q <= choice_queue;
+            round_robin <= choice_queue;
+        end else begin
+            request_q <= 1'b0;
+        end
+    end
+
+    assign info_request = request_q;
+    assign info_queue = request_queue_q;
+
+    // Wait for the answer
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            outstanding <= 1'b0;
+            outstanding_first <= 1'b0;
+            outstanding_resume <= 1'b0;
+        end else if (request_q) begin
+            outstanding <= 1'b1;
+            outstanding_first <= !open;
+            outstanding_resume <= !open && parked_q[request_queue_q];
+        end else if (info_valid) begin
+            outstanding <= 1'b0;
+        end
+    end
+
+    // Split the answer into its first line
+    assign answer_ok = info_valid && info_present && info_issued;
+    assign answer_offset = info_word[5:0];
+    assign answer_length = info_word[21:12];
+    assign answer_room = 7'd64 - {1'b0, answer_offset};
+    assign answer_single = answer_length <= {3'd0, answer_room};
+    assign answer_bytes = answer_single ? answer_length[6:0] : answer_room;
+    assign unused_word = &{1'b0, info_word[63:44], info_word[39], info_word[11:6]};
+
+    // Follow the packet across answers
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            open <= 1'b0;
+            open_queue <= 4'd0;
+            retry_wait <= 1'b0;
+            park_pending <= 1'b0;
+        end else if (answer_ok) begin
+            open <= !info_word[38];
+            open_queue <= request_queue_q;
+            retry_wait <= 1'b0;
+        end else if (info_valid && !outstanding_first && queue_paused[open_queue]) begin
+            park_pending <= 1'b1;
+        end else if (info_valid && !outstanding_first) begin
+            retry_wait <= 1'b1;
+        end else if (park_done) begin
+            open <= 1'b0;
+            park_pending <= 1'b0;
+            retry_wait <= 1'b0;
+        end
+    end
+
+    // Pop the answered head
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            pop_q <= 1'b0;
+            pop_queue_q <= 4'd0;
+        end else begin
+            pop_q <= answer_ok;
+            pop_queue_q <= request_queue_q;
+        end
+    end
+
+    assign pop = pop_q;
+    assign pop_queue = pop_queue_q;
+
+    // Hold the answered fragment until its lines start
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            nxt_valid <= 1'b0;
+            nxt_resume <= 1'b0;
+        end else if (answer_ok) begin
+            nxt_valid <= 1'b1;
+            nxt_resume <= outstanding_resume && (park_count[request_queue_q] != 6'd0);
+        end else if (take_park) begin
+            nxt_resume <= 1'b0;
+        end else if (take_nxt) begin
+            nxt_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (answer_ok) begin
+            nxt_park_count <= park_count[request_queue_q];
+            nxt_queue <= request_queue_q;
+            nxt_index <= info_index;
+            nxt_chunk0 <= info_word[29:22];
+            nxt_chunk1 <= info_word[37:30];
+            nxt_two <= ({4'd0, answer_offset} + answer_length) > 10'd256;
+            nxt_last_packet <= info_word[38];
+            nxt_offset <= answer_offset;
+            nxt_bytes <= answer_bytes;
+            nxt_remaining <= answer_length - {3'd0, answer_bytes};
+            nxt_single <= answer_single;
+        end
+    end
+
+    // Advance to the next line
+    assign more_lines = cand_valid && !cand_last_fragment && !cand_park;
+    assign take_park = (!cand_valid || issue) && !more_lines && nxt_valid && nxt_resume;
+    assign take_nxt = (!cand_valid || issue) && !more_lines && nxt_valid && !nxt_resume;
+    assign next_line = cur_line + 3'd1;
+    assign next_bytes = (cur_remaining > 10'd64) ? 7'd64 : cur_remaining[6:0];
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            cand_valid <= 1'b0;
+        end else if (issue && more_lines) begin
+            cand_valid <= 1'b1;
+        end else if (take_park || take_nxt) begin
+            cand_valid <= 1'b1;
+        end else if (issue) begin
+            cand_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (issue && more_lines) begin
+            cand_address <= {next_line[2] ? cur_chunk1 : cur_chunk0, next_line[1:0]};
+            cand_offset <= 6'd0;
+            cand_bytes <= next_bytes;
+            cand_last_fragment <= cur_remaining <= 10'd64;
+            cand_last_packet <= cur_last_packet && (cur_remaining <= 10'd64);
+            cand_park <= 1'b0;
+            cur_line <= next_line;
+            cur_remaining <= cur_remaining - {3'd0, next_bytes};
+        end else if (take_park) begin
+            cand_address <= {6'b111111, nxt_queue};
+            cand_offset <= 6'd0;
+            cand_bytes <= {1'b0, nxt_park_count};
+            cand_last_fragment <= 1'b0;
+            cand_last_packet <= 1'b0;
+            cand_park <= 1'b1;
+            cand_queue <= nxt_queue;
+        end else if (take_nxt) begin
+            cand_address <= {nxt_chunk0, 2'd0};
+            cand_offset <= nxt_offset;
+            cand_bytes <= nxt_bytes;
+            cand_last_fragment <= nxt_single;
+            cand_last_packet <= nxt_single && nxt_last_packet;
+            cand_park <= 1'b0;
+            cand_queue <= nxt_queue;
+            cur_index <= nxt_index;
+            cur_chunk0 <= nxt_chunk0;
+            cur_chunk1 <= nxt_chunk1;
+            cur_two <= nxt_two;
+            cur_last_packet <= nxt_last_packet;
+            cur_line <= 3'd0;
+            cur_remaining <= nxt_remaining;
+        end
+    end
+
+    assign check_address = cand_address;
+
+    // Count the beats that the line completes
+    assign issue_sum = {1'b0, packing} + cand_bytes;
+    assign issue_full = issue_sum[6];
+    assign issue_tail = cand_last_packet && (issue_sum[5:0] != 6'd0);
+    assign issue_beats = {1'b0, issue_full} + {1'b0, issue_tail};
+
+    // Issue the read when its line is valid and its beats have room
+    assign issue = cand_valid && check_valid && !write_yield && !bubble && ({2'd0, issue_beats} <= credits);
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            packing <= 6'd0;
+            bubble <= 1'b0;
+            read_enable_q <= 1'b0;
+        end else if (issue) begin
+            packing <= cand_last_packet ? 6'd0 : issue_sum[5:0];
+            bubble <= issue_full && issue_tail;
+            read_enable_q <= 1'b1;
+        end else if (park_done) begin
+            packing <= 6'd0;
+            bubble <= 1'b0;
+            read_enable_q <= 1'b0;
+        end else begin
+            bubble <= 1'b0;
+            read_enable_q <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        read_address_q <= cand_address;
+    end
+
+    assign read_enable = read_enable_q;
+    assign read_address = read_address_q;
+
+    // Count the free beats of the skid buffer
+    // A read takes its beats here, and a beat comes back a cycle after it leaves for the output register.
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            credits <= 4'd8;
+        end else begin
+            credits <= credits - (issue ? {2'd0, issue_beats} : 4'd0) + {3'd0, load_q};
+        end
+    end
+
+    // Release the ring entry after its last line
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            release_q <= 1'b0;
+            release_index_q <= 7'd0;
+            release_chunk0_q <= 8'd0;
+            release_chunk1_q <= 8'd0;
+            release_two_q <= 1'b0;
+        end else begin
+            release_q <= issue && cand_last_fragment;
+            release_index_q <= cur_index;
+            release_chunk0_q <= cur_chunk0;
+            release_chunk1_q <= cur_chunk1;
+            release_two_q <= cur_two;
+        end
+    end
+
+    assign release_entry = release_q;
+    assign release_index = release_index_q;
+    assign release_chunk0 = release_chunk0_q;
+    assign release_chunk1 = release_chunk1_q;
+    assign release_two = release_two_q;
+
+    // Carry the line's placement along the read pipeline
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            side_valid <= 5'd0;
+        end else begin
+            side_valid <= {side_valid[3:0], issue};
+        end
+    end
+
+    always @(posedge clk) begin
+        side_rotate[0] <= packing - cand_offset;
+        side_packing[0] <= packing;
+        side_sum[0] <= issue_sum;
+        side_last[0] <= cand_last_packet;
+        side_queue[0] <= cand_queue;
+        for (index = 1; index < 5; index = index + 1) begin
+            side_rotate[index] <= side_rotate[index - 1];
+            side_packing[index] <= side_packing[index - 1];
+            side_sum[index] <= side_sum[index - 1];
+            side_last[index] <= side_last[index - 1];
+            side_queue[index] <= side_queue[index - 1];
+        end
+    end
+
+    assign drained = (side_valid == 5'd0) && !tail_pending && !cand_valid && !nxt_valid;
+
+    // Park the partial beat of a paused queue
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            park_write_q <= 1'b0;
+        end else if (park_write_q) begin
+            park_write_q <= !park_ready;
+        end else begin
+            park_write_q <= park_pending && drained && (packing != 6'd0);
+        end
+    end
+
+    assign park_done = (park_write_q && park_ready) || (park_pending && drained && (packing == 6'd0) && !park_write_q);
+
+    always @(posedge clk) begin
+        park_queue <= open_queue;
+    end
+
+    assign park_write = park_write_q;
+    assign park_address = {6'b111111, park_queue};
+    assign park_data = partial;
+
+    // Record the parked queues
+    always @(posedge clk) begin
+        for (index = 0; index < 16; index = index + 1) begin
+            if (!rst_sync_n) begin
+                parked_q[index] <= 1'b0;
+                park_count[index] <= 6'd0;
+            end else if (park_done && (open_queue == index[3:0])) begin
+                parked_q[index] <= 1'b1;
+                park_count[index] <= packing;
+            end else if (answer_ok && outstanding_resume && (request_queue_q == index[3:0])) begin
+                parked_q[index] <= 1'b0;
+            end
+        end
+    end
+
+    assign parked = parked_q;
+
+    // Rotate the line onto its place in the beat
+    assign rotate1 = side_rotate[4][0] ? {read_data[503:0], read_data[511:504]} : read_data;
+    assign rotate2 = side_rotate[4][1] ? {rotate1[495:0], rotate1[511:496]} : rotate1;
+    assign rotate4 = side_rotate[4][2] ? {rotate2[479:0], rotate2[511:480]} : rotate2;
+    assign rotate8 = side_rotate[4][3] ? {rotate4[447:0], rotate4[511:448]} : rotate4;
+    assign rotate16 = side_rotate[4][4] ? {rotate8[383:0], rotate8[511:384]} : rotate8;
+    assign rotated = side_rotate[4][5] ? {rotate16[255:0], rotate16[511:256]} : rotate16;
+
+    // Merge it behind the partial beat
+    always @(*) begin
+        for (index = 0; index < 64; index = index + 1) begin
+            above_packing[index] = index[5:0] >= side_packing[4];
+        end
+    end
+
+    assign line_full = side_sum[4][6];
+    assign line_tail = side_last[4] && side_sum[4][6] && (side_sum[4][5:0] != 6'd0);
+    assign merge_mask = tail_pending ? 64'd0 : above_packing;
+    assign keep_mask = above_packing | {64{line_full}};
+
+    generate
+        for (slot = 0; slot < 64; slot = slot + 1) begin : bytes
+            assign beat[8 * slot +: 8] = merge_mask[slot] ? rotated[8 * slot +: 8] : partial[8 * slot +: 8];
+        end
+    endgenerate
+
+    txg_clock_gate u_partial_gate (
+        .clk         (clk),
+        .enable      (side_valid[4]),
+        .test_enable (scan_en),
+        .gated_clk   (partial_clk)
+    );
+
+    always @(posedge partial_clk) begin
+        for (index = 0; index < 64; index = index + 1) begin
+            if (keep_mask[index]) begin
+                partial[8 * index +: 8] <= rotated[8 * index +: 8];
+            end
+        end
+    end
+
+    // Push a full beat, a packet's last beat, or the short beat that follows a full last line
+    assign push = (side_valid[4] && (line_full || side_last[4])) || tail_pending;
+    assign push_last = tail_pending || (side_last[4] && !line_tail);
+    assign push_count = tail_pending ? tail_count : (side_last[4] && !line_full) ? side_sum[4][5:0] - 6'd1 : 6'd63;
+    assign push_queue = tail_pending ? tail_queue : side_queue[4];
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            tail_pending <= 1'b0;
+        end else begin
+            tail_pending <= side_valid[4] && line_tail;
+        end
+    end
+
+    always @(posedge clk) begin
+        tail_count <= side_sum[4][5:0] - 6'd1;
+        tail_queue <= side_queue[4];
+    end
+
+    // Write the skid buffer
+    generate
+        for (slot = 0; slot < 8; slot = slot + 1) begin : skid
+            reg [511:0] data;
+            reg [10:0]  control;
+            txg_clock_gate u_slot_gate (
+                .clk         (clk),
+                .enable      (push && write_pointer[slot]),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk[slot])
+            );
+            always @(posedge slot_clk[slot]) begin
+                data <= beat;
+                control <= {push_last, push_count, push_queue};
+            end
+            assign slot_data[512 * slot +: 512] = data;
+            assign slot_control[11 * slot +: 11] = control;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            write_pointer <= 8'd1;
+        end else if (push) begin
+            write_pointer <= {write_pointer[6:0], write_pointer[7]};
+        end
+    end
+
+    // Read the head of the skid buffer
+    always @(*) begin
+        head_data = 512'd0;
+        head_control = 11'd0;
+        for (index = 0; index < 8; index = index + 1) begin
+            head_data = head_data | ({512{read_pointer[index]}} & slot_data[512 * index +: 512]);
+            head_control = head_control | ({11{read_pointer[index]}} & slot_control[11 * index +: 11]);
+        end
+    end
+
+    // Load the output register when it is empty or its beat is taken
+    // The ready pin drives the load directly, because the beat must change at the edge that transfers it.
+    assign load = (fill_count != 4'd0) && (!tvalid_q || tx_tready);
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            read_pointer <= 8'd1;
+            fill_count <= 4'd0;
+            load_q <= 1'b0;
+            tvalid_q <= 1'b0;
+        end else begin
+            read_pointer <= load ? {read_pointer[6:0], read_pointer[7]} : read_pointer;
+            fill_count <= fill_count + {3'd0, push} - {3'd0, load};
+            load_q <= load;
+            tvalid_q <= (fill_count != 4'd0) || (tvalid_q && !tx_tready);
+        end
+    end
+
+    txg_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (load || !rst_sync_n),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always @(posedge output_clk) begin
+        tdata_q <= head_data;
+    end
+
+    always @(posedge output_clk) begin
+        if (!rst_sync_n) begin
+            tkeep_q <= 64'd0;
+            tlast_q <= 1'b0;
+            tdest_q <= 4'd0;
+        end else begin
+            for (index = 0; index < 64; index = index + 1) begin
+                tkeep_q[index] <= !head_control[10] || (index[5:0] <= head_control[9:4]);
+            end
+            tlast_q <= head_control[10];
+            tdest_q <= head_control[3:0];
+        end
+    end
+
+    assign tx_tvalid = tvalid_q;
+    assign tx_tdata = tdata_q;
+    assign tx_tkeep = tkeep_q;
+    assign tx_tlast = tlast_q;
+    assign tx_tdest = tdest_q;
+
+    // Check the skid buffer, the aligner and the answers
+    always @(posedge clk) begin
+        if (rst_sync_n && push) begin
+            assert ((fill_count != 4'd8) || load);
+        end
+        if (rst_sync_n && tail_pending) begin
+            assert (!side_valid[4]);
+        end
+        if (rst_sync_n && answer_ok) begin
+            assert (!nxt_valid && (info_word[43:40] == request_queue_q));
+        end
+    end
 
 endmodule
