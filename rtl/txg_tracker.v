@@ -30,6 +30,7 @@ module txg_tracker #(
     output reg  [3:0]               done_queue,
     output reg                      done_last_packet,
     output reg  [4:0]               done_entry,
+    output wire [15:0]              split_in_flight,
 
     // reference releases
     input  wire                     issue_release,
@@ -246,6 +247,9 @@ module txg_tracker #(
             assert ((entry_match & (entry_match - {{(TRACKER_DEPTH-1){1'b0}}, 1'b1})) == {TRACKER_DEPTH{1'b0}});
         end
     end
+
+    // Show which queues have a fragment between the splitter and its list
+    assign split_in_flight = ((lookup_valid && !lookup_replay) ? (16'd1 << lookup_queue) : 16'd0) | ((done_valid && !done_replay) ? (16'd1 << done_queue) : 16'd0);
 
     // Report the entry of each lookup
     always @(posedge clk) begin

@@ -1,0 +1,542 @@
+// Fragment order and replay
+
+module txg_order (
+    input  wire         clk,
+    input  wire         rst_sync_n,
+
+    // lookup results
+    input  wire         done_valid,
+    input  wire         done_replay,
+    input  wire [6:0]   done_ring,
+    input  wire [3:0]   done_queue,
+    input  wire         done_last_packet,
+    input  wire [4:0]   done_entry,
+    input  wire [15:0]  split_in_flight,
+
+    // ring and entry list writes
+    input  wire         ring_write,
+    input  wire [6:0]   ring_write_index,
+    input  wire [63:0]  ring_write_word,
+    input  wire         record_write,
+    input  wire [5:0]   record_write_index,
+    input  wire [63:0]  record_write_word,
+
+    // splitter
+    output wire [15:0]  queue_stopped,
+    input  wire [15:0]  queue_starved,
+
+    // issuer
+    output wire [15:0]  head_valid,
+    output wire [79:0]  head_entry,
+    output wire [111:0] head_ring,
+    output wire         ring_port_free,
+    input  wire         issue,
+    input  wire [3:0]   issue_queue,
+    input  wire [6:0]   issue_ring,
+    input  wire         fault,
+    input  wire [3:0]   fault_queue,
+    output wire [63:0]  ring_data,
+
+    // tracker
+    output reg          walk_release,
+    output reg  [4:0]   walk_release_entry,
+    output wire         replay_valid,
+    input  wire         replay_ready,
+    output wire [3:0]   replay_queue,
+    output wire [51:0]  replay_page,
+    output wire [6:0]   replay_ring,
+
+    // stitcher
+    output reg  [15:0]  queue_ready,
+    output reg  [15:0]  queue_paused,
+    input  wire         info_request,
+    input  wire [3:0]   info_queue,
+    output reg          info_valid,
+    output reg  [6:0]   info_index,
+    output reg          info_present,
+    output reg          info_issued,
+    output reg  [63:0]  info_word,
+    input  wire         pop,
+    input  wire [3:0]   pop_queue,
+    input  wire [15:0]  parked,
+
+    // events
+    output wire         event_valid,
+    input  wire         event_ready,
+    output wire [3:0]   event_queue,
+    output wire [51:0]  event_page,
+    input  wire         resume_valid,
+    input  wire [3:0]   resume_queue,
+    input  wire         event_link_reset
+);
+
+    localparam PAGE_IDLE  = 3'd0;
+    localparam PAGE_RING  = 3'd1;
+    localparam PAGE_ENTRY = 3'd2;
+    localparam PAGE_SUM   = 3'd3;
+    localparam PAGE_DONE  = 3'd4;
+
+    localparam REPLAY_IDLE   = 2'd0;
+    localparam REPLAY_PAGE   = 2'd1;
+    localparam REPLAY_LOOKUP = 2'd2;
+
+    // fragment links
+    reg  [6:0]   link_next   [0:127];
+    reg  [4:0]   link_entry  [0:127];
+    reg  [127:0] link_held;
+    reg  [127:0] link_last_packet;
+
+    // queue lists
+    reg  [6:0]   list_head [0:15];
+    reg  [6:0]   list_tail [0:15];
+    reg  [15:0]  list_busy;
+    reg  [6:0]   list_complete [0:15];
+    reg  [6:0]   issue_point [0:15];
+    reg  [15:0]  issue_point_valid;
+    reg  [4:0]   issue_point_entry [0:15];
+    reg  [15:0]  issue_point_held;
+
+    // queue states
+    reg  [15:0]  paused;
+    reg  [15:0]  walking;
+    reg  [15:0]  replaying;
+    reg  [15:0]  resume_pending;
+    reg  [15:0]  event_due;
+
+    // list updates
+    wire         append;
+    wire [3:0]   append_queue;
+    wire         replay_done;
+    reg          advance;
+    reg  [3:0]   advance_queue;
+    reg  [6:0]   advance_ring;
+    wire [6:0]   advance_next;
+    wire         advance_end;
+    wire [6:0]   pop_head;
+    wire [6:0]   pop_next;
+    wire         pop_end;
+    wire         pop_last_packet;
+
+    // ring port
+    wire         page_read;
+    reg          ring_for_info;
+    wire [6:0]   ring_read_address;
+    wire         ring_read;
+
+    // page engine
+    reg  [2:0]   page_state;
+    reg          page_for_event;
+    reg  [3:0]   page_queue;
+    reg  [6:0]   page_ring;
+    reg  [4:0]   page_offset;
+    reg  [51:0]  page_value;
+    wire [63:0]  record_data;
+    wire         page_start_event;
+    wire         page_start_replay;
+    wire [15:0]  event_candidates;
+    wire [15:0]  event_pick;
+    reg  [3:0]   event_pick_queue;
+
+    // walk engine
+    reg          walk_active;
+    reg  [3:0]   walk_queue;
+    reg  [6:0]   walk_ring;
+    wire [15:0]  walk_candidates;
+    wire [15:0]  walk_pick;
+    reg  [3:0]   walk_pick_queue;
+    wire         walk_at_tail;
+    wire         walk_end;
+
+    // replay engine
+    reg  [1:0]   replay_state;
+    reg  [3:0]   replay_queue_now;
+    reg  [6:0]   replay_ring_now;
+    reg  [6:0]   replay_last;
+    wire [15:0]  replay_candidates;
+    wire [15:0]  replay_pick;
+    reg  [3:0]   replay_pick_queue;
+    wire [6:0]   replay_next;
+    wire         replay_finish;
+
+    integer      n;
+    genvar       q;
+
+    // Pick the lowest candidate of each engine
+    assign event_candidates = event_due & paused;
+    assign event_pick = event_candidates & (~event_candidates + 16'd1);
+    assign walk_candidates = walking & ~((replay_state != REPLAY_IDLE) ? (16'd1 << replay_queue_now) : 16'd0);
+    assign walk_pick = walk_candidates & (~walk_candidates + 16'd1);
+    assign replay_candidates = resume_pending & paused & ~walking;
+    assign replay_pick = replay_candidates & (~replay_candidates + 16'd1);
+
+    always @(*) begin
+        event_pick_queue = 4'd0;
+        walk_pick_queue = 4'd0;
+        replay_pick_queue = 4'd0;
+        for (n = 0; n < 16; n = n + 1) begin
+            event_pick_queue = event_pick_queue | (event_pick[n] ? n[3:0] : 4'd0);
+            walk_pick_queue = walk_pick_queue | (walk_pick[n] ? n[3:0] : 4'd0);
+            replay_pick_queue = replay_pick_queue | (replay_pick[n] ? n[3:0] : 4'd0);
+        end
+    end
+
+    // Append a looked-up fragment to its queue
+    assign append = done_valid && !done_replay;
+    assign append_queue = done_queue;
+    assign replay_done = done_valid && done_replay;
+
+    always @(posedge clk) begin
+        if (append && list_busy[append_queue]) begin
+            link_next[list_tail[append_queue]] <= done_ring;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (append || replay_done) begin
+            link_entry[done_ring] <= done_entry;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (append) begin
+            link_last_packet[done_ring] <= done_last_packet;
+        end
+    end
+
+    // Track which fragments hold a tracker reference
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            link_held <= 128'd0;
+        end else begin
+            link_held <= (link_held
+                          & ~(advance ? (128'd1 << advance_ring) : 128'd0)
+                          & ~(walk_active ? (128'd1 << walk_ring) : 128'd0))
+                         | ((append || replay_done) ? (128'd1 << done_ring) : 128'd0);
+        end
+    end
+
+    // Step the issue point past the issued fragment
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            advance <= 1'b0;
+        end else begin
+            advance <= issue;
+        end
+    end
+
+    always @(posedge clk) begin
+        advance_queue <= issue_queue;
+        advance_ring <= issue_ring;
+    end
+
+    assign advance_next = link_next[advance_ring];
+    assign advance_end = advance_ring == list_tail[advance_queue];
+
+    // Read the stitcher's head links
+    assign pop_head = list_head[pop_queue];
+    assign pop_next = link_next[pop_head];
+    assign pop_end = pop_head == list_tail[pop_queue];
+    assign pop_last_packet = link_last_packet[pop_head];
+
+    generate
+        for (q = 0; q < 16; q = q + 1) begin : queue
+            wire append_here;
+            wire pop_here;
+            wire advance_here;
+            wire replay_here;
+            wire walk_here;
+
+            assign append_here = append && append_queue == q;
+            assign pop_here = pop && pop_queue == q;
+            assign advance_here = advance && advance_queue == q;
+            assign replay_here = replay_done && done_queue == q && done_ring == issue_point[q];
+            assign walk_here = walk_active && walk_queue == q && walk_ring == issue_point[q];
+
+            // Keep the list from head to tail
+            always @(posedge clk) begin
+                if (!rst_sync_n) begin
+                    list_busy[q] <= 1'b0;
+                    list_complete[q] <= 7'd0;
+                end else begin
+                    if (append_here) begin
+                        list_busy[q] <= 1'b1;
+                    end else if (pop_here && pop_end) begin
+                        list_busy[q] <= 1'b0;
+                    end
+                    list_complete[q] <= list_complete[q] + {6'd0, append_here && done_last_packet} - {6'd0, pop_here && pop_last_packet};
+                end
+            end
+
+            always @(posedge clk) begin
+                if (append_here && (!list_busy[q] || (pop_here && pop_end))) begin
+                    list_head[q] <= done_ring;
+                end else if (pop_here) begin
+                    list_head[q] <= pop_next;
+                end
+                if (append_here) begin
+                    list_tail[q] <= done_ring;
+                end
+            end
+
+            // Keep the first fragment not yet issued
+            always @(posedge clk) begin
+                if (!rst_sync_n) begin
+                    issue_point_valid[q] <= 1'b0;
+                end else if (advance_here) begin
+                    issue_point_valid[q] <= !advance_end || append_here;
+                end else if (append_here) begin
+                    issue_point_valid[q] <= 1'b1;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (advance_here && advance_end) begin
+                    issue_point[q] <= done_ring;
+                    issue_point_entry[q] <= done_entry;
+                    issue_point_held[q] <= 1'b1;
+                end else if (advance_here) begin
+                    issue_point[q] <= advance_next;
+                    issue_point_entry[q] <= (replay_done && done_ring == advance_next) ? done_entry : link_entry[advance_next];
+                    issue_point_held[q] <= link_held[advance_next] || (replay_done && done_ring == advance_next);
+                end else if (append_here && !issue_point_valid[q]) begin
+                    issue_point[q] <= done_ring;
+                    issue_point_entry[q] <= done_entry;
+                    issue_point_held[q] <= 1'b1;
+                end else if (replay_here) begin
+                    issue_point_entry[q] <= done_entry;
+                    issue_point_held[q] <= 1'b1;
+                end else if (walk_here) begin
+                    issue_point_held[q] <= 1'b0;
+                end
+            end
+
+            // Report the head to the stitcher
+            always @(posedge clk) begin
+                if (!rst_sync_n) begin
+                    queue_ready[q] <= 1'b0;
+                end else begin
+                    queue_ready[q] <= list_busy[q] && !(issue_point_valid[q] && issue_point[q] == list_head[q]) && (list_complete[q] != 7'd0 || queue_starved[q] || parked[q]);
+                end
+            end
+
+            assign head_valid[q] = issue_point_valid[q] && issue_point_held[q] && !paused[q] && !walking[q];
+            assign head_entry[q*5 +: 5] = issue_point_entry[q];
+            assign head_ring[q*7 +: 7] = issue_point[q];
+        end
+    endgenerate
+
+    // Pause a queue at its faulted fragment
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            paused <= 16'd0;
+            walking <= 16'd0;
+            resume_pending <= 16'd0;
+            queue_paused <= 16'd0;
+        end else begin
+            paused <= (paused | (fault ? (16'd1 << fault_queue) : 16'd0)) & ~(page_start_replay ? replay_pick : 16'd0);
+            walking <= (walking | (fault ? (16'd1 << fault_queue) : 16'd0)) & ~(walk_end ? (16'd1 << walk_queue) : 16'd0);
+            resume_pending <= (resume_pending | ((resume_valid ? (16'd1 << resume_queue) : 16'd0) & paused)) & ~(page_start_replay ? replay_pick : 16'd0);
+            queue_paused <= (queue_paused | (fault ? (16'd1 << fault_queue) : 16'd0)) & ~(advance ? (16'd1 << advance_queue) : 16'd0);
+        end
+    end
+
+    assign queue_stopped = paused | walking | replaying;
+
+    // Queue an event for every pause, and again for every paused queue after an event reset
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            event_due <= 16'd0;
+        end else if (event_link_reset) begin
+            event_due <= paused & ~resume_pending;
+        end else begin
+            event_due <= (event_due | (fault ? (16'd1 << fault_queue) : 16'd0)) & ~(page_start_event ? event_pick : 16'd0);
+        end
+    end
+
+    // Release the references of the paused fragments in order
+    assign walk_at_tail = walk_ring == list_tail[walk_queue];
+    assign walk_end = walk_active && walk_at_tail && !split_in_flight[walk_queue];
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            walk_active <= 1'b0;
+            walk_release <= 1'b0;
+        end else begin
+            walk_release <= walk_active && link_held[walk_ring];
+            if (walk_end) begin
+                walk_active <= 1'b0;
+            end else if (!walk_active && walk_pick != 16'd0) begin
+                walk_active <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        walk_release_entry <= link_entry[walk_ring];
+        if (!walk_active) begin
+            walk_queue <= walk_pick_queue;
+            walk_ring <= issue_point[walk_pick_queue];
+        end else if (!walk_at_tail) begin
+            walk_ring <= link_next[walk_ring];
+        end
+    end
+
+    // Share the ring read port, the stitcher first
+    assign page_read = page_state == PAGE_RING;
+    assign ring_port_free = !info_request && !page_read;
+    assign ring_read = info_request || page_read || issue;
+    assign ring_read_address = info_request ? list_head[info_queue] : page_read ? page_ring : issue_ring;
+
+    txg_regfile_128x64 u_ring_mem (
+        .clk           (clk),
+        .write_enable  (ring_write),
+        .write_address (ring_write_index),
+        .write_data    (ring_write_word),
+        .read_enable   (ring_read),
+        .read_address  (ring_read_address),
+        .read_data     (ring_data)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            ring_for_info <= 1'b0;
+            info_valid <= 1'b0;
+        end else begin
+            ring_for_info <= info_request;
+            info_valid <= ring_for_info;
+        end
+    end
+
+    // Answer the stitcher two cycles after its request
+    always @(posedge clk) begin
+        if (info_request) begin
+            info_index <= list_head[info_queue];
+            info_present <= list_busy[info_queue];
+            info_issued <= list_busy[info_queue] && !(issue_point_valid[info_queue] && issue_point[info_queue] == list_head[info_queue]);
+        end
+        if (ring_for_info) begin
+            info_word <= ring_data;
+        end
+    end
+
+    // Find the page of a fragment from its entry record
+    txg_regfile_64x64 u_entry_mem (
+        .clk           (clk),
+        .write_enable  (record_write),
+        .write_address (record_write_index),
+        .write_data    (record_write_word),
+        .read_enable   (page_state == PAGE_ENTRY),
+        .read_address  (ring_data[49:44]),
+        .read_data     (record_data)
+    );
+
+    assign page_start_event = page_state == PAGE_IDLE && event_pick != 16'd0 && !event_link_reset;
+    assign page_start_replay = page_state == PAGE_IDLE && !page_start_event && replay_state == REPLAY_IDLE && replay_pick != 16'd0;
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            page_state <= PAGE_IDLE;
+        end else begin
+            case (page_state)
+                PAGE_IDLE: begin
+                    if (page_start_event || page_start_replay || replay_state == REPLAY_PAGE) begin
+                        page_state <= PAGE_RING;
+                    end
+                end
+                PAGE_RING: begin
+                    if (!info_request) begin
+                        page_state <= PAGE_ENTRY;
+                    end
+                end
+                PAGE_ENTRY: begin
+                    page_state <= PAGE_SUM;
+                end
+                PAGE_SUM: begin
+                    page_state <= PAGE_DONE;
+                end
+                default: begin
+                    if (page_for_event ? (event_ready || event_link_reset) : replay_ready) begin
+                        page_state <= PAGE_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (page_state == PAGE_IDLE) begin
+            page_for_event <= page_start_event;
+            page_queue <= page_start_event ? event_pick_queue : page_start_replay ? replay_pick_queue : replay_queue_now;
+            page_ring <= page_start_event ? issue_point[event_pick_queue] : page_start_replay ? issue_point[replay_pick_queue] : replay_ring_now;
+        end
+        if (page_state == PAGE_ENTRY) begin
+            page_offset <= ring_data[54:50];
+        end
+        if (page_state == PAGE_SUM) begin
+            page_value <= record_data[51:0] + {47'd0, page_offset};
+        end
+    end
+
+    assign event_valid = page_state == PAGE_DONE && page_for_event && !event_link_reset;
+    assign event_queue = page_queue;
+    assign event_page = page_value;
+
+    assign replay_valid = page_state == PAGE_DONE && !page_for_event;
+    assign replay_queue = page_queue;
+    assign replay_page = page_value;
+    assign replay_ring = page_ring;
+
+    // Look the paused fragments up again in order after a resume
+    assign replay_next = link_next[replay_ring_now];
+    assign replay_finish = replay_done && (replay_ring_now == replay_last || paused[replay_queue_now]);
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            replay_state <= REPLAY_IDLE;
+            replaying <= 16'd0;
+        end else begin
+            case (replay_state)
+                REPLAY_IDLE: begin
+                    if (page_start_replay) begin
+                        replay_state <= REPLAY_LOOKUP;
+                        replaying <= replaying | replay_pick;
+                    end
+                end
+                REPLAY_PAGE: begin
+                    if (page_state == PAGE_IDLE && !page_start_event) begin
+                        replay_state <= REPLAY_LOOKUP;
+                    end
+                end
+                default: begin
+                    if (replay_finish) begin
+                        replay_state <= REPLAY_IDLE;
+                        replaying <= replaying & ~(16'd1 << replay_queue_now);
+                    end else if (replay_done) begin
+                        replay_state <= REPLAY_PAGE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (page_start_replay) begin
+            replay_queue_now <= replay_pick_queue;
+            replay_ring_now <= issue_point[replay_pick_queue];
+            replay_last <= list_tail[replay_pick_queue];
+        end else if (replay_state == REPLAY_LOOKUP && replay_done && !replay_finish) begin
+            replay_ring_now <= replay_next;
+        end
+    end
+
+    // Check the list invariants
+    always @(posedge clk) begin
+        if (rst_sync_n) begin
+            assert (!(append && link_held[done_ring]));
+            assert (!(pop && !list_busy[pop_queue]));
+            assert (!(advance && !issue_point_valid[advance_queue]));
+            assert (!(replay_done && replay_state != REPLAY_LOOKUP));
+        end
+    end
+
+endmodule

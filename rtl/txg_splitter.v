@@ -1,0 +1,490 @@
+// Entry splitter
+
+module txg_splitter (
+    input  wire         clk,
+    input  wire         rst_sync_n,
+    input  wire         scan_en,
+
+    // entries
+    input  wire [15:0]  accept_queue,
+    input  wire         entry_valid,
+    input  wire [3:0]   entry_queue,
+    input  wire [63:0]  entry_iova,
+    input  wire [16:0]  entry_length,
+    input  wire         entry_last,
+    output reg  [15:0]  desc_pause,
+
+    // queue state
+    input  wire [15:0]  queue_stopped,
+    output reg  [15:0]  queue_starved,
+
+    // lookups
+    output wire         split_valid,
+    input  wire         split_ready,
+    output wire [3:0]   split_queue,
+    output wire [51:0]  split_page,
+    output wire [6:0]   split_ring,
+    output wire         split_last_packet,
+
+    // ring and entry list writes
+    output wire         ring_write,
+    output wire [6:0]   ring_write_index,
+    output wire [63:0]  ring_write_word,
+    output wire         record_write,
+    output wire [5:0]   record_write_index,
+    output wire [63:0]  record_write_word,
+
+    // returns to the pools
+    input  wire         release_entry,
+    input  wire [6:0]   release_index,
+    input  wire [7:0]   release_chunk0,
+    input  wire [7:0]   release_chunk1,
+    input  wire         release_two,
+    input  wire         record_free,
+    input  wire [5:0]   record_free_index,
+
+    // allocation parity
+    input  wire [6:0]   parity_index,
+    output wire         parity_bit
+);
+
+    // held entries
+    reg  [15:0]  wait_valid;
+    reg  [15:0]  current_valid;
+    wire [63:0]  current_addr   [0:15];
+    wire [16:0]  current_rest   [0:15];
+    wire         current_last   [0:15];
+    wire         current_first  [0:15];
+    wire [5:0]   current_record [0:15];
+    wire [4:0]   current_offset [0:15];
+    wire [15:0]  arrive;
+    wire [15:0]  move;
+    wire [15:0]  advance;
+
+    // queue choice
+    reg  [15:0]  choice_mask;
+    wire [15:0]  eligible;
+    wire [15:0]  eligible_high;
+    wire [15:0]  pick;
+    wire [15:0]  busy;
+    reg  [3:0]   pick_queue;
+    integer      n;
+
+    // compute stage
+    reg          compute_valid;
+    reg  [3:0]   compute_queue;
+    reg  [63:0]  compute_addr;
+    reg  [16:0]  compute_rest;
+    reg          compute_last;
+    reg          compute_first;
+    reg  [5:0]   compute_record;
+    reg  [4:0]   compute_offset;
+    wire [9:0]   space;
+    wire         fits;
+    wire [9:0]   length;
+    wire [9:0]   end_offset;
+    wire [3:0]   lines;
+
+    // allocate stage
+    reg          allocate_valid;
+    reg  [3:0]   allocate_queue;
+    reg  [11:0]  allocate_addr;
+    reg  [51:0]  allocate_page;
+    reg  [9:0]   allocate_length;
+    reg          allocate_two;
+    reg          allocate_last_entry;
+    reg          allocate_last_packet;
+    reg          allocate_last;
+    reg          allocate_first;
+    reg  [5:0]   allocate_record;
+    reg  [4:0]   allocate_offset;
+    reg  [54:0]  allocate_next_block;
+    reg  [16:0]  allocate_next_rest;
+    reg  [4:0]   allocate_next_offset;
+    wire         fire;
+    wire         attempt;
+
+    // pools
+    reg  [127:0] ring_free;
+    reg  [251:0] chunk_free;
+    reg  [63:0]  record_free_map;
+    reg  [127:0] parity;
+    reg          prefer_odd;
+
+    // ring choice
+    wire [111:0] ring_shared;
+    wire [111:0] ring_shared_first;
+    wire         ring_shared_any;
+    wire [15:0]  queue_select;
+    wire         ring_reserve;
+    wire         ring_ok;
+    reg  [6:0]   ring_index;
+    wire [127:0] ring_take;
+
+    // record choice
+    wire [47:0]  record_shared;
+    wire [47:0]  record_shared_first;
+    wire         record_shared_any;
+    wire         record_reserve;
+    wire         record_ok;
+    reg  [5:0]   record_index;
+    wire [63:0]  record_take;
+
+    // chunk choice
+    wire [109:0] chunk_even;
+    wire [109:0] chunk_odd;
+    wire [109:0] chunk_even_first;
+    wire [109:0] chunk_odd_first;
+    wire         chunk_even_any;
+    wire         chunk_odd_any;
+    reg  [7:0]   chunk_even_index;
+    reg  [7:0]   chunk_odd_index;
+    wire [7:0]   reserve_even_index;
+    wire [7:0]   reserve_odd_index;
+    wire         reserve_even_free;
+    wire         reserve_odd_free;
+    wire         shared_pair;
+    wire         reserve_pair;
+    wire         use_even;
+    wire         use_odd;
+    wire         use_reserve_even;
+    wire         chunk_ok;
+    wire [7:0]   chunk0;
+    wire [7:0]   chunk1;
+    wire [251:0] chunk_take;
+    wire [251:0] chunk_even_full;
+    wire [251:0] chunk_odd_full;
+    wire [251:0] reserve_even_full;
+    wire [251:0] reserve_odd_full;
+    wire [251:0] chunk_return;
+    wire [5:0]   record_now;
+
+    genvar q;
+    genvar j;
+
+    // Keep the entries of each queue
+    generate
+        for (q = 0; q < 16; q = q + 1) begin : held
+            wire        wait_clk;
+            wire        current_clk;
+            reg  [63:0] w_iova;
+            reg  [16:0] w_length;
+            reg         w_last;
+            reg  [63:0] c_addr;
+            reg  [16:0] c_rest;
+            reg         c_last;
+            reg         c_first;
+            reg  [5:0]  c_record;
+            reg  [4:0]  c_offset;
+
+            // Take a new entry unless both places are held
+            assign arrive[q] = entry_valid && entry_queue == q && !(wait_valid[q] && current_valid[q]);
+            assign move[q] = wait_valid[q] && !current_valid[q];
+            assign advance[q] = fire && allocate_queue == q && !allocate_last_entry;
+
+            txg_clock_gate u_wait_gate (
+                .clk         (clk),
+                .enable      (arrive[q]),
+                .test_enable (scan_en),
+                .gated_clk   (wait_clk)
+            );
+
+            always @(posedge wait_clk) begin
+                w_iova <= entry_iova;
+                w_length <= entry_length;
+                w_last <= entry_last;
+            end
+
+            // Start the waiting entry or step past the fragment just cut
+            txg_clock_gate u_current_gate (
+                .clk         (clk),
+                .enable      (move[q] || advance[q]),
+                .test_enable (scan_en),
+                .gated_clk   (current_clk)
+            );
+
+            always @(posedge current_clk) begin
+                if (move[q]) begin
+                    c_addr <= w_iova;
+                    c_rest <= w_length;
+                    c_last <= w_last;
+                    c_first <= 1'b1;
+                    c_record <= 6'd0;
+                    c_offset <= 5'd0;
+                end else begin
+                    c_addr <= {allocate_next_block, 9'd0};
+                    c_rest <= allocate_next_rest;
+                    c_last <= allocate_last;
+                    c_first <= 1'b0;
+                    c_record <= record_now;
+                    c_offset <= allocate_next_offset;
+                end
+            end
+
+            assign current_addr[q] = c_addr;
+            assign current_rest[q] = c_rest;
+            assign current_last[q] = c_last;
+            assign current_first[q] = c_first;
+            assign current_record[q] = c_record;
+            assign current_offset[q] = c_offset;
+
+            // Track which places are held
+            always @(posedge clk) begin
+                if (!rst_sync_n) begin
+                    wait_valid[q] <= 1'b0;
+                    current_valid[q] <= 1'b0;
+                end else begin
+                    wait_valid[q] <= arrive[q] || (wait_valid[q] && !move[q]);
+                    if (move[q]) begin
+                        current_valid[q] <= 1'b1;
+                    end else if (fire && allocate_queue == q && allocate_last_entry) begin
+                        current_valid[q] <= 1'b0;
+                    end
+                end
+            end
+
+            assign busy[q] = (compute_valid && compute_queue == q) || (allocate_valid && allocate_queue == q);
+            assign queue_select[q] = allocate_queue == q;
+        end
+    endgenerate
+
+    // Hold off the sender while a queue holds entries
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            desc_pause <= 16'd0;
+        end else begin
+            desc_pause <= accept_queue | (entry_valid ? (16'd1 << entry_queue) : 16'd0) | current_valid | wait_valid | queue_stopped;
+        end
+    end
+
+    // Choose the next queue round robin
+    assign eligible = current_valid & ~queue_stopped & ~busy;
+    assign eligible_high = eligible & choice_mask;
+    assign pick = (eligible_high != 16'd0) ? (eligible_high & (~eligible_high + 16'd1)) : (eligible & (~eligible + 16'd1));
+
+    always @(*) begin
+        pick_queue = 4'd0;
+        for (n = 0; n < 16; n = n + 1) begin
+            pick_queue = pick_queue | (pick[n] ? n[3:0] : 4'd0);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            choice_mask <= 16'd0;
+        end else if (pick != 16'd0) begin
+            choice_mask <= ~(pick | (pick - 16'd1));
+        end
+    end
+
+    // Read the chosen queue's entry
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            compute_valid <= 1'b0;
+        end else begin
+            compute_valid <= pick != 16'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        compute_queue <= pick_queue;
+        compute_addr <= current_addr[pick_queue];
+        compute_rest <= current_rest[pick_queue];
+        compute_last <= current_last[pick_queue];
+        compute_first <= current_first[pick_queue];
+        compute_record <= current_record[pick_queue];
+        compute_offset <= current_offset[pick_queue];
+    end
+
+    // Cut at the next 512-byte boundary
+    assign space = 10'd512 - {1'b0, compute_addr[8:0]};
+    assign fits = compute_rest <= {7'd0, space};
+    assign length = fits ? compute_rest[9:0] : space;
+    assign end_offset = {1'b0, compute_addr[8:0]} + length - 10'd1;
+    assign lines = {1'b0, end_offset[8:6]} - {1'b0, compute_addr[8:6]} + 4'd1;
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            allocate_valid <= 1'b0;
+        end else begin
+            allocate_valid <= compute_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        allocate_queue <= compute_queue;
+        allocate_addr <= compute_addr[11:0];
+        allocate_page <= compute_addr[63:12];
+        allocate_length <= length;
+        allocate_two <= lines > 4'd4;
+        allocate_last_entry <= fits;
+        allocate_last_packet <= fits && compute_last;
+        allocate_last <= compute_last;
+        allocate_first <= compute_first;
+        allocate_record <= compute_record;
+        allocate_offset <= compute_offset;
+        allocate_next_block <= compute_addr[63:9] + 55'd1;
+        allocate_next_rest <= compute_rest - {7'd0, length};
+        allocate_next_offset <= compute_offset + {4'd0, compute_addr[11:9] == 3'b111};
+    end
+
+    // Take a shared ring entry, else the queue's own
+    assign ring_shared = ring_free[127:16];
+    assign ring_shared_first = ring_shared & (~ring_shared + 112'd1);
+    assign ring_shared_any = ring_shared != 112'd0;
+    assign ring_reserve = (ring_free[15:0] & queue_select) != 16'd0;
+    assign ring_ok = ring_shared_any || ring_reserve;
+    assign ring_take = ring_shared_any ? {ring_shared_first, 16'd0} : {112'd0, queue_select};
+
+    always @(*) begin
+        ring_index = 7'd0;
+        for (n = 0; n < 128; n = n + 1) begin
+            ring_index = ring_index | (ring_take[n] ? n[6:0] : 7'd0);
+        end
+    end
+
+    // Take a shared record, else the queue's own
+    assign record_shared = record_free_map[63:16];
+    assign record_shared_first = record_shared & (~record_shared + 48'd1);
+    assign record_shared_any = record_shared != 48'd0;
+    assign record_reserve = (record_free_map[15:0] & queue_select) != 16'd0;
+    assign record_ok = record_shared_any || record_reserve;
+    assign record_take = record_shared_any ? {record_shared_first, 16'd0} : {48'd0, queue_select};
+
+    always @(*) begin
+        record_index = 6'd0;
+        for (n = 0; n < 64; n = n + 1) begin
+            record_index = record_index | (record_take[n] ? n[5:0] : 6'd0);
+        end
+    end
+
+    assign record_now = allocate_first ? record_index : allocate_record;
+
+    // Split the shared chunks into even and odd banks
+    generate
+        for (j = 0; j < 110; j = j + 1) begin : bank
+            assign chunk_even[j] = chunk_free[32 + 2 * j];
+            assign chunk_odd[j] = chunk_free[33 + 2 * j];
+        end
+        for (j = 0; j < 126; j = j + 1) begin : spread
+            if (j < 16) begin : reserve
+                assign chunk_even_full[2 * j] = 1'b0;
+                assign chunk_odd_full[2 * j + 1] = 1'b0;
+                assign chunk_even_full[2 * j + 1] = 1'b0;
+                assign chunk_odd_full[2 * j] = 1'b0;
+                assign reserve_even_full[2 * j] = queue_select[j];
+                assign reserve_odd_full[2 * j + 1] = queue_select[j];
+            end else begin : shared
+                assign chunk_even_full[2 * j] = chunk_even_first[j - 16];
+                assign chunk_odd_full[2 * j + 1] = chunk_odd_first[j - 16];
+                assign chunk_even_full[2 * j + 1] = 1'b0;
+                assign chunk_odd_full[2 * j] = 1'b0;
+                assign reserve_even_full[2 * j] = 1'b0;
+                assign reserve_odd_full[2 * j + 1] = 1'b0;
+            end
+            assign reserve_even_full[2 * j + 1] = 1'b0;
+            assign reserve_odd_full[2 * j] = 1'b0;
+        end
+    endgenerate
+
+    assign chunk_even_first = chunk_even & (~chunk_even + 110'd1);
+    assign chunk_odd_first = chunk_odd & (~chunk_odd + 110'd1);
+    assign chunk_even_any = chunk_even != 110'd0;
+    assign chunk_odd_any = chunk_odd != 110'd0;
+
+    always @(*) begin
+        chunk_even_index = 8'd0;
+        chunk_odd_index = 8'd0;
+        for (n = 0; n < 110; n = n + 1) begin
+            chunk_even_index = chunk_even_index | (chunk_even_first[n] ? (8'd32 + 8'd2 * n[7:0]) : 8'd0);
+            chunk_odd_index = chunk_odd_index | (chunk_odd_first[n] ? (8'd33 + 8'd2 * n[7:0]) : 8'd0);
+        end
+    end
+
+    // Choose the chunks of the fragment
+    assign reserve_even_index = {3'd0, allocate_queue, 1'b0};
+    assign reserve_odd_index = {3'd0, allocate_queue, 1'b1};
+    assign reserve_even_free = (chunk_free[31:0] & reserve_even_full[31:0]) != 32'd0;
+    assign reserve_odd_free = (chunk_free[31:0] & reserve_odd_full[31:0]) != 32'd0;
+    assign shared_pair = chunk_even_any && chunk_odd_any;
+    assign reserve_pair = reserve_even_free && reserve_odd_free;
+    assign use_even = chunk_even_any && (!prefer_odd || !chunk_odd_any);
+    assign use_odd = chunk_odd_any && !use_even;
+    assign use_reserve_even = reserve_even_free;
+    assign chunk_ok = allocate_two ? (shared_pair || reserve_pair) : (chunk_even_any || chunk_odd_any || reserve_even_free || reserve_odd_free);
+
+    assign chunk0 = allocate_two ? (shared_pair ? chunk_even_index : reserve_even_index) :
+                    use_even ? chunk_even_index :
+                    use_odd ? chunk_odd_index :
+                    use_reserve_even ? reserve_even_index : reserve_odd_index;
+    assign chunk1 = allocate_two ? (shared_pair ? chunk_odd_index : reserve_odd_index) : 8'd0;
+
+    assign chunk_take = allocate_two ? (shared_pair ? (chunk_even_full | chunk_odd_full) : (reserve_even_full | reserve_odd_full)) :
+                        use_even ? chunk_even_full :
+                        use_odd ? chunk_odd_full :
+                        use_reserve_even ? reserve_even_full : reserve_odd_full;
+
+    // Cut the fragment when every resource is there
+    assign attempt = allocate_valid && (queue_stopped & queue_select) == 16'd0;
+    assign fire = attempt && split_ready && ring_ok && chunk_ok && (record_ok || !allocate_first);
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            queue_starved <= 16'd0;
+        end else if (attempt) begin
+            queue_starved <= (queue_starved & ~queue_select) | ((ring_ok && chunk_ok) ? 16'd0 : queue_select);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            prefer_odd <= 1'b0;
+        end else if (fire && !allocate_two) begin
+            prefer_odd <= !prefer_odd;
+        end
+    end
+
+    // Return released entries and chunks to the pools
+    assign chunk_return = (release_entry ? (252'd1 << release_chunk0) : 252'd0) | ((release_entry && release_two) ? (252'd1 << release_chunk1) : 252'd0);
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            ring_free <= {128{1'b1}};
+            chunk_free <= {252{1'b1}};
+            record_free_map <= {64{1'b1}};
+            parity <= 128'd0;
+        end else begin
+            ring_free <= (ring_free & ~(fire ? ring_take : 128'd0)) | (release_entry ? (128'd1 << release_index) : 128'd0);
+            chunk_free <= (chunk_free & ~(fire ? chunk_take : 252'd0)) | chunk_return;
+            record_free_map <= (record_free_map & ~((fire && allocate_first) ? record_take : 64'd0)) | (record_free ? (64'd1 << record_free_index) : 64'd0);
+            parity <= parity ^ (fire ? ring_take : 128'd0);
+        end
+    end
+
+    // Check that nothing is returned twice
+    always @(posedge clk) begin
+        if (rst_sync_n) begin
+            assert (!(release_entry && ring_free[release_index]));
+            assert ((chunk_return & chunk_free) == 252'd0);
+            assert (!(record_free && record_free_map[record_free_index]));
+        end
+    end
+
+    assign parity_bit = parity[parity_index];
+
+    // Send the fragment to the tracker and the ring
+    assign split_valid = fire;
+    assign split_queue = allocate_queue;
+    assign split_page = allocate_page;
+    assign split_ring = ring_index;
+    assign split_last_packet = allocate_last_packet;
+
+    assign ring_write = fire;
+    assign ring_write_index = ring_index;
+    assign ring_write_word = {9'd0, allocate_offset, record_now, allocate_queue, allocate_last_entry, allocate_last_packet, chunk1, chunk0, allocate_length, allocate_addr};
+
+    assign record_write = fire && allocate_first;
+    assign record_write_index = record_index;
+    assign record_write_word = {12'd0, allocate_page};
+
+endmodule
