@@ -1,0 +1,1750 @@
+// Transmit gather translator testbench
+
+`timescale 1ns/1ps
+
+module txg_tb;
+
+  import txg_model_pkg::*;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic ev_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ev_rst_n = 1'b0;
+  real period_ns = 0.943;
+  real clock_high_ns = 0.472;
+  real clock_low_ns = 0.471;
+
+  // ports
+  logic desc_valid = 1'b0;
+  wire desc_ready;
+  logic [255:0] desc_data = '0;
+  wire [15:0] desc_pause;
+  wire ats_req_valid;
+  logic ats_req_ready = 1'b0;
+  wire [95:0] ats_req_data;
+  logic ats_rsp_valid = 1'b0;
+  logic [63:0] ats_rsp_data = '0;
+  wire rd_req_valid;
+  logic rd_req_ready = 1'b0;
+  wire [127:0] rd_req_data;
+  logic cpl_valid = 1'b0;
+  logic [7:0] cpl_tag = '0;
+  logic [2:0] cpl_line = '0;
+  logic [511:0] cpl_data = '0;
+  wire tx_tvalid;
+  logic tx_tready = 1'b0;
+  wire [511:0] tx_tdata;
+  wire [63:0] tx_tkeep;
+  wire tx_tlast;
+  wire [3:0] tx_tdest;
+  wire evt_out_valid;
+  logic evt_out_ready = 1'b0;
+  wire [63:0] evt_out_data;
+  logic evt_in_valid = 1'b0;
+  wire evt_in_ready;
+  logic [15:0] evt_in_data = '0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  txg dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ev_clk(ev_clk),
+    .ev_rst_n(ev_rst_n),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .desc_pause(desc_pause),
+    .ats_req_valid(ats_req_valid),
+    .ats_req_ready(ats_req_ready),
+    .ats_req_data(ats_req_data),
+    .ats_rsp_valid(ats_rsp_valid),
+    .ats_rsp_data(ats_rsp_data),
+    .rd_req_valid(rd_req_valid),
+    .rd_req_ready(rd_req_ready),
+    .rd_req_data(rd_req_data),
+    .cpl_valid(cpl_valid),
+    .cpl_tag(cpl_tag),
+    .cpl_line(cpl_line),
+    .cpl_data(cpl_data),
+    .tx_tvalid(tx_tvalid),
+    .tx_tready(tx_tready),
+    .tx_tdata(tx_tdata),
+    .tx_tkeep(tx_tkeep),
+    .tx_tlast(tx_tlast),
+    .tx_tdest(tx_tdest),
+    .evt_out_valid(evt_out_valid),
+    .evt_out_ready(evt_out_ready),
+    .evt_out_data(evt_out_data),
+    .evt_in_valid(evt_in_valid),
+    .evt_in_ready(evt_in_ready),
+    .evt_in_data(evt_in_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  longint max_cycles = 200000;
+  txg_model model = null;
+  txg_random random = null;
+  longint cycle = 0;
+  longint ev_cycle = 0;
+  bit finished = 1'b0;
+  bit trace = 1'b0;
+
+  // reset tracking per domain
+  bit core_void = 1'b1;
+  bit core_ready_seen_low = 1'b0;
+  longint core_void_end_cycle = 0;
+  realtime core_grace_end = 0.0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int core_resets = 0;
+  bit ev_void = 1'b1;
+  bit ev_ready_seen_low = 1'b0;
+  longint ev_void_end_cycle = 0;
+  realtime ev_relaxed_end = 0.0;
+  int ev_low_edges = 0;
+  int ev_high_edges = 0;
+  int ev_resets = 0;
+
+  // host DMA engine
+  logic [255:0] dma_queue_beats[QUEUES][$];
+  logic [255:0] dma_ordered[$];
+  bit dma_strict = 1'b0;
+  int dma_mode = 0;
+  int dma_idle_percent = 0;
+  int dma_source = -2;
+  int dma_round_robin = 0;
+  logic [15:0] dma_pause_sampled = '0;
+  logic [15:0] pause_expected = '0;
+  longint dma_beats_after_rise = 0;
+  longint first_beat_cycle = -1;
+  logic [63:0] iova_next[QUEUES];
+  bit descriptor_filler = 1'b0;
+
+  // ATS cache
+  typedef struct {
+    longint due;
+    longint arrival;
+    int tag;
+    bit released;
+  } ats_item_t;
+  ats_item_t ats_items[$];
+  int ats_latency = 4;
+  int ats_jitter = 0;
+  int ats_order = 0;
+  int ats_ready_percent = 100;
+  int ats_spurious_percent = 0;
+  int ats_gather = 0;
+  int ats_gather_wait = 0;
+  int ats_slow[logic [63:0]];
+  longint ats_fault_answer_cycle = -1;
+  event ats_fault_answered;
+
+  // host read engine
+  typedef struct {
+    longint due;
+    longint arrival;
+    int tag;
+    logic [63:0] address;
+    int lines;
+    bit [7:0] sent;
+    int count;
+    bit released;
+  } host_read_t;
+  host_read_t host_reads[$];
+  int host_latency = 8;
+  int host_jitter = 0;
+  int host_order = 0;
+  int rd_ready_percent = 100;
+  int host_gather = 0;
+  int host_gather_wait = 400;
+  bit host_releasing = 1'b0;
+  int host_free_tag_percent = 0;
+  bit host_garbage_in_reset = 1'b0;
+  int host_stray_after_reset = 0;
+  longint free_tag_completions = 0;
+  longint completion_lines = 0;
+
+  // transmit sink
+  int tx_ready_percent = 100;
+  int tx_low_cycles = 0;
+  int tx_high_cycles = 0;
+  int tx_burst_count = 0;
+  bit tx_burst_low = 1'b0;
+  bit tx_force_low = 1'b0;
+  longint tx_beats = 0;
+  longint last_beat_cycle = 0;
+
+  // management complex
+  typedef struct {
+    longint due;
+    int queue;
+    logic [51:0] page;
+    bit serve;
+  } resume_t;
+  resume_t mgmt_resumes[$];
+  bit mgmt_presenting = 1'b0;
+  int mgmt_delay = 8;
+  int evt_out_ready_percent = 100;
+  bit mgmt_keep_over_reset = 1'b0;
+  int mgmt_unserved_percent = 0;
+  int mgmt_duplicate_percent = 0;
+  bit mgmt_unserved_seen[logic [63:0]];
+  longint mgmt_events = 0;
+  longint mgmt_events_ignored = 0;
+  longint mgmt_resumes_sent = 0;
+  longint first_resume_cycle = -1;
+  event mgmt_presented;
+  event mgmt_resumed;
+  bit paused_known[QUEUES];
+  int event_count[QUEUES];
+
+  // check that other queues keep flowing while one is paused
+  bit flow_check = 1'b0;
+  int flow_min_cycles = 1000;
+  longint flow_start_cycle[QUEUES];
+  int flow_done_snapshot[QUEUES][QUEUES];
+  int flow_pending_snapshot[QUEUES][QUEUES];
+  longint flow_checks = 0;
+
+  // output hold checks
+  bit ats_held = 1'b0;
+  logic [95:0] ats_held_data = '0;
+  bit rd_held = 1'b0;
+  logic [127:0] rd_held_data = '0;
+  bit tx_held = 1'b0;
+  logic [580:0] tx_held_data = '0;
+  bit evt_held = 1'b0;
+  logic [63:0] evt_held_data = '0;
+
+  // throughput measurement
+  longint window_start = -1;
+  longint window_lines = 0;
+  longint window_beats = 0;
+  longint rate_start_cycle = 0;
+  longint rate_start_beats = 0;
+  longint rate_start_lines = 0;
+  longint last_progress_cycle = 0;
+
+  // Generate the core clock from the period plusarg and the event clock at an odd phase
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    clock_high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
+    clock_low_ns = period_ns - clock_high_ns;
+    forever begin
+      #(clock_low_ns) clk = 1'b1;
+      #(clock_high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.313;
+    forever begin
+      #1.0 ev_clk = 1'b1;
+      #1.0 ev_clk = 1'b0;
+    end
+  end
+
+  // Stop on the first failure
+  task automatic stop_failed(string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("state at cycle %0d:", cycle);
+      model.show_state();
+      $display("  host reads waiting %0d, translations waiting %0d, resumes waiting %0d, descriptor beats waiting %0d",
+               host_reads.size(), ats_items.size(), mgmt_resumes.size(), dma_backlog());
+      foreach (host_reads[i])
+        if (i < 4)
+          $display("  host read tag %02h due %0d lines %0d sent %b released %0d", host_reads[i].tag, host_reads[i].due,
+                   host_reads[i].lines, host_reads[i].sent, host_reads[i].released);
+      $display("BENCH FAIL: %s", reason);
+      $finish;
+    end
+  endtask
+
+  // Core-domain neighbours
+  always @(posedge clk) begin
+    if (model != null && !finished) begin
+      cycle = cycle + 1;
+      model.cycle = cycle;
+      track_core_reset();
+      check_core_outputs();
+      dma_edge();
+      ats_edge();
+      host_edge();
+      sink_edge();
+      measure_edge();
+      if (model.errors != 0)
+        stop_failed($sformatf("%0d errors", model.errors));
+      if (cycle > max_cycles)
+        stop_failed($sformatf("watchdog: %0d cycles", cycle));
+      if (!core_void && cycle - last_progress_cycle > 30000 && !model.idle())
+        stop_failed("watchdog: no progress for 30000 cycles");
+    end
+  end
+
+  // Track the void period of the core ports
+  task automatic track_core_reset();
+    if (rst_n !== 1'b1) begin
+      core_high_edges = 0;
+      core_low_edges++;
+      if (!core_void) begin
+        if (trace)
+          $display("trace: cycle %0d core reset", cycle);
+        core_void = 1'b1;
+        core_ready_seen_low = 1'b0;
+        core_reset_started();
+      end
+      if (desc_ready !== 1'b1)
+        core_ready_seen_low = 1'b1;
+    end else begin
+      core_low_edges = 0;
+      core_high_edges++;
+      if (core_void) begin
+        if (desc_ready !== 1'b1)
+          core_ready_seen_low = 1'b1;
+        else if (core_ready_seen_low) begin
+          core_void = 1'b0;
+          core_void_end_cycle = cycle;
+          if (desc_pause !== 16'd0)
+            model.fail("desc_pause not 0 when the core came out of reset");
+          core_grace_end = $realtime + 40.0;
+          last_progress_cycle = cycle;
+        end
+      end
+      if (core_high_edges == 5 && core_void)
+        model.fail("desc_ready not high by the fourth edge after rst_n rose");
+    end
+  endtask
+
+  // Drop everything that the neighbours discard at a core reset
+  task automatic core_reset_started();
+    core_resets++;
+    model.reset();
+    for (int q = 0; q < QUEUES; q++) begin
+      dma_queue_beats[q].delete();
+      paused_known[q] = 1'b0;
+    end
+    dma_ordered.delete();
+    dma_source = -2;
+    desc_valid <= 1'b0;
+    pause_expected = '0;
+    ats_items.delete();
+    ats_rsp_valid <= 1'b0;
+    host_reads.delete();
+    host_releasing = 1'b0;
+    cpl_valid <= 1'b0;
+    ats_held = 1'b0;
+    rd_held = 1'b0;
+    tx_held = 1'b0;
+  endtask
+
+  // Check the core outputs against the reset table and the hold rule
+  task automatic check_core_outputs();
+    if (core_low_edges >= 5) begin
+      if (desc_ready !== 1'b0 || desc_pause !== 16'd0 || ats_req_valid !== 1'b0 || rd_req_valid !== 1'b0 ||
+          tx_tvalid !== 1'b0)
+        model.fail("core outputs not cleared by the fourth edge of rst_n low");
+    end
+    if (core_void)
+      return;
+    if (desc_ready !== 1'b1)
+      model.fail("desc_ready low out of reset");
+    if ($isunknown(desc_pause) || $isunknown(ats_req_valid) || $isunknown(rd_req_valid) || $isunknown(tx_tvalid))
+      model.fail("unknown control output out of reset");
+    if ((desc_pause & pause_expected) != pause_expected)
+      model.fail($sformatf("desc_pause %h did not rise at the edge that accepted an entry (%h)", desc_pause, pause_expected));
+    for (int q = 0; q < QUEUES; q++)
+      if (paused_known[q] && desc_pause[q] !== 1'b1)
+        model.fail($sformatf("desc_pause[%0d] low while the queue is paused by a fault", q));
+    if (ats_held && (ats_req_valid !== 1'b1 || ats_req_data !== ats_held_data))
+      model.fail("translation request withdrawn or changed before its transfer");
+    if (rd_held && (rd_req_valid !== 1'b1 || rd_req_data !== rd_held_data))
+      model.fail("read request withdrawn or changed before its transfer");
+    if (tx_held && (tx_tvalid !== 1'b1 || {tx_tdata, tx_tkeep, tx_tlast, tx_tdest} !== tx_held_data))
+      model.fail("payload beat withdrawn or changed before its transfer");
+    ats_held = ats_req_valid === 1'b1 && ats_req_ready !== 1'b1;
+    ats_held_data = ats_req_data;
+    rd_held = rd_req_valid === 1'b1 && rd_req_ready !== 1'b1;
+    rd_held_data = rd_req_data;
+    tx_held = tx_tvalid === 1'b1 && tx_tready !== 1'b1;
+    tx_held_data = {tx_tdata, tx_tkeep, tx_tlast, tx_tdest};
+  endtask
+
+  // Host DMA engine: handshake at the edge
+  task automatic dma_edge();
+    logic [255:0] beat;
+    dma_pause_sampled = desc_pause;
+    pause_expected = '0;
+    if (!core_void && desc_valid === 1'b1 && desc_ready === 1'b1) begin
+      beat = desc_data;
+      model.descriptor(beat);
+      last_progress_cycle = cycle;
+      if (first_beat_cycle < 0)
+        first_beat_cycle = cycle;
+      if (beat[255:254] == 2'd0) begin
+        pause_expected[beat[83:80]] = 1'b1;
+        if (dma_pause_sampled[beat[83:80]] === 1'b1)
+          dma_beats_after_rise++;
+      end
+      if (dma_source == -1)
+        void'(dma_ordered.pop_front());
+      else if (dma_source >= 0)
+        void'(dma_queue_beats[dma_source].pop_front());
+      dma_source = -2;
+    end
+    if (dma_mode == 0)
+      dma_present(16'hFFFF, 1'b1);
+  endtask
+
+  // Host DMA engine: a sender that also uses the pause value of the current cycle
+  always @(posedge clk) begin
+    if (dma_mode == 1 && model != null && !finished) begin
+      #(period_ns * 0.2);
+      dma_present(desc_pause, 1'b0);
+    end
+  end
+
+  // Choose and offer the next descriptor beat
+  // A beat of queue q may go when desc_pause[q] was 0 in the cycle that ended at this edge, or
+  // (with the current value given) in the cycle that began at it.
+  task automatic dma_present(logic [15:0] pause_now, bit at_edge);
+    int choice;
+    int queue;
+    logic [255:0] beat;
+    bit allowed;
+    choice = -2;
+    if (core_void && (dma_source == -1 && dma_ordered.size() != 0 ||
+                      dma_source >= 0 && dma_queue_beats[dma_source].size() != 0)) begin
+      // Hold an offer that a void period keeps from its transfer
+      choice = dma_source;
+      beat = (dma_source == -1) ? dma_ordered[0] : dma_queue_beats[dma_source][0];
+    end else if (dma_ordered.size() != 0) begin
+      beat = dma_ordered[0];
+      queue = int'(beat[83:80]);
+      allowed = beat[255:254] != 2'd0 || dma_pause_sampled[queue] !== 1'b1 || pause_now[queue] !== 1'b1;
+      if (allowed && !random.chance(dma_idle_percent))
+        choice = -1;
+    end else if (!random.chance(dma_idle_percent)) begin
+      for (int step = 0; step < QUEUES; step++) begin
+        queue = (dma_round_robin + step) % QUEUES;
+        if (dma_queue_beats[queue].size() != 0 &&
+            (dma_pause_sampled[queue] !== 1'b1 || pause_now[queue] !== 1'b1)) begin
+          choice = queue;
+          beat = dma_queue_beats[queue][0];
+          dma_round_robin = (queue + 1) % QUEUES;
+          break;
+        end
+      end
+    end
+    dma_source = choice;
+    if (at_edge) begin
+      desc_valid <= choice != -2;
+      if (choice != -2)
+        desc_data <= beat;
+    end else begin
+      desc_valid = choice != -2;
+      if (choice != -2)
+        desc_data = beat;
+    end
+  endtask
+
+  // ATS cache
+  task automatic ats_edge();
+    ats_item_t item;
+    int pick;
+    int due_count;
+    int tag;
+    logic [63:0] key;
+    logic [63:0] answer;
+    if (core_void) begin
+      ats_items.delete();
+      ats_rsp_valid <= 1'b0;
+      ats_req_ready <= random.chance(ats_ready_percent);
+      return;
+    end
+    if (ats_req_valid === 1'b1 && ats_req_ready === 1'b1) begin
+      model.ats_request(ats_req_data);
+      last_progress_cycle = cycle;
+      key = page_key(int'(ats_req_data[81:78]), ats_req_data[51:0]);
+      item.arrival = cycle;
+      item.due = cycle + ats_latency + (ats_jitter > 0 ? random.below(ats_jitter + 1) : 0);
+      if (ats_slow.exists(key))
+        item.due += ats_slow[key];
+      item.tag = int'(ats_req_data[77:73]);
+      item.released = ats_gather == 0;
+      ats_items.push_back(item);
+    end
+
+    // Hold answers back until enough are due, then release them together
+    if (ats_gather > 0) begin
+      due_count = 0;
+      foreach (ats_items[i])
+        if (ats_items[i].due <= cycle)
+          due_count++;
+      if (due_count >= ats_gather || (ats_items.size() != 0 && ats_items[0].due + ats_gather_wait <= cycle))
+        foreach (ats_items[i])
+          if (ats_items[i].due <= cycle)
+            ats_items[i].released = 1'b1;
+    end
+
+    // Answer one request
+    pick = -1;
+    foreach (ats_items[i])
+      if (ats_items[i].due <= cycle && ats_items[i].released) begin
+        if (pick < 0 || ats_order == 2 || (ats_order == 1 && random.chance(40)))
+          pick = i;
+        if (ats_order == 0)
+          break;
+      end
+    if (pick >= 0) begin
+      tag = ats_items[pick].tag;
+      ats_items.delete(pick);
+      answer = model.ats_answer(tag, random.next());
+      ats_rsp_valid <= 1'b1;
+      ats_rsp_data <= answer;
+      if (answer[51]) begin
+        ats_fault_answer_cycle = cycle;
+        -> ats_fault_answered;
+      end
+    end else if (random.chance(ats_spurious_percent)) begin
+      // Answer with a tag that names no tracker entry
+      ats_rsp_valid <= 1'b1;
+      ats_rsp_data <= {12'd0, random.chance(50), 5'(random.range(TRACKER_DEPTH, 31)), 46'(random.next())};
+    end else begin
+      ats_rsp_valid <= 1'b0;
+      ats_rsp_data <= 64'(random.next());
+    end
+    ats_req_ready <= random.chance(ats_ready_percent);
+  endtask
+
+  // Host read engine
+  task automatic host_edge();
+    host_read_t item;
+    int pick;
+    int line;
+    int due_count;
+    int tag;
+    if (core_void) begin
+      host_reads.delete();
+      host_releasing = 1'b0;
+      if (host_garbage_in_reset && random.chance(50)) begin
+        cpl_valid <= 1'b1;
+        cpl_tag <= 8'(random.next());
+        cpl_line <= 3'(random.next());
+        cpl_data <= {8{random.next()}};
+      end else
+        cpl_valid <= 1'b0;
+      rd_req_ready <= random.chance(rd_ready_percent);
+      return;
+    end
+    if (rd_req_valid === 1'b1 && rd_req_ready === 1'b1) begin
+      void'(model.read_request(rd_req_data));
+      last_progress_cycle = cycle;
+      item.arrival = cycle;
+      item.due = cycle + host_latency + (host_jitter > 0 ? random.below(host_jitter + 1) : 0);
+      item.tag = int'(rd_req_data[81:74]);
+      item.address = rd_req_data[63:0];
+      item.lines = (int'(rd_req_data[5:0]) + int'(rd_req_data[73:64]) + 63) >> 6;
+      item.sent = 8'd0;
+      item.count = 0;
+      item.released = host_gather == 0;
+      host_reads.push_back(item);
+    end
+
+    // Hold lines back until enough reads are due, then release them together
+    if (host_gather > 0) begin
+      due_count = 0;
+      foreach (host_reads[i])
+        if (host_reads[i].due <= cycle)
+          due_count++;
+      if (due_count >= host_gather || (host_reads.size() != 0 && host_reads[0].due + host_gather_wait <= cycle))
+        foreach (host_reads[i])
+          if (host_reads[i].due <= cycle)
+            host_reads[i].released = 1'b1;
+    end
+
+    // Choose a line: in order, at random, or the reads in turn line by line
+    pick = -1;
+    foreach (host_reads[i])
+      if (host_reads[i].due <= cycle && host_reads[i].released) begin
+        if (pick < 0 || (host_order == 1 && random.chance(30)) || (host_order == 2 && host_reads[i].count < host_reads[pick].count))
+          pick = i;
+        if (host_order == 0)
+          break;
+      end
+    if (pick >= 0) begin
+      line = -1;
+      if (host_order == 1) begin
+        for (int attempt = 0; attempt < 16 && line < 0; attempt++) begin
+          line = random.below(host_reads[pick].lines);
+          if (host_reads[pick].sent[line])
+            line = -1;
+        end
+      end
+      if (line < 0)
+        for (int l = 0; l < 8; l++)
+          if (line < 0 && l < host_reads[pick].lines && !host_reads[pick].sent[l])
+            line = l;
+      tag = host_reads[pick].tag;
+      cpl_valid <= 1'b1;
+      cpl_tag <= 8'(tag);
+      cpl_line <= 3'(line);
+      cpl_data <= host_line({host_reads[pick].address[63:6], 6'd0} + 64'(64 * line));
+      model.completion(tag, line);
+      completion_lines++;
+      host_reads[pick].sent[line] = 1'b1;
+      host_reads[pick].count++;
+      if (host_reads[pick].count == host_reads[pick].lines)
+        host_reads.delete(pick);
+    end else if (cycle - core_void_end_cycle <= 2 && host_stray_after_reset > 0) begin
+      // Send a completion just after a reset, when no tag can be allocated yet
+      host_stray_after_reset--;
+      free_tag_completions++;
+      cpl_valid <= 1'b1;
+      cpl_tag <= 8'(random.next());
+      cpl_line <= 3'(random.next());
+      cpl_data <= {8{random.next()}};
+    end else if (random.chance(host_free_tag_percent) && model.free_tag(random.below(RING_ENTRIES)) >= 0) begin
+      send_free_tag();
+    end else begin
+      cpl_valid <= 1'b0;
+      cpl_data <= {8{random.next()}};
+    end
+    rd_req_ready <= random.chance(rd_ready_percent);
+  endtask
+
+  // Send a completion for a tag that is not allocated
+  task automatic send_free_tag();
+    int tag;
+    tag = -1;
+    for (int attempt = 0; attempt < 8 && tag < 0; attempt++)
+      tag = model.free_tag(random.below(RING_ENTRIES));
+    if (tag < 0) begin
+      cpl_valid <= 1'b0;
+      return;
+    end
+    free_tag_completions++;
+    cpl_valid <= 1'b1;
+    cpl_tag <= 8'(tag);
+    cpl_line <= 3'(random.next());
+    cpl_data <= {8{random.next()}};
+  endtask
+
+  // Transmit sink
+  task automatic sink_edge();
+    bit ready;
+    if (!core_void && tx_tvalid === 1'b1 && tx_tready === 1'b1) begin
+      model.tx_beat(tx_tdata, tx_tkeep, tx_tlast, int'(tx_tdest));
+      tx_beats++;
+      last_beat_cycle = cycle;
+      last_progress_cycle = cycle;
+      if (window_start < 0 && tx_beats == 1024)
+        window_start = cycle;
+    end
+    if (tx_low_cycles > 0 && tx_high_cycles > 0) begin
+      tx_burst_count++;
+      if (tx_burst_count >= (tx_burst_low ? tx_low_cycles : tx_high_cycles)) begin
+        tx_burst_low = !tx_burst_low;
+        tx_burst_count = 0;
+      end
+      ready = !tx_burst_low;
+    end else
+      ready = random.chance(tx_ready_percent);
+    tx_tready <= ready && !tx_force_low;
+  endtask
+
+  // Count the lines and beats of the measured window
+  task automatic measure_edge();
+    if (cpl_valid === 1'b1 && !core_void)
+      last_progress_cycle = cycle;
+    if (window_start >= 0 && cycle >= window_start && cycle < window_start + 4096) begin
+      if (cpl_valid === 1'b1)
+        window_lines++;
+      if (tx_tvalid === 1'b1 && tx_tready === 1'b1)
+        window_beats++;
+    end
+  endtask
+
+  // Event-domain neighbour: the management complex
+  always @(posedge ev_clk) begin
+    if (model != null && !finished) begin
+      ev_cycle = ev_cycle + 1;
+      track_event_reset();
+      check_event_outputs();
+      mgmt_edge();
+    end
+  end
+
+  task automatic track_event_reset();
+    if (ev_rst_n !== 1'b1) begin
+      ev_high_edges = 0;
+      ev_low_edges++;
+      if (!ev_void) begin
+        if (trace)
+          $display("trace: cycle %0d event reset", cycle);
+        ev_void = 1'b1;
+        ev_ready_seen_low = 1'b0;
+        ev_resets++;
+        // The core may still act on a resume taken at a void edge, so stop checking the pauses
+        for (int q = 0; q < QUEUES; q++)
+          paused_known[q] = 1'b0;
+        evt_held = 1'b0;
+        // Keep the resumes not yet offered, and the offered one only when asked to
+        if (mgmt_presenting && !mgmt_keep_over_reset) begin
+          void'(mgmt_resumes.pop_front());
+          mgmt_presenting = 1'b0;
+          evt_in_valid <= 1'b0;
+        end
+      end
+      if (evt_in_ready !== 1'b1)
+        ev_ready_seen_low = 1'b1;
+    end else begin
+      ev_low_edges = 0;
+      ev_high_edges++;
+      if (ev_void) begin
+        if (evt_in_ready !== 1'b1)
+          ev_ready_seen_low = 1'b1;
+        else if (ev_ready_seen_low) begin
+          ev_void = 1'b0;
+          ev_void_end_cycle = ev_cycle;
+          ev_relaxed_end = $realtime + 400.0;
+        end
+      end
+      if (ev_high_edges == 5 && ev_void && !core_void && $realtime > core_grace_end)
+        model.fail("evt_in_ready not high by the fourth edge after ev_rst_n rose");
+    end
+  endtask
+
+  task automatic check_event_outputs();
+    if (ev_low_edges >= 5 && (evt_out_valid !== 1'b0 || evt_in_ready !== 1'b0))
+      model.fail("event outputs not cleared by the fourth edge of ev_rst_n low");
+    if (ev_void)
+      return;
+    if ($isunknown(evt_out_valid) || $isunknown(evt_in_ready))
+      model.fail("unknown event output out of reset");
+    if (evt_held && (evt_out_valid !== 1'b1 || evt_out_data !== evt_held_data) && !core_void && $realtime > core_grace_end)
+      model.fail("event withdrawn or changed before its transfer");
+    evt_held = evt_out_valid === 1'b1 && evt_out_ready !== 1'b1;
+    evt_held_data = evt_out_data;
+  endtask
+
+  task automatic mgmt_edge();
+    resume_t item;
+    int queue;
+    logic [51:0] page;
+    bit relaxed;
+    if (ev_void) begin
+      evt_out_ready <= random.chance(evt_out_ready_percent);
+      return;
+    end
+
+    // Take an event
+    if (evt_out_valid === 1'b1 && evt_out_ready === 1'b1) begin
+      queue = int'(evt_out_data[55:52]);
+      page = evt_out_data[51:0];
+      if (trace)
+        $display("trace: cycle %0d event queue %0d page %h", cycle, queue, page);
+      if (core_void || $realtime < core_grace_end && !model.fault_history.exists(page_key(queue, page))) begin
+        // Drop an event from before a core reset, whose queue is no longer paused
+        mgmt_events_ignored++;
+      end else begin
+        relaxed = $realtime < ev_relaxed_end || $realtime < core_grace_end;
+        model.page_event(evt_out_data, relaxed);
+        mgmt_events++;
+        event_count[queue]++;
+        last_progress_cycle = cycle;
+        if (!relaxed)
+          paused_known[queue] = 1'b1;
+        flow_snapshot(queue);
+        item.due = ev_cycle + mgmt_delay;
+        item.queue = queue;
+        item.page = page;
+        item.serve = 1'b1;
+        if (mgmt_unserved_percent > 0 && !mgmt_unserved_seen.exists(page_key(queue, page)) &&
+            random.chance(mgmt_unserved_percent)) begin
+          mgmt_unserved_seen[page_key(queue, page)] = 1'b1;
+          item.serve = 1'b0;
+        end
+        mgmt_resumes.push_back(item);
+        if (random.chance(mgmt_duplicate_percent)) begin
+          item.due = item.due + 3;
+          mgmt_resumes.push_back(item);
+        end
+      end
+    end
+
+    // Finish a resume transfer
+    if (mgmt_presenting && evt_in_valid === 1'b1 && evt_in_ready === 1'b1) begin
+      queue = int'(evt_in_data[3:0]);
+      mgmt_presenting = 1'b0;
+      if (trace)
+        $display("trace: cycle %0d resume queue %0d", cycle, queue);
+      mgmt_resumes_sent++;
+      if (first_resume_cycle < 0)
+        first_resume_cycle = ev_cycle;
+      paused_known[queue] = 1'b0;
+      flow_verify(queue);
+      void'(mgmt_resumes.pop_front());
+      -> mgmt_resumed;
+    end
+
+    // Drop resumes for queues that a core reset emptied
+    if (core_void && !mgmt_presenting)
+      mgmt_resumes.delete();
+
+    // Offer the next resume, serving its page first
+    if (!mgmt_presenting && mgmt_resumes.size() != 0 && mgmt_resumes[0].due <= ev_cycle) begin
+      if (mgmt_resumes[0].serve)
+        model.serve(mgmt_resumes[0].queue, mgmt_resumes[0].page);
+      mgmt_presenting = 1'b1;
+      evt_in_valid <= 1'b1;
+      evt_in_data <= {12'(random.next()) & 12'h000, 4'(mgmt_resumes[0].queue)};
+      -> mgmt_presented;
+    end else if (!mgmt_presenting) begin
+      evt_in_valid <= 1'b0;
+      evt_in_data <= 16'(random.next());
+    end
+    evt_out_ready <= random.chance(evt_out_ready_percent);
+  endtask
+
+  // Record what other queues had to send when a queue paused
+  function automatic void flow_snapshot(int queue);
+    flow_start_cycle[queue] = cycle;
+    for (int other = 0; other < QUEUES; other++) begin
+      flow_done_snapshot[queue][other] = model.queues[other].packets_done;
+      flow_pending_snapshot[queue][other] = model.queues[other].packets_closed - model.queues[other].packets_done;
+    end
+  endfunction
+
+  // Check that every other queue with packets waiting sent one while the queue was paused
+  function automatic void flow_verify(int queue);
+    if (!flow_check || cycle - flow_start_cycle[queue] < flow_min_cycles)
+      return;
+    flow_checks++;
+    for (int other = 0; other < QUEUES; other++)
+      if (other != queue && flow_pending_snapshot[queue][other] > 0 && !model.queues[other].faulted &&
+          model.queues[other].packets_done == flow_done_snapshot[queue][other])
+        model.fail($sformatf("queue %0d sent no packet during the %0d cycles that queue %0d was paused",
+                             other, cycle - flow_start_cycle[queue], queue));
+  endfunction
+
+  // Track the test's own time
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit dma_empty();
+    if (dma_ordered.size() != 0 || dma_source != -2)
+      return 0;
+    for (int q = 0; q < QUEUES; q++)
+      if (dma_queue_beats[q].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int dma_backlog();
+    int count;
+    count = dma_ordered.size();
+    for (int q = 0; q < QUEUES; q++)
+      count += dma_queue_beats[q].size();
+    return count;
+  endfunction
+
+  function automatic bit all_idle();
+    return dma_empty() && model.idle() && host_reads.size() == 0 && ats_items.size() == 0 &&
+           mgmt_resumes.size() == 0 && !mgmt_presenting && !core_void && !ev_void;
+  endfunction
+
+  // Wait until every packet is out and every neighbour is idle
+  task automatic wait_idle(string phase, int limit);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 24) begin
+      @(posedge clk);
+      waited++;
+      quiet = all_idle() ? quiet + 1 : 0;
+      if (waited > limit) begin
+        stop_failed($sformatf("%s did not finish in %0d cycles", phase, limit));
+        return;
+      end
+    end
+    if (tx_tvalid === 1'b1 || rd_req_valid === 1'b1 || ats_req_valid === 1'b1)
+      model.fail($sformatf("%s: output valid with nothing left to send", phase));
+    $display("%s: done at cycle %0d (%0d beats, %0d packets, %0d reads so far)", phase, cycle, model.beats,
+             model.packets, model.reads);
+  endtask
+
+  // Wait for the void periods to end after a reset
+  task automatic wait_out_of_reset();
+    int waited;
+    waited = 0;
+    while (core_void || ev_void) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 400) begin
+        stop_failed("ready did not come back after a reset");
+        return;
+      end
+    end
+  endtask
+
+  // Apply resets between edges
+  task automatic reset_pulse(bit core, bit event_domain, real length_ns, real offset_ns);
+    @(posedge clk);
+    #(offset_ns);
+    if (core)
+      rst_n = 1'b0;
+    if (event_domain)
+      ev_rst_n = 1'b0;
+    #(length_ns);
+    if (core)
+      rst_n = 1'b1;
+    if (event_domain)
+      ev_rst_n = 1'b1;
+  endtask
+
+  // Build descriptor beats
+  function automatic logic [255:0] entry_beat(int queue, logic [63:0] iova, int length, bit last);
+    logic [255:0] beat;
+    beat = '0;
+    if (descriptor_filler)
+      beat[253:85] = {3{random.next()}};
+    beat[255:254] = 2'd0;
+    beat[63:0] = iova;
+    beat[79:64] = 16'(length);
+    beat[83:80] = 4'(queue);
+    beat[84] = last;
+    return beat;
+  endfunction
+
+  function automatic logic [255:0] register_beat(logic [7:0] address, logic [31:0] data);
+    logic [255:0] beat;
+    beat = '0;
+    if (descriptor_filler) begin
+      beat = {4{random.next()}};
+      beat[63:8] = '0;
+    end
+    beat[255:254] = 2'd1;
+    beat[7:0] = address;
+    beat[95:64] = data;
+    return beat;
+  endfunction
+
+  task automatic push_entry(int queue, logic [63:0] iova, int length, bit last);
+    if (dma_strict)
+      dma_ordered.push_back(entry_beat(queue, iova, length, last));
+    else
+      dma_queue_beats[queue].push_back(entry_beat(queue, iova, length, last));
+  endtask
+
+  task automatic push_register(logic [7:0] address, logic [31:0] data);
+    dma_ordered.push_back(register_beat(address, data));
+  endtask
+
+  // Write the requester ID and every queue's PASID
+  task automatic write_registers();
+    push_register(8'h00, 32'(16'hB000 + random.below(4096)));
+    for (int q = 0; q < QUEUES; q++)
+      push_register(8'h10 + 8'(q), {11'd0, 1'b1, 20'(20'h30000 + 20'(q * 4099) + 20'(random.below(64)))});
+  endtask
+
+  // Give each queue its own IOVA region
+  task automatic set_iova_regions();
+    for (int q = 0; q < QUEUES; q++)
+      iova_next[q] = {q[0], 7'd0, 4'(q), 4'd0, 36'(random.next()) & 36'hF_FFF0_0000, 12'd0};
+  endtask
+
+  // Take the next IOVA of a queue at an alignment and offset
+  function automatic logic [63:0] take_iova(int queue, int length, int alignment, int offset);
+    logic [63:0] iova;
+    iova = (iova_next[queue] + 64'(alignment - 1)) & ~(64'(alignment) - 64'd1);
+    iova = iova + 64'(offset);
+    iova_next[queue] = iova + 64'(length);
+    return iova;
+  endfunction
+
+  // Skip a queue's IOVA to a later page
+  task automatic skip_pages(int queue, int pages);
+    iova_next[queue] = ((iova_next[queue] >> 12) + 64'(pages)) << 12;
+  endtask
+
+  // Push a packet of entries with random lengths and alignments
+  task automatic push_random_packet(int queue, int entries, int min_length, int max_length, int alignment_mode);
+    int length;
+    int offset;
+    logic [63:0] iova;
+    for (int e = 0; e < entries; e++) begin
+      length = random.range(min_length, max_length);
+      case (alignment_mode)
+        0: offset = random.below(4096);
+        1: offset = 64 * random.below(64);
+        default: offset = 0;
+      endcase
+      if (random.chance(10))
+        skip_pages(queue, random.range(1, 40));
+      iova = take_iova(queue, length, 4096, offset);
+      if (random.chance(60))
+        iova = take_iova(queue, length, 1, 0) - 64'(length);
+      push_entry(queue, iova, length == 65536 ? 0 : length, e == entries - 1);
+    end
+  endtask
+
+  // Report the rate of lines and beats since a mark
+  task automatic rate_mark();
+    rate_start_cycle = cycle;
+    rate_start_beats = tx_beats;
+    rate_start_lines = completion_lines;
+  endtask
+
+  task automatic rate_report(string label);
+    longint cycles;
+    cycles = cycle - rate_start_cycle;
+    if (cycles <= 0)
+      cycles = 1;
+    $display("RATE %s: payload %0.1f%% of cycles, completions %0.1f%% of cycles over %0d cycles", label,
+             100.0 * real'(tx_beats - rate_start_beats) / real'(cycles),
+             100.0 * real'(completion_lines - rate_start_lines) / real'(cycles), cycles);
+  endtask
+
+  // Start a run: reset both domains and write the registers
+  task automatic start_run();
+    rst_n = 1'b0;
+    ev_rst_n = 1'b0;
+    #40.0;
+    #0.217 ev_rst_n = 1'b1;
+    #0.391 rst_n = 1'b1;
+    wait_out_of_reset();
+    $display("out of reset at cycle %0d", cycle);
+    write_registers();
+  endtask
+
+  // End a run with the final checks
+  task automatic finish_run();
+    wait_idle("final drain", 60000);
+    if (model.min_line_latency < 7 && model.min_line_latency < 1000000)
+      model.fail($sformatf("a line left the block %0d cycles after its completion, less than the 6-cycle read and input register allow",
+                           model.min_line_latency));
+    if (model.errors != 0 || finished) begin
+      stop_failed($sformatf("%0d errors", model.errors));
+      return;
+    end
+    $display("summary: %0d cycles, %0d beats, %0d packets, %0d bytes, %0d reads, %0d translations, %0d faults, %0d events, %0d replays",
+             cycle, model.beats, model.packets, model.payload_bytes, model.reads, model.ats_requests, model.ats_faults,
+             model.events, model.replays);
+    $display("summary: %0d resumes, %0d events ignored after core resets, %0d free-tag completions, %0d beats after desc_pause rose, %0d flow checks",
+             mgmt_resumes_sent, mgmt_events_ignored, free_tag_completions, dma_beats_after_rise, flow_checks);
+    $display("summary: %0d core resets, %0d event resets, shortest completion-to-payload latency %0d cycles",
+             core_resets, ev_resets, model.min_line_latency);
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Sustained workload: 256-byte-aligned entries, lengths in multiples of 256 bytes
+  task automatic test_workload();
+    int packet_entries;
+    int length;
+    logic [63:0] iova;
+    ats_latency = 48;
+    host_latency = 380;
+    host_order = 0;
+    max_cycles = 20000;
+    start_run();
+    while (window_start < 0 || cycle < window_start + 4096) begin
+      for (int q = 0; q < QUEUES; q++)
+        if (dma_queue_beats[q].size() < 4) begin
+          if (random.chance(30)) begin
+            length = random.chance(50) ? 256 : 512;
+            iova = take_iova(q, length, length, 0);
+            push_entry(q, iova, length, 1'b1);
+          end else begin
+            packet_entries = random.range(1, 4);
+            for (int e = 0; e < packet_entries; e++) begin
+              length = 256 * random.range(1, 8);
+              iova = take_iova(q, length, 256, 0);
+              push_entry(q, iova, length, e == packet_entries - 1);
+            end
+          end
+        end
+      @(posedge clk);
+      if (cycle > 15000) begin
+        stop_failed("the workload never reached its measuring window");
+        return;
+      end
+    end
+    $display("FIGURE completion_line_pct %0.2f", 100.0 * real'(window_lines) / 4096.0);
+    $display("FIGURE payload_line_pct %0.2f", 100.0 * real'(window_beats) / 4096.0);
+    finish_run();
+  endtask
+
+  // Random alignments, lengths and handshakes
+  task automatic test_random();
+    int length;
+    ats_latency = 2;
+    ats_jitter = 40;
+    ats_order = 1;
+    ats_ready_percent = 75;
+    ats_spurious_percent = 5;
+    host_latency = 1;
+    host_jitter = 60;
+    host_order = 1;
+    rd_ready_percent = 70;
+    tx_ready_percent = 70;
+    dma_mode = 1;
+    dma_idle_percent = 20;
+    host_free_tag_percent = 5;
+    descriptor_filler = 1'b1;
+    max_cycles = 60000;
+    start_run();
+    rate_mark();
+    for (int p = 0; p < 360; p++) begin
+      if (p == 180) begin
+        // Change the requester ID between entries
+        push_register(8'h00, 32'(16'h4000 + random.below(4096)));
+        push_register(8'h05, 32'hFFFF_FFFF);
+      end
+      if (p == 40 && seed == 1)
+        push_entry(3, take_iova(3, 65536, 4096, 0), 0, 1'b1);
+      else
+        push_random_packet(random.below(QUEUES), random.range(1, 4), 1, random.chance(85) ? 700 : 4000, 0);
+      while (dma_backlog() > 48)
+        @(posedge clk);
+    end
+    wait_idle("random traffic", 40000);
+    rate_report("random alignments and lengths");
+    finish_run();
+  endtask
+
+  // Sixteen interleaved queues, a sender at the limit of the pause rule, and tx_tready toggling
+  task automatic test_queues();
+    ats_latency = 20;
+    ats_jitter = 10;
+    host_latency = 40;
+    host_jitter = 20;
+    host_order = 2;
+    dma_mode = 1;
+    tx_low_cycles = 7;
+    tx_high_cycles = 13;
+    max_cycles = 40000;
+    start_run();
+    rate_mark();
+    for (int round = 0; round < 16; round++)
+      for (int q = 0; q < QUEUES; q++)
+        push_random_packet(q, random.range(1, 3), 32, 600, round % 3);
+    wait_idle("interleaved queues", 30000);
+    rate_report("16 queues, tx_tready in bursts");
+    tx_low_cycles = 0;
+    tx_ready_percent = 50;
+    rate_mark();
+    for (int round = 0; round < 8; round++)
+      for (int q = 0; q < QUEUES; q++)
+        push_random_packet(q, random.range(1, 4), 1, 300, 0);
+    wait_idle("interleaved queues, tx_tready random", 30000);
+    rate_report("16 queues, tx_tready random");
+    if (dma_beats_after_rise == 0)
+      model.fail("no beat was sent in the cycle after desc_pause rose");
+    finish_run();
+  endtask
+
+  // Translation faults
+  task automatic test_faults();
+    logic [63:0] iova;
+    int faulted_queues[4];
+    max_cycles = 90000;
+    ats_latency = 24;
+    ats_jitter = 8;
+    host_latency = 60;
+    host_jitter = 20;
+    host_order = 1;
+    start_run();
+
+    // Fault mid-packet in four queues at once while the others flow
+    $display("phase: faults in four queues at once");
+    flow_check = 1'b1;
+    mgmt_delay = 1200;
+    faulted_queues = '{2, 6, 9, 13};
+    foreach (faulted_queues[i]) begin
+      skip_pages(faulted_queues[i], 1);
+      iova = take_iova(faulted_queues[i], 3000, 4096, 64 * i);
+      push_entry(faulted_queues[i], iova, 3000, 1'b0);
+      skip_pages(faulted_queues[i], 1);
+      iova = take_iova(faulted_queues[i], 2048, 4096, 512);
+      model.add_fault(faulted_queues[i], iova[63:12]);
+      push_entry(faulted_queues[i], iova, 2048, 1'b0);
+      iova = take_iova(faulted_queues[i], 1000, 1, 0);
+      push_entry(faulted_queues[i], iova, 1000, 1'b1);
+      push_random_packet(faulted_queues[i], 2, 100, 1500, 0);
+    end
+    rate_mark();
+    for (int round = 0; round < 14; round++)
+      for (int q = 0; q < QUEUES; q++)
+        if (q != 2 && q != 6 && q != 9 && q != 13)
+          push_random_packet(q, random.range(1, 3), 64, 1200, 1);
+    wait_idle("four queues paused", 40000);
+    rate_report("other queues while four were paused");
+    flow_check = 1'b0;
+
+    // Two faults in one queue, the younger page answered first
+    $display("phase: two faults in one queue, the younger answered first");
+    mgmt_delay = 20;
+    skip_pages(5, 2);
+    iova = take_iova(5, 4096, 4096, 0);
+    push_entry(5, iova, 4096, 1'b0);
+    model.add_fault(5, iova[63:12]);
+    ats_slow[page_key(5, iova[63:12])] = 150;
+    iova = take_iova(5, 4096, 4096, 0);
+    push_entry(5, iova, 4096, 1'b1);
+    model.add_fault(5, iova[63:12]);
+    for (int q = 8; q < 12; q++)
+      push_random_packet(q, 2, 64, 1000, 0);
+    wait_idle("two faults in one queue", 10000);
+    if (event_count[5] != 2)
+      model.fail($sformatf("queue 5 sent %0d events for its two faulted pages, expected 2", event_count[5]));
+
+    // Fault while another page of the queue waits for its answer and reads are held off
+    $display("phase: fault with another page outstanding and rd_req_ready low");
+    skip_pages(7, 3);
+    iova = take_iova(7, 2048, 4096, 2048);
+    ats_slow[page_key(7, iova[63:12])] = 300;
+    push_entry(7, iova, 2048, 1'b0);
+    iova = take_iova(7, 3000, 4096, 0);
+    model.add_fault(7, iova[63:12]);
+    push_entry(7, iova, 3000, 1'b0);
+    iova = take_iova(7, 5000, 4096, 100);
+    push_entry(7, iova, 5000, 1'b1);
+    wait_cycles(30);
+    rd_ready_percent = 0;
+    for (int q = 8; q < 16; q++)
+      push_random_packet(q, 2, 200, 2000, 0);
+    wait_cycles(400);
+    rd_ready_percent = 100;
+    wait_idle("fault with another page outstanding", 10000);
+
+    // Replay of fragments on an entry's later pages, and a fault that repeats once
+    $display("phase: replay across later pages and a repeated fault");
+    mgmt_unserved_percent = 100;
+    skip_pages(11, 1);
+    iova = take_iova(11, 14000, 4096, 300);
+    model.add_fault(11, iova[63:12] + 52'd2);
+    push_entry(11, iova, 14000, 1'b1);
+    push_random_packet(12, 3, 100, 3000, 0);
+    wait_idle("replay across pages", 10000);
+    if (event_count[11] != 2)
+      model.fail($sformatf("queue 11 sent %0d events for a page that faulted twice, expected 2", event_count[11]));
+    mgmt_unserved_percent = 0;
+
+    // Faults at a packet's first and last fragments, on a page shared by many small entries
+    $display("phase: faults at packet edges and on a shared page, with duplicate resumes");
+    mgmt_duplicate_percent = 50;
+    skip_pages(1, 1);
+    iova = take_iova(1, 200, 4096, 0);
+    model.add_fault(1, iova[63:12]);
+    push_entry(1, iova, 200, 1'b0);
+    push_random_packet(1, 2, 100, 900, 0);
+    skip_pages(4, 1);
+    push_random_packet(4, 2, 100, 900, 0);
+    iova = take_iova(4, 400, 4096, 64);
+    model.add_fault(4, iova[63:12]);
+    push_entry(4, iova, 400, 1'b1);
+    skip_pages(10, 1);
+    iova = take_iova(10, 64, 4096, 0);
+    model.add_fault(10, iova[63:12]);
+    for (int e = 0; e < 30; e++)
+      push_entry(10, iova + 64'(128 * e), 64 + e, e % 10 == 9);
+    for (int q = 12; q < 16; q++)
+      push_random_packet(q, 2, 64, 1000, 0);
+    wait_idle("faults at packet edges", 10000);
+    mgmt_duplicate_percent = 0;
+
+    // Random faults in random traffic
+    $display("phase: random faults");
+    ats_order = 1;
+    rd_ready_percent = 80;
+    tx_ready_percent = 80;
+    mgmt_delay = 40;
+    for (int p = 0; p < 120; p++) begin
+      int queue;
+      queue = random.below(QUEUES);
+      skip_pages(queue, 1);
+      if (random.chance(25))
+        model.add_fault(queue, iova_next[queue][63:12] + 52'(random.below(2)));
+      push_random_packet(queue, random.range(1, 3), 1, 2500, 0);
+      while (dma_backlog() > 32)
+        @(posedge clk);
+    end
+    wait_idle("random faults", 20000);
+    finish_run();
+  endtask
+
+  // One queue paused far longer than the ring takes to fill, while 15 queues run at full rate
+  task automatic test_pause();
+    logic [63:0] iova;
+    int done_before[QUEUES];
+    longint pause_start;
+    max_cycles = 40000;
+    ats_latency = 30;
+    host_latency = 120;
+    mgmt_delay = 4500;
+    start_run();
+
+    // Give queue 3 a long packet whose second page faults late, so that it holds most shared ring entries
+    skip_pages(3, 1);
+    for (int e = 0; e < 100; e++) begin
+      iova = take_iova(3, 512, 512, 0);
+      if (e == 8) begin
+        model.add_fault(3, iova[63:12]);
+        ats_slow[page_key(3, iova[63:12])] = 250;
+      end
+      push_entry(3, iova, 512, e == 99);
+    end
+    for (int p = 0; p < 6; p++)
+      push_random_packet(3, 1, 256, 2048, 2);
+    while (event_count[3] == 0 && cycle < 3000)
+      @(posedge clk);
+    if (event_count[3] == 0)
+      model.fail("queue 3 did not pause");
+    foreach (done_before[q])
+      done_before[q] = model.queues[q].packets_done;
+    pause_start = cycle;
+    rate_mark();
+
+    // Keep the other queues busy during the pause, one of them with a packet larger than the ring share
+    for (int round = 0; round < 20; round++) begin
+      for (int q = 0; q < QUEUES; q++)
+        if (q != 3) begin
+          if (round == 2 && q == 8)
+            for (int e = 0; e < 120; e++)
+              push_entry(8, take_iova(8, 256, 256, 0), 256, e == 119);
+          else
+            push_random_packet(q, random.range(1, 3), 256, 2048, 2);
+        end
+      while (dma_backlog() > 60)
+        @(posedge clk);
+    end
+    while (paused_known[3] && cycle < 30000)
+      @(posedge clk);
+    rate_report("15 queues while queue 3 was paused");
+    for (int q = 0; q < QUEUES; q++)
+      if (q != 3 && model.queues[q].packets_done - done_before[q] < 2)
+        model.fail($sformatf("queue %0d sent only %0d packets while queue 3 was paused", q,
+                             model.queues[q].packets_done - done_before[q]));
+    if (cycle - pause_start < 3000)
+      model.fail("queue 3 was not paused long enough to fill the ring");
+    wait_idle("pause", 20000);
+    finish_run();
+  endtask
+
+  // Order: oldest page answered last, a packet split by many others, packets larger than the ring
+  task automatic test_order();
+    logic [63:0] iova;
+    max_cycles = 60000;
+    ats_latency = 10;
+    host_latency = 60;
+    host_order = 1;
+    start_run();
+
+    // Answer the oldest page last
+    $display("phase: oldest page answered last");
+    ats_gather = 6;
+    ats_gather_wait = 200;
+    ats_order = 2;
+    for (int q = 0; q < 6; q++) begin
+      skip_pages(q, 1);
+      push_entry(q, take_iova(q, 9000, 4096, 64 * q), 9000, 1'b1);
+      push_random_packet(q, 2, 64, 600, 0);
+    end
+    wait_idle("oldest page answered last", 10000);
+    ats_gather = 0;
+    ats_order = 0;
+
+    // Split one packet's entries by many packets of other queues
+    $display("phase: a packet split by 70 others");
+    dma_strict = 1'b1;
+    push_entry(0, take_iova(0, 300, 4096, 17), 300, 1'b0);
+    for (int p = 0; p < 70; p++)
+      push_entry(1 + p % 15, take_iova(1 + p % 15, 200, 64, 0), 200, 1'b1);
+    push_entry(0, take_iova(0, 700, 1, 0), 700, 1'b1);
+    wait_idle("packet split by others", 10000);
+
+    // Two queues alternate 256-byte entries into 60-fragment packets, then one 114-fragment packet
+    $display("phase: two 60-fragment packets and one 114-fragment packet");
+    ats_latency = 40;
+    host_latency = 300;
+    for (int e = 0; e < 60; e++) begin
+      push_entry(0, take_iova(0, 256, 256, 0), 256, e == 59);
+      push_entry(1, take_iova(1, 256, 256, 0), 256, e == 59);
+    end
+    wait_idle("two 60-fragment packets", 10000);
+    for (int e = 0; e < 114; e++)
+      push_entry(4, take_iova(4, 256, 256, 0), 256, e == 113);
+    wait_idle("114-fragment packet", 10000);
+    dma_strict = 1'b0;
+    for (int q = 0; q < 3; q++)
+      for (int e = 0; e < 60; e++)
+        push_entry(q, take_iova(q, 256, 256, 0), 256, e == 59);
+    wait_idle("three 60-fragment packets", 10000);
+    finish_run();
+  endtask
+
+  // Payload buffer banks: interleaved lines, 64-byte entries after a stall, and the minimum latency
+  task automatic test_banks();
+    logic [63:0] iova;
+    int length;
+    max_cycles = 40000;
+    ats_latency = 6;
+    host_latency = 30;
+    start_run();
+
+    // Return 32 reads interleaved by line
+    $display("phase: 32 reads returned interleaved by line");
+    host_gather = 32;
+    host_gather_wait = 300;
+    host_order = 2;
+    rate_mark();
+    for (int round = 0; round < 6; round++)
+      for (int q = 0; q < 8; q++)
+        for (int e = 0; e < 4; e++)
+          push_entry(q, take_iova(q, 512, 512, 0), 512, e == 3);
+    wait_idle("interleaved lines", 10000);
+    rate_report("32 reads interleaved by line");
+    host_gather = 0;
+    host_order = 0;
+
+    // Send 64-byte entries after tx_tready has been low, with the completions at full rate
+    $display("phase: 64-byte entries after a stall");
+    host_latency = 10;
+    for (int round = 0; round < 4; round++) begin
+      tx_force_low = 1'b1;
+      for (int e = 0; e < 400; e++) begin
+        int queue;
+        queue = e % 4;
+        if (round % 2 == 0)
+          length = 64;
+        else
+          length = (e % 3 == 0) ? 64 : ((e % 3 == 1) ? 256 : 512);
+        push_entry(queue, take_iova(queue, length, length, 0), length, 1'b1);
+      end
+      wait_cycles(150);
+      tx_force_low = 1'b0;
+      rate_mark();
+      wait_idle("64-byte entries", 10000);
+      rate_report("64-byte entries after a stall");
+    end
+
+    // Measure the shortest latency from a completion line to its beat, one fragment at a time
+    $display("phase: latency of single fragments");
+    model.min_line_latency = 1000000;
+    for (int e = 0; e < 12; e++) begin
+      push_entry(e % QUEUES, take_iova(e % QUEUES, 256, 256, 0), 256, 1'b1);
+      wait_idle("single fragment", 2000);
+    end
+    $display("shortest completion-to-payload latency: %0d cycles", model.min_line_latency);
+    if (model.min_line_latency > 22)
+      model.fail($sformatf("an idle block took %0d cycles from a completion line to its beat, more than the 22-cycle pipeline allowance",
+                           model.min_line_latency));
+    finish_run();
+  endtask
+
+  // Resets in mid-traffic, between edges, at the minimum length, alone and together
+  task automatic test_resets();
+    int waited;
+    longint void_end;
+    max_cycles = 60000;
+    ats_latency = 150;
+    ats_jitter = 50;
+    host_latency = 100;
+    host_jitter = 50;
+    host_order = 1;
+    host_garbage_in_reset = 1'b1;
+    host_stray_after_reset = 0;
+    tx_ready_percent = 80;
+    start_run();
+
+    for (int round = 0; round < 4; round++) begin
+      // Load traffic, with a paused queue and translations outstanding
+      $display("phase: core reset in mid-traffic, round %0d", round);
+      mgmt_delay = 400;
+      skip_pages(5, 1);
+      model.add_fault(5, iova_next[5][63:12]);
+      push_random_packet(5, 2, 500, 3000, 0);
+      for (int p = 0; p < 40; p++)
+        push_random_packet(random.below(QUEUES), random.range(1, 3), 1, 2000, 0);
+      wait_cycles(300 + 50 * round);
+
+      // Assert rst_n between edges while handshakes are pending
+      waited = 0;
+      while (waited < 2000 && !(desc_valid && desc_ready && (rd_req_valid && rd_req_ready || tx_tvalid && tx_tready))) begin
+        @(posedge clk);
+        waited++;
+      end
+      $display("core reset with %0d translations and %0d tags outstanding, desc %0d rd %0d%0d tx %0d%0d",
+               model.outstanding_translations(), model.outstanding_tags(), desc_valid && desc_ready,
+               rd_req_valid, rd_req_ready, tx_tvalid, tx_tready);
+      host_stray_after_reset = 3;
+      fork
+        reset_pulse(1'b1, 1'b0, round % 2 == 0 ? 32.0 : 75.0, period_ns * (0.15 + 0.2 * round));
+      join_none
+      wait (core_void == 1'b1);
+
+      // Offer the first beat during the void period, a register write in odd rounds
+      if (round % 2 == 1)
+        push_register(8'h00, 32'h0000_1234);
+      push_entry(2, take_iova(2, 700, 4096, 40), 700, 1'b1);
+      first_beat_cycle = -1;
+      wait (core_void == 1'b0);
+      void_end = core_void_end_cycle;
+      wait_cycles(2);
+      if (first_beat_cycle != void_end)
+        model.fail($sformatf("first beat after the core reset taken at cycle %0d, the void period ended at %0d",
+                             first_beat_cycle, void_end));
+      write_registers();
+      for (int p = 0; p < 10; p++)
+        push_random_packet(random.below(QUEUES), random.range(1, 3), 1, 2000, 0);
+      wait_idle("after core reset", 20000);
+    end
+
+    // Event reset alone with queues paused, an event offered and a resume offered
+    for (int round = 0; round < 3; round++) begin
+      longint beats_before;
+      $display("phase: event reset in mid-traffic, round %0d", round);
+      host_order = 0;
+      mgmt_delay = 30;
+      evt_out_ready_percent = 0;
+      mgmt_keep_over_reset = round != 0;
+      skip_pages(9, 1);
+      model.add_fault(9, iova_next[9][63:12]);
+      push_random_packet(9, 1, 1000, 2000, 0);
+      skip_pages(10, 1);
+      model.add_fault(10, iova_next[10][63:12]);
+      push_random_packet(10, 1, 1000, 2000, 0);
+      for (int p = 0; p < 30; p++)
+        push_random_packet(random.range(11, 15), random.range(1, 3), 1, 2000, 0);
+      wait (evt_out_valid === 1'b1);
+      wait_cycles(300);
+      @(posedge ev_clk);
+      #0.1;
+      evt_out_ready_percent = 100;
+      if (round == 2) begin
+        // Reset while a resume is offered
+        @(mgmt_presented);
+        #0.6;
+      end else begin
+        // Reset after ready rises under an offered event, before the edge that would transfer it
+        @(posedge ev_clk);
+        #0.7;
+      end
+      first_resume_cycle = -1;
+      beats_before = tx_beats;
+      ev_rst_n = 1'b0;
+      #(round == 1 ? 32.0 : 32.5);
+      ev_rst_n = 1'b1;
+      if (tx_beats == beats_before)
+        model.fail("no payload beat during the event reset, although other queues had packets to send");
+      evt_out_ready_percent = 100;
+      wait (ev_void == 1'b0);
+      if (round == 2) begin
+        repeat (4) @(posedge ev_clk);
+        if (first_resume_cycle != ev_void_end_cycle)
+          model.fail($sformatf("resume offered over the event reset taken at event cycle %0d, the void ended at %0d",
+                               first_resume_cycle, ev_void_end_cycle));
+      end
+      wait_idle("after event reset", 20000);
+      mgmt_keep_over_reset = 1'b0;
+    end
+
+    // Both resets together at the minimum length, in mid-traffic
+    $display("phase: both resets together");
+    for (int p = 0; p < 30; p++)
+      push_random_packet(random.below(QUEUES), random.range(1, 3), 1, 2000, 0);
+    skip_pages(6, 1);
+    model.add_fault(6, iova_next[6][63:12]);
+    push_random_packet(6, 1, 1000, 2000, 0);
+    wait_cycles(250);
+    reset_pulse(1'b1, 1'b1, 32.0, period_ns * 0.6);
+    wait_out_of_reset();
+    write_registers();
+    for (int p = 0; p < 20; p++)
+      push_random_packet(random.below(QUEUES), random.range(1, 3), 1, 2000, 0);
+    wait_idle("after both resets", 20000);
+    finish_run();
+  endtask
+
+  // Completions for tags that are not allocated
+  task automatic test_tags();
+    max_cycles = 40000;
+    ats_latency = 8;
+    ats_jitter = 8;
+    host_latency = 20;
+    host_jitter = 60;
+    host_order = 1;
+    host_free_tag_percent = 60;
+    host_garbage_in_reset = 1'b1;
+    tx_ready_percent = 60;
+    start_run();
+    for (int round = 0; round < 3; round++) begin
+      $display("phase: free-tag completions, round %0d", round);
+      for (int p = 0; p < 80; p++) begin
+        push_random_packet(random.below(QUEUES), random.range(1, 3), 1, 1500, 0);
+        while (dma_backlog() > 40)
+          @(posedge clk);
+      end
+      wait_cycles(200);
+      if (round < 2) begin
+        // A core reset in mid-traffic, then completions before any read
+        host_stray_after_reset = 3;
+        reset_pulse(1'b1, 1'b0, 32.0, period_ns * 0.5);
+        wait_out_of_reset();
+        write_registers();
+      end
+    end
+    wait_idle("free-tag completions", 20000);
+    if (free_tag_completions < 50)
+      model.fail($sformatf("only %0d completions for free tags were sent", free_tag_completions));
+    finish_run();
+  endtask
+
+  // Sweep the reset instant across the transfers between the clocks
+  task automatic test_cdc_resets();
+    logic [63:0] iova;
+    int queue;
+    int kind;
+    max_cycles = 90000;
+    ats_latency = 3;
+    host_latency = 4;
+    mgmt_delay = 1;
+    start_run();
+
+    // Reset at each cycle after a fault answer, while its event crosses to the event clock
+    for (int step = 0; step < 84; step++) begin
+      queue = step % QUEUES;
+      kind = step / 28;
+      skip_pages(queue, 1);
+      iova = take_iova(queue, 300, 4096, 64);
+      model.add_fault(queue, iova[63:12]);
+      push_entry(queue, iova, 300, 1'b1);
+      @(ats_fault_answered);
+      wait_cycles(step % 28);
+      reset_pulse(kind != 1, kind != 0, 32.0, period_ns * (0.1 + 0.03 * (step % 7)));
+      wait_out_of_reset();
+      if (kind != 1) begin
+        write_registers();
+        skip_pages(queue, 1);
+        push_entry(queue, take_iova(queue, 200, 64, 0), 200, 1'b1);
+      end
+      wait_idle($sformatf("reset %0d after an event", step), 4000);
+    end
+
+    // Reset at each cycle after a resume, while it crosses to the core clock
+    mgmt_delay = 2;
+    for (int step = 0; step < 48; step++) begin
+      queue = step % QUEUES;
+      kind = step / 16;
+      skip_pages(queue, 1);
+      iova = take_iova(queue, 300, 4096, 64);
+      model.add_fault(queue, iova[63:12]);
+      push_entry(queue, iova, 300, 1'b1);
+      @(mgmt_resumed);
+      @(posedge clk);
+      wait_cycles(step % 16);
+      reset_pulse(kind != 1, kind != 0, 32.0, period_ns * (0.1 + 0.05 * (step % 5)));
+      wait_out_of_reset();
+      if (kind != 1) begin
+        write_registers();
+        skip_pages(queue, 1);
+        push_entry(queue, take_iova(queue, 200, 64, 0), 200, 1'b1);
+      end
+      wait_idle($sformatf("reset %0d after a resume", step), 4000);
+    end
+    finish_run();
+  endtask
+
+  // Registers: holding space, reserved beats, other addresses, values around entries
+  task automatic test_registers();
+    logic [255:0] beat;
+    max_cycles = 30000;
+    ats_latency = 10;
+    host_latency = 30;
+    descriptor_filler = 1'b1;
+    dma_mode = 1;
+    start_run();
+
+    // Send register writes and reserved beats among entries that keep every queue paused
+    $display("phase: register writes while every queue holds entries");
+    for (int round = 0; round < 6; round++) begin
+      for (int q = 0; q < QUEUES; q++)
+        push_random_packet(q, 2, 1500, 3000, 0);
+      for (int w = 0; w < 24; w++) begin
+        case (random.below(5))
+          0: push_register(8'h00, 32'(random.next()));
+          1: push_register(8'(random.range(1, 15)), 32'(random.next()));
+          2: push_register(8'(random.range(32, 255)), 32'(random.next()));
+          default: begin
+            beat = {4{random.next()}};
+            beat[255] = 1'b1;
+            dma_ordered.push_back(beat);
+          end
+        endcase
+      end
+      wait_idle("register writes among entries", 10000);
+    end
+
+    // Change each queue's PASID while it is idle, and the requester ID between entries
+    $display("phase: PASID and requester ID changes");
+    dma_strict = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      for (int q = 0; q < QUEUES; q++)
+        push_register(8'h10 + 8'(q), {11'd0, random.chance(70) ? 1'b1 : 1'b0, 20'(random.next())});
+      for (int q = 0; q < QUEUES; q++) begin
+        push_random_packet(q, 1, 1, 1200, 0);
+        push_register(8'h00, 32'(random.next()));
+      end
+      wait_idle("PASID changes", 10000);
+    end
+    dma_strict = 1'b0;
+    finish_run();
+  endtask
+
+  // Run the chosen test
+  initial begin
+    model = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random = new(seed);
+    trace = $test$plusargs("trace");
+    for (int q = 0; q < QUEUES; q++) begin
+      paused_known[q] = 1'b0;
+      event_count[q] = 0;
+      flow_start_cycle[q] = 0;
+    end
+    set_iova_regions();
+    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "queues": test_queues();
+      "faults": test_faults();
+      "pause": test_pause();
+      "order": test_order();
+      "banks": test_banks();
+      "resets": test_resets();
+      "tags": test_tags();
+      "cdc_resets": test_cdc_resets();
+      "registers": test_registers();
+      default: stop_failed($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
