@@ -1,0 +1,43 @@
+# txg placement and scan
+
+source flow/txg/setup.tcl
+load_stage 4_pdn
+set layout [flow_setting LAYOUT_DIR build/layout]
+
+# Swap flip-flops for scan flip-flops and connect their supplies
+source flow/txg/scan_swap.tcl
+global_connect
+
+# Place once to find where the flip-flops sit
+set density 0.60
+global_placement -density $density
+
+# Stitch the chains by location
+source flow/txg/scan_stitch.tcl
+
+# Place again with the chains, driven by timing
+global_placement -density $density -timing_driven
+estimate_parasitics -placement
+
+# Buffer the ports and repair slew, capacitance and fanout
+# This also builds the buffer tree of scan_en.
+buffer_ports
+repair_design
+detailed_placement
+optimize_mirroring
+
+# Repair setup at the slow corner before the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Report the placed timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $layout/5_place_endpoints.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $layout/5_place_paths.rpt
+report_design_area
+
+save_stage 5_place
