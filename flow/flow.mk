@@ -1,0 +1,83 @@
+# Layout flow: floorplan, macros, pins, power grid, placement and scan
+
+LAYOUT_DIR ?= build/layout
+PLATFORM_DIR ?= build/platform
+NETLIST ?= build/synth/txg.v
+FLOW_SDC ?= constraints/txg_func.sdc
+RTL_FILES ?= rtl/*.v
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) \
+	FLOW_SDC=$(FLOW_SDC) RTL_FILES='$(RTL_FILES)'
+
+# Inputs of each stage
+LAYOUT_COMMON = flow/flow.mk flow/lib.tcl flow/txg/setup.tcl $(PLATFORM_DIR)/files.tcl $(FLOW_SDC)
+FLOORPLAN_INPUTS = $(LAYOUT_COMMON) flow/txg/floorplan.tcl $(NETLIST)
+MACROS_INPUTS = $(LAYOUT_COMMON) flow/txg/macros.tcl $(LAYOUT_DIR)/1_floorplan.odb
+PINS_INPUTS = $(LAYOUT_COMMON) flow/txg/pins.tcl $(wildcard flow/txg/pins_*.txt) $(LAYOUT_DIR)/2_macros.odb
+PDN_INPUTS = $(LAYOUT_COMMON) flow/txg/pdn.tcl $(LAYOUT_DIR)/3_pins.odb
+PLACE_INPUTS = $(LAYOUT_COMMON) flow/txg/place.tcl flow/txg/scan_swap.tcl flow/txg/scan_stitch.tcl \
+	$(wildcard $(RTL_FILES)) $(LAYOUT_DIR)/4_pdn.odb
+
+.PHONY: layout layout-floorplan layout-macros layout-pins layout-pdn layout-place \
+	layout-check layout-check-fails layout-picture layout-force
+
+layout: layout-place
+layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+layout-macros: $(LAYOUT_DIR)/2_macros.odb
+layout-pins: $(LAYOUT_DIR)/3_pins.odb
+layout-pdn: $(LAYOUT_DIR)/4_pdn.odb
+layout-place: $(LAYOUT_DIR)/5_place.odb
+
+# Hash a stage's inputs and the command into its stamp
+# The stamp is rewritten only when the hash changes, so a stage is redone when the
+# content of its inputs changes, not their dates.
+define layout_stamp
+$(LAYOUT_DIR)/$(1).inputs: $(2) layout-force
+	@mkdir -p $$(@D)
+	@{ echo '$$(PNR) $$(LAYOUT_ENV)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: inputs of $(1) changed"; fi
+endef
+
+$(eval $(call layout_stamp,1_floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call layout_stamp,2_macros,$(MACROS_INPUTS)))
+$(eval $(call layout_stamp,3_pins,$(PINS_INPUTS)))
+$(eval $(call layout_stamp,4_pdn,$(PDN_INPUTS)))
+$(eval $(call layout_stamp,5_place,$(PLACE_INPUTS)))
+
+layout-force:
+
+# Run each stage in the router and keep its log
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.inputs
+	$(LAYOUT_ENV) $(PNR) flow/txg/floorplan.tcl > $(LAYOUT_DIR)/1_floorplan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/1_floorplan.log; exit 1; }
+	@grep '^layout:' $(LAYOUT_DIR)/1_floorplan.log
+
+$(LAYOUT_DIR)/2_macros.odb: $(LAYOUT_DIR)/2_macros.inputs
+	$(LAYOUT_ENV) $(PNR) flow/txg/macros.tcl > $(LAYOUT_DIR)/2_macros.log 2>&1 || { tail -20 $(LAYOUT_DIR)/2_macros.log; exit 1; }
+	@grep '^layout:' $(LAYOUT_DIR)/2_macros.log
+
+$(LAYOUT_DIR)/3_pins.odb: $(LAYOUT_DIR)/3_pins.inputs
+	$(LAYOUT_ENV) $(PNR) flow/txg/pins.tcl > $(LAYOUT_DIR)/3_pins.log 2>&1 || { tail -20 $(LAYOUT_DIR)/3_pins.log; exit 1; }
+	@grep '^layout:' $(LAYOUT_DIR)/3_pins.log
+
+$(LAYOUT_DIR)/4_pdn.odb: $(LAYOUT_DIR)/4_pdn.inputs
+	$(LAYOUT_ENV) $(PNR) flow/txg/pdn.tcl > $(LAYOUT_DIR)/4_pdn.log 2>&1 || { tail -20 $(LAYOUT_DIR)/4_pdn.log; exit 1; }
+	@grep '^layout:' $(LAYOUT_DIR)/4_pdn.log
+
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.inputs
+	$(LAYOUT_ENV) $(PNR) flow/txg/place.tcl > $(LAYOUT_DIR)/5_place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/5_place.log; exit 1; }
+	@grep '^layout:\|^worst slack\|^tns' $(LAYOUT_DIR)/5_place.log
+
+# Hold the placed design to the floorplan and scan targets
+layout-check: $(LAYOUT_DIR)/5_place.odb
+	$(LAYOUT_ENV) CHECK_STAGE=5_place $(PNR) checks/floorplan_check.tcl
+
+# Draw the placed design
+layout-picture: $(LAYOUT_DIR)/5_place.odb
+	@mkdir -p doc/figures
+	$(LAYOUT_ENV) PICTURE_STAGE=5_place PICTURE=doc/figures/placed.png $(LAYOUT_VIEW) flow/txg/picture.tcl
+
+# See the check fail on pin files that put slice 0's completion bytes over slice 1
+layout-check-fails: $(LAYOUT_DIR)/5_place.odb
+	@if $(LAYOUT_ENV) CHECK_STAGE=5_place PIN_DIR=tests/cases/floorplan_check_pins \
+		$(PNR) checks/floorplan_check.tcl | grep '^FAIL\|^floorplan check'; then \
+		echo "layout: the floorplan check failed on the bad pin files, as it must"; \
+	else echo "layout: the floorplan check passed the bad pin files"; exit 1; fi
