@@ -1,0 +1,54 @@
+# Transmit gather translator build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+# Tools, platform, layout stages and models
+include tools/tools.mk
+include flow/platform.mk
+include flow/flow.mk
+include model/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/txg.toml
+SIGNOFF_OUT := build/signoff
+MUTANTS ?= mutants
+
+.PHONY: help ci bench function early signoff signoff-function power-sources check-fails
+
+help:
+	@echo "make ci         what CI runs: function checks, layout through placement, equivalence, early sign-off, floorplan check"
+	@echo "make bench      the testbench runs on the RTL"
+	@echo "make synth      synthesis into build/synth"
+	@echo "make layout     floorplan, macros, pins, power grid, placement and scan into build/layout"
+	@echo "make equiv      equivalence of the last netlist with the RTL"
+	@echo "make early      early sign-off of the placed layout"
+	@echo "make model      the Murphi models (outside CI)"
+	@echo "make signoff    the whole sign-off run"
+
+# Function checks of the sign-off command
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench$(if $(MUTANTS),$(comma)$(MUTANTS)) --out $(SIGNOFF_OUT)/function
+
+comma := ,
+
+# Testbench in both simulators
+bench:
+	bash checks/sim_bench.sh
+
+# Early sign-off of the placed design
+early: $(LAYOUT_DIR)/5_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_place.def --out $(SIGNOFF_OUT)/early
+
+# Supply sources for the static IR check
+# The grid script writes the strap ends; the committed copy is what sign-off reads.
+power-sources: $(LAYOUT_DIR)/4_pdn.odb
+	@cmp -s $(LAYOUT_DIR)/power_sources.toml signoff/txg.sources.toml || { cp $(LAYOUT_DIR)/power_sources.toml signoff/txg.sources.toml; echo "power sources: signoff/txg.sources.toml updated, commit it"; }
+
+# Continuous integration
+ci:
+	bash checks/ci.sh
+
+# Whole sign-off
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/txg

@@ -1,0 +1,75 @@
+# Transmit gather translator: sign-off configuration
+include = ["signoff/txg.limits.toml", "signoff/txg.sources.toml"]
+design = "design.json"
+
+[files]
+synth = "build/synth/txg.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# M7 stack
+# The setup script writes the technology LEF and the extraction rules without M8, M9, V7 and V8.
+[platform]
+lef = ["build/platform/lef/asap7_tech_1x_201209.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
+gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
+       "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds",
+       "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds"]
+
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/platform/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/platform/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/platform/rcx_patterns.rules"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txg_shift.sdc"]
+
+# Macros with the project's own models
+# The shipped register file models have other ports than the LEF, so each macro has a model
+# written from its LEF pins.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in and the sixteen chains stitched by the layout flow"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ev_rst_n"]
+modes = ["func"]
+reason = "each reset enters only through the two-flop reset synchronizer of its own domain"
