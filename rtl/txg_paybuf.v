@@ -47,9 +47,6 @@ module txg_paybuf (
     // tag state
     reg  [3:0]   tag_count [0:127];
     reg  [127:0] tag_parity;
-    wire [6:0]   cpl_index;
-    wire [3:0]   cpl_count;
-    wire         cpl_live;
     reg          tag_free_q;
     reg  [7:0]   tag_free_tag_q;
     wire [63:0]  tag_word0;
@@ -59,11 +56,13 @@ module txg_paybuf (
     // tag lookup stage
     reg          lookup_valid;
     reg  [2:0]   lookup_slot;
-    reg          lookup_parity;
+    reg  [7:0]   lookup_tag;
     reg  [2:0]   lookup_line;
+    wire [6:0]   lookup_index;
+    wire [3:0]   lookup_count;
+    wire         lookup_live;
     wire [7:0]   lookup_chunk;
     wire [1:0]   lookup_group;
-    wire         lookup_in_range;
 
     // write queue
     reg  [7:0]   slot_busy;
@@ -118,10 +117,10 @@ module txg_paybuf (
         cpl_line_q <= cpl_line;
     end
 
-    // Check that the tag is live
-    assign cpl_index = cpl_tag_q[6:0];
-    assign cpl_count = tag_count[cpl_index];
-    assign cpl_live = cpl_valid_q && (cpl_count != 4'd0) && (tag_parity[cpl_index] == cpl_tag_q[7]);
+    // Check that the tag is live and the line is inside its read
+    assign lookup_index = lookup_tag[6:0];
+    assign lookup_count = tag_count[lookup_index];
+    assign lookup_live = lookup_valid && (lookup_count != 4'd0) && (tag_parity[lookup_index] == lookup_tag[7]) && ({1'b0, lookup_line} < tag_word[19:16]);
 
     // Count the lines still expected per ring index
     // Only one parity of a ring index is live at a time, because a ring entry is reallocated only after all its lines were read.
@@ -131,8 +130,8 @@ module txg_paybuf (
                 tag_count[index] <= 4'd0;
             end else if (tag_write && (tag_write_tag[6:0] == index[6:0])) begin
                 tag_count[index] <= tag_write_lines;
-            end else if (cpl_live && (cpl_index == index[6:0])) begin
-                tag_count[index] <= cpl_count - 4'd1;
+            end else if (lookup_live && (lookup_index == index[6:0])) begin
+                tag_count[index] <= lookup_count - 4'd1;
             end
         end
     end
@@ -148,12 +147,12 @@ module txg_paybuf (
         if (!rst_sync_n) begin
             tag_free_q <= 1'b0;
         end else begin
-            tag_free_q <= cpl_live && (cpl_count == 4'd1);
+            tag_free_q <= lookup_live && (lookup_count == 4'd1);
         end
     end
 
     always @(posedge clk) begin
-        tag_free_tag_q <= cpl_tag_q;
+        tag_free_tag_q <= lookup_tag;
     end
 
     assign tag_free = tag_free_q;
@@ -166,7 +165,7 @@ module txg_paybuf (
         .write_address (tag_write_tag[6:0]),
         .write_data    ({44'd0, tag_write_lines, tag_write_chunk1, tag_write_chunk0}),
         .read_enable   (cpl_valid_q),
-        .read_address  (cpl_index),
+        .read_address  (cpl_tag_q[6:0]),
         .read_data     (tag_word0)
     );
 
@@ -176,7 +175,7 @@ module txg_paybuf (
         .write_address (tag_write_tag[6:0]),
         .write_data    ({44'd0, tag_write_lines, tag_write_chunk1, tag_write_chunk0}),
         .read_enable   (cpl_valid_q),
-        .read_address  (cpl_index),
+        .read_address  (cpl_tag_q[6:0]),
         .read_data     (tag_word1)
     );
 
@@ -193,11 +192,11 @@ module txg_paybuf (
         end
     end
 
-    // Fill the slot lanes even for a dropped line, which leaves its slot free
+    // Fill a slot with every line, and free it again if the lookup drops the line
     assign fill[6:0] = {7{cpl_valid_q}} & cpl_pick[6:0];
     assign park_accept = park_write && park_ready;
     assign fill[7] = (cpl_valid_q && cpl_pick[7]) || park_accept;
-    assign entering = ({8{cpl_live}} & cpl_pick) | {park_accept, 7'd0};
+    assign entering = ({8{cpl_valid_q}} & cpl_pick) | {park_accept, 7'd0};
 
     // Count the busy slots
     always @(*) begin
@@ -215,21 +214,20 @@ module txg_paybuf (
         if (!rst_sync_n) begin
             lookup_valid <= 1'b0;
         end else begin
-            lookup_valid <= cpl_live;
+            lookup_valid <= cpl_valid_q;
         end
     end
 
     always @(posedge clk) begin
         lookup_slot <= {cpl_pick[7] | cpl_pick[6] | cpl_pick[5] | cpl_pick[4], cpl_pick[7] | cpl_pick[6] | cpl_pick[3] | cpl_pick[2], cpl_pick[7] | cpl_pick[5] | cpl_pick[3] | cpl_pick[1]};
-        lookup_parity <= cpl_tag_q[7];
+        lookup_tag <= cpl_tag_q;
         lookup_line <= cpl_line_q;
     end
 
     // Compute the line address
-    assign tag_word = lookup_parity ? tag_word1 : tag_word0;
+    assign tag_word = lookup_tag[7] ? tag_word1 : tag_word0;
     assign lookup_chunk = lookup_line[2] ? tag_word[15:8] : tag_word[7:0];
     assign lookup_group = lookup_line[1:0] + lookup_chunk[1:0];
-    assign lookup_in_range = {1'b0, lookup_line} < tag_word[19:16];
     assign park_group = park_address[1:0] + park_address[3:2];
 
     // Track the slots
@@ -245,8 +243,8 @@ module txg_paybuf (
                 slot_busy[index] <= 1'b0;
                 slot_queued[index] <= 1'b0;
             end else if (lookup_valid && (lookup_slot == index[2:0])) begin
-                slot_busy[index] <= lookup_in_range;
-                slot_queued[index] <= lookup_in_range;
+                slot_busy[index] <= lookup_live;
+                slot_queued[index] <= lookup_live;
             end
         end
     end
@@ -393,7 +391,7 @@ module txg_paybuf (
 
     // Check the queue and the tag words
     always @(posedge clk) begin
-        if (rst_sync_n && cpl_live) begin
+        if (rst_sync_n && cpl_valid_q) begin
             assert (cpl_pick != 8'd0);
         end
         if (rst_sync_n && tag_write) begin
