@@ -1,0 +1,231 @@
+Protocol models
+===============
+
+The order and replay rules of the block are checked in two explicit-state
+Murphi models before the RTL of the tracker, issuer, order tracking and stitcher
+is written. The message model follows the messages between the units and their
+neighbours. The tracker model follows the translation tracker cycle by cycle.
+Both are at the smallest sizes at which requests collide. The rules that they
+check are those of the design specification, sections "Pools and reserves",
+"Issue in order within a queue", "Translation tracker" and "Faults and order",
+and of the interface specification, section "Page-request events and resumes".
+
+Running the models
+------------------
+
+You run the models with ``make model``, which is not part of CI. Each model
+is turned into a C verifier, compiled with ``-O2 -mcx16`` and run on 8 threads
+(``MODEL_THREADS``). Logs and verifiers go to ``build/model/``. The run fails
+when a model finds an error or can't be built.
+
+``make model-cases`` runs each model with one of its rules broken, from the
+edits in ``tests/cases/model/``, and fails unless every such run gives a
+counterexample. ``make model-alternatives`` runs the message model with the
+other resume rule described under Decisions.
+
+Idle fields are undefined (an empty pool slot, a freed CAM entry, a tag that is
+not live, a fragment not yet split or already sent), so that equal states
+compare equal. A read of an undefined field is an error in the verifier.
+
+Message model
+-------------
+
+``model/messages.m`` has two queues and two pages. Queue 0 sends one packet of
+one scatter-gather entry that crosses from page 0 into page 1, as two fragments.
+Queue 1 sends two packets of one fragment each, both on page 0. The first of
+them needs two chunks. Every step of a unit is one rule, and the two neighbours
+that answer in any order (the ATS cache and the host) are sets of outstanding
+requests that can be answered in any order.
+
+================== ======= ===================================================
+Pool               Size    Reserve
+================== ======= ===================================================
+Fragment ring      3       one per queue, one shared
+Chunks             5       two per queue with its reserved ring entry, one shared
+Entry records      3       one per queue, one shared
+CAM                2       none (the specification has none)
+Tags               6       ring index and allocation parity
+Parking lines      2       one per queue
+================== ======= ===================================================
+
+The environment has at most two ATS faults (on any request), one core reset and
+one event reset at any point. The management complex answers each event with
+one resume. It may be told at the start never to answer one queue's events
+(withheld), which stands for a page that is never served.
+
+The model reports an error when:
+
+* an ATS answer reaches an entry that is not waiting for it, or a completion
+  arrives for a tag that is not live (a message that the state does not expect)
+* a ring entry, chunk, entry record or tag is taken while another fragment holds
+  it, or a line is written into another fragment's chunk
+* a CAM entry's count differs from the number of fragments that refer to it, or
+  a fragment refers to an entry of another queue or page
+* a fragment's payload is not the translation of its own queue and page, taken
+  through the entry record and page offset on a replay
+* a queue's fragments reach the sink out of order, a packet starts inside
+  another of the same queue, or two queues' packets interleave where neither is
+  parked
+* no rule can fire before every queue that is not withheld has sent all of its
+  packets.
+
+The last check stands for deadlock and for progress. Every rule moves a pointer
+forward or spends a bounded budget (faults, resets), so the state graph has no
+cycle and a state where no rule can fire is the only way to miss the goal. With
+one queue withheld, the goal asks only that the other queue finishes, so an
+unpaused queue must make progress while the other stays paused for good. The same
+goal written as a Murphi liveness property was checked once, on the rule set of
+``make model-alternatives``, and passed in 308 s.
+
+What the message model leaves out:
+
+* host lines beyond two per fragment, the payload buffer's bank groups, write
+  queue and read yield, and beats on the output stream (the stitcher sends a
+  whole fragment in one step, and parking is checked by the interleaving rule,
+  not by its byte count)
+* the splitter's round robin and the descriptor input (``desc_pause``, holding
+  space, register writes); queues are split in any order
+* the cycle timing of the tracker, which the tracker model covers
+* a third fault, a second reset of either kind, and more than two queues.
+
+Tracker model
+-------------
+
+``model/tracker.m`` steps the tracker one clock cycle per rule. Each cycle chooses
+which queue's next fragment is looked up (or none), which queue's head fragment
+is issued (or none), which outstanding ATS request is answered and whether it
+faults, whether the ATS request port is ready, and whether a resume arrives for
+a paused queue whose walk has ended. Everything else follows from the registers.
+Queue 0 has two fragments on page 0 and one on page 1. Queue 1 has one on page
+0 and two on page 1. The CAM has three entries (``make model`` also runs it with
+two), and up to three answers may fault.
+
+The model holds these registers and tables:
+
+* the CAM entries with their state (free, waiting, valid, faulted), key (queue
+  and page) and count
+* the result table, written when a valid answer arrives and read in the cycle
+  after issue
+* the ATS request queue in allocation order, and the requests outstanding at
+  the ATS cache
+* per queue, the lookup and issue pointers, the pause flag and the walk pointer
+* per fragment, the CAM entry it refers to.
+
+It has only the stall and bypass that the specification states. The compare and
+allocate take one cycle, and a lookup sees the entry allocated in the cycle
+before. A miss with no free entry stalls the lookup. An entry is freed in the
+cycle in which its updated count is 0 and it is not waiting. The walk releases
+one fragment per queue and cycle.
+
+The model reports an error when an answer reaches an entry that is not waiting
+for it, when two live entries hold one page of one queue, when a count differs
+from the fragments that refer to the entry or falls below zero, when a fragment
+refers to a free entry or one of another page, when a walk leaves a reference
+behind, when a read is built from another page's translation, and when a state
+is reached from which some fragment can never be issued (a Murphi liveness
+property) or in which every rule leaves the state unchanged.
+
+What the tracker model leaves out:
+
+* the ring, chunks, tags and stitcher, which the message model covers
+* a resume that arrives during the walk, which the message model covers
+* the read port of the result memory shared with other reads, and the event
+  port.
+
+Results
+-------
+
+The runs below are those of ``make model`` and ``make model-cases`` on the
+shared 15-core machine, 8 threads each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - messages
+     - 13,248,053
+     - 129 s
+     - no error
+   * - tracker, CAM of 3
+     - 303,081
+     - 106 s
+     - no error, liveness proved
+   * - tracker, CAM of 2
+     - 28,377
+     - 6 s
+     - no error, liveness proved
+   * - messages, event after the walk
+     - 8,867,208
+     - 86 s
+     - no error
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken rule
+     - Counterexample
+     - Check that fails
+   * - resume ignored during the walk
+     - the queue stays paused for good
+     - deadlock
+   * - packet starts only when its last fragment is in the ring
+     - the oldest packet waits for a ring entry that only its own first
+       fragment can free
+     - deadlock
+   * - compare misses the entry allocated the cycle before
+     - back-to-back lookups on one page allocate two entries
+     - one live entry per page
+   * - free from the registered count
+     - a lookup hits an entry in the cycle it is freed
+     - held entry has the fragment's queue and page
+   * - walk ends before the pause cycle's lookup
+     - a reference of the pausing queue is never released
+     - walk leaves no reference behind
+
+Each counterexample is a testbench case: the case names the sequence, the
+failure and the observable check.
+
+Decisions
+---------
+
+The specification left these points open, and the models fix them:
+
+* Lookups come from a lookup pointer per queue into the ring, and any queue
+  may be chosen in a cycle. With one lookup queue in split order, a paused
+  queue's fragments that are split but not looked up would block every other
+  queue. A replay sets the queue's lookup pointer back to k when the walk ends.
+* The walk covers every fragment of the queue looked up up to and including the
+  cycle of the pause. Lookups of the queue stop from the next cycle until the
+  resume.
+* An entry is freed from its count after that cycle's hit and releases, so a
+  valid or faulted entry always has a count above 0, and a hit never races a
+  free.
+* The event is queued at the pause, and a resume that arrives during the walk
+  waits at the head of the resume queue until the walk ends. Queuing the event
+  when the walk ends and ignoring an early resume also holds, with fewer states.
+* A fragment takes its ring entry and chunks from one side: shared when the
+  shared ring has an entry and the shared chunks hold all that it needs, else
+  the queue's reserve (the ring entry with its two chunks).
+* The walk and the issuer need each looked-up fragment's CAM entry index, for
+  which the ring word has no field. The tracker keeps a 5-bit index per ring
+  entry.
+* The models treat an ATS answer for an entry that is not waiting, and a
+  completion for a tag that is not live, as errors. Neither occurs, because an
+  entry is freed only after its answer and the neighbours discard their
+  outstanding work at a core reset. The block still ignores both, as the
+  interface specification states.
+* A tag's allocation parity is never needed with issue in order: the model
+  checks at each issue that the tag is not live.
+
+Two further results bear on the RTL. At a pause every reference of the queue
+belongs to a fragment from k on, because issue is in order and releases its
+reference. The walk therefore ends with the count of every entry of the queue
+at 0, and a single-cycle clear of those counts would do the same (this is not
+modelled). A resume carries only the queue, and after an event reset the core
+queues again an event that the management complex may already hold. Two resumes
+can then come for one pause, and the second can end a later pause of the same
+queue early. That replay faults again and sends another event. The message
+model finds no loss or deadlock from this.
