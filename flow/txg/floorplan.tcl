@@ -27,7 +27,8 @@ foreach inst [$block getInsts] {
 puts [format "layout: %d cells of %.0f um2, macros %.0f um2" $cell_count $cell_area $macro_area]
 odb::dbDoubleProperty_create $block start_cell_area $cell_area
 
-# Size the core for the starting utilization as a 6:1 strip
+# Size the core for the starting utilization, and the die as a 6:1 strip
+# The die adds a margin of four rows on every side for pins and the supply's ends.
 set utilization 0.50
 set aspect 6.0
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
@@ -39,7 +40,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [to_um [$site getHeight]]
 set site_width [to_um [$site getWidth]]
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set margin [expr {4 * $row_height}]
+set height [expr {(sqrt(pow(2 * ($aspect - 1) * $margin, 2) + 4 * $aspect * $core_area) - 2 * ($aspect - 1) * $margin) / (2 * $aspect)}]
+set rows [expr {round($height / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
@@ -55,8 +58,6 @@ if {$core_width / 6.0 < $least_slice} {
   puts "layout: core widened so that every slice channel keeps 14 um of rows"
 }
 
-# Leave a margin of four rows between die and core for pins and supply ends
-set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "layout: core %.3f x %.3f um, die %.3f x %.3f um, aspect %.2f" \

@@ -20,8 +20,10 @@ global_placement -density $density -timing_driven
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout
-# This also builds the buffer tree of scan_en.
+# buffer_ports skips scan_en, which the functional constraints hold at 0, so it gets its
+# own buffer. repair_design then builds its tree.
 buffer_ports
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_en -buffer_name scan_en_port -net_name scan_en_port
 repair_design
 detailed_placement
 optimize_mirroring
