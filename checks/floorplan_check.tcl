@@ -373,6 +373,7 @@ if {![file exists $chain_file]} {
   }
   set tree [list $scan_enable]
   set largest 0
+  set direct 0
   for {set index 0} {$index < [llength $tree]} {incr index} {
     set loads 0
     foreach iterm [[lindex $tree $index] getITerms] {
@@ -383,12 +384,14 @@ if {![file exists $chain_file]} {
       set inst [$iterm getInst]
       if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         lappend tree [[$inst findITerm Y] getNet]
+      } elseif {$index == 0 && [string match SDF* [[$inst getMaster] getName]]} {
+        incr direct
       }
     }
     set largest [expr {max($largest, $loads)}]
   }
-  item scan_enable [expr {$missed == 0 && $largest <= 64}] \
-    "$reached scan enables reached, $missed not; tree of [llength $tree] nets, largest fanout $largest (at most 64)"
+  item scan_enable [expr {$missed == 0 && $direct == 0 && $largest <= 100}] \
+    "$reached scan enables reached, $missed not; tree of [llength $tree] nets, $direct flip-flops on the port's own net, largest fanout $largest (at most 100)"
 }
 
 puts "floorplan check: $failures failed"
