@@ -70,10 +70,11 @@ $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.inputs
 layout-check: $(LAYOUT_DIR)/5_place.odb
 	$(LAYOUT_ENV) CHECK_STAGE=5_place $(PNR) checks/floorplan_check.tcl
 
-# Draw the placed design
+# Draw the placed design, then halve the picture so that it stays small
 layout-picture: $(LAYOUT_DIR)/5_place.odb
 	@mkdir -p doc/figures
-	$(LAYOUT_ENV) PICTURE_STAGE=5_place PICTURE=doc/figures/placed.png $(LAYOUT_VIEW) flow/txg/picture.tcl
+	$(LAYOUT_ENV) PICTURE_STAGE=5_place PICTURE=$(LAYOUT_DIR)/5_place.png $(LAYOUT_VIEW) flow/txg/picture.tcl
+	$(PYTHON_EXE) flow/shrink_picture.py $(LAYOUT_DIR)/5_place.png doc/figures/placed.png
 
 # See the check fail on pin files that put slice 0's completion bytes over slice 1
 layout-check-fails: $(LAYOUT_DIR)/5_place.odb

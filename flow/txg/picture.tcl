@@ -16,6 +16,7 @@ foreach lef $platform_macro_lef {
 }
 read_def $layout/$stage.def
 
-# Draw the cells, macros and pins without the supply nets
-save_image -resolution 0.2 -display_option {Nets/* false} [flow_setting PICTURE doc/figures/placed.png]
+# Draw the cells and macros without the nets
+# At a quarter micron a pixel, the coarsest at which the renderer still draws standard cells.
+save_image -resolution 0.25 -display_option {Nets/* false} [flow_setting PICTURE doc/figures/placed.png]
 puts "layout: picture of $stage written"
