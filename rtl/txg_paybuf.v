@@ -45,7 +45,7 @@ module txg_paybuf (
     reg  [2:0]   cpl_line_q;
 
     // tag state
-    reg  [3:0]   tag_count [0:127];
+    reg  [511:0] tag_count;
     reg  [127:0] tag_parity;
     reg          tag_free_q;
     reg  [7:0]   tag_free_tag_q;
@@ -67,9 +67,9 @@ module txg_paybuf (
     // write queue
     reg  [7:0]   slot_busy;
     reg  [7:0]   slot_queued;
-    reg  [7:0]   slot_chunk [0:7];
-    reg  [3:0]   slot_group [0:7];
-    reg  [7:0]   slot_older [0:7];
+    reg  [63:0]  slot_chunk;
+    reg  [31:0]  slot_group;
+    reg  [63:0]  slot_older;
     reg  [7:0]   cpl_pick;
     wire [7:0]   fill;
     wire [7:0]   entering;
@@ -80,8 +80,8 @@ module txg_paybuf (
     // scheduler
     wire [1:0]   read_group_index;
     wire [3:0]   read_group;
-    reg  [7:0]   eligible [0:3];
-    reg  [7:0]   pick [0:3];
+    reg  [31:0]  eligible;
+    reg  [31:0]  pick;
     reg  [3:0]   write_group;
     reg  [31:0]  write_address;
     reg  [31:0]  write_slot;
@@ -90,7 +90,7 @@ module txg_paybuf (
     wire [31:0]  mem_address;
 
     // line valid bits, one bank per group indexed by chunk
-    reg  [255:0] line_valid [0:3];
+    reg  [1023:0] line_valid;
     reg  [3:0]   retire_group;
     reg  [31:0]  retire_chunk;
     wire [1:0]   check_group;
@@ -119,7 +119,7 @@ module txg_paybuf (
 
     // Check that the tag is live and the line is inside its read
     assign lookup_index = lookup_tag[6:0];
-    assign lookup_count = tag_count[lookup_index];
+    assign lookup_count = tag_count[4 * lookup_index +: 4];
     assign lookup_live = lookup_valid && (lookup_count != 4'd0) && (tag_parity[lookup_index] == lookup_tag[7]) && ({1'b0, lookup_line} < tag_word[19:16]);
 
     // Count the lines still expected per ring index
@@ -127,11 +127,11 @@ module txg_paybuf (
     always @(posedge clk) begin
         for (index = 0; index < 128; index = index + 1) begin
             if (!rst_sync_n) begin
-                tag_count[index] <= 4'd0;
+                tag_count[4 * index +: 4] <= 4'd0;
             end else if (tag_write && (tag_write_tag[6:0] == index[6:0])) begin
-                tag_count[index] <= tag_write_lines;
+                tag_count[4 * index +: 4] <= tag_write_lines;
             end else if (lookup_live && (lookup_index == index[6:0])) begin
-                tag_count[index] <= lookup_count - 4'd1;
+                tag_count[4 * index +: 4] <= lookup_count - 4'd1;
             end
         end
     end
@@ -252,11 +252,11 @@ module txg_paybuf (
     always @(posedge clk) begin
         for (index = 0; index < 8; index = index + 1) begin
             if (park_accept && (index == 7)) begin
-                slot_chunk[index] <= park_address[9:2];
-                slot_group[index] <= 4'd1 << park_group;
+                slot_chunk[8 * index +: 8] <= park_address[9:2];
+                slot_group[4 * index +: 4] <= 4'd1 << park_group;
             end else if (lookup_valid && (lookup_slot == index[2:0])) begin
-                slot_chunk[index] <= lookup_chunk;
-                slot_group[index] <= 4'd1 << lookup_group;
+                slot_chunk[8 * index +: 8] <= lookup_chunk;
+                slot_group[4 * index +: 4] <= 4'd1 << lookup_group;
             end
         end
     end
@@ -267,11 +267,11 @@ module txg_paybuf (
         for (index = 0; index < 8; index = index + 1) begin
             for (other = 0; other < 8; other = other + 1) begin
                 if (!rst_sync_n) begin
-                    slot_older[index][other] <= 1'b0;
+                    slot_older[8 * index + other] <= 1'b0;
                 end else if (entering[other] && (other != index)) begin
-                    slot_older[index][other] <= !entering[index] || (other == 7);
+                    slot_older[8 * index + other] <= !entering[index] || (other == 7);
                 end else if (entering[index]) begin
-                    slot_older[index][other] <= 1'b0;
+                    slot_older[8 * index + other] <= 1'b0;
                 end
             end
         end
@@ -285,28 +285,28 @@ module txg_paybuf (
     always @(*) begin
         for (index = 0; index < 4; index = index + 1) begin
             for (other = 0; other < 8; other = other + 1) begin
-                eligible[index][other] = slot_queued[other] && slot_group[other][index] && !read_group[index];
+                eligible[8 * index + other] = slot_queued[other] && slot_group[4 * other + index] && !read_group[index];
             end
         end
         for (index = 0; index < 32; index = index + 1) begin
-            pick[index / 8][index % 8] = eligible[index / 8][index % 8];
+            pick[index] = eligible[index];
             for (other = 0; other < 8; other = other + 1) begin
-                if (eligible[index / 8][other] && slot_older[other][index % 8]) begin
-                    pick[index / 8][index % 8] = 1'b0;
+                if (eligible[8 * (index / 8) + other] && slot_older[8 * other + index % 8]) begin
+                    pick[index] = 1'b0;
                 end
             end
         end
         write_address = 32'd0;
         for (index = 0; index < 4; index = index + 1) begin
-            write_group[index] = |eligible[index];
-            write_slot[8 * index +: 8] = pick[index];
+            write_group[index] = |eligible[8 * index +: 8];
+            write_slot[8 * index +: 8] = pick[8 * index +: 8];
             for (other = 0; other < 8; other = other + 1) begin
-                write_address[8 * index +: 8] = write_address[8 * index +: 8] | ({8{pick[index][other]}} & slot_chunk[other]);
+                write_address[8 * index +: 8] = write_address[8 * index +: 8] | ({8{pick[8 * index + other]}} & slot_chunk[8 * other +: 8]);
             end
         end
     end
 
-    assign retire = pick[0] | pick[1] | pick[2] | pick[3];
+    assign retire = pick[7:0] | pick[15:8] | pick[23:16] | pick[31:24];
     assign mem_enable = write_group | read_group;
     assign mem_address[7:0] = write_group[0] ? write_address[7:0] : read_address[9:2];
     assign mem_address[15:8] = write_group[1] ? write_address[15:8] : read_address[9:2];
@@ -330,17 +330,17 @@ module txg_paybuf (
     always @(posedge clk) begin
         for (index = 0; index < 1024; index = index + 1) begin
             if (!rst_sync_n) begin
-                line_valid[index / 256][index % 256] <= 1'b0;
+                line_valid[index] <= 1'b0;
             end else if (retire_group[index / 256] && (retire_chunk[8 * (index / 256) +: 8] == index[7:0])) begin
-                line_valid[index / 256][index % 256] <= 1'b1;
+                line_valid[index] <= 1'b1;
             end else if (read_group[index / 256] && (read_address[9:2] == index[7:0])) begin
-                line_valid[index / 256][index % 256] <= 1'b0;
+                line_valid[index] <= 1'b0;
             end
         end
     end
 
     assign check_group = check_address[1:0] + check_address[3:2];
-    assign check_valid = line_valid[check_group][check_address[9:2]];
+    assign check_valid = line_valid[{check_group, check_address[9:2]}];
 
     // Place the byte-lane slices
     generate
@@ -395,7 +395,7 @@ module txg_paybuf (
             assert (cpl_pick != 8'd0);
         end
         if (rst_sync_n && tag_write) begin
-            assert (tag_count[tag_write_tag[6:0]] == 4'd0);
+            assert (tag_count[4 * tag_write_tag[6:0] +: 4] == 4'd0);
         end
         if (rst_sync_n && lookup_valid) begin
             assert (tag_word[63:20] == 44'd0);

@@ -37,8 +37,8 @@ module txg_paybuf_slice (
     reg  [31:0]  edge_slot;
     reg  [3:0]   edge_read_group;
     reg  [3:0]   access_read_group;
-    reg  [127:0] write_data [0:3];
-    wire [127:0] macro_data [0:3];
+    reg  [511:0] write_data;
+    wire [511:0] macro_data;
     reg  [127:0] read_mux;
     reg  [127:0] read_data_q;
     wire         read_clk;
@@ -94,11 +94,9 @@ module txg_paybuf_slice (
 
     // Select each group's write data from its slot
     always @(*) begin
-        for (index = 0; index < 4; index = index + 1) begin
-            write_data[index] = 128'd0;
-        end
+        write_data = 512'd0;
         for (index = 0; index < 32; index = index + 1) begin
-            write_data[index / 8] = write_data[index / 8] | ({128{edge_slot[index]}} & lane[128 * (index % 8) +: 128]);
+            write_data[128 * (index / 8) +: 128] = write_data[128 * (index / 8) +: 128] | ({128{edge_slot[index]}} & lane[128 * (index % 8) +: 128]);
         end
     end
 
@@ -110,8 +108,8 @@ module txg_paybuf_slice (
                 .enable     (edge_enable[group]),
                 .write      (edge_write[group]),
                 .address    (edge_address[8 * group +: 8]),
-                .write_data (write_data[group]),
-                .read_data  (macro_data[group])
+                .write_data (write_data[128 * group +: 128]),
+                .read_data  (macro_data[128 * group +: 128])
             );
         end
     endgenerate
@@ -120,7 +118,7 @@ module txg_paybuf_slice (
     always @(*) begin
         read_mux = 128'd0;
         for (index = 0; index < 4; index = index + 1) begin
-            read_mux = read_mux | ({128{access_read_group[index]}} & macro_data[index]);
+            read_mux = read_mux | ({128{access_read_group[index]}} & macro_data[128 * index +: 128]);
         end
     end
 

@@ -64,7 +64,7 @@ module txg_stitcher (
     reg  [3:0]   pop_queue_q;
     reg  [3:0]   round_robin;
     reg  [15:0]  parked_q;
-    reg  [5:0]   park_count [0:15];
+    reg  [95:0]  park_count;
     wire [15:0]  ready_parked;
     wire [15:0]  candidates;
     wire [15:0]  candidates_above;
@@ -140,11 +140,16 @@ module txg_stitcher (
 
     // line side information, one entry per read stage
     reg  [4:0]   side_valid;
-    reg  [5:0]   side_rotate [0:4];
-    reg  [5:0]   side_packing [0:4];
-    reg  [6:0]   side_sum [0:4];
+    reg  [29:0]  side_rotate;
+    reg  [29:0]  side_packing;
+    reg  [34:0]  side_sum;
     reg  [4:0]   side_last;
-    reg  [3:0]   side_queue [0:4];
+    reg  [19:0]  side_queue;
+    wire [5:0]   line_rotate;
+    wire [5:0]   line_packing;
+    wire [6:0]   line_sum;
+    wire         line_last;
+    wire [3:0]   line_queue;
     wire         drained;
 
     // parking
@@ -304,7 +309,7 @@ module txg_stitcher (
             nxt_resume <= 1'b0;
         end else if (answer_ok) begin
             nxt_valid <= 1'b1;
-            nxt_resume <= outstanding_resume && (park_count[request_queue_q] != 6'd0);
+            nxt_resume <= outstanding_resume && (park_count[6 * request_queue_q +: 6] != 6'd0);
         end else if (take_park) begin
             nxt_resume <= 1'b0;
         end else if (take_nxt) begin
@@ -314,7 +319,7 @@ module txg_stitcher (
 
     always @(posedge clk) begin
         if (answer_ok) begin
-            nxt_park_count <= park_count[request_queue_q];
+            nxt_park_count <= park_count[6 * request_queue_q +: 6];
             nxt_queue <= request_queue_q;
             nxt_index <= info_index;
             nxt_chunk0 <= info_word[29:22];
@@ -463,19 +468,18 @@ module txg_stitcher (
     end
 
     always @(posedge clk) begin
-        side_rotate[0] <= packing - cand_offset;
-        side_packing[0] <= packing;
-        side_sum[0] <= issue_sum;
-        side_last[0] <= cand_last_packet;
-        side_queue[0] <= cand_queue;
-        for (index = 1; index < 5; index = index + 1) begin
-            side_rotate[index] <= side_rotate[index - 1];
-            side_packing[index] <= side_packing[index - 1];
-            side_sum[index] <= side_sum[index - 1];
-            side_last[index] <= side_last[index - 1];
-            side_queue[index] <= side_queue[index - 1];
-        end
+        side_rotate <= {side_rotate[23:0], packing - cand_offset};
+        side_packing <= {side_packing[23:0], packing};
+        side_sum <= {side_sum[27:0], issue_sum};
+        side_last <= {side_last[3:0], cand_last_packet};
+        side_queue <= {side_queue[15:0], cand_queue};
     end
+
+    assign line_rotate = side_rotate[29:24];
+    assign line_packing = side_packing[29:24];
+    assign line_sum = side_sum[34:28];
+    assign line_last = side_last[4];
+    assign line_queue = side_queue[19:16];
 
     assign drained = (side_valid == 5'd0) && !tail_pending && !cand_valid && !nxt_valid;
 
@@ -505,10 +509,10 @@ module txg_stitcher (
         for (index = 0; index < 16; index = index + 1) begin
             if (!rst_sync_n) begin
                 parked_q[index] <= 1'b0;
-                park_count[index] <= 6'd0;
+                park_count[6 * index +: 6] <= 6'd0;
             end else if (park_done && (open_queue == index[3:0])) begin
                 parked_q[index] <= 1'b1;
-                park_count[index] <= packing;
+                park_count[6 * index +: 6] <= packing;
             end else if (answer_ok && outstanding_resume && (request_queue_q == index[3:0])) begin
                 parked_q[index] <= 1'b0;
             end
@@ -518,22 +522,22 @@ module txg_stitcher (
     assign parked = parked_q;
 
     // Rotate the line onto its place in the beat
-    assign rotate1 = side_rotate[4][0] ? {read_data[503:0], read_data[511:504]} : read_data;
-    assign rotate2 = side_rotate[4][1] ? {rotate1[495:0], rotate1[511:496]} : rotate1;
-    assign rotate4 = side_rotate[4][2] ? {rotate2[479:0], rotate2[511:480]} : rotate2;
-    assign rotate8 = side_rotate[4][3] ? {rotate4[447:0], rotate4[511:448]} : rotate4;
-    assign rotate16 = side_rotate[4][4] ? {rotate8[383:0], rotate8[511:384]} : rotate8;
-    assign rotated = side_rotate[4][5] ? {rotate16[255:0], rotate16[511:256]} : rotate16;
+    assign rotate1 = line_rotate[0] ? {read_data[503:0], read_data[511:504]} : read_data;
+    assign rotate2 = line_rotate[1] ? {rotate1[495:0], rotate1[511:496]} : rotate1;
+    assign rotate4 = line_rotate[2] ? {rotate2[479:0], rotate2[511:480]} : rotate2;
+    assign rotate8 = line_rotate[3] ? {rotate4[447:0], rotate4[511:448]} : rotate4;
+    assign rotate16 = line_rotate[4] ? {rotate8[383:0], rotate8[511:384]} : rotate8;
+    assign rotated = line_rotate[5] ? {rotate16[255:0], rotate16[511:256]} : rotate16;
 
     // Merge it behind the partial beat
     always @(*) begin
         for (index = 0; index < 64; index = index + 1) begin
-            above_packing[index] = index[5:0] >= side_packing[4];
+            above_packing[index] = index[5:0] >= line_packing;
         end
     end
 
-    assign line_full = side_sum[4][6];
-    assign line_tail = side_last[4] && side_sum[4][6] && (side_sum[4][5:0] != 6'd0);
+    assign line_full = line_sum[6];
+    assign line_tail = line_last && line_sum[6] && (line_sum[5:0] != 6'd0);
     assign merge_mask = tail_pending ? 64'd0 : above_packing;
     assign keep_mask = above_packing | {64{line_full}};
 
@@ -559,10 +563,10 @@ module txg_stitcher (
     end
 
     // Push a full beat, a packet's last beat, or the short beat that follows a full last line
-    assign push = (side_valid[4] && (line_full || side_last[4])) || tail_pending;
-    assign push_last = tail_pending || (side_last[4] && !line_tail);
-    assign push_count = tail_pending ? tail_count : (side_last[4] && !line_full) ? side_sum[4][5:0] - 6'd1 : 6'd63;
-    assign push_queue = tail_pending ? tail_queue : side_queue[4];
+    assign push = (side_valid[4] && (line_full || line_last)) || tail_pending;
+    assign push_last = tail_pending || (line_last && !line_tail);
+    assign push_count = tail_pending ? tail_count : (line_last && !line_full) ? line_sum[5:0] - 6'd1 : 6'd63;
+    assign push_queue = tail_pending ? tail_queue : line_queue;
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
@@ -573,8 +577,8 @@ module txg_stitcher (
     end
 
     always @(posedge clk) begin
-        tail_count <= side_sum[4][5:0] - 6'd1;
-        tail_queue <= side_queue[4];
+        tail_count <= line_sum[5:0] - 6'd1;
+        tail_queue <= line_queue;
     end
 
     // Write the skid buffer
