@@ -145,6 +145,7 @@ module txg_order (
     wire [15:0]  walk_pick;
     reg  [3:0]   walk_pick_queue;
     wire         walk_at_tail;
+    wire         walk_hold;
     wire         walk_end;
 
     // replay engine
@@ -164,7 +165,7 @@ module txg_order (
     // Pick the lowest candidate of each engine
     assign event_candidates = event_due & paused;
     assign event_pick = event_candidates & (~event_candidates + 16'd1);
-    assign walk_candidates = walking & ~((replay_state != REPLAY_IDLE) ? (16'd1 << replay_queue_now) : 16'd0);
+    assign walk_candidates = walking;
     assign walk_pick = walk_candidates & (~walk_candidates + 16'd1);
     assign replay_candidates = resume_pending & paused & ~walking;
     assign replay_pick = replay_candidates & (~replay_candidates + 16'd1);
@@ -353,9 +354,12 @@ module txg_order (
         end
     end
 
-    // Release the references of the paused fragments in order
+    // Release the references of the paused fragments in order. The walk waits at
+    // a fragment whose replay lookup is still in the tracker, so that the
+    // reference it brings back is released too.
+    assign walk_hold = replay_state == REPLAY_LOOKUP && replay_queue_now == walk_queue && replay_ring_now == walk_ring;
     assign walk_at_tail = walk_ring == list_tail[walk_queue];
-    assign walk_end = walk_active && walk_at_tail && !split_in_flight[walk_queue];
+    assign walk_end = walk_active && walk_at_tail && !split_in_flight[walk_queue] && !walk_hold;
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
@@ -376,7 +380,7 @@ module txg_order (
         if (!walk_active) begin
             walk_queue <= walk_pick_queue;
             walk_ring <= issue_point[walk_pick_queue];
-        end else if (!walk_at_tail) begin
+        end else if (!walk_at_tail && !walk_hold) begin
             walk_ring <= link_next[walk_ring];
         end
     end
@@ -439,7 +443,7 @@ module txg_order (
         end else begin
             case (page_state)
                 PAGE_IDLE: begin
-                    if (page_start_event || page_start_replay || replay_state == REPLAY_PAGE) begin
+                    if (page_start_event || page_start_replay || (replay_state == REPLAY_PAGE && !paused[replay_queue_now])) begin
                         page_state <= PAGE_RING;
                     end
                 end
@@ -503,7 +507,10 @@ module txg_order (
                     end
                 end
                 REPLAY_PAGE: begin
-                    if (page_state == PAGE_IDLE && !page_start_event) begin
+                    if (paused[replay_queue_now]) begin
+                        replay_state <= REPLAY_IDLE;
+                        replaying <= replaying & ~(16'd1 << replay_queue_now);
+                    end else if (page_state == PAGE_IDLE && !page_start_event) begin
                         replay_state <= REPLAY_LOOKUP;
                     end
                 end

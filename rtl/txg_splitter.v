@@ -68,7 +68,10 @@ module txg_splitter (
     wire [15:0]  pick;
     wire [15:0]  busy;
     reg  [3:0]   pick_queue;
-    integer      n;
+    integer      pick_index;
+    integer      ring_bit;
+    integer      record_bit;
+    integer      chunk_bit;
 
     // compute stage
     reg          compute_valid;
@@ -264,8 +267,8 @@ module txg_splitter (
 
     always @(*) begin
         pick_queue = 4'd0;
-        for (n = 0; n < 16; n = n + 1) begin
-            pick_queue = pick_queue | (pick[n] ? n[3:0] : 4'd0);
+        for (pick_index = 0; pick_index < 16; pick_index = pick_index + 1) begin
+            pick_queue = pick_queue | (pick[pick_index] ? pick_index[3:0] : 4'd0);
         end
     end
 
@@ -338,8 +341,8 @@ module txg_splitter (
 
     always @(*) begin
         ring_index = 7'd0;
-        for (n = 0; n < 128; n = n + 1) begin
-            ring_index = ring_index | (ring_take[n] ? n[6:0] : 7'd0);
+        for (ring_bit = 0; ring_bit < 128; ring_bit = ring_bit + 1) begin
+            ring_index = ring_index | (ring_take[ring_bit] ? ring_bit[6:0] : 7'd0);
         end
     end
 
@@ -353,8 +356,8 @@ module txg_splitter (
 
     always @(*) begin
         record_index = 6'd0;
-        for (n = 0; n < 64; n = n + 1) begin
-            record_index = record_index | (record_take[n] ? n[5:0] : 6'd0);
+        for (record_bit = 0; record_bit < 64; record_bit = record_bit + 1) begin
+            record_index = record_index | (record_take[record_bit] ? record_bit[5:0] : 6'd0);
         end
     end
 
@@ -395,9 +398,9 @@ module txg_splitter (
     always @(*) begin
         chunk_even_index = 8'd0;
         chunk_odd_index = 8'd0;
-        for (n = 0; n < 110; n = n + 1) begin
-            chunk_even_index = chunk_even_index | (chunk_even_first[n] ? (8'd32 + 8'd2 * n[7:0]) : 8'd0);
-            chunk_odd_index = chunk_odd_index | (chunk_odd_first[n] ? (8'd33 + 8'd2 * n[7:0]) : 8'd0);
+        for (chunk_bit = 0; chunk_bit < 110; chunk_bit = chunk_bit + 1) begin
+            chunk_even_index = chunk_even_index | (chunk_even_first[chunk_bit] ? (8'd32 + 8'd2 * chunk_bit[7:0]) : 8'd0);
+            chunk_odd_index = chunk_odd_index | (chunk_odd_first[chunk_bit] ? (8'd33 + 8'd2 * chunk_bit[7:0]) : 8'd0);
         end
     end
 
