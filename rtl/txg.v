@@ -274,6 +274,7 @@ module txg #(
     ) u_issuer (
         .clk                 (clk),
         .rst_sync_n          (rst_sync_n),
+        .scan_en             (scan_en),
         .head_valid          (head_valid),
         .head_entry          (head_entry),
         .head_ring           (head_ring),
@@ -310,6 +311,7 @@ module txg #(
     txg_order u_order (
         .clk                (clk),
         .rst_sync_n         (rst_sync_n),
+        .scan_en            (scan_en),
         .done_valid         (done_valid),
         .done_replay        (done_replay),
         .done_ring          (done_ring),

@@ -5,6 +5,7 @@ module txg_issuer #(
 ) (
     input  wire                     clk,
     input  wire                     rst_sync_n,
+    input  wire                     scan_en,
 
     // queue heads
     input  wire [15:0]              head_valid,
@@ -80,12 +81,13 @@ module txg_issuer #(
     wire [75:0] request;
 
     // request queue
-    reg  [75:0] queue_word [0:3];
+    wire [75:0] queue_word [0:3];
     reg  [1:0]  queue_write;
     reg  [1:0]  queue_read;
     reg  [2:0]  queue_count;
     wire        output_load;
     wire [75:0] queue_head;
+    wire        output_clk;
 
     genvar q;
 
@@ -198,11 +200,25 @@ module txg_issuer #(
     end
 
     // Queue the requests for the port
-    always @(posedge clk) begin
-        if (read_valid) begin
-            queue_word[queue_write] <= request;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : slot
+            wire        slot_clk;
+            reg  [75:0] slot_word;
+
+            txg_clock_gate u_slot_gate (
+                .clk         (clk),
+                .enable      (read_valid && queue_write == q),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                slot_word <= request;
+            end
+
+            assign queue_word[q] = slot_word;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
@@ -241,10 +257,15 @@ module txg_issuer #(
         end
     end
 
-    always @(posedge clk) begin
-        if (output_load) begin
-            rd_req_data <= {30'd0, requester_id, queue_head[75:68], queue_head[67:58], 6'd0, queue_head[57:0]};
-        end
+    txg_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_load),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always @(posedge output_clk) begin
+        rd_req_data <= {30'd0, requester_id, queue_head[75:68], queue_head[67:58], 6'd0, queue_head[57:0]};
     end
 
 endmodule

@@ -3,6 +3,7 @@
 module txg_order (
     input  wire         clk,
     input  wire         rst_sync_n,
+    input  wire         scan_en,
 
     // lookup results
     input  wire         done_valid,
@@ -81,10 +82,12 @@ module txg_order (
     localparam REPLAY_LOOKUP = 2'd2;
 
     // fragment links
-    reg  [6:0]   link_next   [0:127];
-    reg  [4:0]   link_entry  [0:127];
+    wire [6:0]   link_next   [0:127];
+    wire [4:0]   link_entry  [0:127];
+    wire [6:0]   append_tail;
+    wire         info_clk;
     reg  [127:0] link_held;
-    reg  [127:0] link_last_packet;
+    wire [127:0] link_last_packet;
 
     // queue lists
     reg  [6:0]   list_head [0:15];
@@ -161,6 +164,7 @@ module txg_order (
 
     integer      n;
     genvar       q;
+    genvar       r;
 
     // Pick the lowest candidate of each engine
     assign event_candidates = event_due & paused;
@@ -186,23 +190,47 @@ module txg_order (
     assign append_queue = done_queue;
     assign replay_done = done_valid && done_replay;
 
-    always @(posedge clk) begin
-        if (append && list_busy[append_queue]) begin
-            link_next[list_tail[append_queue]] <= done_ring;
-        end
-    end
+    assign append_tail = list_tail[append_queue];
 
-    always @(posedge clk) begin
-        if (append || replay_done) begin
-            link_entry[done_ring] <= done_entry;
-        end
-    end
+    generate
+        for (r = 0; r < 128; r = r + 1) begin : link
+            wire next_clk;
+            wire entry_clk;
+            reg  [6:0] next_value;
+            reg  [4:0] entry_value;
+            reg        last_value;
 
-    always @(posedge clk) begin
-        if (append) begin
-            link_last_packet[done_ring] <= done_last_packet;
+            // Clock each link only when it is written
+            txg_clock_gate u_next_gate (
+                .clk         (clk),
+                .enable      (append && list_busy[append_queue] && append_tail == r),
+                .test_enable (scan_en),
+                .gated_clk   (next_clk)
+            );
+
+            always @(posedge next_clk) begin
+                next_value <= done_ring;
+            end
+
+            txg_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      ((append || replay_done) && done_ring == r),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry_value <= done_entry;
+                if (append) begin
+                    last_value <= done_last_packet;
+                end
+            end
+
+            assign link_next[r] = next_value;
+            assign link_entry[r] = entry_value;
+            assign link_last_packet[r] = last_value;
         end
-    end
+    endgenerate
 
     // Track which fragments hold a tracker reference
     always @(posedge clk) begin
@@ -418,9 +446,17 @@ module txg_order (
             info_present <= list_busy[info_queue];
             info_issued <= list_busy[info_queue] && !(issue_point_valid[info_queue] && issue_point[info_queue] == list_head[info_queue]);
         end
-        if (ring_for_info) begin
-            info_word <= ring_data;
-        end
+    end
+
+    txg_clock_gate u_info_gate (
+        .clk         (clk),
+        .enable      (ring_for_info),
+        .test_enable (scan_en),
+        .gated_clk   (info_clk)
+    );
+
+    always @(posedge info_clk) begin
+        info_word <= ring_data;
     end
 
     // Find the page of a fragment from its entry record

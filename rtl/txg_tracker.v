@@ -107,6 +107,8 @@ module txg_tracker #(
     wire [4:0]  request_entry;
     wire [55:0] request_key;
     wire [20:0] request_pasid;
+    wire        lookup_clk;
+    wire        request_clk;
 
     integer k;
 
@@ -126,14 +128,19 @@ module txg_tracker #(
         end
     end
 
-    always @(posedge clk) begin
-        if (lookup_load) begin
-            lookup_replay <= replay_valid;
-            lookup_queue <= replay_valid ? replay_queue : split_queue;
-            lookup_page <= replay_valid ? replay_page : split_page;
-            lookup_ring <= replay_valid ? replay_ring : split_ring;
-            lookup_last_packet <= split_last_packet && !replay_valid;
-        end
+    txg_clock_gate u_lookup_gate (
+        .clk         (clk),
+        .enable      (lookup_load),
+        .test_enable (scan_en),
+        .gated_clk   (lookup_clk)
+    );
+
+    always @(posedge lookup_clk) begin
+        lookup_replay <= replay_valid;
+        lookup_queue <= replay_valid ? replay_queue : split_queue;
+        lookup_page <= replay_valid ? replay_page : split_page;
+        lookup_ring <= replay_valid ? replay_ring : split_ring;
+        lookup_last_packet <= split_last_packet && !replay_valid;
     end
 
     assign lookup_key = {lookup_queue, lookup_page};
@@ -309,10 +316,15 @@ module txg_tracker #(
         end
     end
 
-    always @(posedge clk) begin
-        if (request_load) begin
-            ats_req_data <= {14'd0, request_key[55:52], request_entry, request_pasid, request_key[51:0]};
-        end
+    txg_clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (request_load),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk) begin
+        ats_req_data <= {14'd0, request_key[55:52], request_entry, request_pasid, request_key[51:0]};
     end
 
     // Store the host page of each answered entry
