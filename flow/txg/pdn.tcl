@@ -10,10 +10,13 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Size each strap layer from its track pitch and its allowed share
+# Size each strap layer from its track pitch and its share of the tracks
 # A VDD and VSS pair per pitch; share is the tracks they block over the tracks of one pitch.
+# The vertical layers take nearly their limits (15% and 25%), because the supply enters only
+# at the long edges and must cross half the strip's height, while the wide buses run east to
+# west on M4 and M6. M6 keeps 12%.
 set straps [dict create]
-foreach {layer width share} {M5 0.120 0.12 M6 0.288 0.12 M7 0.544 0.20} {
+foreach {layer width share} {M5 0.120 0.14 M6 0.288 0.12 M7 0.544 0.24} {
   set track_pitch [to_um [[[ord::get_db_tech] findLayer $layer] getPitch]]
   set blocked [expr {2 * [tracks_blocked $layer $width]}]
   set tracks [expr {int(ceil($blocked / $share))}]
