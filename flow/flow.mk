@@ -3,7 +3,7 @@
 LAYOUT_DIR ?= build/layout
 PLATFORM_DIR ?= build/platform
 NETLIST ?= build/synth/txg.v
-FLOW_SDC ?= constraints/txg_func.sdc
+FLOW_SDC ?= constraints/txg_flow.sdc
 RTL_FILES ?= rtl/*.v
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) \
 	FLOW_SDC=$(FLOW_SDC) RTL_FILES='$(RTL_FILES)'

@@ -13,7 +13,7 @@ proc load_stage {stage} {
   set layout [flow_setting LAYOUT_DIR build/layout]
   puts "layout: reading stage $stage"
   read_db $layout/$stage.odb
-  read_sdc [flow_setting FLOW_SDC constraints/txg_func.sdc]
+  read_sdc [flow_setting FLOW_SDC constraints/txg_flow.sdc]
 }
 
 # Write the database and a DEF of a stage

@@ -7,7 +7,7 @@ set netlist [flow_setting NETLIST build/synth/txg.v]
 puts "layout: reading $netlist"
 read_verilog $netlist
 link_design txg
-read_sdc [flow_setting FLOW_SDC constraints/txg_func.sdc]
+read_sdc [flow_setting FLOW_SDC constraints/txg_flow.sdc]
 set block [ord::get_db_block]
 
 # Measure the cell and macro area of the netlist

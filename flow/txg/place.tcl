@@ -20,10 +20,13 @@ global_placement -density $density -timing_driven
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout
-# buffer_ports skips scan_en, which the functional constraints hold at 0, so it gets its
-# own buffer. repair_design then builds its tree.
+# buffer_ports skips an input held by case analysis, as scan_en is in the functional
+# constraints, so scan_en then gets its own buffer. repair_design builds its tree.
 buffer_ports
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_en -buffer_name scan_en_port -net_name scan_en_port
+set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+if {[llength [$scan_enable getITerms]] > 1} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_en -buffer_name scan_en_port -net_name scan_en_port
+}
 repair_design
 detailed_placement
 optimize_mirroring
@@ -43,3 +46,6 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap
 report_design_area
 
 save_stage 5_place
+
+# Write the placed netlist for the equivalence proof, without the taps
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $layout/5_place.v
