@@ -291,6 +291,11 @@ package txg_model_pkg;
       else if (ats_waiting[tag])
         fail($sformatf("translation request reuses tag %0d that waits for its answer", tag));
 
+      // Share a translation that still waits for its answer
+      for (int t = 0; t < 32; t++)
+        if (ats_waiting[t] && ats_queue[t] == queue && ats_page[t] == page)
+          fail($sformatf("second translation request for queue %0d page %h while tag %0d waits for its answer", queue, page, t));
+
       // Look forward from the last lookup, then from the oldest unissued fragment
       match = null;
       for (int i = 0; i < state.unissued.size(); i++)

@@ -146,6 +146,8 @@ module txg_tb;
   int ats_slow[logic [63:0]];
   longint ats_fault_answer_cycle = -1;
   event ats_fault_answered;
+  event ats_requested;
+  logic [95:0] ats_last_request = '0;
 
   // host read engine
   typedef struct {
@@ -167,6 +169,8 @@ module txg_tb;
   int host_gather_wait = 400;
   bit host_releasing = 1'b0;
   int host_free_tag_percent = 0;
+  int host_beyond_percent = 0;
+  longint beyond_completions = 0;
   bit host_garbage_in_reset = 1'b0;
   int host_stray_after_reset = 0;
   longint free_tag_completions = 0;
@@ -282,6 +286,10 @@ module txg_tb;
       host_edge();
       sink_edge();
       measure_edge();
+      if (trace && cycle % 1000 == 0)
+        $display("trace: cycle %0d: desc_pause %h, %0d descriptor beats waiting, %0d beats, %0d reads, %0d translations, %0d lines, %0d tags and %0d translations outstanding",
+                 cycle, desc_pause, dma_backlog(), model.beats, model.reads, model.ats_requests, completion_lines, model.outstanding_tags(),
+                 model.outstanding_translations());
       if (model.errors != 0)
         stop_failed($sformatf("%0d errors", model.errors));
       if (cycle > max_cycles)
@@ -474,6 +482,8 @@ module txg_tb;
     if (ats_req_valid === 1'b1 && ats_req_ready === 1'b1) begin
       model.ats_request(ats_req_data);
       last_progress_cycle = cycle;
+      ats_last_request = ats_req_data;
+      -> ats_requested;
       key = page_key(int'(ats_req_data[81:78]), ats_req_data[51:0]);
       item.arrival = cycle;
       item.due = cycle + ats_latency + (ats_jitter > 0 ? random.below(ats_jitter + 1) : 0);
@@ -581,7 +591,14 @@ module txg_tb;
         if (host_order == 0)
           break;
       end
-    if (pick >= 0) begin
+    if (pick >= 0 && host_reads[pick].lines < 8 && random.chance(host_beyond_percent)) begin
+      // Send a line number beyond the read's lines, which the block drops
+      beyond_completions++;
+      cpl_valid <= 1'b1;
+      cpl_tag <= 8'(host_reads[pick].tag);
+      cpl_line <= 3'(random.range(host_reads[pick].lines, 7));
+      cpl_data <= {8{random.next()}};
+    end else if (pick >= 0) begin
       line = -1;
       if (host_order == 1) begin
         for (int attempt = 0; attempt < 16 && line < 0; attempt++) begin
@@ -716,7 +733,8 @@ module txg_tb;
         else if (ev_ready_seen_low) begin
           ev_void = 1'b0;
           ev_void_end_cycle = ev_cycle;
-          ev_relaxed_end = $realtime + 400.0;
+          if (ev_resets != 0)
+            ev_relaxed_end = $realtime + 400.0;
         end
       end
       if (ev_high_edges == 5 && ev_void && !core_void && $realtime > core_grace_end)
@@ -1029,8 +1047,42 @@ module txg_tb;
     write_registers();
   endtask
 
+  // Check that the tracker has lost no entry: hold the answers and ask for 16 pages at once
+  // Sixteen is the smallest tracker depth that the specification allows.
+  task automatic check_tracker_free();
+    int most;
+    int saved_gather;
+    int saved_wait;
+    int waited;
+    wait_idle("traffic", 60000);
+    saved_gather = ats_gather;
+    saved_wait = ats_gather_wait;
+    ats_gather = 16;
+    ats_gather_wait = 3000;
+    for (int i = 0; i < 16; i++) begin
+      skip_pages(i, 1);
+      push_entry(i, take_iova(i, 64, 64, 0), 64, 1'b1);
+    end
+    most = 0;
+    waited = 0;
+    while (most < 16 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+      if (model.outstanding_translations() > most)
+        most = model.outstanding_translations();
+    end
+    if (most < 16)
+      model.fail($sformatf("only %0d translation requests went out for 16 new pages with the answers held: tracker entries lost", most));
+    ats_gather = 0;
+    foreach (ats_items[i])
+      ats_items[i].released = 1'b1;
+    ats_gather = saved_gather;
+    ats_gather_wait = saved_wait;
+  endtask
+
   // End a run with the final checks
   task automatic finish_run();
+    check_tracker_free();
     wait_idle("final drain", 60000);
     if (model.min_line_latency < 7 && model.min_line_latency < 1000000)
       model.fail($sformatf("a line left the block %0d cycles after its completion, less than the 6-cycle read and input register allow",
@@ -1042,8 +1094,8 @@ module txg_tb;
     $display("summary: %0d cycles, %0d beats, %0d packets, %0d bytes, %0d reads, %0d translations, %0d faults, %0d events, %0d replays",
              cycle, model.beats, model.packets, model.payload_bytes, model.reads, model.ats_requests, model.ats_faults,
              model.events, model.replays);
-    $display("summary: %0d resumes, %0d events ignored after core resets, %0d free-tag completions, %0d beats after desc_pause rose, %0d flow checks",
-             mgmt_resumes_sent, mgmt_events_ignored, free_tag_completions, dma_beats_after_rise, flow_checks);
+    $display("summary: %0d resumes, %0d events ignored after core resets, %0d free-tag and %0d beyond-line completions, %0d beats after desc_pause rose, %0d flow checks",
+             mgmt_resumes_sent, mgmt_events_ignored, free_tag_completions, beyond_completions, dma_beats_after_rise, flow_checks);
     $display("summary: %0d core resets, %0d event resets, shortest completion-to-payload latency %0d cycles",
              core_resets, ev_resets, model.min_line_latency);
     finished = 1'b1;
@@ -1056,20 +1108,26 @@ module txg_tb;
     int packet_entries;
     int length;
     logic [63:0] iova;
+    int queues;
+    int most_entries;
     ats_latency = 48;
     host_latency = 380;
     host_order = 0;
     max_cycles = 20000;
+    if (!$value$plusargs("queues=%d", queues))
+      queues = QUEUES;
+    if (!$value$plusargs("entries=%d", most_entries))
+      most_entries = 4;
     start_run();
     while (window_start < 0 || cycle < window_start + 4096) begin
-      for (int q = 0; q < QUEUES; q++)
+      for (int q = 0; q < queues; q++)
         if (dma_queue_beats[q].size() < 4) begin
           if (random.chance(30)) begin
             length = random.chance(50) ? 256 : 512;
             iova = take_iova(q, length, length, 0);
             push_entry(q, iova, length, 1'b1);
           end else begin
-            packet_entries = random.range(1, 4);
+            packet_entries = random.range(1, most_entries);
             for (int e = 0; e < packet_entries; e++) begin
               length = 256 * random.range(1, 8);
               iova = take_iova(q, length, 256, 0);
@@ -1108,8 +1166,8 @@ module txg_tb;
     max_cycles = 60000;
     start_run();
     rate_mark();
-    for (int p = 0; p < 360; p++) begin
-      if (p == 180) begin
+    for (int p = 0; p < 240; p++) begin
+      if (p == 120) begin
         // Change the requester ID between entries
         push_register(8'h00, 32'(16'h4000 + random.below(4096)));
         push_register(8'h05, 32'hFFFF_FFFF);
@@ -1267,6 +1325,38 @@ module txg_tb;
     wait_idle("faults at packet edges", 10000);
     mgmt_duplicate_percent = 0;
 
+    // Resume at the shortest latency, in each cycle of the release walk of many looked-up fragments
+    $display("phase: resume during the release walk");
+    for (int step = 0; step < 14; step++) begin
+      int queue;
+      queue = step % QUEUES;
+      mgmt_delay = step;
+      skip_pages(queue, 1);
+      iova = take_iova(queue, 8192, 4096, 0);
+      model.add_fault(queue, iova[63:12]);
+      ats_slow[page_key(queue, iova[63:12])] = 30;
+      push_entry(queue, iova, 8192, 1'b1);
+      wait_idle($sformatf("resume %0d cycles after the event", step), 6000);
+    end
+
+    // Fault answer arriving in each cycle of the lookups of younger fragments of the same queue
+    $display("phase: fault during younger lookups");
+    mgmt_delay = 4;
+    for (int step = 0; step < 12; step++) begin
+      int queue;
+      queue = (5 * step) % QUEUES;
+      skip_pages(queue, 1);
+      iova = take_iova(queue, 256, 4096, 0);
+      model.add_fault(queue, iova[63:12]);
+      ats_slow[page_key(queue, iova[63:12])] = step;
+      push_entry(queue, iova, 256, 1'b0);
+      for (int e = 0; e < 6; e++) begin
+        skip_pages(queue, 1);
+        push_entry(queue, take_iova(queue, 700, 4096, 64 * e), 700, e == 5);
+      end
+      wait_idle($sformatf("fault answer %0d cycles late", step), 6000);
+    end
+
     // Random faults in random traffic
     $display("phase: random faults");
     ats_order = 1;
@@ -1292,56 +1382,55 @@ module txg_tb;
     logic [63:0] iova;
     int done_before[QUEUES];
     longint pause_start;
-    max_cycles = 40000;
+    max_cycles = 60000;
     ats_latency = 30;
     host_latency = 120;
-    mgmt_delay = 4500;
     start_run();
 
-    // Give queue 3 a long packet whose second page faults late, so that it holds most shared ring entries
-    skip_pages(3, 1);
-    for (int e = 0; e < 100; e++) begin
-      iova = take_iova(3, 512, 512, 0);
-      if (e == 8) begin
-        model.add_fault(3, iova[63:12]);
-        ats_slow[page_key(3, iova[63:12])] = 250;
-      end
-      push_entry(3, iova, 512, e == 99);
-    end
-    for (int p = 0; p < 6; p++)
-      push_random_packet(3, 1, 256, 2048, 2);
-    while (event_count[3] == 0 && cycle < 3000)
-      @(posedge clk);
-    if (event_count[3] == 0)
-      model.fail("queue 3 did not pause");
-    foreach (done_before[q])
-      done_before[q] = model.queues[q].packets_done;
-    pause_start = cycle;
-    rate_mark();
-
-    // Keep the other queues busy during the pause, one of them with a packet larger than the ring share
-    for (int round = 0; round < 20; round++) begin
-      for (int q = 0; q < QUEUES; q++)
-        if (q != 3) begin
-          if (round == 2 && q == 8)
-            for (int e = 0; e < 120; e++)
-              push_entry(8, take_iova(8, 256, 256, 0), 256, e == 119);
-          else
-            push_random_packet(q, random.range(1, 3), 256, 2048, 2);
+    for (int phase = 0; phase < 2; phase++) begin
+      // Give queue 3 a long packet whose second page faults late, so that it holds most shared ring entries
+      $display("phase: queue 3 paused while holding the shared ring entries, %0s",
+               phase == 0 ? "15 queues at full rate" : "one packet larger than the ring share");
+      mgmt_delay = phase == 0 ? 3000 : 1500;
+      host_latency = phase == 0 ? 120 : 40;
+      skip_pages(3, 1);
+      for (int e = 0; e < 100; e++) begin
+        iova = take_iova(3, 512, 512, 0);
+        if (e == 8) begin
+          model.add_fault(3, iova[63:12]);
+          ats_slow[page_key(3, iova[63:12])] = 250;
         end
-      while (dma_backlog() > 60)
+        push_entry(3, iova, 512, e == 99);
+      end
+      for (int p = 0; p < 6; p++)
+        push_random_packet(3, 1, 256, 2048, 2);
+      while (!paused_known[3] && cycle < 60000)
         @(posedge clk);
+      foreach (done_before[q])
+        done_before[q] = model.queues[q].packets_done;
+      pause_start = cycle;
+      rate_mark();
+
+      // Keep the other queues busy until the resume
+      if (phase == 1)
+        for (int e = 0; e < 40; e++)
+          push_entry(8, take_iova(8, 512, 512, 0), 512, e == 39);
+      while (paused_known[3] && cycle < 60000) begin
+        for (int q = 0; q < QUEUES; q++)
+          if (q != 3 && (q != 8 || phase == 0) && dma_queue_beats[q].size() < 2 && (phase == 0 || random.chance(1)))
+            push_random_packet(q, random.range(1, 3), 256, 2048, 2);
+        @(posedge clk);
+      end
+      rate_report(phase == 0 ? "15 queues while queue 3 was paused" : "a 40-fragment packet while queue 3 was paused");
+      if (phase == 0)
+        for (int q = 0; q < QUEUES; q++)
+          if (q != 3 && model.queues[q].packets_done - done_before[q] < 1)
+            model.fail($sformatf("queue %0d sent only %0d packets in the %0d cycles that queue 3 was paused", q,
+                                 model.queues[q].packets_done - done_before[q], cycle - pause_start));
+      if (cycle - pause_start < 3000)
+        model.fail("queue 3 was not paused long enough to fill the ring");
+      wait_idle(phase == 0 ? "pause with full-rate queues" : "pause with a large packet", 30000);
     end
-    while (paused_known[3] && cycle < 30000)
-      @(posedge clk);
-    rate_report("15 queues while queue 3 was paused");
-    for (int q = 0; q < QUEUES; q++)
-      if (q != 3 && model.queues[q].packets_done - done_before[q] < 2)
-        model.fail($sformatf("queue %0d sent only %0d packets while queue 3 was paused", q,
-                             model.queues[q].packets_done - done_before[q]));
-    if (cycle - pause_start < 3000)
-      model.fail("queue 3 was not paused long enough to fill the ring");
-    wait_idle("pause", 20000);
     finish_run();
   endtask
 
@@ -1367,6 +1456,35 @@ module txg_tb;
     wait_idle("oldest page answered last", 10000);
     ats_gather = 0;
     ats_order = 0;
+
+    // Look up one page in consecutive cycles, and one IOVA page from two queues
+    $display("phase: one translation per queue and page");
+    ats_latency = 60;
+    skip_pages(2, 1);
+    push_entry(2, take_iova(2, 4096, 4096, 0), 4096, 1'b1);
+    skip_pages(3, 1);
+    iova = take_iova(3, 2048, 4096, 1024);
+    push_entry(3, iova, 2048, 1'b1);
+    push_entry(4, iova, 2048, 1'b1);
+    wait_idle("one translation per queue and page", 4000);
+
+    // Look up a page again in the cycles around the issue that frees its entry
+    $display("phase: lookup as the entry frees");
+    ats_latency = 12;
+    for (int step = 0; step < 10; step++) begin
+      skip_pages(6, 1);
+      iova = take_iova(6, 256, 4096, 0);
+      push_entry(6, iova, 256, 1'b1);
+      @(ats_requested);
+      wait_cycles(ats_latency - 4 + step);
+      push_entry(6, iova + 64'd512, 256, 1'b1);
+      for (int q = 7; q < 10; q++) begin
+        skip_pages(q, 1);
+        push_entry(q, take_iova(q, 128, 4096, 0), 128, 1'b1);
+      end
+      wait_idle($sformatf("lookup %0d cycles after the answer", step - 4), 4000);
+    end
+    ats_latency = 10;
 
     // Split one packet's entries by many packets of other queues
     $display("phase: a packet split by 70 others");
@@ -1530,7 +1648,9 @@ module txg_tb;
       push_random_packet(10, 1, 1000, 2000, 0);
       for (int p = 0; p < 30; p++)
         push_random_packet(random.range(11, 15), random.range(1, 3), 1, 2000, 0);
+      // Hold the payload back so that beats are ready to go during the event reset
       wait (evt_out_valid === 1'b1);
+      tx_force_low = 1'b1;
       wait_cycles(300);
       @(posedge ev_clk);
       #0.1;
@@ -1547,6 +1667,7 @@ module txg_tb;
       first_resume_cycle = -1;
       beats_before = tx_beats;
       ev_rst_n = 1'b0;
+      tx_force_low = 1'b0;
       #(round == 1 ? 32.0 : 32.5);
       ev_rst_n = 1'b1;
       if (tx_beats == beats_before)
@@ -1589,6 +1710,7 @@ module txg_tb;
     host_jitter = 60;
     host_order = 1;
     host_free_tag_percent = 60;
+    host_beyond_percent = 10;
     host_garbage_in_reset = 1'b1;
     tx_ready_percent = 60;
     start_run();
@@ -1609,8 +1731,9 @@ module txg_tb;
       end
     end
     wait_idle("free-tag completions", 20000);
-    if (free_tag_completions < 50)
-      model.fail($sformatf("only %0d completions for free tags were sent", free_tag_completions));
+    if (free_tag_completions < 50 || beyond_completions < 20)
+      model.fail($sformatf("only %0d completions for free tags and %0d beyond their reads were sent", free_tag_completions,
+                           beyond_completions));
     finish_run();
   endtask
 

@@ -1,0 +1,127 @@
+#!/bin/bash
+# Testbench runs in both simulators
+# Usage: checks/sim_bench.sh [PLUSARGS ...]   (each argument one run, for example "+test=faults");
+# with no argument, every run that design.json lists.
+cd "$(dirname "$0")/.."
+
+out=build/bench
+period="+period_ns=0.943"
+random_start_runs=("+test=resets" "+test=cdc_resets")
+mkdir -p "$out/logs"
+
+# Read the sources and runs from the design description
+top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+if [ $# -gt 0 ]; then
+  runs=("$@")
+else
+  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+fi
+
+# The clock gate wrapper instantiates a kit cell, whose model comes from the installed platform
+cell_models=("$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+if [ ! -f "${cell_models[0]}" ]; then
+  echo "bench: missing the kit's cell models ${cell_models[0]}"
+  exit 1
+fi
+sources=("${rtl[@]}" tb/macros/*.v "${cell_models[@]}" "${bench[@]}")
+printf '%s\n' "${sources[@]}" > "$out/sources.f"
+
+# Build the bench in Verilator
+echo "bench: building $top in Verilator, log in $out/verilator_build.log"
+start=$SECONDS
+if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module "$top" -j 8 \
+    -Mdir "$out/verilator" -o bench "${sources[@]}" > "$out/verilator_build.log" 2>&1; then
+  grep -E '^%Error' "$out/verilator_build.log" | head -n 20
+  echo "bench: Verilator build failed"
+  exit 1
+fi
+echo "bench: built in $((SECONDS - start)) s"
+
+# Judge a log: the last line of the bench is BENCH PASS, with no failure or assertion before it
+judge() {
+  local log=$1
+  local status=$2
+  local last
+  last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)
+  if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|ProcAssertFail|Assertion failed|%Error|\$error' "$log"; then
+    echo fail
+  else
+    echo pass
+  fi
+}
+
+# Tell whether a failing run is listed in tb/pending
+pending() {
+  local name=$1
+  [ -f tb/pending ] && grep -qF "txg:bench:$name " tb/pending
+}
+
+failures=0
+total_time=0
+results=()
+
+# Run one bench run and record its verdict
+record() {
+  local simulator=$1
+  local name=$2
+  local verdict=$3
+  local seconds=$4
+  local note=""
+  if [ "$verdict" = fail ]; then
+    if pending "$name"; then
+      note=" (pending)"
+    else
+      failures=$((failures + 1))
+    fi
+  fi
+  results+=("$(printf '%-12s %-28s %-5s %6s s%s' "$simulator" "$name" "$verdict" "$seconds" "$note")")
+  echo "bench: $simulator $name: $verdict$note in $seconds s"
+}
+
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$out/logs/verilator_${name//[=,]/_}.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$out/verilator/bench" $run "$period" > "$log" 2>&1
+  status=$?
+  seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
+  total_time=$(echo "$total_time + $seconds" | bc)
+  record verilator "$name" "$(judge "$log" $status)" "$seconds"
+  grep '^FIGURE' "$log"
+done
+echo "bench: Verilator runs took $total_time s together"
+
+# Run one bench run in the simulator, from a random start of the design when a seed is given
+simulate() {
+  local run=$1
+  local seed=$2
+  local label=$3
+  local name log start status seconds
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$out/logs/${label}_${name//[=,]/_}.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  bash tools/sim_run.sh "$top" txg "$out/sources.f" "$log" "$seed" $run "$period"
+  status=$?
+  seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
+  record "$label" "$name" "$(judge "$log" $status)" "$seconds"
+}
+
+for run in "${runs[@]}"; do
+  simulate "$run" 0 simulator
+done
+for run in "${random_start_runs[@]}"; do
+  simulate "$run" 7 random-start
+done
+
+# Summarize
+echo "bench: results (logs in $out/logs)"
+printf '  %s\n' "${results[@]}"
+if [ $failures -ne 0 ]; then
+  echo "bench: $failures runs failed that tb/pending does not list"
+  exit 1
+fi
+echo "bench: every run passed or is pending"
