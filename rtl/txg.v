@@ -146,6 +146,7 @@ module txg #(
     wire [7:0]   release_chunk1;
     wire         release_two;
     wire [15:0]  parked;
+    wire [3:0]   sending_queue;
 
     // events
     wire         event_valid;
@@ -202,6 +203,7 @@ module txg #(
         .desc_pause         (desc_pause),
         .queue_stopped      (queue_stopped),
         .queue_starved      (queue_starved),
+        .sending_queue      (sending_queue),
         .split_valid        (split_valid),
         .split_ready        (split_ready),
         .split_queue        (split_queue),
@@ -356,6 +358,9 @@ module txg #(
         .pop                (pop),
         .pop_queue          (pop_queue),
         .parked             (parked),
+        .sending_queue      (sending_queue),
+        .tag_free           (tag_free),
+        .tag_free_tag       (tag_free_tag),
         .event_valid        (event_valid),
         .event_ready        (event_ready),
         .event_queue        (event_queue),

@@ -60,6 +60,11 @@ module txg_order (
     input  wire         pop,
     input  wire [3:0]   pop_queue,
     input  wire [15:0]  parked,
+    output reg  [3:0]   sending_queue,
+
+    // payload buffer
+    input  wire         tag_free,
+    input  wire [7:0]   tag_free_tag,
 
     // events
     output wire         event_valid,
@@ -98,6 +103,12 @@ module txg_order (
     reg  [15:0]  issue_point_valid;
     reg  [4:0]   issue_point_entry [0:15];
     reg  [15:0]  issue_point_held;
+    reg  [15:0]  head_arrived;
+    reg  [127:0] arrived;
+    wire         pop_next_arrived;
+    wire [15:0]  head_sendable;
+    wire [15:0]  ready_whole;
+    wire [15:0]  ready_early;
 
     // queue states
     reg  [15:0]  paused;
@@ -261,6 +272,17 @@ module txg_order (
     assign advance_next = link_next[advance_ring];
     assign advance_end = advance_ring == list_tail[advance_queue];
 
+    // Track fragments whose lines have all arrived
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            arrived <= 128'd0;
+        end else begin
+            arrived <= (arrived & ~(append ? (128'd1 << done_ring) : 128'd0)) | (tag_free ? (128'd1 << tag_free_tag[6:0]) : 128'd0);
+        end
+    end
+
+    assign pop_next_arrived = arrived[pop_next] || (tag_free && tag_free_tag[6:0] == pop_next);
+
     // Read the stitcher's head links
     assign pop_head = list_head[pop_queue];
     assign pop_next = link_next[pop_head];
@@ -307,6 +329,19 @@ module txg_order (
                 end
             end
 
+            // Note when every line of the head fragment is in the buffer
+            always @(posedge clk) begin
+                if (!rst_sync_n) begin
+                    head_arrived[q] <= 1'b0;
+                end else if (append_here && (!list_busy[q] || (pop_here && pop_end))) begin
+                    head_arrived[q] <= 1'b0;
+                end else if (pop_here) begin
+                    head_arrived[q] <= pop_next_arrived;
+                end else if (tag_free && tag_free_tag[6:0] == list_head[q]) begin
+                    head_arrived[q] <= 1'b1;
+                end
+            end
+
             // Keep the first fragment not yet issued
             always @(posedge clk) begin
                 if (!rst_sync_n) begin
@@ -339,20 +374,25 @@ module txg_order (
                 end
             end
 
-            // Report the head to the stitcher
-            always @(posedge clk) begin
-                if (!rst_sync_n) begin
-                    queue_ready[q] <= 1'b0;
-                end else begin
-                    queue_ready[q] <= list_busy[q] && !(issue_point_valid[q] && issue_point[q] == list_head[q]) && (list_complete[q] != 7'd0 || queue_starved[q] || parked[q]);
-                end
-            end
+            // Find the heads that the stitcher can send
+            assign head_sendable[q] = list_busy[q] && head_arrived[q] && !(issue_point_valid[q] && issue_point[q] == list_head[q]);
+            assign ready_whole[q] = head_sendable[q] && (list_complete[q] != 7'd0 || parked[q]);
+            assign ready_early[q] = head_sendable[q] && queue_starved[q];
 
             assign head_valid[q] = issue_point_valid[q] && issue_point_held[q] && !paused[q] && !walking[q];
             assign head_entry[q*5 +: 5] = issue_point_entry[q];
             assign head_ring[q*7 +: 7] = issue_point[q];
         end
     endgenerate
+
+    // Offer the queues whose head fragment has all its lines
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            queue_ready <= 16'd0;
+        end else begin
+            queue_ready <= ready_whole | ready_early;
+        end
+    end
 
     // Pause a queue at its faulted fragment
     always @(posedge clk) begin
@@ -436,6 +476,15 @@ module txg_order (
         end else begin
             ring_for_info <= info_request;
             info_valid <= ring_for_info;
+        end
+    end
+
+    // Remember the queue that the stitcher serves
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            sending_queue <= 4'd0;
+        end else if (info_request) begin
+            sending_queue <= info_queue;
         end
     end
 

@@ -17,6 +17,7 @@ module txg_splitter (
     // queue state
     input  wire [15:0]  queue_stopped,
     output reg  [15:0]  queue_starved,
+    input  wire [3:0]   sending_queue,
 
     // lookups
     output wire         split_valid,
@@ -118,6 +119,7 @@ module txg_splitter (
     wire [111:0] ring_shared;
     wire [111:0] ring_shared_first;
     wire         ring_shared_any;
+    wire         shared_held_back;
     wire [15:0]  queue_select;
     wire         ring_reserve;
     wire         ring_ok;
@@ -331,10 +333,15 @@ module txg_splitter (
         allocate_next_offset <= compute_offset + {4'd0, compute_addr[11:9] == 3'b111};
     end
 
+    // Leave shared entries and chunks to the queue that the stitcher is sending
+    // while that queue waits for them. Its packet may have started before its
+    // last fragment was cut, and only its own later fragments let it finish.
+    assign shared_held_back = queue_starved[sending_queue] && !queue_stopped[sending_queue] && allocate_queue != sending_queue;
+
     // Take a shared ring entry, else the queue's own
     assign ring_shared = ring_free[127:16];
     assign ring_shared_first = ring_shared & (~ring_shared + 112'd1);
-    assign ring_shared_any = ring_shared != 112'd0;
+    assign ring_shared_any = ring_shared != 112'd0 && !shared_held_back;
     assign ring_reserve = (ring_free[15:0] & queue_select) != 16'd0;
     assign ring_ok = ring_shared_any || ring_reserve;
     assign ring_take = ring_shared_any ? {ring_shared_first, 16'd0} : {112'd0, queue_select};
@@ -392,8 +399,8 @@ module txg_splitter (
 
     assign chunk_even_first = chunk_even & (~chunk_even + 110'd1);
     assign chunk_odd_first = chunk_odd & (~chunk_odd + 110'd1);
-    assign chunk_even_any = chunk_even != 110'd0;
-    assign chunk_odd_any = chunk_odd != 110'd0;
+    assign chunk_even_any = chunk_even != 110'd0 && !shared_held_back;
+    assign chunk_odd_any = chunk_odd != 110'd0 && !shared_held_back;
 
     always @(*) begin
         chunk_even_index = 8'd0;
