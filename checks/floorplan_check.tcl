@@ -314,7 +314,7 @@ if {![file exists $chain_file]} {
   dict for {chain flops} $chains {
     set expected "scan_in\[$chain\]"
     foreach name $flops {
-      set inst [$block findInst $name]
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
       if {$inst eq "NULL" || [$inst findITerm SI] eq "NULL"} {
         lappend broken "$name missing"
         break
@@ -324,11 +324,11 @@ if {![file exists $chain_file]} {
         lappend broken "$name in chain $chain"
         break
       }
-      dict set listed $name $chain
-      set expected $name
+      dict set listed [$inst getName] $chain
+      set expected [$inst getName]
     }
     lassign [source_of [[$block findBTerm "scan_out\[$chain\]"] getNet]] source inverters
-    if {$source ne [lindex $flops end] || $inverters % 2} {
+    if {$source ne $expected || $inverters % 2} {
       lappend broken "scan_out\[$chain\]"
     }
     lappend lengths [llength $flops]
