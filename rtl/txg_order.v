@@ -109,6 +109,7 @@ module txg_order (
     wire [15:0]  head_sendable;
     wire [15:0]  ready_whole;
     wire [15:0]  ready_early;
+    wire [15:0]  sending_select;
 
     // queue states
     reg  [15:0]  paused;
@@ -385,12 +386,18 @@ module txg_order (
         end
     endgenerate
 
-    // Offer the queues whose head fragment has all its lines
+    // Offer early starts only when no whole packet is waiting, because the stitcher
+    // holds an early start until its last fragment has been cut, read and sent.
+    // The queue being sent stays offered, so a started packet can always finish.
+    assign sending_select = 16'd1 << sending_queue;
+
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             queue_ready <= 16'd0;
+        end else if (ready_whole != 16'd0) begin
+            queue_ready <= ready_whole | (ready_early & sending_select);
         end else begin
-            queue_ready <= ready_whole | ready_early;
+            queue_ready <= ready_early;
         end
     end
 
