@@ -118,8 +118,15 @@ item macro_orientation [expr {[llength $wrong] == 0}] \
 set least [tcl::mathfunc::min {*}$channels]
 item macro_channels [expr {$least >= 14.0}] [format "narrowest of %d pin channels %.3f um (at least 14)" [llength $channels] $least]
 
-# Check that the register files stand upright in the centre
+# Check that slices 0 and 1 lie west of the centre and slices 2 and 3 east of it
 set regions [payload_regions]
+set edges {}
+foreach region {slice0 slice1 centre slice2 slice3} {
+  lappend edges {*}[dict get $regions $region]
+}
+item slice_order [expr {$edges eq [lsort -real $edges]}] [format "west to east: %s" [join [lmap value $edges {format %.1f $value}] " "]]
+
+# Check that the register files stand upright in the centre
 lassign [dict get $regions centre] centre_x0 centre_x1
 set astray {}
 foreach inst [instances_of fakeregfile_*] {
