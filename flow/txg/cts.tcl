@@ -1,0 +1,223 @@
+# txg clock tree
+
+source flow/txg/setup.tcl
+load_stage 5_place
+set layout [flow_setting LAYOUT_DIR build/layout]
+set block [ord::get_db_block]
+set core_clock [$block findNet clk]
+set event_clock [$block findNet ev_clk]
+
+# Estimate clock wires on M5
+# The platform's default clock resistance is nearly three times that of M5, where the
+# trunk and branches are routed, and would make the builder chain short buffer stages.
+set_wire_rc -clock -layer M5
+
+# Take the macro clock pins off the core clock
+# The builder would put the macros on a tree of their own, clocked far from their
+# registers; they join the register tree once it stands.
+set macro_pins {}
+foreach iterm [$core_clock getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  }
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+puts "layout: [llength $macro_pins] macro clock pins taken off clk"
+
+# Find the branch regions: the four payload slices and the centre
+set regions [payload_regions]
+set branches {slice0 slice1 centre slice2 slice3}
+
+# Sort the core clock's sinks into the branch regions by their x
+set sinks [dict create]
+foreach branch $branches {
+  dict set sinks $branch {}
+}
+foreach iterm [$core_clock getITerms] {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set x [to_um $x]
+  set found centre
+  foreach branch $branches {
+    lassign [dict get $regions $branch] x0 x1
+    if {$x >= $x0 && $x < $x1} {
+      set found $branch
+    }
+  }
+  dict lappend sinks $found $iterm
+}
+
+# Put one branch buffer at the middle of its sinks, in the band above the macros
+# Each branch net then carries one region's registers and clock gates, and the trunk
+# from the clock pin feeds the five branch buffers.
+set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set branch_nets {}
+foreach branch $branches {
+  set members [dict get $sinks $branch]
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm $members {
+    lassign [[$iterm getInst] getLocation] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  set count [llength $members]
+  set x [expr {round($x_sum / $count)}]
+  set y [expr {round($y_sum / $count)}]
+  set net [odb::dbNet_create $block clk_$branch]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $branch_master clk_${branch}_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $core_clock
+  [$buffer findITerm Y] connect $net
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend branch_nets $net
+  puts [format "layout: branch %-6s %5d sinks, buffer at %.1f %.1f um" $branch $count [to_um $x] [to_um $y]]
+}
+global_connect
+detailed_placement
+
+# Build the trunk, the branches and the gated trees in one pass
+# The builder keeps the five branch buffers and balances through them, so each branch
+# and each gated tree below it reaches its registers at the same time. The event clock
+# gets its own small tree from its pin at the west end.
+clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+  -max_slew 55 -apply_ndr none
+report_cts
+
+# Find the driver of a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Tell whether a register's clock net comes from clk through buffers alone
+proc is_plain_leaf {net} {
+  while {$net ne "NULL"} {
+    if {[$net getName] eq "clk"} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Collect the ungated registers with their leaf nets
+set leaves {}
+set checked [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set name [$net getName]
+  if {![dict exists $checked $name]} {
+    dict set checked $name [is_plain_leaf $net]
+  }
+  if {[dict get $checked $name]} {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $x $y $net]
+  }
+}
+puts "layout: [llength $leaves] ungated registers to hang macros by"
+
+# Hang each macro on the register tree with a leaf buffer of its own
+# The buffer copies the leaf driver of the nearest ungated register and hangs on the same
+# parent net, so the macro is clocked as that register is. It stands beside the macro's
+# clock pins, because a leaf net stretched to the pin edge would detour round the macro.
+set macro_clocks [dict create]
+foreach iterm $macro_pins {
+  dict lappend macro_clocks [$iterm getInst] $iterm
+}
+dict for {macro iterms} $macro_clocks {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set best NULL
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf x y net
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  set leaf_driver [driver_of $best]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set name [string map {. _ \\ "" [ _ ] _} [$macro getName]]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  set box [$macro getBBox]
+  set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
+  set x [expr {$side < 0 ? [$box xMin] - [to_dbu 3.0] : [$box xMax] + [to_dbu 1.0]}]
+  $buffer setLocation $x [expr {$pin_y - [to_dbu 0.27]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "layout: %s clocked from %s by %s, like %s" [$macro getName] [$parent getName] \
+    [$buffer getName] [$leaf_driver getName]]
+}
+global_connect
+detailed_placement
+
+# Read the constraints again with the tree built
+# Port delays now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc [flow_setting FLOW_SDC constraints/txg_func.sdc]
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair slew and capacitance, setup at the slow corner and hold at the fast one
+# The hold margin covers the gap between estimated and extracted wires.
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+detailed_placement
+check_placement
+
+# Report the repaired timing at each corner
+proc corner_slack {corner delay} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts [format "layout: %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
+    [corner_slack $corner max] [corner_slack $corner min]]
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $layout/6_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format end > $layout/6_cts_hold.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $layout/6_cts_paths.rpt
+report_design_area
+
+save_stage 6_cts

@@ -1,0 +1,125 @@
+# txg routed ECO
+
+source flow/txg/setup.tcl
+set ::clock_tree_built 1
+load_stage 7_route
+set layout [flow_setting LAYOUT_DIR build/layout]
+set platform [flow_setting PLATFORM_DIR build/platform]
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+proc corner_slack {corner delay} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# Take the worst slacks of the extracted layout
+proc worst_slacks {label} {
+  global platform_rcx_rules
+  extract_parasitics -for_timing -ext_model_file $platform_rcx_rules
+  set setup 1e30
+  set hold 1e30
+  foreach corner {slow fast} {
+    set corner_setup [corner_slack $corner max]
+    set corner_hold [corner_slack $corner min]
+    puts [format "layout: %s, %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+      $label $corner $corner_setup $corner_hold]
+    set setup [expr {min($setup, $corner_setup)}]
+    set hold [expr {min($hold, $corner_hold)}]
+  }
+  return [list $setup $hold]
+}
+
+# Describe each net by its pins and their places
+proc net_shapes {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[$inst getLocation]/[$inst getOrient]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+# Find what is left to mend
+lassign [worst_slacks "routed"] setup hold
+set markers [detailed_route -check_only]
+puts "layout: routed database has $markers router violations"
+set timing_misses [expr {$setup < 0 || $hold < 0}]
+
+# Mend timing with new and resized cells, then route their nets again
+# Unchanged cells are locked while the new ones are legalized, and every net whose pins
+# changed or moved loses its wires, so the router takes it up again.
+if {$timing_misses} {
+  puts "layout: repairing timing on the extracted layout"
+  set before [net_shapes]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 2
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 30
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set after [net_shapes]
+  set touched 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "layout: $touched nets changed, their wires removed"
+  global_route -end_incremental
+  detailed_route -output_drc $layout/8_eco_drc.rpt -droute_time_limit [flow_setting ROUTE_TIME_LIMIT 5400]
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  global_connect
+  set markers [detailed_route_num_drvs]
+} elseif {$markers > 0} {
+  puts "layout: mending $markers router violations"
+  set markers [finish_route]
+} else {
+  puts "layout: nothing to mend"
+}
+puts "layout: $markers router violations left"
+
+# Write the stage and the final database before extraction
+check_placement
+save_stage 8_eco
+write_db $layout/final.odb
+write_def $layout/final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $layout/final.v
+puts "layout: wrote final.odb, final.def and final.v"
+
+# Report the final timing
+if {$timing_misses || $markers > 0} {
+  worst_slacks "after the ECO"
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
