@@ -50,6 +50,12 @@ proc net_shapes {} {
   return $shapes
 }
 
+# Fillers of each threshold voltage
+set fillers {}
+foreach flavor {L SL R} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
 # Find what is left to mend
 lassign [worst_slacks "routed"] setup hold
 set markers [detailed_route -check_only]
@@ -98,7 +104,7 @@ if {$timing_misses} {
   puts "layout: $touched nets changed, their wires removed"
   global_route -end_incremental
   detailed_route -output_drc $layout/8_eco_drc.rpt -droute_time_limit [flow_setting ROUTE_TIME_LIMIT 5400]
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  filler_placement $fillers
   global_connect
   set markers [detailed_route_num_drvs]
 } elseif {$markers > 0} {
@@ -114,7 +120,7 @@ check_placement
 save_stage 8_eco
 write_db $layout/final.odb
 write_def $layout/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $layout/final.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $layout/final.v
 puts "layout: wrote final.odb, final.def and final.v"
 
 # Report the final timing

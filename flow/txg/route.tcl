@@ -57,12 +57,23 @@ detailed_route -output_drc $layout/7_route_drc.rpt -droute_time_limit $route_lim
 set markers [detailed_route_num_drvs]
 puts "layout: detailed route left $markers violations"
 
+# Mend the markers that the route left
+if {$markers > 0} {
+  set markers [finish_route]
+  puts "layout: $markers violations after mending"
+}
+
 # Check antennas on the routed wires
 set antennas [check_antennas -report_file $layout/7_route_antenna.rpt]
 puts "layout: $antennas antenna violations"
 
 # Fill the rows
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold voltage's rows take fillers of their own implant.
+set fillers {}
+foreach flavor {L SL R} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 global_connect
 check_placement
 
@@ -71,7 +82,7 @@ check_placement
 save_stage 7_route
 write_db $layout/final.odb
 write_def $layout/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $layout/final.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $layout/final.v
 puts "layout: wrote final.odb, final.def and final.v"
 
 # Time the extracted layout

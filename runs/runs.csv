@@ -1,0 +1,6 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+cts-a,2026-12-23,79db755,cts,-65.3,-7014.6,-52.2,,,,,"tree built in three calls (gated nets, branches, trunk): branches 100 ps apart, hold repair stopped at its 19616-buffer limit; dropped"
+cts-b,2026-12-23,79db755,cts,-41.4,-226.2,5.9,,,17300,,"one pass through the five branch buffers, macros on own leaf buffers, hold margin 5 ps: 20802 hold buffers; tx_tready to the output clock gate misses"
+cts-c,2026-12-23,79db755,cts,-41.4,-226.2,5.9,,,,,"cts-b with -clone_clock_gates, then -useful_skew 60: builder made no copy and found no skew to spend; dropped"
+cts-1,2026-12-23,f4f3417,cts,-173.4,,5.3,,,17074,109979,"22:53 placement: scan_out[0..8] and scan_in to first SI miss (chain ends 600 um from the east-edge scan pins)"
+route-1,2026-12-23,f4f3417,route,-155.6,,6.8,771,281,,,"global route overflow within detailed capacity; 281 markers all at the west pin edge of u_paybuf.u_tag_mem1; stopped at fill (no RVT filler)"
