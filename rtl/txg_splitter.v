@@ -49,6 +49,9 @@ module txg_splitter (
     output wire         parity_bit
 );
 
+    localparam [6:0] RING_MARGIN  = 7'd16;
+    localparam [7:0] CHUNK_MARGIN = 8'd32;
+
     // held entries
     reg  [15:0]  wait_valid;
     reg  [15:0]  current_valid;
@@ -120,6 +123,14 @@ module txg_splitter (
     wire [111:0] ring_shared_first;
     wire         ring_shared_any;
     wire         shared_held_back;
+    wire         shared_admitted;
+    reg  [15:0]  packet_open;
+    reg  [6:0]   shared_ring_count;
+    reg  [7:0]   shared_chunk_count;
+    wire [1:0]   chunks_returned;
+    wire [1:0]   chunks_taken;
+    wire         ring_returned;
+    wire         ring_taken;
     wire [15:0]  queue_select;
     wire         ring_reserve;
     wire         ring_ok;
@@ -338,10 +349,14 @@ module txg_splitter (
     // last fragment was cut, and only its own later fragments let it finish.
     assign shared_held_back = queue_starved[sending_queue] && !queue_stopped[sending_queue] && allocate_queue != sending_queue;
 
+    // Start a packet on shared resources only while a margin is left for the
+    // packets already started, so that started packets can be completed.
+    assign shared_admitted = packet_open[allocate_queue] || (shared_ring_count > RING_MARGIN && shared_chunk_count > CHUNK_MARGIN);
+
     // Take a shared ring entry, else the queue's own
     assign ring_shared = ring_free[127:16];
     assign ring_shared_first = ring_shared & (~ring_shared + 112'd1);
-    assign ring_shared_any = ring_shared != 112'd0 && !shared_held_back;
+    assign ring_shared_any = ring_shared != 112'd0 && !shared_held_back && shared_admitted;
     assign ring_reserve = (ring_free[15:0] & queue_select) != 16'd0;
     assign ring_ok = ring_shared_any || ring_reserve;
     assign ring_take = ring_shared_any ? {ring_shared_first, 16'd0} : {112'd0, queue_select};
@@ -399,8 +414,8 @@ module txg_splitter (
 
     assign chunk_even_first = chunk_even & (~chunk_even + 110'd1);
     assign chunk_odd_first = chunk_odd & (~chunk_odd + 110'd1);
-    assign chunk_even_any = chunk_even != 110'd0 && !shared_held_back;
-    assign chunk_odd_any = chunk_odd != 110'd0 && !shared_held_back;
+    assign chunk_even_any = chunk_even != 110'd0 && !shared_held_back && shared_admitted;
+    assign chunk_odd_any = chunk_odd != 110'd0 && !shared_held_back && shared_admitted;
 
     always @(*) begin
         chunk_even_index = 8'd0;
@@ -451,6 +466,26 @@ module txg_splitter (
             prefer_odd <= 1'b0;
         end else if (fire && !allocate_two) begin
             prefer_odd <= !prefer_odd;
+        end
+    end
+
+    // Count the shared entries and chunks that are free
+    assign ring_returned = release_entry && release_index >= 7'd16;
+    assign ring_taken = fire && ring_shared_any;
+    assign chunks_returned = {1'b0, release_entry && release_chunk0 >= 8'd32} + {1'b0, release_entry && release_two && release_chunk1 >= 8'd32};
+    assign chunks_taken = !fire ? 2'd0 : allocate_two ? (shared_pair ? 2'd2 : 2'd0) : {1'b0, use_even || use_odd};
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            shared_ring_count <= 7'd112;
+            shared_chunk_count <= 8'd220;
+            packet_open <= 16'd0;
+        end else begin
+            shared_ring_count <= shared_ring_count + {6'd0, ring_returned} - {6'd0, ring_taken};
+            shared_chunk_count <= shared_chunk_count + {6'd0, chunks_returned} - {6'd0, chunks_taken};
+            if (fire) begin
+                packet_open <= (packet_open & ~queue_select) | (allocate_last_packet ? 16'd0 : queue_select);
+            end
         end
     end
 
