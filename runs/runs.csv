@@ -4,3 +4,7 @@ cts-b,2026-12-23,79db755,cts,-41.4,-226.2,5.9,,,17300,,"one pass through the fiv
 cts-c,2026-12-23,79db755,cts,-41.4,-226.2,5.9,,,,,"cts-b with -clone_clock_gates, then -useful_skew 60: builder made no copy and found no skew to spend; dropped"
 cts-1,2026-12-23,f4f3417,cts,-173.4,,5.3,,,17074,109979,"22:53 placement: scan_out[0..8] and scan_in to first SI miss (chain ends 600 um from the east-edge scan pins)"
 route-1,2026-12-23,f4f3417,route,-155.6,,6.8,771,281,,,"global route overflow within detailed capacity; 281 markers all at the west pin edge of u_paybuf.u_tag_mem1; stopped at fill (no RVT filler)"
+route-2,2026-12-23,27ced4c,route,-107.1,,0.3,771,282,,,"extracted: tx_tdata[81] behind a weak buffer, output clock gate; markers at tag_mem1 as before"
+eco-a,2026-12-23,27ced4c,eco,-8.6,,8.2,,278,,,"repair on extracted parasitics, 6132 nets rerouted in 19 s"
+v2,2026-12-23,27ced4c,eco,-11.3,,5.2,,284,,,"23:00 placement, clock layers M4-M7 priced at the tree: routed clock arrivals 257 to 360 ps at SS, slew 88 ps; repair_clock_tree round made it worse and was undone"
+v3,2026-12-23,27ced4c,eco,-79.0,,7.5,,271,,,"v2 with the eleven clock gates of over 128 registers split into 6 or 7 copies by x: routed clock arrivals 265 to 337 ps, slew 70 ps, but each enable now spreads over 200 um and setup fell to -79 ps; split dropped"

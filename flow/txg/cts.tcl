@@ -12,6 +12,9 @@ set event_clock [$block findNet ev_clk]
 # trunk and branches are routed, and would make the builder chain short buffer stages.
 set_wire_rc -clock -layer M5
 
+# Price the trunk on the layers that routing will give the clocks
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 # Take the macro clock pins off the core clock
 # The builder would put the macros on a tree of their own, clocked far from their
 # registers; they join the register tree once it stands.

@@ -58,7 +58,8 @@ foreach flavor {L SL R} {
 
 # Find what is left to mend
 lassign [worst_slacks "routed"] setup hold
-set markers [detailed_route -check_only]
+detailed_route -check_only
+set markers [detailed_route_num_drvs]
 puts "layout: routed database has $markers router violations"
 set timing_misses [expr {$setup < 0 || $hold < 0}]
 
@@ -129,3 +130,7 @@ if {$timing_misses || $markers > 0} {
 }
 report_tns -max -digits 1
 report_tns -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $layout/8_eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format end > $layout/8_eco_hold.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $layout/8_eco_paths.rpt
+report_design_area
