@@ -6,6 +6,12 @@ EQUIVALENCE ?= eqcheck
 ROUTER ?= /usr/local/bin/laypnr
 SIMULATOR ?= poppy
 
+# Run one layout script and exit
+PNR ?= $(ROUTER) -exit
+
+# Draw a layout without a display
+LAYOUT_VIEW ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
 # Design size
 # Sixteen tracker entries bring the block nearest its planned size (runs/synthesis.rst).
 TRACKER_DEPTH ?= 16
