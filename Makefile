@@ -7,6 +7,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/platform.mk
 include flow/flow.mk
+include flow/backend.mk
+include checks/checks.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
@@ -24,7 +26,9 @@ help:
 	@echo "make equiv      equivalence of the last netlist with the RTL"
 	@echo "make early      early sign-off of the placed layout"
 	@echo "make model      the Murphi models (outside CI)"
-	@echo "make signoff    the whole sign-off run"
+	@echo "make layout-final  clock tree, routing, ECO and GDS into build/layout"
+	@echo "make own-checks    the project's own checks (scan shift, unknown outputs, SLVT share, grid tracks, GDS layers, outline, clock tree)"
+	@echo "make signoff    the whole sign-off run, then the own checks"
 
 # Function checks of the sign-off command
 function:
@@ -50,5 +54,8 @@ ci:
 	bash checks/ci.sh
 
 # Whole sign-off
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/txg
+# The sign-off command judges the final layout, then the project's own checks cover the targets
+# that it does not measure.
+signoff: layout-final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/txg; status=$$?; \
+	$(MAKE) own-checks CHECK_STAGE=final || status=1; exit $$status
