@@ -8,3 +8,7 @@ route-2,2026-12-23,27ced4c,route,-107.1,,0.3,771,282,,,"extracted: tx_tdata[81] 
 eco-a,2026-12-23,27ced4c,eco,-8.6,,8.2,,278,,,"repair on extracted parasitics, 6132 nets rerouted in 19 s"
 v2,2026-12-23,27ced4c,eco,-11.3,,5.2,,284,,,"23:00 placement, clock layers M4-M7 priced at the tree: routed clock arrivals 257 to 360 ps at SS, slew 88 ps; repair_clock_tree round made it worse and was undone"
 v3,2026-12-23,27ced4c,eco,-79.0,,7.5,,271,,,"v2 with the eleven clock gates of over 128 registers split into 6 or 7 copies by x: routed clock arrivals 265 to 337 ps, slew 70 ps, but each enable now spreads over 200 um and setup fell to -79 ps; split dropped"
+synth-d16,2026-12-23,8f808f6,synth,-145.7,-23262.7,,,,12554.1,77417,"first synthesis, TRACKER_DEPTH 16 (chosen): 22780 flip-flops, 2.3% SLVT; slack unrepaired with ideal clocks, +2 ps by the layout estimate; equivalent to the RTL"
+synth-d24,2026-12-23,8f808f6,synth,-141.8,-41664.2,,,,12913.1,79620,"TRACKER_DEPTH 24: 23349 flip-flops, 3.3% SLVT; +1 ps by the estimate"
+synth-d32,2026-12-23,8f808f6,synth,-121.6,-28150.0,,,,13278.6,81914,"TRACKER_DEPTH 32: 23917 flip-flops, 2.7% SLVT; +7 ps by the estimate"
+synth-2,2026-12-23,73c04a5,synth,-113.6,-12597.7,,,,12463.8,75211,"TRACKER_DEPTH 16 on later RTL: 22967 flip-flops, 376 clock gates, 3.3% SLVT; +1 ps by the estimate; equivalent to the RTL"
