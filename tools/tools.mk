@@ -29,15 +29,18 @@ SYNTH_NETLIST := $(SYNTH_DIR)/txg.v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-# Rebuild when the tracker depth changes
-$(SYNTH_DIR)/tracker_depth: FORCE
+# Hash the inputs and the tracker depth
+# Synthesis reruns when their content changes, not their dates.
+SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(PLATFORM_FILES)
+$(SYNTH_DIR)/inputs.sha: $(SYNTH_INPUTS) FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@echo $(TRACKER_DEPTH) | cmp -s - $@ || echo $(TRACKER_DEPTH) > $@
+	@{ echo "TRACKER_DEPTH=$(TRACKER_DEPTH)"; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
 
 .PHONY: FORCE
 FORCE:
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(PLATFORM_FILES) $(SYNTH_DIR)/tracker_depth
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: TRACKER_DEPTH=$(TRACKER_DEPTH), log in $(SYNTH_DIR)/synth.log"
 	@$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(PLATFORM_DIR) $(TRACKER_DEPTH) $(FUNC_SDC) $(RTL_FILES) \
