@@ -53,9 +53,16 @@ judge() {
 }
 
 # Tell whether a failing run is listed in tb/pending
+# Verilator runs are sign-off's bench check; four-state runs have the project's own row.
 pending() {
-  local name=$1
-  [ -f tb/pending ] && grep -qF "txg:bench:$name " tb/pending
+  local simulator=$1
+  local name=$2
+  [ -f tb/pending ] || return 1
+  if [ "$simulator" = verilator ]; then
+    grep -qF "txg:bench:$name " tb/pending
+  else
+    grep '^four_state_bench ' tb/pending | grep -qE "(^| )$name[ ,:]"
+  fi
 }
 
 failures=0
@@ -70,7 +77,7 @@ record() {
   local seconds=$4
   local note=""
   if [ "$verdict" = fail ]; then
-    if pending "$name"; then
+    if pending "$simulator" "$name"; then
       note=" (pending)"
     else
       failures=$((failures + 1))

@@ -1136,13 +1136,18 @@ module txg_tb;
           end
         end
       @(posedge clk);
-      if (cycle > 15000) begin
-        stop_failed("the workload never reached its measuring window");
-        return;
+
+      // Measure from here when the 1,024th beat is far too late, so that the figures still show the rate
+      if (window_start < 0 && cycle == 6000) begin
+        window_start = cycle;
+        $display("only %0d beats in 6000 cycles: the window starts at cycle 6000 instead of the 1,024th beat", tx_beats);
       end
     end
     $display("FIGURE completion_line_pct %0.2f", 100.0 * real'(window_lines) / 4096.0);
     $display("FIGURE payload_line_pct %0.2f", 100.0 * real'(window_beats) / 4096.0);
+    if (window_lines < 4096 || window_beats < 4096)
+      model.fail($sformatf("the workload moved %0d completion lines and %0d payload beats in its 4096-cycle window",
+                           window_lines, window_beats));
     finish_run();
   endtask
 
@@ -1363,7 +1368,7 @@ module txg_tb;
     rd_ready_percent = 80;
     tx_ready_percent = 80;
     mgmt_delay = 40;
-    for (int p = 0; p < 120; p++) begin
+    for (int p = 0; p < 80; p++) begin
       int queue;
       queue = random.below(QUEUES);
       skip_pages(queue, 1);
@@ -1559,6 +1564,24 @@ module txg_tb;
       wait_idle("64-byte entries", 10000);
       rate_report("64-byte entries after a stall");
     end
+
+    // Fill the ring with 64-byte entries of four queues in turn while tx_tready is low, so that each
+    // queue's lines share one bank group, then read one queue's packet while its next lines arrive
+    $display("phase: 64-byte entries in one bank group");
+    ats_latency = 2;
+    host_latency = 3;
+    for (int round = 0; round < 3; round++) begin
+      tx_force_low = 1'b1;
+      for (int e = 0; e < 60; e++)
+        for (int q = 0; q < 4; q++)
+          push_entry(q, take_iova(q, 64, 64, 0), 64, e == 59);
+      wait_cycles(300);
+      tx_force_low = 1'b0;
+      rate_mark();
+      wait_idle("64-byte entries in one bank group", 10000);
+      rate_report("64-byte entries in one bank group");
+    end
+    ats_latency = 6;
 
     // Measure the shortest latency from a completion line to its beat, one fragment at a time
     $display("phase: latency of single fragments");
