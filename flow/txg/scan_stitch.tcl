@@ -16,36 +16,27 @@ foreach inst [$block getInsts] {
   dict lappend flops $port [list $inst [to_um $x] [to_um $y]]
 }
 
-# Cut the core flip-flops into 15 columns of equal count, the event flip-flops into one
-# Each column is walked in bands of 5 um, alternately west and east, so that chains stay short.
+# Cut the core flip-flops into 15 bands of equal count from south to north, the event
+# flip-flops into one
 set chains {}
-set core_flops [lsort -real -index 1 [dict get $flops clk]]
+set core_flops [lsort -real -index 2 [dict get $flops clk]]
 set count [llength $core_flops]
 for {set chain 0} {$chain < 15} {incr chain} {
   set first [expr {$chain * $count / 15}]
   set last [expr {($chain + 1) * $count / 15 - 1}]
   lappend chains [lrange $core_flops $first $last]
 }
-lappend chains [dict get $flops ev_clk]
+lappend chains [lsort -real -index 2 [dict get $flops ev_clk]]
 
-set band 5.0
+# Walk each band west along its lower half and back east along its upper half
+# Both ends of every chain then lie at the east end of its band, near the scan pins, so
+# that scan_in and scan_out meet the port budget of the functional mode.
 set ordered {}
-foreach column $chains {
-  set rows [dict create]
-  foreach flop $column {
-    dict lappend rows [expr {int([lindex $flop 2] / $band)}] $flop
-  }
-  set walk {}
-  set west_first 1
-  foreach row [lsort -integer [dict keys $rows]] {
-    set members [lsort -real -index 1 [dict get $rows $row]]
-    if {!$west_first} {
-      set members [lreverse $members]
-    }
-    lappend walk {*}$members
-    set west_first [expr {!$west_first}]
-  }
-  lappend ordered $walk
+foreach band $chains {
+  set half [expr {[llength $band] / 2}]
+  set outward [lsort -real -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+  set homeward [lsort -real -index 1 [lrange $band $half end]]
+  lappend ordered [concat $outward $homeward]
 }
 
 # Give a pin a net, creating one where it has none
