@@ -196,6 +196,33 @@ foreach net_name {VDD VSS} {
 }
 item macro_supply [expr {[llength $unfed] == 0}] "[llength $unfed] macro supplies without an M4 to M5 via [lrange $unfed 0 2]"
 
+# Check that no M5 strap lies within 1 um outside a macro's pin edge
+set crowded_pins {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$wire yMax] <= [$box yMin] || [$wire yMin] >= [$box yMax]} {
+          continue
+        }
+        if {[$inst getOrient] eq "R0"} {
+          set near [expr {[$wire xMax] > [$box xMin] - [to_dbu 1.0] && [$wire xMin] < [$box xMin]}]
+        } else {
+          set near [expr {[$wire xMin] < [$box xMax] + [to_dbu 1.0] && [$wire xMax] > [$box xMax]}]
+        }
+        if {$near} {
+          lappend crowded_pins [$inst getName]
+        }
+      }
+    }
+  }
+}
+item pin_access [expr {[llength $crowded_pins] == 0}] "[llength $crowded_pins] M5 straps within 1 um outside a macro's pin edge [lrange $crowded_pins 0 2]"
+
 # Check each pin against the pin files
 set pin_dir [flow_setting PIN_DIR flow/txg]
 set misplaced {}

@@ -51,7 +51,26 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 0
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# Keep M5 straps out of each macro's pin access: a band from 1 um outside its pin edge to
+# 0.2 um inside, blocked while the grid is built
+# A strap 0.4 um outside a register file's pins, with its vias, left the router unable to
+# reach them cleanly.
+set blocked {}
+foreach inst [instances_of fake*] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x0 [expr {[$box xMin] - [to_dbu 1.0]}]
+    set x1 [expr {[$box xMin] + [to_dbu 0.2]}]
+  } else {
+    set x0 [expr {[$box xMax] - [to_dbu 0.2]}]
+    set x1 [expr {[$box xMax] + [to_dbu 1.0]}]
+  }
+  lappend blocked [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] $x0 [$box yMin] $x1 [$box yMax]]
+}
 pdngen
+foreach obstruction $blocked {
+  odb::dbObstruction_destroy $obstruction
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
