@@ -27,8 +27,9 @@ foreach corner {slow fast} {
   }
 }
 
-# Keep repair to LVT cells of full drive
-set_dont_use {*_ASAP7_75t_SL *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+# Keep repair to LVT and SLVT cells of full drive
+# SLVT is allowed up to 35% of cells, and synthesis leaves it near 2%.
+set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 
 # Set the wire parasitics of the cut stack
 source $platform_set_rc_tcl
