@@ -58,7 +58,7 @@ pending() {
   local simulator=$1
   local name=$2
   [ -f tb/pending ] || return 1
-  grep -qF "txg:bench:$name " tb/pending && return 0
+  grep -qF "txg:bench:run/$name " tb/pending && return 0
   [ "$simulator" != verilator ] && grep '^four_state_bench ' tb/pending | grep -qE "(^| )$name[ ,:]"
 }
 
