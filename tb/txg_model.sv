@@ -101,7 +101,6 @@ package txg_model_pkg;
     txg_fragment pending[$];
     txg_fragment unissued[$];
     int next_serial;
-    int packets_opened;
     int packets_closed;
     int packets_done;
     int lookup_serial;
@@ -114,7 +113,6 @@ package txg_model_pkg;
 
     function new();
       next_serial = 0;
-      packets_opened = 0;
       packets_closed = 0;
       packets_done = 0;
       lookup_serial = -1;
@@ -246,7 +244,7 @@ package txg_model_pkg;
         fragment = new();
         fragment.queue = queue;
         fragment.serial = state.next_serial;
-        fragment.packet = state.packets_opened;
+        fragment.packet = state.packets_closed;
         fragment.iova = address;
         fragment.length = count;
         fragment.lines = (int'(address[5:0]) + count + 63) >> 6;
@@ -263,10 +261,8 @@ package txg_model_pkg;
         address = address + 64'(count);
         left = left - count;
       end
-      if (last) begin
-        state.packets_opened++;
+      if (last)
         state.packets_closed++;
-      end
     endfunction
 
     // Check a translation request

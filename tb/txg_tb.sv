@@ -825,7 +825,7 @@ module txg_tb;
         model.serve(mgmt_resumes[0].queue, mgmt_resumes[0].page);
       mgmt_presenting = 1'b1;
       evt_in_valid <= 1'b1;
-      evt_in_data <= {12'(random.next()) & 12'h000, 4'(mgmt_resumes[0].queue)};
+      evt_in_data <= {12'd0, 4'(mgmt_resumes[0].queue)};
       -> mgmt_presented;
     end else if (!mgmt_presenting) begin
       evt_in_valid <= 1'b0;
