@@ -1,6 +1,7 @@
 # txg clock tree
 
 source flow/txg/setup.tcl
+source flow/txg/repair.tcl
 load_stage 5_place
 set layout [flow_setting LAYOUT_DIR build/layout]
 set block [ord::get_db_block]
@@ -194,7 +195,7 @@ report_worst_slack -min -digits 1
 
 # Repair slew and capacitance, setup at the slow corner and hold at the fast one
 # The hold margin covers the gap between estimated and extracted wires.
-repair_design
+repair_all_nets -slew_margin 20
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 detailed_placement

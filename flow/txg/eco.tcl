@@ -1,6 +1,7 @@
 # txg routed ECO
 
 source flow/txg/setup.tcl
+source flow/txg/repair.tcl
 set ::clock_tree_built 1
 load_stage 7_route
 set layout [flow_setting LAYOUT_DIR build/layout]
@@ -63,11 +64,18 @@ set markers [detailed_route_num_drvs]
 puts "layout: routed database has $markers router violations"
 set timing_misses [expr {$setup < 0 || $hold < 0}]
 
+# Count slew and capacitance violations, the scan enable tree too
+catch {unset_case_analysis [get_ports scan_en]}
+set rule_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+read_sdc [flow_setting FLOW_SDC constraints/txg_func.sdc]
+puts "layout: $rule_misses slew and capacitance violations"
+set timing_misses [expr {$timing_misses || $rule_misses > 0}]
+
 # Mend timing with new and resized cells, then route their nets again
 # Unchanged cells are locked while the new ones are legalized, and every net whose pins
 # changed or moved loses its wires, so the router takes it up again.
 if {$timing_misses} {
-  puts "layout: repairing timing on the extracted layout"
+  puts "layout: repairing timing and limits on the extracted layout"
   set before [net_shapes]
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -75,8 +83,9 @@ if {$timing_misses} {
   }
   remove_fillers
   global_route -start_incremental
+  repair_all_nets -slew_margin 10
   repair_timing -setup -setup_margin 2
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 30
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 30
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -1,6 +1,7 @@
 # txg routing
 
 source flow/txg/setup.tcl
+source flow/txg/repair.tcl
 set ::clock_tree_built 1
 load_stage 6_cts
 set layout [flow_setting LAYOUT_DIR build/layout]
@@ -38,7 +39,7 @@ report_corners "global route"
 
 # Repair what the global routes broke, then route the changes again
 global_route -start_incremental
-repair_design
+repair_all_nets -slew_margin 20
 repair_timing -setup -setup_margin 3
 repair_timing -hold -hold_margin 4 -max_buffer_percent 30
 detailed_placement
