@@ -12,3 +12,6 @@ synth-d16,2026-12-23,8f808f6,synth,-145.7,-23262.7,,,,12554.1,77417,"first synth
 synth-d24,2026-12-23,8f808f6,synth,-141.8,-41664.2,,,,12913.1,79620,"TRACKER_DEPTH 24: 23349 flip-flops, 3.3% SLVT; +1 ps by the estimate"
 synth-d32,2026-12-23,8f808f6,synth,-121.6,-28150.0,,,,13278.6,81914,"TRACKER_DEPTH 32: 23917 flip-flops, 2.7% SLVT; +7 ps by the estimate"
 synth-2,2026-12-23,73c04a5,synth,-113.6,-12597.7,,,,12463.8,75211,"TRACKER_DEPTH 16 on later RTL: 22967 flip-flops, 376 clock gates, 3.3% SLVT; +1 ps by the estimate; equivalent to the RTL"
+signoff-t1,2026-12-23,6d97cd8,signoff,-52.9,,-0.7,,282,,,"slack/electrical on route-2: 21 pins over Liberty slew at SS (scan_en chain and data nets), output gate enable -29.9 ps, tx_tdata[81] -52.9 ps, 4 SI holds by 0.7 ps; 7 register clock pins at 75 to 76 ps at TT; clocks check stopped unfinished after 55 min"
+v4,2026-12-23,6d97cd8,eco,-114.1,,5.6,,271,,,"v2 with the tree built to 40 ps: routed -16.8 ps and hold -10.5 ps, the ECO reroute of 7848 nets then left -114 ps on skid data; dropped"
+final-1,2026-12-24,df3dff8,eco,-4.9,,0.3,762,288,18128,119304,"23:56 placement (chains out and back, straps clear of pin edges): tree -16.2 ps, routed -9.1 ps, after the ECO -4.9 ps SS and +0.3 ps FF hold; 32182 hold buffers; markers still at tag_mem1 (M5 track through its pins)"
