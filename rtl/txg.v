@@ -130,6 +130,7 @@ module txg #(
 
     // stitcher
     wire [15:0]  queue_ready;
+    wire [15:0]  queue_first;
     wire [15:0]  queue_paused;
     wire         info_request;
     wire [3:0]   info_queue;
@@ -137,6 +138,7 @@ module txg #(
     wire [6:0]   info_index;
     wire         info_present;
     wire         info_issued;
+    wire         info_ready;
     wire [63:0]  info_word;
     wire         pop;
     wire [3:0]   pop_queue;
@@ -147,6 +149,7 @@ module txg #(
     wire         release_two;
     wire [15:0]  parked;
     wire [3:0]   sending_queue;
+    wire         sending_open;
 
     // events
     wire         event_valid;
@@ -204,6 +207,7 @@ module txg #(
         .queue_stopped      (queue_stopped),
         .queue_starved      (queue_starved),
         .sending_queue      (sending_queue),
+        .sending_open       (sending_open),
         .split_valid        (split_valid),
         .split_ready        (split_ready),
         .split_queue        (split_queue),
@@ -347,6 +351,7 @@ module txg #(
         .replay_page        (replay_page),
         .replay_ring        (replay_ring),
         .queue_ready        (queue_ready),
+        .queue_first        (queue_first),
         .queue_paused       (queue_paused),
         .info_request       (info_request),
         .info_queue         (info_queue),
@@ -354,11 +359,13 @@ module txg #(
         .info_index         (info_index),
         .info_present       (info_present),
         .info_issued        (info_issued),
+        .info_ready         (info_ready),
         .info_word          (info_word),
         .pop                (pop),
         .pop_queue          (pop_queue),
         .parked             (parked),
         .sending_queue      (sending_queue),
+        .sending_open       (sending_open),
         .tag_free           (tag_free),
         .tag_free_tag       (tag_free_tag),
         .event_valid        (event_valid),
@@ -410,6 +417,7 @@ module txg #(
         .tx_tlast       (tx_tlast),
         .tx_tdest       (tx_tdest),
         .queue_ready    (queue_ready),
+        .queue_first    (queue_first),
         .queue_paused   (queue_paused),
         .info_request   (info_request),
         .info_queue     (info_queue),
@@ -417,6 +425,7 @@ module txg #(
         .info_index     (info_index),
         .info_present   (info_present),
         .info_issued    (info_issued),
+        .info_ready     (info_ready),
         .info_word      (info_word),
         .pop            (pop),
         .pop_queue      (pop_queue),

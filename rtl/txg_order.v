@@ -49,6 +49,7 @@ module txg_order (
 
     // stitcher
     output reg  [15:0]  queue_ready,
+    output reg  [15:0]  queue_first,
     output reg  [15:0]  queue_paused,
     input  wire         info_request,
     input  wire [3:0]   info_queue,
@@ -56,11 +57,13 @@ module txg_order (
     output reg  [6:0]   info_index,
     output reg          info_present,
     output reg          info_issued,
+    output reg          info_ready,
     output reg  [63:0]  info_word,
     input  wire         pop,
     input  wire [3:0]   pop_queue,
     input  wire [15:0]  parked,
     output reg  [3:0]   sending_queue,
+    output reg          sending_open,
 
     // payload buffer
     input  wire         tag_free,
@@ -108,8 +111,20 @@ module txg_order (
     wire         pop_next_arrived;
     wire [15:0]  head_sendable;
     wire [15:0]  ready_whole;
+    wire [15:0]  ready_whole_any;
+    wire [15:0]  ready_full;
+    reg  [6:0]   whole_last [0:15];
+    reg  [6:0]   newest_last [0:15];
+    reg  [15:0]  whole_last_known;
+    wire [15:0]  whole_arrived;
+    wire [15:0]  whole_new;
+    wire [15:0]  whole_issued;
     wire [15:0]  ready_early;
     wire [15:0]  sending_select;
+    wire [15:0]  ready_now;
+    reg  [255:0] whole_before;
+    wire [15:0]  whole_start;
+    wire [15:0]  ready_first;
 
     // queue states
     reg  [15:0]  paused;
@@ -175,6 +190,8 @@ module txg_order (
     wire         replay_finish;
 
     integer      n;
+    integer      row;
+    integer      column;
     genvar       q;
     genvar       r;
 
@@ -377,8 +394,49 @@ module txg_order (
 
             // Find the heads that the stitcher can send
             assign head_sendable[q] = list_busy[q] && head_arrived[q] && !(issue_point_valid[q] && issue_point[q] == list_head[q]);
-            assign ready_whole[q] = head_sendable[q] && (list_complete[q] != 7'd0 || parked[q]);
+            assign ready_whole_any[q] = head_sendable[q] && (list_complete[q] != 7'd0 || parked[q]);
+            assign ready_full[q] = ready_whole_any[q] && (whole_arrived[q] || parked[q]);
             assign ready_early[q] = head_sendable[q] && queue_starved[q];
+
+            // Keep the last fragment of the oldest whole packet
+            // It is known unless three or more whole packets of the queue were
+            // waiting when the one before it left. Lines arrive in order within a
+            // queue often enough that the last fragment's arrival stands for the
+            // whole packet's. A paused queue is not held to this, so that it can
+            // send up to its fault point.
+            always @(posedge clk) begin
+                if (append_here && done_last_packet) begin
+                    newest_last[q] <= done_ring;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_sync_n) begin
+                    whole_last_known[q] <= 1'b0;
+                end else if (pop_here && pop_last_packet) begin
+                    whole_last_known[q] <= list_complete[q] == 7'd2 || (list_complete[q] == 7'd1 && append_here && done_last_packet);
+                end else if (append_here && done_last_packet && list_complete[q] == 7'd0) begin
+                    whole_last_known[q] <= 1'b1;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (pop_here && pop_last_packet && list_complete[q] == 7'd2) begin
+                    whole_last[q] <= newest_last[q];
+                end else if (append_here && done_last_packet && (list_complete[q] == 7'd0 || (pop_here && pop_last_packet && list_complete[q] == 7'd1))) begin
+                    whole_last[q] <= done_ring;
+                end
+            end
+
+            assign whole_arrived[q] = queue_paused[q] || !whole_last_known[q] || arrived[whole_last[q]];
+
+            // Note when the oldest whole packet became whole, or was issued to its end
+            assign whole_new[q] = (pop_here && pop_last_packet) ? (list_complete[q] > 7'd1 || (append_here && done_last_packet)) : (append_here && done_last_packet && list_complete[q] == 7'd0);
+            assign whole_issued[q] = advance_here && whole_last_known[q] && advance_ring == whole_last[q];
+            assign whole_start[q] = whole_new[q] || whole_issued[q];
+
+            // Prefer the ready queue whose head packet was issued to its end first
+            assign ready_first[q] = ready_whole[q] && (ready_whole & whole_before[16 * q +: 16]) == 16'd0;
 
             assign head_valid[q] = issue_point_valid[q] && issue_point_held[q] && !paused[q] && !walking[q];
             assign head_entry[q*5 +: 5] = issue_point_entry[q];
@@ -391,13 +449,42 @@ module txg_order (
     // The queue being sent stays offered, so a started packet can always finish.
     assign sending_select = 16'd1 << sending_queue;
 
+    // Offer the whole packets whose lines have all arrived, and the others only
+    // while there is none, so that the stitcher seldom waits inside a packet.
+    assign ready_whole = (ready_full != 16'd0) ? ready_full : ready_whole_any;
+    assign ready_now = (ready_whole_any != 16'd0) ? (ready_whole | (ready_early & sending_select)) : ready_early;
+
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             queue_ready <= 16'd0;
-        end else if (ready_whole != 16'd0) begin
-            queue_ready <= ready_whole | (ready_early & sending_select);
         end else begin
-            queue_ready <= ready_early;
+            queue_ready <= ready_now;
+        end
+    end
+
+    // Order the queues by when their oldest whole packet was issued to its end,
+    // which is about the order in which the packets' lines are complete. A
+    // packet counts from when it became whole until its last fragment issues,
+    // and from when its queue's previous packet leaves if it was whole before.
+    always @(posedge clk) begin
+        for (row = 0; row < 16; row = row + 1) begin
+            for (column = 0; column < 16; column = column + 1) begin
+                if (!rst_sync_n || row == column) begin
+                    whole_before[16 * row + column] <= 1'b0;
+                end else if (whole_start[row]) begin
+                    whole_before[16 * row + column] <= !(whole_start[column] && column > row);
+                end else if (whole_start[column]) begin
+                    whole_before[16 * row + column] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            queue_first <= 16'd0;
+        end else begin
+            queue_first <= ready_first;
         end
     end
 
@@ -486,12 +573,20 @@ module txg_order (
         end
     end
 
-    // Remember the queue that the stitcher serves
+    // Remember the queue that the stitcher serves, and whether its packet is whole
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             sending_queue <= 4'd0;
         end else if (info_request) begin
             sending_queue <= info_queue;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            sending_open <= 1'b0;
+        end else begin
+            sending_open <= list_complete[sending_queue] == 7'd0;
         end
     end
 
@@ -501,6 +596,7 @@ module txg_order (
             info_index <= list_head[info_queue];
             info_present <= list_busy[info_queue];
             info_issued <= list_busy[info_queue] && !(issue_point_valid[info_queue] && issue_point[info_queue] == list_head[info_queue]);
+            info_ready <= ready_now[info_queue];
         end
     end
 

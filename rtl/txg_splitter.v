@@ -18,6 +18,7 @@ module txg_splitter (
     input  wire [15:0]  queue_stopped,
     output reg  [15:0]  queue_starved,
     input  wire [3:0]   sending_queue,
+    input  wire         sending_open,
 
     // lookups
     output wire         split_valid,
@@ -51,6 +52,7 @@ module txg_splitter (
 
     localparam [6:0] RING_MARGIN  = 7'd16;
     localparam [7:0] CHUNK_MARGIN = 8'd32;
+    localparam [3:0] STAY_WAIT    = 4'd12;
 
     // held entries
     reg  [15:0]  wait_valid;
@@ -67,8 +69,20 @@ module txg_splitter (
 
     // queue choice
     reg  [15:0]  choice_mask;
+    reg  [15:0]  stay;
+    reg  [3:0]   stay_gap;
+    wire         stay_empty;
+    wire         stay_hold;
+    reg          shared_free;
+    wire [15:0]  sending_select;
+    wire [15:0]  sending_wait;
+    wire [15:0]  focus;
+    wire [15:0]  focus_ready;
+    wire         focus_starved;
     wire [15:0]  eligible;
-    wire [15:0]  eligible_high;
+    wire [15:0]  eligible_open;
+    wire [15:0]  candidates;
+    wire [15:0]  candidates_high;
     wire [15:0]  pick;
     wire [15:0]  busy;
     reg  [3:0]   pick_queue;
@@ -273,10 +287,38 @@ module txg_splitter (
         end
     end
 
-    // Choose the next queue round robin
+    // Serve the sending queue while its packet is not whole and it waits for
+    // shared resources, else the queue whose packet is being cut. Cutting one
+    // packet at a time keeps few packets open, so that the ring holds whole
+    // packets and their reads leave together.
+    assign sending_select = 16'd1 << sending_queue;
+    assign sending_wait = sending_open ? (sending_select & queue_starved & current_valid & ~queue_stopped) : 16'd0;
+    assign focus = (sending_wait != 16'd0) ? sending_wait : (stay & current_valid & ~queue_stopped);
+    assign focus_ready = focus & (shared_free ? 16'hffff : ~queue_starved);
+    assign focus_starved = (focus & queue_starved) != 16'd0;
+
+    // Wait for the focus queue while it is in the pipeline, else prefer packets already started
     assign eligible = current_valid & ~queue_stopped & ~busy;
-    assign eligible_high = eligible & choice_mask;
-    assign pick = (eligible_high != 16'd0) ? (eligible_high & (~eligible_high + 16'd1)) : (eligible & (~eligible + 16'd1));
+    assign eligible_open = eligible & packet_open;
+    assign candidates = (focus_ready != 16'd0) ? (focus_ready & ~busy) : stay_hold ? 16'd0 : (eligible_open != 16'd0) ? eligible_open : eligible;
+
+    // Wait a few cycles for the next entry of the packet being cut, which the
+    // sender brings soon after the queue's pause falls. A sender that has no
+    // entry for the queue holds the splitter for these cycles only.
+    assign stay_empty = (stay & ~current_valid & ~queue_stopped) != 16'd0;
+    assign stay_hold = stay_empty && stay_gap != STAY_WAIT;
+
+    always @(posedge clk) begin
+        if (!rst_sync_n || !stay_empty) begin
+            stay_gap <= 4'd0;
+        end else if (stay_hold) begin
+            stay_gap <= stay_gap + 4'd1;
+        end
+    end
+
+    // Choose the next queue round robin
+    assign candidates_high = candidates & choice_mask;
+    assign pick = (candidates_high != 16'd0) ? (candidates_high & (~candidates_high + 16'd1)) : (candidates & (~candidates + 16'd1));
 
     always @(*) begin
         pick_queue = 4'd0;
@@ -290,6 +332,21 @@ module txg_splitter (
             choice_mask <= 16'd0;
         end else if (pick != 16'd0) begin
             choice_mask <= ~(pick | (pick - 16'd1));
+        end
+    end
+
+    // Follow the packet being cut, from the pick of an entry that does not end its packet
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            stay <= 16'd0;
+        end else if (stay == 16'd0 && pick != 16'd0 && !current_last[pick_queue]) begin
+            stay <= pick;
+        end else if (fire && stay == 16'd0 && !allocate_last_packet) begin
+            stay <= queue_select;
+        end else if (fire && (stay & queue_select) != 16'd0 && allocate_last_packet) begin
+            stay <= 16'd0;
+        end else if ((stay & queue_stopped) != 16'd0) begin
+            stay <= 16'd0;
         end
     end
 
@@ -344,10 +401,19 @@ module txg_splitter (
         allocate_next_offset <= compute_offset + {4'd0, compute_addr[11:9] == 3'b111};
     end
 
-    // Leave shared entries and chunks to the queue that the stitcher is sending
-    // while that queue waits for them. Its packet may have started before its
-    // last fragment was cut, and only its own later fragments let it finish.
-    assign shared_held_back = queue_starved[sending_queue] && !queue_stopped[sending_queue] && allocate_queue != sending_queue;
+    // Leave shared entries and chunks to the focus queue while it waits for them.
+    // The sending queue's packet may have started before its last fragment was
+    // cut, and only its own later fragments let it finish.
+    assign shared_held_back = focus_starved && (focus & queue_select) == 16'd0;
+
+    // Note whether a fragment of any size would find shared resources
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            shared_free <= 1'b0;
+        end else begin
+            shared_free <= ring_shared != 112'd0 && chunk_even != 110'd0 && chunk_odd != 110'd0;
+        end
+    end
 
     // Start a packet on shared resources only while a margin is left for the
     // packets already started, so that started packets can be completed.

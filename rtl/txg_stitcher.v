@@ -15,6 +15,7 @@ module txg_stitcher (
 
     // fragment lists
     input  wire [15:0]  queue_ready,
+    input  wire [15:0]  queue_first,
     input  wire [15:0]  queue_paused,
     output wire         info_request,
     output wire [3:0]   info_queue,
@@ -22,6 +23,7 @@ module txg_stitcher (
     input  wire [6:0]   info_index,
     input  wire         info_present,
     input  wire         info_issued,
+    input  wire         info_ready,
     input  wire [63:0]  info_word,
     output wire         pop,
     output wire [3:0]   pop_queue,
@@ -62,10 +64,16 @@ module txg_stitcher (
     reg          park_pending;
     reg          pop_q;
     reg  [3:0]   pop_queue_q;
+    reg          popped;
+    reg  [3:0]   popped_queue;
+    wire [15:0]  popped_mask;
+    wire [15:0]  ready_fresh;
+    wire [15:0]  offered;
     reg  [3:0]   round_robin;
     reg  [15:0]  parked_q;
     reg  [95:0]  park_count;
     wire [15:0]  ready_parked;
+    wire [15:0]  ready_first;
     wire [15:0]  candidates;
     wire [15:0]  candidates_above;
     wire [15:0]  choice_mask;
@@ -200,9 +208,17 @@ module txg_stitcher (
     reg          tlast_q;
     reg  [3:0]   tdest_q;
 
-    // Choose the next queue, parked queues first
-    assign ready_parked = queue_ready & parked_q;
-    assign candidates = (ready_parked != 16'd0) ? ready_parked : queue_ready;
+    // Leave out a queue popped in the last two cycles while another queue is
+    // ready, because its ready bits still describe the old head. When it is the
+    // only one, the answer tells whether its new head may start.
+    assign popped_mask = (pop_q ? (16'd1 << pop_queue_q) : 16'd0) | (popped ? (16'd1 << popped_queue) : 16'd0);
+    assign ready_fresh = queue_ready & ~popped_mask;
+    assign offered = (ready_fresh != 16'd0) ? ready_fresh : queue_ready;
+
+    // Choose the next queue: parked queues, then the oldest whole packet, then round robin
+    assign ready_parked = offered & parked_q;
+    assign ready_first = offered & queue_first;
+    assign candidates = (ready_parked != 16'd0) ? ready_parked : (ready_first != 16'd0) ? ready_first : offered;
     assign candidates_above = candidates & ~((16'd2 << round_robin) - 16'd1);
     assign choice_mask = (candidates_above != 16'd0) ? candidates_above : candidates;
     assign choice = choice_mask & (~choice_mask + 16'd1);
@@ -258,7 +274,7 @@ module txg_stitcher (
     end
 
     // Split the answer into its first line
-    assign answer_ok = info_valid && info_present && info_issued;
+    assign answer_ok = info_valid && info_present && info_issued && (info_ready || !outstanding_first);
     assign answer_offset = info_word[5:0];
     assign answer_length = info_word[21:12];
     assign answer_room = 7'd64 - {1'b0, answer_offset};
@@ -297,6 +313,18 @@ module txg_stitcher (
             pop_q <= answer_ok;
             pop_queue_q <= request_queue_q;
         end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            popped <= 1'b0;
+        end else begin
+            popped <= pop_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        popped_queue <= pop_queue_q;
     end
 
     assign pop = pop_q;
