@@ -1,0 +1,299 @@
+Integration notes
+=================
+
+The transmit gather translator (``txg``) is a hardened block for the chip top: a
+strip of 665.982 x 111.24 um on ASAP7 with the metal stack cut at M7, clocked at
+943 ps. The NIC carries two copies, one for each host link. These notes give you
+what the block hands off, how you build it, and what the top must provide at the
+block's edges. What the ports do is given in the interface specification.
+
+Hand-off views
+--------------
+
+You build the views from the routed database with::
+
+   make layout-final     # the layout, if it is not built yet
+   make handoff
+
+``make handoff`` reads ``build/layout/final.odb`` and never runs the layout stages
+again. Where there is no final database it takes the latest routed stage
+(``8_eco``, then ``7_route``). You can name a stage with ``HANDOFF_STAGE=8_eco``.
+Each step is redone only when the content of its inputs changes. The views land in
+``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents
+   * - ``txg.gds``
+     - the routed layout, a copy of ``build/layout/final.gds``; the copy is refused
+       unless that GDS was merged from the same database
+   * - ``txg.lef``
+     - the abstract, with its pins in the order of the pin files and the supply
+       pins last; every layer that the block uses is blocked over its whole area
+   * - ``txg.v``
+     - the routed netlist, without tap and filler cells
+   * - ``txg_SS.lib``, ``txg_TT.lib``, ``txg_FF.lib``
+     - timing models, one corner per session, from the functional constraints
+       without their ``set_driving_cell`` lines (``txg_views.sdc``)
+   * - ``txg_SS.spef``, ``txg_TT.spef``, ``txg_FF.spef``
+     - parasitics of the routed wires, extracted with the M7 rules
+   * - ``txg_func.sdc``, ``txg_shift.sdc``
+     - the constraints of the functional and the shift mode
+   * - ``grid_tracks.txt``
+     - the power grid's share of the routing tracks on each strap layer
+   * - ``pin_order.txt``
+     - every signal port with its edge, place in the order, region, layer and
+       position
+   * - ``manifest.txt``
+     - the hash of the database and of every view
+
+The timing models are written without the driving cell because the model would
+count that cell's delay into every arc, and the top adds its own driver. Each
+corner has its own session, because with several corners loaded every model gets
+the slow corner's clock-to-output, which hides hold misses at the top. The kit's
+extraction rules hold one model, so the three SPEF files carry the same
+parasitics and the corners differ in their Liberty only.
+
+For flat timing of the top, read the block's ``txg.v`` with the top's netlist and
+each corner's ``txg_CORNER.spef`` with ``read_spef -path`` and the instance name.
+
+Pins
+----
+
+Every signal pin lies on the die edge, on M5 on the long edges and on M4 on the
+short ones. Each edge holds its ports in the order of its pin file
+(``flow/txg/pins_north.txt`` and the others), spread evenly over a region of the
+floorplan. North and south are read from west to east, west and east from south
+to north. ``make handoff`` fails if a pin is out of that order or off its edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 16 38 20
+
+   * - Edge
+     - Neighbour
+     - Span (um)
+     - Ports, in order
+     - Region
+   * - north
+     - host DMA engine
+     - 1.5 to 222.1
+     - ``cpl_data[0]`` to ``cpl_data[255]``
+     - above payload slices 0 and 1
+   * - north
+     - host DMA engine and ATS cache
+     - 222.7 to 443.2
+     - ``desc_valid``, ``desc_ready``, ``desc_pause[0:15]``,
+       ``desc_data[0:255]``, ``clk``, ``rst_n``, ``cpl_valid``,
+       ``cpl_tag[0:7]``, ``cpl_line[0:2]``, ``ats_req_valid``,
+       ``ats_req_ready``, ``ats_req_data[0:95]``, ``ats_rsp_valid``,
+       ``ats_rsp_data[0:63]``, ``rd_req_valid``, ``rd_req_ready``,
+       ``rd_req_data[0:127]``
+     - centre
+   * - north
+     - host DMA engine
+     - 443.9 to 664.5
+     - ``cpl_data[256]`` to ``cpl_data[511]``
+     - above payload slices 2 and 3
+   * - south
+     - transmit pipeline
+     - 222.7 to 443.2
+     - ``tx_tvalid``, ``tx_tready``, ``tx_tlast``, ``tx_tdest[0:3]``,
+       ``tx_tdata[0:511]``, ``tx_tkeep[0:63]``
+     - centre
+   * - west
+     - management complex event port
+     - 85.3 to 109.7
+     - ``ev_clk``, ``ev_rst_n``, ``evt_out_valid``, ``evt_out_ready``,
+       ``evt_out_data[0:63]``, ``evt_in_valid``, ``evt_in_ready``,
+       ``evt_in_data[0:15]``
+     - band above the payload macros
+   * - east
+     - scan
+     - 85.5 to 109.5
+     - ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
+     - band above the payload macros
+
+Completion bytes 16s to 16s+15 of each line enter above payload slice s, so the
+host DMA engine must deliver ``cpl_data`` in this order along the edge. The
+transmit pipeline meets the whole payload stream in the centre of the south edge.
+The spans are from run ``handoff-1``.
+
+Clocks and resets
+-----------------
+
+The top provides two clocks and two active-low resets. The clocks are asynchronous
+to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 20 52
+
+   * - Port
+     - Pin
+     - Period
+     - Note
+   * - ``clk``
+     - north, centre
+     - 943 ps (func), 10 ns (shift)
+     - core clock, setup uncertainty 28.3 ps
+   * - ``ev_clk``
+     - west
+     - 2.0 ns (func), 10 ns (shift)
+     - event clock, setup uncertainty 60 ps
+   * - ``rst_n``
+     - north, centre
+     - asynchronous
+     - core reset, synchronized inside the block
+   * - ``ev_rst_n``
+     - west
+     - asynchronous
+     - event reset, synchronized inside the block
+
+Hold each reset low for at least 16 ``ev_clk`` cycles (32 ns) with both clocks
+running, alone or together, as the interface specification gives in its section
+Resets. At a reset the neighbours have these duties, from the same section:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Neighbour
+     - At the reset
+   * - every neighbour of the core ports
+     - treat every core transfer as void from the first edge with ``rst_n`` low
+       until ``desc_ready`` is seen high again, translation answers and
+       completions included
+   * - host DMA engine
+     - discard the block's outstanding reads at ``rst_n``, so that no completion
+       of an earlier read arrives after the void period
+   * - ATS cache
+     - discard the block's outstanding requests and queued answers at ``rst_n``
+   * - transmit pipeline
+     - discard every open packet at ``rst_n``
+   * - management complex
+     - treat the event port's transfers as void from the first edge with
+       ``ev_rst_n`` low until ``evt_in_ready`` is high again, drop an event that
+       was offered but not transferred, and accept an event withdrawn at a core
+       reset
+
+The block's clock tree delay is in the timing models. The top's tree must allow
+for it when it balances the block against its own registers. From run
+``handoff-1``, at 0 ps slew on the clock pin, earliest to latest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 270.5 to 355.3
+     - 202.7 to 273.3
+     - 163.5 to 227.3
+   * - ``ev_clk``
+     - 106.3 to 114.0
+     - 82.4 to 88.9
+     - 68.6 to 74.6
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid has rails
+on M1 and M2 and straps on M5 and M7 (north to south) and M6 (east to west). The
+supply enters at both ends of each M7 strap, on the north and south edges, and
+nowhere else: connect every strap end of ``VDD`` and ``VSS`` in the abstract on
+both long edges. The M7 straps are 0.544 um wide, with one ``VDD`` and one ``VSS`` strap every
+5.888 um.
+
+The straps take these shares of the routing tracks, measured on the routed
+database of run ``handoff-1`` (``build/handoff/grid_tracks.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 14 22 22
+
+   * - Layer
+     - Direction
+     - Tracks
+     - Straps
+     - Share of tracks
+     - Limit
+   * - M5
+     - vertical
+     - 13,829
+     - 384
+     - 13.49%
+     - 15%
+   * - M6
+     - horizontal
+     - 1,700
+     - 29
+     - 11.88%
+     - 15%
+   * - M7
+     - vertical
+     - 10,372
+     - 225
+     - 23.86%
+     - 25%
+
+A track counts as taken over the length where a wire of the layer's least width
+on it would break the spacing rule to a strap.
+
+The specification limits static IR drop to 3% on ``VDD`` and on ``VSS``. The
+drops of the block and of the top add, so that limit is shared between the
+levels: the top may lose at the M7 strap ends only what the block leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Share of the 3% limit
+     - ``VDD``
+     - ``VSS``
+     - Source
+   * - the block, from the strap ends
+     - not yet measured
+     - not yet measured
+     - sign-off has not run on the routed layout
+   * - the block, estimate on the placed design
+     - 5.7%
+     - 5.9%
+     - static analysis at SS when the grid was sized
+   * - left for the top, to the strap ends
+     - none at present
+     - none at present
+     - 3% less the block's drop
+
+The estimate takes an input activity of 0.2, 3.0 mW for each 256x128 macro and
+0.8 mW for each register file, and is already over the whole limit. The block
+then leaves the top nothing, and the share for the top can be fixed only once
+sign-off has measured the block's drop on the routed layout.
+
+Routing layers
+--------------
+
+The block routes signals on M2 to M7, and its clocks on M4 to M7. M1 carries only
+the cells' pins and the rails. The GDS holds no shape on M8, M9, V7 or V8, and the
+abstract blocks M1 to M7 over the whole block, so the top routes nothing across
+it.
+
+Estimates
+---------
+
+The 21 SRAM macros are ASAP7 fakeram views with typical Liberty only. Every
+corner's model reads those typical views, with a 10% derate on the macros'
+delays instead of 5%, so every path through a macro in ``txg_SS.lib`` and
+``txg_FF.lib`` is an estimate. The macros have no layout in the kit, so the GDS
+holds them as empty cells.
+
+The database of run ``handoff-1`` still has the router's markers: extraction
+found 71 connection faults and kept them, so the parasitics of those nets are
+rough. The views of that run are estimates until the layout is routed clean and
+signed off.
