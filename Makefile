@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/platform.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include checks/checks.mk
 include model/model.mk
 
@@ -28,6 +29,7 @@ help:
 	@echo "make model      the Murphi models (outside CI)"
 	@echo "make layout-final  clock tree, routing, ECO and GDS into build/layout"
 	@echo "make own-checks    the project's own checks (scan shift, unknown outputs, SLVT share, grid tracks, GDS layers, outline, clock tree)"
+	@echo "make handoff    the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, grid track share) into build/handoff"
 	@echo "make signoff    the whole sign-off run, then the own checks"
 
 # Function checks of the sign-off command

@@ -66,7 +66,8 @@
       "+test=tags",
       "+test=cdc_resets",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/txg_model.sv",
