@@ -1,7 +1,7 @@
 // Transmit gather translator
 
 module txg #(
-    parameter TRACKER_DEPTH = 24
+    parameter TRACKER_DEPTH = 16
 ) (
     input  wire         clk,
     input  wire         rst_n,

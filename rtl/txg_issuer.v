@@ -1,7 +1,7 @@
 // Read issuer
 
 module txg_issuer #(
-    parameter TRACKER_DEPTH = 24
+    parameter TRACKER_DEPTH = 16
 ) (
     input  wire                     clk,
     input  wire                     rst_sync_n,
@@ -56,6 +56,9 @@ module txg_issuer #(
     output reg  [127:0]             rd_req_data
 );
 
+    // Index the entry states with as many bits as the depth needs
+    localparam INDEX_BITS = (TRACKER_DEPTH > 16) ? 5 : 4;
+
     // head states
     reg  [15:0] head_ready;
     reg  [15:0] head_faulted;
@@ -94,9 +97,9 @@ module txg_issuer #(
     // Find the heads whose translation has come back
     generate
         for (q = 0; q < 16; q = q + 1) begin : head
-            wire [4:0] entry_index;
+            wire [INDEX_BITS-1:0] entry_index;
 
-            assign entry_index = head_entry[q*5 +: 5];
+            assign entry_index = head_entry[q*5 +: INDEX_BITS];
 
             always @(posedge clk) begin
                 if (!rst_sync_n) begin

@@ -1,7 +1,7 @@
 // Translation tracker
 
 module txg_tracker #(
-    parameter TRACKER_DEPTH = 24
+    parameter TRACKER_DEPTH = 16
 ) (
     input  wire                     clk,
     input  wire                     rst_sync_n,
@@ -58,6 +58,7 @@ module txg_tracker #(
     input  wire [51:0]              ats_rsp_data
 );
 
+    localparam INDEX_BITS    = (TRACKER_DEPTH > 16) ? 5 : 4;
     localparam STATE_FREE    = 2'd0;
     localparam STATE_WAITING = 2'd1;
     localparam STATE_VALID   = 2'd2;
@@ -280,7 +281,7 @@ module txg_tracker #(
     // Queue the requests in allocation order
     always @(posedge clk) begin
         if (allocate) begin
-            pending_entry[pending_write] <= free_entry;
+            pending_entry[pending_write[INDEX_BITS-1:0]] <= free_entry;
         end
     end
 
@@ -302,8 +303,8 @@ module txg_tracker #(
 
     // Build the request at the head of the queue
     assign request_load = pending_count != 6'd0 && (!ats_req_valid || ats_req_ready);
-    assign request_entry = pending_entry[pending_read];
-    assign request_key = entry_key[request_entry];
+    assign request_entry = pending_entry[pending_read[INDEX_BITS-1:0]];
+    assign request_key = entry_key[request_entry[INDEX_BITS-1:0]];
     assign request_pasid = queue_pasid[request_key[55:52] * 21 +: 21];
 
     always @(posedge clk) begin
