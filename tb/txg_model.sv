@@ -5,7 +5,7 @@
 package txg_model_pkg;
 
   localparam int QUEUES = 16;
-  localparam int TRACKER_DEPTH = 24;
+  localparam int TRACKER_DEPTH = 16;
   localparam int TAGS = 256;
   localparam int RING_ENTRIES = 128;
 
