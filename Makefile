@@ -33,7 +33,8 @@ help:
 	@echo "make signoff    the whole sign-off run, then the own checks"
 
 # Function checks of the sign-off command
-function:
+# The configuration names the M7 platform's extraction rules, so the platform comes first.
+function: $(PLATFORM_DIR)/files.tcl
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench$(if $(MUTANTS),$(comma)$(MUTANTS)) --out $(SIGNOFF_OUT)/function
 
 comma := ,

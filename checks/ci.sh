@@ -22,11 +22,13 @@ step() {
   fi
 }
 
+# Build the M7 platform, which every later step reads
+step platform make platform
+
 # Check the function before any layout work
 step function make function
 
 # Build the layout through placement
-step platform make platform
 step synthesis make synth
 step layout make layout
 
