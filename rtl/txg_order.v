@@ -596,7 +596,7 @@ module txg_order (
             info_index <= list_head[info_queue];
             info_present <= list_busy[info_queue];
             info_issued <= list_busy[info_queue] && !(issue_point_valid[info_queue] && issue_point[info_queue] == list_head[info_queue]);
-            info_ready <= ready_now[info_queue];
+            info_ready <= head_sendable[info_queue] && (list_complete[info_queue] != 7'd0 || parked[info_queue] || queue_starved[info_queue]);
         end
     end
 

@@ -59,6 +59,8 @@ module txg_splitter (
     reg  [15:0]  current_valid;
     wire [63:0]  current_addr   [0:15];
     wire [16:0]  current_rest   [0:15];
+    wire [9:0]   current_space  [0:15];
+    wire         current_fits   [0:15];
     wire         current_last   [0:15];
     wire         current_first  [0:15];
     wire [5:0]   current_record [0:15];
@@ -75,7 +77,8 @@ module txg_splitter (
     wire         stay_hold;
     reg          shared_free;
     wire [15:0]  sending_select;
-    wire [15:0]  sending_wait;
+    reg  [15:0]  sending_wait;
+    wire [15:0]  sending_focus;
     wire [15:0]  focus;
     wire [15:0]  focus_ready;
     wire         focus_starved;
@@ -96,15 +99,13 @@ module txg_splitter (
     reg  [3:0]   compute_queue;
     reg  [63:0]  compute_addr;
     reg  [16:0]  compute_rest;
+    reg  [9:0]   compute_space;
+    reg          compute_fits;
     reg          compute_last;
     reg          compute_first;
     reg  [5:0]   compute_record;
     reg  [4:0]   compute_offset;
-    wire [9:0]   space;
-    wire         fits;
     wire [9:0]   length;
-    wire [9:0]   end_offset;
-    wire [3:0]   lines;
 
     // allocate stage
     reg          allocate_valid;
@@ -202,6 +203,9 @@ module txg_splitter (
             reg         w_last;
             reg  [63:0] c_addr;
             reg  [16:0] c_rest;
+            reg  [9:0]  c_space;
+            reg         c_fits;
+            wire [9:0]  w_space;
             reg         c_last;
             reg         c_first;
             reg  [5:0]  c_record;
@@ -226,6 +230,10 @@ module txg_splitter (
             end
 
             // Start the waiting entry or step past the fragment just cut
+            // The room to the next 512-byte boundary and whether the rest fits
+            // in it are kept with the entry, to shorten the cut.
+            assign w_space = 10'd512 - {1'b0, w_iova[8:0]};
+
             txg_clock_gate u_current_gate (
                 .clk         (clk),
                 .enable      (move[q] || advance[q]),
@@ -237,6 +245,8 @@ module txg_splitter (
                 if (move[q]) begin
                     c_addr <= w_iova;
                     c_rest <= w_length;
+                    c_space <= w_space;
+                    c_fits <= (w_length <= {7'd0, w_space});
                     c_last <= w_last;
                     c_first <= 1'b1;
                     c_record <= 6'd0;
@@ -244,6 +254,8 @@ module txg_splitter (
                 end else begin
                     c_addr <= {allocate_next_block, 9'd0};
                     c_rest <= allocate_next_rest;
+                    c_space <= 10'd512;
+                    c_fits <= (allocate_next_rest <= 17'd512);
                     c_last <= allocate_last;
                     c_first <= 1'b0;
                     c_record <= record_now;
@@ -253,6 +265,8 @@ module txg_splitter (
 
             assign current_addr[q] = c_addr;
             assign current_rest[q] = c_rest;
+            assign current_space[q] = c_space;
+            assign current_fits[q] = c_fits;
             assign current_last[q] = c_last;
             assign current_first[q] = c_first;
             assign current_record[q] = c_record;
@@ -291,9 +305,19 @@ module txg_splitter (
     // shared resources, else the queue whose packet is being cut. Cutting one
     // packet at a time keeps few packets open, so that the ring holds whole
     // packets and their reads leave together.
+    // The sending queue's claim is registered, one cycle late, to keep it off the pick path.
     assign sending_select = 16'd1 << sending_queue;
-    assign sending_wait = sending_open ? (sending_select & queue_starved & current_valid & ~queue_stopped) : 16'd0;
-    assign focus = (sending_wait != 16'd0) ? sending_wait : (stay & current_valid & ~queue_stopped);
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            sending_wait <= 16'd0;
+        end else begin
+            sending_wait <= sending_open ? (sending_select & queue_starved) : 16'd0;
+        end
+    end
+
+    assign sending_focus = sending_wait & current_valid & ~queue_stopped;
+    assign focus = (sending_focus != 16'd0) ? sending_focus : (stay & current_valid & ~queue_stopped);
     assign focus_ready = focus & (shared_free ? 16'hffff : ~queue_starved);
     assign focus_starved = (focus & queue_starved) != 16'd0;
 
@@ -363,6 +387,8 @@ module txg_splitter (
         compute_queue <= pick_queue;
         compute_addr <= current_addr[pick_queue];
         compute_rest <= current_rest[pick_queue];
+        compute_space <= current_space[pick_queue];
+        compute_fits <= current_fits[pick_queue];
         compute_last <= current_last[pick_queue];
         compute_first <= current_first[pick_queue];
         compute_record <= current_record[pick_queue];
@@ -370,11 +396,7 @@ module txg_splitter (
     end
 
     // Cut at the next 512-byte boundary
-    assign space = 10'd512 - {1'b0, compute_addr[8:0]};
-    assign fits = compute_rest <= {7'd0, space};
-    assign length = fits ? compute_rest[9:0] : space;
-    assign end_offset = {1'b0, compute_addr[8:0]} + length - 10'd1;
-    assign lines = {1'b0, end_offset[8:6]} - {1'b0, compute_addr[8:6]} + 4'd1;
+    assign length = compute_fits ? compute_rest[9:0] : compute_space;
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
@@ -389,15 +411,15 @@ module txg_splitter (
         allocate_addr <= compute_addr[11:0];
         allocate_page <= compute_addr[63:12];
         allocate_length <= length;
-        allocate_two <= lines > 4'd4;
-        allocate_last_entry <= fits;
-        allocate_last_packet <= fits && compute_last;
+        allocate_two <= compute_fits ? ({4'd0, compute_addr[5:0]} + compute_rest[9:0]) > 10'd256 : !compute_addr[8];
+        allocate_last_entry <= compute_fits;
+        allocate_last_packet <= compute_fits && compute_last;
         allocate_last <= compute_last;
         allocate_first <= compute_first;
         allocate_record <= compute_record;
         allocate_offset <= compute_offset;
         allocate_next_block <= compute_addr[63:9] + 55'd1;
-        allocate_next_rest <= compute_rest - {7'd0, length};
+        allocate_next_rest <= compute_rest - {7'd0, compute_space};
         allocate_next_offset <= compute_offset + {4'd0, compute_addr[11:9] == 3'b111};
     end
 

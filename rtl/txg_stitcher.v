@@ -64,8 +64,8 @@ module txg_stitcher (
     reg          park_pending;
     reg          pop_q;
     reg  [3:0]   pop_queue_q;
-    reg          popped;
-    reg  [3:0]   popped_queue;
+    reg  [15:0]  pop_select;
+    reg  [15:0]  popped_select;
     wire [15:0]  popped_mask;
     wire [15:0]  ready_fresh;
     wire [15:0]  offered;
@@ -199,7 +199,6 @@ module txg_stitcher (
     reg  [10:0]  head_control;
     wire         load;
     reg          load_q;
-    wire         output_clk;
 
     // output register
     reg          tvalid_q;
@@ -211,7 +210,7 @@ module txg_stitcher (
     // Leave out a queue popped in the last two cycles while another queue is
     // ready, because its ready bits still describe the old head. When it is the
     // only one, the answer tells whether its new head may start.
-    assign popped_mask = (pop_q ? (16'd1 << pop_queue_q) : 16'd0) | (popped ? (16'd1 << popped_queue) : 16'd0);
+    assign popped_mask = pop_select | popped_select;
     assign ready_fresh = queue_ready & ~popped_mask;
     assign offered = (ready_fresh != 16'd0) ? ready_fresh : queue_ready;
 
@@ -317,14 +316,12 @@ module txg_stitcher (
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
-            popped <= 1'b0;
+            pop_select <= 16'd0;
+            popped_select <= 16'd0;
         end else begin
-            popped <= pop_q;
+            pop_select <= answer_ok ? (16'd1 << request_queue_q) : 16'd0;
+            popped_select <= pop_select;
         end
-    end
-
-    always @(posedge clk) begin
-        popped_queue <= pop_queue_q;
     end
 
     assign pop = pop_q;
@@ -648,7 +645,10 @@ module txg_stitcher (
     end
 
     // Load the output register when it is empty or its beat is taken
-    // The ready pin drives the load directly, because the beat must change at the edge that transfers it.
+    // The ready pin drives the load directly, because the beat must change at the
+    // edge that transfers it. The load selects each register's input rather than
+    // gating its clock, because a clock gate's enable would have to settle its
+    // setup time before the edge, which the ready pin's budget does not leave.
     assign load = (fill_count != 4'd0) && (!tvalid_q || tx_tready);
 
     always @(posedge clk) begin
@@ -665,23 +665,18 @@ module txg_stitcher (
         end
     end
 
-    txg_clock_gate u_output_gate (
-        .clk         (clk),
-        .enable      (load || !rst_sync_n),
-        .test_enable (scan_en),
-        .gated_clk   (output_clk)
-    );
-
-    always @(posedge output_clk) begin
-        tdata_q <= head_data;
+    always @(posedge clk) begin
+        if (load) begin
+            tdata_q <= head_data;
+        end
     end
 
-    always @(posedge output_clk) begin
+    always @(posedge clk) begin
         if (!rst_sync_n) begin
             tkeep_q <= 64'd0;
             tlast_q <= 1'b0;
             tdest_q <= 4'd0;
-        end else begin
+        end else if (load) begin
             for (index = 0; index < 64; index = index + 1) begin
                 tkeep_q[index] <= !head_control[10] || (index[5:0] <= head_control[9:4]);
             end
