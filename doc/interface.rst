@@ -26,7 +26,7 @@ Ports
 -----
 
 The Verilog module header lists the ports in the order of this table.
-``TRACKER_DEPTH`` is a parameter, 24 by default, from 16 to 32.
+``TRACKER_DEPTH`` is a parameter, 16 by default, from 16 to 32.
 
 ============== ===== ===== ======= ==================================================
 Port           Dir   Width Clock   Use
@@ -171,7 +171,8 @@ Bits      Translation request (``ats_req_data``)
 
 The ATS cache answers every request exactly once, in any order, at least one
 cycle after the request's transfer. The block can have up to ``TRACKER_DEPTH``
-requests outstanding, one for each tag.
+requests outstanding, one for each tag, so at the default depth it uses tags 0
+to 15.
 
 ========= ==========================================================
 Bits      Translation answer (``ats_rsp_data``)
@@ -221,9 +222,10 @@ Lines may come in any order and interleaved between tags, one line per cycle at
 most, and the first may come one cycle after the read request's transfer.
 
 The block drops a completion whose tag is not allocated, that is, with no read
-outstanding under that tag or with all its lines already received. A line
-number of lines or more, or a line sent twice, breaks the rule above and its
-outcome is not specified.
+outstanding under that tag or with all its lines already received. It also
+drops a completion whose line number is lines or more. Neither has any other
+effect. A line sent twice breaks the rule above, and its outcome is not
+specified.
 
 Payload stream
 --------------
@@ -316,7 +318,8 @@ resource, or states that the order is free.
        pauses at the older fragment and sends one event, for the older page.
        After the resume, the younger page is translated again, and if it faults
        again the queue pauses there and sends a second event.
-   * - A completion for a tag that is not allocated
+   * - A completion for a tag that is not allocated, or with a line number at
+       or beyond its read's line count
      - Dropped, with no other effect.
    * - A payload read and a completion write on one bank group of the payload
        buffer in one cycle
