@@ -6,13 +6,15 @@ virtual addresses into byte-packed packets. It translates each page through the
 device's ATS cache, reads the data from host memory and sends it on a 512-bit
 AXI4-Stream to the transmit pipeline, in order within each of 16 queues. The
 NIC carries two blocks, one per PCIe Gen5 x16 host link. The block is one flat
-level on ASAP7 with the metal stack cut at M7, runs at 1.06 GHz (943 ps), and is
-planned at about 47,000 placed cells and 21 SRAM macros. What you see at its
-ports is given in the interface specification. This document gives how the
-block works, how it is sized and how it is laid out.
+level on ASAP7 with the metal stack cut at M7, runs at 1.06 GHz (943 ps), and
+holds 21 SRAM macros. It was planned at about 47,000 placed cells and
+synthesizes to about 75,000 (see Size). What you see at its ports is given in
+the interface specification. This document gives how the block works, how it
+is sized and how it is laid out.
 
-``TRACKER_DEPTH`` sets the number of pages in flight. It is 24 by default and
-may be set from 16 to 32 to bring the first synthesis nearest 47,000 cells.
+``TRACKER_DEPTH`` sets the number of pages in flight. It is 16 by default, the
+depth that the first synthesis found nearest the planned cell count, and may be
+set from 16 to 32.
 
 Units
 -----
@@ -35,8 +37,9 @@ synchronizer is reached through a wrapper.
      - none
    * - Splitter
      - ``txg_splitter``
-     - holds two entries per queue, cuts them at 512-byte boundaries into
-       fragments, gives each fragment its ring entry, chunks and entry record
+     - holds two entries per queue, cuts one packet at a time at 512-byte
+       boundaries into fragments, holds the pools and reserves and gives each
+       fragment its ring entry, chunks and entry record
      - none
    * - Translation tracker
      - ``txg_tracker``
@@ -50,7 +53,8 @@ synchronizer is reached through a wrapper.
      - none
    * - Order tracking
      - ``txg_order``
-     - per-queue fragment lists, pools and reserves, pause and replay state
+     - per-queue fragment lists, the packets offered to the stitcher, pause,
+       release walk and replay state
      - fragment ring 128x64, entry list 64x64
    * - Payload buffer
      - ``txg_paybuf``, four ``txg_paybuf_slice``
@@ -72,10 +76,22 @@ Data flow
 
 A descriptor beat holds one scatter-gather entry or one register write. The
 descriptor input decodes it and passes entries to the splitter, which holds two
-entries per queue, the one being cut and one waiting. The splitter serves the
-queues round robin and cuts one fragment per cycle. A fragment lies inside one
+entries per queue, the one being cut and one waiting. A fragment lies inside one
 512-byte-aligned block, so it never crosses a 4 KB page and its completion is at
 most eight lines.
+
+The splitter cuts one packet at a time. It stays on the queue whose packet it has
+started until that packet's last fragment is cut, while the queue has an entry
+and can get a ring entry and chunks. When that queue has no entry left, the
+splitter waits up to 12 cycles for the queue's next entry, which the sender
+brings soon after the queue's pause falls, and then serves the other queues
+round robin, packets already started first. A queue whose packet is being cut
+gives one fragment every three cycles (its entry is read, cut and written back),
+and different queues give one fragment per cycle. Cutting fragment by fragment
+round robin kept 16 packets open at once, more than the ring holds, and the
+sixteen-queue workload reached only 85% of line rate. One packet at a time keeps
+one or two packets open, so packets become whole in the ring soon after their
+first fragment, and the workload reaches 100%.
 
 The two held entries per queue are enough because ``desc_pause[q]`` rises at the
 edge that accepts an entry of queue q, and a sender that reacts one cycle late
@@ -97,9 +113,29 @@ chunks and line count. Completion lines pass the input registers under their
 pins, the tag lookup, the address computation and the write queue into the
 payload buffer, and set the line's valid bit when the write retires.
 
-The stitcher takes packets round robin among the queues, sends one packet to its
-end before it starts another, reads each line only once its valid bit is set,
-and byte-aligns the fragments into 64-byte beats.
+The stitcher is offered a queue only when the queue's head fragment has been
+issued and has all its lines in the buffer. Among the offered queues it starts,
+in this order of preference:
+
+#. a parked queue
+#. a whole packet whose last fragment has all its lines, the one whose last read
+   left first
+#. when no whole packet has all its lines, a whole packet whose head fragment
+   has its lines, in the same order
+#. when no whole packet waits at all, an early start (see Pools and reserves),
+   round robin among the queues that wait for space.
+
+Lines of one queue arrive about in order, so the arrival of a packet's last
+fragment stands for the whole packet. Where a queue holds three or more whole
+packets, or is paused, the head fragment's lines decide. A queue paused by a
+fault is always offered, so that it sends up to its fault point. The queue
+being sent stays offered, so a started packet can always finish, and a queue
+popped in the last two cycles is left out while another is offered, because its
+offer still describes the old head.
+
+The stitcher sends one packet to its end before it starts another, reads each
+line only once its valid bit is set, and byte-aligns the fragments into 64-byte
+beats.
 
 Pools and reserves
 ------------------
@@ -108,8 +144,24 @@ A fragment holds its ring entry and its chunks from the splitter until the
 stitcher has sent it. Each queue has its own reserve, and no queue can take
 another queue's reserve, so every queue that is not paused keeps flowing however
 many queues are paused. A fragment takes shared resources while they last, and
-otherwise its queue's reserve. A reserve is returned when the fragment that
-holds it is freed.
+otherwise its queue's reserve. The ring entry and the chunks are chosen each on
+its own, so a fragment may hold a shared ring entry with reserved chunks or the
+reverse.
+
+Reserves are fixed places. Queue q's reserve is ring entry q, chunks 2q and
+2q+1, and entry record q, and the shared places are the others. A release
+names only the ring entry and its chunks, and each freed place returns to the
+side that its index gives.
+
+Two rules keep shared space for the packets that have started:
+
+* While the queue that the stitcher sends lacks shared resources and its packet
+  is not yet whole, or else while the queue whose packet the splitter is
+  cutting lacks them, shared ring entries and chunks go to that queue alone,
+  and the other queues use their reserves.
+* The first fragment of a new packet takes shared resources only while more
+  than 16 shared ring entries and 32 shared chunks are free, so that packets
+  already started can be completed.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +179,7 @@ holds it is freed.
      - from the split until the fragment is sent
    * - Chunks (4 lines)
      - 256
-     - 2 per queue, with the reserved ring entry; 4 for parking
+     - 2 per queue; 4 for parking
      - 220
      - with the ring entry
    * - Parking lines
@@ -161,6 +213,9 @@ The sizes follow from the buffer and the line rate:
 * A reserve is one ring entry with two chunks, enough for any fragment, so every
   queue can always move one fragment. The reserves take 16 ring entries and 32
   chunks, which leaves 112 entries and 220 chunks shared.
+* The shared chunks form an even and an odd half of 110 each. A fragment of
+  five lines or more takes the lowest free chunk of each half, and fragments of
+  one chunk take the two halves in turn.
 * 128 ring entries of 256-byte fragments cover 512 lines, which is 512 cycles
   at line rate.
 * A fragment's tag is {parity, ring index}, so 256 tags cover the 128 ring
@@ -176,10 +231,11 @@ the oldest fragment always holds its space.
 
 A packet becomes eligible for the stitcher when its last fragment is in the
 ring. To avoid a deadlock when a packet is larger than the ring can hold for one
-queue, a queue's oldest packet also becomes eligible while the queue waits for a
-ring entry or chunk. The stitcher then starts it, and its later fragments come in
-as the earlier ones are sent and free their entries. The queue's own reserve
-guarantees that each later fragment finds an entry.
+queue, a queue's oldest packet may also start early while the queue waits for a
+ring entry or chunk, but only while no whole packet of any queue can be sent.
+Its later fragments then come in as the earlier ones are sent and free their
+entries. The queue's own reserve guarantees that each later fragment finds an
+entry.
 
 Issue in order within a queue
 -----------------------------
@@ -226,7 +282,10 @@ When the next fragment k of queue q finds its entry faulted, q pauses at k:
 
 q's fragments keep their ring entries, chunks and entry records, and q's older
 fragments complete and are sent. The splitter cuts nothing more of q while it is
-paused.
+paused, during its release walk, or before its replay lookups have all been
+made, so new fragments of q can't fill the CAM ahead of k. The walk waits at a
+fragment whose replay lookup is still in the tracker, so that the reference
+that the lookup brings back is released too.
 
 A resume for q is acted on once the release walk has finished. q's fragments
 from k on are then looked up again in order, with the page taken from the entry
@@ -299,8 +358,9 @@ read cycle when the queue holds 6 or more lines. The queue's occupancy is
 counted in the centre at the read address stage, and a read decided there
 reaches the macros two cycles later. In those two cycles the lines already past
 the tag lookup, at most two at one line per cycle, still enter the queue, and 6
-plus 2 fills the 8 lines exactly. No line is read before its write has retired,
-so no bypass is needed.
+plus 2 fills the 8 lines exactly. A parked line takes the queue's last slot,
+and only while the queue holds 4 lines or fewer. No line is read before its
+write has retired, so no bypass is needed.
 
 Read path
 ---------
@@ -324,7 +384,10 @@ Edge  Register or step                                       Place
 A stall on ``tx_tready`` is absorbed by an 8-beat skid FIFO between the aligner
 and the output register. The stitcher takes a credit for a FIFO slot at the read
 address register, so a read is started only when its beat has a place, and no
-beat is lost whatever ``tx_tready`` does.
+beat is lost whatever ``tx_tready`` does. The output register loads through a
+multiplexer selected by ``tx_tready``, not through a clock gate, because a clock
+gate's enable must settle its setup time before the edge, which the ready
+port's 380 ps budget does not leave after the buffering to 580 flops.
 
 Throughput
 ----------
@@ -352,8 +415,8 @@ A 256-byte fragment is four lines, so at line rate one starts every 4 cycles.
    * - Translation entries
      - with every fragment on its own page, a page starts every 4 cycles and
        holds its entry at least for the ATS latency
-     - ATS + the tracker's own cycles <= 4 x ``TRACKER_DEPTH`` (96 cycles at
-       24, 64 at 16, 128 at 32)
+     - ATS + the tracker's own cycles <= 4 x ``TRACKER_DEPTH`` (64 cycles at
+       the default 16, 128 at 32)
    * - Entry list, one queue
      - with one fragment per entry, 49 records hold entries for 196 cycles from
        split to issue
@@ -373,6 +436,17 @@ percentage of cycles that moved a line in the 4,096 cycles that start at the
 1,024th payload beat, on 256-byte-aligned entries whose lengths are multiples of
 256 bytes. Both must be 100. Runs on other alignments print their rates for
 information.
+
+The sixteen-queue workload gave these figures (percent of line rate):
+
+=============================================================== ========== =======
+Design                                                          Completion Payload
+=============================================================== ========== =======
+fragments cut round robin, whole packets taken round robin      77.6       85.4
+one packet cut at a time, whole packets in the order reads left 100.00     100.00
+=============================================================== ========== =======
+
+The second row holds at the default ``TRACKER_DEPTH`` of 16.
 
 Clocks and modes
 ----------------
@@ -552,34 +626,89 @@ The driving cell is ``BUFx2_ASAP7_75t_L`` and the load 10 fF.
      -
      -
 
+Size
+----
+
+The block misses its size estimate. It was planned at about 47,000 placed
+cells, and synthesis at the slow corner gives about 75,000 cells, 60% more,
+before the layout adds its buffers. The first synthesis built the same RTL at
+three depths to set ``TRACKER_DEPTH``, and the RTL was then pipelined on its
+worst paths and built again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 16 18 18
+
+   * - Run
+     - ``TRACKER_DEPTH``
+     - RTL
+     - Standard cells
+     - Flip-flops
+     - Cell area (um\ :sup:`2`)
+   * - synth-d16
+     - 16
+     - first
+     - 77,417
+     - 22,780
+     - 12,554
+   * - synth-d24
+     - 24
+     - first
+     - 79,620
+     - 23,349
+     - 12,913
+   * - synth-d32
+     - 32
+     - first
+     - 81,914
+     - 23,917
+     - 13,279
+   * - synth-2
+     - 16
+     - pipelined
+     - 75,211
+     - 22,967
+     - 12,464
+
+One tracker entry costs about 280 cells, so the depth moves the size by less
+than 6% over its range, and 16 comes nearest the plan. The estimate left out
+register banks that the design needs: the write-queue lanes of the payload
+slices (5,440 bits), the output skid buffer (4,096 bits), the splitter's two
+held entries per queue (2,592 bits), the fragment links of the ring (1,664
+bits) and the line valid bits (1,024). The layout adds port buffers, the clock
+tree and hold buffers. Run final-1 placed 119,304 cells, 32,182 of them hold
+buffers.
+
 Floorplan
 ---------
 
 The outline is a 6:1 strip with its long edges north and south, between the
 host DMA engine and ATS cache to the north and the transmit pipeline to the
-south. The first estimate is 7,500 um\ :sup:`2` of cells and 23,651
-um\ :sup:`2` of macros at 50% utilization, which gives 62,302 um\ :sup:`2` and a
-core of about 611 x 102 um. This outline is to be replaced by the measured area
-of the first synthesis, and is fixed at RTL freeze.
+south. It is sized from the measured area of run synth-2, 12,464 um\ :sup:`2`
+of cells and 23,651 um\ :sup:`2` of macros, at 50.0% starting utilization. That
+gives 72,230 um\ :sup:`2`, a core of 663.82 x 108.81 um, and a die of
+665.98 x 110.97 um with a margin of four rows on every side. The outline is
+fixed at RTL freeze. The first estimate, 7,500 um\ :sup:`2` of cells, had given
+a core of about 611 x 102 um.
 
 ========================= ===============================================================
-x (um, first estimate)    Contents
+x (um, die)               Contents
 ========================= ===============================================================
-0 to 100                  slice 0, the event domain and its pins at the west edge
-100 to 200                slice 1
-200 to 411                control units, the five register files, the completion tag path
-                          and the stitcher
-411 to 511                slice 2
-511 to 611                slice 3, the scan pins at the east edge
+1.1 to 111.8              slice 0, the event domain and its pins at the west edge
+111.8 to 222.5            slice 1
+222.5 to 443.4            centre (220.9 um): control units, the five register files, the
+                          completion tag path and the stitcher
+443.4 to 554.2            slice 2
+554.2 to 664.9            slice 3, the scan pins at the east edge
 ========================= ===============================================================
 
 In each slice the four buffer macros stand upright against the south edge of the
 core, as two facing pairs, the first of each pair mirrored (MY) and the second
 unrotated (R0), so that their pin edges face each other. Between the pin edges of
 a pair is a channel of at least 14 um, so that every row there gets taps. Four
-macros and two channels take 4 x 16.72 + 2 x 14 = 94.9 um of the 100 um slice.
+macros and two channels fill the 110.7 um slice, 4 x 16.72 + 2 x 21.9 um.
 Each channel holds the write-queue lanes and read multiplexers of its two
-macros. The band of about 18 um above the 84 um macros carries the slice's
+macros. The band of about 25 um above the 84 um macros carries the slice's
 completion input registers and the read return toward the centre.
 
 The completion data pins of slice s (``cpl_data[128s+127:128s]``) sit on the
@@ -587,8 +716,8 @@ north edge above slice s, so completion data never runs along the strip. The
 centre holds the other north pins, with ``clk`` and ``rst_n``, and the whole
 payload stream on the south edge. No 512-bit bus runs the strip's length. The
 longest buses are the 128-bit read returns of slices 0 and 3, which cross the
-neighbouring slice to the centre edge, and no slice is more than about 150 um
-from the centre edge.
+neighbouring slice to the centre edge, and no point of a slice is more than
+about 221 um from the centre edge.
 
 Power grid
 ----------
@@ -643,10 +772,12 @@ Changes since the reviewed version
    * - Fragments of a queue issue in order instead of as soon as translated
      - No completion is dropped at a fault, and each pause has one fault point
        and one event.
-   * - A queue's oldest packet becomes eligible while the queue waits for a
-       ring entry or chunk
+   * - A queue's oldest packet may start early while the queue waits for a ring
+       entry or chunk, and no whole packet can be sent
      - A packet larger than the ring share of its queue, or two queues with
-       large packets, would otherwise deadlock the ring.
+       large packets, would otherwise deadlock the ring. Early starts taken while
+       whole packets waited held the stitcher for a full ATS and host latency
+       per later fragment.
    * - Reset assertion is synchronized, and ready and valid outputs fall from
        flops at the edge that starts the internal reset, instead of being gated
        by the asynchronous reset
@@ -656,3 +787,30 @@ Changes since the reviewed version
        answers at ``rst_n``
      - An answer from before a core reset could otherwise be taken for a new
        page with the same tag.
+   * - The splitter cuts one packet at a time, and waits up to 12 cycles for
+       the next entry of the packet's queue
+     - Cut fragment by fragment over 16 queues, 16 packets were open at once,
+       more than the ring holds, and the workload reached 85% of line rate.
+   * - The stitcher is offered a queue only when its head fragment has all its
+       lines, and takes whole packets in the order their last reads left
+     - The stitcher waited inside packets whose later fragments were read
+       hundreds of cycles after the first, while whole packets of other queues
+       waited in a full ring.
+   * - Shared space goes to the queue being sent or cut while it lacks it, and
+       a new packet starts on shared space only while more than 16 ring entries
+       and 32 chunks are free
+     - Started packets found the shared space taken by new packets and came in
+       one fragment at a time through their reserves.
+   * - Reserves are fixed places: ring entry q, chunks 2q and 2q+1 and entry
+       record q
+     - A release names only the ring entry and its chunks, so the pools can
+       tell a reserve from a shared place by its index alone.
+   * - A release walk waits for a replay lookup still in the tracker
+     - A queue that faulted again during its replay kept the reference of that
+       lookup, and could hold the last free translation entry.
+   * - The output register loads through a multiplexer selected by
+       ``tx_tready``
+     - A clock gate's enable did not settle within the ready port's budget.
+   * - ``TRACKER_DEPTH`` is 16 by default
+     - Every depth synthesizes far above the planned size, and 16 comes
+       nearest.
