@@ -2,11 +2,14 @@ Design review
 =============
 
 The design was reviewed before any design work by reviewers who read only the
-requirements and the plan, and worked concrete cases through it. A second reading
-of the plan found four more cases. The table gives each failing case, its
-severity, the fix in the design specification, and the testbench run or other
-run that covers it. Testbench runs are named by their plusargs. The last rows are
-changes made to the reviewed plan while the interface was fixed.
+requirements and the plan, and worked concrete cases through it (rows R). A
+second reading of the plan found four more cases (rows S). Rows C are changes
+made to the reviewed plan while the interface was fixed, and rows A are changes
+made while the RTL was written, each after a failing case in simulation or
+timing. The table gives each failing case, its severity, the fix in the design
+specification, and what covers it as the design stands at RTL freeze. Testbench
+runs are named by their plusargs. Where a row is covered only in part, it says
+so.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +31,8 @@ changes made to the reviewed plan while the interface was fixed.
        waiting. Issue is in order within a queue, so every fragment older than
        the fault point has issued before the queue pauses.
      - the tracker Murphi model; ``+test=faults`` (fault with another page of
-       the queue outstanding and ``rd_req_ready`` low)
+       the queue outstanding and ``rd_req_ready`` low); the bench's check at the
+       end of every run that all 16 translation entries are free again
    * - R2
      - Younger fragments on translated pages take every chunk while the oldest
        waits for its answer. The oldest then finds no chunk, and nothing
@@ -43,8 +47,9 @@ changes made to the reviewed plan while the interface was fixed.
      - high
      - ``desc_pause`` per queue, entries held per queue in the splitter, and a
        reserved ring entry, two chunks and an entry record for every queue.
-     - ``+test=pause`` (15 queues at full rate, one paused far longer than the
-       ring takes to fill); ``+test=queues``
+     - ``+test=pause`` (15 queues run while queue 3 is paused for 6,400 cycles
+       holding about 90 shared ring entries); ``+test=queues``. The other queues
+       keep flowing, at 66% of cycles rather than line rate.
    * - R4
      - A core reset alone in mid-traffic restarts tag allocation while reads
        from before the reset still return, so old lines land in a new packet.
@@ -52,17 +57,20 @@ changes made to the reviewed plan while the interface was fixed.
      - The DMA engine discards the block's outstanding reads at ``rst_n``, and
        the block drops completions for tags that are not allocated.
      - ``+test=resets`` (core reset in mid-traffic, host model discarding);
-       ``+test=tags`` (completion for a free tag)
+       ``+test=tags`` (completions for free tags). In the four-state simulator
+       both runs are still open: their payload checks pass, but an internal check
+       of the tag word of a tag never written fails.
    * - R5
      - ``rst_n`` falls between edges with ``desc_valid`` and ``desc_ready``
        high. The sender counts the beat at the next edge and the block loses
        it. The same holds on the event port and the read request port.
      - medium
-     - Changed: reset assertion is synchronized, ready and valid outputs fall
+     - Reset assertion is synchronized, ready and valid outputs fall
        from flops at the edge that starts the internal reset, and the
        neighbours void every transfer from the first edge with the reset low
        until ready is seen high again. No asynchronous gating.
-     - ``+test=resets`` and ``+test=cdc_resets``, on RTL and netlists
+     - ``+test=resets`` and ``+test=cdc_resets`` on the RTL, also from a random
+       start state; the synthesized netlists are proved equal to the RTL
    * - R6
      - A queue's packet starts with one entry, 63 packets of other queues fill
        the packet list, and its last entry can't get in. The stitcher has
@@ -72,7 +80,7 @@ changes made to the reviewed plan while the interface was fixed.
        (with the exception of S1). Entry records are freed at issue, so they
        never wait for the stitcher.
      - the message Murphi model; ``+test=order`` (a packet's entries split by
-       many other packets)
+       70 other packets)
    * - R7
      - With one-fragment packets of 256 bytes, a 64-entry packet list covers
        only 256 lines, about half the line rate at the planned host latency.
@@ -81,17 +89,20 @@ changes made to the reviewed plan while the interface was fixed.
      - high
      - Entry records are held only until the last fragment has issued. The
        ATS latency, host latency and block pipeline are budgeted together
-       (452 cycles for one queue with 256-byte fragments).
-     - ``+test=workload`` (both line-rate figures at the stated latencies,
-       one-fragment packets included)
+       (452 cycles for one queue with 256-byte fragments). Line rate with 16
+       queues also needs A1 to A3.
+     - ``+test=workload`` (100.00% completion and 100.00% payload at ATS
+       latency 48 and host latency 380, one-fragment packets included, in both
+       simulators)
    * - R8
      - Completions of many tags return line by line. With every chunk starting
        in bank group 0, all first lines hit one group, the write queue
        overflows and the stitcher loses read cycles.
      - medium
      - Line j of chunk c is in bank group (j + c) mod 4.
-     - ``+test=banks`` (32 reads returned interleaved by line, payload rate
-       printed)
+     - ``+test=banks`` (32 reads returned interleaved by line, payload at 58%
+       of cycles); the RTL check, in every run, that every completion line finds
+       a place in the write queue
    * - R9
      - After ``tx_tready`` has been low, 64-byte entries that all fall in one
        bank group make the stitcher read that group every cycle. The yield
@@ -100,22 +111,31 @@ changes made to the reviewed plan while the interface was fixed.
      - high
      - An 8-line write queue, its occupancy counted in the centre at the read
        address stage, and a yield at 6 lines.
-     - ``+test=banks`` with an assertion that no completion is dropped; a
-       mutant of the yield level must be caught
+     - In part. ``+test=banks`` (64-byte entries after a stall, and in one bank
+       group) and the RTL check that every completion line finds a place. The
+       write queue never held more than 4 of its 8 lines in any port pattern
+       tried, because the stitcher takes one fragment of a queue every two to
+       three cycles, so the yield level is not exercised and a mutant of it
+       would survive.
    * - R10
      - The 6-cycle read was counted from the macro access, and a midpoint
        register for the far slices would have made every read seven cycles.
      - medium
      - Counted from the read address register, with no midpoint register and
        a one-stage aligner.
-     - placed and routed timing, slow corner; a testbench assertion on the
-       read-to-output latency in every run
+     - Every run fails if a line leaves less than 7 cycles after its
+       completion (input register and 6-cycle read); the shortest seen is 12.
+       ``+test=banks`` bounds single fragments at 22 cycles. Routed timing of
+       run final-1 at the slow corner meets every read stage, on the RTL before
+       A1, A2 and A6 and with 288 router markers left. A 7-cycle read would
+       pass the bench, so the count itself rests on the timing.
    * - R11
      - The event clock's setup uncertainty was 60 ps in both modes, 0.6% of the
        shift period.
      - low
      - 300 ps in the shift mode for both clocks.
-     - shift-mode timing in the sign-off run
+     - the shift-mode constraints, held to the limits by the early sign-off
+       timing run in both modes
    * - S1
      - Whole-packet eligibility deadlocks the fragment ring: two queues with
        60-fragment packets each hold 57 fragments and neither packet's last
@@ -123,12 +143,14 @@ changes made to the reviewed plan while the interface was fixed.
        the ring; a paused queue holds every shared entry while another queue's
        packet needs them.
      - high
-     - A queue's oldest packet becomes eligible while the queue waits for a
-       ring entry or chunk. Its later fragments come in through the queue's
-       reserve as the earlier ones are sent.
-     - the message Murphi model; ``+test=order`` (two 60-fragment packets, one
-       114-fragment packet); ``+test=pause`` (paused queue holding the shared
-       entries)
+     - A queue's oldest packet may start early while the queue waits for a
+       ring entry or chunk and no whole packet can be sent. Its later
+       fragments come in through the queue's reserve as the earlier ones are
+       sent.
+     - the message Murphi model (early start at any time, which includes this
+       rule); ``+test=order`` (two 60-fragment packets, one 114-fragment
+       packet); ``+test=pause`` (a 40-fragment packet needing the reserve while
+       the paused queue holds the shared entries)
    * - S2
      - A translation answer from before a core reset arrives after it, and the
        block takes it for a new page that reuses the tag.
@@ -153,7 +175,8 @@ changes made to the reviewed plan while the interface was fixed.
      - Reset assertion is synchronized too. Ready and valid fall from flops at
        the edge that starts the internal reset, and the neighbours void
        transfers from the first edge with the reset low.
-     - ``+test=cdc_resets``; ``+test=resets``, on RTL and netlists
+     - ``+test=cdc_resets`` (reset swept across every cycle of a crossing);
+       ``+test=resets``; both on the RTL, also from a random start state
    * - C1
      - A replay needs the IOVA page of each fragment after the tracker has
        released it, and the ring word has no room for it.
@@ -182,4 +205,85 @@ changes made to the reviewed plan while the interface was fixed.
      - change
      - Two entries held per queue, ``desc_pause[q]`` rising at the edge that
        accepts an entry of q, and register writes using no holding space.
-     - ``+test=queues``; ``+test=pause``; ``+test=registers``
+     - ``+test=queues`` (a sender at the limit of the pause rule);
+       ``+test=pause``; ``+test=registers``
+   * - C5
+     - A completion with a line number at or beyond its read's line count had
+       an unspecified outcome, and counted toward the read's lines, so the
+       read could end before its last line.
+     - change
+     - Such a completion is dropped, with no other effect, and the interface
+       says so.
+     - ``+test=tags`` (255 such completions in one run)
+   * - A1
+     - The sixteen-queue workload: the splitter cut fragment by fragment round
+       robin, so 16 packets (about 180 fragments) were open at once, more than
+       the 128-entry ring. The ring filled with packets that were not whole,
+       and the workload reached 77.6% completion and 85.4% payload of line
+       rate.
+     - high
+     - The splitter cuts one packet at a time. It stays on the started
+       packet, waits up to 12 cycles for the queue's next entry, then serves
+       the others round robin, started packets first.
+     - ``+test=workload`` (100.00% and 100.00%); ``+test=queues``;
+       ``+test=random +seed=1``. The message Murphi model splits queues in any
+       order, which includes this one.
+   * - A2
+     - The stitcher committed to a queue whose lines were still about 400
+       cycles away (2 to 16 queues: 20% to 35% payload), held early starts for
+       a full ATS and host latency per later fragment while whole packets
+       waited (12%), and waited inside packets whose later fragments were read
+       hundreds of cycles after the first.
+     - high
+     - A queue is offered only when its head fragment has all its lines, early
+       starts only while no whole packet waits, and whole packets whose last
+       fragment has all its lines go first, in the order their last reads left.
+     - ``+test=workload``; ``+test=order``; ``+test=pause``; ``+test=faults``
+       (a paused queue sends up to its fault point). The message Murphi model
+       lets the stitcher take any eligible packet, but it has no line arrival.
+   * - A3
+     - New packets took the shared ring entries and chunks, and started
+       packets came in one fragment at a time through their reserves, each
+       waiting a full ATS and host latency (workload at about 41%).
+     - high
+     - Shared space goes to the queue being sent, or else the queue being cut,
+       while it lacks it and its packet is not whole. A new packet starts on
+       shared space only while more than 16 ring entries and 32 chunks are
+       free.
+     - In part. ``+test=workload`` (about 85% with the margins, 100% with A1
+       and A2); ``+test=pause``; ``+test=order``. The message Murphi model gives
+       shared space whenever it fits, so these rules are covered by the bench
+       only.
+   * - A4
+     - A release names only the ring entry and its chunks. With reserves kept
+       as counts, the pools could not tell whether a freed place was its
+       queue's reserve, and a reserve returned to the shared side would leave
+       the queue without the space that R3 and S1 rely on.
+     - change
+     - Reserves are fixed places: queue q has ring entry q, chunks 2q and
+       2q+1 and entry record q, and a freed place returns to the side its index
+       gives.
+     - In part. The RTL checks in every run that no place is returned twice;
+       ``+test=pause``; ``+test=order``. The message Murphi model takes a ring
+       entry and its chunks from one side, while the RTL picks each on its own,
+       so the mixed case is covered by the bench only.
+   * - A5
+     - A queue faults again during its replay while a replay lookup is still
+       in the tracker. The release walk passes that fragment, the lookup's
+       reference is never released, and the queue can hold the last free
+       translation entry.
+     - high
+     - The walk waits at a fragment whose replay lookup is still in the
+       tracker.
+     - ``+test=faults`` (replay across later pages with a repeated fault, a
+       fault during younger lookups); the end-of-run check that all 16
+       translation entries are free
+   * - A6
+     - The ready port drove the output register's clock gate, whose enable
+       must settle before the edge: run final-1 missed by 4.9 ps there.
+     - medium
+     - The output register loads through a multiplexer selected by
+       ``tx_tready``.
+     - In part. Every run checks the payload under a toggling ``tx_tready``
+       (``+test=queues``). The layout estimate leaves 27 ps; routed timing of
+       this RTL has not run yet.
