@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The transmit gather translator (``txg``) is a hardened block for the chip top: a
-strip of 665.982 x 111.24 um on ASAP7 with the metal stack cut at M7, clocked at
+strip of 665.982 x 110.97 um on ASAP7 with the metal stack cut at M7, clocked at
 943 ps. The NIC carries two copies, one for each host link. These notes give you
 what the block hands off, how you build it, and what the top must provide at the
 block's edges. What the ports do is given in the interface specification.
