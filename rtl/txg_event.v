@@ -237,9 +237,24 @@ module txg_event (
         end
     end
 
+    // Judge nothing before the synchronized reset has acted
+    // The flag starts at 0 in simulation, from a random start state too, and
+    // serves the checks only.
+    reg checking;
+
+    initial begin
+        checking = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     // Check that no queue overflows
     always @(posedge clk) begin
-        if (!core_clear) begin
+        if (checking && !core_clear) begin
             assert (!(event_valid && event_ready && (event_write - event_read_seen_binary) == 3'd4));
         end
     end

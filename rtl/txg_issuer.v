@@ -239,9 +239,24 @@ module txg_issuer #(
         end
     end
 
+    // Judge nothing before the synchronized reset has acted
+    // The flag starts at 0 in simulation, from a random start state too, and
+    // serves the checks only.
+    reg checking;
+
+    initial begin
+        checking = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     // Check that the queue never overflows
     always @(posedge clk) begin
-        if (rst_sync_n) begin
+        if (checking && rst_sync_n) begin
             assert (!(queue_count == 3'd4 && read_valid && !output_load));
         end
     end

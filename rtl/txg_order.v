@@ -724,9 +724,24 @@ module txg_order (
         end
     end
 
+    // Judge nothing before the synchronized reset has acted
+    // The flag starts at 0 in simulation, from a random start state too, and
+    // serves the checks only.
+    reg checking;
+
+    initial begin
+        checking = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     // Check the list invariants
     always @(posedge clk) begin
-        if (rst_sync_n) begin
+        if (checking && rst_sync_n) begin
             assert (!(append && link_held[done_ring]));
             assert (!(pop && !list_busy[pop_queue]));
             assert (!(advance && !issue_point_valid[advance_queue]));

@@ -36,8 +36,16 @@ module txg_paybuf (
 );
 
     genvar slice;
-    integer index;
-    integer other;
+    integer tag_index;
+    integer free_slot;
+    integer busy_slot;
+    integer state_slot;
+    integer field_slot;
+    integer age_slot;
+    integer age_other;
+    integer schedule_index;
+    integer schedule_other;
+    integer line_index;
 
     // completion input registers
     reg          cpl_valid_q;
@@ -125,13 +133,13 @@ module txg_paybuf (
     // Count the lines still expected per ring index
     // Only one parity of a ring index is live at a time, because a ring entry is reallocated only after all its lines were read.
     always @(posedge clk) begin
-        for (index = 0; index < 128; index = index + 1) begin
+        for (tag_index = 0; tag_index < 128; tag_index = tag_index + 1) begin
             if (!rst_sync_n) begin
-                tag_count[4 * index +: 4] <= 4'd0;
-            end else if (tag_write && (tag_write_tag[6:0] == index[6:0])) begin
-                tag_count[4 * index +: 4] <= tag_write_lines;
-            end else if (lookup_live && (lookup_index == index[6:0])) begin
-                tag_count[4 * index +: 4] <= lookup_count - 4'd1;
+                tag_count[4 * tag_index +: 4] <= 4'd0;
+            end else if (tag_write && (tag_write_tag[6:0] == tag_index[6:0])) begin
+                tag_count[4 * tag_index +: 4] <= tag_write_lines;
+            end else if (lookup_live && (lookup_index == tag_index[6:0])) begin
+                tag_count[4 * tag_index +: 4] <= lookup_count - 4'd1;
             end
         end
     end
@@ -182,9 +190,9 @@ module txg_paybuf (
     // Pick a free slot, slot 7 last
     always @(*) begin
         cpl_pick = 8'd0;
-        for (index = 6; index >= 0; index = index - 1) begin
-            if (!slot_busy[index]) begin
-                cpl_pick = 8'd1 << index;
+        for (free_slot = 6; free_slot >= 0; free_slot = free_slot - 1) begin
+            if (!slot_busy[free_slot]) begin
+                cpl_pick = 8'd1 << free_slot;
             end
         end
         if ((cpl_pick == 8'd0) && !slot_busy[7]) begin
@@ -201,8 +209,8 @@ module txg_paybuf (
     // Count the busy slots
     always @(*) begin
         busy_count = 4'd0;
-        for (index = 0; index < 8; index = index + 1) begin
-            busy_count = busy_count + {3'd0, slot_busy[index]};
+        for (busy_slot = 0; busy_slot < 8; busy_slot = busy_slot + 1) begin
+            busy_count = busy_count + {3'd0, slot_busy[busy_slot]};
         end
     end
 
@@ -232,31 +240,31 @@ module txg_paybuf (
 
     // Track the slots
     always @(posedge clk) begin
-        for (index = 0; index < 8; index = index + 1) begin
+        for (state_slot = 0; state_slot < 8; state_slot = state_slot + 1) begin
             if (!rst_sync_n) begin
-                slot_busy[index] <= 1'b0;
-                slot_queued[index] <= 1'b0;
-            end else if (entering[index]) begin
-                slot_busy[index] <= 1'b1;
-                slot_queued[index] <= park_accept && (index == 7);
-            end else if (retire[index]) begin
-                slot_busy[index] <= 1'b0;
-                slot_queued[index] <= 1'b0;
-            end else if (lookup_valid && (lookup_slot == index[2:0])) begin
-                slot_busy[index] <= lookup_live;
-                slot_queued[index] <= lookup_live;
+                slot_busy[state_slot] <= 1'b0;
+                slot_queued[state_slot] <= 1'b0;
+            end else if (entering[state_slot]) begin
+                slot_busy[state_slot] <= 1'b1;
+                slot_queued[state_slot] <= park_accept && (state_slot == 7);
+            end else if (retire[state_slot]) begin
+                slot_busy[state_slot] <= 1'b0;
+                slot_queued[state_slot] <= 1'b0;
+            end else if (lookup_valid && (lookup_slot == state_slot[2:0])) begin
+                slot_busy[state_slot] <= lookup_live;
+                slot_queued[state_slot] <= lookup_live;
             end
         end
     end
 
     always @(posedge clk) begin
-        for (index = 0; index < 8; index = index + 1) begin
-            if (park_accept && (index == 7)) begin
-                slot_chunk[8 * index +: 8] <= park_address[9:2];
-                slot_group[4 * index +: 4] <= 4'd1 << park_group;
-            end else if (lookup_valid && (lookup_slot == index[2:0])) begin
-                slot_chunk[8 * index +: 8] <= lookup_chunk;
-                slot_group[4 * index +: 4] <= 4'd1 << lookup_group;
+        for (field_slot = 0; field_slot < 8; field_slot = field_slot + 1) begin
+            if (park_accept && (field_slot == 7)) begin
+                slot_chunk[8 * field_slot +: 8] <= park_address[9:2];
+                slot_group[4 * field_slot +: 4] <= 4'd1 << park_group;
+            end else if (lookup_valid && (lookup_slot == field_slot[2:0])) begin
+                slot_chunk[8 * field_slot +: 8] <= lookup_chunk;
+                slot_group[4 * field_slot +: 4] <= 4'd1 << lookup_group;
             end
         end
     end
@@ -264,14 +272,14 @@ module txg_paybuf (
     // Order the slots by age
     // A line entering a slot is younger than every line already queued; a parking line is younger than a completion entering with it.
     always @(posedge clk) begin
-        for (index = 0; index < 8; index = index + 1) begin
-            for (other = 0; other < 8; other = other + 1) begin
+        for (age_slot = 0; age_slot < 8; age_slot = age_slot + 1) begin
+            for (age_other = 0; age_other < 8; age_other = age_other + 1) begin
                 if (!rst_sync_n) begin
-                    slot_older[8 * index + other] <= 1'b0;
-                end else if (entering[other] && (other != index)) begin
-                    slot_older[8 * index + other] <= !entering[index] || (other == 7);
-                end else if (entering[index]) begin
-                    slot_older[8 * index + other] <= 1'b0;
+                    slot_older[8 * age_slot + age_other] <= 1'b0;
+                end else if (entering[age_other] && (age_other != age_slot)) begin
+                    slot_older[8 * age_slot + age_other] <= !entering[age_slot] || (age_other == 7);
+                end else if (entering[age_slot]) begin
+                    slot_older[8 * age_slot + age_other] <= 1'b0;
                 end
             end
         end
@@ -283,25 +291,25 @@ module txg_paybuf (
 
     // Pick the oldest line of every other group
     always @(*) begin
-        for (index = 0; index < 4; index = index + 1) begin
-            for (other = 0; other < 8; other = other + 1) begin
-                eligible[8 * index + other] = slot_queued[other] && slot_group[4 * other + index] && !read_group[index];
+        for (schedule_index = 0; schedule_index < 4; schedule_index = schedule_index + 1) begin
+            for (schedule_other = 0; schedule_other < 8; schedule_other = schedule_other + 1) begin
+                eligible[8 * schedule_index + schedule_other] = slot_queued[schedule_other] && slot_group[4 * schedule_other + schedule_index] && !read_group[schedule_index];
             end
         end
-        for (index = 0; index < 32; index = index + 1) begin
-            pick[index] = eligible[index];
-            for (other = 0; other < 8; other = other + 1) begin
-                if (eligible[8 * (index / 8) + other] && slot_older[8 * other + index % 8]) begin
-                    pick[index] = 1'b0;
+        for (schedule_index = 0; schedule_index < 32; schedule_index = schedule_index + 1) begin
+            pick[schedule_index] = eligible[schedule_index];
+            for (schedule_other = 0; schedule_other < 8; schedule_other = schedule_other + 1) begin
+                if (eligible[8 * (schedule_index / 8) + schedule_other] && slot_older[8 * schedule_other + schedule_index % 8]) begin
+                    pick[schedule_index] = 1'b0;
                 end
             end
         end
         write_address = 32'd0;
-        for (index = 0; index < 4; index = index + 1) begin
-            write_group[index] = |eligible[8 * index +: 8];
-            write_slot[8 * index +: 8] = pick[8 * index +: 8];
-            for (other = 0; other < 8; other = other + 1) begin
-                write_address[8 * index +: 8] = write_address[8 * index +: 8] | ({8{pick[8 * index + other]}} & slot_chunk[8 * other +: 8]);
+        for (schedule_index = 0; schedule_index < 4; schedule_index = schedule_index + 1) begin
+            write_group[schedule_index] = |eligible[8 * schedule_index +: 8];
+            write_slot[8 * schedule_index +: 8] = pick[8 * schedule_index +: 8];
+            for (schedule_other = 0; schedule_other < 8; schedule_other = schedule_other + 1) begin
+                write_address[8 * schedule_index +: 8] = write_address[8 * schedule_index +: 8] | ({8{pick[8 * schedule_index + schedule_other]}} & slot_chunk[8 * schedule_other +: 8]);
             end
         end
     end
@@ -328,13 +336,13 @@ module txg_paybuf (
 
     // Clear a line valid as the stitcher reads it
     always @(posedge clk) begin
-        for (index = 0; index < 1024; index = index + 1) begin
+        for (line_index = 0; line_index < 1024; line_index = line_index + 1) begin
             if (!rst_sync_n) begin
-                line_valid[index] <= 1'b0;
-            end else if (retire_group[index / 256] && (retire_chunk[8 * (index / 256) +: 8] == index[7:0])) begin
-                line_valid[index] <= 1'b1;
-            end else if (read_group[index / 256] && (read_address[9:2] == index[7:0])) begin
-                line_valid[index] <= 1'b0;
+                line_valid[line_index] <= 1'b0;
+            end else if (retire_group[line_index / 256] && (retire_chunk[8 * (line_index / 256) +: 8] == line_index[7:0])) begin
+                line_valid[line_index] <= 1'b1;
+            end else if (read_group[line_index / 256] && (read_address[9:2] == line_index[7:0])) begin
+                line_valid[line_index] <= 1'b0;
             end
         end
     end
@@ -389,15 +397,30 @@ module txg_paybuf (
 
     assign read_data = read_data_q;
 
-    // Check the queue and the tag words
+    // Judge nothing before the synchronized reset has acted
+    // The flag starts at 0 in simulation, from a random start state too, and
+    // serves the checks only.
+    reg checking;
+
+    initial begin
+        checking = 1'b0;
+    end
+
     always @(posedge clk) begin
-        if (rst_sync_n && cpl_valid_q) begin
+        if (!rst_sync_n) begin
+            checking <= 1'b1;
+        end
+    end
+
+    // Check the queue and the words of live tags
+    always @(posedge clk) begin
+        if (checking && rst_sync_n && cpl_valid_q) begin
             assert (cpl_pick != 8'd0);
         end
-        if (rst_sync_n && tag_write) begin
+        if (checking && rst_sync_n && tag_write) begin
             assert (tag_count[4 * tag_write_tag[6:0] +: 4] == 4'd0);
         end
-        if (rst_sync_n && lookup_valid) begin
+        if (checking && rst_sync_n && lookup_valid && lookup_count != 4'd0 && tag_parity[lookup_index] == lookup_tag[7]) begin
             assert (tag_word[63:20] == 44'd0);
         end
     end

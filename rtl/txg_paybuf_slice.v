@@ -26,7 +26,8 @@ module txg_paybuf_slice (
 
     genvar slot;
     genvar group;
-    integer index;
+    integer write_index;
+    integer group_index;
 
     reg  [127:0] cpl_data_q;
     wire [1023:0] lane;
@@ -95,8 +96,8 @@ module txg_paybuf_slice (
     // Select each group's write data from its slot
     always @(*) begin
         write_data = 512'd0;
-        for (index = 0; index < 32; index = index + 1) begin
-            write_data[128 * (index / 8) +: 128] = write_data[128 * (index / 8) +: 128] | ({128{edge_slot[index]}} & lane[128 * (index % 8) +: 128]);
+        for (write_index = 0; write_index < 32; write_index = write_index + 1) begin
+            write_data[128 * (write_index / 8) +: 128] = write_data[128 * (write_index / 8) +: 128] | ({128{edge_slot[write_index]}} & lane[128 * (write_index % 8) +: 128]);
         end
     end
 
@@ -117,8 +118,8 @@ module txg_paybuf_slice (
     // Select the read group
     always @(*) begin
         read_mux = 128'd0;
-        for (index = 0; index < 4; index = index + 1) begin
-            read_mux = read_mux | ({128{access_read_group[index]}} & macro_data[128 * index +: 128]);
+        for (group_index = 0; group_index < 4; group_index = group_index + 1) begin
+            read_mux = read_mux | ({128{access_read_group[group_index]}} & macro_data[128 * group_index +: 128]);
         end
     end
 

@@ -594,9 +594,24 @@ module txg_splitter (
         end
     end
 
+    // Judge nothing before the synchronized reset has acted
+    // The flag starts at 0 in simulation, from a random start state too, and
+    // serves the checks only.
+    reg checking;
+
+    initial begin
+        checking = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     // Check that nothing is returned twice
     always @(posedge clk) begin
-        if (rst_sync_n) begin
+        if (checking && rst_sync_n) begin
             assert (!(release_entry && ring_free[release_index]));
             assert ((chunk_return & chunk_free) == 252'd0);
             assert (!(record_free && record_free_map[record_free_index]));

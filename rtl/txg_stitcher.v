@@ -50,7 +50,12 @@ module txg_stitcher (
 );
 
     genvar slot;
-    integer index;
+    integer choice_index;
+    integer park_index;
+    integer byte_index;
+    integer partial_index;
+    integer slot_index;
+    integer keep_index;
 
     // request side
     reg          request_q;
@@ -224,9 +229,9 @@ module txg_stitcher (
 
     always @(*) begin
         choice_queue = 4'd0;
-        for (index = 0; index < 16; index = index + 1) begin
-            if (choice[index]) begin
-                choice_queue = index[3:0];
+        for (choice_index = 0; choice_index < 16; choice_index = choice_index + 1) begin
+            if (choice[choice_index]) begin
+                choice_queue = choice_index[3:0];
             end
         end
     end
@@ -531,15 +536,15 @@ module txg_stitcher (
 
     // Record the parked queues
     always @(posedge clk) begin
-        for (index = 0; index < 16; index = index + 1) begin
+        for (park_index = 0; park_index < 16; park_index = park_index + 1) begin
             if (!rst_sync_n) begin
-                parked_q[index] <= 1'b0;
-                park_count[6 * index +: 6] <= 6'd0;
-            end else if (park_done && (open_queue == index[3:0])) begin
-                parked_q[index] <= 1'b1;
-                park_count[6 * index +: 6] <= packing;
-            end else if (answer_ok && outstanding_resume && (request_queue_q == index[3:0])) begin
-                parked_q[index] <= 1'b0;
+                parked_q[park_index] <= 1'b0;
+                park_count[6 * park_index +: 6] <= 6'd0;
+            end else if (park_done && (open_queue == park_index[3:0])) begin
+                parked_q[park_index] <= 1'b1;
+                park_count[6 * park_index +: 6] <= packing;
+            end else if (answer_ok && outstanding_resume && (request_queue_q == park_index[3:0])) begin
+                parked_q[park_index] <= 1'b0;
             end
         end
     end
@@ -556,8 +561,8 @@ module txg_stitcher (
 
     // Merge it behind the partial beat
     always @(*) begin
-        for (index = 0; index < 64; index = index + 1) begin
-            above_packing[index] = index[5:0] >= line_packing;
+        for (byte_index = 0; byte_index < 64; byte_index = byte_index + 1) begin
+            above_packing[byte_index] = byte_index[5:0] >= line_packing;
         end
     end
 
@@ -580,9 +585,9 @@ module txg_stitcher (
     );
 
     always @(posedge partial_clk) begin
-        for (index = 0; index < 64; index = index + 1) begin
-            if (keep_mask[index]) begin
-                partial[8 * index +: 8] <= rotated[8 * index +: 8];
+        for (partial_index = 0; partial_index < 64; partial_index = partial_index + 1) begin
+            if (keep_mask[partial_index]) begin
+                partial[8 * partial_index +: 8] <= rotated[8 * partial_index +: 8];
             end
         end
     end
@@ -638,9 +643,9 @@ module txg_stitcher (
     always @(*) begin
         head_data = 512'd0;
         head_control = 11'd0;
-        for (index = 0; index < 8; index = index + 1) begin
-            head_data = head_data | ({512{read_pointer[index]}} & slot_data[512 * index +: 512]);
-            head_control = head_control | ({11{read_pointer[index]}} & slot_control[11 * index +: 11]);
+        for (slot_index = 0; slot_index < 8; slot_index = slot_index + 1) begin
+            head_data = head_data | ({512{read_pointer[slot_index]}} & slot_data[512 * slot_index +: 512]);
+            head_control = head_control | ({11{read_pointer[slot_index]}} & slot_control[11 * slot_index +: 11]);
         end
     end
 
@@ -677,8 +682,8 @@ module txg_stitcher (
             tlast_q <= 1'b0;
             tdest_q <= 4'd0;
         end else if (load) begin
-            for (index = 0; index < 64; index = index + 1) begin
-                tkeep_q[index] <= !head_control[10] || (index[5:0] <= head_control[9:4]);
+            for (keep_index = 0; keep_index < 64; keep_index = keep_index + 1) begin
+                tkeep_q[keep_index] <= !head_control[10] || (keep_index[5:0] <= head_control[9:4]);
             end
             tlast_q <= head_control[10];
             tdest_q <= head_control[3:0];
@@ -691,15 +696,30 @@ module txg_stitcher (
     assign tx_tlast = tlast_q;
     assign tx_tdest = tdest_q;
 
+    // Judge nothing before the synchronized reset has acted
+    // The flag starts at 0 in simulation, from a random start state too, and
+    // serves the checks only.
+    reg checking;
+
+    initial begin
+        checking = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     // Check the skid buffer, the aligner and the answers
     always @(posedge clk) begin
-        if (rst_sync_n && push) begin
+        if (checking && rst_sync_n && push) begin
             assert ((fill_count != 4'd8) || load);
         end
-        if (rst_sync_n && tail_pending) begin
+        if (checking && rst_sync_n && tail_pending) begin
             assert (!side_valid[4]);
         end
-        if (rst_sync_n && answer_ok) begin
+        if (checking && rst_sync_n && answer_ok) begin
             assert (!nxt_valid && (info_word[43:40] == request_queue_q));
         end
     end

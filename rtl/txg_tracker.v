@@ -161,6 +161,21 @@ module txg_tracker #(
         answer_fault <= ats_rsp_data[51];
     end
 
+    // Judge nothing before the synchronized reset has acted
+    // The flag starts at 0 in simulation, from a random start state too, and
+    // serves the checks only.
+    reg checking;
+
+    initial begin
+        checking = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     // Compare every entry with the lookup
     genvar i;
     generate
@@ -223,7 +238,7 @@ module txg_tracker #(
 
             // Check that references stay balanced
             always @(posedge clk) begin
-                if (rst_sync_n) begin
+                if (checking && rst_sync_n) begin
                     assert (!((release_issue || release_walk) && entry_count[i] == 8'd0));
                     assert (!(release_issue && release_walk && entry_count[i] == 8'd1));
                     assert (!(increment && entry_count[i] == 8'd255));
@@ -251,7 +266,7 @@ module txg_tracker #(
 
     // Check that a page has one live entry at most
     always @(posedge clk) begin
-        if (rst_sync_n) begin
+        if (checking && rst_sync_n) begin
             assert ((entry_match & (entry_match - {{(TRACKER_DEPTH-1){1'b0}}, 1'b1})) == {TRACKER_DEPTH{1'b0}});
         end
     end
