@@ -48,6 +48,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 		grep -E '^synth:|FLOW-04[0-6]|^ERROR' $(SYNTH_DIR)/synth.log; exit $$status
 
 # Equivalence of a netlist with the RTL
+# The scan outputs are stitched in the layout, so both sides drop them; scan_en is held at 0.
 # The checker refuses inputs in its working folder and paths through links, so it runs
 # in the real folder with its inputs copied one folder below.
 EQUIV_DIR ?= build/equiv
@@ -62,9 +63,9 @@ equiv: $(EQUIV_NETLIST)
 	@echo "equivalence: writing the reference of the RTL, TRACKER_DEPTH=$(TRACKER_DEPTH)"
 	@libs="$$(cat $(SYNTH_DIR)/liberty.txt)"; \
 		$(SYNTHESIS) ref --top txg $$(for lib in $$libs; do printf -- '--lib %s ' $$lib; done) \
-		-G TRACKER_DEPTH=$(TRACKER_DEPTH) --findings $(EQUIV_DIR)/in/ref.findings \
+		-G TRACKER_DEPTH=$(TRACKER_DEPTH) --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
 		-o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }; \
-		cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/txg.v; \
+		python3 tools/drop_scan_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/txg.v || exit 1; \
 		cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages; \
 		{ echo "input_paths:"; \
 		  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
