@@ -15,3 +15,4 @@ synth-2,2026-12-23,73c04a5,synth,-113.6,-12597.7,,,,12463.8,75211,"TRACKER_DEPTH
 signoff-t1,2026-12-23,6d97cd8,signoff,-52.9,,-0.7,,282,,,"slack/electrical on route-2: 21 pins over Liberty slew at SS (scan_en chain and data nets), output gate enable -29.9 ps, tx_tdata[81] -52.9 ps, 4 SI holds by 0.7 ps; 7 register clock pins at 75 to 76 ps at TT; clocks check stopped unfinished after 55 min"
 v4,2026-12-23,6d97cd8,eco,-114.1,,5.6,,271,,,"v2 with the tree built to 40 ps: routed -16.8 ps and hold -10.5 ps, the ECO reroute of 7848 nets then left -114 ps on skid data; dropped"
 final-1,2026-12-24,df3dff8,eco,-4.9,,0.3,762,288,18128,119304,"23:56 placement (chains out and back, straps clear of pin edges): tree -16.2 ps, routed -9.1 ps, after the ECO -4.9 ps SS and +0.3 ps FF hold; 32182 hold buffers; markers still at tag_mem1 (M5 track through its pins)"
+signoff-1,2026-12-24,ec12cf4,signoff,-8.4,-8.4,-0.4,762,8,18128,119304,"whole sign-off of final-1: setup misses only at the output clock gate (func SS), one FF hold path by 0.4 ps, one pin over slew at SS, LVS 3 shorts and DRC 8 markers (M5.S.2, V5.S.1-2-3) at tag_mem1's pin edge and slice 1's south edge; power and IR not run (workload bench fails)"
