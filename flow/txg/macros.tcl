@@ -86,15 +86,32 @@ proc north_y {inst} {
   set height [to_um [[$inst getMaster] getHeight]]
   return [expr {floor(($core_y1 - $height - 0.012) / 0.048) * 0.048}]
 }
+# Put a register file's M4 pin column between two M5 tracks
+# The M5 tracks lie at 0.012 + 0.048 k. A track through the 24 nm pin column lets the router
+# drop a V4 onto the pins whose M4 enclosure reaches the macro's own supply stripes, so the
+# column starts 12 nm past a track.
+proc pins_between_tracks {inst x orientation} {
+  set width [to_um [[$inst getMaster] getWidth]]
+  if {$orientation eq "MY"} {
+    set pin_x [expr {$x + $width - 0.024}]
+  } else {
+    set pin_x $x
+  }
+  set snapped [expr {floor(($pin_x - 0.024) / 0.048) * 0.048 + 0.024}]
+  return [expr {$x + $snapped - $pin_x}]
+}
+
 foreach {first second share} {ring_mem entry_mem 0.25 tag_mem0 tag_mem1 0.50} {
   set left [expr {$centre_x0 + $share * $centre_width - $regfile_width - $least_channel / 2}]
   set inst [find_regfile $first]
-  place_on_grid $inst $left [north_y $inst] MY
+  place_on_grid $inst [pins_between_tracks $inst $left MY] [north_y $inst] MY
   set inst [find_regfile $second]
-  place_on_grid $inst [expr {$left + $regfile_width + $least_channel}] [north_y $inst] R0
+  set x [expr {$left + $regfile_width + $least_channel}]
+  place_on_grid $inst [pins_between_tracks $inst $x R0] [north_y $inst] R0
 }
 set inst [find_regfile result_mem]
-place_on_grid $inst [expr {$centre_x0 + 0.75 * $centre_width}] [north_y $inst] R0
+set x [expr {$centre_x0 + 0.75 * $centre_width}]
+place_on_grid $inst [pins_between_tracks $inst $x R0] [north_y $inst] R0
 
 # Cut rows around macros, drop pieces under 14 um, add taps
 tapcell -distance 25 \
