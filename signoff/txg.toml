@@ -79,7 +79,6 @@ reason = "each reset enters only through the two-flop reset synchronizer of its 
 scheme = "synchroniser"
 from = ["u_event.event_read_gray_reg", "u_event.event_write_gray_reg",
         "u_event.resume_read_gray_reg", "u_event.resume_write_gray_reg"]
-modes = ["func"]
 reason = "Gray-coded FIFO pointers, each bit into a two-flop synchronizer in the other domain"
 
 [[crossing]]
@@ -92,12 +91,10 @@ reason = "each domain's synchronized reset also clears its side of the event FIF
 scheme = "qualified"
 from = ["u_event.event_slot"]
 to = ["u_event.evt_out_data"]
-modes = ["func"]
 reason = "event FIFO words, read only where the synchronized write pointer shows them written"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_event.resume_slot"]
 to = ["u_event.resume_queue"]
-modes = ["func"]
 reason = "resume FIFO words, read only where the synchronized write pointer shows them written"
