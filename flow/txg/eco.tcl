@@ -57,71 +57,84 @@ foreach flavor {L SL R} {
   lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
 
-# Find what is left to mend
-lassign [worst_slacks "routed"] setup hold
-detailed_route -check_only
-set markers [detailed_route_num_drvs]
-puts "layout: routed database has $markers router violations"
-set timing_misses [expr {$setup < 0 || $hold < 0}]
-
-# Count slew and capacitance violations, the scan enable tree too
-catch {unset_case_analysis [get_ports scan_en]}
-set rule_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-read_sdc [flow_setting FLOW_SDC constraints/txg_func.sdc]
-puts "layout: $rule_misses slew and capacitance violations"
-set timing_misses [expr {$timing_misses || $rule_misses > 0}]
-
-# Mend timing with new and resized cells, then route their nets again
-# Unchanged cells are locked while the new ones are legalized, and every net whose pins
-# changed or moved loses its wires, so the router takes it up again.
-if {$timing_misses} {
-  puts "layout: repairing timing and limits on the extracted layout"
-  set before [net_shapes]
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  remove_fillers
-  global_route -start_incremental
-  repair_all_nets -slew_margin 10
-  repair_timing -setup -setup_margin 2
-  repair_timing -hold -hold_margin 6 -max_buffer_percent 30
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set after [net_shapes]
-  set touched 0
-  dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set net [$block findNet $name]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr touched
-    }
-  }
-  puts "layout: $touched nets changed, their wires removed"
-  global_route -end_incremental
-  detailed_route -output_drc $layout/8_eco_drc.rpt -droute_time_limit [flow_setting ROUTE_TIME_LIMIT 5400]
-  filler_placement $fillers
-  global_connect
+# Mend in rounds until nothing is left or the rounds run out
+# One round left a hold end at 0.4 ps on the first routed layout, and a second round on a
+# copy cleared it, so two rounds are the default.
+set rounds [flow_setting ECO_ROUNDS 2]
+set timing_misses 0
+set markers 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  puts "layout: ECO round $round of $rounds"
+  # Find what is left to mend
+  lassign [worst_slacks "routed"] setup hold
+  detailed_route -check_only
   set markers [detailed_route_num_drvs]
-} elseif {$markers > 0} {
-  puts "layout: mending $markers router violations"
-  set markers [finish_route]
-} else {
-  puts "layout: nothing to mend"
+  puts "layout: routed database has $markers router violations"
+  set timing_misses [expr {$setup < 0 || $hold < 0}]
+
+  # Count slew and capacitance violations, the scan enable tree too
+  catch {unset_case_analysis [get_ports scan_en]}
+  set rule_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  read_sdc [flow_setting FLOW_SDC constraints/txg_func.sdc]
+  puts "layout: $rule_misses slew and capacitance violations"
+  set timing_misses [expr {$timing_misses || $rule_misses > 0}]
+
+  # Mend timing with new and resized cells, then route their nets again
+  # Unchanged cells are locked while the new ones are legalized, and every net whose pins
+  # changed or moved loses its wires, so the router takes it up again.
+  if {$timing_misses} {
+    puts "layout: repairing timing and limits on the extracted layout"
+    set before [net_shapes]
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    remove_fillers
+    global_route -start_incremental
+    repair_all_nets -slew_margin 10
+    repair_timing -setup -setup_margin 2
+    repair_timing -hold -hold_margin 6 -max_buffer_percent 30
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+          && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set after [net_shapes]
+    set touched 0
+    dict for {name pins} $after {
+      if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        incr touched
+      }
+    }
+    puts "layout: $touched nets changed, their wires removed"
+    global_route -end_incremental
+    detailed_route -output_drc $layout/8_eco_drc.rpt -droute_time_limit [flow_setting ROUTE_TIME_LIMIT 5400]
+    filler_placement $fillers
+    global_connect
+    set markers [detailed_route_num_drvs]
+  } elseif {$markers > 0} {
+    puts "layout: mending $markers router violations"
+    set markers [finish_route]
+  } else {
+    puts "layout: nothing to mend"
+    break
+  }
+  if {!$timing_misses} {
+    break
+  }
 }
 puts "layout: $markers router violations left"
 
