@@ -98,3 +98,9 @@ scheme = "qualified"
 from = ["u_event.resume_slot"]
 to = ["u_event.resume_queue"]
 reason = "resume FIFO words, read only where the synchronized write pointer shows them written"
+
+# Reserved fields
+[[allow]]
+what = "unread_input"
+names = ["desc_data", "ats_rsp_data", "evt_in_data"]
+reason = "the reserved bits of the descriptor beat, the ATS response and the resume command are ignored, as the interface specification says"
