@@ -35,7 +35,7 @@ help:
 # Function checks of the sign-off command
 # The configuration names the M7 platform's extraction rules, so the platform comes first.
 function: $(PLATFORM_DIR)/files.tcl
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench$(if $(MUTANTS),$(comma)$(MUTANTS)) --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage$(if $(MUTANTS),$(comma)$(MUTANTS)) --out $(SIGNOFF_OUT)/function
 
 comma := ,
 
