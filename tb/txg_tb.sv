@@ -1379,6 +1379,36 @@ module txg_tb;
         @(posedge clk);
     end
     wait_idle("random faults", 20000);
+
+    // Resume a queue while the translation entry that its fault freed serves another queue's page
+    // Queue 12's first page answers late, so its later fragments keep the reused entry valid.
+    $display("phase: resume while the freed entry serves another queue");
+    ats_order = 0;
+    ats_jitter = 0;
+    ats_latency = 10;
+    rd_ready_percent = 100;
+    tx_ready_percent = 100;
+    mgmt_delay = 200;
+    dma_strict = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      int queue;
+      queue = (round == 0) ? 11 : (round == 1) ? 3 : 7;
+      skip_pages(queue, 1);
+      iova = take_iova(queue, 256, 4096, 64 * round);
+      model.add_fault(queue, iova[63:12]);
+      push_entry(queue, iova, 256, 1'b1);
+      skip_pages(12, 1);
+      iova = take_iova(12, 256, 4096, 0);
+      ats_slow[page_key(12, iova[63:12])] = 1000;
+      push_entry(12, iova, 256, 1'b0);
+      while (!paused_known[queue])
+        @(posedge clk);
+      wait_cycles(20);
+      skip_pages(12, 1);
+      push_entry(12, take_iova(12, 2048, 4096, 0), 2048, 1'b1);
+      wait_idle("resume while the freed entry serves another queue", 6000);
+    end
+    dma_strict = 1'b0;
     finish_run();
   endtask
 
@@ -1856,6 +1886,20 @@ module txg_tb;
         push_register(8'h00, 32'(random.next()));
       end
       wait_idle("PASID changes", 10000);
+    end
+
+    // Write to the addresses one bit away from each register's, which the block ignores
+    $display("phase: writes to addresses one bit away from the registers");
+    for (int b = 0; b < 8; b++) begin
+      int queue;
+      queue = 1 + (3 * b) % (QUEUES - 1);
+      if (b != 4)
+        push_register(8'd1 << b, 32'(random.next()));
+      if (b >= 4)
+        push_register((8'h10 + 8'(queue)) ^ (8'd1 << b), {11'd0, 1'b1, 20'(random.next())});
+      skip_pages(queue, 1);
+      push_random_packet(queue, 1, 1, 1200, 0);
+      wait_idle("writes one bit away", 10000);
     end
     dma_strict = 1'b0;
     finish_run();
