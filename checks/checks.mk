@@ -33,7 +33,7 @@ own-checks:
 
 # Shift a pattern through every scan chain of the netlist
 check-scan-shift:
-	PNR=$(PNR) LAYOUT_DIR=$(LAYOUT_DIR) bash checks/scan_shift.sh $(CHECK_STAGE)
+	PNR='$(PNR)' LAYOUT_DIR=$(LAYOUT_DIR) bash checks/scan_shift.sh $(CHECK_STAGE)
 
 # Look for unknown control outputs after reset in the RTL
 check-xcheck:
@@ -76,7 +76,7 @@ own-checks-fails:
 		if grep -q "^FAIL $$item " build/checks/cases/$$name.log; then \
 		echo "own checks: $$name failed on its bad input at $$item, as it must"; \
 		else echo "own checks: $$name did not fail at $$item"; failed="$$failed $$name"; fi; }; \
-	expect_fail scan-shift scan_chain_3 env PNR=$(PNR) LAYOUT_DIR=$(LAYOUT_DIR) bash checks/scan_shift.sh $(CHECK_STAGE) $(CHECK_CASES)/scan_chains_short.txt; \
+	expect_fail scan-shift scan_chain_3 env PNR='$(PNR)' LAYOUT_DIR=$(LAYOUT_DIR) bash checks/scan_shift.sh $(CHECK_STAGE) $(CHECK_CASES)/scan_chains_short.txt; \
 	expect_fail xcheck xcheck_tx_tvalid bash checks/xcheck.sh $(CHECK_CASES)/xcheck_unreset_txg.v; \
 	expect_fail slvt-share slvt_share env CHECK_LAYOUT=$(CHECK_CASES)/bad_block.def $(LAYOUT_CHECK) slvt_share build/checks/cases/slvt_share.tool.log $(PNR) checks/slvt_share.tcl; \
 	expect_fail grid-tracks grid_M5 env CHECK_LAYOUT=$(CHECK_CASES)/bad_block.def GRID_TABLE=build/checks/cases/grid_tracks.txt \
