@@ -669,6 +669,12 @@ worst paths and built again.
      - 75,211
      - 22,967
      - 12,464
+   * - freeze
+     - 16
+     - frozen (ede14f5)
+     - 80,507
+     - 23,736
+     - 13,199
 
 One tracker entry costs about 280 cells, so the depth moves the size by less
 than 6% over its range, and 16 comes nearest the plan. The estimate left out
@@ -677,22 +683,31 @@ slices (5,440 bits), the output skid buffer (4,096 bits), the splitter's two
 held entries per queue (2,592 bits), the fragment links of the ring (1,664
 bits) and the line valid bits (1,024). The layout adds port buffers, the clock
 tree and hold buffers. Run final-1 placed 119,304 cells, 32,182 of them hold
-buffers.
+buffers. The frozen RTL (run freeze) ends at 116,087 cells after routing.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ede14f5, with ``TRACKER_DEPTH`` at 16. From then on
+an RTL change needs a reason from a sign-off report, a review finding or a
+failing test. The outline that 50% starting utilization gives is the die of
+672.84 x 112.05 um (75,392 um\ :sup:`2`) below.
 
 Floorplan
 ---------
 
 The outline is a 6:1 strip with its long edges north and south, between the
 host DMA engine and ATS cache to the north and the transmit pipeline to the
-south. It is sized from the measured area of run synth-2, 12,464 um\ :sup:`2`
-of cells and 23,651 um\ :sup:`2` of macros, at 50.0% starting utilization. That
-gives 72,230 um\ :sup:`2`, a core of 663.82 x 108.81 um, and a die of
-665.98 x 110.97 um with a margin of four rows on every side. The outline is
-fixed at RTL freeze. The first estimate, 7,500 um\ :sup:`2` of cells, had given
-a core of about 611 x 102 um.
+south. It is sized from the measured area of the frozen RTL's synthesis (run
+freeze), 13,199 um\ :sup:`2` of cells and 23,651 um\ :sup:`2` of macros (their LEF
+outlines), at 50.0% starting utilization. That gives 73,701 um\ :sup:`2`, a core
+of 670.68 x 109.89 um, and a die of 672.84 x 112.05 um (75,392 um\ :sup:`2`) with a
+margin of four rows on every side. This outline is fixed at RTL freeze. The
+first estimate, 7,500 um\ :sup:`2` of cells, had given a core of about
+611 x 102 um.
 
 ========================= ===============================================================
-x (um, die)               Contents
+x (um, die, run synth-2)  Contents
 ========================= ===============================================================
 1.1 to 111.8              slice 0, the event domain and its pins at the west edge
 111.8 to 222.5            slice 1
@@ -706,7 +721,8 @@ In each slice the four buffer macros stand upright against the south edge of the
 core, as two facing pairs, the first of each pair mirrored (MY) and the second
 unrotated (R0), so that their pin edges face each other. Between the pin edges of
 a pair is a channel of at least 14 um, so that every row there gets taps. Four
-macros and two channels fill the 110.7 um slice, 4 x 16.72 + 2 x 21.9 um.
+macros and two channels fill the slice, 111.8 um wide in the frozen outline,
+4 x 16.72 + 2 x 22.5 um.
 Each channel holds the write-queue lanes and read multiplexers of its two
 macros. The band of about 25 um above the 84 um macros carries the slice's
 completion input registers and the read return toward the centre.
