@@ -86,7 +86,14 @@ What the message model leaves out:
 * the splitter's round robin and the descriptor input (``desc_pause``, holding
   space, register writes); queues are split in any order
 * the cycle timing of the tracker, which the tracker model covers
-* a third fault, a second reset of either kind, and more than two queues.
+* a third fault, a second reset of either kind, and more than two queues
+* the RTL's pool rules as frozen: the splitter takes a ring entry and its chunks
+  separately, so a fragment can hold a shared entry with its queue's reserved
+  chunks or the reverse, and it keeps shared space back for started packets; the
+  model takes both from one side and has no such margin, so these mixed cases are
+  not model-checked
+* cutting one packet at a time and the stitcher's order among queues, which
+  change only performance in the model's terms.
 
 Tracker model
 -------------
