@@ -16,3 +16,8 @@ signoff-t1,2026-12-23,6d97cd8,signoff,-52.9,,-0.7,,282,,,"slack/electrical on ro
 v4,2026-12-23,6d97cd8,eco,-114.1,,5.6,,271,,,"v2 with the tree built to 40 ps: routed -16.8 ps and hold -10.5 ps, the ECO reroute of 7848 nets then left -114 ps on skid data; dropped"
 final-1,2026-12-24,df3dff8,eco,-4.9,,0.3,762,288,18128,119304,"23:56 placement (chains out and back, straps clear of pin edges): tree -16.2 ps, routed -9.1 ps, after the ECO -4.9 ps SS and +0.3 ps FF hold; 32182 hold buffers; markers still at tag_mem1 (M5 track through its pins)"
 signoff-1,2026-12-24,ec12cf4,signoff,-8.4,-8.4,-0.4,762,8,18128,119304,"whole sign-off of final-1: setup misses only at the output clock gate (func SS), one FF hold path by 0.4 ps, one pin over slew at SS, LVS 3 shorts and DRC 8 markers (M5.S.2, V5.S.1-2-3) at tag_mem1's pin edge and slice 1's south edge; power and IR not run (workload bench fails)"
+freeze-synth,2026-12-24,ede14f5,synth,,,,,,13198.8,80507,"frozen RTL, TRACKER_DEPTH 16: 23736 flip-flops, 3.8% SLVT; equivalent to the RTL"
+freeze-place,2026-12-24,85c035a,place,19.2,0.0,,,,,,"frozen RTL, die 672.84 x 112.05 um, 50.0% at start, 54% placed; register file pin columns between M5 tracks"
+freeze-cts,2026-12-24,85c035a,cts,1.5,,5.1,,,,,"estimated wires; hold at FF"
+freeze-route,2026-12-24,85c035a,route,15.8,,4.6,610,0,,,"extracted; global route overflow within detailed capacity; 0 router markers, 0 antenna violations"
+freeze-final,2026-12-24,85c035a,eco,15.8,,4.6,,0,42102,116087,"ECO round found nothing to mend; GDS with no M8, M9, V7 or V8 shape; whole sign-off run signoff-freeze"
