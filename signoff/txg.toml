@@ -2,6 +2,11 @@
 include = ["signoff/txg.limits.toml", "signoff/txg.sources.toml"]
 design = "design.json"
 
+# Time-outs
+# The clock check reads every register's arrival one pin at a time, which on 23,700 registers
+# ran past its default time-out once.
+patience = 3
+
 [files]
 synth = "build/synth/txg.v"
 def = "build/layout/final.def"
