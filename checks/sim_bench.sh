@@ -52,14 +52,14 @@ judge() {
   fi
 }
 
-# Tell whether a failing run is listed in tb/pending
+# Tell whether a failing run is listed in signoff/pending
 # A run that fails sign-off's bench check fails in both simulators; four-state failures have their own row.
 pending() {
   local simulator=$1
   local name=$2
-  [ -f tb/pending ] || return 1
-  grep -qF "txg:bench:run/$name " tb/pending && return 0
-  [ "$simulator" != verilator ] && grep '^four_state_bench ' tb/pending | grep -qE "(^| )$name[ ,:]"
+  [ -f signoff/pending ] || return 1
+  grep -qF "txg:bench:run/$name " signoff/pending && return 0
+  [ "$simulator" != verilator ] && grep '^four_state_bench ' signoff/pending | grep -qE "(^| )$name[ ,:]"
 }
 
 failures=0
@@ -125,7 +125,7 @@ done
 echo "bench: results (logs in $out/logs)"
 printf '  %s\n' "${results[@]}"
 if [ $failures -ne 0 ]; then
-  echo "bench: $failures runs failed that tb/pending does not list"
+  echo "bench: $failures runs failed that signoff/pending does not list"
   exit 1
 fi
 echo "bench: every run passed or is pending"
