@@ -9,6 +9,10 @@ SIMULATOR ?= poppy
 # Run one layout script and exit
 PNR ?= $(ROUTER) -exit
 
+# Procedures that the layout scripts call for the router's own commands
+ROUTER_HOOKS ?= tools/router_hooks.tcl
+export ROUTER_HOOKS
+
 # Draw a layout without a display
 LAYOUT_VIEW ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
