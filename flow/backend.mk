@@ -13,7 +13,7 @@ ROUTE_CPUS ?= 0-7
 ROUTE_TIME_LIMIT ?= 5400
 
 # Inputs of each stage
-BACKEND_COMMON = flow/backend.mk flow/lib.tcl flow/txg/setup.tcl flow/txg/repair.tcl $(PLATFORM_DIR)/files.tcl $(BACKEND_SDC)
+BACKEND_COMMON = flow/backend.mk $(ROUTER_HOOKS) flow/lib.tcl flow/txg/setup.tcl flow/txg/repair.tcl $(PLATFORM_DIR)/files.tcl $(BACKEND_SDC)
 CTS_INPUTS = $(BACKEND_COMMON) flow/txg/cts.tcl $(LAYOUT_DIR)/5_place.odb
 ROUTE_INPUTS = $(BACKEND_COMMON) flow/txg/route.tcl $(LAYOUT_DIR)/6_cts.odb
 ECO_INPUTS = $(BACKEND_COMMON) flow/txg/eco.tcl $(LAYOUT_DIR)/7_route.odb

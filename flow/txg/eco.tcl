@@ -2,6 +2,10 @@
 
 source flow/txg/setup.tcl
 source flow/txg/repair.tcl
+
+# Read the procedures that stand for the router's own commands
+source [flow_setting ROUTER_HOOKS tools/router_hooks.tcl]
+
 set ::clock_tree_built 1
 load_stage 7_route
 set layout [flow_setting LAYOUT_DIR build/layout]
@@ -67,8 +71,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "layout: ECO round $round of $rounds"
   # Find what is left to mend
   lassign [worst_slacks "routed"] setup hold
-  detailed_route -check_only
-  set markers [detailed_route_num_drvs]
+  set markers [count_route_violations]
   puts "layout: routed database has $markers router violations"
   set timing_misses [expr {$setup < 0 || $hold < 0}]
 
@@ -127,7 +130,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set markers [detailed_route_num_drvs]
   } elseif {$markers > 0} {
     puts "layout: mending $markers router violations"
-    set markers [finish_route]
+    set markers [mend_route_violations]
   } else {
     puts "layout: nothing to mend"
     break

@@ -2,6 +2,10 @@
 
 source flow/txg/setup.tcl
 source flow/txg/repair.tcl
+
+# Read the procedures that stand for the router's own commands
+source [flow_setting ROUTER_HOOKS tools/router_hooks.tcl]
+
 set ::clock_tree_built 1
 load_stage 6_cts
 set layout [flow_setting LAYOUT_DIR build/layout]
@@ -60,7 +64,7 @@ puts "layout: detailed route left $markers violations"
 
 # Mend the markers that the route left
 if {$markers > 0} {
-  set markers [finish_route]
+  set markers [mend_route_violations]
   puts "layout: $markers violations after mending"
 }
 
