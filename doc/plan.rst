@@ -744,9 +744,19 @@ tracks and 25% of the M7 tracks. M5 straps cross every macro, whose supply pins
 are M4 stripes. Supply enters at both ends of each M7 strap, on the north and
 south edges.
 
+Over each register file the grid has four times the core's M5 and M6 straps.
+Three extra straps lie in each gap between the core's, with the same widths, and
+end at the file's outline, so they add about 0.6% to the M5 and to the M6 track
+share. A register file draws more current for its area than any other part of
+the strip, and with the core's pitches alone a single M5 strap carried a file's
+whole current from its M4 stripes. The core's M6 straps take 13% of the tracks,
+which leaves the wide buses most of M6.
+
 Static IR drop is at most 3% on VDD and on VSS. For the analysis each 256x128
-macro counts 3.0 mW and each register file 0.8 mW, 52 mW for all macros. The
-block is one flat level, so the whole 3% belongs to it.
+macro counts 3.0 mW and each register file 0.8 mW, 52 mW for all macros, on top
+of the clock-pin power that the macros' Liberty gives at the workload's activity
+(about 3.0 mW for each 256x128 macro and 5.8 mW for each register file at
+1.06 GHz). The block is one flat level, so the whole 3% belongs to it.
 
 Clock structure
 ---------------

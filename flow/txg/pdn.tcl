@@ -14,9 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # A VDD and VSS pair per pitch; share is the tracks they block over the tracks of one pitch.
 # The vertical layers take nearly their limits (15% and 25%), because the supply enters only
 # at the long edges and must cross half the strip's height, while the wide buses run east to
-# west on M4 and M6. M6 keeps 12%.
+# west on M4 and M6. M6 keeps 13%, and the straps over the register files bring it near 14%.
 set straps [dict create]
-foreach {layer width share} {M5 0.120 0.14 M6 0.288 0.12 M7 0.544 0.24} {
+foreach {layer width share} {M5 0.120 0.14 M6 0.288 0.13 M7 0.544 0.24} {
   set track_pitch [to_um [[[ord::get_db_tech] findLayer $layer] getPitch]]
   set blocked [expr {2 * [tracks_blocked $layer $width]}]
   set tracks [expr {int(ceil($blocked / $share))}]
@@ -71,6 +71,176 @@ pdngen
 foreach obstruction $blocked {
   odb::dbObstruction_destroy $obstruction
 }
+# Add straps over the register files, three in each gap between the core's
+# Each file draws 6.6 mW through 16.8 um to 33.6 um of height. At the core's pitches a single
+# M5 strap took a file's whole current from its M4 stripes, and the static drop at the file
+# was twice that of the cells around it. The new straps have the core's widths, so they reuse
+# the vias that the grid already has at such crossings.
+proc strap_centres {layer_name low high} {
+  set centres {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        set vertical [expr {[$wire getDY] > [$wire getDX]}]
+        set from [expr {$vertical ? [$wire yMin] : [$wire xMin]}]
+        set to [expr {$vertical ? [$wire yMax] : [$wire xMax]}]
+        if {min($to, $high) - max($from, $low) > ($high - $low) / 2} {
+          set centre [expr {$vertical ? ([$wire xMin] + [$wire xMax]) / 2 : ([$wire yMin] + [$wire yMax]) / 2}]
+          lappend centres [list $centre $net_name]
+        }
+      }
+    }
+  }
+  return [lsort -integer -index 0 -unique $centres]
+}
+
+proc via_between {net_name lower upper box} {
+  lassign $box x0 y0 x1 y1
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] || [$wire xMin] < $x0 || [$wire xMax] > $x1 || [$wire yMin] < $y0 || [$wire yMax] > $y1} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} {
+        continue
+      }
+      if {[[$via getBottomLayer] getName] eq $lower && [[$via getTopLayer] getName] eq $upper} {
+        return $via
+      }
+    }
+  }
+  error "layout: no $lower to $upper via of $net_name inside $box"
+}
+
+set m5_width [to_dbu [lindex [dict get $straps M5] 0]]
+set m6_width [to_dbu [lindex [dict get $straps M6] 0]]
+set m5_grid [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]]
+set m6_grid [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY]]
+set added 0
+
+# Split each gap between core straps into four, so three straps go in each
+# The two nearer a core strap take its net.
+proc gap_straps {centres grid} {
+  set straps {}
+  foreach low [lrange $centres 0 end-1] high [lrange $centres 1 end] {
+    foreach quarter {1 2 3} {
+      set position [expr {[lindex $low 0] + ([lindex $high 0] - [lindex $low 0]) * $quarter / 4}]
+      set index [lsearch -integer -sorted -bisect $grid $position]
+      set track [lindex $grid $index]
+      if {$index + 1 < [llength $grid] && [lindex $grid [expr {$index + 1}]] - $position < $position - $track} {
+        set track [lindex $grid [expr {$index + 1}]]
+      }
+      lappend straps [list $track [lindex [expr {$quarter < 3 ? $low : $high}] 1]]
+    }
+  }
+  return $straps
+}
+
+foreach inst [instances_of fakeregfile_*] {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set inside [list $x0 $y0 $x1 $y1]
+  set around [list [expr {$x0 - [to_dbu 20]}] $y0 [expr {$x1 + [to_dbu 20]}] $y1]
+  if {[$inst getOrient] eq "R0"} {
+    set band [list [expr {$x0 - [to_dbu 1.0]}] [expr {$x0 + [to_dbu 0.2]}]]
+  } else {
+    set band [list [expr {$x1 - [to_dbu 0.2]}] [expr {$x1 + [to_dbu 1.0]}]]
+  }
+
+  # Find the file's supply stripes on M4
+  set stripes [dict create VDD {} VSS {}]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net_name [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "M4"} {
+          dict lappend stripes $net_name [list [expr {$y0 + [$shape yMin]}] [expr {$y0 + [$shape yMax]}]]
+        }
+      }
+    }
+  }
+
+  # Lay M5 straps between the core's, clear of the pin band
+  set m5 [strap_centres M5 $y0 $y1]
+  set new_m5 {}
+  foreach strap [gap_straps $m5 $m5_grid] {
+    lassign $strap x net_name
+    set low [expr {$x - $m5_width / 2}]
+    set high [expr {$low + $m5_width}]
+    if {$low < $x0 + [to_dbu 0.2] || $high > $x1 - [to_dbu 0.2]} {
+      continue
+    }
+    if {$high > [lindex $band 0] && $low < [lindex $band 1]} {
+      continue
+    }
+    set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M5] $low $y0 $high $y1 STRIPE
+    lappend new_m5 [list $x $net_name]
+    incr added
+
+    # Drop vias to each of the file's stripes of that net
+    set via [via_between $net_name M4 M5 $inside]
+    foreach stripe [dict get $stripes $net_name] {
+      odb::dbSBox_create $swire $via $x [expr {([lindex $stripe 0] + [lindex $stripe 1]) / 2}] STRIPE
+    }
+  }
+
+  # Lay M6 straps between the core's, on M6 tracks, across the file
+  set m6 [strap_centres M6 $x0 $x1]
+  set all_m5 [concat [strap_centres M5 $y0 $y1] $new_m5]
+  set m7 [strap_centres M7 $y0 $y1]
+  foreach strap [gap_straps $m6 $m6_grid] {
+    lassign $strap y net_name
+    if {$y < $y0 + $m6_width || $y > $y1 - $m6_width} {
+      continue
+    }
+    set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M6] $x0 [expr {$y - $m6_width / 2}] \
+      $x1 [expr {$y + $m6_width / 2}] STRIPE
+    incr added
+
+    # Join it to the M5 and M7 straps of its net that cross it
+    set via56 [via_between $net_name M5 M6 $around]
+    set via67 [via_between $net_name M6 M7 $around]
+    foreach crossing $all_m5 {
+      lassign $crossing x strap_net
+      if {$strap_net eq $net_name && $x > $x0 && $x < $x1} {
+        odb::dbSBox_create $swire $via56 $x $y STRIPE
+      }
+    }
+    foreach crossing $m7 {
+      lassign $crossing x strap_net
+      if {$strap_net eq $net_name && $x - [to_dbu 0.272] > $x0 && $x + [to_dbu 0.272] < $x1} {
+        odb::dbSBox_create $swire $via67 $x $y STRIPE
+      }
+    }
+  }
+
+  # Join the new M5 straps to the core's M6 straps of their net
+  foreach strap $new_m5 {
+    lassign $strap x net_name
+    set via56 [via_between $net_name M5 M6 $around]
+    set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    foreach crossing $m6 {
+      lassign $crossing y strap_net
+      if {$strap_net eq $net_name && $y > $y0 && $y < $y1} {
+        odb::dbSBox_create $swire $via56 $x $y STRIPE
+      }
+    }
+  }
+}
+puts "layout: $added straps added over the register files"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
