@@ -11,7 +11,7 @@ CHECK_CASES := tests/cases/own_checks
 LAYER_MAP ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 GRID_HANDOFF := build/handoff/grid_tracks.txt
 LAYOUT_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) bash checks/layout_check.sh
-OWN_CHECKS := scan-shift xcheck slvt-share grid-tracks gds-layers outline clock-tree
+OWN_CHECKS := scan-shift xcheck slvt-share grid-tracks gds-layers outline clock-tree route-rules
 
 .PHONY: own-checks own-checks-fails $(addprefix check-,$(OWN_CHECKS))
 
@@ -64,10 +64,15 @@ check-outline:
 check-clock-tree:
 	@CHECK_LAYOUT=$(CHECK_DB) $(LAYOUT_CHECK) clock_tree $(CHECK_OUT)/clock_tree.log $(PNR) checks/clock_tree.tcl
 
+# Check the routed wires against the technology's rules
+check-route-rules:
+	@CHECK_LAYOUT=$(CHECK_DB) $(LAYOUT_CHECK) route_rules $(CHECK_OUT)/route_rules.log $(PNR) checks/route_rules.tcl
+
 # See every check fail on its bad input
 # The scan chain file states chain 3 one flip-flop short with the wrong polarity; the
 # block stand-in leaves its payload valid without a reset; the small layouts have a square
-# outline, mostly SLVT cells, a wide M5 strap, an M8 shape and a long clock branch.
+# outline, mostly SLVT cells, a wide M5 strap, an M8 shape, a long clock branch and two
+# overlapping wires.
 own-checks-fails:
 	@mkdir -p build/checks/cases
 	@failed=""; \
@@ -85,5 +90,7 @@ own-checks-fails:
 	expect_fail outline outline_aspect env CHECK_LAYOUT=$(CHECK_CASES)/bad_block.def $(LAYOUT_CHECK) outline build/checks/cases/outline.tool.log $(PNR) checks/outline.tcl; \
 	expect_fail clock-tree clock_skew_clk env CHECK_LAYOUT=$(CHECK_CASES)/long_clock_branch.def CHECK_SDC=$(CHECK_CASES)/long_clock_branch.sdc CHECK_CLOCKS=clk \
 		$(LAYOUT_CHECK) clock_tree build/checks/cases/clock_tree.tool.log $(PNR) checks/clock_tree.tcl; \
+	expect_fail route-rules route_rules env CHECK_LAYOUT=$(CHECK_CASES)/shorted_wires.def \
+		$(LAYOUT_CHECK) route_rules build/checks/cases/route_rules.tool.log $(PNR) checks/route_rules.tcl; \
 	if [ -n "$$failed" ]; then echo "own checks: passed a bad input:$$failed"; exit 1; fi; \
 	echo "own checks: every check failed on its bad input"
