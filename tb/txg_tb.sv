@@ -167,6 +167,8 @@ module txg_tb;
   int rd_ready_percent = 100;
   int host_gather = 0;
   int host_gather_wait = 400;
+  bit host_hold = 1'b0;
+  bit host_held_pages[logic [45:0]];
   bit host_releasing = 1'b0;
   int host_free_tag_percent = 0;
   int host_beyond_percent = 0;
@@ -185,6 +187,7 @@ module txg_tb;
   bit tx_force_low = 1'b0;
   longint tx_beats = 0;
   longint last_beat_cycle = 0;
+  longint packet_start_cycle[QUEUES];
 
   // management complex
   typedef struct {
@@ -585,7 +588,8 @@ module txg_tb;
     // Choose a line: in order, at random, or the reads in turn line by line
     pick = -1;
     foreach (host_reads[i])
-      if (host_reads[i].due <= cycle && host_reads[i].released) begin
+      if (host_reads[i].due <= cycle && host_reads[i].released && !host_hold &&
+          !host_held_pages.exists(host_reads[i].address[57:12])) begin
         if (pick < 0 || (host_order == 1 && random.chance(30)) || (host_order == 2 && host_reads[i].count < host_reads[pick].count))
           pick = i;
         if (host_order == 0)
@@ -660,6 +664,8 @@ module txg_tb;
   task automatic sink_edge();
     bit ready;
     if (!core_void && tx_tvalid === 1'b1 && tx_tready === 1'b1) begin
+      if (!model.queues[int'(tx_tdest)].packet_open)
+        packet_start_cycle[int'(tx_tdest)] = cycle;
       model.tx_beat(tx_tdata, tx_tkeep, tx_tlast, int'(tx_tdest));
       tx_beats++;
       last_beat_cycle = cycle;
@@ -1472,6 +1478,10 @@ module txg_tb;
   // Order: oldest page answered last, a packet split by many others, packets larger than the ring
   task automatic test_order();
     logic [63:0] iova;
+    int quiet;
+    int waited;
+    int done_before;
+    longint reads_before;
     max_cycles = 60000;
     ats_latency = 10;
     host_latency = 60;
@@ -1547,6 +1557,74 @@ module txg_tb;
       for (int e = 0; e < 60; e++)
         push_entry(q, take_iova(q, 256, 256, 0), 256, e == 59);
     wait_idle("three 60-fragment packets", 10000);
+
+    // Hold every completion while one queue's 120-fragment packet is cut
+    // The queue can hold the 112 shared ring entries and its own reserve, so exactly 113 reads go out.
+    $display("phase: one queue fills its share of the ring");
+    ats_latency = 10;
+    host_latency = 20;
+    host_hold = 1'b1;
+    for (int e = 0; e < 120; e++)
+      push_entry(5, take_iova(5, 256, 256, 0), 256, e == 119);
+    quiet = 0;
+    waited = 0;
+    while (quiet < 300 && waited < 4000) begin
+      reads_before = model.reads;
+      @(posedge clk);
+      waited++;
+      quiet = (model.reads == reads_before) ? quiet + 1 : 0;
+    end
+    if (quiet < 300)
+      model.fail("reads of one queue did not stop with every completion held");
+    if (model.outstanding_tags() != 113)
+      model.fail($sformatf("%0d reads of one queue went out with every completion held, expected 113 (112 shared ring entries and the queue's reserve)",
+                           model.outstanding_tags()));
+    host_hold = 1'b0;
+    wait_idle("ring share of one queue", 10000);
+
+    // Start a whole packet whose lines have all arrived before an older one still waiting for its last fragment.
+    // Queue 9's second packet becomes whole while its first is sent, and queue 4's packet after that, but
+    // only queue 4's has all its lines when queue 2's packet ends.
+    $display("phase: whole packets with all their lines go first");
+    tx_force_low = 1'b1;
+    push_entry(9, take_iova(9, 2048, 512, 0), 2048, 1'b1);
+    waited = 0;
+    while (!(tx_tvalid === 1'b1 && tx_tdest == 4'd9) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      model.fail("queue 9's first packet did not start");
+    skip_pages(9, 1);
+    push_entry(9, take_iova(9, 256, 4096, 0), 256, 1'b0);
+    skip_pages(9, 1);
+    iova = take_iova(9, 256, 4096, 0);
+    host_held_pages[host_page(9, iova[63:12])] = 1'b1;
+    push_entry(9, iova, 256, 1'b1);
+    push_entry(2, take_iova(2, 4096, 4096, 0), 4096, 1'b1);
+    wait_cycles(300);
+
+    // Let queue 9's first packet end, then stall queue 2's packet
+    done_before = model.queues[9].packets_done;
+    tx_force_low = 1'b0;
+    waited = 0;
+    while (model.queues[9].packets_done == done_before && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      model.fail("queue 9's first packet did not end");
+    tx_force_low = 1'b1;
+    push_entry(4, take_iova(4, 256, 4096, 0), 256, 1'b1);
+    wait_cycles(300);
+    tx_force_low = 1'b0;
+    wait_cycles(400);
+    host_held_pages.delete();
+    wait_idle("whole packets with all their lines first", 10000);
+    $display("packet starts: queue 4 at cycle %0d, queue 9 at cycle %0d", packet_start_cycle[4], packet_start_cycle[9]);
+    if (packet_start_cycle[9] < packet_start_cycle[4])
+      model.fail($sformatf("queue 9's packet started at cycle %0d with its last fragment's lines missing, before queue 4's whole packet with all its lines (cycle %0d)",
+                           packet_start_cycle[9], packet_start_cycle[4]));
     finish_run();
   endtask
 
@@ -1918,6 +1996,7 @@ module txg_tb;
       paused_known[q] = 1'b0;
       event_count[q] = 0;
       flow_start_cycle[q] = 0;
+      packet_start_cycle[q] = 0;
     end
     set_iova_regions();
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
