@@ -106,6 +106,7 @@ package txg_model_pkg;
     int lookup_serial;
     bit packet_open;
     bit parked;
+    int parks;
     bit faulted;
     longint last_fault_cycle;
     longint last_event_cycle;
@@ -118,6 +119,7 @@ package txg_model_pkg;
       lookup_serial = -1;
       packet_open = 0;
       parked = 0;
+      parks = 0;
       faulted = 0;
       last_fault_cycle = -1;
       last_event_cycle = -1;
@@ -481,6 +483,7 @@ package txg_model_pkg;
           if (!park_allowed(other))
             fail($sformatf("beat of queue %0d while queue %0d has an open packet and no fault pause", queue, other));
           queues[other].parked = 1;
+          queues[other].parks++;
         end
       state.parked = 0;
 

@@ -1336,6 +1336,29 @@ module txg_tb;
     wait_idle("faults at packet edges", 10000);
     mgmt_duplicate_percent = 0;
 
+    // Park every queue's packet after a partial beat, then exactly at a beat boundary
+    // The resume comes long after the first entry has been read, so the stitcher parks the bytes after its last full beat.
+    $display("phase: parking in every queue, with a partial beat and at a beat boundary");
+    mgmt_delay = 300;
+    for (int round = 0; round < 2; round++) begin
+      int parks_before[QUEUES];
+      for (int q = 0; q < QUEUES; q++) begin
+        int length;
+        parks_before[q] = model.queues[q].parks;
+        length = round == 0 ? 64 * (q % 3 + 1) + 3 * q + 1 : 64 * (q % 3 + 1);
+        skip_pages(q, 1);
+        push_entry(q, take_iova(q, length, 4096, 5 * q), length, 1'b0);
+        skip_pages(q, 1);
+        iova = take_iova(q, 300, 4096, 64);
+        model.add_fault(q, iova[63:12]);
+        push_entry(q, iova, 300, 1'b1);
+      end
+      wait_idle(round == 0 ? "parking after a partial beat" : "parking at a beat boundary", 10000);
+      for (int q = 0; q < QUEUES; q++)
+        if (model.queues[q].parks == parks_before[q])
+          model.fail($sformatf("queue %0d was not parked: no other queue's beat went out inside its packet", q));
+    end
+
     // Resume at the shortest latency, in each cycle of the release walk of many looked-up fragments
     $display("phase: resume during the release walk");
     for (int step = 0; step < 14; step++) begin
