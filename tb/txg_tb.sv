@@ -1503,7 +1503,6 @@ module txg_tb;
     logic [63:0] iova;
     int quiet;
     int waited;
-    int done_before;
     longint reads_before;
     max_cycles = 60000;
     ats_latency = 10;
@@ -1605,49 +1604,75 @@ module txg_tb;
     host_hold = 1'b0;
     wait_idle("ring share of one queue", 10000);
 
-    // Start a whole packet whose lines have all arrived before an older one still waiting for its last fragment.
-    // Queue 9's second packet becomes whole while its first is sent, and queue 4's packet after that, but
-    // only queue 4's has all its lines when queue 2's packet ends.
+    // Start a whole packet whose lines have all arrived before older ones still waiting for their last fragment.
+    // Fourteen queues send a short packet while their next packet is whole, with its last fragment's lines
+    // held back. The young queue's packet is read while a long packet stalls, so that it is the youngest whole
+    // packet but the only one with all its lines when the long packet ends. The rounds swap the roles.
     $display("phase: whole packets with all their lines go first");
-    tx_force_low = 1'b1;
-    push_entry(9, take_iova(9, 2048, 512, 0), 2048, 1'b1);
-    waited = 0;
-    while (!(tx_tvalid === 1'b1 && tx_tdest == 4'd9) && waited < 2000) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (waited >= 2000)
-      model.fail("queue 9's first packet did not start");
-    skip_pages(9, 1);
-    push_entry(9, take_iova(9, 256, 4096, 0), 256, 1'b0);
-    skip_pages(9, 1);
-    iova = take_iova(9, 256, 4096, 0);
-    host_held_pages[host_page(9, iova[63:12])] = 1'b1;
-    push_entry(9, iova, 256, 1'b1);
-    push_entry(2, take_iova(2, 4096, 4096, 0), 4096, 1'b1);
-    wait_cycles(300);
+    dma_strict = 1'b1;
+    host_order = 0;
+    for (int round = 0; round < 2; round++) begin
+      int young;
+      int long_queue;
+      int done_before[QUEUES];
+      young = round == 0 ? 0 : 15;
+      long_queue = round == 0 ? 1 : 14;
+      tx_force_low = 1'b1;
+      host_hold = 1'b1;
+      for (int q = 0; q < QUEUES; q++)
+        if (q != young && q != long_queue) begin
+          done_before[q] = model.queues[q].packets_done;
+          skip_pages(q, 1);
+          push_entry(q, take_iova(q, 256, 256, 0), 256, 1'b1);
+        end
+      for (int q = 0; q < QUEUES; q++)
+        if (q != young && q != long_queue) begin
+          push_entry(q, take_iova(q, 256, 256, 0), 256, 1'b0);
+          skip_pages(q, 1);
+          iova = take_iova(q, 256, 4096, 0);
+          host_held_pages[host_page(q, iova[63:12])] = 1'b1;
+          push_entry(q, iova, 256, 1'b1);
+        end
+      push_entry(long_queue, take_iova(long_queue, 4096, 4096, 0), 4096, 1'b1);
+      reads_before = model.reads;
+      waited = 0;
+      while (model.reads < reads_before + 36 && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 3000)
+        model.fail($sformatf("only %0d of 36 reads went out with the lines held", model.reads - reads_before));
+      host_hold = 1'b0;
+      wait_cycles(400);
 
-    // Let queue 9's first packet end, then stall queue 2's packet
-    done_before = model.queues[9].packets_done;
-    tx_force_low = 1'b0;
-    waited = 0;
-    while (model.queues[9].packets_done == done_before && waited < 2000) begin
-      @(posedge clk);
-      waited++;
+      // Send the one-fragment packets, then stall the long packet
+      tx_force_low = 1'b0;
+      waited = 0;
+      while (!(tx_tvalid === 1'b1 && tx_tdest == 4'(long_queue)) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 2000)
+        model.fail($sformatf("queue %0d's long packet, whole with all its lines, did not start in 2000 cycles", long_queue));
+      tx_force_low = 1'b1;
+      for (int q = 0; q < QUEUES; q++)
+        if (q != young && q != long_queue && model.queues[q].packets_done != done_before[q] + 1)
+          model.fail($sformatf("queue %0d's short packet did not go before the long packet, whose last read left after it", q));
+
+      // Read the young packet while the long one stalls, then let the long one end
+      push_entry(young, take_iova(young, 256, 4096, 0), 256, 1'b1);
+      wait_cycles(300);
+      tx_force_low = 1'b0;
+      wait_cycles(400);
+      host_held_pages.delete();
+      wait_idle("whole packets with all their lines first", 10000);
+      for (int q = 0; q < QUEUES; q++)
+        if (q != young && q != long_queue && packet_start_cycle[q] < packet_start_cycle[young])
+          model.fail($sformatf("queue %0d's packet started at cycle %0d with its last fragment's lines missing, before queue %0d's whole packet with all its lines (cycle %0d)",
+                               q, packet_start_cycle[q], young, packet_start_cycle[young]));
+      $display("young packet of queue %0d started at cycle %0d", young, packet_start_cycle[young]);
     end
-    if (waited >= 2000)
-      model.fail("queue 9's first packet did not end");
-    tx_force_low = 1'b1;
-    push_entry(4, take_iova(4, 256, 4096, 0), 256, 1'b1);
-    wait_cycles(300);
-    tx_force_low = 1'b0;
-    wait_cycles(400);
-    host_held_pages.delete();
-    wait_idle("whole packets with all their lines first", 10000);
-    $display("packet starts: queue 4 at cycle %0d, queue 9 at cycle %0d", packet_start_cycle[4], packet_start_cycle[9]);
-    if (packet_start_cycle[9] < packet_start_cycle[4])
-      model.fail($sformatf("queue 9's packet started at cycle %0d with its last fragment's lines missing, before queue 4's whole packet with all its lines (cycle %0d)",
-                           packet_start_cycle[9], packet_start_cycle[4]));
+    dma_strict = 1'b0;
     finish_run();
   endtask
 
