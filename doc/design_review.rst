@@ -93,7 +93,9 @@ so.
        queues also needs A1 to A3.
      - ``+test=workload`` (100.00% completion and 100.00% payload at ATS
        latency 48 and host latency 380, one-fragment packets included, in both
-       simulators)
+       simulators); ``+test=order`` (with every completion held, one queue's
+       120-fragment packet sends exactly 113 reads: the 112 shared ring entries
+       and its reserve)
    * - R8
      - Completions of many tags return line by line. With every chunk starting
        in bank group 0, all first lines hit one group, the write queue
@@ -198,7 +200,11 @@ so.
      - change
      - A queue's fragments issue in order, each as soon as its page is
        translated.
-     - the tracker Murphi model; ``+test=faults``; ``+test=order``
+     - the tracker Murphi model; ``+test=faults`` (each of the 16 queues
+       pauses once after an entry that ends inside a beat and once after one
+       that ends on a beat boundary; the payload continues from the parked
+       bytes after the resume, and a park with no partial bytes finishes);
+       ``+test=order``
    * - C4
      - One entry in progress per queue leaves no place for the beat that a
        sender reacting one cycle late still sends after ``desc_pause`` rises.
@@ -238,9 +244,13 @@ so.
      - A queue is offered only when its head fragment has all its lines, early
        starts only while no whole packet waits, and whole packets whose last
        fragment has all its lines go first, in the order their last reads left.
-     - ``+test=workload``; ``+test=order``; ``+test=pause``; ``+test=faults``
-       (a paused queue sends up to its fault point). The message Murphi model
-       lets the stitcher take any eligible packet, but it has no line arrival.
+     - ``+test=workload``; ``+test=order`` (in two rounds over 14 queues, a
+       young whole packet with all its lines starts before every older whole
+       packet that still lacks its last fragment's lines, and short packets go
+       before a long packet whose last read left later); ``+test=pause``;
+       ``+test=faults`` (a paused queue sends up to its fault point). The
+       message Murphi model lets the stitcher take any eligible packet, but it
+       has no line arrival.
    * - A3
      - New packets took the shared ring entries and chunks, and started
        packets came in one fragment at a time through their reserves, each
@@ -264,7 +274,8 @@ so.
        2q+1 and entry record q, and a freed place returns to the side its index
        gives.
      - In part. The RTL checks in every run that no place is returned twice;
-       ``+test=pause``; ``+test=order``. The message Murphi model takes a ring
+       ``+test=pause``; ``+test=order`` (one queue fills the 112 shared ring
+       entries and its reserve, and no more). The message Murphi model takes a ring
        entry and its chunks from one side, while the RTL picks each on its own,
        so the mixed case is covered by the bench only.
    * - A5
