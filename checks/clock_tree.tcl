@@ -33,6 +33,14 @@ if {$spef ne ""} {
     item clock_parasitics 0 "extraction refused the layout ($message), figures below estimated from placement"
     estimate_parasitics -placement
   } else {
+    # Read the extracted values back for both corners
+    # The extraction annotates one corner only, and the arrivals then mixed a slow corner
+    # without wires into the figures.
+    set spef_channel [file tempfile spef_copy clock_tree.spef]
+    close $spef_channel
+    write_spef $spef_copy
+    read_spef $spef_copy
+    file delete $spef_copy
     item clock_parasitics 1 "extracted from the routed wires"
   }
 } else {
