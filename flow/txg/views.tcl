@@ -231,6 +231,26 @@ foreach {label delay} {setup max hold min} {
   puts [format "handoff: %s, worst %s slack %.1f ps" $view $label $worst]
 }
 
+# Report each clock's arrival at its register and macro clock pins
+# The top balances its own tree against these figures.
+foreach clock_name {clk ev_clk} {
+  set sinks [all_registers -clock [get_clocks $clock_name] -clock_pins]
+  if {$clock_name eq "clk"} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+          if {[get_property $pin is_clock] && [get_property $pin direction] eq "input"} {
+            lappend sinks $pin
+          }
+        }
+      }
+    }
+  }
+  set arrivals [lsort -real [lmap pin $sinks {get_property $pin arrival_max_rise}]]
+  puts [format "handoff: %s, %s arrives at %d clock pins from %.1f to %.1f ps" \
+    $view $clock_name [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
 # Write the timing model
 set liberty $handoff/txg_$view.lib
 write_timing_model -library_name txg_$view -cell_name txg $liberty
