@@ -21,3 +21,7 @@ freeze-place,2026-12-24,85c035a,place,19.2,0.0,,,,,,"frozen RTL, die 672.84 x 11
 freeze-cts,2026-12-24,85c035a,cts,1.5,,5.1,,,,,"estimated wires; hold at FF"
 freeze-route,2026-12-24,85c035a,route,15.8,,4.6,610,0,,,"extracted; global route overflow within detailed capacity; 0 router markers, 0 antenna violations"
 freeze-final,2026-12-24,85c035a,eco,15.8,,4.6,,0,42102,116087,"ECO round found nothing to mend; GDS with no M8, M9, V7 or V8 shape; whole sign-off run signoff-freeze"
+grid-a,2026-12-24,4ca3cea,place,21.1,,,,,,,"register files on a macro grid of half the core's pitches, which cut the core's straps around each file: the drop at the register files moved but did not fall (estimate); dropped"
+grid-b,2026-12-24,4ca3cea,eco,19.1,,8.9,,0,,,"one extra M5 and M6 strap in each gap over the register files, core grid kept: 0 router violations; sign-off ir alone: 3.20% on VDD at 182 mW (from 4.37%), worst at u_tracker.u_result_mem"
+grid-c,2026-12-24,4ca3cea,eco,16.1,,8.4,,0,,,"three extra straps in each gap over the register files: estimated drop 2.91% on VDD (static analysis with the instance powers of signoff-freeze, which gives 3.20% for grid-b as sign-off did)"
+grid-d,2026-12-24,8475938,eco,12.9,,4.4,,0,,115011,"grid-c with the core's M6 straps at 13% of the tracks: estimated drop 2.18% on VDD and 2.65% on VSS; M5 13.96%, M6 13.58%, M7 23.93%; release layout of the whole run signoff-rel"
