@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The transmit gather translator (``txg``) is a hardened block for the chip top: a
-strip of 665.982 x 110.97 um on ASAP7 with the metal stack cut at M7, clocked at
+strip of 672.84 x 112.05 um on ASAP7 with the metal stack cut at M7, clocked at
 943 ps. The NIC carries two copies, one for each host link. These notes give you
 what the block hands off, how you build it, and what the top must provide at the
 block's edges. What the ports do is given in the interface specification.
@@ -80,12 +80,12 @@ to north. ``make handoff`` fails if a pin is out of that order or off its edge.
      - Region
    * - north
      - host DMA engine
-     - 1.5 to 222.1
+     - 1.5 to 224.3
      - ``cpl_data[0]`` to ``cpl_data[255]``
      - above payload slices 0 and 1
    * - north
      - host DMA engine and ATS cache
-     - 222.7 to 443.2
+     - 224.9 to 447.9
      - ``desc_valid``, ``desc_ready``, ``desc_pause[0:15]``,
        ``desc_data[0:255]``, ``clk``, ``rst_n``, ``cpl_valid``,
        ``cpl_tag[0:7]``, ``cpl_line[0:2]``, ``ats_req_valid``,
@@ -95,32 +95,32 @@ to north. ``make handoff`` fails if a pin is out of that order or off its edge.
      - centre
    * - north
      - host DMA engine
-     - 443.9 to 664.5
+     - 448.6 to 671.3
      - ``cpl_data[256]`` to ``cpl_data[511]``
      - above payload slices 2 and 3
    * - south
      - transmit pipeline
-     - 222.7 to 443.2
+     - 224.9 to 447.9
      - ``tx_tvalid``, ``tx_tready``, ``tx_tlast``, ``tx_tdest[0:3]``,
        ``tx_tdata[0:511]``, ``tx_tkeep[0:63]``
      - centre
    * - west
      - management complex event port
-     - 85.3 to 109.7
+     - 85.3 to 110.8
      - ``ev_clk``, ``ev_rst_n``, ``evt_out_valid``, ``evt_out_ready``,
        ``evt_out_data[0:63]``, ``evt_in_valid``, ``evt_in_ready``,
        ``evt_in_data[0:15]``
      - band above the payload macros
    * - east
      - scan
-     - 85.5 to 109.5
+     - 85.5 to 110.6
      - ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
      - band above the payload macros
 
 Completion bytes 16s to 16s+15 of each line enter above payload slice s, so the
 host DMA engine must deliver ``cpl_data`` in this order along the edge. The
 transmit pipeline meets the whole payload stream in the centre of the south edge.
-The spans are from run ``handoff-1``.
+The spans are from run ``handoff-2`` (``build/handoff/pin_order.txt``).
 
 Clocks and resets
 -----------------
@@ -182,7 +182,8 @@ Resets. At a reset the neighbours have these duties, from the same section:
 
 The block's clock tree delay is in the timing models. The top's tree must allow
 for it when it balances the block against its own registers. From run
-``handoff-1``, at 0 ps slew on the clock pin, earliest to latest:
+``handoff-2``, at 0 ps slew on the clock pin, earliest to latest over the
+register and macro clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -193,13 +194,13 @@ for it when it balances the block against its own registers. From run
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 270.5 to 355.3
-     - 202.7 to 273.3
-     - 163.5 to 227.3
+     - 254.5 to 325.7
+     - 194.3 to 250.7
+     - 154.1 to 210.6
    * - ``ev_clk``
-     - 106.3 to 114.0
-     - 82.4 to 88.9
-     - 68.6 to 74.6
+     - 105.6 to 112.4
+     - 83.4 to 88.1
+     - 70.5 to 74.4
 
 Power
 -----
@@ -209,10 +210,11 @@ on M1 and M2 and straps on M5 and M7 (north to south) and M6 (east to west). The
 supply enters at both ends of each M7 strap, on the north and south edges, and
 nowhere else: connect every strap end of ``VDD`` and ``VSS`` in the abstract on
 both long edges. The M7 straps are 0.544 um wide, with one ``VDD`` and one ``VSS`` strap every
-5.888 um.
+5.888 um. Over each register file the block has extra M5 and M6 straps, which end
+at the file's outline.
 
 The straps take these shares of the routing tracks, measured on the routed
-database of run ``handoff-1`` (``build/handoff/grid_tracks.txt``):
+database of run ``handoff-2`` (``build/handoff/grid_tracks.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -226,21 +228,21 @@ database of run ``handoff-1`` (``build/handoff/grid_tracks.txt``):
      - Limit
    * - M5
      - vertical
-     - 13,829
-     - 384
-     - 13.49%
+     - 13,972
+     - 446
+     - 13.96%
      - 15%
    * - M6
      - horizontal
-     - 1,700
-     - 29
-     - 11.88%
+     - 1,717
+     - 153
+     - 13.58%
      - 15%
    * - M7
      - vertical
-     - 10,372
-     - 225
-     - 23.86%
+     - 10,480
+     - 228
+     - 23.93%
      - 25%
 
 A track counts as taken over the length where a wire of the layer's least width
@@ -293,7 +295,5 @@ delays instead of 5%, so every path through a macro in ``txg_SS.lib`` and
 ``txg_FF.lib`` is an estimate. The macros have no layout in the kit, so the GDS
 holds them as empty cells.
 
-The database of run ``handoff-1`` still has the router's markers: extraction
-found 71 connection faults and kept them, so the parasitics of those nets are
-rough. The views of that run are estimates until the layout is routed clean and
-signed off.
+The database of run ``handoff-2`` is routed with no router violation, and its
+extraction found no connection fault.
