@@ -1,5 +1,5 @@
-Own checks on the placed and the first routed layout
-====================================================
+Own checks on the release layout
+================================
 
 The project's own checks cover the targets that the sign-off command does not
 measure. You run them with ``make own-checks CHECK_STAGE=final`` (or another stage
@@ -44,6 +44,11 @@ and the results of a stage go to ``build/checks/STAGE/summary.txt``.
      - parasitics come from the routed wires, and at the slow corner the spread of
        clock arrivals over every register and macro clock pin is at most 10% of
        the clock's period, and the latest arrival at most half of it
+   * - route-rules
+     - the stage's database
+     - the router's own rule check finds no violation on the routed wires; this
+       stands in for the rule item of the sign-off routing check, which cannot
+       run on the cut stack
 
 A track counts as taken where a wire of the layer's least width would sit closer to
 a strap than the spacing rule for that strap's width, and each track counts by the
@@ -55,122 +60,62 @@ skew at the port registers is judged by sign-off alone.
 Results
 -------
 
-The placed run read ``5_place`` of 23:00 and the routed run ``final`` of 23:08,
-with the chain file of 22:58.
+``make own-checks CHECK_STAGE=final`` ran on the release layout of run grid-d
+(flow at commit 8475938), and the clock check again after the fix below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 16 84
 
    * - Check
-     - Placed (``5_place``)
-     - Routed (``final``)
+     - Result on ``final``
    * - scan-shift
-     - PASS, 16 chains (15 of 1,509 or 1,510 flip-flops, one of 103)
-     - PASS, 16 chains, build 296 s, run under 1 s
+     - PASS, 16 chains (15 of 1,573 or 1,574 flip-flops, one of 103), 256 bits
+       each
    * - xcheck
-     - PASS, 803 core and 380 event samples, 24 payload beats, 1 event
-     - (RTL, same run)
+     - PASS, 803 core and 380 event samples
    * - slvt-share
-     - PASS, 337 of 88,360 cells, 0.4%
-     - PASS, 405 of 114,347 cells, 0.4%
+     - PASS, 9,045 of 115,011 cells, 7.9%
    * - grid-tracks
-     - PASS, M5 13.82%, M6 11.84%, M7 23.86%
-     - PASS, same figures
+     - PASS, M5 13.96%, M6 13.58%, M7 23.93%
    * - gds-layers
-     - FAIL, no GDS at this stage
      - PASS, no M8, M9, V7 or V8 shape; all of M1 to M7 drawn
    * - outline
-     - PASS, die 665.982 x 111.240 um (5.99:1), 50.0% of 72,409.7 um\ :sup:`2`
-     - (floorplan, same run)
+     - PASS, die 6.00:1, 50.0% of 73,701.0 um\ :sup:`2` before placement
    * - clock-tree
-     - FAIL, no tree: the ``clk`` port drives 8,338 of 22,708 sinks
-     - FAIL, the extractor refused the layout (62 faults); placement estimate
-       below
+     - PASS, ``clk`` 71.4 ps of skew and 354.3 ps of insertion (mean 307.8),
+       ``ev_clk`` 6.8 ps and 126.1 ps, at SS
+   * - route-rules
+     - PASS, 0 violations on 118,313 routed nets
 
-The grid table handed off with the routed run:
-
-.. code-block:: text
-
-   layer  direction  pitch_um  tracks  straps tracks_touched  share_pct  limit_pct result
-   M5     vertical      0.048   13829     384          1920      13.82       15.0 PASS
-   M6     horizontal    0.064    1705      29           203      11.84       15.0 PASS
-   M7     vertical      0.064   10372     225          2475      23.86       25.0 PASS
-
-Clock figures
--------------
-
-The extraction of ``final`` stopped on nets that touch the metal of other nets:
-
-.. code-block:: text
-
-   [WARNING RCX-0572] Net _025003_ touches metal of another net.
-   [ERROR RCX-0577] 62 faults of the layout; no parasitics are kept.
-   FAIL clock_parasitics extraction refused the layout (RCX-0577), figures below estimated from placement
-
-These are the 62 shorts that the router left at the pin edge of
-``u_paybuf.u_tag_mem1.u_macro``. The figures below are therefore estimates from
-placement, at the slow corner, and stand only until a clean route extracts.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20 20
-
-   * - Stage
-     - Clock
-     - Skew (ps)
-     - Latest arrival (ps)
-     - Mean arrival (ps)
-   * - ``6_cts``
-     - ``clk``
-     - 48.0
-     - 381.0
-     - 350.1
-   * - ``6_cts``
-     - ``ev_clk``
-     - 1.6
-     - 142.6
-     - 141.9
-   * - ``final``
-     - ``clk``
-     - 58.7
-     - 352.1
-     - 322.9
-   * - ``final``
-     - ``ev_clk``
-     - 2.5
-     - 127.9
-     - 127.0
-
-The latest ``clk`` pin is the write clock of the entry list macro
-(``u_order.u_entry_mem.u_macro/wclk``), and the earliest a slice-edge register of
-slice 3.
+The clock check first read 54.7 ps and 209.4 ps for ``clk``. Its extraction
+annotated only one of the two corners that the layout scripts load, and the
+arrivals mixed in a corner without wires. It now reads the extracted values back
+for both corners. The figures that earlier records give for this check (66.1 ps
+and 231.7 ps on the frozen layout) were read the same way and are too low.
 
 Bad inputs
 ----------
 
-``make own-checks-fails`` ran on the placed stage, and every check failed at the
+``make own-checks-fails`` ran on the same build, and every check failed at the
 item that its bad input aims at:
 
 .. code-block:: text
 
-   FAIL scan_chain_3 1508 flip-flops, true, 119 of 256 bits differ
+   FAIL scan_chain_3 1508 flip-flops, true, 128 of 256 bits differ
    FAIL xcheck_tx_tvalid unknown in 100 of 803 samples after reset
    FAIL slvt_share 3 of 4 cells SLVT, 75.0% (at most 35%)
    FAIL grid_M5 1 straps take 23.45% of 371 tracks (at most 15%), 87 tracks touched
    FAIL gds_no_M8 1 shapes on layer 80
    FAIL outline_aspect die 1.00:1, width over height (6 +- 0.3, long edges north and south)
    FAIL clock_skew_clk 235.3 ps (at most 94.3, 10% of 943.0)
-
-With the chain file's polarity of chain 3 alone changed, all 256 bits of that chain
-differed, so the scan check sees both the length and the inversion.
+   FAIL route_rules 1 violations of the routing rules on 2 routed nets
 
 What is open
 ------------
 
-* clock-tree fails on ``final`` until the route is free of shorts; its figures are
-  placement estimates.
 * The scan check simulates shift only. Its cells come from the kit's typical Liberty,
   with the project's own model of the clock gate, which Liberty gives as a state
   table. Capture is not simulated, because capture at speed is not a required mode.
 * The unknown-output check runs on the RTL, not on a netlist.
+* The routing rule check uses the router's own rules, not sign-off's checker.
