@@ -279,7 +279,10 @@ set max_layer [$block getMaxRoutingLayer]
 item routing_layers [expr {$max_layer > 0 && $max_layer <= $top && $high_shapes == 0}] \
   "signal layers up to level $max_layer (M7 is $top), $high_shapes supply shapes above M7, platform layers above M7: [join $high_layers {, }]"
 
-# Measure the grid's share of tracks along a line across the core
+# Measure the grid's share of the tracks
+# A track counts by the length of it, inside the core, over which a strap is within
+# spacing reach, as the grid table of the hand-off counts it. Straps that end at a
+# register file's outline take only that part of a track.
 foreach {layer limit} {M5 15.0 M6 15.0 M7 25.0} {
   set tech_layer [$tech findLayer $layer]
   set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
@@ -287,6 +290,8 @@ foreach {layer limit} {M5 15.0 M6 15.0 M7 25.0} {
   set tracks [expr {$vertical ? [$track_grid getGridX] : [$track_grid getGridY]}]
   set low [expr {$vertical ? [$core xMin] : [$core yMin]}]
   set high [expr {$vertical ? [$core xMax] : [$core yMax]}]
+  set along_low [expr {$vertical ? [$core yMin] : [$core xMin]}]
+  set along_high [expr {$vertical ? [$core yMax] : [$core xMax]}]
   set least_width [$tech_layer getWidth]
   set straps {}
   foreach net_name {VDD VSS} {
@@ -299,32 +304,51 @@ foreach {layer limit} {M5 15.0 M6 15.0 M7 25.0} {
         set length [expr {$vertical ? [$wire getDY] : [$wire getDX]}]
         if {$length > $width} {
           set reach [expr {[$tech_layer getSpacing $width] + $least_width / 2}]
+          set from [expr {max($along_low, $vertical ? [$wire yMin] : [$wire xMin])}]
+          set to [expr {min($along_high, $vertical ? [$wire yMax] : [$wire xMax])}]
           if {$vertical} {
-            lappend straps [expr {[$wire xMin] - $reach}] [expr {[$wire xMax] + $reach}]
+            lappend straps [list [expr {[$wire xMin] - $reach}] [expr {[$wire xMax] + $reach}] $from $to]
           } else {
-            lappend straps [expr {[$wire yMin] - $reach}] [expr {[$wire yMax] + $reach}]
+            lappend straps [list [expr {[$wire yMin] - $reach}] [expr {[$wire yMax] + $reach}] $from $to]
           }
         }
       }
     }
   }
-  set straps [lsort -unique -integer -stride 2 -index 0 $straps]
   set total 0
-  set blocked 0
+  set touched 0
+  set taken 0
   foreach track $tracks {
     if {$track < $low || $track > $high} {
       continue
     }
     incr total
-    foreach {from to} $straps {
-      if {$track > $from && $track < $to} {
-        incr blocked
-        break
+    set spans {}
+    foreach strap $straps {
+      lassign $strap near far from to
+      if {$track > $near && $track < $far && $to > $from} {
+        lappend spans [list $from $to]
+      }
+    }
+    if {[llength $spans] == 0} {
+      continue
+    }
+    incr touched
+    set end ""
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span from to
+      if {$end eq "" || $from > $end} {
+        set taken [expr {$taken + $to - $from}]
+        set end $to
+      } elseif {$to > $end} {
+        set taken [expr {$taken + $to - $end}]
+        set end $to
       }
     }
   }
-  set share [expr {$total ? 100.0 * $blocked / $total : 100.0}]
-  item grid_$layer [expr {$total > 0 && $share <= $limit}] [format "%d of %d tracks under supply straps, %.1f%% (at most %.0f%%)" $blocked $total $share $limit]
+  set share [expr {$total ? 100.0 * $taken / ($total * double($along_high - $along_low)) : 100.0}]
+  item grid_$layer [expr {$total > 0 && $share <= $limit}] \
+    [format "straps take %.1f%% of %d tracks by length, %d tracks touched (at most %.0f%%)" $share $total $touched $limit]
 }
 
 # Check the chains against their written order and the netlist

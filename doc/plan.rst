@@ -752,6 +752,12 @@ the strip, and with the core's pitches alone a single M5 strap carried a file's
 whole current from its M4 stripes. The core's M6 straps take 13% of the tracks,
 which leaves the wide buses most of M6.
 
+A track counts by the length of it, inside the core, that lies within a strap's
+spacing reach. The core's straps run the core's whole height or width, so for
+them this equals the count of tracks. The straps over the register files take
+short lengths of more tracks: counted whole, M5 would have 16.0% of its tracks
+and M6 24.5% touched by a strap.
+
 Static IR drop is at most 3% on VDD and on VSS. For the analysis each 256x128
 macro counts 3.0 mW and each register file 0.8 mW, 52 mW for all macros, on top
 of the clock-pin power that the macros' Liberty gives at the workload's activity
