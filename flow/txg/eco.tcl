@@ -65,6 +65,11 @@ foreach flavor {L SL R} {
 # One round left a hold end at 0.4 ps on the first routed layout, and a second round on a
 # copy cleared it, so two rounds are the default.
 set rounds [flow_setting ECO_ROUNDS 2]
+
+# Keep a hold margin over sign-off's view
+# On the release layout (run grid-d) this stage read +4.4 ps of hold at the fast corner
+# and sign-off -0.7 ps on one end, so hold is mended up to 10 ps here.
+set hold_margin [flow_setting ECO_HOLD_MARGIN 10]
 set timing_misses 0
 set markers 0
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -73,7 +78,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   lassign [worst_slacks "routed"] setup hold
   set markers [count_route_violations]
   puts "layout: routed database has $markers router violations"
-  set timing_misses [expr {$setup < 0 || $hold < 0}]
+  set timing_misses [expr {$setup < 0 || $hold < $hold_margin}]
 
   # Count slew and capacitance violations, the scan enable tree too
   catch {unset_case_analysis [get_ports scan_en]}
@@ -96,7 +101,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_route -start_incremental
     repair_all_nets -slew_margin 10
     repair_timing -setup -setup_margin 2
-    repair_timing -hold -hold_margin 6 -max_buffer_percent 30
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
     set locked {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
