@@ -15,7 +15,7 @@ HANDOFF_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=
 # Inputs of each step
 # The routed database and the GDS are hashed but are no prerequisites, so the hand-off never
 # starts the layout stages again: build them first with make layout-final.
-HANDOFF_SCRIPTS = flow/handoff.mk flow/lib.tcl flow/txg/views.tcl $(PLATFORM_DIR)/files.tcl
+HANDOFF_SCRIPTS = flow/handoff.mk $(ROUTER_HOOKS) flow/lib.tcl flow/txg/views.tcl $(PLATFORM_DIR)/files.tcl
 ABSTRACT_INPUTS = $(HANDOFF_SCRIPTS) $(wildcard flow/txg/pins_*.txt) $(HANDOFF_STAMPS)/database.inputs
 CORNER_INPUTS = $(HANDOFF_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules $(HANDOFF_DIR)/txg_views.sdc \
 	$(HANDOFF_STAMPS)/database.inputs

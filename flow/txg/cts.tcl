@@ -2,6 +2,10 @@
 
 source flow/txg/setup.tcl
 source flow/txg/repair.tcl
+
+# Read the procedures that stand for the router's own commands
+source [flow_setting ROUTER_HOOKS tools/router_hooks.tcl]
+
 load_stage 5_place
 set layout [flow_setting LAYOUT_DIR build/layout]
 set block [ord::get_db_block]
@@ -91,8 +95,8 @@ detailed_placement
 # The builder keeps the five branch buffers and balances through them, so each branch
 # and each gated tree below it reaches its registers at the same time. The event clock
 # gets its own small tree from its pin at the west end.
-clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
-  -max_slew 55 -apply_ndr none
+build_clock_tree 55 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+  -apply_ndr none
 report_cts
 
 # Find the driver of a net

@@ -24,7 +24,7 @@ proc corner_slack {corner delay} {
 # Take the worst slacks of the extracted layout
 proc worst_slacks {label} {
   global platform_rcx_rules
-  extract_parasitics -for_timing -ext_model_file $platform_rcx_rules
+  extract_for_timing $platform_rcx_rules
   set setup 1e30
   set hold 1e30
   foreach corner {slow fast} {
@@ -129,7 +129,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     puts "layout: $touched nets changed, their wires removed"
     global_route -end_incremental
-    detailed_route -output_drc $layout/8_eco_drc.rpt -droute_time_limit [flow_setting ROUTE_TIME_LIMIT 5400]
+    route_in_detail [flow_setting ROUTE_TIME_LIMIT 5400] -output_drc $layout/8_eco_drc.rpt
     filler_placement $fillers
     global_connect
     set markers [detailed_route_num_drvs]

@@ -58,7 +58,7 @@ check_antennas -report_file $layout/7_route_antenna_global.rpt
 # Route in detail on eight threads
 # The time limit stops a route that does not converge instead of running on.
 set route_limit [flow_setting ROUTE_TIME_LIMIT 5400]
-detailed_route -output_drc $layout/7_route_drc.rpt -droute_time_limit $route_limit -verbose 1
+route_in_detail $route_limit -output_drc $layout/7_route_drc.rpt -verbose 1
 set markers [detailed_route_num_drvs]
 puts "layout: detailed route left $markers violations"
 
@@ -91,7 +91,7 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $layout/final.
 puts "layout: wrote final.odb, final.def and final.v"
 
 # Time the extracted layout
-extract_parasitics -for_timing -ext_model_file $platform_rcx_rules
+extract_for_timing $platform_rcx_rules
 report_corners "extracted"
 report_tns -max -digits 1
 report_tns -min -digits 1

@@ -7,6 +7,9 @@ set database [flow_setting HANDOFF_DB build/layout/final.odb]
 set view [flow_setting HANDOFF_VIEW abstract]
 set platform [flow_setting PLATFORM_DIR build/platform]
 source $platform/files.tcl
+
+# Read the procedures that stand for the router's own commands
+source [flow_setting ROUTER_HOOKS tools/router_hooks.tcl]
 file mkdir $handoff
 
 # Stop the session with a message
@@ -209,7 +212,7 @@ if {[llength $untimed] > 0} {
 set spef $handoff/txg_$view.spef
 if {[catch {extract_parasitics -ext_model_file $platform_rcx_rules}]} {
   puts "handoff: WARNING: the layout has connection faults, extracting with them kept"
-  extract_parasitics -ext_model_file $platform_rcx_rules -allow_connection_faults
+  extract_with_faults $platform_rcx_rules
 }
 write_spef $spef
 puts "handoff: wrote $spef"
