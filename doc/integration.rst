@@ -120,7 +120,7 @@ to north. ``make handoff`` fails if a pin is out of that order or off its edge.
 Completion bytes 16s to 16s+15 of each line enter above payload slice s, so the
 host DMA engine must deliver ``cpl_data`` in this order along the edge. The
 transmit pipeline meets the whole payload stream in the centre of the south edge.
-The spans are from run ``handoff-2`` (``build/handoff/pin_order.txt``).
+The spans are from run ``handoff-3`` (``build/handoff/pin_order.txt``).
 
 Clocks and resets
 -----------------
@@ -182,7 +182,7 @@ Resets. At a reset the neighbours have these duties, from the same section:
 
 The block's clock tree delay is in the timing models. The top's tree must allow
 for it when it balances the block against its own registers. From run
-``handoff-2``, at 0 ps slew on the clock pin, earliest to latest over the
+``handoff-3``, at 0 ps slew on the clock pin, earliest to latest over the
 register and macro clock pins:
 
 .. list-table::
@@ -194,9 +194,9 @@ register and macro clock pins:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 254.5 to 325.7
-     - 194.3 to 250.7
-     - 154.1 to 210.6
+     - 254.5 to 325.9
+     - 194.3 to 250.9
+     - 154.1 to 210.8
    * - ``ev_clk``
      - 105.6 to 112.4
      - 83.4 to 88.1
@@ -214,7 +214,7 @@ both long edges. The M7 straps are 0.544 um wide, with one ``VDD`` and one ``VSS
 at the file's outline.
 
 The straps take these shares of the routing tracks, measured on the routed
-database of run ``handoff-2`` (``build/handoff/grid_tracks.txt``):
+database of run ``handoff-3`` (``build/handoff/grid_tracks.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -295,5 +295,5 @@ delays instead of 5%, so every path through a macro in ``txg_SS.lib`` and
 ``txg_FF.lib`` is an estimate. The macros have no layout in the kit, so the GDS
 holds them as empty cells.
 
-The database of run ``handoff-2`` is routed with no router violation, and its
+The database of run ``handoff-3`` is routed with no router violation, and its
 extraction found no connection fault.

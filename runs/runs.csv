@@ -25,3 +25,4 @@ grid-a,2026-12-24,4ca3cea,place,21.1,,,,,,,"register files on a macro grid of ha
 grid-b,2026-12-24,4ca3cea,eco,19.1,,8.9,,0,,,"one extra M5 and M6 strap in each gap over the register files, core grid kept: 0 router violations; sign-off ir alone: 3.20% on VDD at 182 mW (from 4.37%), worst at u_tracker.u_result_mem"
 grid-c,2026-12-24,4ca3cea,eco,16.1,,8.4,,0,,,"three extra straps in each gap over the register files: estimated drop 2.91% on VDD (static analysis with the instance powers of signoff-freeze, which gives 3.20% for grid-b as sign-off did)"
 grid-d,2026-12-24,8475938,eco,12.9,,4.4,,0,,115011,"grid-c with the core's M6 straps at 13% of the tracks: estimated drop 2.18% on VDD and 2.65% on VSS; M5 13.96%, M6 13.58%, M7 23.93%; release layout of the whole run signoff-rel"
+grid-e,2026-12-24,665c5b9,eco,15.0,,10.6,,0,,122382,"grid-d with the ECO stage mending hold up to 10 ps at the fast corner: two rounds (8458 and 6213 nets routed again), 0 router violations, 7371 cells added; a clean rebuild at 46b8193 gave the same final DEF and netlist; hand-off views handoff-3"
