@@ -261,22 +261,19 @@ levels: the top may lose at the M7 strap ends only what the block leaves.
      - ``VSS``
      - Source
    * - the block, from the strap ends
-     - not yet measured
-     - not yet measured
-     - sign-off has not run on the routed layout
-   * - the block, estimate on the placed design
-     - 5.7%
-     - 5.9%
-     - static analysis at SS when the grid was sized
+     - 2.30%
+     - 2.47%
+     - sign-off run signoff-eco on the release layout, 183 mW at the typical
+       corner on the workload
    * - left for the top, to the strap ends
-     - none at present
-     - none at present
+     - 0.70%
+     - 0.53%
      - 3% less the block's drop
 
-The estimate takes an input activity of 0.2, 3.0 mW for each 256x128 macro and
-0.8 mW for each register file, and is already over the whole limit. The block
-then leaves the top nothing, and the share for the top can be fixed only once
-sign-off has measured the block's drop on the routed layout.
+The block's figure counts, for each macro, the specification's 3.0 mW (each
+256x128 macro) or 0.8 mW (each register file) on top of the clock-pin power that
+the macros' Liberty gives at the workload's activity. Feed every strap end: the
+figure assumes that each end is held at the supply.
 
 Routing layers
 --------------

@@ -26,3 +26,5 @@ grid-b,2026-12-24,4ca3cea,eco,19.1,,8.9,,0,,,"one extra M5 and M6 strap in each 
 grid-c,2026-12-24,4ca3cea,eco,16.1,,8.4,,0,,,"three extra straps in each gap over the register files: estimated drop 2.91% on VDD (static analysis with the instance powers of signoff-freeze, which gives 3.20% for grid-b as sign-off did)"
 grid-d,2026-12-24,8475938,eco,12.9,,4.4,,0,,115011,"grid-c with the core's M6 straps at 13% of the tracks: estimated drop 2.18% on VDD and 2.65% on VSS; M5 13.96%, M6 13.58%, M7 23.93%; release layout of the whole run signoff-rel"
 grid-e,2026-12-24,665c5b9,eco,15.0,,10.6,,0,,122382,"grid-d with the ECO stage mending hold up to 10 ps at the fast corner: two rounds (8458 and 6213 nets routed again), 0 router violations, 7371 cells added; a clean rebuild at 46b8193 gave the same final DEF and netlist; hand-off views handoff-3"
+signoff-rel,2026-12-24,c1f8982,signoff,17.8,,-0.7,,0,18108,,"whole run of grid-d, recorded in runs/signoff.csv: SIGNOFF FAIL; hold misses by 0.7 ps at FF on one end, routing's rule item cannot run (DRT-0233 on the cut stack), and ir, clocks and record fail only because their pending rows had nothing left to cover (IR 2.30% VDD, 2.46% VSS at 182 mW; clock slew 48.2 ps, port skew 20.2 ps)"
+signoff-eco,2026-12-24,076dcff,signoff,11.6,,9.9,,0,18696,,"partial run of grid-e (layout, decks, timing but the audit-based checks, equivalence, structure): slack 36 of 36, DRC, LVS, equivalence pass; IR 2.30% VDD, 2.47% VSS; routing's rule item as in signoff-rel"

@@ -8,34 +8,36 @@ within each of 16 queues. A translation fault pauses only its queue, sends a pag
 replays from the faulted fragment on resume. The block is one flat level on ASAP7 with the metal
 stack cut at M7, clocked at 1.06 GHz, with 21 SRAM macros.
 
-![Routed layout of the frozen RTL (run freeze-final)](doc/figures/routed.png)
+![Routed layout of the release (run grid-e)](doc/figures/routed.png)
 
-The block is **not signed off**. See "Status" below.
+The block is **not signed off**: the last whole sign-off run ended in SIGNOFF FAIL. See "Status" below.
 
 ## Targets and results
 
-Figures come from the frozen RTL (commit ede14f5) and its layout (flow at commit 85c035a,
-runs freeze-* in runs/runs.csv), and from the whole sign-off run signoff-freeze on that layout
-(excerpts in runs/signoff-excerpt.txt). SS is 0.63 V and 100 C, with 5% OCV.
+Figures come from the frozen RTL (commit ede14f5) and two layouts of it: grid-d (flow at commit
+8475938), which the whole sign-off run signoff-rel judged, and grid-e, the present flow's layout,
+which adds a hold ECO to grid-d and was judged by the partial run signoff-eco (runs/runs.csv;
+excerpts in runs/signoff-excerpt.txt). SS is 0.63 V and 100 C, with 5% OCV.
 
 | Target (requirements) | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, setup uncertainty 28.3 ps | +16.4 ps at SS, +101.9 ps at TT, +147.3 ps at FF | signoff-freeze | yes |
-| Event clock | 2.0 ns, asynchronous | included in the setup figure above | signoff-freeze | yes |
-| Scan shift | 10 ns, 300 ps setup uncertainty | +534.7 ps at SS | signoff-freeze | yes |
-| Hold, SS and FF, both modes | 8 ps uncertainty | +4.9 ps at SS, +3.6 ps at TT, +3.9 ps at FF, in both modes | signoff-freeze | yes |
-| Port budgets | north, south, west as specified | checked by the sign-off `sdc` and `slack` checks | signoff-freeze | yes in the early run of CI; see below for the whole run |
-| Full scan | every flip-flop but the synchronizers | 16 chains, 23,725 flip-flops, 32 synchronizer flip-flops unchained; every chain shifts 256 bits | freeze-final, own check scan-shift | yes |
+| Core clock | 943 ps at SS, setup uncertainty 28.3 ps | grid-e: +11.6 ps at SS, +97.7 ps at TT, +141.8 ps at FF (grid-d: +17.8 ps at SS) | signoff-eco, signoff-rel | yes |
+| Event clock | 2.0 ns, asynchronous | included in the setup figure above | signoff-eco | yes |
+| Scan shift | 10 ns, 300 ps setup uncertainty | +605.0 ps at SS | signoff-eco | yes |
+| Hold, SS and FF, both modes | 8 ps uncertainty | grid-e: +22.7 ps at SS, +17.6 ps at TT, +9.9 ps at FF in both modes; grid-d missed by 0.7 ps at FF on one end | signoff-eco, signoff-rel | yes on grid-e |
+| Port budgets and port skew | north, south, west as specified | sdc, constrained and slack pass; port registers within 20.2 ps of the mean clock arrival (limit 47.2 ps) | signoff-rel | yes on grid-d |
+| Full scan | every flip-flop but the synchronizers | 16 chains, 23,704 flip-flops, synchronizer flip-flops unchained; every chain shifts 256 bits | grid-e, own check scan-shift | yes |
 | Clock gating | ICG cells, test enable on `scan_en` | ICG clock gates kept from the RTL wrappers | freeze-synth | yes |
-| Outline | 6:1 strip at 50% starting utilization | die 672.84 x 112.05 um, 6.00:1, 50.0% | freeze-place, own check outline | yes |
-| Grid track share | M7 25%, M5 and M6 15% | M7 23.93%, M5 13.39%, M6 11.76% | freeze-final, own check grid-tracks | yes |
-| No M8, M9, V7 or V8 in the GDS | none | 0 shapes | freeze-final, own check gds-layers | yes |
-| Static IR drop | 3% per rail | 4.37% on VDD at 182 mW (typical corner, workload activity; SRAM power as the specification counts it) | signoff-freeze | no |
-| SLVT share | at most 35% of cells | 7.4% (8,623 of 116,087) | freeze-final, own check slvt-share | yes |
-| Throughput | one 64-byte line per cycle each way | 100.00% completion, 100.00% payload (`+test=workload`) | bench at ede14f5 | yes |
-| Size | about 47,000 placed cells, 21 macros | 80,507 cells synthesized, 116,087 placed and routed, 21 macros | freeze-synth, freeze-final | no (estimate missed) |
-| DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the classes that stock blocks break; LVS: every pin and port on its net (metal traced, macros as black boxes) | signoff-freeze | yes |
-| Clock skew, insertion | own bounds: 10% and 50% of the period | clk 66.1 ps and 231.7 ps; ev_clk 5.1 ps and 79.0 ps | freeze-final, own check clock-tree | yes |
+| Outline | 6:1 strip at 50% starting utilization | die 672.84 x 112.05 um, 6.00:1, 50.0% | grid-e, own check outline | yes |
+| Grid track share | M7 25%, M5 and M6 15% | M7 23.93%, M5 13.96%, M6 13.58%, counted by track length (doc/plan.rst, section Power grid) | grid-e, own check grid-tracks | yes |
+| No M8, M9, V7 or V8 in the GDS | none | 0 shapes | grid-e, own check gds-layers | yes |
+| Static IR drop | 3% per rail | 2.30% on VDD and 2.47% on VSS at 183 mW (typical corner, workload activity, macro power as the specification counts it on top of Liberty's) | signoff-eco | yes |
+| SLVT share | at most 35% of cells | 7.4% (9,046 of 122,382) | grid-e, own check slvt-share | yes |
+| Throughput | one 64-byte line per cycle each way | 100.00% completion, 100.00% payload (`+test=workload`) | signoff-rel (goals) | yes |
+| Size | about 47,000 placed cells, 21 macros | 80,507 cells synthesized, 122,382 placed and routed, 21 macros | freeze-synth, grid-e | no (estimate missed) |
+| DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the classes that stock blocks break; LVS: every pin and port on its net (metal traced, macros as black boxes) | signoff-eco | yes |
+| Routing rules | no violation | 0 violations of the router's rules on 125,684 nets; the sign-off routing check cannot run its rule item on the cut stack | grid-e, own check route-rules | own check only |
+| Clock slew, skew, insertion | sign-off: 60 ps slew at TT; own bounds: 10% and 50% of the period | slew 48.2 ps; clk 71.5 ps of skew and 354.4 ps of insertion at SS; ev_clk 6.8 ps and 126.1 ps | signoff-rel, own check clock-tree on grid-e | yes |
 
 ## Status
 
@@ -43,26 +45,53 @@ The RTL is frozen at commit ede14f5 (`TRACKER_DEPTH` = 16), with the outline tha
 utilization gives: a die of 672.84 x 112.05 um. From here an RTL change needs a reason from a report,
 a review finding or a failing test.
 
-Closed, in the whole sign-off run signoff-freeze on the routed layout: lock, size, design, structure,
-bench, placement, coverage, equivalence with the synthesized netlist and with the RTL, crossings,
-gate-level simulation, LVS, DRC, power, electrical rules, parasitics, setup and hold slack in both
-modes at every corner, corners and grid. The project's own checks pass on the same layout: scan shift
-through all 16 chains, no unknown control output after reset in four states, SLVT share, grid track
-share, GDS layers, outline and clock skew (runs/own-checks.rst describes them).
+The whole run signoff-rel on grid-d ended in **SIGNOFF FAIL**. It passed lock, size, design,
+structure, bench, coverage, crossings, equivalence with the synthesized netlist and with the RTL,
+LVS, mutants, gate-level simulation, placement, power, DRC, electrical rules, parasitics, corners,
+grid, exceptions, constrained, sdc, macros and goals. It failed on:
 
-Open, each listed with its figure in signoff/pending:
+- slack: hold missed by 0.7 ps at FF on one path into `u_paybuf.read_data_q[98]`, where the flow's
+  own extraction read +4.4 ps. The ECO stage now mends hold up to 10 ps (layout grid-e), and the
+  partial run signoff-eco finds all 36 slack items met (+9.9 ps hold at FF).
+- routing: the check's router stops on the cut technology (DRT-0233, V9 has no via once M9 is gone).
+  This is a fault of the command on the stack that the specification requires, so it stands in
+  signoff/pending as a 'tool:' row; the project's own check route-rules stands in for the rule item,
+  and the check's opens, shorts and inside items pass.
+- ir, clocks and record: each failed only because its pending row had nothing left to cover. Static
+  drop (2.30% VDD, 2.46% VSS), the clock check (slew 48.2 ps, port skew 20.2 ps) and the record all
+  passed, and the rows are removed.
 
-- Static IR drop is 4.37% on VDD against 3%. The supply enters only at the long edges and the straps
-  are near their track limits, so the next attempts are lower power (fewer hold buffers) and the
-  grid's use of the remaining M5 and M6 share.
-- The clock check (clock-pin slew and port-register skew) had not finished in the whole run when this
-  state was recorded, and no whole run has been recorded in runs/signoff.csv yet.
-- The mutant check failed in that run (80%) because the run used the testbench before commit 63d53b7;
-  the present testbench catches 26 of 30 (87%) and 16 of 20 control mutants, and CI runs it.
-- The block is far over its size estimate: 80,507 cells at synthesis and 116,087 after routing,
+No whole run of grid-e has ended yet, so the release layout has no verdict of its own. Its partial
+run signoff-eco passed structure, placement, equivalence, LVS, grid, electrical rules, parasitics,
+slack, corners, macros, DRC and power, and static drop. The project's own checks pass on grid-e: scan
+shift through all 16 chains, no unknown control output after reset in four states, SLVT share, grid
+track share, GDS layers, outline, clock skew and routing rules (runs/own-checks.rst).
+
+Open, each in signoff/pending:
+
+- The routing check's rule item, as above ('tool:').
+- runs/signoff.csv records signoff-rel on grid-d; grid-e has 3.2% more cell area, so its first whole
+  run must be recorded again.
+- The block is far over its size estimate: 80,507 cells at synthesis and 122,382 after routing,
   against about 47,000 (doc/plan.rst, section Size).
 - Line rate holds for the workload's mix, but a probe with only 256-byte one-fragment packets
   reached 66 to 85% of line rate.
+
+Weaknesses that are known and not open items of the sign-off:
+
+- Three of the 30 mutants of the sign-off draw survive. Two can't be seen at the ports: a reload of
+  a queue's held-entry registers on its last fragment, which no one reads before the next load
+  (`rtl/txg_splitter.v`, `allocate_last_entry`), and the reset value of a park count that is read only
+  after it is written (`rtl/txg_stitcher.v`, `park_count`). The third changes which of two queues goes
+  first when their oldest whole packets start to age in the same cycle (`rtl/txg_order.v`,
+  `whole_before`), an order that the interface leaves free.
+- The write queue's yield level (design review R9) is never reached by any port pattern tried.
+- The message Murphi model does not cover the RTL's mixed shared and reserved pool allocation.
+- Counted by whole tracks rather than by length, the straps over the register files touch 16.0% of
+  the M5 tracks and 24.5% of the M6 tracks.
+- The clock check of the own checks read too low a clock arrival before commit f4bdc90 (66.1 ps of
+  skew and 231.7 ps of insertion on the frozen layout of run freeze-final); earlier records that
+  quote it are wrong by that much.
 
 Every figure in the SRAM paths rests on the fakeram views, which have typical Liberty only, so those
 timing, power and IR figures are estimates.
@@ -92,4 +121,5 @@ result and is never committed; make it a link to a cache folder if you like.
 | `make bench` | every testbench run in both simulators |
 | `make layout-final` | clock tree, routing, ECO and GDS |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks |
+| `signoff run signoff/txg.toml --record` | a whole run that also writes runs/signoff.csv, the figures that the record check compares (the file is generated by this command) |
 | `make model` | the Murphi models (outside CI; needs Debian's rumur) |
