@@ -683,7 +683,9 @@ slices (5,440 bits), the output skid buffer (4,096 bits), the splitter's two
 held entries per queue (2,592 bits), the fragment links of the ring (1,664
 bits) and the line valid bits (1,024). The layout adds port buffers, the clock
 tree and hold buffers. Run final-1 placed 119,304 cells, 32,182 of them hold
-buffers. The frozen RTL (run freeze) ends at 116,087 cells after routing.
+buffers. The frozen RTL ends at 116,087 cells after routing (run freeze-final),
+and at 122,382 with the grid over the register files and the hold ECO (run
+grid-e).
 
 RTL freeze
 ----------
