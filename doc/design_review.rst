@@ -127,10 +127,10 @@ so.
        a one-stage aligner.
      - Every run fails if a line leaves less than 7 cycles after its
        completion (input register and 6-cycle read); the shortest seen is 12.
-       ``+test=banks`` bounds single fragments at 22 cycles. Routed timing of
-       run final-1 at the slow corner meets every read stage, on the RTL before
-       A1, A2 and A6 and with 288 router markers left. A 7-cycle read would
-       pass the bench, so the count itself rests on the timing.
+       ``+test=banks`` bounds single fragments at 22 cycles. Sign-off timing of
+       the frozen RTL meets every read stage at every corner (runs signoff-rel,
+       +17.8 ps, and signoff-eco, +11.6 ps, worst setup at SS). A 7-cycle read
+       would pass the bench, so the count itself rests on the timing.
    * - R11
      - The event clock's setup uncertainty was 60 ps in both modes, 0.6% of the
        shift period.
@@ -295,6 +295,6 @@ so.
      - medium
      - The output register loads through a multiplexer selected by
        ``tx_tready``.
-     - In part. Every run checks the payload under a toggling ``tx_tready``
-       (``+test=queues``). The layout estimate leaves 27 ps; routed timing of
-       this RTL has not run yet.
+     - Every run checks the payload under a toggling ``tx_tready``
+       (``+test=queues``). Sign-off timing of the frozen RTL meets setup on
+       every path at every corner (runs signoff-rel and signoff-eco).

@@ -15,8 +15,8 @@ The block is **not signed off**: the last whole sign-off run ended in SIGNOFF FA
 ## Targets and results
 
 Figures come from the frozen RTL (commit ede14f5) and two layouts of it: grid-d (flow at commit
-8475938), which the whole sign-off run signoff-rel judged, and grid-e, the present flow's layout,
-which adds a hold ECO to grid-d and was judged by the partial run signoff-eco (runs/runs.csv;
+8475938), which the whole sign-off run signoff-rel judged, and grid-e (flow at commit 665c5b9, the
+present flow's layout), which adds a hold ECO to grid-d and was judged by the partial run signoff-eco (runs/runs.csv;
 excerpts in runs/signoff-excerpt.txt). SS is 0.63 V and 100 C, with 5% OCV.
 
 | Target (requirements) | Limit | Measured | Run | Met |
@@ -76,6 +76,8 @@ Open, each in signoff/pending:
   against about 47,000 (doc/plan.rst, section Size).
 - Line rate holds for the workload's mix, but a probe with only 256-byte one-fragment packets
   reached 66 to 85% of line rate.
+- The grid's track share meets its limits by track length; counted as whole tracks touched, the
+  straps over the register files take 16.0% of M5 and 24.5% of M6.
 
 Weaknesses that are known and not open items of the sign-off:
 
@@ -87,8 +89,6 @@ Weaknesses that are known and not open items of the sign-off:
   `whole_before`), an order that the interface leaves free.
 - The write queue's yield level (design review R9) is never reached by any port pattern tried.
 - The message Murphi model does not cover the RTL's mixed shared and reserved pool allocation.
-- Counted by whole tracks rather than by length, the straps over the register files touch 16.0% of
-  the M5 tracks and 24.5% of the M6 tracks.
 - The clock check of the own checks read too low a clock arrival before commit f4bdc90 (66.1 ps of
   skew and 231.7 ps of insertion on the frozen layout of run freeze-final); earlier records that
   quote it are wrong by that much.
