@@ -31,3 +31,9 @@ proc extract_for_timing {rules} {
 proc extract_with_faults {rules} {
   extract_parasitics -ext_model_file $rules -allow_connection_faults
 }
+
+# Price the period against area in timing repair: the percent of area that 1% of the
+# period is worth far from the target
+proc price_period {percent} {
+  set_opt_config -area_per_period $percent
+}
