@@ -16,6 +16,8 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/txg.toml
 SIGNOFF_OUT := build/signoff
 MUTANTS ?= mutants
+# Extra options of the whole run: SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: help ci bench function early signoff signoff-function power-sources check-fails
 
@@ -30,7 +32,7 @@ help:
 	@echo "make layout-final  clock tree, routing, ECO and GDS into build/layout"
 	@echo "make own-checks    the project's own checks (scan shift, unknown outputs, SLVT share, grid tracks, GDS layers, outline, clock tree)"
 	@echo "make handoff    the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, grid track share) into build/handoff"
-	@echo "make signoff    the whole sign-off run, then the own checks"
+	@echo "make signoff    the whole sign-off run, then the own checks (SIGNOFF_FLAGS=--record renews runs/signoff.csv)"
 
 # Function checks of the sign-off command
 # The configuration names the M7 platform's extraction rules, so the platform comes first.
@@ -60,5 +62,5 @@ ci:
 # The sign-off command judges the final layout, then the project's own checks cover the targets
 # that it does not measure.
 signoff: layout-final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/txg; status=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txg; status=$$?; \
 	$(MAKE) own-checks CHECK_STAGE=final || status=1; exit $$status

@@ -192,6 +192,10 @@ source flow/txg/cts_hold.tcl
 global_connect
 detailed_placement
 
+# Clock the port registers at the mean arrival that the port budgets count from
+source flow/txg/port_clocks.tcl
+detailed_placement
+
 # Read the constraints again with the tree built
 # Port delays now count from the registers' mean clock arrival.
 set ::clock_tree_built 1

@@ -13,6 +13,11 @@ set platform [flow_setting PLATFORM_DIR build/platform]
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Let repair spend area on the last picoseconds
+# The repair weighs area against period and stopped short of the target with a quarter of
+# the core still free (run port-clocks), so the ECO prices period higher.
+price_period [flow_setting ECO_AREA_PER_PERIOD 10]
+
 proc corner_slack {corner delay} {
   set worst 1e30
   foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
@@ -63,8 +68,16 @@ foreach flavor {L SL R} {
 
 # Mend in rounds until nothing is left or the rounds run out
 # One round left a hold end at 0.4 ps on the first routed layout, and a second round on a
-# copy cleared it, so two rounds are the default.
-set rounds [flow_setting ECO_ROUNDS 2]
+# copy cleared it. With the port registers clocked at the mean (run port-clocks), two
+# rounds left setup at -0.02 ps at the slow corner and a third took it to +1.0 ps, so three
+# rounds are the default; a round with nothing to mend changes nothing.
+set rounds [flow_setting ECO_ROUNDS 3]
+
+# Keep a setup margin over sign-off's view
+# With a margin of 2 ps the repair stopped at +1.0 to +1.3 ps at the slow corner (run
+# port-clocks), so a few picoseconds of difference between this stage's extraction and
+# sign-off's would decide the run; the stage now repairs up to 10 ps.
+set setup_margin [flow_setting ECO_SETUP_MARGIN 10]
 
 # Keep a hold margin over sign-off's view
 # On the release layout (run grid-d) this stage read +4.4 ps of hold at the fast corner
@@ -78,7 +91,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   lassign [worst_slacks "routed"] setup hold
   set markers [count_route_violations]
   puts "layout: routed database has $markers router violations"
-  set timing_misses [expr {$setup < 0 || $hold < $hold_margin}]
+  set timing_misses [expr {$setup < $setup_margin || $hold < $hold_margin}]
 
   # Count slew and capacitance violations, the scan enable tree too
   catch {unset_case_analysis [get_ports scan_en]}
@@ -100,7 +113,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     remove_fillers
     global_route -start_incremental
     repair_all_nets -slew_margin 10
-    repair_timing -setup -setup_margin 2
+    repair_timing -setup -setup_margin $setup_margin
     repair_hold -hold_margin $hold_margin -max_buffer_percent 30
     set locked {}
     foreach inst [$block getInsts] {
