@@ -16,7 +16,7 @@ ROUTE_TIME_LIMIT ?= 5400
 BACKEND_COMMON = flow/backend.mk $(ROUTER_HOOKS) flow/lib.tcl flow/txg/setup.tcl flow/txg/repair.tcl $(PLATFORM_DIR)/files.tcl $(BACKEND_SDC)
 CTS_INPUTS = $(BACKEND_COMMON) flow/txg/cts.tcl flow/txg/cts_hold.tcl flow/txg/port_clocks.tcl $(LAYOUT_DIR)/5_place.odb
 ROUTE_INPUTS = $(BACKEND_COMMON) flow/txg/route.tcl $(LAYOUT_DIR)/6_cts.odb
-ECO_INPUTS = $(BACKEND_COMMON) flow/txg/eco.tcl $(LAYOUT_DIR)/7_route.odb
+ECO_INPUTS = $(BACKEND_COMMON) flow/txg/eco.tcl flow/txg/eco_limits.tcl $(LAYOUT_DIR)/7_route.odb
 GDS_INPUTS = flow/backend.mk flow/txg/gds.py $(PLATFORM_DIR)/files.tcl $(LAYOUT_DIR)/8_eco.odb
 
 .PHONY: layout-cts layout-route layout-eco layout-gds layout-final routed-picture

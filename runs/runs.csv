@@ -36,8 +36,9 @@ place-r1,2026-12-24,75b0a64,place,-512.5,-481512.5,,,,,,"the 582 transmit output
 place-r2,2026-12-24,75b0a64,place,-559.1,-687077.8,,,,,,"all 5,805 stitcher cells kept in the same region: worse; dropped"
 lr-final,2026-12-24,1c53377,eco,-15.6,,10.1,,0,18179,111369,"line-rate RTL with the starvation fix, flow of hold-b: 0 router violations, 12150 hold buffers; setup misses by up to 15.6 ps at SS from tx_tready into tkeep_q, the ready input fanning out to the 582 output registers"
 lr-signoff,2026-12-24,1c53377,signoff,-13.7,,10.0,,0,18179,,"two partial runs of lr-final (timing; layout and decks): slack fails only at setup/func/SS, 131 ends behind tx_tready; electrical, parasitics, corners, structure, placement, equiv, grid, macros, LVS and DRC pass; die area 75,392 um2"
-port-b,2026-12-24,lr-final placement,eco,-2.2,,10.0,,0,,,"port registers more than 5 ps before the mean clock arrival get a buffer stage (50 buffers), no useful skew; ECO 2 rounds at a 2 ps setup margin; port registers -29.5 to +24.5 ps from the mean at SS; dropped"
-port-a,2026-12-24,lr-final placement,eco,-0.02,,12.3,,0,,,"port registers more than 15 ps before the mean get a stage (30 buffers), and 566 capture registers of tight inputs one stage of useful skew; global route -174 ps and 105 router violations, cleared by the first ECO round; ECO 2 rounds at 2 ps; port registers -36.0 to +42.1 ps"
-port-c,2026-12-24,lr-final placement,eco,1.0,,12.4,,0,,,"port-a with a third ECO round"
-port-d,2026-12-24,lr-final placement,eco,1.3,,12.4,,0,,,"port-c with the repair's price of period raised to 10% of area per 1% of period: the repair stops at its 2 ps setup margin"
-port-e,2026-12-24,lr-final placement,eco,4.4,,12.4,,0,,,"port-d with a 10 ps setup margin in the ECO: the flow committed as the fix of the setup miss on tx_tready"
+port-b,2026-12-24,5a6868d,eco,-2.2,,10.0,,0,,,"port registers more than 5 ps before the mean clock arrival get a buffer stage (50 buffers), no useful skew; ECO 2 rounds at a 2 ps setup margin; port registers -29.5 to +24.5 ps from the mean at SS; dropped; built from lr-final's placement before the commit, with what are now its settings PORT_CLOCK_TOLERANCE_PS=5, PORT_SKEW_SETUP_MARGIN_PS=-1000000, ECO_ROUNDS=2, ECO_SETUP_MARGIN=2, ECO_AREA_PER_PERIOD=1.2"
+port-a,2026-12-24,5a6868d,eco,-0.02,,12.3,,0,,,"port registers more than 15 ps before the mean get a stage (30 buffers), and 566 capture registers of tight inputs one stage of useful skew; global route -174 ps and 105 router violations, cleared by the first ECO round; ECO 2 rounds at 2 ps; port registers -36.0 to +42.1 ps; built from lr-final's placement before the commit, with what are now its settings ECO_ROUNDS=2, ECO_SETUP_MARGIN=2, ECO_AREA_PER_PERIOD=1.2"
+port-c,2026-12-24,5a6868d,eco,1.0,,12.4,,0,,,"port-a with a third ECO round; built from lr-final's placement before the commit, with what are now its settings ECO_SETUP_MARGIN=2, ECO_AREA_PER_PERIOD=1.2"
+port-d,2026-12-24,5a6868d,eco,1.3,,12.4,,0,,,"port-c with the repair's price of period raised to 10% of area per 1% of period: the repair stops at its 2 ps setup margin; built from lr-final's placement before the commit, with what are now its settings ECO_SETUP_MARGIN=2"
+port-e,2026-12-24,5a6868d,eco,4.4,,12.4,,0,,,"port-d with a 10 ps setup margin in the ECO: the flow committed as the fix of the setup miss on tx_tready; built from lr-final's placement, and rebuilt the same from a clean checkout in run signoff-final"
+eco-limits,2026-12-24,HEAD,eco,4.6,,12.4,,0,,,"the ECO's limits round on the ECO database of run signoff-final: its two slew misses (load_slew40842/A and load_slew40843/A, a scan link whose wire went 256 um round a payload macro) mended by a stronger driver and a buffer beside the macro's long edge; the flow's count of slew and capacitance violations 2 to 0, 0 router violations; design repair with a 25% margin (2 to 4 to 5) and a buffer at the plain midpoint (legalized beside the load) were tried first and dropped"

@@ -157,6 +157,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
 }
+
+# Mend what the last round's new buffers and wires broke of slew and capacitance
+source flow/txg/eco_limits.tcl
 puts "layout: $markers router violations left"
 
 # Write the stage and the final database before extraction
@@ -168,9 +171,7 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $layout/final.
 puts "layout: wrote final.odb, final.def and final.v"
 
 # Report the final timing
-if {$timing_misses || $markers > 0} {
-  worst_slacks "after the ECO"
-}
+worst_slacks "after the ECO"
 report_tns -max -digits 1
 report_tns -min -digits 1
 report_checks -path_delay max -corner slow -group_path_count 20 -format end > $layout/8_eco_setup.rpt
