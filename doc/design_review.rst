@@ -328,6 +328,18 @@ requirements and the plan alone. Testbench runs are named by their plusargs. Whe
      - Runs hold-a and hold-b (5,837 hold buffers on the same placement);
        the scan shift check through every reordered chain; sign-off slack at
        every corner of the release layout
+   * - L3
+     - On the line-rate layout, setup missed at SS by 13.7 ps on 131 ends
+       behind ``tx_tready`` (run lr-signoff): the port delay counts from the
+       mean clock arrival, and the transmit output registers that capture the
+       ready input were clocked about 23 ps before that mean.
+     - high
+     - The clock tree stage clocks the port registers near the mean and gives
+       the capture registers of tight inputs one stage of useful skew; the
+       ECO repairs setup to a 10 ps margin in up to three rounds (plan, Clock
+       structure).
+     - Runs port-a to port-e (flow: -15.6 ps to +4.4 ps on the same
+       placement) and the whole sign-off run signoff-final (slack and clocks)
    * - M1
      - Queue 0 waits for an early start while queue 1 keeps a whole packet
        waiting for the lines of its last fragment and queue 2 streams

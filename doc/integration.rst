@@ -123,7 +123,7 @@ names the ports in another order.
 Completion bytes 16s to 16s+15 of each line enter above payload slice s, so the
 host DMA engine must deliver ``cpl_data`` in this order along the edge. The
 transmit pipeline meets the whole payload stream in the centre of the south edge.
-The spans are from run ``handoff-4`` (``build/handoff/pin_order.txt``).
+The spans are from run ``handoff-5`` (``build/handoff/pin_order.txt``).
 
 Clocks and resets
 -----------------
@@ -185,7 +185,7 @@ Resets. At a reset the neighbours have these duties, from the same section:
 
 The block's clock tree delay is in the timing models. The top's tree must allow
 for it when it balances the block against its own registers. From run
-``handoff-4``, at 0 ps slew on the clock pin, earliest to latest over the
+``handoff-5``, at 0 ps slew on the clock pin, earliest to latest over the
 register and macro clock pins:
 
 .. list-table::
@@ -197,16 +197,19 @@ register and macro clock pins:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 249.8 to 434.8
-     - 188.1 to 348.5
-     - 153.9 to 300.1
+     - 251.3 to 396.9
+     - 189.3 to 313.4
+     - 155.0 to 266.5
    * - ``ev_clk``
-     - 168.3 to 182.8
-     - 132.0 to 146.2
-     - 111.6 to 125.1
+     - 178.2 to 185.2
+     - 142.0 to 148.3
+     - 121.3 to 127.2
 
 The earliest ``clk`` pins are macro clock pins, which the block clocks one tree
-stage early on purpose for hold.
+stage early on purpose for hold. The port registers lie near the mean arrival
+that the port budgets count from; the transmit output registers that capture
+``tx_tready`` are clocked one stage later than the rest, within 5% of the period
+of that mean (specification, Clock structure).
 
 Power
 -----
@@ -220,7 +223,7 @@ both long edges. The M7 straps are 0.544 um wide, with one ``VDD`` and one ``VSS
 at the file's outline.
 
 The straps take these shares of the routing tracks, measured on the routed
-database of run ``handoff-4`` (``build/handoff/grid_tracks.txt``):
+database of run ``handoff-5`` (``build/handoff/grid_tracks.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -267,14 +270,13 @@ levels: the top may lose at the M7 strap ends only what the block leaves.
      - ``VSS``
      - Source
    * - the block, from the strap ends
-     - 2.30%
-     - 2.47%
-     - sign-off run signoff-eco on layout grid-e (the frozen RTL), 183 mW at
-       the typical corner on the workload, with the older list of strap ends;
-       not yet measured on the present layout
+     - 2.18%
+     - 2.65%
+     - sign-off run signoff-final, 182.9 mW at the typical corner on the
+       workload, from the 228 strap ends of the committed list
    * - left for the top, to the strap ends
-     - 0.70%
-     - 0.53%
+     - 0.82%
+     - 0.35%
      - 3% less the block's drop
 
 The block's figure counts, for each macro, the specification's 3.0 mW (each
@@ -299,5 +301,5 @@ delays instead of 5%, so every path through a macro in ``txg_SS.lib`` and
 ``txg_FF.lib`` is an estimate. The macros have no layout in the kit, so the GDS
 holds them as empty cells.
 
-The database of run ``handoff-4`` is routed with no router violation, and its
+The database of run ``handoff-5`` is routed with no router violation, and its
 extraction found no connection fault.

@@ -713,19 +713,19 @@ the freeze), the fragment links of the ring (1,664 bits) and the line valid bits
 (1,024).
 
 The layout then adds port buffers, the clock tree, timing repair and hold
-buffers. The routed layout of run lr-final (the line-rate RTL) holds 111,369
-placed standard cells (18,179 um\ :sup:`2`), 2.4 times the estimate of about
-47,000, so the estimate is missed by far. The hold buffers (12,150) fell from
-29,264 on layout grid-e once the chains were ordered by leaf buffer, the macros
-clocked a stage early and the delay cells freed (runs/hold.rst). The table
-below gives that layout by unit and by what the layout added, besides the 21
+buffers. The routed layout of run signoff-final (the line-rate RTL with the
+port clock stage) holds 110,073 placed standard cells (17,985 um\ :sup:`2`),
+2.3 times the estimate of about 47,000, so the estimate is missed by far. The
+hold buffers (11,105) fell from 29,264 on layout grid-e once the chains were
+ordered by leaf buffer, the macros clocked a stage early and the delay cells
+freed (runs/hold.rst). The table below gives that layout by unit and by what the layout added, besides the 21
 macros. You make it with ``make size-table``, which reads the final database
 and the Liberty and writes the rows to ``build/reports/size_table.rst``.
 Synthesis leaves the logic unnamed, so each unnamed cell is counted with the
 nearest register or macro that it feeds, and the split between units is
 approximate. The layout swaps every flip-flop for its scan twin and resizes
 cells in place, and those cells keep their unit, which is why the units' area
-exceeds the 13,829 um\ :sup:`2` of synthesis.
+exceeds the 13,851 um\ :sup:`2` of synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -736,93 +736,93 @@ exceeds the 13,829 um\ :sup:`2` of synthesis.
      - Flip-flops
      - Cell area (um\ :sup:`2`)
    * - Splitter
-     - 16,439
+     - 16,459
      - 5,323
-     - 2,984
+     - 2,985
    * - Tracker
-     - 4,819
+     - 4,814
      - 1,385
      - 903
    * - Issuer
-     - 2,046
+     - 2,045
      - 570
      - 357
    * - Order
-     - 17,313
+     - 17,271
      - 3,309
-     - 2,779
+     - 2,777
    * - Payload slice 0
-     - 3,975
+     - 3,973
      - 1,360
-     - 845
+     - 843
    * - Payload slice 1
-     - 4,013
+     - 4,017
      - 1,360
-     - 848
+     - 847
    * - Payload slice 2
-     - 4,124
+     - 4,108
      - 1,360
-     - 860
+     - 859
    * - Payload slice 3
-     - 3,974
+     - 3,969
      - 1,360
-     - 845
+     - 844
    * - Payload buffer
-     - 9,818
+     - 9,833
      - 2,426
-     - 1,562
+     - 1,548
    * - Stitcher
-     - 15,328
+     - 15,477
      - 5,796
      - 3,224
    * - Event
-     - 1,334
+     - 1,338
      - 382
-     - 221
+     - 222
    * - Descriptor input
-     - 524
+     - 523
      - 441
      - 171
    * - Top-level glue
-     - 14
+     - 77
      - 4
-     - 2
+     - 19
    * - Port buffers
      - 1,580
      - 0
-     - 111
+     - 112
    * - Clock tree
      - 1,493
      - 0
      - 417
    * - Hold buffers
-     - 12,150
+     - 11,105
      - 0
-     - 898
+     - 774
    * - Timing repair
-     - 12,425
+     - 11,991
      - 0
-     - 1,150
+     - 1,082
    * - Scan and lockup
      - 0
      - 0
      - 0
    * - **Synthesized logic**
-     - 83,721
+     - 83,904
      - 25,076
-     - 15,602
+     - 15,599
    * - **Placed cells**
-     - 111,369
+     - 110,073
      - 25,076
-     - 18,179
+     - 17,985
    * - Taps and end caps (not counted)
      - 8,716
      - 0
      - 254
    * - Fill (not counted)
-     - 995,021
+     - 1,001,820
      - 0
-     - 28,504
+     - 28,698
 
 RTL freeze
 ----------
@@ -1003,12 +1003,16 @@ example::
    IR_NET=VSS IR_MACROS=specification IR_LAYOUT=build/layout/final.def \
    IR_POWERS=build/signoff/txg/power/instances.tsv openroad -exit checks/ir_estimate.tcl
 
-Note that the committed source list lacks the two easternmost ``VDD`` straps and
-one ``VSS`` strap of grid-e and places the north ends at y = 110.87 um, where
-the straps end at 112.05 um. Fed from the layout's own list, whose north points
+The source list of those runs lacked the two easternmost ``VDD`` straps and one
+``VSS`` strap of grid-e and placed the north ends at y = 110.87 um, where the
+straps end at 112.05 um; the committed list was refreshed since. Fed from the layout's own list, whose north points
 lie at y = 111.95 um, the estimate gives 2.29% on ``VDD`` and 2.75% on ``VSS``
 with the first reading, and 1.70% and 1.64% with the second. The cause of the
 rise on ``VSS`` was not traced. Both lists keep every reading under the limit.
+
+On the closure layout, the whole sign-off run signoff-final reads 2.18% on
+``VDD`` and 2.65% on ``VSS`` with the first reading, at 182.9 mW, fed from the
+refreshed list. The second reading was not estimated on that layout.
 
 Clock structure
 ---------------
@@ -1017,6 +1021,16 @@ The core clock enters at the north centre. Its tree is a trunk along the strip
 with one branch for each slice and one for the centre. Macro clock pins join the
 register tree after clock tree synthesis, so the macros and the registers that
 talk to them are balanced. ``ev_clk`` has its own small tree at the west end.
+
+The port budgets count from the mean clock arrival at the registers, so the
+registers on port paths are clocked near that mean. Once the tree stands, a port
+register that arrives more than 15 ps before the mean gets one more buffer stage
+on its leaf net. The capture registers of an input whose path keeps less than
+40 ps of setup slack get one stage of useful skew, where their own paths leave
+room for it and they stay within the mean plus 5% of the period less 7 ps; on
+the line-rate layout these are the transmit output registers behind
+``tx_tready``, whose budget of 380 ps in the block otherwise missed by 13.7 ps at
+SS (run port-clocks).
 
 The block is one flat level, so the flat timing across a hierarchy is met by the
 level's own timing.

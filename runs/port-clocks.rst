@@ -106,3 +106,8 @@ of 4.4 ps rests on its own extraction, which read 1.9 ps worse than sign-off's o
 The steps before the fix that did not close the miss: two ECO rounds on lr-final (-34.6 to
 -15.6 ps), and two placement regions that held the output registers or the whole stitcher
 between the south edge's pin span (runs place-r1 and place-r2, -512 and -559 ps).
+
+The whole run signoff-final rebuilt variant port-e from a clean clone of commit 5a6868d (the
+same final DEF and netlist) and judged it: setup +4.0 ps at SS, and the ``clk`` port registers
+within 45.3 ps of the mean at SS against the clock check's 47.15 ps, both passing
+(runs/signoff-final.rst).

@@ -41,4 +41,7 @@ port-a,2026-12-24,5a6868d,eco,-0.02,,12.3,,0,,,"port registers more than 15 ps b
 port-c,2026-12-24,5a6868d,eco,1.0,,12.4,,0,,,"port-a with a third ECO round; built from lr-final's placement before the commit, with what are now its settings ECO_SETUP_MARGIN=2, ECO_AREA_PER_PERIOD=1.2"
 port-d,2026-12-24,5a6868d,eco,1.3,,12.4,,0,,,"port-c with the repair's price of period raised to 10% of area per 1% of period: the repair stops at its 2 ps setup margin; built from lr-final's placement before the commit, with what are now its settings ECO_SETUP_MARGIN=2"
 port-e,2026-12-24,5a6868d,eco,4.4,,12.4,,0,,,"port-d with a 10 ps setup margin in the ECO: the flow committed as the fix of the setup miss on tx_tready; built from lr-final's placement, and rebuilt the same from a clean checkout in run signoff-final"
-eco-limits,2026-12-24,HEAD,eco,4.6,,12.4,,0,,,"the ECO's limits round on the ECO database of run signoff-final: its two slew misses (load_slew40842/A and load_slew40843/A, a scan link whose wire went 256 um round a payload macro) mended by a stronger driver and a buffer beside the macro's long edge; the flow's count of slew and capacitance violations 2 to 0, 0 router violations; design repair with a 25% margin (2 to 4 to 5) and a buffer at the plain midpoint (legalized beside the load) were tried first and dropped"
+eco-limits,2026-12-24,c607fc2,eco,4.6,,12.4,,0,,,"the ECO's limits round on the ECO database of run signoff-final: its two slew misses (load_slew40842/A and load_slew40843/A, a scan link whose wire went 256 um round a payload macro) mended by a stronger driver and a buffer beside the macro's long edge; the flow's count of slew and capacitance violations 2 to 0, 0 router violations; design repair with a 25% margin (2 to 4 to 5) and a buffer at the plain midpoint (legalized beside the load) were tried first and dropped"
+signoff-final,2026-12-24,5a6868d,signoff,4.0,,11.9,,0,17985,110073,"whole run (make signoff SIGNOFF_FLAGS=--record) from a clean clone, 183.6 min: SIGNOFF FAIL, 24 passed, failed electrical (2 slew pins on a scan link left by the ECO's last round), open routing (tool row) and goals (payload 99.32); clocks port skew 45.3 of 47.15 ps, IR 2.18/2.65%; runs/signoff.csv written"
+limits-signoff,2026-12-24,c607fc2,signoff,3.8,,11.9,,0,,,"partial run (electrical, slack, corners, parasitics) of signoff-final's ECO database after the limits round alone: electrical 13 of 13, slack 36 of 36"
+handoff-5,2026-12-24,5a6868d,handoff,10.4,,12.4,,0,,,"hand-off views of signoff-final in 2 min 54 s, one session a corner; SS setup +10.4 ps with the views' constraints (no driving cell)"
