@@ -96,6 +96,9 @@ electrical,slack,corners,parasitics``, out ``build/signoff/lim-timing``):
    SIGNOFF PARTIAL txg (not signed off): 4 passed
 
 That partial run judged a database made by running the limits round alone on this run's
-saved ECO database (``ECO_ROUNDS=0``), not by a clean rebuild of commit c607fc2, where the
-round runs in the same session after the three ECO rounds. No whole run of commit c607fc2
-has been made: a whole run takes about three hours here, and the fix was ready too late.
+saved ECO database (``ECO_ROUNDS=0``). The whole ECO stage of commit c607fc2, run afterwards
+from this run's routed database (its three rounds and the limits round in one session),
+wrote the same final DEF and netlist byte for byte. The stages before the ECO are
+unchanged since 5a6868d, and this run rebuilt them as before. No whole run of commit
+c607fc2 has been made: a whole run takes about three hours here, and the fix was ready too
+late.

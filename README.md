@@ -76,9 +76,9 @@ ECO's third round routed 256 um round a payload macro, reach 0.377 and 0.353 ns 
 0.32 ns. The ECO measured before each round and never after the last. Commit c607fc2 adds a last
 limits round that measures and mends such nets (run eco-limits); on signoff-final's ECO
 database it took the flow's count from 2 to 0, and the partial run limits-signoff passed
-electrical (13 of 13) and slack (36 of 36, +3.8 ps at SS). That database came from the limits
-round alone on the saved ECO database, not from a clean rebuild of c607fc2, and no whole run of
-c607fc2 has been made.
+electrical (13 of 13) and slack (36 of 36, +3.8 ps at SS). The whole ECO stage of c607fc2, run
+from signoff-final's routed database, wrote the same final DEF and netlist as the database that
+the partial run judged; no whole run of c607fc2 has been made.
 
 Open, each in signoff/pending:
 
