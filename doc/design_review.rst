@@ -340,6 +340,18 @@ requirements and the plan alone. Testbench runs are named by their plusargs. Whe
        structure).
      - Runs port-a to port-e (flow: -15.6 ps to +4.4 ps on the same
        placement) and the whole sign-off run signoff-final (slack and clocks)
+   * - L4
+     - The whole run signoff-final failed its electrical check on two buffer
+       inputs of one scan link (0.377 and 0.353 ns of slew against 0.32 ns at
+       SS): the ECO measured before each round and never after its last, and
+       that round routed the link 256 um round a payload macro.
+     - medium
+     - The ECO ends with a limits round that measures slew and capacitance
+       again and mends each net over its limit by a stronger driver, or by a
+       buffer beside the macro that its wire goes round.
+     - Run eco-limits (the flow's count from 2 to 0) and the partial run
+       limits-signoff (electrical 13 of 13, slack 36 of 36); no whole run yet,
+       listed open as ``slew_signoff_final``
    * - M1
      - Queue 0 waits for an early start while queue 1 keeps a whole packet
        waiting for the lines of its last fragment and queue 2 streams

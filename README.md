@@ -100,9 +100,10 @@ Open, each in signoff/pending:
   one-queue ring bound keeps 1 cycle of slack, so line-by-line interleaving of two reads costs
   about 0.4% (design review M4), and the plan and the interface word a few rules of the change
   differently (design review M5).
-
-The electrical failure of signoff-final has no pending row: it is not a row that the
-requirements let stand, and the fix is in the flow.
+- The electrical failure of the last whole run: two slew pins over their limit in signoff-final
+  (listed as `slew_signoff_final`). The fix of c607fc2 passes the partial run limits-signoff, but
+  no whole run has judged it yet. The row is an own row and not a sign-off item, so a whole run
+  of c607fc2 that passes electrical does not fail on it; it goes once such a run is recorded.
 
 Weaknesses that are known and not open items of the sign-off:
 
