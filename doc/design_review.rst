@@ -390,5 +390,13 @@ requirements and the plan alone. Testbench runs are named by their plusargs. Whe
        beat that breaks the rule, the release of ring space and the held
        entries' width in slightly different terms.
      - low
-     - None yet. Listed for the next edit of both documents.
-     - No bench run; listed open in the pending list as ``spec_wording_line_rate``
+     - Both documents now state the pause in the same terms (the accepting
+       edge, two or more held entries counting the input register, a fault
+       pause), the discard of a fourth entry, and the ring entry's release
+       when the stitcher takes a fragment with all its lines; the plan's size
+       section gives the held entries' width from the register list of
+       synthesis (4,304 bits: 82, 82 and 105 a queue).
+     - The bench's check that ``desc_pause`` rises at the accepting edge and
+       stays high under a fault, in every run. The discard of a beat that
+       breaks the sending rule is not exercised by any bench run, since the
+       bench's senders keep the rule

@@ -93,10 +93,15 @@ sixteen-queue workload reached only 85% of line rate. One packet at a time keeps
 one or two packets open, so packets become whole in the ring soon after their
 first fragment, and the workload reaches 100%.
 
-``desc_pause[q]`` rises at the edge that accepts an entry of queue q and stays
-high while q holds two entries, counting the one in the input register. After a
-cycle with the pause low, a sender that reacts one cycle late can send two more
-beats, so three held entries per queue are enough. An entry takes 6 cycles from
+The splitter holds up to three entries of each queue that are not yet fully cut
+into fragments: the entry being cut, a waiting entry and a back entry.
+``desc_pause[q]`` is 1 in the cycle that begins at the edge at which an entry of
+queue q is accepted. It is also 1 in the cycle that begins at edge t when, in the
+cycle before, queue q held two or more such entries (the one accepted at edge t-1
+counts), or while the queue is paused by a translation fault. After a cycle with
+the pause low, a sender that reacts one cycle late can send two more beats, so
+three held entries per queue are enough. A beat that breaks the interface's
+sending rule, a fourth entry of the queue, finds no place and is discarded. An entry takes 6 cycles from
 its acceptance to the cut of its only fragment, and a 256-byte entry must come
 every 4 cycles for one queue to reach line rate. With two held entries and the
 pause high while any entry was held, one queue of 256-byte entries reached 66.7%
@@ -413,8 +418,8 @@ Throughput
 
 With the host answering at one line per cycle, the block takes one completion
 line and sends one payload beat per cycle for fragments of 256 bytes or more. A
-fragment holds its ring entry from the splitter until the stitcher takes it, so
-the latencies add. In the bounds below, the ATS latency is counted from a
+fragment holds its ring entry from the splitter until the stitcher takes it with
+all its lines in the buffer (see Pools and reserves), so the latencies add. In the bounds below, the ATS latency is counted from a
 request's transfer to its answer, and the host latency from a read request's
 transfer to its first line.
 
@@ -708,7 +713,8 @@ One tracker entry costs about 280 cells, so the depth moves the size by less
 than 6% over its range, and 16 comes nearest the plan. The estimate left out
 register banks that the design needs: the write-queue lanes of the payload
 slices (5,440 bits), the output skid buffer (4,096 bits), the splitter's three
-held entries per queue (3,904 bits, of which the third place added 1,312 after
+held entries per queue (4,304 bits: 82 bits each for the waiting and the back
+entry and 105 for the entry being cut, of which the back entry added 1,312 after
 the freeze), the fragment links of the ring (1,664 bits) and the line valid bits
 (1,024).
 

@@ -96,10 +96,9 @@ Open, each in signoff/pending:
 - The block is far over its size estimate: 84,792 cells at synthesis and 110,073 after routing,
   against about 47,000 (doc/plan.rst, section Size).
 - The own clock check's skew bound: 145.6 ps against 94.3 ps on signoff-final.
-- Two low findings of the review of the line-rate change, not measured by any bench run: the
+- A low finding of the review of the line-rate change, not measured by any bench run: the
   one-queue ring bound keeps 1 cycle of slack, so line-by-line interleaving of two reads costs
-  about 0.4% (design review M4), and the plan and the interface word a few rules of the change
-  differently (design review M5).
+  about 0.4% (design review M4).
 - The electrical failure of the last whole run: two slew pins over their limit in signoff-final
   (listed as `slew_signoff_final`). The fix of c607fc2 passes the partial run limits-signoff, but
   no whole run has judged it yet. The row is an own row and not a sign-off item, so a whole run
@@ -119,6 +118,9 @@ Weaknesses that are known and not open items of the sign-off:
   which of two queues goes first when their oldest whole packets start to age in the same cycle
   (`rtl/txg_order.v`, `whole_before`), an order that the interface leaves free.
 - A write-queue yield level of 7 instead of 6 is not caught by any bench run (design review R9).
+- The discard of a descriptor beat that breaks the sending rule (a fourth held entry of a queue)
+  is stated in the plan and the interface but not exercised by any bench run, since the bench's
+  senders keep the rule (design review M5).
 - The input port registers are clocked after the mean clock arrival at the fast corner, so the
   minimum input delay of 0 makes them the largest class of hold buffers.
 - The message Murphi model's hold-back rule never changes a choice at the model's size, and its
