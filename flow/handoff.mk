@@ -26,6 +26,7 @@ GRID_INPUTS = flow/handoff.mk checks/checks.mk checks/grid_tracks.tcl checks/ope
 	$(HANDOFF_STAMPS)/database.inputs
 
 HANDOFF_FILES = $(HANDOFF_DIR)/txg.gds $(HANDOFF_DIR)/txg.lef $(HANDOFF_DIR)/txg.v \
+	$(HANDOFF_DIR)/txg_fill.v $(HANDOFF_DIR)/txg_pg.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/txg_$(corner).lib $(HANDOFF_DIR)/txg_$(corner).spef) \
 	$(HANDOFF_DIR)/txg_func.sdc $(HANDOFF_DIR)/txg_shift.sdc $(HANDOFF_DIR)/grid_tracks.txt
 
@@ -60,8 +61,8 @@ $(HANDOFF_DIR)/txg.gds: $(HANDOFF_STAMPS)/gds.inputs
 	cp $(HANDOFF_GDS) $@
 	@echo "handoff: wrote $@ (copy of $(HANDOFF_GDS))"
 
-# Write the abstract, the pin order and the netlist
-$(HANDOFF_DIR)/txg.lef $(HANDOFF_DIR)/txg.v $(HANDOFF_DIR)/pin_order.txt &: $(HANDOFF_STAMPS)/abstract.inputs
+# Write the abstract, the pin order and the netlists
+$(HANDOFF_DIR)/txg.lef $(HANDOFF_DIR)/txg.v $(HANDOFF_DIR)/txg_fill.v $(HANDOFF_DIR)/txg_pg.v $(HANDOFF_DIR)/pin_order.txt &: $(HANDOFF_STAMPS)/abstract.inputs
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(HANDOFF_ENV) HANDOFF_VIEW=abstract $(PNR) flow/txg/views.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1 \
 		|| { grep '^handoff:' $(HANDOFF_DIR)/logs/abstract.log; tail -5 $(HANDOFF_DIR)/logs/abstract.log; exit 1; }

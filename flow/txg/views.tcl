@@ -171,6 +171,15 @@ if {$view eq "abstract"} {
   }
   write_verilog -remove_cells $dropped $handoff/txg.v
   puts "handoff: wrote $handoff/txg.v"
+
+  # Write the netlist with every placed cell, taps and fillers included
+  write_verilog $handoff/txg_fill.v
+  puts "handoff: wrote $handoff/txg_fill.v"
+
+  # Write the power-aware netlist, every cell with its supply pins, as a layout-versus-netlist
+  # comparison reads it
+  write_verilog -include_pwr_gnd $handoff/txg_pg.v
+  puts "handoff: wrote $handoff/txg_pg.v"
   exit 0
 }
 
