@@ -339,7 +339,9 @@ requirements and the plan alone. Testbench runs are named by their plusargs. Whe
        ECO repairs setup to a 10 ps margin in up to three rounds (plan, Clock
        structure).
      - Runs port-a to port-e (flow: -15.6 ps to +4.4 ps on the same
-       placement) and the whole sign-off run signoff-final (slack and clocks)
+       placement) and the whole sign-off runs signoff-final and signoff-release
+       (slack and clocks: +3.8 ps at SS and 45.3 of 47.15 ps of port skew in
+       signoff-release)
    * - L4
      - The whole run signoff-final failed its electrical check on two buffer
        inputs of one scan link (0.377 and 0.353 ns of slew against 0.32 ns at
@@ -349,9 +351,10 @@ requirements and the plan alone. Testbench runs are named by their plusargs. Whe
      - The ECO ends with a limits round that measures slew and capacitance
        again and mends each net over its limit by a stronger driver, or by a
        buffer beside the macro that its wire goes round.
-     - Run eco-limits (the flow's count from 2 to 0) and the partial run
-       limits-signoff (electrical 13 of 13, slack 36 of 36); no whole run yet,
-       listed open as ``slew_signoff_final``
+     - Run eco-limits (the flow's count from 2 to 0), the partial run
+       limits-signoff (electrical 13 of 13, slack 36 of 36) and the whole run
+       signoff-release from a clean checkout of 5b0eb26 (electrical 13 of 13,
+       worst slew 0.284 ns at SS against 0.32 ns)
    * - M1
      - Queue 0 waits for an early start while queue 1 keeps a whole packet
        waiting for the lines of its last fragment and queue 2 streams

@@ -35,6 +35,12 @@ Each step is redone only when the content of its inputs changes. The views land 
        pins last; every layer that the block uses is blocked over its whole area
    * - ``txg.v``
      - the routed netlist, without tap and filler cells
+   * - ``txg_fill.v``
+     - the routed netlist with every placed cell, taps, end caps and fillers
+       included
+   * - ``txg_pg.v``
+     - the power-aware netlist: every cell with its ``VDD`` and ``VSS`` pins
+       connected, as a layout-versus-netlist comparison reads it
    * - ``txg_SS.lib``, ``txg_TT.lib``, ``txg_FF.lib``
      - timing models, one corner per session, from the functional constraints
        without their ``set_driving_cell`` lines (``txg_views.sdc``)
@@ -123,7 +129,7 @@ names the ports in another order.
 Completion bytes 16s to 16s+15 of each line enter above payload slice s, so the
 host DMA engine must deliver ``cpl_data`` in this order along the edge. The
 transmit pipeline meets the whole payload stream in the centre of the south edge.
-The spans are from run ``handoff-5`` (``build/handoff/pin_order.txt``).
+The spans are from run ``handoff-6`` (``build/handoff/pin_order.txt``).
 
 Clocks and resets
 -----------------
@@ -185,7 +191,7 @@ Resets. At a reset the neighbours have these duties, from the same section:
 
 The block's clock tree delay is in the timing models. The top's tree must allow
 for it when it balances the block against its own registers. From run
-``handoff-5``, at 0 ps slew on the clock pin, earliest to latest over the
+``handoff-6``, at 0 ps slew on the clock pin, earliest to latest over the
 register and macro clock pins:
 
 .. list-table::
@@ -197,9 +203,9 @@ register and macro clock pins:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 251.3 to 396.9
-     - 189.3 to 313.4
-     - 155.0 to 266.5
+     - 251.3 to 397.6
+     - 189.3 to 314.1
+     - 155.0 to 267.1
    * - ``ev_clk``
      - 178.2 to 185.2
      - 142.0 to 148.3
@@ -223,7 +229,7 @@ both long edges. The M7 straps are 0.544 um wide, with one ``VDD`` and one ``VSS
 at the file's outline.
 
 The straps take these shares of the routing tracks, measured on the routed
-database of run ``handoff-5`` (``build/handoff/grid_tracks.txt``):
+database of run ``handoff-6`` (``build/handoff/grid_tracks.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +278,7 @@ levels: the top may lose at the M7 strap ends only what the block leaves.
    * - the block, from the strap ends
      - 2.18%
      - 2.65%
-     - sign-off run signoff-final, 182.9 mW at the typical corner on the
+     - sign-off run signoff-release, 182.9 mW at the typical corner on the
        workload, from the 228 strap ends of the committed list
    * - left for the top, to the strap ends
      - 0.82%
@@ -301,5 +307,5 @@ delays instead of 5%, so every path through a macro in ``txg_SS.lib`` and
 ``txg_FF.lib`` is an estimate. The macros have no layout in the kit, so the GDS
 holds them as empty cells.
 
-The database of run ``handoff-5`` is routed with no router violation, and its
+The database of run ``handoff-6`` is routed with no router violation, and its
 extraction found no connection fault.

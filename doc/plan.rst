@@ -101,11 +101,11 @@ cycle before, queue q held two or more such entries (the one accepted at edge t-
 counts), or while the queue is paused by a translation fault. After a cycle with
 the pause low, a sender that reacts one cycle late can send two more beats, so
 three held entries per queue are enough. A beat that breaks the interface's
-sending rule, a fourth entry of the queue, finds no place and is discarded. An entry takes 6 cycles from
-its acceptance to the cut of its only fragment, and a 256-byte entry must come
-every 4 cycles for one queue to reach line rate. With two held entries and the
-pause high while any entry was held, one queue of 256-byte entries reached 66.7%
-of line rate (run line-rate). To rise at the accepting edge, the pause flops
+sending rule, a fourth entry of the queue, finds no place and is discarded. An
+entry takes 6 cycles from its acceptance to the cut of its only fragment, and a
+256-byte entry must come every 4 cycles for one queue to reach line rate. With
+two held entries and the pause high while any entry was held, one queue of
+256-byte entries reached 66.7% of line rate (run line-rate). To rise at the accepting edge, the pause flops
 decode the beat at the pin, in parallel with the input register. This is the only logic
 between a pin and its first flop, and it must fit in the descriptor port's
 380 ps budget.
@@ -719,9 +719,9 @@ the freeze), the fragment links of the ring (1,664 bits) and the line valid bits
 (1,024).
 
 The layout then adds port buffers, the clock tree, timing repair and hold
-buffers. The routed layout of run signoff-final (the line-rate RTL with the
-port clock stage) holds 110,073 placed standard cells (17,985 um\ :sup:`2`),
-2.3 times the estimate of about 47,000, so the estimate is missed by far. The
+buffers. The routed layout of run signoff-release (the line-rate RTL with the
+port clock stage and the ECO's limits round) holds 110,074 placed standard
+cells (17,985 um\ :sup:`2`), 2.3 times the estimate of about 47,000, so the estimate is missed by far. The
 hold buffers (11,105) fell from 29,264 on layout grid-e once the chains were
 ordered by leaf buffer, the macros clocked a stage early and the delay cells
 freed (runs/hold.rst). The table below gives that layout by unit and by what the layout added, besides the 21
@@ -790,7 +790,7 @@ exceeds the 13,851 um\ :sup:`2` of synthesis.
      - 441
      - 171
    * - Top-level glue
-     - 77
+     - 78
      - 4
      - 19
    * - Port buffers
@@ -814,11 +814,11 @@ exceeds the 13,851 um\ :sup:`2` of synthesis.
      - 0
      - 0
    * - **Synthesized logic**
-     - 83,904
+     - 83,905
      - 25,076
-     - 15,599
+     - 15,600
    * - **Placed cells**
-     - 110,073
+     - 110,074
      - 25,076
      - 17,985
    * - Taps and end caps (not counted)
@@ -826,7 +826,7 @@ exceeds the 13,851 um\ :sup:`2` of synthesis.
      - 0
      - 254
    * - Fill (not counted)
-     - 1,001,820
+     - 1,001,815
      - 0
      - 28,698
 
@@ -1016,9 +1016,10 @@ lie at y = 111.95 um, the estimate gives 2.29% on ``VDD`` and 2.75% on ``VSS``
 with the first reading, and 1.70% and 1.64% with the second. The cause of the
 rise on ``VSS`` was not traced. Both lists keep every reading under the limit.
 
-On the closure layout, the whole sign-off run signoff-final reads 2.18% on
-``VDD`` and 2.65% on ``VSS`` with the first reading, at 182.9 mW, fed from the
-refreshed list. The second reading was not estimated on that layout.
+On the closure layout, the whole sign-off runs signoff-final and signoff-release
+both read 2.18% on ``VDD`` and 2.65% on ``VSS`` with the first reading, at
+182.9 mW, fed from the refreshed list. The second reading was not estimated on
+that layout.
 
 Clock structure
 ---------------

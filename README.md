@@ -8,45 +8,46 @@ within each of 16 queues. A translation fault pauses only its queue, sends a pag
 replays from the faulted fragment on resume. The block is one flat level on ASAP7 with the metal
 stack cut at M7, clocked at 1.06 GHz, with 21 SRAM macros.
 
-![Routed layout of run signoff-final](doc/figures/routed.png)
+![Routed layout of run signoff-release](doc/figures/routed.png)
 
-The block is **not signed off**. The one whole sign-off run of the closure layout,
-signoff-final (a clean clone of commit 5a6868d, `make signoff SIGNOFF_FLAGS=--record`),
-ended in SIGNOFF FAIL: 24 checks passed, the electrical check failed on two slew pins that the
-ECO's last round left on one scan link, and two checks stayed open on listed rows (the routing
-check's 'tool:' row and the workload's payload figure). Commit c607fc2 mends the two pins in the
-ECO stage, and a partial run of that layout passes the electrical and timing checks, but no whole
-run of c607fc2 exists. Release 1.0 is not declared. See "Status" below.
+The block is **not signed off**, since only SIGNOFF PASS is. The whole sign-off run of the
+release layout, signoff-release (a clean clone of commit 5b0eb26, `make signoff
+SIGNOFF_FLAGS=--record`), ended in **SIGNOFF OPEN**: 25 checks passed and two stayed open, each
+on a row of signoff/pending that the requirements let stand. One is the routing check's rule
+item, which the command cannot run on the cut technology ('tool:'; the own check route-rules
+stands in and passes). The other is the workload's payload figure, 99.32% against 100%, missed
+after four fixes. Every timing, electrical, clock, IR, DRC, LVS and function check passed.
+Release 1.0 is to be declared on this layout; see "Hand-off and release" below.
 
 ## Targets and results
 
-Figures come from the whole run signoff-final at commit 5a6868d (RTL of commit 173d7cc, the
+Figures come from the whole run signoff-release at commit 5b0eb26 (RTL of commit 173d7cc, the
 line-rate RTL with its review fix) and the project's own checks that `make signoff` ran after
-it, unless a row names another run (runs/runs.csv, runs/signoff-final.rst; excerpts in
+it, unless a row names another run (runs/runs.csv, runs/signoff-release.rst; excerpts in
 runs/signoff-excerpt.txt). SS is 0.63 V and 100 C, with 5% OCV. The SRAM paths rest on
 typical-only macro views, so their timing, power and IR figures are estimates.
 
 | Target (requirements) | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, setup uncertainty 28.3 ps | +4.0 ps at SS (`tx_tready` to the stitcher's fill count), +81.8 ps at TT, +129.5 ps at FF | signoff-final | yes |
-| Event clock | 2.0 ns, asynchronous | included in the setup figure above | signoff-final | yes |
-| Scan shift | 10 ns, 300 ps setup uncertainty | +525.1 ps at SS | signoff-final | yes |
-| Hold, SS and FF, both modes | 8 ps uncertainty | +25.1 ps at SS, +18.1 ps at TT, +11.9 ps at FF in both modes | signoff-final | yes |
-| Port budgets and port skew | north, south, west as specified | every budget met at every corner; `clk` port registers within 45.3 ps of the mean clock arrival at SS (limit 47.15 ps), 0 of 1,540 over | signoff-final | yes |
-| Slew and capacitance | Liberty's and the SDC's limits | 2 pins over at SS and TT (0.377 and 0.353 ns against 0.32 ns); 0 after the ECO's limits round of c607fc2 | signoff-final; limits-signoff | no |
-| Full scan | every flip-flop but the synchronizers | 16 chains, 25,044 flip-flops, synchronizer flip-flops unchained; every chain shifts 256 bits | signoff-final, own check scan-shift | yes |
+| Core clock | 943 ps at SS, setup uncertainty 28.3 ps | +3.8 ps at SS (`tx_tready` to the stitcher's fill count), +82.0 ps at TT, +129.4 ps at FF | signoff-release | yes |
+| Event clock | 2.0 ns, asynchronous | included in the setup figure above | signoff-release | yes |
+| Scan shift | 10 ns, 300 ps setup uncertainty | +525.1 ps at SS | signoff-release | yes |
+| Hold, SS and FF, both modes | 8 ps uncertainty | +25.1 ps at SS, +18.1 ps at TT, +11.9 ps at FF in both modes | signoff-release | yes |
+| Port budgets and port skew | north, south, west as specified | every budget met at every corner; `clk` port registers within 45.3 ps of the mean clock arrival at SS (limit 47.15 ps), 0 of 1,540 over | signoff-release | yes |
+| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at any corner in either mode (worst slew 0.284 ns against 0.32 ns at SS); signoff-final had 2 pins over, which the ECO's limits round now mends | signoff-release | yes |
+| Full scan | every flip-flop but the synchronizers | 16 chains, 25,044 flip-flops, synchronizer flip-flops unchained; every chain shifts 256 bits | signoff-release, own check scan-shift | yes |
 | Clock gating | ICG cells, test enable on `scan_en` | ICG clock gates kept from the RTL wrappers | synthesis of 173d7cc | yes |
-| Outline | 6:1 strip at 50% starting utilization | die 672.84 x 112.05 um (75,392 um2, limit 75,400), 6.00:1, fixed at RTL freeze (50.0%); 50.9% with the line-rate RTL | signoff-final, own check outline | yes |
-| Grid track share | M7 25%, M5 and M6 15% | by track length M7 23.93%, M5 13.97%, M6 13.58%; as whole tracks touched M5 15.96%, M6 24.46% (doc/plan.rst, section Power grid) | signoff-final, own check grid-tracks | yes |
-| No M8, M9, V7 or V8 in the GDS | none | 0 shapes | signoff-final, own check gds-layers | yes |
-| Static IR drop | 3% per rail | 2.18% on VDD and 2.65% on VSS at 182.9 mW, the macro power counted on top of Liberty's | signoff-final | yes |
-| SLVT share | at most 35% of cells | 9.2% (10,074 of 110,073) | signoff-final, own check slvt-share | yes |
-| Throughput, 256-byte fragments | one 64-byte line per cycle each way | 100.00% completion and payload (`+test=short`, 1, 4 and 16 queues, four seeds each, and own pages) | signoff-final (goals) | yes |
-| Throughput, workload | one 64-byte line per cycle each way | 100.00% completion, 99.32% payload (lowest of four seeds) | signoff-final (goals) | no |
-| Size | about 47,000 placed cells, 21 macros | 84,792 cells synthesized, 110,073 placed and routed, 21 macros | signoff-final | no (estimate missed) |
-| DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the 15 rule classes that stock blocks break (164 of 816 windows); LVS: 0 shorts, 0 of 113,679 nets open, every port labelled (metal traced, macros as black boxes) | signoff-final | yes |
-| Routing rules | no violation | 0 violations of the router's rules on 113,305 nets; the sign-off routing check cannot run its rule item on the cut stack | signoff-final, own check route-rules | own check only |
-| Clock slew, skew, insertion | sign-off: 60 ps slew at TT; own bounds: 10% and 50% of the period | clock-pin slew 55.9 ps at TT; clk 145.6 ps of skew (own bound 94.3 ps; the macros clocked a stage early for hold count in it) and 417.2 ps of insertion at SS; ev_clk 7.0 ps and 198.9 ps | signoff-final, own check clock-tree | no (own skew bound) |
+| Outline | 6:1 strip at 50% starting utilization | die 672.84 x 112.05 um (75,392 um2, limit 75,400), 6.00:1, fixed at RTL freeze (50.0%); 50.9% with the line-rate RTL | signoff-release, own check outline | yes |
+| Grid track share | M7 25%, M5 and M6 15% | by track length M7 23.93%, M5 13.97%, M6 13.58%; as whole tracks touched M5 15.96%, M6 24.46% (doc/plan.rst, section Power grid) | signoff-release, own check grid-tracks | yes |
+| No M8, M9, V7 or V8 in the GDS | none | 0 shapes | signoff-release, own check gds-layers | yes |
+| Static IR drop | 3% per rail | 2.18% on VDD and 2.65% on VSS at 182.9 mW, the macro power counted on top of Liberty's | signoff-release | yes |
+| SLVT share | at most 35% of cells | 9.2% (10,074 of 110,074) | signoff-release, own check slvt-share | yes |
+| Throughput, 256-byte fragments | one 64-byte line per cycle each way | 100.00% completion and payload (`+test=short`, 1, 4 and 16 queues, four seeds each, and own pages) | signoff-release (goals) | yes |
+| Throughput, workload | one 64-byte line per cycle each way | 100.00% completion, 99.32% payload (lowest of four seeds) | signoff-release (goals) | no |
+| Size | about 47,000 placed cells, 21 macros | 84,792 cells synthesized, 110,074 placed and routed, 21 macros | signoff-release | no (estimate missed) |
+| DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the 15 rule classes that stock blocks break (164 of 816 windows); LVS: 0 shorts, 0 of 113,680 nets open, every port labelled (metal traced, macros as black boxes) | signoff-release | yes |
+| Routing rules | no violation | 0 violations of the router's rules on 113,306 nets; the sign-off routing check cannot run its rule item on the cut stack | signoff-release, own check route-rules | own check only |
+| Clock slew, skew, insertion | sign-off: 60 ps slew at TT; own bounds: 10% and 50% of the period | clock-pin slew 55.9 ps at TT; clk 146.3 ps of skew (own bound 94.3 ps; the macros clocked a stage early for hold count in it) and 417.9 ps of insertion at SS; ev_clk 7.0 ps and 199.0 ps | signoff-release, own check clock-tree | no (own skew bound) |
 
 ## Status
 
@@ -60,25 +61,35 @@ utilization is now 50.9%. `TRACKER_DEPTH` stays at its RTL default of 16.
 The hold repair was moved to its causes (runs/hold.rst, design review L2): the clock tree stage
 orders each scan chain by leaf buffer, clocks 20 of the 21 macros one tree stage early, and hold
 repair may use the kit's delay cells. On the frozen RTL's placement this took the hold buffers
-from 29,264 to 5,837 and the cells from 122,403 to 98,527. The closure layout has 11,105 hold
-buffers in 110,073 cells.
+from 29,264 to 5,837 and the cells from 122,403 to 98,527. The release layout has 11,105 hold
+buffers in 110,074 cells.
 
 The setup miss of the line-rate layout (-13.7 ps at SS behind `tx_tready`, run lr-signoff) came
 from the port budgets counting from the mean clock arrival while the ready input's capture
 registers sat before it. The clock tree stage now clocks the port registers near the mean and
 gives the capture registers of tight inputs a stage of useful skew, and the ECO repairs setup to
-a 10 ps margin in three rounds (runs/port-clocks.rst, design review L3): +4.0 ps at SS in
-signoff-final.
+a 10 ps margin in three rounds (runs/port-clocks.rst, design review L3): +3.8 ps at SS in
+signoff-release.
 
-The whole run signoff-final (runs/signoff-final.rst) took 183.6 minutes and recorded
-runs/signoff.csv. Its only failure is electrical: two buffer inputs on a scan link, whose wire the
-ECO's third round routed 256 um round a payload macro, reach 0.377 and 0.353 ns of slew against
-0.32 ns. The ECO measured before each round and never after the last. Commit c607fc2 adds a last
-limits round that measures and mends such nets (run eco-limits); on signoff-final's ECO
-database it took the flow's count from 2 to 0, and the partial run limits-signoff passed
-electrical (13 of 13) and slack (36 of 36, +3.8 ps at SS). The whole ECO stage of c607fc2, run
-from signoff-final's routed database, wrote the same final DEF and netlist as the database that
-the partial run judged; no whole run of c607fc2 has been made.
+The whole run signoff-final (runs/signoff-final.rst, commit 5a6868d) failed only its electrical
+check: two buffer inputs on a scan link, whose wire the ECO's third round routed 256 um round a
+payload macro, reached 0.377 and 0.353 ns of slew against 0.32 ns, since the ECO measured before
+each round and never after the last. Commit c607fc2 ends the ECO with a limits round that
+measures again and mends such nets (run eco-limits, design review L4).
+
+The whole run signoff-release (runs/signoff-release.rst) ran from a clean clone of commit
+5b0eb26, which holds that fix, and recorded runs/signoff.csv. The layout took 20 minutes and the
+sign-off 161.8 minutes. Its verdict is SIGNOFF OPEN with 25 checks passed: electrical 13 of 13
+(worst slew 0.284 ns at SS), slack 36 of 36 (+3.8 ps setup at SS, +11.9 ps hold at FF), clocks
+16 of 16 (`clk` port skew 45.3 of 47.15 ps at SS), IR 2.18% and 2.65%, DRC, LVS, the bench,
+coverage, mutants and gate-level simulation. Its figures agree with signoff-final's within
+0.7 ps and 0.1%, with one cell more. The own checks then passed but for the
+clock tree's own skew bound (listed), so `make signoff` ended with exit status 1 after the
+verdict. The commits after 5b0eb26 change only documents, run records, runs/signoff.csv as the
+run wrote it, the rows of signoff/pending (the row of the settled electrical failure and one
+of the plan's wording went; the others name the new run), and the hand-off step, which now also
+writes the netlist with taps and fillers and the power-aware netlist. The inputs of the layout
+and of the sign-off are otherwise the same.
 
 Open, each in signoff/pending:
 
@@ -93,22 +104,18 @@ Open, each in signoff/pending:
   in `+test=queues` and not yet fixed: 512-byte entries at offset 0x100, cut into two 256-byte
   fragments, reach 85.7% on one queue and 94.7% on 16; a sender one cycle slower than the
   bench's reaches 88.8% on one queue.
-- The block is far over its size estimate: 84,792 cells at synthesis and 110,073 after routing,
+- The block is far over its size estimate: 84,792 cells at synthesis and 110,074 after routing,
   against about 47,000 (doc/plan.rst, section Size).
-- The own clock check's skew bound: 145.6 ps against 94.3 ps on signoff-final.
+- The own clock check's skew bound: 146.3 ps against 94.3 ps on signoff-release.
 - A low finding of the review of the line-rate change, not measured by any bench run: the
   one-queue ring bound keeps 1 cycle of slack, so line-by-line interleaving of two reads costs
   about 0.4% (design review M4).
-- The electrical failure of the last whole run: two slew pins over their limit in signoff-final
-  (listed as `slew_signoff_final`). The fix of c607fc2 passes the partial run limits-signoff, but
-  no whole run has judged it yet. The row is an own row and not a sign-off item, so a whole run
-  of c607fc2 that passes electrical does not fail on it; it goes once such a run is recorded.
 
 Weaknesses that are known and not open items of the sign-off:
 
-- Setup at SS is met by 4.0 ps, and the `clk` port skew by 1.9 ps (45.3 of 47.15 ps), both on
+- Setup at SS is met by 3.8 ps, and the `clk` port skew by 1.9 ps (45.3 of 47.15 ps), both on
   the transmit output registers that capture `tx_tready` with useful skew. The flow's own
-  extraction read setup 0.4 ps better than sign-off and the port spread 1.8 ps earlier.
+  extraction read setup 0.8 ps better than sign-off (+4.6 ps).
 - Three of the 30 mutants of the sign-off draw survive. Two can't be seen at the ports: a reload
   of a queue's held-entry registers on its last fragment (`rtl/txg_splitter.v`,
   `allocate_last_entry`) and the reset value of a park count (`rtl/txg_stitcher.v`,
@@ -141,19 +148,16 @@ Weaknesses that are known and not open items of the sign-off:
 ## Hand-off and release
 
 `make handoff` builds every view from the final layout; none of them is committed. The record of
-the last build is runs/handoff.rst (handoff-5, from the layout of signoff-final at commit
-5a6868d): merged GDS, abstract (LEF) with the pin order, routed netlist, SPEF and Liberty for SS,
-TT and FF (one session each, from constraints without the driving cell), the SDC of both modes
-and the grid's track share by layer. The pin order is kept once, in `flow/txg/pins_*.txt` by
-edge: the layout places the pins from it, and the floorplan check, the abstract step and
-`checks/pin_doc.py` (the integration notes' pin table) fail on any other order.
+the last build is runs/handoff.rst (handoff-6, from the layout of signoff-release at commit
+5b0eb26): merged GDS, abstract (LEF) with the pin order, the routed netlist without and with
+taps and fillers and the power-aware netlist, SPEF and Liberty for SS, TT and FF (one session
+each, from constraints without the driving cell), the SDC of both modes and the grid's track
+share by layer. The pin order is kept once, in `flow/txg/pins_*.txt` by edge: the layout places
+the pins from it, and the floorplan check, the abstract step and `checks/pin_doc.py` (the
+integration notes' pin table) fail on any other order.
 
-Release 1.0 has not been declared. It needs a whole run from a clean checkout at the release
-commit whose verdict is SIGNOFF PASS, or SIGNOFF OPEN with only the routing check's 'tool:' row
-and targets missed after three attempts, and a `signoff run signoff/txg.toml --release` on that
-build. The one whole run of the closure layout, signoff-final, ended in SIGNOFF FAIL on the
-electrical check; its fix (c607fc2) has only a partial run; and the `--release` run has not been
-made, since each whole run takes about three hours on this machine.
+Release 1.0 is not declared yet: the `signoff run signoff/txg.toml --release` run on the build
+of signoff-release has not ended. Its outcome will be recorded in runs/release.rst.
 
 ## Building
 
@@ -169,6 +173,6 @@ result and is never committed; make it a link to a cache folder if you like.
 | `make layout-final` | clock tree, routing, ECO and GDS |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
 | `signoff run signoff/txg.toml --record` | a whole run that also writes runs/signoff.csv, the figures that the record check compares (the file is generated by this command) |
-| `make handoff` | the hand-off views of the final layout into build/handoff: merged GDS, abstract (LEF) with the pin order, routed netlist, SPEF and Liberty for SS, TT and FF (one session each), the SDC of both modes and the grid's track share by layer |
+| `make handoff` | the hand-off views of the final layout into build/handoff: merged GDS, abstract (LEF) with the pin order, routed netlists (without and with taps and fillers, and power-aware), SPEF and Liberty for SS, TT and FF (one session each), the SDC of both modes and the grid's track share by layer |
 | `make size-table` | cells, flip-flops and area by unit and by what the layout added |
 | `make model` | the Murphi models (outside CI; needs Debian's rumur) |
