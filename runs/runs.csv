@@ -47,3 +47,4 @@ limits-signoff,2026-12-24,c607fc2,signoff,3.8,,11.9,,0,,,"partial run (electrica
 handoff-5,2026-12-24,5a6868d,handoff,10.4,,12.4,,0,,,"hand-off views of signoff-final in 2 min 54 s, one session a corner; SS setup +10.4 ps with the views' constraints (no driving cell)"
 signoff-release,2026-12-24,5b0eb26,signoff,3.8,,11.9,,0,17985,110074,"whole run (make signoff SIGNOFF_FLAGS=--record) from a clean clone: layout 20 min, sign-off 161.8 min; SIGNOFF OPEN, 25 passed, open only routing (tool row) and goals (payload 99.32); electrical 13 of 13 (worst slew 0.284 ns at SS), port skew 45.3 of 47.15 ps, IR 2.18/2.65%; runs/signoff.csv written; own clock skew bound missed (146.3 ps, listed)"
 handoff-6,2026-12-24,cc28d1e,handoff,10.4,,12.4,,0,,,"hand-off views of signoff-release in 2 min 28 s (5b0eb26), then again with the netlist with taps and fillers and the power-aware netlist in 2 min 7 s; SS setup +10.4 ps with the views' constraints (no driving cell), FF hold +12.4 ps"
+release-1.0,2026-12-25,2284aef,signoff,3.8,,11.9,,0,17985,110074,"signoff run --release on the build of signoff-release (configuration of 2284aef), 159.4 min beside CI and the hand-off: SIGNOFF FAIL, 26 passed, record 19 of 19, failed only routing (tool row, DRT-0233) and goals (payload 99.32), the two rows that the plain run reports as open"

@@ -17,7 +17,8 @@ on a row of signoff/pending that the requirements let stand. One is the routing 
 item, which the command cannot run on the cut technology ('tool:'; the own check route-rules
 stands in and passes). The other is the workload's payload figure, 99.32% against 100%, missed
 after four fixes. Every timing, electrical, clock, IR, DRC, LVS and function check passed.
-Release 1.0 is to be declared on this layout; see "Hand-off and release" below.
+Release 1.0 is declared on this layout, with these two rows open; see "Hand-off and release"
+below.
 
 ## Targets and results
 
@@ -156,8 +157,50 @@ share by layer. The pin order is kept once, in `flow/txg/pins_*.txt` by edge: th
 the pins from it, and the floorplan check, the abstract step and `checks/pin_doc.py` (the
 integration notes' pin table) fail on any other order.
 
-Release 1.0 is not declared yet: the `signoff run signoff/txg.toml --release` run on the build
-of signoff-release has not ended. Its outcome will be recorded in runs/release.rst.
+### Release 1.0
+
+Release 1.0 of `txg` is the commit that adds this section, tagged `txg-1.0` (its parent is
+082430b). The block is not signed off: the release rests on the whole run signoff-release,
+whose verdict is SIGNOFF OPEN on the first two rows below, which the requirements let stand;
+the other rows are the project's own.
+
+- Layout and sign-off: the whole run signoff-release, `make signoff SIGNOFF_FLAGS=--record`
+  from a clean checkout of commit 5b0eb26 (runs/signoff-release.rst). The commits from
+  5b0eb26 to the release change no input of synthesis or the layout; of the sign-off's inputs
+  they change only signoff/pending's rows, runs/signoff.csv as that run wrote it and the
+  wording of the plan, which design.json names as the specification. They add the run
+  records, the documents and two netlists of the hand-off step. The figures of the README's
+  targets table were compared with that run's report and agree with it.
+- The release bars: `signoff run signoff/txg.toml --release` on the same build, with the
+  configuration of commit 2284aef, ended in SIGNOFF FAIL (26 passed, the record check 19 of
+  19 among them; failed: routing, goals), that is, on the same two rows that the plain run reports as open, since the release
+  bars allow nothing open (runs/release.rst).
+- Views, from `make handoff` on the release layout (none is committed; runs/handoff.rst,
+  handoff-6): `txg.gds` (merged routed GDS, no M8, M9, V7 or V8 shape), `txg.lef` (abstract
+  with the pin order, supply pins on M7), `txg.v`, `txg_fill.v` and `txg_pg.v` (routed
+  netlists without and with taps and fillers, and power-aware), `txg_SS.spef`,
+  `txg_TT.spef`, `txg_FF.spef`, `txg_SS.lib`, `txg_TT.lib`, `txg_FF.lib` (one session each;
+  the SRAM paths rest on typical-only macro views and are estimates), `txg_func.sdc`,
+  `txg_shift.sdc`, `txg_views.sdc`, `grid_tracks.txt`, `pin_order.txt` and `manifest.txt`.
+  The integration notes are doc/integration.rst.
+- Open rows of signoff/pending, with their reasons:
+  - `txg:routing:rules`: tool: the routing check's router stops on the cut technology with
+    DRT-0233 (V9 has no via once M9 is gone), while the flow's router reads the same
+    technology LEF; the own check route-rules stands in (0 violations on 113,306 nets).
+  - `txg:goals:bench_payload_line_pct`: 99.32% payload against 100%, the lowest of four
+    seeds; the stitcher idles while no whole packet has all its lines. Missed after four
+    fixes and three dropped variants.
+  - `cells_estimate`: 110,074 placed cells against about 47,000 planned (the estimate left
+    out register banks; the layout adds port buffers, the clock tree, repair and hold
+    buffers).
+  - `line_rate_two_fragment`: two-fragment 512-byte entries at offset 0x100 reach 85.7% on one
+    queue and 94.7% on 16 (design review M2).
+  - `line_rate_late_sender`: a sender one cycle slower than the bench's reaches 88.8% on one
+    queue (design review M3).
+  - `clock_skew_clk`: 146.3 ps of `clk` skew against the own bound of 94.3 ps, from the macro
+    clock pins clocked a stage early for hold.
+  - `line_rate_interleaved_lines`: the one-queue ring bound keeps 1 cycle of slack; line-by-line
+    interleaving of two reads costs about 0.4%, by reasoning (design review M4).
 
 ## Building
 
