@@ -3,6 +3,14 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# Release to build
+# Release 1.1 is release 1.0 with the patch in eco/ applied to a copy of its sources; RELEASE=1.0
+# builds the frozen release itself.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.1)
+include eco/eco.mk
+endif
+
 # Tools, platform, layout stages and models
 include tools/tools.mk
 include flow/platform.mk
@@ -13,8 +21,13 @@ include checks/checks.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/txg.toml
-SIGNOFF_OUT := build/signoff
+SIGNOFF_CONFIG ?= signoff/txg.toml
+SIGNOFF_OUT ?= build/signoff
+
+# Design description and bench folder that the scripts read
+DESIGN_JSON ?= design.json
+BENCH_OUT ?= build/bench
+export DESIGN_JSON BENCH_OUT
 MUTANTS ?= mutants
 # Extra options of the whole run: SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -61,6 +74,6 @@ ci:
 # Whole sign-off
 # The sign-off command judges the final layout, then the project's own checks cover the targets
 # that it does not measure.
-signoff: layout-final
+signoff: layout-final $(SIGNOFF_START)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txg; status=$$?; \
 	$(MAKE) own-checks CHECK_STAGE=final || status=1; exit $$status

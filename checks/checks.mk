@@ -5,11 +5,12 @@ LAYOUT_DIR ?= build/layout
 PLATFORM_DIR ?= build/platform
 PNR ?= $(ROUTER)
 PYTHON_EXE ?= python3
-CHECK_OUT = build/checks/$(CHECK_STAGE)
+CHECK_ROOT ?= build/checks
+CHECK_OUT = $(CHECK_ROOT)/$(CHECK_STAGE)
 CHECK_DB = $(LAYOUT_DIR)/$(CHECK_STAGE).odb
 CHECK_CASES := tests/cases/own_checks
 LAYER_MAP ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-GRID_HANDOFF := build/handoff/grid_tracks.txt
+GRID_HANDOFF = $(HANDOFF_DIR)/grid_tracks.txt
 LAYOUT_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) bash checks/layout_check.sh
 OWN_CHECKS := scan-shift xcheck slvt-share grid-tracks gds-layers outline clock-tree route-rules
 

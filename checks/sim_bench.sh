@@ -1,22 +1,23 @@
 #!/bin/bash
 # Testbench runs in both simulators
 # Usage: checks/sim_bench.sh [PLUSARGS ...]   (each argument one run, for example "+test=faults");
-# with no argument, every run that design.json lists.
+# with no argument, every run that the design description (DESIGN_JSON, default design.json) lists.
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
+design=${DESIGN_JSON:-design.json}
 period="+period_ns=0.943"
 random_start_runs=("+test=resets" "+test=cdc_resets")
 mkdir -p "$out/logs"
 
 # Read the sources and runs from the design description
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+top=$(python3 -c 'import json; print(json.load(open("'"$design"'"))["bench"]["top"])')
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["files"]))')
+mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["bench"]["files"]))')
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["bench"]["plusargs"]))')
 fi
 
 # The clock gate wrapper instantiates a kit cell, whose model comes from the installed platform
@@ -26,8 +27,8 @@ if [ ! -f "${cell_models[0]}" ]; then
   exit 1
 fi
 # Add the internal checks, which bind into the RTL's splitter, stitcher and payload buffer
-# Sign-off's bench may not reach inside the design, so design.json leaves this file out.
-internal_checks=(tb/txg_checks.sv)
+# Sign-off's bench may not reach inside the design, so the design description leaves this file out.
+internal_checks=("$(dirname "${bench[-1]}")/txg_checks.sv")
 sources=("${rtl[@]}" tb/macros/*.v "${cell_models[@]}" "${bench[@]}" "${internal_checks[@]}")
 printf '%s\n' "${sources[@]}" > "$out/sources.f"
 

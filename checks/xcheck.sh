@@ -17,7 +17,7 @@ fail() {
 if [ $# -gt 0 ]; then
   design=("$@")
 else
-  mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}")
 fi
 [ "${#design[@]}" -gt 0 ] || fail "no design files"
 
