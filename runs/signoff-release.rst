@@ -78,8 +78,8 @@ tree check fails its own skew bound, 146.3 ps against 94.3 ps (listed as
 ``clock_skew_clk``): ``clk`` arrives from 271.5 ps (a macro clock pin, clocked a stage
 early for hold) to 417.9 ps (``u_paybuf.read_data_q[125]``), mean 346.5 ps; insertion
 417.9 ps is within its bound of 471.5 ps, and ``ev_clk`` has 7.0 ps of skew. Since an own
-check failed, ``make signoff`` ended with exit status 1 after the sign-off verdict, as it
-did in signoff-final.
+check failed, the recipe of ``make signoff`` ended with status 1 after the sign-off
+verdict, and make returned exit status 2, as in signoff-final.
 
 The verdict of this run is the one that the README reports; the ``--release`` run on the
 same build is recorded in runs/release.rst.

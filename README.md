@@ -85,8 +85,8 @@ sign-off 161.8 minutes. Its verdict is SIGNOFF OPEN with 25 checks passed: elect
 16 of 16 (`clk` port skew 45.3 of 47.15 ps at SS), IR 2.18% and 2.65%, DRC, LVS, the bench,
 coverage, mutants and gate-level simulation. Its figures agree with signoff-final's within
 0.7 ps and 0.1%, with one cell more. The own checks then passed but for the
-clock tree's own skew bound (listed), so `make signoff` ended with exit status 1 after the
-verdict. The commits after 5b0eb26 change only documents, run records, runs/signoff.csv as the
+clock tree's own skew bound (listed), so the recipe of `make signoff` failed after the
+verdict and make returned exit status 2. The commits after 5b0eb26 change only documents, run records, runs/signoff.csv as the
 run wrote it, the rows of signoff/pending (the row of the settled electrical failure and one
 of the plan's wording went; the others name the new run), and the hand-off step, which now also
 writes the netlist with taps and fillers and the power-aware netlist. The inputs of the layout
@@ -159,8 +159,8 @@ integration notes' pin table) fail on any other order.
 
 ### Release 1.0
 
-Release 1.0 of `txg` is the commit that adds this section, tagged `txg-1.0` (its parent is
-082430b). The block is not signed off: the release rests on the whole run signoff-release,
+Release 1.0 of `txg` is commit 2071184, the commit that added this section (its parent is
+082430b). The repository carries no tags, so each release is named by its commit. The block is not signed off: the release rests on the whole run signoff-release,
 whose verdict is SIGNOFF OPEN on the first two rows below, which the requirements let stand;
 the other rows are the project's own.
 
