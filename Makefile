@@ -27,16 +27,18 @@ SIGNOFF_OUT ?= build/signoff
 # Design description and bench folder that the scripts read
 DESIGN_JSON ?= design.json
 BENCH_OUT ?= build/bench
-export DESIGN_JSON BENCH_OUT
+LATENCY_OUT ?= build/latency
+export DESIGN_JSON BENCH_OUT LATENCY_OUT
 MUTANTS ?= mutants
 # Extra options of the whole run: SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: help ci bench function early signoff signoff-function power-sources check-fails
+.PHONY: help ci bench line-rate-latency function early signoff signoff-function power-sources check-fails
 
 help:
 	@echo "make ci         what CI runs: function checks, layout through placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench      the testbench runs on the RTL"
+	@echo "make line-rate-latency  the longest latencies that keep line rate in the short-packet cases (outside CI)"
 	@echo "make synth      synthesis into build/synth"
 	@echo "make layout     floorplan, macros, pins, power grid, placement and scan into build/layout"
 	@echo "make equiv      equivalence of the last netlist with the RTL"
@@ -57,6 +59,10 @@ comma := ,
 # Testbench in both simulators
 bench:
 	bash checks/sim_bench.sh
+
+# Longest ATS plus host latency that keeps line rate in each case of the short-packet run
+line-rate-latency:
+	bash checks/line_rate_latency.sh
 
 # Early sign-off of the placed design
 early: $(LAYOUT_DIR)/5_place.def

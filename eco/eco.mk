@@ -21,6 +21,7 @@ LAYOUT_DIR := $(ECO_DIR)/layout
 EQUIV_DIR := $(ECO_DIR)/equiv
 HANDOFF_DIR := $(ECO_DIR)/handoff
 BENCH_OUT := $(ECO_DIR)/bench
+LATENCY_OUT := $(ECO_DIR)/latency
 SIGNOFF_CONFIG := signoff/txg_eco.toml
 SIGNOFF_OUT := $(ECO_DIR)/signoff
 CHECK_ROOT := $(ECO_DIR)/checks
@@ -33,8 +34,6 @@ FROZEN_DEF := build/layout/3_pins.def
 .PHONY: frozen-start
 frozen-start: $(FROZEN_DEF)
 
+# The pin stage writes its DEF beside its database.
 $(FROZEN_DEF): FORCE
 	$(MAKE) --no-print-directory RELEASE=1.0 DESIGN_JSON=design.json BENCH_OUT=build/bench build/layout/3_pins.odb
-	@if [ ! -f $@ ] || [ build/layout/3_pins.odb -nt $@ ]; then \
-		LAYOUT_DB=build/layout/3_pins.odb LAYOUT_DEF=$@ $(PNR) flow/txg/write_def.tcl > build/layout/3_pins_def.log 2>&1 \
-		|| { tail -20 build/layout/3_pins_def.log; exit 1; }; echo "eco: release 1.0's pin stage written to $@"; fi
