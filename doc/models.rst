@@ -58,7 +58,11 @@ the other queues take only their reserves (``HOLD_BACK``). The queue in focus is
 the one that the stitcher sends while its packet is not whole and it lacks
 space, else a queue whose packet the splitter has started and that lacks space.
 A new packet takes shared space only while more than ``RING_MARGIN`` shared
-entries and ``CHUNK_MARGIN`` shared chunks are free.
+entries and ``CHUNK_MARGIN`` shared chunks are free, or, as in release 1.1,
+while no packet is open (a paused queue's started packet counts as open) and one
+scatter-gather entry holds the whole packet with at most ``RING_MARGIN``
+fragments after its first, if all its fragments find shared space or no other
+queue has fragments left to cut.
 
 The environment has at most two ATS faults (on any request), one core reset and
 one event reset at any point. The management complex answers each event with
@@ -103,7 +107,20 @@ What the message model leaves out:
 * a third fault, a second reset of either kind, and more than two queues
 * the margin for new packets at its true size: the RTL's 16 entries and 32
   chunks scale to 0 with one shared entry and two shared chunks, so in the model
-  the margin never holds a new packet back
+  the margin never holds a new packet back. ``make model`` therefore also runs
+  the model with a margin of one entry and two chunks (``messages_margin1``),
+  where queue 0's packet of two fragments can start on the margin only by the
+  exemption of a whole packet
+* the exemption's test that no other queue holds an entry: the model has every
+  scatter-gather entry present from the start and asks whether another queue has
+  fragments left to cut, where the RTL looks at the entries that the splitter
+  holds
+* the stitcher's take-ahead queue of release 1.1: the model releases a
+  fragment's ring entry and chunks in the one step that sends it, where the RTL
+  releases the ring entry when it takes a fragment whose lines are all in, up to
+  eight fragments ahead of the one it reads, and the chunks after the last line.
+  A model of the take as its own step, across packets, was expected to run past
+  the five-minute limit and was not written
 * the splitter's focus as the RTL registers it: the RTL takes the queue whose
   packet it is cutting, one packet at a time, and sets its starved flag one cycle
   after a failed attempt, where the model takes any queue with a started packet
@@ -217,6 +234,33 @@ the run with the event after the walk. ``make model`` took 396 s in all.
 
 Each counterexample is a testbench case: the case names the sequence, the
 failure and the observable check.
+
+Run model-1.1 is ``make model`` on release 1.1's rules, 8 threads each, with
+the layout running beside it (5 min 22 s in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - messages
+     - 9,543,792
+     - 85 s
+     - no error
+   * - messages, margin of one entry and two chunks
+     - 8,508,680
+     - 86 s
+     - no error
+   * - tracker, CAM of 3
+     - 303,081
+     - 99 s
+     - no error
+   * - tracker, CAM of 2
+     - 28,377
+     - 6 s
+     - no error
 
 Decisions
 ---------

@@ -234,11 +234,36 @@ begin
   return fragment_at(q, split_pointer[q]);
 end;
 
--- A new packet takes shared space only above the margin
-function admitted(q: Queue): boolean;
+-- A packet is open from the cut of its first fragment until the cut of its
+-- last, paused or not
+function packet_open(q: Queue): boolean;
 begin
-  return !first_of_packet(next_fragment(q))
-       | (ring_shared_free() > RING_MARGIN & chunks_shared_free() > CHUNK_MARGIN);
+  return split_pointer[q] < PER_QUEUE & !first_of_packet(next_fragment(q));
+end;
+
+-- Count the fragments of a packet after its first one f
+function later_fragments(f: Fragment): Position;
+begin
+  return packet_end_position(f) - f % PER_QUEUE;
+end;
+
+-- A new packet takes shared space only above the margin. While no packet is
+-- open, a packet that one entry holds whole may take the margin if its later
+-- fragments fit in it, two chunks each. It must then find all its fragments
+-- free, unless no other queue has fragments left to cut.
+function admitted(q: Queue): boolean;
+var f: Fragment;
+begin
+  f := next_fragment(q);
+  if !first_of_packet(f)
+     | (ring_shared_free() > RING_MARGIN & chunks_shared_free() > CHUNK_MARGIN) then
+    return true;
+  endif;
+  return !(exists p: Queue do packet_open(p) endexists)
+       & sg_entry_of(f) = sg_entry_of(fragment_at(q, packet_end_position(f)))
+       & later_fragments(f) <= RING_MARGIN
+       & ((ring_shared_free() > later_fragments(f) & chunks_shared_free() >= 2 * (later_fragments(f) + 1))
+          | !(exists p: Queue do p != q & split_pointer[p] < PER_QUEUE endexists));
 end;
 
 function ring_fits(q: Queue; shared: boolean): boolean;

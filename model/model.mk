@@ -10,6 +10,7 @@ MODEL_RUN = MODEL_DIR=$(MODEL_DIR) MODEL_THREADS=$(MODEL_THREADS) RUMUR=$(RUMUR)
 
 model:
 	$(MODEL_RUN) messages messages stuck
+	$(MODEL_RUN) messages messages_margin1 stuck 's/^  RING_MARGIN: 0;/  RING_MARGIN: 1;/; s/^  CHUNK_MARGIN: 0;/  CHUNK_MARGIN: 2;/'
 	$(MODEL_RUN) tracker tracker stuttering
 	$(MODEL_RUN) tracker tracker_cam2 stuttering 's/^  CAM: 3;/  CAM: 2;/'
 
