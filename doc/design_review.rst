@@ -10,7 +10,9 @@ timing. The table gives each failing case, its severity, the fix in the design
 specification, and what covers it as the design stands at RTL freeze. Rows L
 are changes made after the freeze, each for a failing run, and rows M are the
 cases that a review of the line-rate change (row L1) found, working from the
-requirements and the plan alone. Testbench runs are named by their plusargs. Where a row is covered only in part, it says so.
+requirements and the plan alone. Rows E are the cases of release 1.1, a
+functional change of release 1.0 for the failing cases of the short-packet run,
+and what a review of that change found. Testbench runs are named by their plusargs. Where a row is covered only in part, it says so.
 
 .. list-table::
    :header-rows: 1
@@ -366,28 +368,39 @@ requirements and the plan alone. Testbench runs are named by their plusargs. Whe
        the case fails on the previous rule after 16,431 cycles)
    * - M2
      - A packet's first fragment still needs more than 16 free shared ring
-       entries, so 512-byte entries at offset 0x100, cut into two 256-byte
-       fragments each, keep about 98 fragments in flight against the 113 that
-       line rate needs.
+       entries, so one queue of 512-byte entries at offset 0x100, cut into two
+       256-byte fragments each, keeps about 97 fragments in flight against the
+       113 that line rate needs (85.7% of line rate).
      - medium
-     - None yet. The bound would count the packet's own remaining fragments
-       against the margin. Listed as an open miss.
-     - Measured in ``+test=queues``: 85.7% on one queue, 94.7% on 16 queues
+     - Release 1.1: while no packet is open, a packet that one entry holds whole,
+       with at most 16 later fragments, may take the margin if all its
+       fragments find shared space or no other queue holds an entry. One queue
+       reaches 100.00% each way.
+     - ``+test=short``, 512-byte entries on one queue, seeds 1 to 4 (runs lr11-0
+       and lr11-a, runs/line-rate-1.1.rst); the message model's run with a
+       margin of one entry
    * - M3
      - One queue reaches line rate only with a sender that uses both samples
        of ``desc_pause`` that the interface allows. A sender one cycle slower
        gets two entries in nine cycles.
      - medium
-     - None yet. A fourth held place with the pause at three would cover it
-       (16 x 82 bits). Listed as an open miss.
-     - Measured in ``+test=queues``: 88.8% on one queue
+     - None. A fourth held place with the pause at three would cover it
+       (16 x 82 bits). Release 1.1 keeps three places, and the plan, the
+       interface and the integration notes state that one queue reaches line
+       rate only with a sender that acts on ``desc_pause`` within one register
+       stage, and give the slower sender's figure.
+     - ``+test=queues`` measures the slower sender: 88.82% completions and
+       88.94% payload on one queue (lr11-c)
    * - M4
      - The one-queue ring bound keeps 1 cycle of slack (451 of 452). A host
-       that interleaves two reads line by line delays a read's last line by a
-       few cycles and costs about 0.4%.
+       that interleaves its reads line by line delays a read's last line by a
+       few cycles.
      - low
-     - None yet. The plan's Throughput table states the bound.
-     - No bench run; listed open in the pending list as ``line_rate_interleaved_lines``
+     - None found. The stitcher's take-ahead queue and three other changes left
+       the case at 98.68% on one queue (runs/line-rate-1.1.rst); it stands in
+       signoff/pending.
+     - ``+test=short``, host interleaving its reads on one queue, seeds 1 to 4
+       (98.68 to 100.00%)
    * - M5
      - The plan and the interface state the pause timing, the discard of a
        beat that breaks the rule, the release of ring space and the held
@@ -403,3 +416,99 @@ requirements and the plan alone. Testbench runs are named by their plusargs. Whe
        stays high under a fault, in every run. The discard of a beat that
        breaks the sending rule is not exercised by any bench run, since the
        bench's senders keep the rule
+   * - E1
+     - Four queues of 512-byte entries at offset 0x100 reach 84.0 to 86.0% of
+       line rate on release 1.0: their first fragments wait for the margin,
+       and fragments taken before their lines are in hold their ring entries.
+     - medium
+     - The admission of row M2 and the stitcher's take-ahead queue of eight
+       fragments give 90.53 to 94.97%. The ring binds: four queues may use 116
+       entries (464 cycles) against a hold of about 480. Six other changes were
+       tried and dropped. The case stands in signoff/pending.
+     - ``+test=short``, 512-byte entries on four queues, seeds 1 to 4 (lr11-0
+       to lr11-c)
+   * - E2
+     - Sixteen queues of 512-byte entries reach 94.1% of line rate on release
+       1.0, for the margin.
+     - medium
+     - The same changes give 93.80 to 95.65%. Below the specified latencies the
+       case now keeps line rate only up to 312 cycles of ATS and host latency,
+       against 388 on release 1.0; that cause was not found. The case stands in
+       signoff/pending.
+     - ``+test=short``, 512-byte entries on sixteen queues, seeds 1 to 4;
+       ``make line-rate-latency`` (runs lat-1.0 and lat-1.1)
+   * - E3
+     - A host that sends a line of each due read in turn, on sixteen queues,
+       finishes reads in bursts, and a fragment's ring hold reaches 522 to 530
+       cycles against 512 (95.9 to 97.6% of line rate). From 96 cycles of
+       latency on, the completion figure alone misses.
+     - medium
+     - None found. Four changes were tried; holding reads to 8 or 16 lines
+       ahead of line rate met this case but took the sixteen-queue workload to
+       93.80%. The case stands in signoff/pending.
+     - ``+test=short``, host interleaving its reads on sixteen queues, seeds 1
+       to 4
+   * - E4
+     - On release 1.0's layout the tightest setup path (+3.8 ps at SS) runs
+       from ``tx_tready`` through the skid buffer's fill count adder, held only
+       by useful skew on its capture registers.
+     - medium
+     - The skid buffer forms its next fill count, read pointer, load and valid
+       for both values of the pin, which only selects between them. The
+       function is unchanged (inductive proof of the stitcher against release
+       1.0's, and the equivalence checker on the whole block).
+     - Placed slack from ``tx_tready`` to the fill count +26.0 to +78.8 ps in
+       the same placement flow; the release 1.1 layout (runs/eco-1.1.rst)
+   * - E5
+     - The bench's model judged a park only at the next beat of another queue.
+       A queue that parked while it waited on its fault and was resumed before
+       any other queue sent a beat then failed the check ("beat of queue 11
+       while queue 10 has an open packet and no fault pause"), a legal order.
+       ``+test=faults`` failed on 9 of 30 seeds on release 1.1 and 2 of 30 on
+       release 1.0; the bench runs seed 1, which passed.
+     - medium
+     - The model also allows a park that a fault wait since the queue's last
+       beat allowed.
+     - ``+test=faults`` on seeds 1 to 30: 30 pass
+   * - E6
+     - The one-queue ring bound keeps no slack at the specified latencies: a
+       two-fragment packet's first fragment holds its entry about 4 cycles
+       longer, and a host latency of 381 cycles loses line rate.
+     - medium
+     - None; the plan and the integration notes give the measured longest
+       latencies instead of a slack.
+     - ``make line-rate-latency`` (run lat-1.1)
+   * - E7
+     - The workload's payload figure is 100.00% only for seeds 1 to 4 run in
+       one chain; a run started alone at seed 2, 5 or 6 gives 99.32%, 99.19%
+       and 99.98%, since a case's traffic depends on the random stream that
+       earlier cases leave.
+     - low
+     - None yet; the plan states the figure as a chain from seed 1.
+     - ``+test=workload +seed=N`` for N = 1 to 8, each alone (not in the bench)
+   * - E8
+     - The whole-packet exemption asks for two shared chunks a fragment, so a
+       one-chunk one-fragment packet with exactly one shared chunk free, while
+       another queue holds an entry, now takes its reserve where release 1.0
+       took the margin. Found by reading the RTL.
+     - low
+     - None yet; a throughput cost only.
+     - Not covered by a bench run
+   * - E9
+     - The exemption counts shared chunks over both halves, but a fragment of
+       five lines or more needs a free chunk in each. With every free shared
+       chunk in one half a packet can be admitted and then wait on its reserves
+       while other queues are held to theirs. Found by reading the RTL.
+     - low
+     - None yet; the early start still completes such a packet, as for a
+       packet longer than the margin.
+     - Not covered by a bench run
+   * - E10
+     - The RTL's test that no other queue holds an entry looks only at the
+       entry being cut, not at waiting or back entries or the input register,
+       while the message model asks whether any other queue has fragments left.
+       A queue can then start without its space while another queue's entry
+       waits. No deadlock was found: the early start unblocks it.
+     - low
+     - None yet; doc/models.rst lists the difference.
+     - The message model checks only its stronger rule

@@ -7,6 +7,11 @@ strip of 672.84 x 112.05 um on ASAP7 with the metal stack cut at M7, clocked at
 what the block hands off, how you build it, and what the top must provide at the
 block's edges. What the ports do is given in the interface specification.
 
+The figures of the views, pins, clocks and power below are those of release 1.0
+(hand-off build handoff-6). Release 1.1 keeps the outline, the pins and the
+interface, and has no hand-off build yet; its latency bounds are given under
+Latencies and the descriptor sender.
+
 Hand-off views
 --------------
 
@@ -297,6 +302,35 @@ The block routes signals on M2 to M7, and its clocks on M4 to M7. M1 carries onl
 the cells' pins and the rails. The GDS holds no shape on M8, M9, V7 or V8, and the
 abstract blocks M1 to M7 over the whole block, so the top routes nothing across
 it.
+
+Latencies and the descriptor sender
+-----------------------------------
+
+Line rate rests on the latency of the paths at the north edge. Counted from a
+request's transfer to its answer (ATS) and from a read request's transfer to its
+first line (host), the sum must stay within the figures below, measured with the
+ATS latency at 48 cycles by ``make line-rate-latency`` on release 1.1's RTL (run
+lat-1.1). The host must return the lines of each read in order, one read after
+another; a host that sends a line of each due read in turn keeps line rate only
+up to 424 cycles on one queue and 92 on sixteen.
+
+================================================ ====== ==========================
+Traffic                                          Queues Longest ATS + host (cycles)
+================================================ ====== ==========================
+256-byte one-fragment packets                    1      428
+256-byte one-fragment packets                    16     472
+512-byte entries at offset 0x100 (two fragments) 1      428
+512-byte entries at offset 0x100 (two fragments) 16     312
+================================================ ====== ==========================
+
+The figures of four queues were not measured; at 428 cycles four queues of
+512-byte entries reach 90.53%. The specification's section Throughput gives
+the other cases.
+
+The descriptor sender must act on ``desc_pause`` within one register stage for one
+queue to reach line rate: a sender with a second register stage keeps the sending
+rule and loses nothing, but one queue then reaches 88.8% of line rate. The pause
+rule itself is release 1.0's, unchanged.
 
 Estimates
 ---------

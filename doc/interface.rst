@@ -290,8 +290,17 @@ Throughput
 With fragments of 256 bytes or more, and with the ATS cache and host answering
 within the latencies that the specification of the design derives in its section
 Throughput, the block takes one completion line and sends one payload beat in
-every cycle. This holds for one queue alone as well, when the sender sends that
-queue's next entry as soon as ``desc_pause`` allows.
+every cycle. This holds for one queue alone as well, but only with a sender that
+acts on ``desc_pause`` within one register stage, that is, one that sends the
+queue's next entry at the first edge that the sending rule allows. A sender with
+a second register stage on the pause keeps the rule and loses no beat, but one
+queue of 256-byte packets then reaches 88.8% of line rate.
+
+Release 1.1 does not reach line rate in every such case. Two-fragment packets
+of 512-byte entries at offset 0x100 on four or sixteen queues, and a host that
+sends a line of each due read in turn, stay below it; the specification's
+section Throughput gives the figures and the longest latencies at which each
+case keeps line rate.
 
 Where requests meet
 -------------------

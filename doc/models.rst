@@ -113,8 +113,10 @@ What the message model leaves out:
   exemption of a whole packet
 * the exemption's test that no other queue holds an entry: the model has every
   scatter-gather entry present from the start and asks whether another queue has
-  fragments left to cut, where the RTL looks at the entries that the splitter
-  holds
+  fragments left to cut, where the RTL looks only at the entry that the splitter
+  is cutting for each queue, not at its waiting and back entries or the input
+  register. The RTL's test is the weaker one, so the model's proof does not
+  cover the rule as the RTL writes it (design review E10)
 * the stitcher's take-ahead queue of release 1.1: the model releases a
   fragment's ring entry and chunks in the one step that sends it, where the RTL
   releases the ring entry when it takes a fragment whose lines are all in, up to

@@ -110,6 +110,16 @@ decode the beat at the pin, in parallel with the input register. This is the onl
 between a pin and its first flop, and it must fit in the descriptor port's
 380 ps budget.
 
+Three held entries give one queue line rate only with a sender that acts on
+``desc_pause`` within one register stage. A sender with a second register stage
+on the pause keeps the sending rule but reaches 88.8% of line rate on one queue
+(``+test=queues``, design review M3). A fourth held entry with the pause at three
+would cover that sender, at 16 x 82 bits and their selection into the cut
+pipeline beside the north edge's port registers, in the fixed outline. Release
+1.1 keeps three entries, because the interface already makes the next entry's
+sending at the first edge that the rule allows the condition for one queue at
+line rate, and the slower sender loses no beat.
+
 Each fragment is looked up in the tracker's CAM by queue and page. The CAM
 compares and allocates in one cycle, so a fragment on the page that the previous
 cycle allocated finds that entry. A miss allocates an entry and queues a
@@ -158,9 +168,12 @@ Pools and reserves
 A fragment holds its chunks from the splitter until the stitcher has read its
 last line. It holds its ring entry until the stitcher takes it with all its
 lines in the buffer, because its ring word has then been read and its tag has
-completed. A fragment taken before its lines are all in (inside a packet that
-started early) keeps its ring entry until its last line has been read, so that
-its tag is not used again while lines of it are still to come. Each queue has its own reserve, and no queue can take
+completed. The stitcher takes up to eight answered fragments ahead of the one
+whose lines it reads, so a fragment whose lines are all in gives up its ring
+entry when it is taken rather than when the reader reaches it. A fragment taken
+before its lines are all in (inside a packet that started early) keeps its ring
+entry until its last line has been read, so that its tag is not used again
+while lines of it are still to come. Each queue has its own reserve, and no queue can take
 another queue's reserve, so every queue that is not paused keeps flowing however
 many queues are paused. A fragment takes shared resources while they last, and
 otherwise its queue's reserve. The ring entry and the chunks are chosen each on
@@ -180,8 +193,12 @@ Two rules keep shared space for the packets that have started:
   and the other queues use their reserves.
 * The first fragment of a new packet takes shared resources only while more
   than 16 shared ring entries and 32 shared chunks are free, so that packets
-  already started can be completed. A packet of one fragment is exempt while no
-  packet is open, because nothing then waits for the margin. The splitter
+  already started can be completed. While no packet is open (a paused queue's
+  started packet counts as open), a packet that one entry holds whole, with at
+  most 16 fragments after its first, is exempt if all its fragments find a
+  shared ring entry and two shared chunks each, or if no other queue holds an
+  entry. Nothing then waits for the margin, and once that packet has started it
+  is open, so every other new packet again needs the margin. The splitter
   follows a packet of more than one fragment from its first pick, so that
   when such a packet waits for the margin, the other queues are held to their
   reserves until it has its space.
@@ -411,7 +428,10 @@ address register, so a read is started only when its beat has a place, and no
 beat is lost whatever ``tx_tready`` does. The output register loads through a
 multiplexer selected by ``tx_tready``, not through a clock gate, because a clock
 gate's enable must settle its setup time before the edge, which the ready
-port's 380 ps budget does not leave after the buffering to 580 flops.
+port's 380 ps budget does not leave after the buffering to 580 flops. For the
+same reason the FIFO's next fill count, read pointer, load and valid are formed
+for both values of ``tx_tready`` a cycle ahead, and the pin only selects
+between them in front of their registers.
 
 Throughput
 ----------
@@ -454,18 +474,74 @@ A 256-byte fragment is four lines, so at line rate one starts every 4 cycles.
 
 For example, an ATS latency of 48 cycles and a host latency of 380 cycles meet
 every bound. A 256-byte fragment on its own page then holds its ring entry for
-451 cycles, one cycle inside the ring bound for one queue. With every fragment
+449 to 451 cycles. In a two-fragment packet the first fragment waits about 4
+cycles more for the second's lines, so at these latencies the one-queue ring
+bound keeps no slack: a host latency of 381 cycles already loses line rate on
+one queue. With every fragment
 on its own page, 16 tracker entries are 14 in use on average, and the tracker
 bound leaves 7 cycles, so ``TRACKER_DEPTH`` stays at 16. Fragments on
 sequential pages share a translation entry, so the tracker bound is then far
 from binding.
 
+``make line-rate-latency`` measures, for each case of the short-packet run, the
+longest ATS plus host latency at which all four seeds keep line rate each way,
+with the ATS latency at 48 cycles. The host and ATS paths must meet the figure of
+release 1.1 (run lat-1.1) for the cases that their traffic resembles. A case
+whose figure lies below the 428 cycles of the specified latencies misses line
+rate there.
+
+.. list-table:: Longest ATS + host latency at line rate, cycles (runs lat-1.0 and lat-1.1)
+   :header-rows: 1
+
+   * - Case
+     - Queues
+     - Release 1.0
+     - Release 1.1
+   * - 256-byte packets
+     - 1
+     - 428
+     - 428
+   * - 256-byte packets
+     - 16
+     - 472
+     - 472
+   * - 256-byte packets, every entry on its own page
+     - 16
+     - 472
+     - 472
+   * - 512-byte entries at offset 0x100 (two fragments)
+     - 1
+     - 364
+     - 428
+   * - 512-byte entries at offset 0x100 (two fragments)
+     - 16
+     - 388
+     - 312
+   * - host sending a line of each due read in turn
+     - 1
+     - 424
+     - 424
+   * - host sending a line of each due read in turn
+     - 16
+     - 92
+     - 92
+
+At the specified latencies release 1.1 reaches, at worst over four seeds, 90.53%
+with 512-byte entries on four queues, 93.80% on sixteen, and 98.68% and 96.39%
+with the interleaving host on one and sixteen queues (runs/line-rate-1.1.rst).
+These cases are open items.
+
 The testbench's workload uses these two latencies. It prints
 ``FIGURE completion_line_pct`` and ``FIGURE payload_line_pct``, each the
 percentage of cycles that moved a line in the 4,096 cycles that start at the
 1,024th payload beat, on 256-byte-aligned entries whose lengths are multiples of
-256 bytes. Both must be 100. Runs on other alignments print their rates for
-information.
+256 bytes. Both must be 100. The short-packet run prints
+``FIGURE short_completion_line_pct`` and ``FIGURE short_payload_line_pct`` the
+same way, the lowest over its cases and seeds: one-fragment 256-byte packets on
+one, four and sixteen queues and on their own pages, 512-byte entries at offset
+0x100 on one, four and sixteen queues, and the interleaving host on one and
+sixteen queues. Both must be 100 too. Runs on other alignments print their rates
+for information.
 
 The sixteen-queue workload gave these figures (percent of line rate):
 
@@ -475,11 +551,15 @@ Design                                                          Completion Paylo
 fragments cut round robin, whole packets taken round robin      77.6       85.4
 one packet cut at a time, whole packets in the order reads left 100.00     100.00
 three held entries, early ring free, only arrived packets       100.00     100.00
+whole-packet margin, eight fragments taken ahead (release 1.1)  100.00     100.00
 =============================================================== ========== =======
 
-The last two rows hold at the default ``TRACKER_DEPTH`` of 16. On 256-byte
-fragments of one, four and sixteen queues, the last design reaches 100.00% each
-way (run line-rate).
+The last rows hold at the default ``TRACKER_DEPTH`` of 16. On 256-byte
+fragments of one, four and sixteen queues, release 1.0 and 1.1 reach 100.00% each
+way (runs line-rate and lr11-c). Release 1.0's payload figure was 100.00% on
+seed 1 and 99.32% at worst over seeds 1 to 4; release 1.1's is 100.00% on each of
+seeds 1 to 4 run in one chain, as the bench runs them, but a run started alone at
+seed 2, 5 or 6 gives 99.32%, 99.19% and 99.98%.
 
 Clocks and modes
 ----------------
@@ -840,7 +920,10 @@ failing test. The outline that 50% starting utilization gives is the die of
 
 The line-rate change after the freeze (runs/line-rate.rst, design review L1 and
 M1) keeps that outline. Its synthesis has 84,792 cells of 13,851 um\ :sup:`2`,
-so the starting utilization is now 50.9%.
+so the starting utilization of release 1.0 is 50.9%. Release 1.1
+(runs/line-rate-1.1.rst, design review M2 to M4) keeps the outline, the
+floorplan and the pins too. Its synthesis has 85,544 cells of
+14,005 um\ :sup:`2`, a starting utilization of 51.1%.
 
 Floorplan
 ---------
@@ -1131,3 +1214,22 @@ Changes since the reviewed version
        the stitcher
      - After the changes above, such packets held the stitcher for up to 103
        cycles in the workload, and the payload figure fell to 97.5%.
+   * - While no packet is open, a packet that one entry holds whole may start
+       on the ring's margin if all its fragments find shared space (release
+       1.1)
+     - One queue of 512-byte entries at offset 0x100 waited for the margin at
+       every packet's first fragment and reached 85.7% of line rate.
+   * - The stitcher takes up to eight answered fragments ahead of the one it
+       reads (release 1.1)
+     - Fragments whose lines were all in kept their ring entries 15 to 30
+       cycles until the reader reached them, and the workload's payload figure
+       was 99.32% at worst.
+   * - The skid buffer's next count, pointer, load and valid are formed for
+       both values of ``tx_tready`` (release 1.1)
+     - Release 1.0's tightest path at SS (+3.8 ps) ran from the ready pin
+       through the fill count's adder.
+   * - Three held entries per queue stay (release 1.1)
+     - A fourth would let a sender with a second register stage on
+       ``desc_pause`` reach line rate on one queue, at 16 x 82 bits in the fixed
+       outline; the interface makes a sender within one register stage the
+       condition instead.

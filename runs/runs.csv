@@ -48,3 +48,6 @@ handoff-5,2026-12-24,5a6868d,handoff,10.4,,12.4,,0,,,"hand-off views of signoff-
 signoff-release,2026-12-24,5b0eb26,signoff,3.8,,11.9,,0,17985,110074,"whole run (make signoff SIGNOFF_FLAGS=--record) from a clean clone: layout 20 min, sign-off 161.8 min; SIGNOFF OPEN, 25 passed, open only routing (tool row) and goals (payload 99.32); electrical 13 of 13 (worst slew 0.284 ns at SS), port skew 45.3 of 47.15 ps, IR 2.18/2.65%; runs/signoff.csv written; own clock skew bound missed (146.3 ps, listed)"
 handoff-6,2026-12-24,cc28d1e,handoff,10.4,,12.4,,0,,,"hand-off views of signoff-release in 2 min 28 s (5b0eb26), then again with the netlist with taps and fillers and the power-aware netlist in 2 min 7 s; SS setup +10.4 ps with the views' constraints (no driving cell), FF hold +12.4 ps"
 release-1.0,2026-12-25,2284aef,signoff,3.8,,11.9,,0,17985,110074,"signoff run --release on the build of signoff-release (configuration of 2284aef), 159.4 min beside CI and the hand-off: SIGNOFF FAIL, 26 passed, record 19 of 19, failed only routing (tool row, DRT-0233) and goals (payload 99.32), the two rows that the plain run reports as open"
+lr11-0,2026-12-25,e5b0c2f,bench,,,,,,,,"release 1.0 RTL with release 1.1's short-packet run (512-byte entries on 1/4/16 queues, interleaving host on 1/16 queues, four seeds each): lowest 84.01% completions, 84.40% payload (four queues of 512-byte entries); the reason for the 1.1 RTL change"
+lr11-c,2026-12-25,81e01e2,bench,,,,,,14005,85544,"release 1.1 RTL: short-packet run lowest 90.53/90.72 (512-byte entries, four queues), one queue of 512-byte entries 100.00, workload 100.00/100.00 on the chain of seeds 1 to 4; synthesis estimate +2 ps, starting utilization 51.1%"
+eco-1a,2026-12-25,81e01e2,eco,-23.7,,12.6,16160,1335,,,"first layout of release 1.1 on release 1.0's floorplan: placed HPWL +7%, global route overflow 16160 after incremental routing, detailed route left 1250 violations in a column at x 200-240 um over slice 1 bank 3 and the splitter; the stitcher spread north toward the ring macro; setup -23.7 ps at SS after the ECO on a route with shorts; no sign-off check run"

@@ -1,0 +1,65 @@
+Layout of release 1.1
+=====================
+
+Release 1.1's RTL (eco/txg-1.1.patch on release 1.0's sources) was laid out with
+release 1.0's stage scripts on its floorplan, macro places and pins:
+``make layout-final`` in build/eco, on 2026-12-25 (run eco-1a). It did not close.
+
+.. list-table:: Release 1.0 (signoff-release's build) against eco-1a, slow corner unless named
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0
+     - eco-1a
+   * - Synthesis: cells, flip-flops, estimated slack
+     - 84,792, 25,076, +19 ps
+     - 85,544, 25,518, +2 ps
+   * - Starting utilization
+     - 50.9%
+     - 51.1%
+   * - Placement: legalized HPWL
+     - 1,113,497 um
+     - 1,192,737 um
+   * - Placement: worst slack, TNS
+     - +20.3 ps, 0
+     - -24.8 ps, -455.8 ps
+   * - Clock tree: worst setup SS, hold FF
+     - +0.5 ps, +5.9 ps
+     - -2.1 ps, +5.3 ps
+   * - Global route: wire, M7 wire, overflow after incremental routing
+     - 1,866,946 um, 127,476 um, 3,375
+     - 2,027,448 um, 159,301 um, 16,160
+   * - Detailed route: violations left
+     - 105
+     - 1,250
+   * - Extracted, before the ECO: setup SS, hold FF
+     - -86.9 ps, +5.7 ps
+     - -66.2 ps, +2.0 ps
+   * - After the ECO stage: setup SS, hold FF, router violations
+     - +4.6 ps, +12.4 ps, 0 (+3.8 ps at sign-off)
+     - -23.7 ps, +12.6 ps, 1,335
+
+The router stopped after its seventh round with the count falling too slowly
+(DRT-9910), and named the wires over the payload macro of slice 1, bank 3 as the
+cause. Of the 1,250 violations, 1,166 lie in one column from x = 200 to 240 um,
+over that macro and the splitter beside it (456 end-of-line keep-outs, 393
+shorts, 162 end-of-line spacings). Release 1.0's 105 lay elsewhere.
+
+The wire grew by 7 to 9% for 0.9% more cells. The stitcher's cells (10th to
+90th percentile) spread from y = 7.6 to 38.3 um on release 1.0 to 8.6 to 86.9 um,
+with the eight clock gates of the take-ahead queue at y = 85.6 to 90.7 um and the
+stitcher's candidate registers at y = 92 to 97 um (68 to 78 on release 1.0),
+pulled north toward the order unit's ring macro. The stitcher's datapath, which
+sits along the south edge, is then joined to them by vertical wires through the
+column of slice 1. That the eight 60-bit places of the take-ahead queue cause
+the spread is the working hypothesis; a run with four places is the next test.
+
+Release 1.0's ECO took a worse extracted setup (-86.9 ps) to +4.6 ps on a clean
+route, so the timing misses of eco-1a follow from the route. The worst setup paths after the ECO run from
+``tx_tready`` to the transmit output registers (-23.7 ps): those registers are
+clocked by their useful-skew leaf at 376.7 ps with placement parasitics but at
+309.2 ps in the extraction of the routed database, whose shorted clock and data
+wires (RCX-0572, nets touching another net's metal) make that extraction
+unreliable. Next come the stitcher's pop into the order unit's queue state
+(-17.9 ps), as on release 1.0 before its ECO. No sign-off check was run on this
+layout.

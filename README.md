@@ -20,6 +20,14 @@ after four fixes. Every timing, electrical, clock, IR, DRC, LVS and function che
 Release 1.0 is declared on this layout, with these two rows open; see "Hand-off and release"
 below.
 
+Release 1.1, a functional change of release 1.0 for the failing cases of a wider short-packet
+run, is in progress. Its RTL and testbench changes stand as a patch in eco/, which make applies
+to a copy of release 1.0's sources, and it has its own sign-off configuration,
+signoff/txg_eco.toml. Its RTL reaches line rate in more cases, but not in all (runs/line-rate-1.1.rst),
+and its first layout on release 1.0's floorplan did not close: the router left 1,335 violations
+over one payload macro's column and setup missed by 23.7 ps at SS (runs/eco-1.1.rst). No
+sign-off run of release 1.1 has been made, so the table below is release 1.0's.
+
 ## Targets and results
 
 Figures come from the whole run signoff-release at commit 5b0eb26 (RTL of commit 173d7cc, the
@@ -45,6 +53,8 @@ typical-only macro views, so their timing, power and IR figures are estimates.
 | SLVT share | at most 35% of cells | 9.2% (10,074 of 110,074) | signoff-release, own check slvt-share | yes |
 | Throughput, 256-byte fragments | one 64-byte line per cycle each way | 100.00% completion and payload (`+test=short`, 1, 4 and 16 queues, four seeds each, and own pages) | signoff-release (goals) | yes |
 | Throughput, workload | one 64-byte line per cycle each way | 100.00% completion, 99.32% payload (lowest of four seeds) | signoff-release (goals) | no |
+| Throughput, release 1.1's short-packet run (RTL) | one 64-byte line per cycle each way | 90.53% completion, 90.72% payload at worst (512-byte entries on four queues); 100.00% for one-fragment packets and for one queue of 512-byte entries | lr11-c, `make bench` | no |
+| Throughput, workload (release 1.1 RTL) | one 64-byte line per cycle each way | 100.00% completion and payload on the bench's chain of four seeds | lr11-c, `make bench` and `make function` | yes, on RTL only |
 | Size | about 47,000 placed cells, 21 macros | 84,792 cells synthesized, 110,074 placed and routed, 21 macros | signoff-release | no (estimate missed) |
 | DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the 15 rule classes that stock blocks break (164 of 816 windows); LVS: 0 shorts, 0 of 113,680 nets open, every port labelled (metal traced, macros as black boxes) | signoff-release | yes |
 | Routing rules | no violation | 0 violations of the router's rules on 113,306 nets; the sign-off routing check cannot run its rule item on the cut stack | signoff-release, own check route-rules | own check only |
@@ -92,31 +102,53 @@ of the plan's wording went; the others name the new run), and the hand-off step,
 writes the netlist with taps and fillers and the power-aware netlist. The inputs of the layout
 and of the sign-off are otherwise the same.
 
-Open, each in signoff/pending:
+Open, each in signoff/pending, which now lists release 1.1's rows (release 1.0's are those of
+its commit):
 
 - The routing check's rule item: the check's router stops on the cut technology (DRT-0233, V9
   has no via once M9 is gone), while the flow's router reads the same technology LEF. This is a
   fault of the command on the stack that the specification requires ('tool:'); the own check
   route-rules stands in, and the check's opens, shorts and inside items pass.
-- The workload's payload figure: 99.32%, the lowest of four seeds, against 100%. The stitcher
-  idles 15 to 39 cycles while no whole packet has all its lines, and those cycles are never made
-  up while completions come at line rate. Missed after four fixes and three dropped variants.
-- Two line-rate cases that the review of the change found (design review M2 and M3), measured
-  in `+test=queues` and not yet fixed: 512-byte entries at offset 0x100, cut into two 256-byte
-  fragments, reach 85.7% on one queue and 94.7% on 16; a sender one cycle slower than the
-  bench's reaches 88.8% on one queue.
-- The block is far over its size estimate: 84,792 cells at synthesis and 110,074 after routing,
-  against about 47,000 (doc/plan.rst, section Size).
+- The short-packet run's two figures (goals `bench_short_completion_line_pct` and
+  `bench_short_payload_line_pct`): 90.53% and 90.72% at worst on release 1.1's RTL (84.01% and
+  84.40% on release 1.0's), from two cases that stay open after two kept changes and eight
+  dropped variants (runs/line-rate-1.1.rst):
+  - 512-byte entries at offset 0x100 on four queues (90.53 to 94.97%) and sixteen (93.80 to
+    95.65%), limited by the fragment ring (design review E1, E2); one queue reaches 100.00%.
+  - A host that sends a line of each due read in turn: 98.68% on one queue and 96.39% on
+    sixteen (design review M4, E3).
+- The block is far over its size estimate: 84,792 cells at synthesis and 110,074 after routing
+  on release 1.0, 85,544 at synthesis on release 1.1, against about 47,000 (doc/plan.rst,
+  section Size).
 - The own clock check's skew bound: 146.3 ps against 94.3 ps on signoff-release.
-- A low finding of the review of the line-rate change, not measured by any bench run: the
-  one-queue ring bound keeps 1 cycle of slack, so line-by-line interleaving of two reads costs
-  about 0.4% (design review M4).
+- The bench's run time: 47 s for the twelve runs in sign-off's bench check against the 40 s
+  that its guidance gives, since the short-packet run now measures 33 cases.
+
+The workload's payload figure, open on release 1.0 at 99.32%, is 100.00% on release 1.1's RTL
+over the bench's chain of four seeds, so its row went. A sender one cycle slower on
+`desc_pause` (design review M3) is no longer an open row: release 1.1 keeps three held entries
+per queue, and the plan, the interface and the integration notes state that one queue reaches
+line rate only with a sender that acts on the pause within one register stage (88.8% with the
+slower one).
 
 Weaknesses that are known and not open items of the sign-off:
 
 - Setup at SS is met by 3.8 ps, and the `clk` port skew by 1.9 ps (45.3 of 47.15 ps), both on
   the transmit output registers that capture `tx_tready` with useful skew. The flow's own
   extraction read setup 0.8 ps better than sign-off (+4.6 ps).
+- On release 1.1 a fourth mutant of the sign-off draw survives (`make function`): it inverts
+  the next value of one line's valid bit in the payload buffer (`rtl/txg_paybuf.v`,
+  `line_valid`, line 551), so the bit toggles while the line is idle. It changes the payload
+  only where the stitcher waits on that line before its write reaches the macro; release 1.0's
+  workload caught it, release 1.1's faster runs read every line after its write. A bench phase
+  that trickles completions into a full buffer did not catch it yet. The bar of the mutant
+  check still passes.
+- The workload's 100.00% on release 1.1 holds for the bench's chain of seeds 1 to 4; a run
+  started alone at seed 2, 5 or 6 gives 99.32%, 99.19% and 99.98% payload (design review E7).
+- The review of release 1.1 found three low cases by reading the RTL, none simulated: the
+  whole-packet exemption asks two chunks a fragment and counts both chunk halves together, and
+  its test that no other queue holds an entry is weaker than the message model's (design review
+  E8 to E10).
 - Three of the 30 mutants of the sign-off draw survive. Two can't be seen at the ports: a reload
   of a queue's held-entry registers on its last fragment (`rtl/txg_splitter.v`,
   `allocate_last_entry`) and the reset value of a park count (`rtl/txg_stitcher.v`,
@@ -202,6 +234,27 @@ the other rows are the project's own.
   - `line_rate_interleaved_lines`: the one-queue ring bound keeps 1 cycle of slack; line-by-line
     interleaving of two reads costs about 0.4%, by reasoning (design review M4).
 
+### Release 1.1 (not yet released)
+
+Release 1.1 has no release commit yet: its layout has not closed, and no whole sign-off run,
+hand-off or `--release` run of it has been made. What has landed:
+
+- Why: release 1.1's short-packet run, which adds 512-byte entries cut into two fragments and a
+  host that interleaves its reads, reached only 84.01% of line rate on release 1.0's RTL (run
+  lr11-0, runs/line-rate-1.1.rst).
+- What changed in the RTL (eco/txg-1.1.patch): a packet that one entry holds whole may start on
+  the ring's margin while no packet is open; the stitcher takes up to eight answered fragments
+  ahead, so that a fragment whose lines are all in frees its ring entry at once; `tx_tready`
+  only selects between precomputed next values of the skid buffer's count and pointer, for
+  release 1.0's tightest path (+3.8 ps at SS). The interface of release 1.0 is kept; the bench's
+  model now also allows a park made during a fault wait (design review E5).
+- Figures, release 1.0 against 1.1 (RTL): short-packet run 84.01/84.40% against 90.53/90.72%;
+  one queue of 512-byte entries 85.7% against 100.00%; workload payload 99.32% against 100.00%
+  on the chain of four seeds; longest latency at line rate in runs lat-1.0 and lat-1.1
+  (doc/plan.rst, section Throughput); synthesis 84,792 against 85,544 cells, 50.9% against
+  51.1% starting utilization in the fixed outline.
+- Layout: run eco-1a did not close (runs/eco-1.1.rst).
+
 ## Building
 
 You need the installed tools that tools/README.rst lists (synthesis, place and route,
@@ -209,13 +262,22 @@ simulation, equivalence), the open tools (OpenROAD, Yosys, Verilator, KLayout) a
 command `signoff`. Only a `signoff` verdict of SIGNOFF PASS counts as signed off. `build/` holds every
 result and is never committed; make it a link to a cache folder if you like.
 
+Every target builds release 1.1 by default: make applies eco/txg-1.1.patch (written by
+`eco/write_patch.sh` from a tree that holds the changed files) to a copy of rtl/ and tb/ in
+build/eco/src, builds into build/eco, and signs off with signoff/txg_eco.toml, whose frozen table
+holds the die, core, ports and pins to release 1.0's pin stage (build/layout/3_pins.def, which
+`make signoff` builds first). `RELEASE=1.0` builds release 1.0 from rtl/ and tb/ as they are,
+into build/ and with signoff/txg.toml. `make signoff` returns make's own exit status: 2 when
+a recipe fails, as it does after the sign-off verdict when an own check fails.
+
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks of the sign-off command (lock, design, bench, mutants), synthesis, layout through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check (and its bad input), early sign-off of the placed layout |
 | `make bench` | every testbench run in both simulators |
+| `make line-rate-latency` | the longest ATS plus host latency at which each short-packet case keeps line rate on one and sixteen queues (outside CI) |
 | `make layout-final` | clock tree, routing, ECO and GDS |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
-| `signoff run signoff/txg.toml --record` | a whole run that also writes runs/signoff.csv, the figures that the record check compares (the file is generated by this command) |
+| `signoff run signoff/txg_eco.toml --record` | a whole run of release 1.1 that also writes runs/signoff.csv, the figures that the record check compares (the file is generated by this command) |
 | `make handoff` | the hand-off views of the final layout into build/handoff: merged GDS, abstract (LEF) with the pin order, routed netlists (without and with taps and fillers, and power-aware), SPEF and Liberty for SS, TT and FF (one session each), the SDC of both modes and the grid's track share by layer |
 | `make size-table` | cells, flip-flops and area by unit and by what the layout added |
 | `make model` | the Murphi models (outside CI; needs Debian's rumur) |
