@@ -33,7 +33,7 @@ MUTANTS ?= mutants
 # Extra options of the whole run: SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: help ci bench line-rate-latency function early signoff signoff-function power-sources check-fails
+.PHONY: help ci bench line-rate-latency function equiv-placed early signoff signoff-function power-sources check-fails
 
 help:
 	@echo "make ci         what CI runs: function checks, layout through placement, equivalence, early sign-off, floorplan check"
@@ -63,6 +63,10 @@ bench:
 # Longest ATS plus host latency that keeps line rate in each case of the short-packet run
 line-rate-latency:
 	bash checks/line_rate_latency.sh
+
+# Equivalence of the placed netlist with the RTL
+equiv-placed:
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_DIR)/5_place.v
 
 # Early sign-off of the placed design
 early: $(LAYOUT_DIR)/5_place.def

@@ -33,7 +33,7 @@ step synthesis make synth
 step layout make layout
 
 # Prove the placed netlist equal to the RTL
-step equivalence make equiv EQUIV_NETLIST=build/layout/5_place.v
+step equivalence make equiv-placed
 
 # Hold the placed design to the floorplan and scan targets
 step floorplan make layout-check

@@ -98,8 +98,8 @@ $(HANDOFF_DIR)/txg_func.sdc $(HANDOFF_DIR)/txg_shift.sdc &: $(HANDOFF_STAMPS)/sd
 $(HANDOFF_DIR)/grid_tracks.txt: $(HANDOFF_STAMPS)/grid.inputs
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-grid-tracks \
 		CHECK_STAGE=$(HANDOFF_STAGE) LAYOUT_DIR=$(LAYOUT_DIR)
-	@if [ "build/checks/$(HANDOFF_STAGE)/grid_tracks.txt" -ef "$@" ]; then :; \
-		else cp build/checks/$(HANDOFF_STAGE)/grid_tracks.txt $@; fi
+	@if [ "$(CHECK_ROOT)/$(HANDOFF_STAGE)/grid_tracks.txt" -ef "$@" ]; then :; \
+		else cp $(CHECK_ROOT)/$(HANDOFF_STAGE)/grid_tracks.txt $@; fi
 	@echo "handoff: wrote $@"
 	@sed -n '3,$$p' $@ | sed 's/^/  /'
 
