@@ -136,13 +136,15 @@ Weaknesses that are known and not open items of the sign-off:
 - Setup at SS is met by 3.8 ps, and the `clk` port skew by 1.9 ps (45.3 of 47.15 ps), both on
   the transmit output registers that capture `tx_tready` with useful skew. The flow's own
   extraction read setup 0.8 ps better than sign-off (+4.6 ps).
-- On release 1.1 a fourth mutant of the sign-off draw survives (`make function`): it inverts
-  the next value of one line's valid bit in the payload buffer (`rtl/txg_paybuf.v`,
-  `line_valid`, line 551), so the bit toggles while the line is idle. It changes the payload
-  only where the stitcher waits on that line before its write reaches the macro; release 1.0's
-  workload caught it, release 1.1's faster runs read every line after its write. A bench phase
-  that trickles completions into a full buffer did not catch it yet. The bar of the mutant
-  check still passes.
+- On release 1.1's first bench a fourth mutant of the sign-off draw survived (`make
+  function`): it inverts the next value of one line's valid bit in the payload buffer
+  (`rtl/txg_paybuf.v`, `line_valid`, line 551), so the bit toggles while the line is idle, and
+  it changes the payload only where the stitcher waits on that line before its write reaches the
+  macro. Release 1.0's workload caught it; release 1.1's faster runs read every line after its
+  write. `+test=banks` now sends one long packet with idle cycles between the host's lines, so
+  that the stitcher waits on 888 lines before their writes, and fails on a reproduction of the
+  mutant ("got ab expected f8"). Sign-off's own mutant check has not been run again on that
+  bench.
 - The workload's 100.00% on release 1.1 holds for the bench's chain of seeds 1 to 4; a run
   started alone at seed 2, 5 or 6 gives 99.32%, 99.19% and 99.98% payload (design review E7).
 - The review of release 1.1 found three low cases by reading the RTL, none simulated: the
