@@ -63,3 +63,54 @@ wires (RCX-0572, nets touching another net's metal) make that extraction
 unreliable. Next come the stitcher's pop into the order unit's queue state
 (-17.9 ps), as on release 1.0 before its ECO. No sign-off check was run on this
 layout.
+
+Four and six places (run eco-d4)
+--------------------------------
+
+To test the hypothesis, the take-ahead queue's depth was made a parameter and set
+to four and to six, and each was synthesized and placed with the same scripts
+(placement only; not routed). A control rebuild of eight places reproduced
+eco-1a's placement exactly (HPWL 1,192,737.4 um, -24.8 ps).
+
+.. list-table:: Placement, slow corner
+   :header-rows: 1
+
+   * - Places
+     - Cells
+     - Flip-flops
+     - HPWL (um)
+     - Worst slack, TNS
+     - Stitcher's cells, y (um)
+   * - release 1.0 (one)
+     - 84,792
+     - 25,076
+     - 1,113,497
+     - +20.3 ps, 0
+     - 7.6 to 38.3
+   * - 4
+     - 85,142
+     - 25,271
+     - 1,154,910
+     - +14.7 ps, 0
+     - 7.3 to 72.1
+   * - 6
+     - 84,949
+     - 25,395
+     - about 1,150,000
+     - +10.3 ps, 0
+     - 9.5 to 62.1
+   * - 8 (eco-1a)
+     - 85,544
+     - 25,518
+     - 1,192,737
+     - -24.8 ps, -455.8 ps
+     - 8.6 to 86.9
+
+Fewer places took back about half of the wire and met placement timing, but the
+stitcher stayed spread north, and the splitter's ring-free registers moved north
+east toward it, so the places are not the whole cause; the ring release from the
+stitcher into the splitter may pull placement too (not shown). Both depths also
+lost line rate: four places gave 99.90% workload payload on seed 3 and 90.36% at
+worst in the short-packet run, six places 99.58% on seed 4, so release 1.1 keeps
+eight. With six places the two simulators gave different workload figures on
+seed 4 (99.58% and 99.22%); that was not explained and was not seen with eight.
