@@ -512,3 +512,13 @@ and what a review of that change found. Testbench runs are named by their plusar
      - low
      - None yet; doc/models.rst lists the difference.
      - The message model checks only its stronger rule
+   * - E11
+     - A mutant that toggles one payload line's valid bit while the line is
+       idle survived release 1.1's first bench: every run read each line after
+       its write, so a spurious valid never let the stitcher read stale data.
+     - medium
+     - A bench phase in which the stitcher waits on lines before their writes.
+     - ``+test=banks``, phase "one long packet with idle cycles between
+       lines": the stitcher waits on 888 lines before their writes (shared
+       chunks 32 to 251 and queue 0's reserve; not the other reserves or the
+       parking chunks), and the run fails on a reproduction of the mutant
