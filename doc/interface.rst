@@ -243,8 +243,11 @@ AXI4-Stream rules, and ``tx_tvalid`` may be 0 between the beats of a packet.
 Packets of one queue leave in order. The block sends a packet to its end before
 it starts another, except when a queue is paused by a fault in the middle of a
 packet. Beats of other queues then go out, and the paused queue's packet goes
-on after its resume from the byte where it stopped. You must therefore track an
-open packet for each value of ``tx_tdest``.
+on after its resume from the byte where it stopped. The block may leave the
+paused packet at any point while the queue waits on its fault, and after the
+resume other queues' packets, parked or not, may still go out before the resumed
+packet goes on (the order is free). You must therefore track an open packet for
+each value of ``tx_tdest``.
 
 Page-request events and resumes
 -------------------------------
