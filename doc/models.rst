@@ -238,7 +238,8 @@ Each counterexample is a testbench case: the case names the sequence, the
 failure and the observable check.
 
 Run model-1.1 is ``make model`` on release 1.1's rules, 8 threads each, with
-the layout running beside it (5 min 22 s in all):
+the layout running beside it (5 min 22 s in all). ``make model-cases`` on the
+same rules gave every broken rule's counterexample again, in 50 s:
 
 .. list-table::
    :header-rows: 1

@@ -121,7 +121,7 @@ its commit):
   on release 1.0, 85,544 at synthesis on release 1.1, against about 47,000 (doc/plan.rst,
   section Size).
 - The own clock check's skew bound: 146.3 ps against 94.3 ps on signoff-release.
-- The bench's run time: 47 s for the twelve runs in sign-off's bench check against the 40 s
+- The bench's run time: 43 to 47 s for the twelve runs in sign-off's bench check against the 40 s
   that its guidance gives, since the short-packet run now measures 33 cases.
 
 The workload's payload figure, open on release 1.0 at 99.32%, is 100.00% on release 1.1's RTL
@@ -143,8 +143,8 @@ Weaknesses that are known and not open items of the sign-off:
   macro. Release 1.0's workload caught it; release 1.1's faster runs read every line after its
   write. `+test=banks` now sends one long packet with idle cycles between the host's lines, so
   that the stitcher waits on 888 lines before their writes, and fails on a reproduction of the
-  mutant ("got ab expected f8"). Sign-off's own mutant check has not been run again on that
-  bench.
+  mutant ("got ab expected f8"), and sign-off's mutant check in CI now catches it too, leaving
+  the three survivors below.
 - The workload's 100.00% on release 1.1 holds for the bench's chain of seeds 1 to 4; a run
   started alone at seed 2, 5 or 6 gives 99.32%, 99.19% and 99.98% payload (design review E7).
 - The review of release 1.1 found three low cases by reading the RTL, none simulated: the
