@@ -114,3 +114,15 @@ lost line rate: four places gave 99.90% workload payload on seed 3 and 90.36% at
 worst in the short-packet run, six places 99.58% on seed 4, so release 1.1 keeps
 eight. With six places the two simulators gave different workload figures on
 seed 4 (99.58% and 99.22%); that was not explained and was not seen with eight.
+
+Stitcher kept south (run eco-r1)
+--------------------------------
+
+A placement of release 1.1's netlist, placement only, with the 6,249 stitcher
+cells kept by an inclusive region in x = 230 to 450 um, y = 0 to 50 um (the
+area they held on release 1.0), gave 1,445,135 um of legalized HPWL (+21% over
+eco-1a) and -40.0 ps of placed setup slack (TNS -2,457 ps). The stitcher's
+connections to the north therefore carry real traffic in release 1.1: the
+take-ahead queue is written from the order unit's ring macro at the north edge
+and is read by the candidate logic, and the placer's spread is the cheaper
+compromise. The region was dropped; its script was not committed.
