@@ -126,3 +126,12 @@ connections to the north therefore carry real traffic in release 1.1: the
 take-ahead queue is written from the order unit's ring macro at the north edge
 and is read by the candidate logic, and the placer's spread is the cheaper
 compromise. The region was dropped; its script was not committed.
+
+On eco-1a's placement, the stitcher's cells north of y = 50 um are mostly the
+take-ahead places (488 cells), then 190 of the skid buffer's and 96 park-count
+cells. Their signal pins meet cells of the order unit 3,374 times and of the
+payload buffer 1,332 times (repair buffers aside), so the places sit beside the
+order unit that fills them, and the lines between them and the payload buffer's
+slices run north to south. Global routing of eco-1a put its largest congestion in
+the column x = 200 to 240 um (release 1.0's lay at x = 160 to 200 um, smaller),
+where the splitter and slice 1 meet. The next layout work starts from there.
