@@ -135,3 +135,16 @@ order unit that fills them, and the lines between them and the payload buffer's
 slices run north to south. Global routing of eco-1a put its largest congestion in
 the column x = 200 to 240 um (release 1.0's lay at x = 160 to 200 um, smaller),
 where the splitter and slice 1 meet. The next layout work starts from there.
+
+Thinned column (run eco-b1)
+---------------------------
+
+A soft placement blockage held the cell density at 40% in x = 195 to 245 um,
+where eco-1a's global route overflowed most. Placement met timing (+21.4 ps, TNS
+0, HPWL 1,212,248 um) and the clock tree stage gave +1.1 ps at SS, but global
+routing then failed (GRT-0116): the logic moved west, and 2,408 nets had to
+cross the edge at x = 184.7 um, where the router counts 1,786 tracks, with the
+tightest gcells at 144% near (182.4, 22.8) um beside slice 0's and slice 1's
+macros. The wires between the west slices of the payload buffer and the logic to
+their east are what the column carries, so thinning it moves the overflow rather
+than removing it. The blockage was dropped and not committed.
