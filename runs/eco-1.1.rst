@@ -148,3 +148,16 @@ tightest gcells at 144% near (182.4, 22.8) um beside slice 0's and slice 1's
 macros. The wires between the west slices of the payload buffer and the logic to
 their east are what the column carries, so thinning it moves the overflow rather
 than removing it. The blockage was dropped and not committed.
+
+Nets across the column
+----------------------
+
+Counted on the placed databases, the signal nets whose pins lie on both sides of
+x = 220 um number 1,251 on eco-1a against 1,179 on release 1.0 (+6%): 218
+against 227 inside the payload buffer, 197 against 168 inside the splitter, 68
+against 44 inside the stitcher, 46 against 9 between the payload buffer and the
+stitcher, and 661 against 682 through repair buffers alone. Release 1.0 already
+routed this column with little to spare (global-route overflow 3,375 and 105
+detailed-route violations before its ECO), so a few percent more wire and the
+stitcher's new vertical spread are enough to leave it unroutable with release
+1.0's settings.
