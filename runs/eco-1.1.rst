@@ -161,3 +161,15 @@ routed this column with little to spare (global-route overflow 3,375 and 105
 detailed-route violations before its ECO), so a few percent more wire and the
 stitcher's new vertical spread are enough to leave it unroutable with release
 1.0's settings.
+
+Lower placement density (run eco-p55)
+-------------------------------------
+
+Global placement at a target density of 0.55 instead of 0.60 met placement
+timing (+29.0 ps, HPWL 1,197,385 um) and the clock tree stage gave +0.2 ps at
+SS, but global routing failed as in eco-b1 (GRT-0116): 2,387 nets must cross the
+edge at x = 172.7 um against 1,710 tracks, with the tightest gcells at 142%
+near (182.4, 52.4) um. Spreading the logic further from slice 0 and slice 1 only
+lengthens the wires that leave them. eco-1a, at 0.60, had passed global routing
+with its tightest gcells at 135% over slice 1, bank 3, and release 1.0 at 122%
+near (181.3, 43.3) um. The setting was dropped.

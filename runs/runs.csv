@@ -54,3 +54,4 @@ eco-1a,2026-12-25,81e01e2,eco,-23.7,,12.6,16160,1335,,,"first layout of release 
 eco-d4,2026-12-25,adf107d,place,14.7,0,,,,,85142,"release 1.1 with four take-ahead places (six in a second build), placement only: HPWL 1154910 um against 1192737 with eight and 1113497 on release 1.0, stitcher still spread north; four places lose the workload's payload (99.90% on seed 3), so eight stay"
 eco-r1,2026-12-25,bb3e5fa,place,-40.0,-2457.2,,,,,,"release 1.1 placement with the stitcher kept in x 230-450 um, y 0-50 um by an inclusive region: HPWL 1445135 um (+21% over eco-1a); dropped"
 eco-b1,2026-12-25,1aee0c9,route,1.1,,14.6,,,,,"release 1.1 with a soft blockage of 40% density in x 195-245 um: placed +21.4 ps, clock tree +1.1 ps at SS, but global routing failed (GRT-0116, 2408 nets across x = 184.7 um against 1786 tracks); dropped"
+eco-p55,2026-12-25,cc7d9ad,route,0.2,,18.2,,,,,"release 1.1 at a global placement density of 0.55: placed +29.0 ps, clock tree +0.2 ps at SS, global routing failed (GRT-0116, 2387 nets across x = 172.7 um against 1710 tracks); dropped"
