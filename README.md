@@ -256,9 +256,11 @@ hand-off or `--release` run of it has been made. What has landed:
   (doc/plan.rst, section Throughput); synthesis 84,792 against 85,544 cells, 50.9% against
   51.1% starting utilization in the fixed outline.
 - Layout: run eco-1a did not close (runs/eco-1.1.rst). Four or six take-ahead places (eco-d4)
-  took back half of the extra wire but lost line rate, and a region that kept the stitcher in
-  its release 1.0 area (eco-r1) made the wire longer still, so the layout of release 1.1 is the
-  next work, followed by its whole sign-off run, hand-off and `--release` run.
+  took back half of the extra wire but lost line rate, a region that kept the stitcher in
+  its release 1.0 area (eco-r1) made the wire longer still, and a thinned column (eco-b1) or a
+  lower placement density (eco-p55) made global routing fail on the wires that leave the west
+  payload slices. The layout of release 1.1 is the next work, followed by its whole sign-off
+  run, hand-off and `--release` run.
 
 ## Building
 
