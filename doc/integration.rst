@@ -20,11 +20,13 @@ You build the views from the routed database with::
    make layout-final     # the layout, if it is not built yet
    make handoff
 
-``make handoff`` reads ``build/layout/final.odb`` and never runs the layout stages
-again. Where there is no final database it takes the latest routed stage
-(``8_eco``, then ``7_route``). You can name a stage with ``HANDOFF_STAGE=8_eco``.
-Each step is redone only when the content of its inputs changes. The views land in
-``build/handoff/``:
+``make handoff`` reads the release's final database and never runs the layout
+stages again: ``build/eco/layout/final.odb`` for release 1.1, the default, and
+``build/layout/final.odb`` with ``RELEASE=1.0``. Where there is no final database
+it takes the latest routed stage (``8_eco``, then ``7_route``). You can name a
+stage with ``HANDOFF_STAGE=8_eco``. Each step is redone only when the content of
+its inputs changes. The views land in ``build/eco/handoff/`` (release 1.1) or
+``build/handoff/`` (release 1.0):
 
 .. list-table::
    :header-rows: 1
