@@ -39,9 +39,28 @@ release 1.0's stage scripts on its floorplan, macro places and pins:
      - +4.6 ps, +12.4 ps, 0 (+3.8 ps at sign-off)
      - -23.7 ps, +12.6 ps, 1,335
 
-The router stopped after its seventh round with the count falling too slowly
-(DRT-9910), and named the wires over the payload macro of slice 1, bank 3 as the
-cause. Of the 1,250 violations, 1,166 lie in one column from x = 200 to 240 um,
+The router stopped after its seventh round with the count falling too slowly,
+and named the wires over the payload macro of slice 1, bank 3 as the cause (its
+messages are kept in tools/logs/eco-1a-route.txt). The flow's own lines:
+
+.. code-block:: text
+
+   layout: detailed route left 1250 violations
+   layout: 1146 violations after mending
+   layout: extracted, slow corner, worst setup slack -66.2 ps, worst hold slack 18.3 ps
+   layout: ECO round 3 of 3
+   layout: routed, slow corner, worst setup slack -22.3 ps, worst hold slack 21.5 ps
+   layout: routed database has 1123 router violations
+   layout: 1335 router violations left
+   layout: after the ECO, slow corner, worst setup slack -23.7 ps, worst hold slack 21.6 ps
+   layout: after the ECO, fast corner, worst setup slack 106.4 ps, worst hold slack 12.6 ps
+
+.. figure:: ../doc/figures/routed_eco-1a.png
+
+   The routed layout of run eco-1a after its ECO stage, with the unfinished route
+   (drawn by flow/txg/picture_routed.tcl and halved by flow/shrink_picture.py).
+
+ Of the 1,250 violations, 1,166 lie in one column from x = 200 to 240 um,
 over that macro and the splitter beside it (456 end-of-line keep-outs, 393
 shorts, 162 end-of-line spacings). Release 1.0's 105 lay elsewhere.
 

@@ -53,8 +53,8 @@ typical-only macro views, so their timing, power and IR figures are estimates.
 | SLVT share | at most 35% of cells | 9.2% (10,074 of 110,074) | signoff-release, own check slvt-share | yes |
 | Throughput, 256-byte fragments | one 64-byte line per cycle each way | 100.00% completion and payload (`+test=short`, 1, 4 and 16 queues, four seeds each, and own pages) | signoff-release (goals) | yes |
 | Throughput, workload | one 64-byte line per cycle each way | 100.00% completion, 99.32% payload (lowest of four seeds) | signoff-release (goals) | no |
-| Throughput, release 1.1's short-packet run (RTL) | one 64-byte line per cycle each way | 90.53% completion, 90.72% payload at worst (512-byte entries on four queues); 100.00% for one-fragment packets and for one queue of 512-byte entries | lr11-c, `make bench` | no |
-| Throughput, workload (release 1.1 RTL) | one 64-byte line per cycle each way | 100.00% completion and payload on the bench's chain of four seeds | lr11-c, `make bench` and `make function` | yes, on RTL only |
+| Throughput, release 1.1's short-packet run (RTL) | one 64-byte line per cycle each way | 90.53% completion, 90.72% payload at worst (512-byte entries on four queues); 100.00% for one-fragment packets and for one queue of 512-byte entries | lr11-c (patch of 81e01e2), `make bench`; CI's bench check at 5e00ee9 gave the same | no |
+| Throughput, workload (release 1.1 RTL) | one 64-byte line per cycle each way | 100.00% completion and payload on the bench's chain of four seeds | lr11-c (patch of 81e01e2), `make bench`; CI's bench check at 5e00ee9 | yes, on RTL only |
 | Size | about 47,000 placed cells, 21 macros | 84,792 cells synthesized, 110,074 placed and routed, 21 macros | signoff-release | no (estimate missed) |
 | DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the 15 rule classes that stock blocks break (164 of 816 windows); LVS: 0 shorts, 0 of 113,680 nets open, every port labelled (metal traced, macros as black boxes) | signoff-release | yes |
 | Routing rules | no violation | 0 violations of the router's rules on 113,306 nets; the sign-off routing check cannot run its rule item on the cut stack | signoff-release, own check route-rules | own check only |
@@ -123,6 +123,10 @@ its commit):
 - The own clock check's skew bound: 146.3 ps against 94.3 ps on signoff-release.
 - The bench's run time: 43 to 47 s for the twelve runs in sign-off's bench check against the 40 s
   that its guidance gives, since the short-packet run now measures 33 cases.
+- Release 1.1's layout (`layout_release_1_1`): run eco-1a left 1,335 router violations and
+  -23.7 ps of setup at SS, and four attempts did not mend it (runs/eco-1.1.rst).
+- Three low findings of the review of release 1.1 that no bench run covers
+  (`review_untested_e8_e10`, design review E8 to E10).
 
 The workload's payload figure, open on release 1.0 at 99.32%, is 100.00% on release 1.1's RTL
 over the bench's chain of four seeds, so its row went. A sender one cycle slower on
@@ -250,12 +254,14 @@ hand-off or `--release` run of it has been made. What has landed:
   only selects between precomputed next values of the skid buffer's count and pointer, for
   release 1.0's tightest path (+3.8 ps at SS). The interface of release 1.0 is kept; the bench's
   model now also allows a park made during a fault wait (design review E5).
-- Figures, release 1.0 against 1.1 (RTL): short-packet run 84.01/84.40% against 90.53/90.72%;
-  one queue of 512-byte entries 85.7% against 100.00%; workload payload 99.32% against 100.00%
-  on the chain of four seeds; longest latency at line rate in runs lat-1.0 and lat-1.1
-  (doc/plan.rst, section Throughput); synthesis 84,792 against 85,544 cells, 50.9% against
-  51.1% starting utilization in the fixed outline.
-- Layout: run eco-1a did not close (runs/eco-1.1.rst). Four or six take-ahead places (eco-d4)
+- Figures, release 1.0 against 1.1 (RTL): short-packet run 84.01/84.40% (run lr11-0, commit
+  e5b0c2f) against 90.53/90.72% (lr11-c, commit 81e01e2, and CI's bench check at 5e00ee9);
+  one queue of 512-byte entries 85.7% against 100.00%; workload payload 99.32% (signoff-release,
+  5b0eb26) against 100.00% on the chain of four seeds (lr11-c); longest latency at line rate in
+  runs lat-1.0 (e5b0c2f) and lat-1.1 (81e01e2), doc/plan.rst, section Throughput; synthesis
+  84,792 (5b0eb26) against 85,544 cells (81e01e2), 50.9% against 51.1% starting utilization in
+  the fixed outline.
+- Layout: run eco-1a (81e01e2) did not close (runs/eco-1.1.rst, with its routed picture). Four or six take-ahead places (eco-d4)
   took back half of the extra wire but lost line rate, a region that kept the stitcher in
   its release 1.0 area (eco-r1) made the wire longer still, and a thinned column (eco-b1) or a
   lower placement density (eco-p55) made global routing fail on the wires that leave the west
