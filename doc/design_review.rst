@@ -493,7 +493,8 @@ and what a review of that change found. Testbench runs are named by their plusar
        took the margin. Found by reading the RTL.
      - low
      - None yet; a throughput cost only.
-     - Not covered by a bench run
+     - Not covered by a bench run; listed in signoff/pending
+       (``review_untested_e8_e10``)
    * - E9
      - The exemption counts shared chunks over both halves, but a fragment of
        five lines or more needs a free chunk in each. With every free shared
@@ -502,7 +503,8 @@ and what a review of that change found. Testbench runs are named by their plusar
      - low
      - None yet; the early start still completes such a packet, as for a
        packet longer than the margin.
-     - Not covered by a bench run
+     - Not covered by a bench run; listed in signoff/pending
+       (``review_untested_e8_e10``)
    * - E10
      - The RTL's test that no other queue holds an entry looks only at the
        entry being cut, not at waiting or back entries or the input register,
@@ -511,7 +513,8 @@ and what a review of that change found. Testbench runs are named by their plusar
        waits. No deadlock was found: the early start unblocks it.
      - low
      - None yet; doc/models.rst lists the difference.
-     - The message model checks only its stronger rule
+     - The message model checks only its stronger rule; listed in
+       signoff/pending (``review_untested_e8_e10``)
    * - E11
      - A mutant that toggles one payload line's valid bit while the line is
        idle survived release 1.1's first bench: every run read each line after
