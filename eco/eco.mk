@@ -27,6 +27,11 @@ SIGNOFF_OUT := $(ECO_DIR)/signoff
 CHECK_ROOT := $(ECO_DIR)/checks
 SIGNOFF_START := frozen-start
 
+# Global placement packs release 1.1's logic to 65% rather than 60%
+# At 60% the splitter's held entries spread west over slice 1's last macro, and the wires
+# back to the centre overflowed M6, the only layer across the macro (runs/eco-1.1.rst).
+PLACE_DENSITY := 0.65
+
 # Release 1.0's pin stage, which sign-off's frozen check compares the change with
 # It holds the die, the core, the ports and their pin shapes, which later stages keep.
 FROZEN_DEF := build/layout/3_pins.def

@@ -5,8 +5,10 @@ PLATFORM_DIR ?= build/platform
 NETLIST ?= build/synth/txg.v
 FLOW_SDC ?= constraints/txg_flow.sdc
 RTL_FILES ?= rtl/*.v
+# Target density of global placement (release 1.1 sets its own in eco/eco.mk)
+PLACE_DENSITY ?= 0.60
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) \
-	FLOW_SDC=$(FLOW_SDC) RTL_FILES='$(RTL_FILES)'
+	FLOW_SDC=$(FLOW_SDC) RTL_FILES='$(RTL_FILES)' PLACE_DENSITY=$(PLACE_DENSITY)
 
 # Inputs of each stage
 LAYOUT_COMMON = flow/flow.mk flow/lib.tcl flow/txg/setup.tcl $(PLATFORM_DIR)/files.tcl $(FLOW_SDC)
