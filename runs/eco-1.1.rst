@@ -4,40 +4,65 @@ Layout of release 1.1
 Release 1.1's RTL (eco/txg-1.1.patch on release 1.0's sources) was laid out with
 release 1.0's stage scripts on its floorplan, macro places and pins:
 ``make layout-final`` in build/eco, on 2026-12-25 (run eco-1a). It did not close.
+Six more attempts followed (below). The one kept, run eco-d65, places the logic at a
+target density of 0.65 instead of 0.60 and routes with no violation; it is the layout of
+commit 1d92588 and of the whole run signoff-1.1.
 
-.. list-table:: Release 1.0 (signoff-release's build) against eco-1a, slow corner unless named
+.. list-table:: Release 1.0 (signoff-release's build) against eco-1a and eco-d65, slow corner unless named
    :header-rows: 1
 
    * - Stage
      - Release 1.0
-     - eco-1a
+     - eco-1a (density 0.60)
+     - eco-d65 (density 0.65)
    * - Synthesis: cells, flip-flops, estimated slack
      - 84,792, 25,076, +19 ps
      - 85,544, 25,518, +2 ps
+     - as eco-1a
    * - Starting utilization
      - 50.9%
+     - 51.1%
      - 51.1%
    * - Placement: legalized HPWL
      - 1,113,497 um
      - 1,192,737 um
+     - 1,119,136 um
    * - Placement: worst slack, TNS
      - +20.3 ps, 0
      - -24.8 ps, -455.8 ps
+     - +20.4 ps, 0
+   * - Signal nets with pins on both sides of x = 216 um (placed)
+     - 1,193
+     - 1,254
+     - 1,068
    * - Clock tree: worst setup SS, hold FF
      - +0.5 ps, +5.9 ps
      - -2.1 ps, +5.3 ps
-   * - Global route: wire, M7 wire, overflow after incremental routing
-     - 1,866,946 um, 127,476 um, 3,375
-     - 2,027,448 um, 159,301 um, 16,160
-   * - Detailed route: violations left
-     - 105
-     - 1,250
+     - +0.5 ps, +5.5 ps
+   * - First global route: overflow in tracks over the adjusted capacity (of it on M6)
+     - 17,480 (11,812)
+     - 17,240 (11,684)
+     - 1,416 (931)
+   * - Global route: wire, overflow after incremental routing, before its reroute
+     - 1,866,946 um, 3,375
+     - 2,027,448 um, 16,160
+     - 1,831,652 um, 18,541
+   * - Detailed route: violations left, wire, M7 wire
+     - 105, 1,579,938 um, 127,476 um
+     - 1,250, 1,716,538 um, 159,301 um
+     - 0, 1,545,870 um, 135,595 um
    * - Extracted, before the ECO: setup SS, hold FF
      - -86.9 ps, +5.7 ps
      - -66.2 ps, +2.0 ps
+     - +17.7 ps, +5.7 ps
    * - After the ECO stage: setup SS, hold FF, router violations
      - +4.6 ps, +12.4 ps, 0 (+3.8 ps at sign-off)
      - -23.7 ps, +12.6 ps, 1,335
+     - +21.4 ps, +12.2 ps, 0
+
+The overflow after incremental routing is the figure before the router's own reroute
+around congestion; after it, every gcell edge of release 1.0 and of eco-d65 had free
+tracks, and one edge of eco-1a had none.
 
 The router stopped after its seventh round with the count falling too slowly,
 and named the wires over the payload macro of slice 1, bank 3 as the cause (its
@@ -192,3 +217,53 @@ near (182.4, 52.4) um. Spreading the logic further from slice 0 and slice 1 only
 lengthens the wires that leave them. eco-1a, at 0.60, had passed global routing
 with its tightest gcells at 135% over slice 1, bank 3, and release 1.0 at 122%
 near (181.3, 43.3) um. The setting was dropped.
+
+Where the column's wires come from
+----------------------------------
+
+The first global route of eco-1a put 11,684 of its 17,240 tracks of overflow on M6.
+Slice 1's bank 3 macro covers x = 208.0 to 224.7 um and y = 1.1 to 85.1 um and blocks
+M1 to M4, so M6 is the only east-west layer over it; there the router counted 6 M6
+tracks a gcell and routed 7 to 9. Of the 1,181 detailed-route violations in x = 200
+to 240 um, 940 lay on M6. On eco-1a's routed database, 2,209 signal nets have a wire
+across x = 216 um, 1,131 of them over the macro (y below 85 um). The largest group
+(672 nets) is driven by the splitter's held entries (the c_addr, w_iova and b_iova
+registers of its 16 queues), on both sides of the line: the placer had put 1,938 of
+the held entries' 4,352 cells west of x = 224 um (1,858 on release 1.0), in the rows
+above and between slice 1's macros, and each queue's three places and its cut logic
+are joined by wires back across the macro.
+
+Held entries kept in the centre (runs eco-h1 and eco-h2)
+-------------------------------------------------------
+
+An inclusive region of x = 226 to 446 um (the centre between the west and east
+slices) held the 4,352 held-entry cells (eco-h1), or every named cell of the splitter
+and the stitcher (eco-h2). The placer then kept all other cells out of the region's
+box and warned that the target density was too low for the area left (GPL-0302):
+legalized HPWL 1,625,931 um and -435.1 ps of placed setup (eco-h1), 1,641,114 um and
+-432.9 ps (eco-h2). Both were stopped after placement and dropped; eco-r1's region
+lost its wire the same way. The scripts were not committed.
+
+Target density 0.65 (run eco-d65, kept) and 0.70 (run eco-d70)
+---------------------------------------------------------------
+
+eco-p55 showed that spreading the logic (0.55) sends more of it west and lengthens the
+wires back. The opposite step packs the splitter closer to the logic that it feeds, so
+global placement ran at 0.65 and, beside it, at 0.70, with nothing else changed.
+
+At 0.65 the held entries west of x = 224 um fell to 1,151 cells, the placed nets
+across x = 216 um to 1,068 (1,254 on eco-1a), the first global route's overflow to
+1,416 tracks (931 on M6), and the routed nets across x = 216 um to 1,577 (812 over the
+macro; 2,209 and 1,131 on eco-1a). The detailed route reached 0 violations in its
+tenth round, within 4 minutes on seven cores, and the ECO stage ended at +21.4 ps of
+setup at SS and +12.2 ps of hold at FF with no slew, capacitance or router violation
+(table above). The placement stage takes its density from PLACE_DENSITY: 0.60 for
+release 1.0 (flow/flow.mk), 0.65 for release 1.1 (eco/eco.mk), so that RELEASE=1.0
+still builds release 1.0's layout.
+
+At 0.70 the placement met timing (+16.8 ps, HPWL 1,098,172 um) but 1,425 held-entry
+cells stayed west, 1,136 placed nets crossed x = 216 um, and the first global route
+overflowed by 10,737 tracks with its tightest gcells at 135% near (221.2, 75.2) um,
+north of the same macro, where the denser centre now meets the column; after repair
+the global route read -12.9 ps at SS. It was stopped during detailed routing and
+dropped.

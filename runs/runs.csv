@@ -55,3 +55,6 @@ eco-d4,2026-12-25,adf107d,place,14.7,0,,,,,85142,"release 1.1 with four take-ahe
 eco-r1,2026-12-25,bb3e5fa,place,-40.0,-2457.2,,,,,,"release 1.1 placement with the stitcher kept in x 230-450 um, y 0-50 um by an inclusive region: HPWL 1445135 um (+21% over eco-1a); dropped"
 eco-b1,2026-12-25,1aee0c9,route,1.1,,14.6,,,,,"release 1.1 with a soft blockage of 40% density in x 195-245 um: placed +21.4 ps, clock tree +1.1 ps at SS, but global routing failed (GRT-0116, 2408 nets across x = 184.7 um against 1786 tracks); dropped"
 eco-p55,2026-12-25,cc7d9ad,route,0.2,,18.2,,,,,"release 1.1 at a global placement density of 0.55: placed +29.0 ps, clock tree +0.2 ps at SS, global routing failed (GRT-0116, 2387 nets across x = 172.7 um against 1710 tracks); dropped"
+eco-h1,2026-12-25,d5ba88c,place,-435.1,-400422.1,,,,,,"release 1.1 with the splitter's 4352 held-entry cells kept in x 226-446 um by an inclusive region: the placer kept every other cell out of the region (GPL-0302), HPWL 1625931 um; stopped after placement and dropped (eco-h2, the splitter and stitcher: -432.9 ps, HPWL 1641114 um)"
+eco-d70,2026-12-25,d5ba88c,route,-12.9,,,10737,,,,"release 1.1 at a global placement density of 0.70: placed +16.8 ps, HPWL 1098172 um; first global route overflow 10737 tracks (tightest 135% north of slice 1 bank 3); repaired global route -12.9 ps at SS; stopped in detailed routing and dropped"
+eco-d65,2026-12-25,1d92588,eco,21.4,,12.2,1416,0,,,"release 1.1 at a global placement density of 0.65: placed +20.4 ps, HPWL 1119136 um, 1068 placed nets across x = 216 um against 1254; first global route overflow 1416 tracks against 17240 on eco-1a; detailed route 0 violations; after the ECO +21.4 ps SS, hold +12.2 ps FF, no slew or capacitance violation; kept"
