@@ -267,3 +267,13 @@ overflowed by 10,737 tracks with its tightest gcells at 135% near (221.2, 75.2) 
 north of the same macro, where the denser centre now meets the column; after repair
 the global route read -12.9 ps at SS. It was stopped during detailed routing and
 dropped.
+
+Sign-off of eco-d65's layout
+----------------------------
+
+The whole run signoff-1.1 rebuilt this layout from a clean clone of commit 1d92588 and
+failed one check: the clock-pin slew at TT, 69.1 ps against 60 ps on 29 pins, on two leaves
+of the payload buffer's gated read-return clock whose registers the placement at 0.65 put on
+both sides of slice 1's bank 3 macro near the south edge (runs/signoff-1.1.rst). Timing,
+port skew (26.7 ps at SS), electrical, IR, DRC, LVS and the routing check's opens and shorts
+passed. Mending those leaves is the next layout work.

@@ -1,18 +1,18 @@
 name,figure,value
 txg,bench_completion_line_pct,100
-txg,bench_payload_line_pct,99.32
-txg,bench_short_completion_line_pct,100
-txg,bench_short_payload_line_pct,100
-txg,cell_area_um2,17985.2
+txg,bench_payload_line_pct,100
+txg,bench_short_completion_line_pct,90.53
+txg,bench_short_payload_line_pct,90.72
+txg,cell_area_um2,17874.8
 txg,core_area_um2,73701
 txg,die_area_um2,75391.7
 txg,excepted_endpoints,304
 txg,exceptions,14
-txg,hold_slack_ns,0.011912
+txg,hold_slack_ns,0.011939
 txg,max_delays_ns,0.943
 txg,period_ns,0.943
-txg,power_mw,182.872
-txg,setup_slack_ns,0.003798
-txg,synth_cells,84792
-txg,timed_endpoints,107654
-txg,wire_length_um,1.58118e+06
+txg,power_mw,182.619
+txg,setup_slack_ns,0.017788
+txg,synth_cells,85544
+txg,timed_endpoints,109438
+txg,wire_length_um,1.54643e+06
