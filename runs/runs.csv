@@ -58,4 +58,5 @@ eco-p55,2026-12-25,cc7d9ad,route,0.2,,18.2,,,,,"release 1.1 at a global placemen
 eco-h1,2026-12-25,d5ba88c,place,-435.1,-400422.1,,,,,,"release 1.1 with the splitter's 4352 held-entry cells kept in x 226-446 um by an inclusive region: the placer kept every other cell out of the region (GPL-0302), HPWL 1625931 um; stopped after placement and dropped (eco-h2, the splitter and stitcher: -432.9 ps, HPWL 1641114 um)"
 eco-d70,2026-12-25,d5ba88c,route,-12.9,,,10737,,,,"release 1.1 at a global placement density of 0.70: placed +16.8 ps, HPWL 1098172 um; first global route overflow 10737 tracks (tightest 135% north of slice 1 bank 3); repaired global route -12.9 ps at SS; stopped in detailed routing and dropped"
 eco-d65,2026-12-25,1d92588,eco,21.4,,12.2,1416,0,,,"release 1.1 at a global placement density of 0.65: placed +20.4 ps, HPWL 1119136 um, 1068 placed nets across x = 216 um against 1254; first global route overflow 1416 tracks against 17240 on eco-1a; detailed route 0 violations; after the ECO +21.4 ps SS, hold +12.2 ps FF, no slew or capacitance violation; kept"
+handoff-1.1,2026-12-25,1d92588,handoff,21.5,,5.0,,0,,,"hand-off views of signoff-1.1's build in 2 min 23 s; SS setup +21.5 ps and FF hold +5.0 ps with the views' constraints (no driving cell; +12.2 ps in the flow); pins and grid tracks as release 1.0's"
 signoff-1.1,2026-12-25,1d92588,signoff,17.8,,11.9,,0,17874.8,106264,"whole sign-off run of release 1.1 from a clean clone (make signoff SIGNOFF_FLAGS=--record; the first attempt was stopped by the kernel for lack of memory beside a --release run, the second ran alone): SIGNOFF FAIL, 25 passed, failed clocks (clock-pin slew 69.1 ps at TT on 29 pins, two clock leaves round slice 1 bank 3), open routing (tool row) and goals (90.53/90.72); port skew 26.7 ps at SS, IR 2.29/2.66%"
