@@ -458,7 +458,10 @@ and what a review of that change found. Testbench runs are named by their plusar
        function is unchanged (inductive proof of the stitcher against release
        1.0's, and the equivalence checker on the whole block).
      - Placed slack from ``tx_tready`` to the fill count +26.0 to +78.8 ps in
-       the same placement flow; the release 1.1 layout (runs/eco-1.1.rst)
+       the same placement flow; on run signoff-1.1 the path is no longer among
+       sign-off's worst (+52.3 ps in the flow's extraction), setup at SS is
+       +17.8 ps and the ``clk`` port skew 26.7 ps against 45.3 ps on release 1.0
+       (runs/signoff-1.1.rst)
    * - E5
      - The bench's model judged a park only at the next beat of another queue.
        A queue that parked while it waited on its fault and was resumed before
@@ -525,3 +528,21 @@ and what a review of that change found. Testbench runs are named by their plusar
        lines": the stitcher waits on 888 lines before their writes (shared
        chunks 32 to 251 and queue 0's reserve; not the other reserves or the
        parking chunks), and the run fails on a reproduction of the mutant
+   * - E12
+     - Release 1.1's first layout (eco-1a), with release 1.0's floorplan and
+       flow, left 1,250 router violations over slice 1's last payload macro,
+       where M6 is the only east-west layer: the placer had spread the
+       splitter's held entries west of the macro, and their wires crossed
+       back over it.
+     - high
+     - Global placement at a target density of 0.65 for release 1.1 (0.60
+       stays for release 1.0): 1,068 placed nets cross the macro's column
+       instead of 1,254, and the first global route overflows by 1,416 tracks
+       instead of 17,240. Fewer take-ahead places, two kinds of region, a
+       thinned column, a density of 0.55 and one of 0.70 were tried and
+       dropped (runs/eco-1.1.rst).
+     - Run eco-d65 and the whole run signoff-1.1: 0 router violations, the
+       routing check's opens, shorts and inside items and the own check
+       route-rules (0 violations on 109,528 nets). The same run failed the
+       clock-pin slew at TT on two clock leaves that this placement put round
+       the macro (``clock_pin_slew_tt`` in signoff/pending), not yet mended

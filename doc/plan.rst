@@ -923,7 +923,11 @@ M1) keeps that outline. Its synthesis has 84,792 cells of 13,851 um\ :sup:`2`,
 so the starting utilization of release 1.0 is 50.9%. Release 1.1
 (runs/line-rate-1.1.rst, design review M2 to M4) keeps the outline, the
 floorplan and the pins too. Its synthesis has 85,544 cells of
-14,005 um\ :sup:`2`, a starting utilization of 51.1%.
+14,005 um\ :sup:`2`, a starting utilization of 51.1%. Its layout places the logic at a
+target density of 0.65 instead of release 1.0's 0.60: at 0.60 the splitter's
+held entries spread west over slice 1's last macro, where M6 is the only
+east-west layer, and the wires back to the centre did not route (design review
+E12, runs/eco-1.1.rst).
 
 Floorplan
 ---------

@@ -8,57 +8,60 @@ within each of 16 queues. A translation fault pauses only its queue, sends a pag
 replays from the faulted fragment on resume. The block is one flat level on ASAP7 with the metal
 stack cut at M7, clocked at 1.06 GHz, with 21 SRAM macros.
 
-![Routed layout of run signoff-release](doc/figures/routed.png)
+![Routed layout of run signoff-1.1 (release 1.1)](doc/figures/routed_signoff-1.1.png)
 
-The block is **not signed off**, since only SIGNOFF PASS is. The whole sign-off run of the
-release layout, signoff-release (a clean clone of commit 5b0eb26, `make signoff
-SIGNOFF_FLAGS=--record`), ended in **SIGNOFF OPEN**: 25 checks passed and two stayed open, each
-on a row of signoff/pending that the requirements let stand. One is the routing check's rule
-item, which the command cannot run on the cut technology ('tool:'; the own check route-rules
-stands in and passes). The other is the workload's payload figure, 99.32% against 100%, missed
-after four fixes. Every timing, electrical, clock, IR, DRC, LVS and function check passed.
-Release 1.0 is declared on this layout, with these two rows open; see "Hand-off and release"
-below.
+The block is **not signed off**, since only SIGNOFF PASS is. The whole sign-off run of release
+1.1, signoff-1.1 (a clean clone of commit 1d92588, `make signoff SIGNOFF_FLAGS=--record`),
+ended in **SIGNOFF FAIL**: 25 checks passed, two stayed open on rows of signoff/pending that
+the requirements let stand, and the clocks check failed. It found 29 of 25,518 clock pins
+over the 60 ps clock-pin slew limit at TT (69.1 ps at worst): by an own probe, 27 on two
+leaves of the tree that clocks the payload buffer's read-return registers and two on clock
+gates. Each leaf's 32 registers stand on both sides of slice 1's last macro at the south
+edge, so its wire of 111 to 117 um runs round the macro. The open rows are the routing check's rule item, which the command cannot run on the
+cut technology ('tool:'; the own check route-rules stands in and passes), and the short-packet
+run's two line-rate goals, 90.53% and 90.72% against 100%, missed after two kept changes and
+eight dropped variants. Every timing, electrical, IR, DRC, LVS and function check passed, and
+the `clk` port skew fell from 45.3 to 26.7 ps at SS. Release 1.1 is therefore not released:
+the clock leaves are the next work, then a new whole run. Release 1.0 (commit 2071184) stays
+the released block; see "Hand-off and release" below.
 
-Release 1.1, a functional change of release 1.0 for the failing cases of a wider short-packet
-run, is in progress. Its RTL and testbench changes stand as a patch in eco/, which make applies
-to a copy of release 1.0's sources, and it has its own sign-off configuration,
-signoff/txg_eco.toml. Its RTL reaches line rate in more cases, but not in all (runs/line-rate-1.1.rst),
-and its first layout on release 1.0's floorplan did not close: the router left 1,335 violations
-over one payload macro's column and setup missed by 23.7 ps at SS (runs/eco-1.1.rst). No
-sign-off run of release 1.1 has been made, so the table below is release 1.0's.
+Release 1.1 is a functional change of release 1.0 (commit 2071184) for the failing cases of
+a wider short-packet run. Its RTL and testbench changes stand as a patch in eco/, which make
+applies to a copy of release 1.0's sources, and it has its own sign-off configuration,
+signoff/txg_eco.toml, which holds release 1.0's die, core, ports and pins. Release 1.0 stays
+buildable with `RELEASE=1.0`.
 
 ## Targets and results
 
-Figures come from the whole run signoff-release at commit 5b0eb26 (RTL of commit 173d7cc, the
-line-rate RTL with its review fix) and the project's own checks that `make signoff` ran after
-it, unless a row names another run (runs/runs.csv, runs/signoff-release.rst; excerpts in
-runs/signoff-excerpt.txt). SS is 0.63 V and 100 C, with 5% OCV. The SRAM paths rest on
-typical-only macro views, so their timing, power and IR figures are estimates.
+Figures come from the whole run signoff-1.1 at commit 1d92588 (release 1.1: the patch
+eco/txg-1.1.patch on release 1.0's sources, laid out at a placement density of 0.65) and
+the project's own checks that `make signoff` ran after it, unless a row names another run
+(runs/runs.csv, runs/signoff-1.1.rst; excerpts in runs/signoff-excerpt.txt). Release 1.0's
+figures (run signoff-release) stand in runs/signoff-release.rst. SS is 0.63 V and 100 C,
+with 5% OCV. The SRAM paths rest on typical-only macro views, so their timing, power and IR
+figures are estimates.
 
 | Target (requirements) | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, setup uncertainty 28.3 ps | +3.8 ps at SS (`tx_tready` to the stitcher's fill count), +82.0 ps at TT, +129.4 ps at FF | signoff-release | yes |
-| Event clock | 2.0 ns, asynchronous | included in the setup figure above | signoff-release | yes |
-| Scan shift | 10 ns, 300 ps setup uncertainty | +525.1 ps at SS | signoff-release | yes |
-| Hold, SS and FF, both modes | 8 ps uncertainty | +25.1 ps at SS, +18.1 ps at TT, +11.9 ps at FF in both modes | signoff-release | yes |
-| Port budgets and port skew | north, south, west as specified | every budget met at every corner; `clk` port registers within 45.3 ps of the mean clock arrival at SS (limit 47.15 ps), 0 of 1,540 over | signoff-release | yes |
-| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at any corner in either mode (worst slew 0.284 ns against 0.32 ns at SS); signoff-final had 2 pins over, which the ECO's limits round now mends | signoff-release | yes |
-| Full scan | every flip-flop but the synchronizers | 16 chains, 25,044 flip-flops, synchronizer flip-flops unchained; every chain shifts 256 bits | signoff-release, own check scan-shift | yes |
-| Clock gating | ICG cells, test enable on `scan_en` | ICG clock gates kept from the RTL wrappers | synthesis of 173d7cc | yes |
-| Outline | 6:1 strip at 50% starting utilization | die 672.84 x 112.05 um (75,392 um2, limit 75,400), 6.00:1, fixed at RTL freeze (50.0%); 50.9% with the line-rate RTL | signoff-release, own check outline | yes |
-| Grid track share | M7 25%, M5 and M6 15% | by track length M7 23.93%, M5 13.97%, M6 13.58%; as whole tracks touched M5 15.96%, M6 24.46% (doc/plan.rst, section Power grid) | signoff-release, own check grid-tracks | yes |
-| No M8, M9, V7 or V8 in the GDS | none | 0 shapes | signoff-release, own check gds-layers | yes |
-| Static IR drop | 3% per rail | 2.18% on VDD and 2.65% on VSS at 182.9 mW, the macro power counted on top of Liberty's | signoff-release | yes |
-| SLVT share | at most 35% of cells | 9.2% (10,074 of 110,074) | signoff-release, own check slvt-share | yes |
-| Throughput, 256-byte fragments | one 64-byte line per cycle each way | 100.00% completion and payload (`+test=short`, 1, 4 and 16 queues, four seeds each, and own pages) | signoff-release (goals) | yes |
-| Throughput, workload | one 64-byte line per cycle each way | 100.00% completion, 99.32% payload (lowest of four seeds) | signoff-release (goals) | no |
-| Throughput, release 1.1's short-packet run (RTL) | one 64-byte line per cycle each way | 90.53% completion, 90.72% payload at worst (512-byte entries on four queues); 100.00% for one-fragment packets and for one queue of 512-byte entries | lr11-c (patch of 81e01e2), `make bench`; CI's bench check at 5e00ee9 gave the same | no |
-| Throughput, workload (release 1.1 RTL) | one 64-byte line per cycle each way | 100.00% completion and payload on the bench's chain of four seeds | lr11-c (patch of 81e01e2), `make bench`; CI's bench check at 5e00ee9 | yes, on RTL only |
-| Size | about 47,000 placed cells, 21 macros | 84,792 cells synthesized, 110,074 placed and routed, 21 macros | signoff-release | no (estimate missed) |
-| DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the 15 rule classes that stock blocks break (164 of 816 windows); LVS: 0 shorts, 0 of 113,680 nets open, every port labelled (metal traced, macros as black boxes) | signoff-release | yes |
-| Routing rules | no violation | 0 violations of the router's rules on 113,306 nets; the sign-off routing check cannot run its rule item on the cut stack | signoff-release, own check route-rules | own check only |
-| Clock slew, skew, insertion | sign-off: 60 ps slew at TT; own bounds: 10% and 50% of the period | clock-pin slew 55.9 ps at TT; clk 146.3 ps of skew (own bound 94.3 ps; the macros clocked a stage early for hold count in it) and 417.9 ps of insertion at SS; ev_clk 7.0 ps and 199.0 ps | signoff-release, own check clock-tree | no (own skew bound) |
+| Core clock | 943 ps at SS, setup uncertainty 28.3 ps | +17.8 ps at SS (`tx_tready` to the transmit data register `u_stitcher.tdata_q[301]`), +103.6 ps at TT, +147.0 ps at FF | signoff-1.1 | yes |
+| Event clock | 2.0 ns, asynchronous | included in the setup figure above | signoff-1.1 | yes |
+| Scan shift | 10 ns, 300 ps setup uncertainty | +494.7 ps at SS | signoff-1.1 | yes |
+| Hold, SS and FF, both modes | 8 ps uncertainty | +24.2 ps at SS, +17.7 ps at TT, +11.9 ps at FF in both modes | signoff-1.1 | yes |
+| Port budgets and port skew | north, south, west as specified | every budget met at every corner; `clk` port registers within 26.7 ps of the mean clock arrival at SS (limit 47.15 ps; 45.3 ps on release 1.0), 23.4 ps at TT, 26.6 ps at FF, 0 of 1,542 over | signoff-1.1 | yes |
+| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at any corner in either mode (worst slew 0.276 ns against 0.32 ns at SS) | signoff-1.1 | yes |
+| Full scan | every flip-flop but the synchronizers | 16 chains, 25,486 flip-flops, synchronizer flip-flops unchained; every chain shifts 256 bits | signoff-1.1, own check scan-shift | yes |
+| Clock gating | ICG cells, test enable on `scan_en` | ICG clock gates kept from the RTL wrappers, the take-ahead queue's eight among them | synthesis of 1d92588 | yes |
+| Outline | 6:1 strip at 50% starting utilization | die 672.84 x 112.05 um (75,392 um2, limit 75,400), 6.00:1, fixed at RTL freeze (50.0%) and kept by release 1.1; 51.1% with release 1.1's RTL | signoff-1.1 (frozen check), own check outline | yes |
+| Grid track share | M7 25%, M5 and M6 15% | by track length M7 23.93%, M5 13.97%, M6 13.58%; as whole tracks touched M5 15.96%, M6 24.46% (doc/plan.rst, section Power grid) | signoff-1.1, own check grid-tracks | yes |
+| No M8, M9, V7 or V8 in the GDS | none | 0 shapes | signoff-1.1, own check gds-layers | yes |
+| Static IR drop | 3% per rail | 2.29% on VDD and 2.66% on VSS at 182.6 mW, the macro power counted on top of Liberty's | signoff-1.1 | yes |
+| SLVT share | at most 35% of cells | 9.0% (9,543 of 106,264) | signoff-1.1, own check slvt-share | yes |
+| Throughput, short packets | one 64-byte line per cycle each way | 90.53% completion, 90.72% payload at worst over the short-packet run's 33 cases (512-byte entries at offset 0x100 on four queues); 100.00% for one-fragment packets of 256 bytes and for one queue of 512-byte entries | signoff-1.1 (goals) | no |
+| Throughput, workload | one 64-byte line per cycle each way | 100.00% completion and payload (lowest of the bench's chain of four seeds) | signoff-1.1 (goals) | yes |
+| Size | about 47,000 placed cells, 21 macros | 85,544 cells synthesized, 106,264 placed and routed, 21 macros | signoff-1.1 | no (estimate missed) |
+| DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the rule classes that stock blocks break (14 classes seen); LVS: 0 shorts, 0 of 109,915 nets open, every one of the 1,797 ports labelled (metal traced, macros as black boxes) | signoff-1.1 | yes |
+| Routing rules | no violation | 0 violations of the router's rules on 109,528 nets; the sign-off routing check cannot run its rule item on the cut stack | signoff-1.1, own check route-rules | own check only |
+| Clock slew, skew, insertion | sign-off: 60 ps slew at TT; own bounds: 10% and 50% of the period | clock-pin slew 69.1 ps at TT, 29 of 25,518 pins over (two leaves of the payload read-return registers round slice 1's last macro); clk 104.8 ps of skew (own bound 94.3 ps; the macros clocked a stage early for hold count in it) and 365.0 ps of insertion at SS; ev_clk 6.8 ps and 126.5 ps | signoff-1.1, own check clock-tree | no (sign-off's clock-pin slew, own skew bound) |
 
 ## Status
 
@@ -102,9 +105,26 @@ of the plan's wording went; the others name the new run), and the hand-off step,
 writes the netlist with taps and fillers and the power-aware netlist. The inputs of the layout
 and of the sign-off are otherwise the same.
 
-Open, each in signoff/pending, which now lists release 1.1's rows (release 1.0's are those of
-its commit):
+Release 1.1 (runs/line-rate-1.1.rst, runs/eco-1.1.rst, design review M2 to M4 and E1 to
+E12) changed the RTL for a wider short-packet run that release 1.0 held at only 84.01% of
+line rate (run lr11-0): whole-packet admission on the ring's margin, an eight-place
+take-ahead queue in the stitcher, and a `tx_tready` that only selects between precomputed
+next values. Its first layout (eco-1a), with release 1.0's flow, left 1,250 router violations
+over slice 1's last payload macro, where M6 is the only east-west layer; the placer had spread
+the splitter's held entries west of it. Six attempts followed; the one kept places at a target
+density of 0.65 instead of 0.60 (eco-d65): 0 router violations and +21.4 ps at SS after the
+ECO in the flow. The whole run signoff-1.1 (runs/signoff-1.1.rst) rebuilt that layout from a
+clean clone of commit 1d92588, the release candidate, and its sign-off step ran 126 minutes. It failed the clock-pin slew at TT on 29 pins (above).
+Its first attempt was stopped by the kernel for lack of memory while a `--release` run shared
+the machine; the make command was run again in the same clone, alone, and redid only the
+sign-off step and the own checks. The own checks passed but for the clock tree's own skew
+bound (104.8 ps, listed), so make returned exit status 2 after the verdict.
 
+Open, each in signoff/pending (release 1.0's rows are those of its commit):
+
+- Sign-off's clock-pin slew at TT (`clock_pin_slew_tt`, a failure of run signoff-1.1, not a
+  row that the verdict may pass over): 29 pins at up to 69.1 ps against 60 ps, on two clock
+  leaves that run round slice 1's last macro (runs/signoff-1.1.rst).
 - The routing check's rule item: the check's router stops on the cut technology (DRT-0233, V9
   has no via once M9 is gone), while the flow's router reads the same technology LEF. This is a
   fault of the command on the stack that the specification requires ('tool:'); the own check
@@ -117,14 +137,14 @@ its commit):
     95.65%), limited by the fragment ring (design review E1, E2); one queue reaches 100.00%.
   - A host that sends a line of each due read in turn: 98.68% on one queue and 96.39% on
     sixteen (design review M4, E3).
-- The block is far over its size estimate: 84,792 cells at synthesis and 110,074 after routing
-  on release 1.0, 85,544 at synthesis on release 1.1, against about 47,000 (doc/plan.rst,
+- The block is far over its size estimate: 85,544 cells at synthesis and 106,264 after routing
+  on release 1.1 (84,792 and 110,074 on release 1.0), against about 47,000 (doc/plan.rst,
   section Size).
-- The own clock check's skew bound: 146.3 ps against 94.3 ps on signoff-release.
-- The bench's run time: 43 to 47 s for the twelve runs in sign-off's bench check against the 40 s
-  that its guidance gives, since the short-packet run now measures 33 cases.
-- Release 1.1's layout (`layout_release_1_1`): run eco-1a left 1,335 router violations and
-  -23.7 ps of setup at SS, and four attempts did not mend it (runs/eco-1.1.rst).
+- The own clock check's skew bound: 104.8 ps against 94.3 ps on signoff-1.1 (146.3 ps on
+  release 1.0's signoff-release).
+- The bench's run time: 43 to 51 s for the twelve runs in sign-off's bench check beside other work
+  against the 40 s that its guidance gives, since the short-packet run now measures 33 cases;
+  within it in signoff-1.1, alone on the machine.
 - Three low findings of the review of release 1.1 that no bench run covers
   (`review_untested_e8_e10`, design review E8 to E10).
 
@@ -137,9 +157,10 @@ slower one).
 
 Weaknesses that are known and not open items of the sign-off:
 
-- Setup at SS is met by 3.8 ps, and the `clk` port skew by 1.9 ps (45.3 of 47.15 ps), both on
-  the transmit output registers that capture `tx_tready` with useful skew. The flow's own
-  extraction read setup 0.8 ps better than sign-off (+4.6 ps).
+- Setup at SS is met by 17.8 ps on release 1.1 (3.8 ps on release 1.0), on the transmit data
+  registers that capture `tx_tready`; the `clk` port skew keeps 20.4 ps of its 47.15 ps budget
+  (1.9 ps on release 1.0). In the views' constraints, without the driving cell, hold at FF reads
+  5.0 ps on the input `cpl_data[13]` (runs/handoff-1.1.rst).
 - On release 1.1's first bench a fourth mutant of the sign-off draw survived (`make
   function`): it inverts the next value of one line's valid bit in the payload buffer
   (`rtl/txg_paybuf.v`, `line_valid`, line 551), so the bit toggles while the line is idle, and
@@ -187,8 +208,8 @@ Weaknesses that are known and not open items of the sign-off:
 ## Hand-off and release
 
 `make handoff` builds every view from the final layout; none of them is committed. The record of
-the last build is runs/handoff.rst (handoff-6, from the layout of signoff-release at commit
-5b0eb26): merged GDS, abstract (LEF) with the pin order, the routed netlist without and with
+the last build is runs/handoff-1.1.rst (handoff-1.1, from the layout of signoff-1.1 at commit
+1d92588; release 1.0's, handoff-6, is runs/handoff.rst): merged GDS, abstract (LEF) with the pin order, the routed netlist without and with
 taps and fillers and the power-aware netlist, SPEF and Liberty for SS, TT and FF (one session
 each, from constraints without the driving cell), the SDC of both modes and the grid's track
 share by layer. The pin order is kept once, in `flow/txg/pins_*.txt` by edge: the layout places
@@ -240,33 +261,59 @@ the other rows are the project's own.
   - `line_rate_interleaved_lines`: the one-queue ring bound keeps 1 cycle of slack; line-by-line
     interleaving of two reads costs about 0.4%, by reasoning (design review M4).
 
-### Release 1.1 (not yet released)
+### Release 1.1 (candidate, not released)
 
-Release 1.1 has no release commit yet: its layout has not closed, and no whole sign-off run,
-hand-off or `--release` run of it has been made. What has landed:
+Release 1.1 has no release commit: its candidate, commit 1d92588, failed the whole run
+signoff-1.1 on the clock-pin slew at TT (29 pins, two clock leaves), so it is not released.
+The commits after 1d92588 change only documents, run records, the rows of signoff/pending and
+runs/signoff.csv as signoff-1.1 wrote it. Release 1.0 (commit 2071184, above) stays buildable
+with `RELEASE=1.0`.
 
 - Why: release 1.1's short-packet run, which adds 512-byte entries cut into two fragments and a
   host that interleaves its reads, reached only 84.01% of line rate on release 1.0's RTL (run
-  lr11-0, runs/line-rate-1.1.rst).
+  lr11-0, runs/line-rate-1.1.rst); release 1.0's tightest path (+3.8 ps at SS, `tx_tready` to
+  the stitcher's fill count) leaned on useful skew, at 45.3 of 47.15 ps of port skew.
 - What changed in the RTL (eco/txg-1.1.patch): a packet that one entry holds whole may start on
   the ring's margin while no packet is open; the stitcher takes up to eight answered fragments
   ahead, so that a fragment whose lines are all in frees its ring entry at once; `tx_tready`
-  only selects between precomputed next values of the skid buffer's count and pointer, for
-  release 1.0's tightest path (+3.8 ps at SS). The interface of release 1.0 is kept; the bench's
-  model now also allows a park made during a fault wait (design review E5).
-- Figures, release 1.0 against 1.1 (RTL): short-packet run 84.01/84.40% (run lr11-0, commit
-  e5b0c2f) against 90.53/90.72% (lr11-c, commit 81e01e2, and CI's bench check at 5e00ee9);
-  one queue of 512-byte entries 85.7% against 100.00%; workload payload 99.32% (signoff-release,
-  5b0eb26) against 100.00% on the chain of four seeds (lr11-c); longest latency at line rate in
-  runs lat-1.0 (e5b0c2f) and lat-1.1 (81e01e2), doc/plan.rst, section Throughput; synthesis
-  84,792 (5b0eb26) against 85,544 cells (81e01e2), 50.9% against 51.1% starting utilization in
-  the fixed outline.
-- Layout: run eco-1a (81e01e2) did not close (runs/eco-1.1.rst, with its routed picture). Four or six take-ahead places (eco-d4)
-  took back half of the extra wire but lost line rate, a region that kept the stitcher in
-  its release 1.0 area (eco-r1) made the wire longer still, and a thinned column (eco-b1) or a
-  lower placement density (eco-p55) made global routing fail on the wires that leave the west
-  payload slices. The layout of release 1.1 is the next work, followed by its whole sign-off
-  run, hand-off and `--release` run.
+  only selects between precomputed next values of the skid buffer's count and pointer. The
+  interface of release 1.0 is kept; the bench's model now also allows a park made during a
+  fault wait (design review E5). In the layout, global placement packs the logic to 65%
+  instead of 60% (design review E12); the floorplan, pins and power grid are release 1.0's.
+- Figures, release 1.0 (signoff-release, 5b0eb26) against release 1.1 (signoff-1.1, 1d92588):
+  short-packet run 84.01/84.40% (RTL, run lr11-0) against 90.53/90.72%; workload payload 99.32%
+  against 100.00%; one queue of 512-byte entries 85.7% against 100.00% (RTL, lr11-c);
+  setup at SS +3.8 against +17.8 ps; hold at FF +11.9 against +11.9 ps; `clk` port skew at SS
+  45.3 against 26.7 ps; `tx_tready` to the fill count +3.8 ps at sign-off against +52.3 ps
+  in the flow's extraction of signoff-1.1's database (sign-off's worst paths no longer end
+  there); IR 2.18% and 2.65% against 2.29% and 2.66% (VDD, VSS); clock-pin slew at TT 55.9 against
+  69.1 ps (the failure); synthesis 84,792 against 85,544 cells and 25,076 against 25,518
+  flip-flops, estimated slack +19 against +2 ps; starting utilization 50.9% against 51.1% in
+  the fixed outline; placed and routed cells 110,074 against 106,264; longest latency at line
+  rate in runs lat-1.0 and lat-1.1 (doc/plan.rst, section Throughput).
+- The release bars: no `--release` run of release 1.1 has finished. One was started beside the
+  first attempt of signoff-1.1 and stopped when the kernel ran out of memory (every check that
+  it had ended by then passed); after signoff-1.1's failure it would judge a candidate that is
+  not released.
+- Views, from `make handoff` on signoff-1.1's build (none is committed; runs/handoff-1.1.rst,
+  handoff-1.1): the same files as release 1.0's, in build/eco/handoff. The pin order and the
+  abstract's pins equal release 1.0's; the clock arrivals differ (doc/integration.rst,
+  section Clocks and resets).
+- Open rows of signoff/pending, with their reasons (the clock-pin slew is a failure, not a row):
+  - `txg:routing:rules`: tool: the routing check's router stops on the cut technology with
+    DRT-0233 (V9 has no via once M9 is gone; seen again with signoff 1.6d), while the flow's
+    router reads the same technology LEF; the own check route-rules stands in (0 violations
+    on 109,528 nets).
+  - `txg:goals:bench_short_completion_line_pct` and `txg:goals:bench_short_payload_line_pct`:
+    90.53% and 90.72% at worst (512-byte entries on four queues); limited by the fragment
+    ring; missed after two kept changes and eight dropped variants.
+  - `cells_estimate`: 106,264 placed cells against about 47,000 planned.
+  - `line_rate_two_fragment` and `line_rate_interleaved_lines`: the two cases behind the goal
+    rows, with their figures and the fixes tried (design review M2, M4, E1 to E3).
+  - `clock_skew_clk`: 104.8 ps of `clk` skew against the own bound of 94.3 ps, from the macro
+    clock pins clocked a stage early for hold.
+  - `bench_run_time`: the bench's runs against the 40 s of the sign-off bench check's guidance.
+  - `review_untested_e8_e10`: three low findings of the review, by reading, with no bench run.
 
 ## Building
 
@@ -291,6 +338,6 @@ a recipe fails, as it does after the sign-off verdict when an own check fails.
 | `make layout-final` | clock tree, routing, ECO and GDS |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
 | `signoff run signoff/txg_eco.toml --record` | a whole run of release 1.1 that also writes runs/signoff.csv, the figures that the record check compares (the file is generated by this command) |
-| `make handoff` | the hand-off views of the final layout into build/handoff: merged GDS, abstract (LEF) with the pin order, routed netlists (without and with taps and fillers, and power-aware), SPEF and Liberty for SS, TT and FF (one session each), the SDC of both modes and the grid's track share by layer |
+| `make handoff` | the hand-off views of the final layout into build/eco/handoff (build/handoff with `RELEASE=1.0`): merged GDS, abstract (LEF) with the pin order, routed netlists (without and with taps and fillers, and power-aware), SPEF and Liberty for SS, TT and FF (one session each), the SDC of both modes and the grid's track share by layer |
 | `make size-table` | cells, flip-flops and area by unit and by what the layout added |
 | `make model` | the Murphi models (outside CI; needs Debian's rumur) |
