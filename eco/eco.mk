@@ -32,6 +32,11 @@ SIGNOFF_START := frozen-start
 # back to the centre overflowed M6, the only layer across the macro (runs/eco-1.1.rst).
 PLACE_DENSITY := 0.65
 
+# The clock tree stage splits each leaf whose registers stand on both sides of a macro
+# At 0.65 two leaves ran round slice 1's last macro and broke the clock-pin slew limit at
+# TT in run signoff-1.1 (runs/signoff-1.1.rst).
+CLOCK_LEAF_SPLIT := 1
+
 # Release 1.0's pin stage, which sign-off's frozen check compares the change with
 # It holds the die, the core, the ports and their pin shapes, which later stages keep.
 FROZEN_DEF := build/layout/3_pins.def

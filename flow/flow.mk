@@ -7,8 +7,11 @@ FLOW_SDC ?= constraints/txg_flow.sdc
 RTL_FILES ?= rtl/*.v
 # Target density of global placement (release 1.1 sets its own in eco/eco.mk)
 PLACE_DENSITY ?= 0.60
+# Split clock leaves at macros in the clock tree stage: 1 for release 1.1 (eco/eco.mk)
+CLOCK_LEAF_SPLIT ?= 0
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) \
-	FLOW_SDC=$(FLOW_SDC) RTL_FILES='$(RTL_FILES)' PLACE_DENSITY=$(PLACE_DENSITY)
+	FLOW_SDC=$(FLOW_SDC) RTL_FILES='$(RTL_FILES)' PLACE_DENSITY=$(PLACE_DENSITY) \
+	CLOCK_LEAF_SPLIT=$(CLOCK_LEAF_SPLIT)
 
 # Inputs of each stage
 LAYOUT_COMMON = flow/flow.mk flow/lib.tcl flow/txg/setup.tcl $(PLATFORM_DIR)/files.tcl $(FLOW_SDC)

@@ -109,6 +109,83 @@ proc driver_of {net} {
   return NULL
 }
 
+# Split each leaf whose registers stand on both sides of a macro
+# The builder clusters registers by distance and does not see a macro between them, so
+# the routed leaf runs round the macro: two leaves of 32 registers round slice 1's last
+# payload macro reached 69 ps of clock-pin slew at TT against 60 (run signoff-1.1). A
+# second buffer of the leaf's kind, fed from the same net, takes the registers on the
+# far side of the macro from the leaf's buffer.
+# Release 1.0's layout was built without it (CLOCK_LEAF_SPLIT 0).
+set macro_boxes {}
+if {[flow_setting CLOCK_LEAF_SPLIT 0]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+}
+set split_leaves 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_x [lindex [$driver getLocation] 0]
+  foreach box $macro_boxes {
+    set west {}
+    set east {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {$y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      if {$x < [$box xMin]} {
+        lappend west $iterm
+      } elseif {$x > [$box xMax]} {
+        lappend east $iterm
+      }
+    }
+    if {[llength $west] == 0 || [llength $east] == 0} {
+      continue
+    }
+    set far [expr {$driver_x < [$box xMin] ? $east : $west}]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "[$driver getName]_far"
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set far_net [odb::dbNet_create $block "[$net getName]_far"]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $far_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "layout: leaf %s split at a macro, %d of its registers on %s" [$net getName] \
+      [llength $far] $name]
+    incr split_leaves
+    break
+  }
+}
+puts "layout: $split_leaves clock leaves split at a macro"
+if {$split_leaves > 0} {
+  global_connect
+  detailed_placement
+}
+
 # Tell whether a register's clock net comes from clk through buffers alone
 proc is_plain_leaf {net} {
   while {$net ne "NULL"} {
