@@ -277,3 +277,27 @@ of the payload buffer's gated read-return clock whose registers the placement at
 both sides of slice 1's bank 3 macro near the south edge (runs/signoff-1.1.rst). Timing,
 port skew (26.7 ps at SS), electrical, IR, DRC, LVS and the routing check's opens and shorts
 passed. Mending those leaves is the next layout work.
+
+Clock leaves round the macro (runs eco-c45 and eco-csp)
+--------------------------------------------------------
+
+Both start from signoff-1.1's placement and were judged with an own probe of the routed
+database (the hand-off's typical Liberty and extraction, every clock pin's slew at TT,
+not committed); neither has been judged by the sign-off command.
+
+- eco-c45: the clock tree stage built to a slew of 45 ps instead of 55. After the ECO:
+  +10.9 ps at SS, +10.7 ps of hold at FF, 0 router violations; but one leaf of slice 1's
+  read registers still ran round the same macro, with 32 registers on both sides and 123 um
+  of wire, and 14 of them read 68.1 ps at TT. A tighter target does not reach the cause,
+  which the builder's estimate does not see. Dropped.
+- eco-csp (kept): after the tree is built, each leaf whose registers stand on both sides of
+  a macro, within the macro's height, gets a second buffer of its kind, fed from the same
+  net and placed among the registers on the macro's far side, which it takes over
+  (flow/txg/cts.tcl, enabled by CLOCK_LEAF_SPLIT for release 1.1 only). It split 31
+  leaves. After the ECO: +10.5 ps at SS, +10.6 ps of hold at FF, 0 router violations, no
+  slew or capacitance violation. No register clock pin is over 55 ps at TT now. Two clock
+  pins stay over 60 ps: those of the read-return clock gate (``u_paybuf.u_return_gate``,
+  71.1 ps) and of one lane gate of slice 2 (61.6 ps), which sit directly on the branch nets
+  ``clk_centre`` (7 sinks, 235 um of wire) and ``clk_slice2``, far from their branch
+  buffers; they were 70.0 and 61.2 ps on signoff-1.1 and are counted among its 29. They
+  are the next work, before a new whole run.

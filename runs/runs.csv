@@ -60,3 +60,5 @@ eco-d70,2026-12-25,d5ba88c,route,-12.9,,,10737,,,,"release 1.1 at a global place
 eco-d65,2026-12-25,1d92588,eco,21.4,,12.2,1416,0,,,"release 1.1 at a global placement density of 0.65: placed +20.4 ps, HPWL 1119136 um, 1068 placed nets across x = 216 um against 1254; first global route overflow 1416 tracks against 17240 on eco-1a; detailed route 0 violations; after the ECO +21.4 ps SS, hold +12.2 ps FF, no slew or capacitance violation; kept"
 handoff-1.1,2026-12-25,1d92588,handoff,21.5,,5.0,,0,,,"hand-off views of signoff-1.1's build in 2 min 23 s; SS setup +21.5 ps and FF hold +5.0 ps with the views' constraints (no driving cell; +12.2 ps in the flow); pins and grid tracks as release 1.0's"
 signoff-1.1,2026-12-25,1d92588,signoff,17.8,,11.9,,0,17874.8,106264,"whole sign-off run of release 1.1 from a clean clone (make signoff SIGNOFF_FLAGS=--record; the first attempt was stopped by the kernel for lack of memory beside a --release run, the second ran alone): SIGNOFF FAIL, 25 passed, failed clocks (clock-pin slew 69.1 ps at TT on 29 pins, two clock leaves round slice 1 bank 3), open routing (tool row) and goals (90.53/90.72); port skew 26.7 ps at SS, IR 2.29/2.66%"
+eco-c45,2026-12-25,c6a1f30,eco,10.9,,10.7,,0,,,"release 1.1 from signoff-1.1's placement with the clock tree built to 45 ps instead of 55: one leaf still runs round slice 1 bank 3 (14 clock pins at 68.1 ps at TT by an own probe); dropped"
+eco-csp,2026-12-25,c6a1f30,eco,10.5,,10.6,,0,,,"release 1.1 from signoff-1.1's placement with each clock leaf that straddles a macro split by a second buffer (31 leaves): no register clock pin over 55 ps at TT by an own probe; two clock-gate pins on branch nets stay over 60 ps (71.1 and 61.6 ps); not yet signed off"

@@ -59,7 +59,9 @@ is a ``BUFx12f`` at x = 203.4 um near the south edge driving 32 of the read-retu
 macro (x = 199 to 237 um, y = 1 to 15 um); their wires, 117 and 111 um, run round the macro.
 The clock tree stage builds to 55 ps on its own estimate, which does not see that route. The
 failure is listed as ``clock_pin_slew_tt`` in signoff/pending (a project's row: the run
-stays SIGNOFF FAIL) and is the next work, followed by a new whole run.
+stays SIGNOFF FAIL). The clock tree stage now splits such leaves (run eco-csp,
+runs/eco-1.1.rst), which leaves the two gate pins over the limit by the same probe; they are
+the next work, followed by a new whole run.
 
 Figures
 -------

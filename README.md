@@ -21,8 +21,12 @@ edge, so its wire of 111 to 117 um runs round the macro. The open rows are the r
 cut technology ('tool:'; the own check route-rules stands in and passes), and the short-packet
 run's two line-rate goals, 90.53% and 90.72% against 100%, missed after two kept changes and
 eight dropped variants. Every timing, electrical, IR, DRC, LVS and function check passed, and
-the `clk` port skew fell from 45.3 to 26.7 ps at SS. Release 1.1 is therefore not released:
-the clock leaves are the next work, then a new whole run. Release 1.0 (commit 2071184) stays
+the `clk` port skew fell from 45.3 to 26.7 ps at SS. Release 1.1 is therefore not released.
+Since that run, the clock tree stage splits each leaf whose registers stand on both sides of a
+macro (run eco-csp): an own probe then finds no register clock pin over 55 ps at TT, but the
+clock pins of two clock gates on long branch nets stay over 60 ps (71.1 and 61.6 ps). The
+layout that the current commit builds has been judged by that probe only, not by sign-off;
+the two gate pins are the next work, then a new whole run. Release 1.0 (commit 2071184) stays
 the released block; see "Hand-off and release" below.
 
 Release 1.1 is a functional change of release 1.0 (commit 2071184) for the failing cases of
@@ -123,8 +127,9 @@ bound (104.8 ps, listed), so make returned exit status 2 after the verdict.
 Open, each in signoff/pending (release 1.0's rows are those of its commit):
 
 - Sign-off's clock-pin slew at TT (`clock_pin_slew_tt`, a failure of run signoff-1.1, not a
-  row that the verdict may pass over): 29 pins at up to 69.1 ps against 60 ps, on two clock
-  leaves that run round slice 1's last macro (runs/signoff-1.1.rst).
+  row that the verdict may pass over): 29 pins at up to 69.1 ps against 60 ps, 27 on two clock
+  leaves that run round slice 1's last macro and two on clock gates (runs/signoff-1.1.rst).
+  The leaves are split since (run eco-csp, own probe only); the two gate pins stay over.
 - The routing check's rule item: the check's router stops on the cut technology (DRT-0233, V9
   has no via once M9 is gone), while the flow's router reads the same technology LEF. This is a
   fault of the command on the stack that the specification requires ('tool:'); the own check
@@ -264,9 +269,11 @@ the other rows are the project's own.
 ### Release 1.1 (candidate, not released)
 
 Release 1.1 has no release commit: its candidate, commit 1d92588, failed the whole run
-signoff-1.1 on the clock-pin slew at TT (29 pins, two clock leaves), so it is not released.
-The commits after 1d92588 change only documents, run records, the rows of signoff/pending and
-runs/signoff.csv as signoff-1.1 wrote it. Release 1.0 (commit 2071184, above) stays buildable
+signoff-1.1 on the clock-pin slew at TT (29 pins, two clock leaves and two clock gates), so
+it is not released. After 1d92588 the clock tree stage gained the split of leaves at macros
+for release 1.1 (CLOCK_LEAF_SPLIT, run eco-csp), which sign-off has not judged; the other
+commits change only documents, run records, the rows of signoff/pending and runs/signoff.csv
+as signoff-1.1 wrote it. Release 1.0 (commit 2071184, above) stays buildable
 with `RELEASE=1.0`.
 
 - Why: release 1.1's short-packet run, which adds 512-byte entries cut into two fragments and a
