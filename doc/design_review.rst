@@ -545,4 +545,6 @@ and what a review of that change found. Testbench runs are named by their plusar
        routing check's opens, shorts and inside items and the own check
        route-rules (0 violations on 109,528 nets). The same run failed the
        clock-pin slew at TT on two clock leaves that this placement put round
-       the macro (``clock_pin_slew_tt`` in signoff/pending), not yet mended
+       the macro and on two clock-gate pins (``clock_pin_slew_tt`` in
+       signoff/pending); the leaves are split since (run eco-csp, own probe),
+       the gate pins not yet mended

@@ -162,8 +162,9 @@ slower one).
 
 Weaknesses that are known and not open items of the sign-off:
 
-- Setup at SS is met by 17.8 ps on release 1.1 (3.8 ps on release 1.0), on the transmit data
-  registers that capture `tx_tready`; the `clk` port skew keeps 20.4 ps of its 47.15 ps budget
+- Setup at SS is met by 17.8 ps on release 1.1's candidate (3.8 ps on release 1.0), on the
+  transmit data registers that capture `tx_tready`; the current layout, with its split clock
+  leaves, reads +10.5 ps in the flow (run eco-csp) and has no sign-off figure yet; the `clk` port skew keeps 20.4 ps of its 47.15 ps budget
   (1.9 ps on release 1.0). In the views' constraints, without the driving cell, hold at FF reads
   5.0 ps on the input `cpl_data[13]` (runs/handoff-1.1.rst).
 - On release 1.1's first bench a fourth mutant of the sign-off draw survived (`make
