@@ -9,6 +9,8 @@ RTL_FILES ?= rtl/*.v
 PLACE_DENSITY ?= 0.60
 # Split clock leaves at macros in the clock tree stage: 1 for release 1.1 (eco/eco.mk)
 CLOCK_LEAF_SPLIT ?= 0
+# Feed clock gates from buffers of their own in the clock tree stage: 1 for release 1.1 (eco/eco.mk)
+CLOCK_GATE_FEED ?= 0
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) \
 	FLOW_SDC=$(FLOW_SDC) RTL_FILES='$(RTL_FILES)' PLACE_DENSITY=$(PLACE_DENSITY) \
 	CLOCK_LEAF_SPLIT=$(CLOCK_LEAF_SPLIT)

@@ -88,6 +88,50 @@ foreach branch $branches {
   lappend branch_nets $net
   puts [format "layout: branch %-6s %5d sinks, buffer at %.1f %.1f um" $branch $count [to_um $x] [to_um $y]]
 }
+
+# Feed each branch's clock gates from a buffer of their own, beside them
+# Left on the branch net, a clock gate far from the branch buffer ends a long wire that
+# also carries the branch's large buffers: the return gate at the die's south edge reached
+# 71 ps of clock-pin slew at TT on the centre branch, and a lane gate of slice 2 62 ps,
+# against 60 (run eco-csp). The feed buffer hangs on the trunk beside the branch buffers
+# before the tree is built, so the builder balances the gated trees through it.
+# Release 1.0's layout was built without it (CLOCK_GATE_FEED 0).
+if {[flow_setting CLOCK_GATE_FEED 0]} {
+  set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  foreach branch $branches net $branch_nets {
+    set gates {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates $iterm
+      }
+    }
+    if {[llength $gates] == 0} {
+      continue
+    }
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach iterm $gates {
+      lassign [[$iterm getInst] getLocation] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set x [expr {round($x_sum / [llength $gates])}]
+    set y [expr {round($y_sum / [llength $gates])}]
+    set feed_net [odb::dbNet_create $block clk_${branch}_gates]
+    $feed_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $feed_master clk_${branch}_gates_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $core_clock
+    [$buffer findITerm Y] connect $feed_net
+    foreach iterm $gates {
+      $iterm disconnect
+      $iterm connect $feed_net
+    }
+    puts [format "layout: branch %-6s %2d clock gates fed by a buffer at %.1f %.1f um" $branch \
+      [llength $gates] [to_um $x] [to_um $y]]
+  }
+}
 global_connect
 detailed_placement
 
@@ -181,7 +225,48 @@ foreach net [$block getNets] {
   }
 }
 puts "layout: $split_leaves clock leaves split at a macro"
-if {$split_leaves > 0} {
+
+# Give each clock gate far from the buffer that drives it a buffer of that kind beside it
+# The builder leaves some clock gates on upper nets of the tree, among large buffers; one
+# 80 um from its driver reached 68 ps of clock-pin slew at TT with the gates fed as above
+# (run eco-gf). The second buffer hangs on the driver's input net, so the gate keeps its
+# number of stages.
+set fed_gates 0
+if {[flow_setting CLOCK_GATE_FEED 0]} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach gate $gates {
+    set iterm [$gate findITerm CLK]
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$gate getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= [to_dbu 30.0]} {
+      continue
+    }
+    set name "[$driver getName]_gate$fed_gates"
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set gate_net [odb::dbNet_create $block "[$net getName]_gate$fed_gates"]
+    $gate_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $gate_net
+    $iterm disconnect
+    $iterm connect $gate_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "layout: clock gate %s, %.1f um from %s, fed by %s" [$gate getName] \
+      [to_um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] [$driver getName] $name]
+    incr fed_gates
+  }
+}
+if {$split_leaves > 0 || $fed_gates > 0} {
   global_connect
   detailed_placement
 }
