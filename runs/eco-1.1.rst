@@ -301,3 +301,30 @@ not committed); neither has been judged by the sign-off command.
   ``clk_centre`` (7 sinks, 235 um of wire) and ``clk_slice2``, far from their branch
   buffers; they were 70.0 and 61.2 ps on signoff-1.1 and are counted among its 29. They
   are the next work, before a new whole run.
+
+Clock gates on long tree nets (runs eco-gf and eco-gf2)
+--------------------------------------------------------
+
+Both start from eco-d65's placement (the placement is rebuilt unchanged by ``make
+layout-final``) with the leaf split of eco-csp, and were judged with the same own probe
+of the routed database at TT; eco-gf2's layout is the one that commit 51a777b builds.
+
+- eco-gf: before the tree is built, each branch's clock gates move from the branch net to
+  a buffer of their own (BUFx12f at the gates' centre, on the trunk beside the branch
+  buffers), so that the builder balances the gated trees through it. Clock tree stage
+  +0.6 ps at SS, +5.5 ps of hold at FF; after the ECO +10.1 ps at SS, +11.2 ps at FF,
+  0 router violations. The return gate and slice 2's lane gate fell under 55 ps, but the
+  builder left slice 3's lane gate 4 (``u_paybuf.slice_lanes[3].u_slice.lanes[4]``)
+  directly on slice 2's gate feed net, 80.5 um from its buffer among ten leaf buffers:
+  68.0 ps at TT. Kept as the first half of eco-gf2.
+- eco-gf2 (kept, commit 51a777b): after the tree is built and the leaves are split, each
+  clock gate more than 30 um from the buffer that drives it gets a second buffer of that
+  buffer's kind, fed from the same net and placed beside the gate (ten gates: the read
+  gates of slices 0 and 2, the return gate, slice 3's lane gate 4, one lane gate of slice 1
+  and five of the stitcher's gates). Both steps are enabled by CLOCK_GATE_FEED for release
+  1.1 only. Clock tree stage +0.3 ps at SS, +5.6 ps at FF; extracted before the ECO
+  -3.2 ps at SS, -2.1 ps at FF; after the ECO (three rounds) +10.0 ps at SS, +12.2 ps of
+  hold at FF, 0 router violations, no slew or capacitance violation. By the own probe at
+  TT the worst clock pin reads 42.8 ps (a stitcher holding register on a leaf) and no
+  clock pin is over 45 ps; the worst setup slack at TT is +122.3 ps, hold +17.3 ps. This
+  layout is judged by sign-off in the whole run from a clean clone of its commit.
