@@ -6,7 +6,10 @@ release 1.0's stage scripts on its floorplan, macro places and pins:
 ``make layout-final`` in build/eco, on 2026-12-25 (run eco-1a). It did not close.
 Six more attempts followed (below). The one kept, run eco-d65, places the logic at a
 target density of 0.65 instead of 0.60 and routes with no violation; it is the layout of
-commit 1d92588 and of the whole run signoff-1.1.
+commit 1d92588 and of the whole run signoff-1.1, which failed the clock-pin slew at TT.
+Four clock tree runs followed on its placement (eco-c45, eco-csp, eco-gf, eco-gf2, at the
+end of this record); eco-gf2 is the layout of commit 51a777b, release 1.1's whole run
+signoff-1.1b (SIGNOFF OPEN, runs/signoff-1.1b.rst).
 
 .. list-table:: Release 1.0 (signoff-release's build) against eco-1a and eco-d65, slow corner unless named
    :header-rows: 1

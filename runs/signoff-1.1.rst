@@ -113,3 +113,7 @@ The clock tree check fails its own skew bound, 104.8 ps against 94.3 ps (listed 
 ``clock_skew_clk``): ``clk`` arrives from a macro clock pin clocked a stage early for hold to
 365.0 ps (``u_paybuf.read_data_q[452]``), mean 317.4 ps; ``ev_clk`` has 6.8 ps of skew.
 Since an own check failed, make returned exit status 2 after the sign-off verdict.
+
+The two gate pins were mended in commit 51a777b (runs eco-gf and eco-gf2,
+runs/eco-1.1.rst), whose whole run signoff-1.1b passed the clocks check with 42.2 ps at
+worst (runs/signoff-1.1b.rst).
