@@ -458,10 +458,11 @@ and what a review of that change found. Testbench runs are named by their plusar
        function is unchanged (inductive proof of the stitcher against release
        1.0's, and the equivalence checker on the whole block).
      - Placed slack from ``tx_tready`` to the fill count +26.0 to +78.8 ps in
-       the same placement flow; on run signoff-1.1 the path is no longer among
-       sign-off's worst (+52.3 ps in the flow's extraction), setup at SS is
-       +17.8 ps and the ``clk`` port skew 26.7 ps against 45.3 ps on release 1.0
-       (runs/signoff-1.1.rst)
+       the same placement flow; on runs signoff-1.1 and signoff-1.1b the path is
+       no longer among sign-off's worst (+52.3 and +76.5 ps in the flow's
+       extraction); on signoff-1.1b, release 1.1's run, setup at SS is +7.7 ps
+       (``tx_tready`` to the transmit data registers) and the ``clk`` port skew
+       33.7 ps against 45.3 ps on release 1.0 (runs/signoff-1.1b.rst)
    * - E5
      - The bench's model judged a park only at the next beat of another queue.
        A queue that parked while it waited on its fault and was resumed before
@@ -541,10 +542,25 @@ and what a review of that change found. Testbench runs are named by their plusar
        instead of 17,240. Fewer take-ahead places, two kinds of region, a
        thinned column, a density of 0.55 and one of 0.70 were tried and
        dropped (runs/eco-1.1.rst).
-     - Run eco-d65 and the whole run signoff-1.1: 0 router violations, the
-       routing check's opens, shorts and inside items and the own check
-       route-rules (0 violations on 109,528 nets). The same run failed the
-       clock-pin slew at TT on two clock leaves that this placement put round
-       the macro and on two clock-gate pins (``clock_pin_slew_tt`` in
-       signoff/pending); the leaves are split since (run eco-csp, own probe),
-       the gate pins not yet mended
+     - Run eco-d65 and the whole runs signoff-1.1 and signoff-1.1b: 0 router
+       violations, the routing check's opens, shorts and inside items and the
+       own check route-rules (0 violations on 109,528 and 114,116 nets). The
+       clock-pin slew that this placement broke on signoff-1.1 is row E13
+   * - E13
+     - Release 1.1's candidate (run signoff-1.1) failed sign-off's clock-pin
+       slew at TT on 29 pins, up to 69.1 ps against 60: two clock leaves whose
+       registers the denser placement put on both sides of slice 1's last
+       macro, so their wires ran round it, and two clock gates left by the
+       tree builder on long branch nets far from their drivers. The builder's
+       slew target holds on its estimate, which does not see those routes.
+     - high
+     - In the clock tree stage, for release 1.1 only: each leaf that straddles
+       a macro gets a second leaf buffer for the far side (run eco-csp); each
+       branch's clock gates hang on a feed buffer of their own beside the
+       branch buffers before the tree is built, and each clock gate more than
+       30 um from its driver gets a second buffer of the driver's kind beside
+       it (runs eco-gf, eco-gf2). A tighter tree target (45 ps, run eco-c45)
+       was tried and dropped.
+     - Whole run signoff-1.1b (commit 51a777b): sign-off's clocks check passes,
+       worst clock pin 42.2 ps at TT, 0 of 25,518 over; setup at SS +7.7 ps,
+       ``clk`` port skew 33.7 ps at SS (runs/signoff-1.1b.rst, runs/eco-1.1.rst)

@@ -8,8 +8,8 @@ what the block hands off, how you build it, and what the top must provide at the
 block's edges. What the ports do is given in the interface specification.
 
 The figures of the views, pins, clocks and power below are those of release 1.1
-(hand-off build handoff-1.1, from the layout of the whole sign-off run
-signoff-1.1). Release 1.1 keeps release 1.0's outline, pins, pin order and
+(hand-off build handoff-1.1b, from the layout of the whole sign-off run
+signoff-1.1b). Release 1.1 keeps release 1.0's outline, pins, pin order and
 interface; where a figure of release 1.0 (hand-off build handoff-6) differs, it
 is named beside it.
 
@@ -137,7 +137,7 @@ names the ports in another order.
 Completion bytes 16s to 16s+15 of each line enter above payload slice s, so the
 host DMA engine must deliver ``cpl_data`` in this order along the edge. The
 transmit pipeline meets the whole payload stream in the centre of the south edge.
-The spans are from run ``handoff-1.1`` (``build/eco/handoff/pin_order.txt``), and
+The spans are from run ``handoff-1.1b`` (``build/eco/handoff/pin_order.txt``), and
 equal release 1.0's (handoff-6).
 
 Clocks and resets
@@ -200,7 +200,7 @@ Resets. At a reset the neighbours have these duties, from the same section:
 
 The block's clock tree delay is in the timing models. The top's tree must allow
 for it when it balances the block against its own registers. From run
-``handoff-1.1``, at 0 ps slew on the clock pin, earliest to latest over the
+``handoff-1.1b``, at 0 ps slew on the clock pin, earliest to latest over the
 register and macro clock pins:
 
 .. list-table::
@@ -212,13 +212,13 @@ register and macro clock pins:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 231.8 to 336.5
-     - 179.8 to 257.7
-     - 151.1 to 214.9
+     - 266.7 to 353.1
+     - 207.4 to 283.2
+     - 174.1 to 245.0
    * - ``ev_clk``
-     - 99.3 to 106.1
-     - 76.3 to 82.3
-     - 63.3 to 69.2
+     - 110.6 to 116.4
+     - 85.2 to 91.8
+     - 70.8 to 77.9
 
 Release 1.0 (handoff-6) differs: ``clk`` 251.3 to 397.6 ps at SS, 189.3 to 314.1
 at TT and 155.0 to 267.1 at FF; ``ev_clk`` 178.2 to 185.2, 142.0 to 148.3 and
@@ -243,7 +243,7 @@ both long edges. The M7 straps are 0.544 um wide, with one ``VDD`` and one ``VSS
 at the file's outline.
 
 The straps take these shares of the routing tracks, measured on the routed
-database of run ``handoff-1.1`` (``build/eco/handoff/grid_tracks.txt``), equal to
+database of run ``handoff-1.1b`` (``build/eco/handoff/grid_tracks.txt``), equal to
 release 1.0's:
 
 .. list-table::
@@ -291,14 +291,14 @@ levels: the top may lose at the M7 strap ends only what the block leaves.
      - ``VSS``
      - Source
    * - the block, from the strap ends
-     - 2.29%
-     - 2.66%
-     - sign-off run signoff-1.1, 182.6 mW at the typical corner on the
+     - 2.08%
+     - 2.64%
+     - sign-off run signoff-1.1b, 182.3 mW at the typical corner on the
        workload, from the 228 strap ends of the committed list (release 1.0,
        signoff-release: 2.18% and 2.65% at 182.9 mW)
    * - left for the top, to the strap ends
-     - 0.71%
-     - 0.34%
+     - 0.92%
+     - 0.36%
      - 3% less the block's drop
 
 The block's figure counts, for each macro, the specification's 3.0 mW (each
@@ -352,12 +352,12 @@ delays instead of 5%, so every path through a macro in ``txg_SS.lib`` and
 ``txg_FF.lib`` is an estimate. The macros have no layout in the kit, so the GDS
 holds them as empty cells.
 
-Release 1.1's layout is not signed off: its whole run signoff-1.1 failed the
-clock-pin slew at TT on 29 pins (69.1 ps against 60 ps), on two clock leaves of the
-payload buffer's read-return registers. Its views serve for early integration; the
-clock arrivals above will change when those leaves are mended.
+Release 1.1's layout is not signed off: its whole run signoff-1.1b ended in
+SIGNOFF OPEN, with the sign-off's routing rule item, which cannot run on the cut
+stack, and the short-packet run's two line-rate goals open (README, Release 1.1).
+Every timing, clock, electrical, IR, DRC and LVS check of that run passed.
 
-The database of run ``handoff-1.1`` is routed with no router violation, and its
-extraction found no connection fault. In the FF view the worst hold path keeps
-5.0 ps, from the input ``cpl_data[13]`` with the views' ideal edge (no driving
-cell); the top's driver adds its own delay to it.
+The database of run ``handoff-1.1b`` is routed with no router violation, and its
+extraction found no connection fault. In the FF view the worst hold slack is
++12.2 ps, as in the flow; the views' inputs have an ideal edge (no driving cell),
+and the top's driver adds its own delay to the input paths.

@@ -1116,6 +1116,15 @@ with one branch for each slice and one for the centre. Macro clock pins join the
 register tree after clock tree synthesis, so the macros and the registers that
 talk to them are balanced. ``ev_clk`` has its own small tree at the west end.
 
+Release 1.1 adds two rules for the clock-pin slew limit of 60 ps at TT, which its
+denser placement broke on 29 pins (run signoff-1.1): each branch's clock gates hang
+on a feed buffer of their own beside the branch buffers, so the tree builder
+balances the gated trees through it, and after the tree is built each clock gate
+more than 30 um from its driver gets a second buffer of the driver's kind beside
+it; each leaf whose registers stand on both sides of a macro gets a second leaf
+buffer for the far side. The worst clock pin then reads 42.2 ps at TT (run
+signoff-1.1b). Release 1.0's tree has neither rule.
+
 The port budgets count from the mean clock arrival at the registers, so the
 registers on port paths are clocked near that mean. Once the tree stands, a port
 register that arrives more than 15 ps before the mean gets one more buffer stage
