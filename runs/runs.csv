@@ -65,3 +65,5 @@ eco-csp,2026-12-25,c6a1f30,eco,10.5,,10.6,,0,,,"release 1.1 from signoff-1.1's p
 eco-gf,2026-12-25,83273f6,eco,10.1,,11.2,,0,,,"release 1.1 with each branch's clock gates fed by a buffer of their own before the tree is built (working tree on 83273f6): the two old gate pins under 55 ps, but slice 3's lane gate 4 left 80.5 um from its buffer on a feed net read 68.0 ps at TT by an own probe; kept as the first half of eco-gf2"
 eco-gf2,2026-12-25,51a777b,eco,10.0,,12.2,,0,,,"eco-gf plus a second buffer beside each clock gate more than 30 um from its driver (ten gates): worst clock pin 42.8 ps at TT by an own probe, none over 45 ps; 0 router violations, no slew or capacitance violation; the layout of the whole run from 51a777b"
 signoff-1.1b,2026-12-25,51a777b,signoff,7.7,,11.3,,0,18254.1,110840,"whole run of release 1.1 from a clean clone, make signoff SIGNOFF_FLAGS=--record: SIGNOFF OPEN (26 passed; open: routing tool row, goals 90.53/90.72); clock-pin slew 42.2 ps at TT (0 of 25,518 over), clk port skew 33.7 ps at SS, IR 2.08/2.64%, own checks all passed (clk skew 86.3 ps); make exit 0; runs/signoff-1.1b.rst"
+handoff-1.1b,2026-12-25,51a777b,handoff,11.4,,12.2,,0,,,"hand-off views of signoff-1.1b's build, one session a corner; SS setup +11.4 ps, FF hold +12.2 ps with the views' constraints; clk arrives 266.7 to 353.1 ps at SS; pin order equal to release 1.0's; runs/handoff-1.1b.rst"
+release-1.1,2026-12-25,51a777b,signoff,7.7,,11.3,,0,18254.1,110840,"signoff run signoff/txg_eco.toml --release on the build of signoff-1.1b: SIGNOFF FAIL (27 passed, record 19 of 19; failed: routing tool row, goals 90.53/90.72, the rows that the plain run reports as open); runs/release-1.1.rst"

@@ -8,25 +8,19 @@ within each of 16 queues. A translation fault pauses only its queue, sends a pag
 replays from the faulted fragment on resume. The block is one flat level on ASAP7 with the metal
 stack cut at M7, clocked at 1.06 GHz, with 21 SRAM macros.
 
-![Routed layout of run signoff-1.1 (release 1.1)](doc/figures/routed_signoff-1.1.png)
+![Routed layout of run signoff-1.1b (release 1.1)](doc/figures/routed_signoff-1.1b.png)
 
 The block is **not signed off**, since only SIGNOFF PASS is. The whole sign-off run of release
-1.1, signoff-1.1 (a clean clone of commit 1d92588, `make signoff SIGNOFF_FLAGS=--record`),
-ended in **SIGNOFF FAIL**: 25 checks passed, two stayed open on rows of signoff/pending that
-the requirements let stand, and the clocks check failed. It found 29 of 25,518 clock pins
-over the 60 ps clock-pin slew limit at TT (69.1 ps at worst): by an own probe, 27 on two
-leaves of the tree that clocks the payload buffer's read-return registers and two on clock
-gates. Each leaf's 32 registers stand on both sides of slice 1's last macro at the south
-edge, so its wire of 111 to 117 um runs round the macro. The open rows are the routing check's rule item, which the command cannot run on the
-cut technology ('tool:'; the own check route-rules stands in and passes), and the short-packet
-run's two line-rate goals, 90.53% and 90.72% against 100%, missed after two kept changes and
-eight dropped variants. Every timing, electrical, IR, DRC, LVS and function check passed, and
-the `clk` port skew fell from 45.3 to 26.7 ps at SS. Release 1.1 is therefore not released.
-Since that run, the clock tree stage splits each leaf whose registers stand on both sides of a
-macro (run eco-csp): an own probe then finds no register clock pin over 55 ps at TT, but the
-clock pins of two clock gates on long branch nets stay over 60 ps (71.1 and 61.6 ps). The
-layout that the current commit builds has been judged by that probe only, not by sign-off;
-the two gate pins are the next work, then a new whole run. Release 1.0 (commit 2071184) stays
+1.1, signoff-1.1b (a clean clone of commit 51a777b, `make signoff SIGNOFF_FLAGS=--record`),
+ended in **SIGNOFF OPEN**: 26 checks passed, and two stayed open on rows of signoff/pending
+that the requirements let stand. They are the routing check's rule item, which the command
+cannot run on the cut technology ('tool:'; the own check route-rules stands in and passes),
+and the short-packet run's two line-rate goals, 90.53% and 90.72% against 100%, missed after
+two kept changes and eight dropped variants. Every timing, clock, electrical, IR, DRC, LVS
+and function check passed, and so did every own check; make returned exit status 0. The
+run before it, signoff-1.1 (commit 1d92588), had failed the clock-pin slew at TT on 29 pins
+(69.1 ps against 60); the clock tree stage now splits clock leaves at macros and feeds the
+clock gates from buffers of their own, and the worst clock pin reads 42.2 ps. Release 1.1 is
 the released block; see "Hand-off and release" below.
 
 Release 1.1 is a functional change of release 1.0 (commit 2071184) for the failing cases of
@@ -37,35 +31,35 @@ buildable with `RELEASE=1.0`.
 
 ## Targets and results
 
-Figures come from the whole run signoff-1.1 at commit 1d92588 (release 1.1: the patch
-eco/txg-1.1.patch on release 1.0's sources, laid out at a placement density of 0.65) and
-the project's own checks that `make signoff` ran after it, unless a row names another run
-(runs/runs.csv, runs/signoff-1.1.rst; excerpts in runs/signoff-excerpt.txt). Release 1.0's
-figures (run signoff-release) stand in runs/signoff-release.rst. SS is 0.63 V and 100 C,
-with 5% OCV. The SRAM paths rest on typical-only macro views, so their timing, power and IR
-figures are estimates.
+Figures come from the whole run signoff-1.1b at commit 51a777b (release 1.1: the patch
+eco/txg-1.1.patch on release 1.0's sources, laid out at a placement density of 0.65 with
+the clock tree rules of release 1.1) and the project's own checks that `make signoff` ran
+after it, unless a row names another run (runs/runs.csv, runs/signoff-1.1b.rst; excerpts in
+runs/signoff-excerpt.txt). Release 1.0's figures (run signoff-release) stand in
+runs/signoff-release.rst. SS is 0.63 V and 100 C, with 5% OCV. The SRAM paths rest on
+typical-only macro views, so their timing, power and IR figures are estimates.
 
 | Target (requirements) | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, setup uncertainty 28.3 ps | +17.8 ps at SS (`tx_tready` to the transmit data register `u_stitcher.tdata_q[301]`), +103.6 ps at TT, +147.0 ps at FF | signoff-1.1 | yes |
-| Event clock | 2.0 ns, asynchronous | included in the setup figure above | signoff-1.1 | yes |
-| Scan shift | 10 ns, 300 ps setup uncertainty | +494.7 ps at SS | signoff-1.1 | yes |
-| Hold, SS and FF, both modes | 8 ps uncertainty | +24.2 ps at SS, +17.7 ps at TT, +11.9 ps at FF in both modes | signoff-1.1 | yes |
-| Port budgets and port skew | north, south, west as specified | every budget met at every corner; `clk` port registers within 26.7 ps of the mean clock arrival at SS (limit 47.15 ps; 45.3 ps on release 1.0), 23.4 ps at TT, 26.6 ps at FF, 0 of 1,542 over | signoff-1.1 | yes |
-| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at any corner in either mode (worst slew 0.276 ns against 0.32 ns at SS) | signoff-1.1 | yes |
-| Full scan | every flip-flop but the synchronizers | 16 chains, 25,486 flip-flops, synchronizer flip-flops unchained; every chain shifts 256 bits | signoff-1.1, own check scan-shift | yes |
-| Clock gating | ICG cells, test enable on `scan_en` | ICG clock gates kept from the RTL wrappers, the take-ahead queue's eight among them | synthesis of 1d92588 | yes |
-| Outline | 6:1 strip at 50% starting utilization | die 672.84 x 112.05 um (75,392 um2, limit 75,400), 6.00:1, fixed at RTL freeze (50.0%) and kept by release 1.1; 51.1% with release 1.1's RTL | signoff-1.1 (frozen check), own check outline | yes |
-| Grid track share | M7 25%, M5 and M6 15% | by track length M7 23.93%, M5 13.97%, M6 13.58%; as whole tracks touched M5 15.96%, M6 24.46% (doc/plan.rst, section Power grid) | signoff-1.1, own check grid-tracks | yes |
-| No M8, M9, V7 or V8 in the GDS | none | 0 shapes | signoff-1.1, own check gds-layers | yes |
-| Static IR drop | 3% per rail | 2.29% on VDD and 2.66% on VSS at 182.6 mW, the macro power counted on top of Liberty's | signoff-1.1 | yes |
-| SLVT share | at most 35% of cells | 9.0% (9,543 of 106,264) | signoff-1.1, own check slvt-share | yes |
-| Throughput, short packets | one 64-byte line per cycle each way | 90.53% completion, 90.72% payload at worst over the short-packet run's 33 cases (512-byte entries at offset 0x100 on four queues); 100.00% for one-fragment packets of 256 bytes and for one queue of 512-byte entries | signoff-1.1 (goals) | no |
-| Throughput, workload | one 64-byte line per cycle each way | 100.00% completion and payload (lowest of the bench's chain of four seeds) | signoff-1.1 (goals) | yes |
-| Size | about 47,000 placed cells, 21 macros | 85,544 cells synthesized, 106,264 placed and routed, 21 macros | signoff-1.1 | no (estimate missed) |
-| DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the rule classes that stock blocks break (14 classes seen); LVS: 0 shorts, 0 of 109,915 nets open, every one of the 1,797 ports labelled (metal traced, macros as black boxes) | signoff-1.1 | yes |
-| Routing rules | no violation | 0 violations of the router's rules on 109,528 nets; the sign-off routing check cannot run its rule item on the cut stack | signoff-1.1, own check route-rules | own check only |
-| Clock slew, skew, insertion | sign-off: 60 ps slew at TT; own bounds: 10% and 50% of the period | clock-pin slew 69.1 ps at TT, 29 of 25,518 pins over (two leaves of the payload read-return registers round slice 1's last macro); clk 104.8 ps of skew (own bound 94.3 ps; the macros clocked a stage early for hold count in it) and 365.0 ps of insertion at SS; ev_clk 6.8 ps and 126.5 ps | signoff-1.1, own check clock-tree | no (sign-off's clock-pin slew, own skew bound) |
+| Core clock | 943 ps at SS, setup uncertainty 28.3 ps | +7.7 ps at SS (`tx_tready` to the transmit data register `u_stitcher.tdata_q[260]`), +107.9 ps at TT, +153.9 ps at FF | signoff-1.1b | yes |
+| Event clock | 2.0 ns, asynchronous | included in the setup figure above | signoff-1.1b | yes |
+| Scan shift | 10 ns, 300 ps setup uncertainty | +550.7 ps at SS | signoff-1.1b | yes |
+| Hold, SS and FF, both modes | 8 ps uncertainty | +25.2 ps at SS, +16.7 ps at TT, +11.3 ps at FF in both modes | signoff-1.1b | yes |
+| Port budgets and port skew | north, south, west as specified | every budget met at every corner; `clk` port registers within 33.7 ps of the mean clock arrival at SS (limit 47.15 ps; 45.3 ps on release 1.0), 38.1 ps at TT, 40.5 ps at FF, 0 of 1,542 over | signoff-1.1b | yes |
+| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at any corner in either mode (worst slew 0.286 ns against 0.32 ns at SS) | signoff-1.1b | yes |
+| Full scan | every flip-flop but the synchronizers | 16 chains, 25,486 flip-flops, synchronizer flip-flops unchained; every chain shifts 256 bits | signoff-1.1b, own check scan-shift | yes |
+| Clock gating | ICG cells, test enable on `scan_en` | ICG clock gates kept from the RTL wrappers, the take-ahead queue's eight among them | synthesis of 51a777b | yes |
+| Outline | 6:1 strip at 50% starting utilization | die 672.84 x 112.05 um (75,392 um2, limit 75,400), 6.00:1, fixed at RTL freeze (50.0%) and kept by release 1.1; 51.1% with release 1.1's RTL | signoff-1.1b (frozen check), own check outline | yes |
+| Grid track share | M7 25%, M5 and M6 15% | by track length M7 23.93%, M5 13.97%, M6 13.58%; as whole tracks touched M5 15.96%, M6 24.46% (doc/plan.rst, section Power grid) | signoff-1.1b, own check grid-tracks | yes |
+| No M8, M9, V7 or V8 in the GDS | none | 0 shapes | signoff-1.1b, own check gds-layers | yes |
+| Static IR drop | 3% per rail | 2.08% on VDD and 2.64% on VSS at 182.3 mW, the macro power counted on top of Liberty's | signoff-1.1b | yes |
+| SLVT share | at most 35% of cells | 9.0% (9,996 of 110,840) | signoff-1.1b, own check slvt-share | yes |
+| Throughput, short packets | one 64-byte line per cycle each way | 90.53% completion, 90.72% payload at worst over the short-packet run's 33 cases (512-byte entries at offset 0x100 on four queues); 100.00% for one-fragment packets of 256 bytes and for one queue of 512-byte entries | signoff-1.1b (goals) | no |
+| Throughput, workload | one 64-byte line per cycle each way | 100.00% completion and payload (lowest of the bench's chain of four seeds) | signoff-1.1b (goals) | yes |
+| Size | about 47,000 placed cells, 21 macros | 85,544 cells synthesized, 110,840 placed and routed, 21 macros | signoff-1.1b | no (estimate missed) |
+| DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the rule classes that stock blocks break (14 classes seen); LVS: 0 shorts, 0 of 114,493 nets open, every one of the 1,797 ports labelled (metal traced, macros as black boxes) | signoff-1.1b | yes |
+| Routing rules | no violation | 0 violations of the router's rules on 114,116 nets; the sign-off routing check cannot run its rule item on the cut stack | signoff-1.1b, own check route-rules | own check only |
+| Clock slew, skew, insertion | sign-off: 60 ps slew at TT; own bounds: 10% and 50% of the period | clock-pin slew 42.2 ps at TT, 0 of 25,518 pins over; clk 86.3 ps of skew (own bound 94.3 ps; the macros clocked a stage early for hold count in it) and 382.7 ps of insertion at SS; ev_clk 5.7 ps and 129.8 ps | signoff-1.1b, own check clock-tree | yes |
 
 ## Status
 
@@ -110,7 +104,7 @@ writes the netlist with taps and fillers and the power-aware netlist. The inputs
 and of the sign-off are otherwise the same.
 
 Release 1.1 (runs/line-rate-1.1.rst, runs/eco-1.1.rst, design review M2 to M4 and E1 to
-E12) changed the RTL for a wider short-packet run that release 1.0 held at only 84.01% of
+E13) changed the RTL for a wider short-packet run that release 1.0 held at only 84.01% of
 line rate (run lr11-0): whole-packet admission on the ring's margin, an eight-place
 take-ahead queue in the stitcher, and a `tx_tready` that only selects between precomputed
 next values. Its first layout (eco-1a), with release 1.0's flow, left 1,250 router violations
@@ -118,18 +112,24 @@ over slice 1's last payload macro, where M6 is the only east-west layer; the pla
 the splitter's held entries west of it. Six attempts followed; the one kept places at a target
 density of 0.65 instead of 0.60 (eco-d65): 0 router violations and +21.4 ps at SS after the
 ECO in the flow. The whole run signoff-1.1 (runs/signoff-1.1.rst) rebuilt that layout from a
-clean clone of commit 1d92588, the release candidate, and its sign-off step ran 126 minutes. It failed the clock-pin slew at TT on 29 pins (above).
-Its first attempt was stopped by the kernel for lack of memory while a `--release` run shared
-the machine; the make command was run again in the same clone, alone, and redid only the
-sign-off step and the own checks. The own checks passed but for the clock tree's own skew
-bound (104.8 ps, listed), so make returned exit status 2 after the verdict.
+clean clone of commit 1d92588 and failed the clock-pin slew at TT on 29 pins, up to 69.1 ps
+against 60: two clock leaves whose registers stood on both sides of a macro, and two clock
+gates far from their drivers on long branch nets. Its first attempt was stopped by the kernel
+for lack of memory while a `--release` run shared the machine; the make command was run again
+in the same clone, alone. Its own checks passed but for the clock tree's own skew bound
+(104.8 ps), so make returned exit status 2 after the verdict.
+
+The clock tree stage of release 1.1 then gained three rules (design review E13): a leaf that
+straddles a macro gets a second leaf buffer for the far side (run eco-csp), each branch's
+clock gates hang on a feed buffer of their own before the tree is built (eco-gf), and a clock
+gate more than 30 um from its driver gets a second buffer beside it (eco-gf2, commit 51a777b).
+The whole run signoff-1.1b (runs/signoff-1.1b.rst) rebuilt that layout from a clean clone of
+51a777b in 142 minutes, sign-off included, and ended in SIGNOFF OPEN: the clock-pin slew is
+42.2 ps at worst, setup at SS +7.7 ps, hold at FF +11.3 ps, and the own checks all passed,
+the clock tree's own skew bound too (86.3 ps), so make returned exit status 0.
 
 Open, each in signoff/pending (release 1.0's rows are those of its commit):
 
-- Sign-off's clock-pin slew at TT (`clock_pin_slew_tt`, a failure of run signoff-1.1, not a
-  row that the verdict may pass over): 29 pins at up to 69.1 ps against 60 ps, 27 on two clock
-  leaves that run round slice 1's last macro and two on clock gates (runs/signoff-1.1.rst).
-  The leaves are split since (run eco-csp, own probe only); the two gate pins stay over.
 - The routing check's rule item: the check's router stops on the cut technology (DRT-0233, V9
   has no via once M9 is gone), while the flow's router reads the same technology LEF. This is a
   fault of the command on the stack that the specification requires ('tool:'); the own check
@@ -142,14 +142,12 @@ Open, each in signoff/pending (release 1.0's rows are those of its commit):
     95.65%), limited by the fragment ring (design review E1, E2); one queue reaches 100.00%.
   - A host that sends a line of each due read in turn: 98.68% on one queue and 96.39% on
     sixteen (design review M4, E3).
-- The block is far over its size estimate: 85,544 cells at synthesis and 106,264 after routing
+- The block is far over its size estimate: 85,544 cells at synthesis and 110,840 after routing
   on release 1.1 (84,792 and 110,074 on release 1.0), against about 47,000 (doc/plan.rst,
   section Size).
-- The own clock check's skew bound: 104.8 ps against 94.3 ps on signoff-1.1 (146.3 ps on
-  release 1.0's signoff-release).
-- The bench's run time: 43 to 51 s for the twelve runs in sign-off's bench check beside other work
-  against the 40 s that its guidance gives, since the short-packet run now measures 33 cases;
-  within it in signoff-1.1, alone on the machine.
+- The bench's run time: 42 s for the twelve runs in sign-off's bench check in signoff-1.1b,
+  alone on the machine, and 43 to 51 s beside other work, against the 40 s that its guidance
+  gives, since the short-packet run now measures 33 cases.
 - Three low findings of the review of release 1.1 that no bench run covers
   (`review_untested_e8_e10`, design review E8 to E10).
 
@@ -158,15 +156,16 @@ over the bench's chain of four seeds, so its row went. A sender one cycle slower
 `desc_pause` (design review M3) is no longer an open row: release 1.1 keeps three held entries
 per queue, and the plan, the interface and the integration notes state that one queue reaches
 line rate only with a sender that acts on the pause within one register stage (88.8% with the
-slower one).
+slower one). The own clock skew bound, open on release 1.0 (146.3 ps) and on signoff-1.1
+(104.8 ps), is met on signoff-1.1b (86.3 ps), so its row went, as did the clock-pin slew row
+of signoff-1.1.
 
 Weaknesses that are known and not open items of the sign-off:
 
-- Setup at SS is met by 17.8 ps on release 1.1's candidate (3.8 ps on release 1.0), on the
-  transmit data registers that capture `tx_tready`; the current layout, with its split clock
-  leaves, reads +10.5 ps in the flow (run eco-csp) and has no sign-off figure yet; the `clk` port skew keeps 20.4 ps of its 47.15 ps budget
-  (1.9 ps on release 1.0). In the views' constraints, without the driving cell, hold at FF reads
-  5.0 ps on the input `cpl_data[13]` (runs/handoff-1.1.rst).
+- Setup at SS is met by 7.7 ps on release 1.1 (3.8 ps on release 1.0; 17.8 ps on signoff-1.1,
+  before the clock gate feeds), on the transmit data registers that capture `tx_tready`; the
+  `clk` port skew keeps 13.4 ps of its 47.15 ps budget at SS and 6.6 ps at FF (1.9 ps at SS on
+  release 1.0).
 - On release 1.1's first bench a fourth mutant of the sign-off draw survived (`make
   function`): it inverts the next value of one line's valid bit in the payload buffer
   (`rtl/txg_paybuf.v`, `line_valid`, line 551), so the bit toggles while the line is idle, and
@@ -214,8 +213,8 @@ Weaknesses that are known and not open items of the sign-off:
 ## Hand-off and release
 
 `make handoff` builds every view from the final layout; none of them is committed. The record of
-the last build is runs/handoff-1.1.rst (handoff-1.1, from the layout of signoff-1.1 at commit
-1d92588; release 1.0's, handoff-6, is runs/handoff.rst): merged GDS, abstract (LEF) with the pin order, the routed netlist without and with
+the last build is runs/handoff-1.1b.rst (handoff-1.1b, from the layout of signoff-1.1b at
+commit 51a777b; release 1.0's, handoff-6, is runs/handoff.rst): merged GDS, abstract (LEF) with the pin order, the routed netlist without and with
 taps and fillers and the power-aware netlist, SPEF and Liberty for SS, TT and FF (one session
 each, from constraints without the driving cell), the SDC of both modes and the grid's track
 share by layer. The pin order is kept once, in `flow/txg/pins_*.txt` by edge: the layout places
@@ -267,16 +266,21 @@ the other rows are the project's own.
   - `line_rate_interleaved_lines`: the one-queue ring bound keeps 1 cycle of slack; line-by-line
     interleaving of two reads costs about 0.4%, by reasoning (design review M4).
 
-### Release 1.1 (candidate, not released)
+### Release 1.1
 
-Release 1.1 has no release commit: its candidate, commit 1d92588, failed the whole run
-signoff-1.1 on the clock-pin slew at TT (29 pins, two clock leaves and two clock gates), so
-it is not released. After 1d92588 the clock tree stage gained the split of leaves at macros
-for release 1.1 (CLOCK_LEAF_SPLIT, run eco-csp), which sign-off has not judged; the other
-commits change only documents, run records, the rows of signoff/pending and runs/signoff.csv
-as signoff-1.1 wrote it. Release 1.0 (commit 2071184, above) stays buildable
-with `RELEASE=1.0`.
+Release 1.1 of `txg` is the commit that added this section (its parent is 0f3463f). The
+repository carries no tags, so each release is named by its commit. The block is not signed
+off: the release rests on the whole run signoff-1.1b, whose verdict is SIGNOFF OPEN on the
+first two rows below, which the requirements let stand; the other rows are the project's own.
+Release 1.0 (commit 2071184, above) stays buildable with `RELEASE=1.0`.
 
+- Layout and sign-off: the whole run signoff-1.1b, `make signoff SIGNOFF_FLAGS=--record`
+  from a clean clone of commit 51a777b (runs/signoff-1.1b.rst); make returned exit status 0.
+  The commits from 51a777b to the release change no input of synthesis or the layout; of
+  the sign-off's inputs they change only signoff/pending's rows, runs/signoff.csv as that run
+  wrote it and the wording of the plan, which the design description names as the
+  specification. They add the run records, the documents and the routed picture. The figures
+  of the README's targets table were compared with that run's report and agree with it.
 - Why: release 1.1's short-packet run, which adds 512-byte entries cut into two fragments and a
   host that interleaves its reads, reached only 84.01% of line rate on release 1.0's RTL (run
   lr11-0, runs/line-rate-1.1.rst); release 1.0's tightest path (+3.8 ps at SS, `tx_tready` to
@@ -287,41 +291,49 @@ with `RELEASE=1.0`.
   only selects between precomputed next values of the skid buffer's count and pointer. The
   interface of release 1.0 is kept; the bench's model now also allows a park made during a
   fault wait (design review E5). In the layout, global placement packs the logic to 65%
-  instead of 60% (design review E12); the floorplan, pins and power grid are release 1.0's.
-- Figures, release 1.0 (signoff-release, 5b0eb26) against release 1.1 (signoff-1.1, 1d92588):
-  short-packet run 84.01/84.40% (RTL, run lr11-0) against 90.53/90.72%; workload payload 99.32%
-  against 100.00%; one queue of 512-byte entries 85.7% against 100.00% (RTL, lr11-c);
-  setup at SS +3.8 against +17.8 ps; hold at FF +11.9 against +11.9 ps; `clk` port skew at SS
-  45.3 against 26.7 ps; `tx_tready` to the fill count +3.8 ps at sign-off against +52.3 ps
-  in the flow's extraction of signoff-1.1's database (sign-off's worst paths no longer end
-  there); IR 2.18% and 2.65% against 2.29% and 2.66% (VDD, VSS); clock-pin slew at TT 55.9 against
-  69.1 ps (the failure); synthesis 84,792 against 85,544 cells and 25,076 against 25,518
-  flip-flops, estimated slack +19 against +2 ps; starting utilization 50.9% against 51.1% in
-  the fixed outline; placed and routed cells 110,074 against 106,264; longest latency at line
-  rate in runs lat-1.0 and lat-1.1 (doc/plan.rst, section Throughput).
-- The release bars: no `--release` run of release 1.1 has finished. One was started beside the
-  first attempt of signoff-1.1 and stopped when the kernel ran out of memory (every check that
-  it had ended by then passed); after signoff-1.1's failure it would judge a candidate that is
-  not released.
-- Views, from `make handoff` on signoff-1.1's build (none is committed; runs/handoff-1.1.rst,
-  handoff-1.1): the same files as release 1.0's, in build/eco/handoff. The pin order and the
+  instead of 60% (design review E12), and the clock tree stage splits clock leaves at macros
+  and feeds the clock gates from buffers of their own (design review E13); the floorplan,
+  pins and power grid are release 1.0's.
+- Figures, release 1.0 (signoff-release, 5b0eb26) against release 1.1 (signoff-1.1b,
+  51a777b): short-packet run 84.01/84.40% (RTL, run lr11-0) against 90.53/90.72%; workload
+  payload 99.32% against 100.00%; one queue of 512-byte entries 85.7% against 100.00% (RTL,
+  lr11-c); setup at SS +3.8 against +7.7 ps; hold at FF +11.9 against +11.3 ps; `clk` port
+  skew at SS 45.3 against 33.7 ps; `tx_tready` to the fill count +3.8 ps at sign-off against
+  +76.5 ps in the flow's extraction of signoff-1.1b's database (sign-off's worst paths no
+  longer end there); IR 2.18% and 2.65% against 2.08% and 2.64% (VDD, VSS); clock-pin slew at
+  TT 55.9 against 42.2 ps; own clock skew 146.3 against 86.3 ps; synthesis 84,792 against
+  85,544 cells and 25,076 against 25,518 flip-flops, estimated slack +19 against +2 ps;
+  starting utilization 50.9% against 51.1% in the fixed outline; placed and routed cells
+  110,074 against 110,840; longest latency at line rate in runs lat-1.0 and lat-1.1
+  (doc/plan.rst, section Throughput).
+- The release bars: `signoff run signoff/txg_eco.toml --release -j 8` on the same build, with
+  the configuration, signoff/pending and runs/signoff.csv of that run (release 1.1's
+  configuration; signoff/txg.toml judges release 1.0's build), ended in SIGNOFF FAIL (27
+  passed, the record check 19 of 19 among them; failed: routing, goals), that is, on the same
+  two rows that the plain run reports as open, since the release bars allow nothing open
+  (runs/release-1.1.rst, run release-1.1).
+- Views, from `make handoff` on signoff-1.1b's build (none is committed; runs/handoff-1.1b.rst,
+  handoff-1.1b): the same files as release 1.0's, in build/eco/handoff. The pin order and the
   abstract's pins equal release 1.0's; the clock arrivals differ (doc/integration.rst,
   section Clocks and resets).
-- Open rows of signoff/pending, with their reasons (the clock-pin slew is a failure, not a row):
+- Open rows of signoff/pending, with their reasons:
   - `txg:routing:rules`: tool: the routing check's router stops on the cut technology with
-    DRT-0233 (V9 has no via once M9 is gone; seen again with signoff 1.6d), while the flow's
-    router reads the same technology LEF; the own check route-rules stands in (0 violations
-    on 109,528 nets).
+    DRT-0233 (V9 has no via once M9 is gone; seen again with signoff 1.6d on signoff-1.1 and
+    signoff-1.1b), while the flow's router reads the same technology LEF; the own check
+    route-rules stands in (0 violations on 114,116 nets).
   - `txg:goals:bench_short_completion_line_pct` and `txg:goals:bench_short_payload_line_pct`:
     90.53% and 90.72% at worst (512-byte entries on four queues); limited by the fragment
     ring; missed after two kept changes and eight dropped variants.
-  - `cells_estimate`: 106,264 placed cells against about 47,000 planned.
+  - `cells_estimate`: 110,840 placed cells against about 47,000 planned.
   - `line_rate_two_fragment` and `line_rate_interleaved_lines`: the two cases behind the goal
     rows, with their figures and the fixes tried (design review M2, M4, E1 to E3).
-  - `clock_skew_clk`: 104.8 ps of `clk` skew against the own bound of 94.3 ps, from the macro
-    clock pins clocked a stage early for hold.
-  - `bench_run_time`: the bench's runs against the 40 s of the sign-off bench check's guidance.
+  - `bench_run_time`: the bench's runs (42 s alone in signoff-1.1b) against the 40 s of the
+    sign-off bench check's guidance.
   - `review_untested_e8_e10`: three low findings of the review, by reading, with no bench run.
+- Release candidate before it: commit 1d92588 failed the whole run signoff-1.1 on the
+  clock-pin slew at TT (runs/signoff-1.1.rst); its hand-off build handoff-1.1
+  (runs/handoff-1.1.rst) is replaced by handoff-1.1b. A `--release` run started beside that
+  run's first attempt was stopped when the kernel ran out of memory.
 
 ## Building
 
