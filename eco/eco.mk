@@ -27,22 +27,6 @@ SIGNOFF_OUT := $(ECO_DIR)/signoff
 CHECK_ROOT := $(ECO_DIR)/checks
 SIGNOFF_START := frozen-start
 
-# Global placement packs release 1.1's logic to 65% rather than 60%
-# At 60% the splitter's held entries spread west over slice 1's last macro, and the wires
-# back to the centre overflowed M6, the only layer across the macro (runs/eco-1.1.rst).
-PLACE_DENSITY := 0.65
-
-# The clock tree stage splits each leaf whose registers stand on both sides of a macro
-# At 0.65 two leaves ran round slice 1's last macro and broke the clock-pin slew limit at
-# TT in run signoff-1.1 (runs/signoff-1.1.rst).
-CLOCK_LEAF_SPLIT := 1
-
-# The clock tree stage feeds each branch's clock gates from a buffer of their own, and each
-# clock gate far from its driver from a second buffer of the driver's kind beside it
-# Two gates far from their branch buffers broke the clock-pin slew limit at TT in run
-# eco-csp (runs/eco-1.1.rst).
-CLOCK_GATE_FEED := 1
-
 # Release 1.0's pin stage, which sign-off's frozen check compares the change with
 # It holds the die, the core, the ports and their pin shapes, which later stages keep.
 FROZEN_DEF := build/layout/3_pins.def

@@ -5,12 +5,25 @@ PLATFORM_DIR ?= build/platform
 NETLIST ?= build/synth/txg.v
 FLOW_SDC ?= constraints/txg_flow.sdc
 RTL_FILES ?= rtl/*.v
-# Target density of global placement (release 1.1 sets its own in eco/eco.mk)
-PLACE_DENSITY ?= 0.60
-# Split clock leaves at macros in the clock tree stage: 1 for release 1.1 (eco/eco.mk)
-CLOCK_LEAF_SPLIT ?= 0
-# Feed clock gates from buffers of their own in the clock tree stage: 1 for release 1.1 (eco/eco.mk)
-CLOCK_GATE_FEED ?= 0
+
+# Target density of global placement
+# At 0.60, release 1.0's setting, the splitter's held entries of release 1.1 spread west over
+# slice 1's last macro, and the wires back to the centre overflowed M6, the only layer across
+# the macro (runs/eco-1.1.rst).
+PLACE_DENSITY ?= 0.65
+
+# Split clock leaves at macros in the clock tree stage
+# A leaf whose registers stand on both sides of a macro gets a second buffer. At a density of
+# 0.65 two leaves ran round slice 1's last macro and broke the clock-pin slew limit at TT in
+# run signoff-1.1 (runs/signoff-1.1.rst). Release 1.0 was built with 0.
+CLOCK_LEAF_SPLIT ?= 1
+
+# Feed clock gates from buffers of their own in the clock tree stage
+# Each clock gate far from its driver also gets a second buffer of the driver's kind beside
+# it. Two gates far from their branch buffers broke the clock-pin slew limit at TT in run
+# eco-csp (runs/eco-1.1.rst). Release 1.0 was built with 0.
+CLOCK_GATE_FEED ?= 1
+
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) \
 	FLOW_SDC=$(FLOW_SDC) RTL_FILES='$(RTL_FILES)' PLACE_DENSITY=$(PLACE_DENSITY) \
 	CLOCK_LEAF_SPLIT=$(CLOCK_LEAF_SPLIT)

@@ -96,7 +96,7 @@ foreach branch $branches {
 # against 60 (run eco-csp). The feed buffer hangs on the trunk beside the branch buffers
 # before the tree is built, so the builder balances the gated trees through it.
 # Release 1.0's layout was built without it (CLOCK_GATE_FEED 0).
-if {[flow_setting CLOCK_GATE_FEED 0]} {
+if {[flow_setting CLOCK_GATE_FEED 1]} {
   set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   foreach branch $branches net $branch_nets {
     set gates {}
@@ -161,7 +161,7 @@ proc driver_of {net} {
 # far side of the macro from the leaf's buffer.
 # Release 1.0's layout was built without it (CLOCK_LEAF_SPLIT 0).
 set macro_boxes {}
-if {[flow_setting CLOCK_LEAF_SPLIT 0]} {
+if {[flow_setting CLOCK_LEAF_SPLIT 1]} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lappend macro_boxes [$inst getBBox]
@@ -232,7 +232,7 @@ puts "layout: $split_leaves clock leaves split at a macro"
 # (run eco-gf). The second buffer hangs on the driver's input net, so the gate keeps its
 # number of stages.
 set fed_gates 0
-if {[flow_setting CLOCK_GATE_FEED 0]} {
+if {[flow_setting CLOCK_GATE_FEED 1]} {
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {

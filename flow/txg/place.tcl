@@ -9,7 +9,7 @@ source flow/txg/scan_swap.tcl
 global_connect
 
 # Place once to find where the flip-flops sit
-set density [flow_setting PLACE_DENSITY 0.60]
+set density [flow_setting PLACE_DENSITY 0.65]
 puts "layout: global placement at a target density of $density"
 global_placement -density $density
 
