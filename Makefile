@@ -3,14 +3,6 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-# Release to build
-# Release 1.1 is release 1.0 with the patch in eco/ applied to a copy of its sources; RELEASE=1.0
-# builds the frozen release itself.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.1)
-include eco/eco.mk
-endif
-
 # Tools, platform, layout stages and models
 include tools/tools.mk
 include flow/platform.mk
@@ -84,6 +76,6 @@ ci:
 # Whole sign-off
 # The sign-off command judges the final layout, then the project's own checks cover the targets
 # that it does not measure.
-signoff: layout-final $(SIGNOFF_START)
+signoff: layout-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txg; status=$$?; \
 	$(MAKE) own-checks CHECK_STAGE=final || status=1; exit $$status

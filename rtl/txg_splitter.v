@@ -132,6 +132,9 @@ module txg_splitter (
     reg  [54:0]  allocate_next_block;
     reg  [16:0]  allocate_next_rest;
     reg  [4:0]   allocate_next_offset;
+    reg          allocate_short;
+    reg  [4:0]   allocate_fragments;
+    wire [16:0]  entry_end;
     wire         fire;
     wire         attempt;
 
@@ -148,7 +151,9 @@ module txg_splitter (
     wire         ring_shared_any;
     wire         shared_held_back;
     wire         shared_admitted;
-    wire         single_admitted;
+    wire         whole_admitted;
+    wire         whole_fits;
+    wire         alone;
     reg  [15:0]  packet_open;
     reg  [6:0]   shared_ring_count;
     reg  [7:0]   shared_chunk_count;
@@ -447,6 +452,9 @@ module txg_splitter (
     // Cut at the next 512-byte boundary
     assign length = compute_fits ? compute_rest[9:0] : compute_space;
 
+    // Find the last byte of the entry, to count its fragments after this one
+    assign entry_end = {8'd0, compute_addr[8:0]} + compute_rest - 17'd1;
+
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             allocate_valid <= 1'b0;
@@ -470,6 +478,8 @@ module txg_splitter (
         allocate_next_block <= compute_addr[63:9] + 55'd1;
         allocate_next_rest <= compute_rest - {7'd0, compute_space};
         allocate_next_offset <= compute_offset + {4'd0, compute_addr[11:9] == 3'b111};
+        allocate_short <= entry_end[16:9] <= {1'b0, RING_MARGIN};
+        allocate_fragments <= entry_end[13:9] + 5'd1;
     end
 
     // Leave shared entries and chunks to the focus queue while it waits for them.
@@ -488,10 +498,16 @@ module txg_splitter (
 
     // Start a packet on shared resources only while a margin is left for the
     // packets already started, so that started packets can be completed.
-    // A packet of one fragment may take the margin while no packet is open,
-    // because it is whole when cut and nothing waits for the margin.
-    assign single_admitted = allocate_last_packet && packet_open == 16'd0;
-    assign shared_admitted = packet_open[allocate_queue] || single_admitted || (shared_ring_count > RING_MARGIN && shared_chunk_count > CHUNK_MARGIN);
+    // While no packet is open, a packet held whole in one entry may take the
+    // margin if its later fragments, two chunks each, fit in it. Nothing else
+    // then waits for the margin, and the splitter follows that packet alone
+    // until it is whole. It must find all its fragments free unless no other
+    // queue holds an entry, because other queues are held to their reserves
+    // while it waits for space.
+    assign alone = (current_valid & ~queue_select) == 16'd0;
+    assign whole_fits = {1'b0, shared_ring_count} >= {3'd0, allocate_fragments} && shared_chunk_count >= {2'd0, allocate_fragments, 1'b0};
+    assign whole_admitted = allocate_last && allocate_short && packet_open == 16'd0 && (whole_fits || alone);
+    assign shared_admitted = packet_open[allocate_queue] || whole_admitted || (shared_ring_count > RING_MARGIN && shared_chunk_count > CHUNK_MARGIN);
 
     // Take a shared ring entry, else the queue's own
     assign ring_shared = ring_free[127:16];

@@ -53,7 +53,10 @@ module txg_stitcher (
     output wire [511:0] park_data
 );
 
+    localparam TAKE_DEPTH = 8;
+
     genvar slot;
+    genvar place;
     integer choice_index;
     integer park_index;
     integer byte_index;
@@ -100,20 +103,31 @@ module txg_stitcher (
     wire [6:0]   answer_room;
     wire         answer_single;
     wire [6:0]   answer_bytes;
-    reg          nxt_valid;
-    reg          nxt_resume;
-    reg  [5:0]   nxt_park_count;
-    reg  [3:0]   nxt_queue;
-    reg  [6:0]   nxt_index;
-    reg  [7:0]   nxt_chunk0;
-    reg  [7:0]   nxt_chunk1;
-    reg          nxt_two;
-    reg          nxt_last_packet;
-    reg  [5:0]   nxt_offset;
-    reg  [6:0]   nxt_bytes;
-    reg  [9:0]   nxt_remaining;
-    reg          nxt_single;
-    reg          nxt_arrived;
+    wire [59:0]  answer_word;
+
+    // taken fragments, oldest first
+    reg  [2:0]   taken_write;
+    reg  [2:0]   taken_read;
+    reg  [3:0]   taken_count;
+    wire [3:0]   taken_kept;
+    wire [3:0]   taken_left;
+    reg  [7:0]   taken_resume;
+    wire [59:0]  taken_word [0:7];
+    wire [59:0]  nxt_word;
+    wire         nxt_valid;
+    wire         nxt_resume;
+    wire [5:0]   nxt_park_count;
+    wire [3:0]   nxt_queue;
+    wire [6:0]   nxt_index;
+    wire [7:0]   nxt_chunk0;
+    wire [7:0]   nxt_chunk1;
+    wire         nxt_two;
+    wire         nxt_last_packet;
+    wire [5:0]   nxt_offset;
+    wire [6:0]   nxt_bytes;
+    wire [9:0]   nxt_remaining;
+    wire         nxt_single;
+    wire         nxt_arrived;
 
     // fragment being read
     reg  [6:0]   cur_index;
@@ -212,6 +226,13 @@ module txg_stitcher (
     reg  [511:0] head_data;
     reg  [10:0]  head_control;
     wire         load;
+    wire         load_ready;
+    wire         load_stalled;
+    (* keep *) wire [3:0]   fill_count_ready;
+    (* keep *) wire [3:0]   fill_count_stalled;
+    (* keep *) wire [7:0]   read_pointer_ready;
+    (* keep *) wire [7:0]   read_pointer_stalled;
+    wire         tvalid_stalled;
     reg          load_q;
 
     // output register
@@ -247,7 +268,7 @@ module txg_stitcher (
 
     // Request the head fragment of a queue
     // A request waits one cycle after a pop so that the answer describes the new head.
-    assign nxt_free = !nxt_valid || take_nxt;
+    assign nxt_free = taken_count != TAKE_DEPTH || take_nxt;
     assign continue_request = open && !park_pending && (!retry_wait || queue_ready[open_queue] || queue_paused[open_queue]);
     assign start_request = !open && (candidates != 16'd0);
 
@@ -341,37 +362,62 @@ module txg_stitcher (
     assign pop = pop_q;
     assign pop_queue = pop_queue_q;
 
-    // Hold the answered fragment until its lines start
+    // Keep the answered fragments until their lines start
+    // Up to eight fragments are taken ahead of the one being read, so that a
+    // fragment whose lines are all in gives up its ring entry at once rather
+    // than when the stitcher reaches it.
+    assign answer_word = {park_count[6 * request_queue_q +: 6], request_queue_q, info_index, info_word[29:22], info_word[37:30],
+                          ({4'd0, answer_offset} + answer_length) > 10'd256, info_word[38], answer_offset, answer_bytes,
+                          answer_length - {3'd0, answer_bytes}, answer_single, info_arrived};
+
+    generate
+        for (place = 0; place < TAKE_DEPTH; place = place + 1) begin : taken
+            wire        place_clk;
+            reg  [59:0] place_word;
+
+            txg_clock_gate u_place_gate (
+                .clk         (clk),
+                .enable      (answer_ok && taken_write == place),
+                .test_enable (scan_en),
+                .gated_clk   (place_clk)
+            );
+
+            always @(posedge place_clk) begin
+                place_word <= answer_word;
+            end
+
+            assign taken_word[place] = place_word;
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (!rst_sync_n) begin
-            nxt_valid <= 1'b0;
-            nxt_resume <= 1'b0;
-        end else if (answer_ok) begin
-            nxt_valid <= 1'b1;
-            nxt_resume <= outstanding_resume && (park_count[6 * request_queue_q +: 6] != 6'd0);
-        end else if (take_park) begin
-            nxt_resume <= 1'b0;
-        end else if (take_nxt) begin
-            nxt_valid <= 1'b0;
+            taken_write <= 3'd0;
+            taken_read <= 3'd0;
+            taken_count <= 4'd0;
+            taken_resume <= 8'd0;
+        end else begin
+            if (answer_ok) begin
+                taken_write <= taken_write + 3'd1;
+            end
+            if (take_nxt) begin
+                taken_read <= taken_read + 3'd1;
+            end
+            taken_count <= take_nxt ? taken_left : taken_kept;
+            taken_resume <= (taken_resume & ~(take_park ? (8'd1 << taken_read) : 8'd0))
+                            | ((answer_ok && outstanding_resume && (park_count[6 * request_queue_q +: 6] != 6'd0)) ? (8'd1 << taken_write) : 8'd0);
         end
     end
 
-    always @(posedge clk) begin
-        if (answer_ok) begin
-            nxt_park_count <= park_count[6 * request_queue_q +: 6];
-            nxt_queue <= request_queue_q;
-            nxt_index <= info_index;
-            nxt_chunk0 <= info_word[29:22];
-            nxt_chunk1 <= info_word[37:30];
-            nxt_two <= ({4'd0, answer_offset} + answer_length) > 10'd256;
-            nxt_last_packet <= info_word[38];
-            nxt_offset <= answer_offset;
-            nxt_bytes <= answer_bytes;
-            nxt_remaining <= answer_length - {3'd0, answer_bytes};
-            nxt_single <= answer_single;
-            nxt_arrived <= info_arrived;
-        end
-    end
+    // Count both outcomes of the take, which is decided late in the cycle
+    assign taken_kept = taken_count + {3'd0, answer_ok};
+    assign taken_left = taken_kept - 4'd1;
+
+    assign nxt_word = taken_word[taken_read];
+    assign nxt_valid = taken_count != 4'd0;
+    assign nxt_resume = taken_resume[taken_read];
+    assign {nxt_park_count, nxt_queue, nxt_index, nxt_chunk0, nxt_chunk1, nxt_two, nxt_last_packet, nxt_offset, nxt_bytes,
+            nxt_remaining, nxt_single, nxt_arrived} = nxt_word;
 
     // Advance to the next line
     assign more_lines = cand_valid && !cand_last_fragment && !cand_park;
@@ -685,7 +731,20 @@ module txg_stitcher (
     // edge that transfers it. The load selects each register's input rather than
     // gating its clock, because a clock gate's enable would have to settle its
     // setup time before the edge, which the ready pin's budget does not leave.
-    assign load = (fill_count != 4'd0) && (!tvalid_q || tx_tready);
+    assign load_ready = (fill_count != 4'd0);
+    assign load_stalled = (fill_count != 4'd0) && !tvalid_q;
+    assign load = tx_tready ? load_ready : load_stalled;
+
+    // Prepare the next fill count and read pointer for either value of the ready pin
+    // The ready pin arrives late in the cycle, so it only selects between these
+    // values in front of the registers. The values are kept nets, because synthesis
+    // would otherwise fold the pin back into the count's adder and hang the read
+    // pointer on the load's buffer tree to the output register.
+    assign fill_count_ready = fill_count + {3'd0, push} - {3'd0, load_ready};
+    assign fill_count_stalled = fill_count + {3'd0, push} - {3'd0, load_stalled};
+    assign read_pointer_ready = load_ready ? {read_pointer[6:0], read_pointer[7]} : read_pointer;
+    assign read_pointer_stalled = load_stalled ? {read_pointer[6:0], read_pointer[7]} : read_pointer;
+    assign tvalid_stalled = (fill_count != 4'd0) || tvalid_q;
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
@@ -694,10 +753,10 @@ module txg_stitcher (
             load_q <= 1'b0;
             tvalid_q <= 1'b0;
         end else begin
-            read_pointer <= load ? {read_pointer[6:0], read_pointer[7]} : read_pointer;
-            fill_count <= fill_count + {3'd0, push} - {3'd0, load};
+            read_pointer <= tx_tready ? read_pointer_ready : read_pointer_stalled;
+            fill_count <= tx_tready ? fill_count_ready : fill_count_stalled;
             load_q <= load;
-            tvalid_q <= (fill_count != 4'd0) || (tvalid_q && !tx_tready);
+            tvalid_q <= tx_tready ? load_ready : tvalid_stalled;
         end
     end
 
@@ -751,7 +810,7 @@ module txg_stitcher (
             assert (!side_valid[4]);
         end
         if (checking && rst_sync_n && answer_ok) begin
-            assert (!nxt_valid && (info_word[43:40] == request_queue_q));
+            assert ((taken_count != TAKE_DEPTH) && (info_word[43:40] == request_queue_q));
         end
     end
 

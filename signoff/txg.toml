@@ -1,5 +1,6 @@
 # Transmit gather translator: sign-off configuration
 include = ["signoff/txg.limits.toml", "signoff/txg.sources.toml"]
+name = "txg"
 design = "design.json"
 
 # Time-outs

@@ -107,6 +107,7 @@ package txg_model_pkg;
     int lookup_serial;
     bit packet_open;
     bit parked;
+    bit park_seen;
     int parks;
     bit faulted;
     longint last_fault_cycle;
@@ -126,6 +127,7 @@ package txg_model_pkg;
       lookup_serial = -1;
       packet_open = 0;
       parked = 0;
+      park_seen = 0;
       parks = 0;
       faulted = 0;
       last_fault_cycle = -1;
@@ -400,6 +402,8 @@ package txg_model_pkg;
         fault_history[key] = 1;
         queues[queue].faulted = 1;
         queues[queue].last_fault_cycle = cycle;
+        if (park_allowed(queue))
+          queues[queue].park_seen = 1;
       end else begin
         translated[key] = 1;
         if (fault_answered.exists(key))
@@ -549,9 +553,11 @@ package txg_model_pkg;
       state = queues[queue];
 
       // Leave another open packet only for a fault
+      // The block may have parked that queue while it waited on its fault, before a resume
+      // issued the fragment again, so a fault wait seen since its last beat allows the park too.
       for (int other = 0; other < QUEUES; other++)
         if (other != queue && queues[other].packet_open && !queues[other].parked) begin
-          if (!park_allowed(other))
+          if (!park_allowed(other) && !queues[other].park_seen)
             fail($sformatf("beat of queue %0d while queue %0d has an open packet and no fault pause", queue, other));
           queues[other].parked = 1;
           queues[other].parks++;
@@ -621,6 +627,7 @@ package txg_model_pkg;
       end
       payload_bytes += count;
       state.packet_open = !last;
+      state.park_seen = state.packet_open && park_allowed(queue);
     endfunction
 
     // Give the bytes that a park of a queue leaves in its parking line, or -1 when unknown

@@ -172,6 +172,8 @@ module txg_tb;
   int host_gather = 0;
   int host_gather_wait = 400;
   bit host_hold = 1'b0;
+  int host_line_gap = 0;
+  longint host_line_next = 0;
   bit host_held_pages[logic [45:0]];
   bit host_releasing = 1'b0;
   int host_free_tag_percent = 0;
@@ -563,6 +565,7 @@ module txg_tb;
     int line;
     int due_count;
     int tag;
+    bit holding;
     if (core_void) begin
       host_reads.delete();
       host_releasing = 1'b0;
@@ -603,11 +606,12 @@ module txg_tb;
     end
 
     // Choose a line: first one of the focus bank group, else in order, at random, or the reads in turn line by line
+    holding = host_hold || cycle < host_line_next;
     pick = -1;
     focus_line = -1;
     if (host_focus_group >= 0)
       foreach (host_reads[i])
-        if (pick < 0 && host_reads[i].due <= cycle && host_reads[i].released && !host_hold &&
+        if (pick < 0 && host_reads[i].due <= cycle && host_reads[i].released && !holding &&
             !host_held_pages.exists(host_reads[i].address[57:12]))
           for (int l = 0; l < host_reads[i].lines; l++)
             if (focus_line < 0 && !host_reads[i].sent[l] && model.line_group(host_reads[i].tag, l) == host_focus_group) begin
@@ -616,7 +620,7 @@ module txg_tb;
             end
     if (pick < 0)
       foreach (host_reads[i])
-        if (host_reads[i].due <= cycle && host_reads[i].released && !host_hold &&
+        if (host_reads[i].due <= cycle && host_reads[i].released && !holding &&
             !host_held_pages.exists(host_reads[i].address[57:12])) begin
           if (pick < 0 || (host_order == 1 && random.chance(30)) || (host_order == 2 && host_reads[i].count < host_reads[pick].count))
             pick = i;
@@ -650,6 +654,7 @@ module txg_tb;
       cpl_data <= host_line({host_reads[pick].address[63:6], 6'd0} + 64'(64 * line));
       model.completion(tag, line);
       completion_lines++;
+      host_line_next = cycle + 1 + host_line_gap;
       host_reads[pick].sent[line] = 1'b1;
       host_reads[pick].count++;
       if (host_reads[pick].count == host_reads[pick].lines)
@@ -1149,10 +1154,10 @@ module txg_tb;
   // Keep the descriptor backlog of each measured queue filled until the window ends
   // Kind 0 is the workload's mix, kind 1 one-fragment packets of 256 bytes, which skip up to three
   // 256-byte places so that the seed moves the page crossings, and kind 2 one-fragment packets with
-  // every entry on its own 4 KB page. Kind 3 packs 512-byte entries at offset 0x100 of 512 bytes, so each
-  // is cut into two 256-byte fragments. Kind 1 draws from a stream of its own, because the event-clock
-  // neighbour also draws from the common one, in an order that differs between simulators where the
-  // two clocks' edges meet.
+  // every entry on its own 4 KB page. Kind 3 puts 512-byte entries at offset 0x100 of 512 bytes, so
+  // each is cut into two 256-byte fragments, and skips up to three 512-byte places. Kinds 1 and 3 draw
+  // from a stream of their own, because the event-clock neighbour also draws from the common one, in an
+  // order that differs between simulators where the two clocks' edges meet.
   task automatic fill_window(int kind, int queues, int most_entries);
     int packet_entries;
     int length;
@@ -1166,7 +1171,7 @@ module txg_tb;
           end else if (kind == 2) begin
             push_entry(q, take_iova(q, 256, 4096, 0), 256, 1'b1);
           end else if (kind == 3) begin
-            push_entry(q, take_iova(q, 512, 256, iova_next[q][8] ? 0 : 256), 512, 1'b1);
+            push_entry(q, take_iova(q, 512, 512, 256 + 512 * traffic.below(4)), 512, 1'b1);
           end else if (random.chance(30)) begin
             length = random.chance(50) ? 256 : 512;
             iova = take_iova(q, length, length, 0);
@@ -1245,27 +1250,69 @@ module txg_tb;
     finish_run();
   endtask
 
-  // One-fragment packets of 256 bytes on 1, 4 and 16 queues, and on their own pages
-  // The rates are printed for information and fail nothing.
+  // Short packets at line rate: one-fragment packets of 256 bytes, on their own pages, 512-byte
+  // entries cut in two, and a host that interleaves the lines of its outstanding reads
+  // The rates fail nothing here; the FIGURE lines give the lowest over every case and seed.
+  // +short_case=N runs group N alone, +short_queues=N only its cases on N queues, and +ats_latency
+  // and +host_latency replace the latencies, so that a sweep can find the longest that keeps line rate.
   task automatic test_short();
     int queue_counts[3];
     int seeds;
+    int only_case;
+    int only_queues;
+    int case_ats_latency;
+    int case_host_latency;
     longint lowest_lines;
     longint lowest_beats;
-    ats_latency = 48;
-    host_latency = 380;
-    host_order = 0;
-    queue_counts = '{1, 4, 16};
+    if (!$value$plusargs("ats_latency=%d", case_ats_latency))
+      case_ats_latency = 48;
+    if (!$value$plusargs("host_latency=%d", case_host_latency))
+      case_host_latency = 380;
+    if (!$value$plusargs("short_case=%d", only_case))
+      only_case = -1;
+    if (!$value$plusargs("short_queues=%d", only_queues))
+      only_queues = -1;
     if (!$value$plusargs("seeds=%d", seeds))
       seeds = 4;
-    max_cycles = 9000 * (3 * seeds + 1);
+    ats_latency = case_ats_latency;
+    host_latency = case_host_latency;
+    host_order = 0;
+    queue_counts = '{1, 4, 16};
+    max_cycles = 7000 * (9 * seeds + 2) + 80 * seeds * (case_ats_latency + case_host_latency);
     lowest_lines = 4096;
     lowest_beats = 4096;
-    foreach (queue_counts[i])
-      for (int round = 0; round < seeds; round++)
-        measure_case($sformatf("short packets, %0d queues", queue_counts[i]), 1, queue_counts[i], 1, seed + round,
+
+    // Group 0: one 256-byte fragment a packet
+    if (only_case < 0 || only_case == 0)
+      foreach (queue_counts[i])
+        for (int round = 0; round < seeds && (only_queues < 0 || only_queues == queue_counts[i]); round++)
+          measure_case($sformatf("short packets, %0d queues", queue_counts[i]), 1, queue_counts[i], 1, seed + round,
+                       lowest_lines, lowest_beats);
+
+    // Group 1: every entry on its own page
+    if ((only_case < 0 || only_case == 1) && (only_queues < 0 || only_queues == QUEUES))
+      measure_case("short packets, 16 queues, every entry on its own page", 2, QUEUES, 1, seed, lowest_lines,
+                   lowest_beats);
+
+    // Group 2: 512-byte entries at offset 0x100, each cut into two 256-byte fragments
+    if (only_case < 0 || only_case == 2)
+      foreach (queue_counts[i])
+        for (int round = 0; round < seeds && (only_queues < 0 || only_queues == queue_counts[i]); round++)
+          measure_case($sformatf("512-byte entries at offset 0x100, %0d queues", queue_counts[i]), 3, queue_counts[i],
+                       1, seed + round, lowest_lines, lowest_beats);
+
+    // Group 3: the host sends a line of each due read in turn, so a read's last line comes late
+    if (only_case < 0 || only_case == 3) begin
+      host_order = 2;
+      for (int round = 0; round < seeds && (only_queues < 0 || only_queues == 1); round++)
+        measure_case("short packets, 1 queue, host interleaving its reads", 1, 1, 1, seed + round, lowest_lines,
+                     lowest_beats);
+      for (int round = 0; round < seeds && (only_queues < 0 || only_queues == QUEUES); round++)
+        measure_case("short packets, 16 queues, host interleaving its reads", 1, QUEUES, 1, seed + round,
                      lowest_lines, lowest_beats);
-    measure_case("short packets, 16 queues, every entry on its own page", 2, QUEUES, 1, seed, lowest_lines, lowest_beats);
+      host_order = 0;
+    end
+
     $display("FIGURE short_completion_line_pct %0.2f", 100.0 * real'(lowest_lines) / 4096.0);
     $display("FIGURE short_payload_line_pct %0.2f", 100.0 * real'(lowest_beats) / 4096.0);
     finish_run();
@@ -1341,7 +1388,7 @@ module txg_tb;
     finish_run();
   endtask
 
-  // Measure 512-byte entries cut in two, and a sender one cycle slower to react to desc_pause
+  // Measure a sender one cycle slower to react to desc_pause
   // The rates are printed for information and fail nothing.
   task automatic measure_queue_rates();
     longint lowest_lines;
@@ -1357,9 +1404,6 @@ module txg_tb;
     max_cycles = cycle + 40000;
     lowest_lines = 4096;
     lowest_beats = 4096;
-    dma_mode = 0;
-    measure_case("512-byte entries at offset 0x100, 1 queue", 3, 1, 1, seed, lowest_lines, lowest_beats);
-    measure_case("512-byte entries at offset 0x100, 16 queues", 3, QUEUES, 1, seed, lowest_lines, lowest_beats);
     dma_mode = 2;
     measure_case("short packets, 1 queue, sender one cycle slower on desc_pause", 1, 1, 1, seed, lowest_lines,
                  lowest_beats);
@@ -1984,6 +2028,18 @@ module txg_tb;
       if (model.inside_view && model.write_queue_most < 6)
         model.fail($sformatf("the write queue held at most %0d lines, short of the yield level of 6", model.write_queue_most));
     end
+
+    // Send one packet longer than the chunks hold while the host leaves idle cycles between lines
+    // The stitcher starts it early and then waits on each line. Freed chunks go to the packet's later
+    // fragments, so every shared chunk and the queue's reserve are read just after their lines are written.
+    $display("phase: one long packet with idle cycles between lines");
+    host_line_gap = 3;
+    rate_mark();
+    for (int e = 0; e < 132; e++)
+      push_entry(0, take_iova(0, 512, 512, 0), 512, e == 131);
+    wait_idle("long packet with idle cycles between lines", 12000);
+    rate_report("long packet with idle cycles between lines");
+    host_line_gap = 0;
 
     // Measure the shortest latency from a completion line to its beat, one fragment at a time
     $display("phase: latency of single fragments");
