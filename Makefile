@@ -75,7 +75,9 @@ ci:
 
 # Whole sign-off
 # The sign-off command judges the final layout, then the project's own checks cover the targets
-# that it does not measure.
+# that it does not measure. Note that make runs a recipe line that names $(MAKE) even under -n,
+# so the own checks are called through a variable, or make -n would start the whole run.
+OWN_CHECKS_FINAL = $(MAKE) own-checks CHECK_STAGE=final
 signoff: layout-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txg; status=$$?; \
-	$(MAKE) own-checks CHECK_STAGE=final || status=1; exit $$status
+	$(OWN_CHECKS_FINAL) || status=1; exit $$status

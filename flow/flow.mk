@@ -86,6 +86,9 @@ $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.inputs
 	$(LAYOUT_ENV) $(PNR) flow/txg/place.tcl > $(LAYOUT_DIR)/5_place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/5_place.log; exit 1; }
 	@grep '^layout:\|^worst slack\|^tns' $(LAYOUT_DIR)/5_place.log
 
+# The placement stage writes its DEF beside its database
+$(LAYOUT_DIR)/5_place.def: $(LAYOUT_DIR)/5_place.odb ;
+
 # Hold the placed design to the floorplan and scan targets
 layout-check: $(LAYOUT_DIR)/5_place.odb
 	$(LAYOUT_ENV) CHECK_STAGE=5_place $(PNR) checks/floorplan_check.tcl

@@ -8,3 +8,6 @@ $(PLATFORM_DIR)/files.tcl: flow/platform.tcl
 
 .PHONY: platform
 platform: $(PLATFORM_DIR)/files.tcl
+
+# The setup script writes the extraction rules with the rest of the platform
+$(PLATFORM_DIR)/rcx_patterns.rules: $(PLATFORM_DIR)/files.tcl ;
