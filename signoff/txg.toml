@@ -13,6 +13,15 @@ synth = "build/synth/txg.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
+# Release 1.0's outline and pins
+# Every release is laid out on release 1.0's floorplan, so the die, core, ports and pin shapes
+# must equal those of its pin stage. signoff/txg_1.0_pins.def holds them, written from that
+# stage by flow/frozen_reference.sh, so a clean checkout needs no build of release 1.0.
+[frozen]
+start = "signoff/txg_1.0_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip top keeps release 1.0's outline, ports, pin shapes and pin order; later releases are laid out again on its floorplan"
+
 # M7 stack
 # The setup script writes the technology LEF and the extraction rules without M8, M9, V7 and V8.
 [platform]
