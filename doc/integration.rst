@@ -21,13 +21,12 @@ You build the views from the routed database with::
    make layout-final     # the layout, if it is not built yet
    make handoff
 
-``make handoff`` reads the release's final database and never runs the layout
-stages again: ``build/eco/layout/final.odb`` for release 1.1, the default, and
-``build/layout/final.odb`` with ``RELEASE=1.0``. Where there is no final database
-it takes the latest routed stage (``8_eco``, then ``7_route``). You can name a
-stage with ``HANDOFF_STAGE=8_eco``. Each step is redone only when the content of
-its inputs changes. The views land in ``build/eco/handoff/`` (release 1.1) or
-``build/handoff/`` (release 1.0):
+``make handoff`` reads the final database, ``build/layout/final.odb``, and never
+runs the layout stages again. Where there is no final database it takes the latest
+routed stage (``8_eco``, then ``7_route``). You can name a stage with
+``HANDOFF_STAGE=8_eco``. Each step is redone only when the content of its inputs
+changes. An earlier release's views are built from a checkout of its own commit,
+as the README says. The views land in ``build/handoff/``:
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +136,7 @@ names the ports in another order.
 Completion bytes 16s to 16s+15 of each line enter above payload slice s, so the
 host DMA engine must deliver ``cpl_data`` in this order along the edge. The
 transmit pipeline meets the whole payload stream in the centre of the south edge.
-The spans are from run ``handoff-1.1b`` (``build/eco/handoff/pin_order.txt``), and
+The spans are from run ``handoff-1.1b`` (its ``pin_order.txt``), and
 equal release 1.0's (handoff-6).
 
 Clocks and resets
@@ -243,7 +242,7 @@ both long edges. The M7 straps are 0.544 um wide, with one ``VDD`` and one ``VSS
 at the file's outline.
 
 The straps take these shares of the routing tracks, measured on the routed
-database of run ``handoff-1.1b`` (``build/eco/handoff/grid_tracks.txt``), equal to
+database of run ``handoff-1.1b`` (its ``grid_tracks.txt``), equal to
 release 1.0's:
 
 .. list-table::

@@ -24,17 +24,16 @@ clock gates from buffers of their own, and the worst clock pin reads 42.2 ps. Re
 the released block; see "Hand-off and release" below.
 
 Release 1.1 is a functional change of release 1.0 (commit 2071184) for the failing cases of
-a wider short-packet run. Its RTL and testbench changes stand as a patch in eco/, which make
-applies to a copy of release 1.0's sources, and it has its own sign-off configuration,
-signoff/txg_eco.toml, which holds release 1.0's die, core, ports and pins. Release 1.0 stays
-buildable with `RELEASE=1.0`.
+a wider short-packet run. rtl/ and tb/ hold release 1.1's sources, and signoff/txg.toml
+judges them, with release 1.0's die, core, ports and pins as the start of its frozen check.
+Each earlier release builds from its own commit (see "Building" below).
 
 ## Targets and results
 
-Figures come from the whole run signoff-1.1b at commit 51a777b (release 1.1: the patch
-eco/txg-1.1.patch on release 1.0's sources, laid out at a placement density of 0.65 with
-the clock tree rules of release 1.1) and the project's own checks that `make signoff` ran
-after it, unless a row names another run (runs/runs.csv, runs/signoff-1.1b.rst; excerpts in
+Figures come from the whole run signoff-1.1b at commit 51a777b (release 1.1, whose RTL and
+testbench changes then stood as a patch that make applied to a copy of release 1.0's
+sources, laid out at a placement density of 0.65 with the clock tree rules of release 1.1)
+and the project's own checks that `make signoff` ran after it, unless a row names another run (runs/runs.csv, runs/signoff-1.1b.rst; excerpts in
 runs/signoff-excerpt.txt). Release 1.0's figures (run signoff-release) stand in
 runs/signoff-release.rst. SS is 0.63 V and 100 C, with 5% OCV. The SRAM paths rest on
 typical-only macro views, so their timing, power and IR figures are estimates.
@@ -226,7 +225,8 @@ integration notes' pin table) fail on any other order.
 Release 1.0 of `txg` is commit 2071184, the commit that added this section (its parent is
 082430b). The repository carries no tags, so each release is named by its commit. The block is not signed off: the release rests on the whole run signoff-release,
 whose verdict is SIGNOFF OPEN on the first two rows below, which the requirements let stand;
-the other rows are the project's own.
+the other rows are the project's own. Every figure below comes from builds of commit 5b0eb26,
+whose rtl/ and tb/ are release 1.0's.
 
 - Layout and sign-off: the whole run signoff-release, `make signoff SIGNOFF_FLAGS=--record`
   from a clean checkout of commit 5b0eb26 (runs/signoff-release.rst). The commits from
@@ -268,11 +268,15 @@ the other rows are the project's own.
 
 ### Release 1.1
 
-Release 1.1 of `txg` is the commit that added this section (its parent is 0f3463f). The
-repository carries no tags, so each release is named by its commit. The block is not signed
-off: the release rests on the whole run signoff-1.1b, whose verdict is SIGNOFF OPEN on the
-first two rows below, which the requirements let stand; the other rows are the project's own.
-Release 1.0 (commit 2071184, above) stays buildable with `RELEASE=1.0`.
+Release 1.1 of `txg` is commit fa3b4ba, the commit that added this section (its parent is
+0f3463f). The repository carries no tags, so each release is named by its commit. The block
+is not signed off: the release rests on the whole run signoff-1.1b, whose verdict is SIGNOFF
+OPEN on the first two rows below, which the requirements let stand; the other rows are the
+project's own. At fa3b4ba rtl/ and tb/ still held release 1.0's sources, and make applied
+release 1.1's change as a patch (eco/txg-1.1.patch) to a copy in build/eco, so every figure
+below comes from that patched build. The change has since been folded into rtl/ and tb/,
+and the folded sources were proved equal to that build's synthesized netlist (run
+sources-1.1, runs/sources-1.1.rst).
 
 - Layout and sign-off: the whole run signoff-1.1b, `make signoff SIGNOFF_FLAGS=--record`
   from a clean clone of commit 51a777b (runs/signoff-1.1b.rst); make returned exit status 0.
@@ -285,15 +289,15 @@ Release 1.0 (commit 2071184, above) stays buildable with `RELEASE=1.0`.
   host that interleaves its reads, reached only 84.01% of line rate on release 1.0's RTL (run
   lr11-0, runs/line-rate-1.1.rst); release 1.0's tightest path (+3.8 ps at SS, `tx_tready` to
   the stitcher's fill count) leaned on useful skew, at 45.3 of 47.15 ps of port skew.
-- What changed in the RTL (eco/txg-1.1.patch): a packet that one entry holds whole may start on
-  the ring's margin while no packet is open; the stitcher takes up to eight answered fragments
-  ahead, so that a fragment whose lines are all in frees its ring entry at once; `tx_tready`
-  only selects between precomputed next values of the skid buffer's count and pointer. The
-  interface of release 1.0 is kept; the bench's model now also allows a park made during a
-  fault wait (design review E5). In the layout, global placement packs the logic to 65%
-  instead of 60% (design review E12), and the clock tree stage splits clock leaves at macros
-  and feeds the clock gates from buffers of their own (design review E13); the floorplan,
-  pins and power grid are release 1.0's.
+- What changed in the RTL (the patch of fa3b4ba, now folded into rtl/ and tb/): a packet that
+  one entry holds whole may start on the ring's margin while no packet is open; the stitcher
+  takes up to eight answered fragments ahead, so that a fragment whose lines are all in frees
+  its ring entry at once; `tx_tready` only selects between precomputed next values of the skid
+  buffer's count and pointer. The interface of release 1.0 is kept; the bench's model now also
+  allows a park made during a fault wait (design review E5). In the layout, global placement
+  packs the logic to 65% instead of 60% (design review E12), and the clock tree stage splits
+  clock leaves at macros and feeds the clock gates from buffers of their own (design review
+  E13); the floorplan, pins and power grid are release 1.0's.
 - Figures, release 1.0 (signoff-release, 5b0eb26) against release 1.1 (signoff-1.1b,
   51a777b): short-packet run 84.01/84.40% (RTL, run lr11-0) against 90.53/90.72%; workload
   payload 99.32% against 100.00%; one queue of 512-byte entries 85.7% against 100.00% (RTL,
@@ -307,14 +311,14 @@ Release 1.0 (commit 2071184, above) stays buildable with `RELEASE=1.0`.
   110,074 against 110,840; longest latency at line rate in runs lat-1.0 and lat-1.1
   (doc/plan.rst, section Throughput).
 - The release bars: `signoff run signoff/txg_eco.toml --release -j 8` on the same build, with
-  the configuration, signoff/pending and runs/signoff.csv of that run (release 1.1's
-  configuration; signoff/txg.toml judges release 1.0's build), ended in SIGNOFF FAIL (27
-  passed, the record check 19 of 19 among them; failed: routing, goals), that is, on the same
-  two rows that the plain run reports as open, since the release bars allow nothing open
-  (runs/release-1.1.rst, run release-1.1).
+  the configuration, signoff/pending and runs/signoff.csv of that run (at fa3b4ba
+  signoff/txg_eco.toml was release 1.1's configuration and signoff/txg.toml judged release
+  1.0's build), ended in SIGNOFF FAIL (27 passed, the record check 19 of 19 among them; failed:
+  routing, goals), that is, on the same two rows that the plain run reports as open, since the
+  release bars allow nothing open (runs/release-1.1.rst, run release-1.1).
 - Views, from `make handoff` on signoff-1.1b's build (none is committed; runs/handoff-1.1b.rst,
-  handoff-1.1b): the same files as release 1.0's, in build/eco/handoff. The pin order and the
-  abstract's pins equal release 1.0's; the clock arrivals differ (doc/integration.rst,
+  handoff-1.1b): the same files as release 1.0's, then in build/eco/handoff. The pin order and
+  the abstract's pins equal release 1.0's; the clock arrivals differ (doc/integration.rst,
   section Clocks and resets).
 - Open rows of signoff/pending, with their reasons:
   - `txg:routing:rules`: tool: the routing check's router stops on the cut technology with
@@ -342,13 +346,20 @@ simulation, equivalence), the open tools (OpenROAD, Yosys, Verilator, KLayout) a
 command `signoff`. Only a `signoff` verdict of SIGNOFF PASS counts as signed off. `build/` holds every
 result and is never committed; make it a link to a cache folder if you like.
 
-Every target builds release 1.1 by default: make applies eco/txg-1.1.patch (written by
-`eco/write_patch.sh` from a tree that holds the changed files) to a copy of rtl/ and tb/ in
-build/eco/src, builds into build/eco, and signs off with signoff/txg_eco.toml, whose frozen table
-holds the die, core, ports and pins to release 1.0's pin stage (build/layout/3_pins.def, which
-`make signoff` builds first). `RELEASE=1.0` builds release 1.0 from rtl/ and tb/ as they are,
-into build/ and with signoff/txg.toml. `make signoff` returns make's own exit status: 2 when
-a recipe fails, as it does after the sign-off verdict when an own check fails.
+Every target builds the sources in rtl/ and tb/ into build/, and `make signoff` judges them
+with signoff/txg.toml. Its frozen check holds the die, core, ports and pins to release 1.0's
+pin stage, which signoff/txg_1.0_pins.def keeps, so no build of release 1.0 is needed. That
+file is written by `flow/frozen_reference.sh` from the pin stage's DEF of a release 1.0 build
+(`make layout-pins` in a checkout of 2071184), with the rows and pins alone. `make signoff`
+returns make's own exit status: 2 when a recipe fails, as it does after the sign-off verdict
+when an own check fails.
+
+Each earlier release builds from its own commit, in a clone or a worktree of its own:
+
+| Release | Build | Notes |
+|---|---|---|
+| 1.0 | `git checkout 2071184 && make signoff` | that commit has no `RELEASE` setting; it builds rtl/ and tb/ as they were and signs off with its signoff/txg.toml |
+| 1.1 | `git checkout fa3b4ba && make signoff` | there the default `RELEASE=1.1` applies eco/txg-1.1.patch to a copy of rtl/ and tb/, builds into build/eco and signs off with signoff/txg_eco.toml, after building release 1.0's pin stage into build/layout for its frozen check |
 
 | Command | What it does |
 |---|---|
@@ -357,7 +368,7 @@ a recipe fails, as it does after the sign-off verdict when an own check fails.
 | `make line-rate-latency` | the longest ATS plus host latency at which each short-packet case keeps line rate on one and sixteen queues (outside CI) |
 | `make layout-final` | clock tree, routing, ECO and GDS |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
-| `signoff run signoff/txg_eco.toml --record` | a whole run of release 1.1 that also writes runs/signoff.csv, the figures that the record check compares (the file is generated by this command) |
-| `make handoff` | the hand-off views of the final layout into build/eco/handoff (build/handoff with `RELEASE=1.0`): merged GDS, abstract (LEF) with the pin order, routed netlists (without and with taps and fillers, and power-aware), SPEF and Liberty for SS, TT and FF (one session each), the SDC of both modes and the grid's track share by layer |
+| `signoff run signoff/txg.toml --record` | a whole run that also writes runs/signoff.csv, the figures that the record check compares (the file is generated by this command) |
+| `make handoff` | the hand-off views of the final layout into build/handoff: merged GDS, abstract (LEF) with the pin order, routed netlists (without and with taps and fillers, and power-aware), SPEF and Liberty for SS, TT and FF (one session each), the SDC of both modes and the grid's track share by layer |
 | `make size-table` | cells, flip-flops and area by unit and by what the layout added |
 | `make model` | the Murphi models (outside CI; needs Debian's rumur) |
