@@ -67,4 +67,4 @@ eco-gf2,2026-12-25,51a777b,eco,10.0,,12.2,,0,,,"eco-gf plus a second buffer besi
 signoff-1.1b,2026-12-25,51a777b,signoff,7.7,,11.3,,0,18254.1,110840,"whole run of release 1.1 from a clean clone, make signoff SIGNOFF_FLAGS=--record: SIGNOFF OPEN (26 passed; open: routing tool row, goals 90.53/90.72); clock-pin slew 42.2 ps at TT (0 of 25,518 over), clk port skew 33.7 ps at SS, IR 2.08/2.64%, own checks all passed (clk skew 86.3 ps); make exit 0; runs/signoff-1.1b.rst"
 handoff-1.1b,2026-12-25,51a777b,handoff,11.4,,12.2,,0,,,"hand-off views of signoff-1.1b's build, one session a corner; SS setup +11.4 ps, FF hold +12.2 ps with the views' constraints; clk arrives 266.7 to 353.1 ps at SS; pin order equal to release 1.0's; runs/handoff-1.1b.rst"
 release-1.1,2026-12-25,51a777b,signoff,7.7,,11.3,,0,18254.1,110840,"signoff run signoff/txg_eco.toml --release on the build of signoff-1.1b: SIGNOFF FAIL (27 passed, record 19 of 19; failed: routing tool row, goals 90.53/90.72, the rows that the plain run reports as open); runs/release-1.1.rst"
-sources-1.1,2026-12-25,dba25fd,equiv,,,,,,,,"release 1.1's change folded into rtl/ and tb/ (identical to signoff-1.1b's patched copy by diff -r) and proved equal to signoff-1.1b's synthesized netlist of 85544 cells with make equiv: exit 0 in 40 s; bench passed in both simulators (workload 100.00/100.00, short packets 90.53/90.72); frozen check against the committed release 1.0 reference passed on signoff-1.1b's layout and failed on a moved pin and a taller die; runs/sources-1.1.rst"
+sources-1.1,2026-12-25,dba25fd,equiv,,,,,,,,"release 1.1's change folded into rtl/ and tb/ (identical to signoff-1.1b's patched copy by diff -r) and proved equal to signoff-1.1b's synthesized netlist of 85544 cells with make equiv: exit 0 in 40 s; bench passed in both simulators (workload 100.00/100.00, short packets 90.53/90.72); frozen check against the committed release 1.0 reference passed on signoff-1.1b's layout and failed on a moved pin and a taller die; make ci passed 8 of 8 steps with a synthesized netlist equal to signoff-1.1b's byte for byte; runs/sources-1.1.rst"

@@ -77,5 +77,13 @@ no cell in txg``), so the reference keeps the 21 placed macros. Its figures
 ``cells_added`` (110,840) and ``nets_rerouted`` then count every cell and net of the final
 layout, and mean nothing; no limit or record reads them.
 
-Not checked here: the whole sign-off run, the layout and the hand-off views of the folded
-sources, which are release 1.1's inputs unchanged.
+``make ci`` (run ci-sources-1.1, ``BENCH_JOBS=4``, commit bf4ae64, 18 min 2 s) passed all
+eight steps. The function step passed design, bench (16 of 16), coverage and mutants.
+Its synthesis wrote a netlist byte for byte equal to signoff-1.1b's (85,544
+cells, 25,518 flip-flops, SHA-256 ``f76e39f0...``), placement ended at +20.4 ps at a
+target density of 0.65, the placed netlist was proved equal to the RTL (exit 0), and the
+early sign-off passed sdc, constrained, exceptions and placement. The lock check was not
+applicable, because the clone had no lock folder beside it.
+
+Not checked here: the whole sign-off run, the layout past placement and the hand-off views
+of the folded sources, whose inputs are release 1.1's unchanged.
