@@ -1,7 +1,7 @@
 #!/bin/bash
 # Longest host latency at line rate
 # Usage: checks/line_rate_latency.sh [GROUP:QUEUES ...]   (for example 0:1 3:16); with no argument, every
-# case of the short run on 1 and 16 queues.
+# case of the short run on 1, 4 and 16 queues.
 cd "$(dirname "$0")/.."
 
 out=${LATENCY_OUT:-build/latency}
@@ -16,7 +16,7 @@ rm -f "$out"/results/*
 if [ $# -gt 0 ]; then
   searches=("$@")
 else
-  searches=(0:1 0:16 1:16 2:1 2:16 3:1 3:16)
+  searches=(0:1 0:4 0:16 1:16 2:1 2:4 2:16 3:1 3:16)
 fi
 for item in "${searches[@]}"; do
   if ! [[ $item =~ ^[0-9]+:[0-9]+$ ]]; then

@@ -561,6 +561,319 @@ seed 1 and 99.32% at worst over seeds 1 to 4; release 1.1's is 100.00% on each o
 seeds 1 to 4 run in one chain, as the bench runs them, but a run started alone at
 seed 2, 5 or 6 gives 99.32%, 99.19% and 99.98%.
 
+Ring budget
+~~~~~~~~~~~
+
+A fragment holds its ring entry from the cycle in which the splitter allocates
+it to the cycle in which the entry can be allocated again. At line rate a
+256-byte fragment leaves every 4 cycles, so a case needs hold / 4 entries. It
+can use 112 shared entries plus one reserve per queue (113, 116 and 128 on
+one, four and sixteen queues), and the headroom is the usable entries times 4
+less the hold. The hold is split into these parts:
+
+* ATS wait, from the tracker's lookup to the cycle in which the fragment's
+  translation entry is valid (a fragment that hits a valid entry waits 0).
+* Issue to request, from the issuer's pick to the read request's transfer.
+* Host latency, the model's 380 cycles plus the cycle of its output register.
+* Queueing at the host, from the cycle in which the read is due to its first
+  line.
+* The lines, 3 cycles from the first to the fourth line.
+* A late last line, the cycles by which the last line comes later than that.
+* The wait to be taken, from the last line at the pin to the stitcher's take.
+  It includes 3 cycles to the tag's release and at least 2 more to the take. A
+  fragment that the stitcher takes before its lines are in counts 0 here.
+* The block's own pipeline, the rest: the allocation to the lookup (1 cycle),
+  the wait from a valid translation to the issue (the issuer serves each queue
+  in order, one fragment every three cycles, so a page's fragments queue there
+  when its translation returns), and the take to the release (2 cycles).
+
+The figures below are means over the fragments allocated in each case's
+4,096-cycle window, seeds 1 to 4, at an ATS latency of 48 and a host latency
+of 380 cycles, on release 1.1 (run budget-1.1). A probe bound into the design
+from outside the repository timed each fragment. The own-page cases on one and
+four queues and the interleaving host on four queues are not in the testbench,
+and were run from a copy of it with those cases added. Each case was started
+alone (``+short_case``, ``+short_queues``), so its rates can differ from those
+of the whole short-packet run on the same seeds.
+
+.. list-table:: Ring hold by part, cycles per fragment (run budget-1.1)
+   :header-rows: 1
+   :widths: 26 7 8 8 8 8 6 8 8 9 8
+
+   * - Case
+     - Queues
+     - ATS wait
+     - Issue to request
+     - Host latency
+     - Queueing at the host
+     - Lines
+     - Late last line
+     - Wait to be taken
+     - Own pipeline
+     - Hold
+   * - 256-byte packets
+     - 1
+     - 41.9
+     - 3.0
+     - 381
+     - 1.5
+     - 3.0
+     - 0.0
+     - 8.0
+     - 13.6
+     - 452.0
+   * - 256-byte packets
+     - 4
+     - 41.9
+     - 3.0
+     - 381
+     - 13.7
+     - 3.0
+     - 0.0
+     - 8.0
+     - 13.4
+     - 464.0
+   * - 256-byte packets
+     - 16
+     - 30.8
+     - 3.0
+     - 381
+     - 77.0
+     - 3.0
+     - 0.0
+     - 8.0
+     - 7.6
+     - 510.4
+   * - 256-byte packets, own pages
+     - 1
+     - 53.0
+     - 3.0
+     - 381
+     - 0.0
+     - 3.0
+     - 0.0
+     - 8.0
+     - 4.0
+     - 452.0
+   * - 256-byte packets, own pages
+     - 4
+     - 53.0
+     - 3.0
+     - 381
+     - 11.9
+     - 3.0
+     - 0.0
+     - 8.0
+     - 4.0
+     - 463.9
+   * - 256-byte packets, own pages
+     - 16
+     - 53.0
+     - 3.0
+     - 381
+     - 58.8
+     - 3.0
+     - 0.0
+     - 8.0
+     - 4.2
+     - 511.1
+   * - 512-byte entries at 0x100
+     - 1
+     - 45.3
+     - 3.0
+     - 381
+     - 0.0
+     - 3.0
+     - 0.0
+     - 6.0
+     - 12.7
+     - 451.0
+   * - 512-byte entries at 0x100
+     - 4
+     - 33.5
+     - 3.0
+     - 381
+     - 40.9
+     - 3.0
+     - 0.0
+     - 14.1
+     - 13.0
+     - 488.5
+   * - 512-byte entries at 0x100
+     - 16
+     - 51.5
+     - 3.0
+     - 381
+     - 44.5
+     - 3.0
+     - 0.0
+     - 8.4
+     - 6.0
+     - 497.5
+   * - Interleaving host
+     - 1
+     - 41.9
+     - 3.0
+     - 381
+     - 0.0
+     - 3.0
+     - 1.5
+     - 7.1
+     - 14.7
+     - 452.2
+   * - Interleaving host
+     - 4
+     - 41.9
+     - 3.0
+     - 381
+     - 0.0
+     - 3.0
+     - 9.5
+     - 18.8
+     - 13.3
+     - 470.5
+   * - Interleaving host
+     - 16
+     - 31.9
+     - 3.0
+     - 381
+     - 0.0
+     - 3.0
+     - 52.3
+     - 48.6
+     - 7.5
+     - 527.4
+
+.. list-table:: Entries and headroom (run budget-1.1)
+   :header-rows: 1
+   :widths: 22 7 18 8 8 8 9 30
+
+   * - Case
+     - Queues
+     - Rate, completion / payload (%), seeds 1 to 4
+     - In use
+     - Needed (hold / 4)
+     - Usable
+     - Headroom (cycles)
+     - What a change must remove
+   * - 256-byte packets
+     - 1
+     - 100.00 / 100.00 on each seed
+     - 112.7
+     - 113.0
+     - 113
+     - 0.0
+     - nothing at these latencies
+   * - 256-byte packets
+     - 4
+     - 100.00 / 100.00 on each seed
+     - 115.7
+     - 116.0
+     - 116
+     - 0.0
+     - nothing
+   * - 256-byte packets
+     - 16
+     - 100.00 / 100.00 on each seed
+     - 127.4
+     - 127.6
+     - 128
+     - 1.6
+     - nothing
+   * - 256-byte packets, own pages
+     - 1
+     - 100.00 / 100.00 on each seed
+     - 112.7
+     - 113.0
+     - 113
+     - 0.0
+     - nothing
+   * - 256-byte packets, own pages
+     - 4
+     - 100.00 / 100.00 on each seed
+     - 115.7
+     - 116.0
+     - 116
+     - 0.1
+     - nothing
+   * - 256-byte packets, own pages
+     - 16
+     - 100.00 / 100.00 on each seed
+     - 127.5
+     - 127.8
+     - 128
+     - 0.9
+     - nothing
+   * - 512-byte entries at 0x100
+     - 1
+     - 100.00 / 100.00 on each seed
+     - 112.5
+     - 112.8
+     - 113
+     - 1.0
+     - nothing
+   * - 512-byte entries at 0x100
+     - 4
+     - 92.97 / 92.41, 91.31 / 91.72, 92.92 / 92.82, 90.06 / 90.36
+     - 111.4
+     - 122.1
+     - 116
+     - -24.5
+     - the queueing at the host (40.9), which reads issued in bursts when a
+       page's translation returns cause, and the 4.6 entries that the
+       admission rules leave unused
+   * - 512-byte entries at 0x100
+     - 16
+     - 95.65 / 95.75 on each seed
+     - 119.1
+     - 124.4
+     - 128
+     - 14.5
+     - no part of the hold: the 8.9 entries that the admission rules leave
+       unused, and the waits on second fragments cut late (record Line rate of release 1.1, Causes of the two latency losses)
+   * - Interleaving host
+     - 1
+     - 99.71 / 99.90, 98.68 / 98.68, 99.71 / 99.90, 100.00 / 100.00
+     - 112.4
+     - 113.1
+     - 113
+     - -0.2
+     - the late last line (1.5, at most 14)
+   * - Interleaving host
+     - 4
+     - 98.41 / 98.78, 98.00 / 98.46, 98.90 / 98.83, 98.19 / 98.41
+     - 115.7
+     - 117.6
+     - 116
+     - -6.5
+     - the late last line (9.5) or the wait to be taken beyond its 8 cycles
+       (10.8)
+   * - Interleaving host
+     - 16
+     - 97.41 / 97.24, 95.92 / 96.26, 96.17 / 96.26, 97.39 / 97.49
+     - 127.1
+     - 131.8
+     - 128
+     - -15.4
+     - the late last line (52.3) and the wait to be taken beyond its 8 cycles
+       (40.6), both set by the host's interleaving
+
+Where the ring is the limit and line rate holds, the hold settles at 4 times
+the usable entries, because the parts that queue (at the host, and at the
+issuer behind a page's translation) take up whatever the other parts leave. A
+headroom near 0 in such a case is not a loss, but it is no margin either. With
+256-byte packets on one queue line rate holds at ATS + host = 428 cycles and
+misses at 429 (99.95% completions on seed 1 at a host latency of 381, run
+budget-1.1), so the longest latencies of run lat-1.1 give each case's real
+margin.
+
+The entries in use can stay under the usable count, because the margin rules
+hold shared entries back. With 512-byte entries on four queues the case then
+loses on both counts: 111.4 entries held for 488.5 cycles each carry 91.2% of
+line rate, close to the 91.8% measured on average. Only the interleaving host
+adds parts that the other cases do not have, and on sixteen queues they are
+larger than the whole shortfall.
+
 Clocks and modes
 ----------------
 
