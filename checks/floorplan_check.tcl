@@ -18,25 +18,10 @@ set tech [ord::get_db_tech]
 set failures 0
 
 # Print one item and count it when it fails
-# A failed item that signoff/pending lists as floorplan_NAME is printed as a listed miss
-# and not counted, as the bench does with its pending runs.
-set pending_keys {}
-if {[file exists signoff/pending]} {
-  set handle [open signoff/pending]
-  foreach line [split [read $handle] "\n"] {
-    lappend pending_keys [lindex [split $line " "] 0]
-  }
-  close $handle
-}
-
 proc item {name passed detail} {
-  global failures pending_keys
-  if {$passed} {
-    puts [format "%-4s %-22s %s" PASS $name $detail]
-  } elseif {[lsearch -exact $pending_keys floorplan_$name] >= 0} {
-    puts [format "%-4s %-22s %s (listed in signoff/pending)" MISS $name $detail]
-  } else {
-    puts [format "%-4s %-22s %s" FAIL $name $detail]
+  global failures
+  puts [format "%-4s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  if {!$passed} {
     incr failures
   }
 }

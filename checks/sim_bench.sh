@@ -26,7 +26,7 @@ if [ ! -f "${cell_models[0]}" ]; then
   echo "bench: missing the kit's cell models ${cell_models[0]}"
   exit 1
 fi
-# Add the internal checks, which bind into the RTL's splitter, issuer, stitcher and payload buffer
+# Add the internal checks, which bind into the RTL's splitter, stitcher and payload buffer
 # Sign-off's bench may not reach inside the design, so the design description leaves this file out.
 internal_checks=("$(dirname "${bench[-1]}")/txg_checks.sv")
 sources=("${rtl[@]}" tb/macros/*.v "${cell_models[@]}" "${bench[@]}" "${internal_checks[@]}")

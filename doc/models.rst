@@ -23,9 +23,8 @@ edits in ``tests/cases/model/``, and fails unless every such run gives a
 counterexample. ``make model-alternatives`` runs the message model with the
 other resume rule described under Decisions.
 
-Idle fields are undefined (an empty store slot or pool place, a freed CAM entry,
-a tag that is not live, a fragment's ring entry before its issue and its store
-slot after it, a fragment not yet split or already sent), so that equal states
+Idle fields are undefined (an empty pool slot, a freed CAM entry, a tag that is
+not live, a fragment not yet split or already sent), so that equal states
 compare equal. A read of an undefined field is an error in the verifier.
 
 Message model
@@ -38,70 +37,45 @@ them needs two chunks. Every step of a unit is one rule, and the two neighbours
 that answer in any order (the ATS cache and the host) are sets of outstanding
 requests that can be answered in any order.
 
-================== ======= ============== ====================================
-Pool               Size    Taken at       Reserve
-================== ======= ============== ====================================
-Store              3       cut            one per queue, one shared
-Entry records      3       cut            one per queue, one shared
-Fragment ring      3       issue          one per queue, one shared
-Chunks             6       issue          two per queue, two shared (one even,
-                                          one odd)
-Tags               6       issue          ring index and allocation parity
-CAM                2       lookup         none (the specification has none)
-Parking lines      2                      one per queue
-================== ======= ============== ====================================
+================== ======= ===================================================
+Pool               Size    Reserve
+================== ======= ===================================================
+Fragment ring      3       one per queue, one shared
+Chunks             6       two per queue, two shared (one even, one odd)
+Entry records      3       one per queue, one shared
+CAM                2       none (the specification has none)
+Tags               6       ring index and allocation parity
+Parking lines      2       one per queue
+================== ======= ===================================================
 
-The pools follow the RTL's allocation. Store slot q, ring entry q and chunks 2q
-and 2q+1 are queue q's reserve, and a freed place returns to the side that its
-index gives. The splitter gives each fragment a store slot, shared first, else
-its queue's own, and the fragment's entry record when it is the first of its
-scatter-gather entry. The tracker looks each stored fragment up in cut order
-within its queue. The issuer takes a queue's store head once its translation is
-valid, and only then takes the ring entry, the chunks and the tag. It takes a
-shared ring entry, else its queue's own, and chooses the chunks on their own in
-the same way, so a fragment may hold a shared entry with reserved chunks or the
-reverse. A fragment of two chunks takes one even and one odd shared chunk, else
-both of its queue's. The issue pops the store head, gives its slot back, puts
-the fragment on its queue's ring list and sends the read. The entry record is
-freed when the entry's last fragment has issued.
+The pools follow the RTL's allocation. Ring entry q and chunks 2q and 2q+1 are
+queue q's reserve, and a freed place returns to the side that its index gives.
+The splitter takes a shared ring entry, else its queue's own, and chooses the
+chunks on their own in the same way, so a fragment may hold a shared entry with
+reserved chunks or the reverse. A fragment of two chunks takes one even and one
+odd shared chunk, else both of its queue's. While the queue in focus lacks space,
+the other queues take only their reserves (``HOLD_BACK``). The queue in focus is
+the one that the stitcher sends while its packet is not whole and it lacks
+space, else a queue whose packet the splitter has started and that lacks space.
+A new packet takes shared space only while more than ``RING_MARGIN`` shared
+entries and ``CHUNK_MARGIN`` shared chunks are free, or, as in release 1.1,
+while no packet is open (a paused queue's started packet counts as open) and one
+scatter-gather entry holds the whole packet with at most ``RING_MARGIN``
+fragments after its first, if all its fragments find shared space or no other
+queue has fragments left to cut.
 
-While the queue in focus lacks space at issue, the other queues take only their
-reserves (``HOLD_BACK``). The queue in focus is the one that the stitcher sends
-while it lacks space, else a queue whose packet of several fragments can't
-start. A new packet takes shared space at issue only while more than
-``RING_MARGIN`` shared entries and ``CHUNK_MARGIN`` shared chunks are free, or
-while no packet is open at issue (a paused queue's started packet counts as
-open) and one scatter-gather entry holds the whole packet with at most
-``RING_MARGIN`` fragments after its first, if all its fragments find shared
-space or no other queue has fragments left to issue.
-
-The stitcher starts a packet once its last fragment has issued. A paused queue
-may also start a packet whose last fragment is cut and send it up to the fault.
-While the queue's head lacks space at issue and the queue has no whole packet
-in the ring, the stitcher may also start its packet early.
-
-A fault is always seen at a store head, because issue is in order. The queue
-pauses there, and the release walk drops the CAM references of the head and
-every later fragment that has been looked up, all of which are still in the
-store. On the resume, those fragments are looked up again in order and issue as
-usual. A paused queue holds ring entries and chunks only for fragments that
-issued before the fault, and store slots for the rest.
-
-The environment has at most two ATS faults (on any request) and one event reset
-at any point. The management complex answers each event with one resume. It may
-be told at the start never to answer one queue's events (withheld), which
-stands for a page that is never served.
+The environment has at most two ATS faults (on any request), one core reset and
+one event reset at any point. The management complex answers each event with
+one resume. It may be told at the start never to answer one queue's events
+(withheld), which stands for a page that is never served.
 
 The model reports an error when:
 
 * an ATS answer reaches an entry that is not waiting for it, or a completion
   arrives for a tag that is not live (a message that the state does not expect)
-* a store slot, ring entry, chunk, entry record or tag is taken while another
-  fragment holds it, or a line is written into another fragment's chunk
-* a queue's reserved store slot, ring entry or chunk is held by another queue's
-  fragment
-* a fragment that has not issued holds no store slot or holds a ring entry, or
-  one that has issued holds a store slot or no ring entry
+* a ring entry, chunk, entry record or tag is taken while another fragment holds
+  it, or a line is written into another fragment's chunk
+* a queue's reserved ring entry or chunk is held by another queue's fragment
 * a CAM entry's count differs from the number of fragments that refer to it, or
   a fragment refers to an entry of another queue or page
 * a fragment's payload is not the translation of its own queue and page, taken
@@ -118,13 +92,8 @@ cycle and a state where no rule can fire is the only way to miss the goal. With
 one queue withheld, the goal asks only that the other queue finishes, so an
 unpaused queue must make progress while the other stays paused for good. The same
 goal written as a Murphi liveness property was checked once, on the rule set of
-``make model-alternatives``, and passed in 308 s. That run had the release 1.0
-pool rule, with both places of a fragment from one side, and was not repeated.
-
-``make model`` also runs the model with the ring at its reserves alone
-(``messages_ring_reserves``, one entry per queue and none shared). Queue 0's
-packet of two fragments then finishes only through an early start, because its
-first fragment holds the queue's only ring entry until it is sent.
+``make model-alternatives``, and passed in 308 s. That run had the earlier pool
+rule, with both places of a fragment from one side, and was not repeated.
 
 What the message model leaves out:
 
@@ -133,58 +102,37 @@ What the message model leaves out:
   whole fragment in one step, and parking is checked by the interleaving rule,
   not by its byte count)
 * the splitter's round robin and the descriptor input (``desc_pause``, holding
-  space, register writes), and the issuer's round robin and its preference for
-  open packets. Queues are split and issued in any order.
-* the issuer's pick and allocate stages. The model issues in one step, where the
-  RTL picks a head, reads its store word and issues it in the next cycle if its
-  places are free.
+  space, register writes); queues are split in any order
 * the cycle timing of the tracker, which the tracker model covers
-* a core reset. With one core reset at any point, the model reached 32,537,323
-  states in 363 s without an error (run model-1.2-reset), past the five-minute
-  limit. A core reset clears every pool and pointer, and the neighbours discard
-  their work. The one thing that it carries over, a resume that the management
-  complex still owes, also arises from the event reset that the model keeps.
-* a third fault, a second event reset, and more than two queues
+* a third fault, a second reset of either kind, and more than two queues
 * the margin for new packets at its true size: the RTL's 16 entries and 32
   chunks scale to 0 with one shared entry and two shared chunks, so in the model
   the margin never holds a new packet back. ``make model`` therefore also runs
   the model with a margin of one entry and two chunks (``messages_margin1``),
   where queue 0's packet of two fragments can start on the margin only by the
   exemption of a whole packet
-* the exemption's test that no other queue holds a fragment: the model has every
+* the exemption's test that no other queue holds an entry: the model has every
   scatter-gather entry present from the start and asks whether another queue has
-  fragments left to issue, where the RTL looks at the other queues' store lists
-  and at the entry that the splitter is cutting for each queue, not at waiting
-  and back entries, the input register or a fragment still in the tracker's
-  lookup. The RTL's test is the weaker one, so the model's proof does not cover
-  the rule as the RTL writes it (design review E10)
+  fragments left to cut, where the RTL looks only at the entry that the splitter
+  is cutting for each queue, not at its waiting and back entries or the input
+  register. The RTL's test is the weaker one, so the model's proof does not
+  cover the rule as the RTL writes it (design review E10)
 * the stitcher's take-ahead queue of release 1.1: the model releases a
   fragment's ring entry and chunks in the one step that sends it, where the RTL
   releases the ring entry when it takes a fragment whose lines are all in, up to
   eight fragments ahead of the one it reads, and the chunks after the last line.
   A model of the take as its own step, across packets, was expected to run past
   the five-minute limit and was not written
-* the focus and the lack of space as the RTL registers them. The RTL sets a
-  queue's starved flag after a failed issue and keeps it until the queue's next
-  attempt, claims the sending queue one cycle late, and follows a packet of
-  several fragments from its first failed issue until that fragment issues. The
-  model takes the present lack of space for the focus and for the early start.
-* the splitter's hold-back of shared store slots for its own queue in focus. The
-  model's splitter takes a shared slot whenever one is free. At this size the
-  hold-back can't matter, because the stitcher starts a queue's packet only
-  after its first fragment has issued and given its slot back, so the queue's
-  own slot is free for the second.
-* the test for a paused queue's packet whose last fragment is cut: the RTL
-  counts the last fragment once it has been looked up. The two agree here,
-  because the only packet of two fragments can pause with an issued fragment
-  only at its last, which is then looked up.
+* the splitter's focus as the RTL registers it: the RTL takes the queue whose
+  packet it is cutting, one packet at a time, and sets its starved flag one cycle
+  after a failed attempt, where the model takes any queue with a started packet
+  that lacks space now (only queue 0 has packets of two fragments)
 * the alternation of one-chunk fragments between the even and odd shared chunks
   (the model takes the lowest free chunk)
-* the need for holding shared space back for the queue in focus. With the
-  places taken at issue the hold-back changes some choices, but the run with
-  ``HOLD_BACK`` false also ends without an error (run model-1.2). A workload
-  with more fragments per queue would be needed to show what it prevents, and
-  none was run.
+* the effect of holding shared space back for the queue in focus. Queue 0 does
+  come into focus, but at this size that never changes a choice: the run with
+  ``HOLD_BACK`` false reaches the same 8,323,556 states. A workload with more
+  fragments per queue would be needed, and none was run.
 * cutting one packet at a time and the stitcher's order among queues, which
   change only performance in the model's terms.
 
@@ -210,11 +158,6 @@ The model holds these registers and tables:
   the ATS cache
 * per queue, the lookup and issue pointers, the pause flag and the walk pointer
 * per fragment, the CAM entry it refers to.
-
-A lookup carries the fragment's store slot, where it carried the ring index
-before release 1.2, and the model's issue stands for the cycle in which the
-issuer takes the ring entry and reads the result. The model names fragments by
-queue and position and has no ring, so the change leaves it as it was.
 
 It has only the stall and bypass that the specification states. The compare and
 allocate take one cycle, and a lookup sees the entry allocated in the cycle
@@ -322,106 +265,12 @@ same rules gave every broken rule's counterexample again, in 50 s:
      - 6 s
      - no error
 
-Run model-1.2 is ``make model`` on release 1.2's allocation rule, with the
-store ahead of the ring and the ring entry, chunks and tag taken at issue, 8
-threads each on the shared machine with other work beside it (418 s in all).
-``make model-cases`` took 47 s and ``make model-alternatives`` 77 s. The runs
-with ``HOLD_BACK`` false and with one core reset (model-1.2-reset) were run once
-by hand, and the second is not part of ``make model`` because it ran past five
-minutes. A broken rule's counterexample is found after a number of states that
-differs from run to run with 8 threads.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - States
-     - Rules fired
-     - Time
-     - Result
-   * - messages
-     - 11,801,851
-     - 54,849,596
-     - 117 s
-     - no error
-   * - messages, margin of one entry and two chunks
-     - 10,433,997
-     - 49,105,763
-     - 105 s
-     - no error
-   * - messages, ring at its reserves
-     - 6,622,091
-     - 30,765,382
-     - 64 s
-     - no error
-   * - tracker, CAM of 3
-     - 303,081
-     - 2,907,088
-     - 84 s
-     - no error, liveness proved
-   * - tracker, CAM of 2
-     - 28,377
-     - 245,444
-     - 5 s
-     - no error, liveness proved
-   * - messages, event after the walk
-     - 6,544,766
-     - 28,718,976
-     - 66 s
-     - no error
-   * - messages, ``HOLD_BACK`` false
-     - 11,765,721
-     - 54,731,389
-     - 118 s
-     - no error
-   * - messages, one core reset (model-1.2-reset)
-     - 32,537,323
-     - 165,696,081
-     - 363 s
-     - no error
-
-.. list-table::
-   :header-rows: 1
-
-   * - Broken rule (model-1.2)
-     - Counterexample
-     - Check that fails
-   * - resume ignored during the walk
-     - the queue stays paused for good
-     - deadlock
-   * - packet starts only when its last fragment has issued, with the ring at
-       its reserves
-     - queue 0's first fragment takes the queue's ring entry, and its second
-       fragment, translated, can't issue until the first is sent
-     - deadlock
-   * - no store slot kept for each queue
-     - queue 0's first fragment takes the shared slot and faults, queue 0 is
-       withheld, and queue 1 can't be cut
-     - deadlock
-   * - compare misses the entry allocated the cycle before
-     - as before
-     - one live entry per page
-   * - free from the registered count
-     - as before
-     - held entry has the fragment's queue and page
-   * - walk ends before the pause cycle's lookup
-     - as before
-     - walk leaves no reference behind
-
-With a ring of three entries this workload no longer needs the early start. A
-fragment that waits for its translation now holds a store slot and no ring
-entry, and the only other holders of the shared entry are queue 1's whole
-packets, which the stitcher can always send. The early start case therefore
-runs with the ring at its reserves, and the same size with the early start
-passes (``messages_ring_reserves``). The store case is not yet a testbench
-case.
-
 Decisions
 ---------
 
 The specification left these points open, and the models fix them:
 
-* Lookups come from a lookup pointer per queue into the store, and any queue
+* Lookups come from a lookup pointer per queue into the ring, and any queue
   may be chosen in a cycle. With one lookup queue in split order, a paused
   queue's fragments that are split but not looked up would block every other
   queue. A replay sets the queue's lookup pointer back to k when the walk ends.
@@ -435,22 +284,12 @@ The specification left these points open, and the models fix them:
   waits at the head of the resume queue until the walk ends. Queuing the event
   when the walk ends and ignoring an early resume also holds, with fewer states.
 * A fragment takes its ring entry and its chunks each on its own, shared first,
-  else from its queue's reserve, as the RTL does. With the places taken at the
-  cut (release 1.1), the model reached both mixed cases (a shared entry with
-  reserved chunks and the reverse), as two runs with an invariant against each
-  showed, and found no loss or deadlock. Those two runs were not repeated with
-  the places taken at issue.
-* A store slot is taken at the cut, shared first, and given back when its
-  fragment issues. Each queue keeps one slot of its own. Without it, a paused
-  queue's fragments can fill the shared slots, and no other queue can be cut
-  until the pause ends.
-* With the ring entry taken at issue, the early start is still needed. A packet
-  of more fragments than the shared entries and its queue's reserve can hold
-  finishes only if the stitcher sends its first fragments before its last one
-  has issued.
+  else from its queue's reserve, as the RTL does. The model reaches both mixed
+  cases (a shared entry with reserved chunks and the reverse), as two runs with
+  an invariant against each showed, and finds no loss or deadlock.
 * The walk and the issuer need each looked-up fragment's CAM entry index, for
-  which the store word has no field. The order unit keeps a 5-bit index per
-  store slot.
+  which the ring word has no field. The tracker keeps a 5-bit index per ring
+  entry.
 * The models treat an ATS answer for an entry that is not waiting, and a
   completion for a tag that is not live, as errors. Neither occurs, because an
   entry is freed only after its answer and the neighbours discard their

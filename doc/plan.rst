@@ -38,8 +38,8 @@ synchronizer is reached through a wrapper.
    * - Splitter
      - ``txg_splitter``
      - holds three entries per queue, cuts one packet at a time at 512-byte
-       boundaries into fragments, gives each fragment its store slot and entry
-       record, and stamps it in cut order
+       boundaries into fragments, holds the pools and reserves and gives each
+       fragment its ring entry, chunks and entry record
      - none
    * - Translation tracker
      - ``txg_tracker``
@@ -49,13 +49,11 @@ synchronizer is reached through a wrapper.
    * - Read issuer
      - ``txg_issuer``
      - issues each queue's fragments in order as their pages are translated,
-       the oldest cut first, holds the ring and chunk pools and gives each
-       fragment its ring entry, chunks and tag at issue, builds the read request
+       builds the read request
      - none
    * - Order tracking
      - ``txg_order``
-     - the store of fragments that wait for their translation, per-queue
-       fragment lists in the ring, the packets offered to the stitcher, pause,
+     - per-queue fragment lists, the packets offered to the stitcher, pause,
        release walk and replay state
      - fragment ring 128x64, entry list 64x64
    * - Payload buffer
@@ -84,18 +82,16 @@ most eight lines.
 
 The splitter cuts one packet at a time. It stays on the queue whose packet it has
 started until that packet's last fragment is cut, while the queue has an entry
-and can get a store slot. When that queue has no entry left, the splitter waits
-up to 24 cycles for the queue's next entry, which the sender brings soon after
-the queue's pause falls, and then serves the other queues round robin, packets
-already started first. While the packet in focus waits for a store slot, the
-other queues do not cut into their reserved slots either, because their
-fragments would split the focus packet's reads at the issuer. A queue whose packet is being cut
+and can get a ring entry and chunks. When that queue has no entry left, the
+splitter waits up to 12 cycles for the queue's next entry, which the sender
+brings soon after the queue's pause falls, and then serves the other queues
+round robin, packets already started first. A queue whose packet is being cut
 gives one fragment every three cycles (its entry is read, cut and written back),
 and different queues give one fragment per cycle. Cutting fragment by fragment
 round robin kept 16 packets open at once, more than the ring holds, and the
 sixteen-queue workload reached only 85% of line rate. One packet at a time keeps
 one or two packets open, so packets become whole in the ring soon after their
-first fragment.
+first fragment, and the workload reaches 100%.
 
 The splitter holds up to three entries of each queue that are not yet fully cut
 into fragments: the entry being cut, a waiting entry and a back entry.
@@ -130,16 +126,10 @@ cycle allocated finds that entry. A miss allocates an entry and queues a
 translation request, and the requests leave in allocation order. The answer's
 host page is written into the result memory.
 
-Each looked-up fragment waits in the store, in its queue's list, until its
-translation is valid. The issuer keeps, for each queue, the head of that list,
-and among the queues whose head is valid it issues the head that was cut first,
-by a 7-bit cut stamp, at most one read every three cycles. Issuing in cut order
-makes packets whole in the ring one at a time, in the order in which the splitter
-cut them. The stamps wrap, so a head that waited for 64 cuts or more (after a
-resume) can compare wrongly and leave no oldest head; the lowest ready queue is
-then taken. At issue the fragment takes its ring entry and chunks, its ring word
-is written and it joins its queue's list in the ring. The tag is {parity, ring
-index} and the tag table records the fragment's chunks and line count. Completion lines pass the input registers under their
+The issuer keeps, for each queue, the next fragment to issue, and issues it as
+soon as its entry is valid. It picks among ready queues round robin, one read per
+cycle. The tag is {parity, ring index} and the tag table records the fragment's
+chunks and line count. Completion lines pass the input registers under their
 pins, the tag lookup, the address computation and the write queue into the
 payload buffer, and set the line's valid bit when the write retires.
 
@@ -151,26 +141,14 @@ in this order of preference:
 #. a whole packet whose last fragment has all its lines, the one whose last read
    left first
 #. when no whole packet is offered, an early start (see Pools and reserves),
-   round robin among the queues that wait for space
-#. a whole packet that is still arriving, the one whose last read left first,
-   offered only while no early start is.
+   round robin among the queues that wait for space.
 
-A whole packet is still arriving when completion lines have come in each of the
-last 15 cycles, a line of its queue came within the last 15 cycles, and its
-reads left with no read of another queue between them. Its lines then come back
-together and about in order, so the stitcher follows them closely. Waiting for
-the last line instead keeps a lag of the largest packet seen so far, which never
-shrinks while completions come at line rate, so each larger packet costs its
-difference in beats (up to 24 cycles in the workload).
-
-Any other whole packet whose last fragment still lacks lines is not offered.
-Taken early, such a packet held the stitcher for up to a host latency (103
-cycles in one case of the workload). Below line rate the stitcher loses nothing
-by waiting, so a read that the host withholds can't hold it there
-(``+test=order``). At line rate it can: a packet that started while arriving
-waits for such a read, and every other queue waits with it. Such a packet does
-not bar an early start either: a queue that waits for space would otherwise
-starve while another queue keeps a whole packet waiting for its lines.
+A whole packet whose last fragment still lacks lines is not offered. Taken
+early, such a packet held the stitcher for up to a host latency (103 cycles in
+one case of the workload), and the lag stays while completions come at line
+rate. Such a packet does not bar an early start either: a queue that waits for
+space would otherwise starve while another queue keeps a whole packet waiting
+for its lines (``+test=order``).
 
 Lines of one queue arrive about in order, so the arrival of a packet's last
 fragment stands for the whole packet. Where a queue holds three or more whole
@@ -187,48 +165,43 @@ beats.
 Pools and reserves
 ------------------
 
-A fragment holds a store slot from the cut until it issues, and takes its ring
-entry and chunks at issue, so the wait for its translation holds no ring entry.
-It holds its chunks until the stitcher has read its last line. It holds its ring
-entry until the stitcher takes it with all its lines in the buffer, because its ring word has then been read and its tag has
+A fragment holds its chunks from the splitter until the stitcher has read its
+last line. It holds its ring entry until the stitcher takes it with all its
+lines in the buffer, because its ring word has then been read and its tag has
 completed. The stitcher takes up to eight answered fragments ahead of the one
 whose lines it reads, so a fragment whose lines are all in gives up its ring
 entry when it is taken rather than when the reader reaches it. A fragment taken
-before its lines are all in (inside a packet that started early or was still
-arriving) keeps its ring entry until its last line has been read, so that its
-tag is not used again while lines of it are still to come. Each queue has its own reserve, and no queue can take
+before its lines are all in (inside a packet that started early) keeps its ring
+entry until its last line has been read, so that its tag is not used again
+while lines of it are still to come. Each queue has its own reserve, and no queue can take
 another queue's reserve, so every queue that is not paused keeps flowing however
 many queues are paused. A fragment takes shared resources while they last, and
 otherwise its queue's reserve. The ring entry and the chunks are chosen each on
 its own, so a fragment may hold a shared ring entry with reserved chunks or the
 reverse.
 
-Reserves are fixed places. Queue q's reserve is store slot q, ring entry q,
-chunks 2q and 2q+1, and entry record q, and the shared places are the others.
-The splitter takes a shared store slot, else the queue's own, and the issuer does
-the same with ring entries and chunks. A release
+Reserves are fixed places. Queue q's reserve is ring entry q, chunks 2q and
+2q+1, and entry record q, and the shared places are the others. A release
 names only the ring entry and its chunks, and each freed place returns to the
 side that its index gives.
 
 Two rules keep shared space for the packets that have started:
 
-* While the queue that the stitcher sends lacks shared resources at issue and
-  its packet is not yet whole, or else while the queue whose packet waits at
-  issue for the margin lacks them, shared ring entries and chunks go to that
-  queue alone, and the other queues use their reserves. The splitter applies
-  the same rule to shared store slots for the queue whose packet it cuts.
-* The first fragment of a new packet takes shared resources at issue only while
-  more than 16 shared ring entries and 32 shared chunks are free, so that
-  packets already started can be completed. A packet that one entry holds
-  whole needs less: it may start if the shared pool holds a ring entry and two
-  chunks for each of its fragments besides the later fragments still owed to
-  the open packets of that kind, or if no other queue has a fragment waiting.
-  Only open packets of unknown length, whose entries are not all cut, keep the
-  whole margin. The issuer follows a packet of more than one fragment from its
-  first attempt, so that when such a packet waits for the margin, the other
-  queues are held to their reserves until it has its space, and while it waits
-  the open packets' fragments issue first, because the stitcher may wait for
-  one of them and the margin grows only as it sends.
+* While the queue that the stitcher sends lacks shared resources and its packet
+  is not yet whole, or else while the queue whose packet the splitter is
+  cutting lacks them, shared ring entries and chunks go to that queue alone,
+  and the other queues use their reserves.
+* The first fragment of a new packet takes shared resources only while more
+  than 16 shared ring entries and 32 shared chunks are free, so that packets
+  already started can be completed. While no packet is open (a paused queue's
+  started packet counts as open), a packet that one entry holds whole, with at
+  most 16 fragments after its first, is exempt if all its fragments find a
+  shared ring entry and two shared chunks each, or if no other queue holds an
+  entry. Nothing then waits for the margin, and once that packet has started it
+  is open, so every other new packet again needs the margin. The splitter
+  follows a packet of more than one fragment from its first pick, so that
+  when such a packet waits for the margin, the other queues are held to their
+  reserves until it has its space.
 
 .. list-table::
    :header-rows: 1
@@ -239,22 +212,17 @@ Two rules keep shared space for the packets that have started:
      - Reserved
      - Shared
      - Held
-   * - Store slots (flip-flops)
-     - 48
-     - 1 per queue
-     - 32
-     - from the split until the fragment issues
    * - Fragment ring
      - 128 entries
      - 1 per queue
      - 112
-     - from issue until the stitcher takes the fragment with all its lines
+     - from the split until the stitcher takes the fragment with all its lines
        in, else until the fragment is sent
    * - Chunks (4 lines)
      - 256
      - 2 per queue; 4 for parking
      - 220
-     - from issue until the fragment is sent
+     - from the split until the fragment is sent
    * - Parking lines
      - 16 lines
      - 1 per queue
@@ -293,30 +261,19 @@ The sizes follow from the buffer and the line rate:
   at line rate.
 * A fragment's tag is {parity, ring index}, so 256 tags cover the 128 ring
   entries twice.
-* A store slot holds the fragment's 42-bit word (address, length, chunk need,
-  entry record, page offset and packet flags), its link to the queue's next
-  slot, its CAM entry, whether it holds a CAM reference, and its cut stamp. The
-  store must cover the translation wait at line rate: one 256-byte fragment every
-  4 cycles for the ATS latency and about 10 cycles of lookup and issue, 15
-  fragments at 48 cycles, which the 32 shared slots hold twice over. Its reserve
-  slot lets each queue always move one fragment to issue, so a paused queue,
-  whose fragments from its fault point on stay in the store, can't stop the
-  others (message model, case ``messages_store_no_reserve``).
 * The entry list records each entry's IOVA page, because a replay needs the
   page of every fragment again after the tracker has released it, and the
   64-bit ring word has no room for 52 more bits. Each fragment's ring word
   carries its page offset from the entry's first page.
 
-The splitter makes a queue wait, in order, when the queue has no store slot or
-entry record left, and the issuer when its head finds no ring entry or chunk.
-Within a queue both give their places in cut order, so the oldest fragment
-always holds its space.
+The splitter makes a queue wait, in order, when the queue has no ring entry,
+chunk or entry record left. It gives ring entries and chunks in split order, so
+the oldest fragment always holds its space.
 
-A packet becomes eligible for the stitcher when its last fragment has issued
-into the ring. To avoid a deadlock when a packet is larger than the ring can hold
-for one queue, a queue's oldest packet may also start early while the queue's
-head waits at issue for a ring entry or chunk and the queue has no whole packet
-in the ring, but only while no whole packet of any queue is offered.
+A packet becomes eligible for the stitcher when its last fragment is in the
+ring. To avoid a deadlock when a packet is larger than the ring can hold for one
+queue, a queue's oldest packet may also start early while the queue waits for a
+ring entry or chunk, but only while no whole packet of any queue is offered.
 Its later fragments then come in as the earlier ones are sent and free their
 entries. The queue's own reserve guarantees that each later fragment finds an
 entry.
@@ -362,13 +319,10 @@ When the next fragment k of queue q finds its entry faulted, q pauses at k:
 #. One page-request event for (q, page of k) is queued for the event port.
 #. The stitcher sends q's data up to fragment k, parks the partial output line
    (the bytes after the last full beat) in q's parking line with its byte count,
-   and serves other queues. A queue whose park is under way issues nothing until
-   the park is written, so a quick resume can't overtake it.
+   and serves other queues.
 
-q's issued fragments keep their ring entries and chunks, fragment k and the
-later ones keep their store slots, all keep their entry records, and q's older
-fragments complete and are sent. Fragment k is always the head of q's list in the
-store, so the walk, the event and the replay start there. The splitter cuts nothing more of q while it is
+q's fragments keep their ring entries, chunks and entry records, and q's older
+fragments complete and are sent. The splitter cuts nothing more of q while it is
 paused, during its release walk, or before its replay lookups have all been
 made, so new fragments of q can't fill the CAM ahead of k. The walk waits at a
 fragment whose replay lookup is still in the tracker, so that the reference
@@ -484,12 +438,10 @@ Throughput
 
 With the host answering at one line per cycle, the block takes one completion
 line and sends one payload beat per cycle for fragments of 256 bytes or more. A
-fragment holds a store slot from the cut until it issues, and its ring entry from
-issue until the stitcher takes it with all its lines in the buffer (see Pools and
-reserves), so the ATS latency counts against the store and the host latency
-against the ring. In the bounds below, the ATS latency is counted from a request's
-transfer to its answer, and the host latency from a read request's transfer to
-its first line.
+fragment holds its ring entry from the splitter until the stitcher takes it with
+all its lines in the buffer (see Pools and reserves), so the latencies add. In the bounds below, the ATS latency is counted from a
+request's transfer to its answer, and the host latency from a read request's
+transfer to its first line.
 
 A 256-byte fragment is four lines, so at line rate one starts every 4 cycles.
 
@@ -502,14 +454,9 @@ A 256-byte fragment is four lines, so at line rate one starts every 4 cycles.
      - Bound on the latencies
    * - Fragment ring, one queue
      - 112 shared entries plus the queue's reserve hold 113 fragments, which is
-       452 cycles. A packet that one entry holds whole may use the 16 entries of
-       the margin when they cover it and the fragments owed to open packets.
-     - host + about 30 cycles of the block's own pipeline (issue to request 3,
-       the lines 3, the last line to the take about 17, and the rest) <= 452
-       cycles
-   * - Store, all queues
-     - 32 shared slots plus one a queue hold the fragments from the cut to issue
-     - ATS + about 12 cycles of lookup and issue <= 4 x 32 = 128 cycles
+       452 cycles. Packets of one fragment may use the 16 entries of the margin
+       while no packet is open.
+     - ATS + host + about 23 cycles of the block's own pipeline <= 452 cycles
    * - Translation entries
      - with every fragment on its own page, a page starts every 4 cycles and
        holds its entry for the ATS latency and 9 cycles of its own (57 cycles
@@ -526,11 +473,11 @@ A 256-byte fragment is four lines, so at line rate one starts every 4 cycles.
      - not binding
 
 For example, an ATS latency of 48 cycles and a host latency of 380 cycles meet
-every bound. Release 1.1 held the ring entry from the cut, through the ATS wait,
-for 449 to 451 cycles on one queue, and kept no slack at these latencies (run
-budget-1.1 below). Release 1.2 holds it from issue, about 410 cycles (412.8 on
-four queues of 512-byte entries in run ri-1), which leaves the one-queue bound
-about 40 cycles. With every fragment
+every bound. A 256-byte fragment on its own page then holds its ring entry for
+449 to 451 cycles. In a two-fragment packet the first fragment waits about 4
+cycles more for the second's lines, so at these latencies the one-queue ring
+bound keeps no slack: a host latency of 381 cycles already loses line rate on
+one queue. With every fragment
 on its own page, 16 tracker entries are 14 in use on average, and the tracker
 bound leaves 7 cycles, so ``TRACKER_DEPTH`` stays at 16. Fragments on
 sequential pages share a translation entry, so the tracker bound is then far
@@ -1593,12 +1540,6 @@ Changes since the reviewed version
        the stitcher
      - After the changes above, such packets held the stitcher for up to 103
        cycles in the workload, and the payload figure fell to 97.5%.
-   * - While completions come at line rate, a whole packet whose lines are
-       still arriving is offered when no whole packet with all its lines and
-       no early start is
-     - With ring entries taken at issue, lines came at exactly line rate, so
-       the stitcher idled for the difference at every packet larger than any
-       before it, and the workload reached 99.41% on one seed.
    * - While no packet is open, a packet that one entry holds whole may start
        on the ring's margin if all its fragments find shared space (release
        1.1)

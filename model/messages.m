@@ -5,24 +5,19 @@
 -- release walk waits at the head of the resume queue until the walk ends.
 -- RESUME_HELD false ignores it instead. EVENT_AFTER_WALK true queues the event
 -- when the walk ends. EARLY_ELIGIBLE false starts a packet only when its last
--- fragment has issued. HOLD_BACK false lets every queue take shared space
--- while the queue in focus lacks it. STORE_RESERVE is the number of store
--- slots kept for each queue.
+-- fragment is in the ring. HOLD_BACK false lets every queue take shared space
+-- while the queue in focus lacks it.
 const
   EVENT_AFTER_WALK: false;
   RESUME_HELD: true;
   EARLY_ELIGIBLE: true;
   HOLD_BACK: true;
-  STORE_RESERVE: 1;
 
 -- Sizes
 const
   QUEUES: 2;
   PER_QUEUE: 2;
   FRAGMENTS: 4;
-  STORE_SHARED: 1;
-  STORE_FIRST_SHARED: QUEUES * STORE_RESERVE;
-  STORE: STORE_FIRST_SHARED + STORE_SHARED;
   RING: 3;
   CHUNKS: 6;
   RING_MARGIN: 0;
@@ -34,16 +29,13 @@ const
   PAGES: 2;
   FAULTS: 2;
   FIFO_DEPTH: 3;
-  -- One core reset triples the states and runs past five minutes, so the run
-  -- has none.
-  CORE_RESETS: 0;
+  CORE_RESETS: 1;
   EVENT_RESETS: 1;
 
 type
   Queue: 0..QUEUES-1;
   Fragment: 0..FRAGMENTS-1;
   Position: 0..PER_QUEUE;
-  StoreSlot: 0..STORE-1;
   RingIndex: 0..RING-1;
   Chunk: 0..CHUNKS-1;
   RecordIndex: 0..RECORDS-1;
@@ -58,11 +50,11 @@ type
   CamState: enum { CamFree, CamWaiting, CamValid, CamFaulted };
 
   FragmentState: record
-    slot: StoreSlot;
     ring: RingIndex;
     chunk: array [Line] of Chunk;
     record_index: RecordIndex;
     entry: CamIndex;
+    issued: boolean;
     lines: 0..2;
   end;
 
@@ -93,17 +85,12 @@ type
   end;
 
 var
-  -- splitter and store
+  -- splitter and pools
   split_pointer: array [Queue] of Position;
-  store_owner: array [StoreSlot] of Fragment;
-
-  -- pools taken at issue
   ring_owner: array [RingIndex] of Fragment;
   ring_parity: array [RingIndex] of 0..1;
   chunk_owner: array [Chunk] of Fragment;
   chunk_data: array [Chunk] of HostPage;
-
-  -- entry records
   record_owner: array [RecordIndex] of SgEntry;
   record_page: array [RecordIndex] of Page;
   record_reserve: array [RecordIndex] of boolean;
@@ -213,19 +200,9 @@ begin
 end;
 
 -- Pool places
--- Store slot q, ring entry q and chunks 2q and 2q+1 are queue q's reserve, the
--- others are shared. The shared chunks alternate even and odd, and a fragment
--- of two chunks takes one of each. A freed place returns to the side its
--- index gives.
-function store_fits(q: Queue): boolean;
-begin
-  if exists s: StoreSlot do s >= STORE_FIRST_SHARED & isundefined(store_owner[s]) endexists then
-    return true;
-  endif;
-  if STORE_RESERVE = 0 then return false; endif;
-  return isundefined(store_owner[q]);
-end;
-
+-- Ring entry q and chunks 2q and 2q+1 are queue q's reserve, the others are
+-- shared. The shared chunks alternate even and odd, and a fragment of two
+-- chunks takes one of each. A freed place returns to the side its index gives.
 function ring_shared_free(): 0..RING;
 var n: 0..RING;
 begin
@@ -257,16 +234,11 @@ begin
   return fragment_at(q, split_pointer[q]);
 end;
 
-function issue_head(q: Queue): Fragment;
-begin
-  return fragment_at(q, issue_pointer[q]);
-end;
-
--- A packet is open at issue from the issue of its first fragment until the
--- issue of its last, paused or not
+-- A packet is open from the cut of its first fragment until the cut of its
+-- last, paused or not
 function packet_open(q: Queue): boolean;
 begin
-  return issue_pointer[q] < PER_QUEUE & !first_of_packet(issue_head(q));
+  return split_pointer[q] < PER_QUEUE & !first_of_packet(next_fragment(q));
 end;
 
 -- Count the fragments of a packet after its first one f
@@ -278,11 +250,11 @@ end;
 -- A new packet takes shared space only above the margin. While no packet is
 -- open, a packet that one entry holds whole may take the margin if its later
 -- fragments fit in it, two chunks each. It must then find all its fragments
--- free, unless no other queue has fragments left to issue.
+-- free, unless no other queue has fragments left to cut.
 function admitted(q: Queue): boolean;
 var f: Fragment;
 begin
-  f := issue_head(q);
+  f := next_fragment(q);
   if !first_of_packet(f)
      | (ring_shared_free() > RING_MARGIN & chunks_shared_free() > CHUNK_MARGIN) then
     return true;
@@ -291,7 +263,7 @@ begin
        & sg_entry_of(f) = sg_entry_of(fragment_at(q, packet_end_position(f)))
        & later_fragments(f) <= RING_MARGIN
        & ((ring_shared_free() > later_fragments(f) & chunks_shared_free() >= 2 * (later_fragments(f) + 1))
-          | !(exists p: Queue do p != q & issue_pointer[p] < PER_QUEUE endexists));
+          | !(exists p: Queue do p != q & split_pointer[p] < PER_QUEUE endexists));
 end;
 
 function ring_fits(q: Queue; shared: boolean): boolean;
@@ -301,7 +273,7 @@ end;
 
 function chunks_fit(q: Queue; shared: boolean): boolean;
 begin
-  if line_count(issue_head(q)) = 1 then
+  if line_count(next_fragment(q)) = 1 then
     return (shared & shared_pair_free())
          | (isundefined(chunk_owner[2 * q]) & isundefined(chunk_owner[2 * q + 1]));
   endif;
@@ -314,18 +286,13 @@ begin
   return !paused[q] & split_pointer[q] < PER_QUEUE;
 end;
 
--- The store head is looked up and its translation has come back
-function issuable(q: Queue): boolean;
-begin
-  return !paused[q] & issue_pointer[q] < lookup_pointer[q]
-       & cam[fragment[issue_head(q)].entry].state = CamValid;
-end;
-
--- The queue in focus: the one that the stitcher sends while it lacks space at
--- issue, else one whose packet of several fragments can't start at issue
+-- The queue in focus: the one that the stitcher sends while its packet is not
+-- whole and it lacks space, else one whose packet the splitter has started
+-- and that lacks space. Only whole packets of one fragment start without it.
 function lacks_space(q: Queue): boolean;
 begin
-  return issuable(q) & !(ring_fits(q, admitted(q)) & chunks_fit(q, admitted(q)));
+  return splitting(q) & !first_of_packet(next_fragment(q))
+       & !(ring_fits(q, true) & chunks_fit(q, true));
 end;
 
 function in_focus(q: Queue): boolean;
@@ -333,7 +300,7 @@ begin
   if stitch_busy & lacks_space(stitch_queue) then
     return stitch_queue = q;
   endif;
-  return lacks_space(q) & first_of_packet(issue_head(q)) & !last_of_packet(issue_head(q));
+  return lacks_space(q);
 end;
 
 function shared_allowed(q: Queue): boolean;
@@ -356,9 +323,9 @@ begin
        | !record_reserve_used[q];
 end;
 
-function starved(q: Queue): boolean;
+function waiting_for_ring(q: Queue): boolean;
 begin
-  return issuable(q) & !space_fits(q);
+  return splitting(q) & !space_fits(q);
 end;
 
 function fragment_page(f: Fragment): Page;
@@ -367,19 +334,19 @@ begin
 end;
 
 function head_ready(q: Queue): boolean;
+var f: Fragment;
 begin
-  return head[q] < issue_pointer[q];
+  if head[q] >= PER_QUEUE | head[q] >= split_pointer[q] then return false; endif;
+  f := fragment_at(q, head[q]);
+  return fragment[f].issued;
 end;
 
--- A packet is whole once its last fragment has issued. A paused queue may
--- also send a packet whose last fragment is cut, up to the fault.
 function eligible(q: Queue): boolean;
 var f: Fragment;
 begin
   f := fragment_at(q, head[q]);
-  return issue_pointer[q] > packet_end_position(f)
-       | (stitch_paused[q] & split_pointer[q] > packet_end_position(f))
-       | (EARLY_ELIGIBLE & starved(q));
+  return split_pointer[q] > packet_end_position(f)
+       | (EARLY_ELIGIBLE & waiting_for_ring(q));
 end;
 
 function queue_done(q: Queue): boolean;
@@ -440,7 +407,6 @@ begin
     sink_position[q] := 0;
     sink_open[q] := false;
   endfor;
-  undefine store_owner;
   undefine ring_owner;
   for r: RingIndex do
     ring_parity[r] := 0;
@@ -491,28 +457,61 @@ endruleset;
 -- Splitter
 ruleset q: Queue do
   rule "split"
-    splitting(q) & store_fits(q) & record_fits(q)
+    splitting(q) & space_fits(q) & record_fits(q)
   ==>
   var f: Fragment;
-      s: StoreSlot;
+      r: RingIndex;
+      shared: boolean;
       found: boolean;
+      n: 0..CHUNKS;
   begin
     f := next_fragment(q);
+    shared := shared_allowed(q);
 
-    -- take a shared store slot, else the queue's own
-    found := false;
-    for i: StoreSlot do
-      if !found & i >= STORE_FIRST_SHARED & isundefined(store_owner[i]) then
-        s := i;
-        found := true;
-      endif;
-    endfor;
-    if !found then
-      s := q * STORE_RESERVE;
+    -- take a shared ring entry, else the queue's own
+    if shared & ring_shared_free() > 0 then
+      found := false;
+      for i: RingIndex do
+        if !found & i >= QUEUES & isundefined(ring_owner[i]) then
+          r := i;
+          found := true;
+        endif;
+      endfor;
+    else
+      r := q;
     endif;
-    assert isundefined(store_owner[s]) "store slot taken while held";
-    store_owner[s] := f;
-    fragment[f].slot := s;
+    assert isundefined(ring_owner[r]) "ring entry taken while held";
+    ring_owner[r] := f;
+    ring_parity[r] := 1 - ring_parity[r];
+    fragment[f].ring := r;
+
+    -- take shared chunks, else the queue's own, each choice on its own
+    if line_count(f) = 1 then
+      if shared & shared_pair_free() then
+        for c: Chunk do
+          if c >= 2 * QUEUES & isundefined(chunk_owner[c]) & isundefined(fragment[f].chunk[c % 2]) then
+            chunk_owner[c] := f;
+            fragment[f].chunk[c % 2] := c;
+          endif;
+        endfor;
+      else
+        chunk_owner[2 * q] := f;
+        chunk_owner[2 * q + 1] := f;
+        fragment[f].chunk[0] := 2 * q;
+        fragment[f].chunk[1] := 2 * q + 1;
+      endif;
+    else
+      n := 0;
+      for c: Chunk do
+        if n = 0 & isundefined(chunk_owner[c])
+           & (c >= 2 * QUEUES & shared | c / 2 = q & !(shared & chunks_shared_free() > 0)) then
+          chunk_owner[c] := f;
+          fragment[f].chunk[0] := c;
+          n := 1;
+        endif;
+      endfor;
+      assert n = 1 "no free chunk although the test allowed one";
+    endif;
 
     -- take an entry record for the first fragment of an entry
     if first_of_entry(f) then
@@ -538,6 +537,8 @@ ruleset q: Queue do
       undefine current_record[q];
     endif;
 
+    fragment[f].issued := false;
+    fragment[f].lines := 0;
     split_pointer[q] := split_pointer[q] + 1;
   end;
 endruleset;
@@ -622,75 +623,20 @@ endruleset;
 -- Issuer, in order within a queue
 ruleset q: Queue do
   rule "issue"
-    issuable(q) & space_fits(q)
+    !paused[q] & issue_pointer[q] < lookup_pointer[q]
+    & cam[fragment[fragment_at(q, issue_pointer[q])].entry].state = CamValid
   ==>
   var f: Fragment;
       e: CamIndex;
       t: Tag;
       r: RingIndex;
-      shared: boolean;
-      found: boolean;
-      n: 0..CHUNKS;
   begin
-    f := issue_head(q);
+    f := fragment_at(q, issue_pointer[q]);
     e := fragment[f].entry;
-    shared := shared_allowed(q);
-
-    -- take a shared ring entry, else the queue's own
-    if shared & ring_shared_free() > 0 then
-      found := false;
-      for i: RingIndex do
-        if !found & i >= QUEUES & isundefined(ring_owner[i]) then
-          r := i;
-          found := true;
-        endif;
-      endfor;
-    else
-      r := q;
-    endif;
-    assert isundefined(ring_owner[r]) "ring entry taken while held";
-    ring_owner[r] := f;
-    ring_parity[r] := 1 - ring_parity[r];
-    fragment[f].ring := r;
-
-    -- take shared chunks, else the queue's own, each choice on its own
-    if line_count(f) = 1 then
-      if shared & shared_pair_free() then
-        for c: Chunk do
-          if c >= 2 * QUEUES & isundefined(chunk_owner[c]) & isundefined(fragment[f].chunk[c % 2]) then
-            chunk_owner[c] := f;
-            fragment[f].chunk[c % 2] := c;
-          endif;
-        endfor;
-      else
-        assert isundefined(chunk_owner[2 * q]) & isundefined(chunk_owner[2 * q + 1]) "chunk taken while held";
-        chunk_owner[2 * q] := f;
-        chunk_owner[2 * q + 1] := f;
-        fragment[f].chunk[0] := 2 * q;
-        fragment[f].chunk[1] := 2 * q + 1;
-      endif;
-    else
-      n := 0;
-      for c: Chunk do
-        if n = 0 & isundefined(chunk_owner[c])
-           & (c >= 2 * QUEUES & shared | c / 2 = q & !(shared & chunks_shared_free() > 0)) then
-          chunk_owner[c] := f;
-          fragment[f].chunk[0] := c;
-          n := 1;
-        endif;
-      endfor;
-      assert n = 1 "no free chunk although the test allowed one";
-    endif;
-
-    -- take the tag from the ring entry and its parity
+    r := fragment[f].ring;
     t := ring_parity[r] * RING + r;
     assert isundefined(tag_owner[t]) "tag issued while still live";
     tag_owner[t] := f;
-
-    -- pop the store head
-    assert store_owner[fragment[f].slot] = f "store slot held by another fragment";
-    undefine store_owner[fragment[f].slot];
-    undefine fragment[f].slot;
 
     -- send the read
     assert !host[t].present "second read on one tag";
@@ -703,7 +649,7 @@ ruleset q: Queue do
 
     release_reference(e);
     undefine fragment[f].entry;
-    fragment[f].lines := 0;
+    fragment[f].issued := true;
     stitch_paused[q] := false;
 
     -- free the entry record after the entry's last fragment
@@ -937,7 +883,7 @@ var n: 0..FRAGMENTS;
 begin
   n := 0;
   for f: Fragment do
-    if !isundefined(fragment[f].entry) then
+    if !isundefined(fragment[f].ring) & !isundefined(fragment[f].entry) then
       if fragment[f].entry = e then
         n := n + 1;
       endif;
@@ -959,44 +905,11 @@ begin
   return records = records_shared_used;
 end;
 
--- A fragment holds a store slot from its cut to its issue, and a ring entry
--- and chunks from its issue until it is sent
-function places_by_stage(): boolean;
-var f: Fragment;
-begin
-  for q: Queue do
-    for p: 0..PER_QUEUE-1 do
-      f := fragment_at(q, p);
-      if p < head[q] | p >= split_pointer[q] then
-        if !isundefined(fragment[f].slot) | !isundefined(fragment[f].ring) then return false; endif;
-      elsif p < issue_pointer[q] then
-        if !isundefined(fragment[f].slot) | isundefined(fragment[f].ring) then return false; endif;
-      else
-        if isundefined(fragment[f].slot) | !isundefined(fragment[f].ring) then return false; endif;
-      endif;
-    endfor;
-  endfor;
-  return true;
-end;
-
 -- Ownership
-invariant "store slot owned by its fragment"
-  (forall f: Fragment do
-     isundefined(fragment[f].slot) | store_owner[fragment[f].slot] = f
-   endforall)
-  & (forall s: StoreSlot do
-       isundefined(store_owner[s])
-       | (!isundefined(fragment[store_owner[s]].slot) & fragment[store_owner[s]].slot = s)
-     endforall);
-
 invariant "ring entry owned by its fragment"
-  (forall f: Fragment do
-     isundefined(fragment[f].ring) | ring_owner[fragment[f].ring] = f
-   endforall)
-  & (forall r: RingIndex do
-       isundefined(ring_owner[r])
-       | (!isundefined(fragment[ring_owner[r]].ring) & fragment[ring_owner[r]].ring = r)
-     endforall);
+  forall f: Fragment do
+    isundefined(fragment[f].ring) | ring_owner[fragment[f].ring] = f
+  endforall;
 
 invariant "chunk owned by its fragment"
   forall c: Chunk do
@@ -1007,15 +920,12 @@ invariant "chunk owned by its fragment"
          endexists)
   endforall;
 
-invariant "places by stage"
-  places_by_stage();
-
 invariant "reference count equals the fragments that hold the entry"
   forall e: CamIndex do cam[e].count = holders(e) endforall;
 
 invariant "held entry has the fragment's queue and page"
   forall f: Fragment do
-    isundefined(fragment[f].entry)
+    isundefined(fragment[f].ring) | isundefined(fragment[f].entry)
     | (cam[fragment[f].entry].state != CamFree
        & cam[fragment[f].entry].queue = queue_of(f)
        & cam[fragment[f].entry].page = true_page(f))
@@ -1029,13 +939,10 @@ invariant "waiting entry has its request outstanding"
 invariant "record counts"
   record_counts_match();
 
-invariant "reserved store slot, ring entry and chunks held only by their queue"
-  (forall s: StoreSlot do
-     s >= STORE_FIRST_SHARED | isundefined(store_owner[s]) | queue_of(store_owner[s]) = s / STORE_RESERVE
+invariant "reserved ring entry and chunks held only by their queue"
+  (forall r: RingIndex do
+     r >= QUEUES | isundefined(ring_owner[r]) | queue_of(ring_owner[r]) = r
    endforall)
-  & (forall r: RingIndex do
-       r >= QUEUES | isundefined(ring_owner[r]) | queue_of(ring_owner[r]) = r
-     endforall)
   & (forall c: Chunk do
        c >= 2 * QUEUES | isundefined(chunk_owner[c]) | queue_of(chunk_owner[c]) = c / 2
      endforall);

@@ -11,7 +11,6 @@ MODEL_RUN = MODEL_DIR=$(MODEL_DIR) MODEL_THREADS=$(MODEL_THREADS) RUMUR=$(RUMUR)
 model:
 	$(MODEL_RUN) messages messages stuck
 	$(MODEL_RUN) messages messages_margin1 stuck 's/^  RING_MARGIN: 0;/  RING_MARGIN: 1;/; s/^  CHUNK_MARGIN: 0;/  CHUNK_MARGIN: 2;/'
-	$(MODEL_RUN) messages messages_ring_reserves stuck 's/^  RING: 3;/  RING: 2;/'
 	$(MODEL_RUN) tracker tracker stuttering
 	$(MODEL_RUN) tracker tracker_cam2 stuttering 's/^  CAM: 3;/  CAM: 2;/'
 
@@ -19,7 +18,6 @@ model:
 model-cases:
 	$(MODEL_RUN) messages messages_resume_lost stuck tests/cases/model/messages_resume_lost.sed fail
 	$(MODEL_RUN) messages messages_no_early_start stuck tests/cases/model/messages_no_early_start.sed fail
-	$(MODEL_RUN) messages messages_store_no_reserve stuck tests/cases/model/messages_store_no_reserve.sed fail
 	$(MODEL_RUN) tracker tracker_compare_late stuttering tests/cases/model/tracker_compare_late.sed fail
 	$(MODEL_RUN) tracker tracker_free_late stuttering tests/cases/model/tracker_free_late.sed fail
 	$(MODEL_RUN) tracker tracker_walk_short stuttering tests/cases/model/tracker_walk_short.sed fail

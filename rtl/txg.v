@@ -55,29 +55,33 @@ module txg #(
     wire [335:0] queue_pasid;
 
     // splitter
+    wire [15:0]  queue_starved;
     wire         split_valid;
     wire         split_ready;
     wire [3:0]   split_queue;
     wire [51:0]  split_page;
-    wire [5:0]   split_slot;
-    wire [15:0]  queue_held;
-    wire         store_write;
-    wire [5:0]   store_write_slot;
-    wire [48:0]  store_write_word;
+    wire [6:0]   split_ring;
+    wire         split_last_packet;
+    wire         ring_write;
+    wire [6:0]   ring_write_index;
+    wire [63:0]  ring_write_word;
     wire         record_write;
     wire [5:0]   record_write_index;
     wire [63:0]  record_write_word;
+    wire [6:0]   parity_index;
+    wire         parity_bit;
 
     // tracker
     wire         replay_valid;
     wire         replay_ready;
     wire [3:0]   replay_queue;
     wire [51:0]  replay_page;
-    wire [5:0]   replay_slot;
+    wire [6:0]   replay_ring;
     wire         done_valid;
     wire         done_replay;
-    wire [5:0]   done_slot;
+    wire [6:0]   done_ring;
     wire [3:0]   done_queue;
+    wire         done_last_packet;
     wire [4:0]   done_entry;
     wire [15:0]  split_in_flight;
     wire         issue_release;
@@ -92,23 +96,16 @@ module txg #(
 
     // issuer and order
     wire [15:0]  queue_stopped;
-    wire [15:0]  issue_starved;
-    wire         store_free;
-    wire [5:0]   store_free_slot;
     wire [15:0]  head_valid;
     wire [79:0]  head_entry;
-    wire [3:0]   head_read_queue;
-    wire [41:0]  head_word;
-    wire [111:0] head_stamp;
-    wire [15:0]  store_busy;
+    wire [111:0] head_ring;
+    wire         ring_port_free;
     wire         issue;
     wire [3:0]   issue_queue;
-    wire         ring_write;
-    wire [6:0]   ring_write_index;
-    wire [63:0]  ring_write_word;
-    wire [3:0]   ring_write_queue;
+    wire [6:0]   issue_ring;
     wire         fault;
     wire [3:0]   fault_queue;
+    wire [63:0]  ring_data;
     wire         record_free;
     wire [5:0]   record_free_index;
 
@@ -118,11 +115,8 @@ module txg #(
     wire [7:0]   tag_write_chunk0;
     wire [7:0]   tag_write_chunk1;
     wire [3:0]   tag_write_lines;
-    wire [3:0]   tag_write_queue;
     wire         tag_free;
     wire [7:0]   tag_free_tag;
-    wire         line_arrived;
-    wire [3:0]   line_queue;
     wire         read_enable;
     wire [9:0]   read_address;
     wire [511:0] read_data;
@@ -158,7 +152,6 @@ module txg #(
     wire         free_ring;
     wire [6:0]   free_ring_index;
     wire [15:0]  parked;
-    wire [15:0]  parking;
     wire [3:0]   sending_queue;
     wire         sending_open;
 
@@ -216,24 +209,33 @@ module txg #(
         .entry_last         (entry_last),
         .desc_pause         (desc_pause),
         .queue_stopped      (queue_stopped),
+        .queue_starved      (queue_starved),
         .sending_queue      (sending_queue),
         .sending_open       (sending_open),
         .split_valid        (split_valid),
         .split_ready        (split_ready),
         .split_queue        (split_queue),
         .split_page         (split_page),
-        .split_slot         (split_slot),
-        .queue_held         (queue_held),
-        .store_write        (store_write),
-        .store_write_slot   (store_write_slot),
-        .store_write_word   (store_write_word),
+        .split_ring         (split_ring),
+        .split_last_packet  (split_last_packet),
+        .ring_write         (ring_write),
+        .ring_write_index   (ring_write_index),
+        .ring_write_word    (ring_write_word),
         .record_write       (record_write),
         .record_write_index (record_write_index),
         .record_write_word  (record_write_word),
-        .store_free         (store_free),
-        .store_free_slot    (store_free_slot),
+        .release_entry      (release_entry),
+        .release_index      (release_index),
+        .release_chunk0     (release_chunk0),
+        .release_chunk1     (release_chunk1),
+        .release_two        (release_two),
+        .release_ring       (release_ring),
+        .free_ring          (free_ring),
+        .free_ring_index    (free_ring_index),
         .record_free        (record_free),
-        .record_free_index  (record_free_index)
+        .record_free_index  (record_free_index),
+        .parity_index       (parity_index),
+        .parity_bit         (parity_bit)
     );
 
     // Translate pages
@@ -248,16 +250,18 @@ module txg #(
         .split_ready         (split_ready),
         .split_queue         (split_queue),
         .split_page          (split_page),
-        .split_slot          (split_slot),
+        .split_ring          (split_ring),
+        .split_last_packet   (split_last_packet),
         .replay_valid        (replay_valid),
         .replay_ready        (replay_ready),
         .replay_queue        (replay_queue),
         .replay_page         (replay_page),
-        .replay_slot         (replay_slot),
+        .replay_ring         (replay_ring),
         .done_valid          (done_valid),
         .done_replay         (done_replay),
-        .done_slot           (done_slot),
+        .done_ring           (done_ring),
         .done_queue          (done_queue),
+        .done_last_packet    (done_last_packet),
         .done_entry          (done_entry),
         .split_in_flight     (split_in_flight),
         .issue_release       (issue_release),
@@ -286,53 +290,35 @@ module txg #(
         .scan_en             (scan_en),
         .head_valid          (head_valid),
         .head_entry          (head_entry),
-        .head_read_queue     (head_read_queue),
-        .head_word           (head_word),
-        .head_stamp          (head_stamp),
-        .store_busy          (store_busy),
-        .queue_held          (queue_held),
-        .queue_stopped       (queue_stopped),
-        .queue_parking       (parking),
+        .head_ring           (head_ring),
         .entry_valid         (entry_valid_state),
         .entry_faulted       (entry_faulted_state),
+        .ring_port_free      (ring_port_free),
         .issue               (issue),
         .issue_queue         (issue_queue),
-        .ring_write          (ring_write),
-        .ring_write_index    (ring_write_index),
-        .ring_write_word     (ring_write_word),
-        .ring_write_queue    (ring_write_queue),
+        .issue_ring          (issue_ring),
         .fault               (fault),
         .fault_queue         (fault_queue),
-        .queue_starved       (issue_starved),
-        .sending_queue       (sending_queue),
-        .sending_open        (sending_open),
-        .release_entry       (release_entry),
-        .release_index       (release_index),
-        .release_chunk0      (release_chunk0),
-        .release_chunk1      (release_chunk1),
-        .release_two         (release_two),
-        .release_ring        (release_ring),
-        .free_ring           (free_ring),
-        .free_ring_index     (free_ring_index),
+        .ring_data           (ring_data),
         .result_read         (result_read),
         .result_entry        (result_entry),
         .result_page         (result_page),
         .issue_release       (issue_release),
         .issue_release_entry (issue_release_entry),
+        .parity_index        (parity_index),
+        .parity_bit          (parity_bit),
         .requester_id        (requester_id),
         .tag_write           (tag_write),
         .tag_write_tag       (tag_write_tag),
         .tag_write_chunk0    (tag_write_chunk0),
         .tag_write_chunk1    (tag_write_chunk1),
         .tag_write_lines     (tag_write_lines),
-        .tag_write_queue     (tag_write_queue),
         .record_free         (record_free),
         .record_free_index   (record_free_index),
         .rd_req_valid        (rd_req_valid),
         .rd_req_ready        (rd_req_ready),
         .rd_req_data         (rd_req_data)
     );
-
 
     // Keep fragment order, pauses and replays
     txg_order u_order (
@@ -341,41 +327,36 @@ module txg #(
         .scan_en            (scan_en),
         .done_valid         (done_valid),
         .done_replay        (done_replay),
-        .done_slot          (done_slot),
+        .done_ring          (done_ring),
         .done_queue         (done_queue),
+        .done_last_packet   (done_last_packet),
         .done_entry         (done_entry),
         .split_in_flight    (split_in_flight),
-        .store_write        (store_write),
-        .store_write_slot   (store_write_slot),
-        .store_write_word   (store_write_word),
+        .ring_write         (ring_write),
+        .ring_write_index   (ring_write_index),
+        .ring_write_word    (ring_write_word),
         .record_write       (record_write),
         .record_write_index (record_write_index),
         .record_write_word  (record_write_word),
         .queue_stopped      (queue_stopped),
-        .store_free         (store_free),
-        .store_free_slot    (store_free_slot),
+        .queue_starved      (queue_starved),
         .head_valid         (head_valid),
         .head_entry         (head_entry),
-        .head_read_queue    (head_read_queue),
-        .head_word          (head_word),
-        .head_stamp         (head_stamp),
-        .store_busy         (store_busy),
-        .queue_starved      (issue_starved),
+        .head_ring          (head_ring),
+        .ring_port_free     (ring_port_free),
         .issue              (issue),
         .issue_queue        (issue_queue),
-        .ring_write         (ring_write),
-        .ring_write_index   (ring_write_index),
-        .ring_write_word    (ring_write_word),
-        .ring_write_queue   (ring_write_queue),
+        .issue_ring         (issue_ring),
         .fault              (fault),
         .fault_queue        (fault_queue),
+        .ring_data          (ring_data),
         .walk_release       (walk_release),
         .walk_release_entry (walk_release_entry),
         .replay_valid       (replay_valid),
         .replay_ready       (replay_ready),
         .replay_queue       (replay_queue),
         .replay_page        (replay_page),
-        .replay_slot        (replay_slot),
+        .replay_ring        (replay_ring),
         .queue_ready        (queue_ready),
         .queue_first        (queue_first),
         .queue_paused       (queue_paused),
@@ -395,8 +376,6 @@ module txg #(
         .sending_open       (sending_open),
         .tag_free           (tag_free),
         .tag_free_tag       (tag_free_tag),
-        .line_arrived       (line_arrived),
-        .line_queue         (line_queue),
         .event_valid        (event_valid),
         .event_ready        (event_ready),
         .event_queue        (event_queue),
@@ -420,11 +399,8 @@ module txg #(
         .tag_write_chunk0 (tag_write_chunk0),
         .tag_write_chunk1 (tag_write_chunk1),
         .tag_write_lines  (tag_write_lines),
-        .tag_write_queue  (tag_write_queue),
         .tag_free         (tag_free),
         .tag_free_tag     (tag_free_tag),
-        .line_arrived     (line_arrived),
-        .line_queue       (line_queue),
         .read_enable      (read_enable),
         .read_address     (read_address),
         .read_data        (read_data),
@@ -471,7 +447,6 @@ module txg #(
         .free_ring      (free_ring),
         .free_ring_index (free_ring_index),
         .parked         (parked),
-        .parking        (parking),
         .read_enable    (read_enable),
         .read_address   (read_address),
         .read_data      (read_data),

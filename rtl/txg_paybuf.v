@@ -17,11 +17,8 @@ module txg_paybuf (
     input  wire [7:0]   tag_write_chunk0,
     input  wire [7:0]   tag_write_chunk1,
     input  wire [3:0]   tag_write_lines,
-    input  wire [3:0]   tag_write_queue,
     output wire         tag_free,
     output wire [7:0]   tag_free_tag,
-    output wire         line_arrived,
-    output wire [3:0]   line_queue,
 
     // stitcher reads
     input  wire         read_enable,
@@ -60,8 +57,6 @@ module txg_paybuf (
     reg  [127:0] tag_parity;
     reg          tag_free_q;
     reg  [7:0]   tag_free_tag_q;
-    reg          line_arrived_q;
-    reg  [3:0]   line_queue_q;
     wire [63:0]  tag_word0;
     wire [63:0]  tag_word1;
     wire [63:0]  tag_word;
@@ -155,33 +150,28 @@ module txg_paybuf (
         end
     end
 
-    // Report every line with its queue, and the last line of a tag
+    // Report the last line of a tag
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             tag_free_q <= 1'b0;
-            line_arrived_q <= 1'b0;
         end else begin
             tag_free_q <= lookup_live && (lookup_count == 4'd1);
-            line_arrived_q <= lookup_live;
         end
     end
 
     always @(posedge clk) begin
         tag_free_tag_q <= lookup_tag;
-        line_queue_q <= tag_word[23:20];
     end
 
     assign tag_free = tag_free_q;
     assign tag_free_tag = tag_free_tag_q;
-    assign line_arrived = line_arrived_q;
-    assign line_queue = line_queue_q;
 
     // Keep the tag words, one table per tag parity
     txg_regfile_128x64 u_tag_mem0 (
         .clk           (clk),
         .write_enable  (tag_write && !tag_write_tag[7]),
         .write_address (tag_write_tag[6:0]),
-        .write_data    ({40'd0, tag_write_queue, tag_write_lines, tag_write_chunk1, tag_write_chunk0}),
+        .write_data    ({44'd0, tag_write_lines, tag_write_chunk1, tag_write_chunk0}),
         .read_enable   (cpl_valid_q),
         .read_address  (cpl_tag_q[6:0]),
         .read_data     (tag_word0)
@@ -191,7 +181,7 @@ module txg_paybuf (
         .clk           (clk),
         .write_enable  (tag_write && tag_write_tag[7]),
         .write_address (tag_write_tag[6:0]),
-        .write_data    ({40'd0, tag_write_queue, tag_write_lines, tag_write_chunk1, tag_write_chunk0}),
+        .write_data    ({44'd0, tag_write_lines, tag_write_chunk1, tag_write_chunk0}),
         .read_enable   (cpl_valid_q),
         .read_address  (cpl_tag_q[6:0]),
         .read_data     (tag_word1)
@@ -431,7 +421,7 @@ module txg_paybuf (
             assert (tag_count[4 * tag_write_tag[6:0] +: 4] == 4'd0);
         end
         if (checking && rst_sync_n && lookup_valid && lookup_count != 4'd0 && tag_parity[lookup_index] == lookup_tag[7]) begin
-            assert (tag_word[63:24] == 40'd0);
+            assert (tag_word[63:20] == 44'd0);
         end
     end
 

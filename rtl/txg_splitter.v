@@ -16,6 +16,7 @@ module txg_splitter (
 
     // queue state
     input  wire [15:0]  queue_stopped,
+    output reg  [15:0]  queue_starved,
     input  wire [3:0]   sending_queue,
     input  wire         sending_open,
 
@@ -24,26 +25,37 @@ module txg_splitter (
     input  wire         split_ready,
     output wire [3:0]   split_queue,
     output wire [51:0]  split_page,
-    output wire [5:0]   split_slot,
-    output wire [15:0]  queue_held,
+    output wire [6:0]   split_ring,
+    output wire         split_last_packet,
 
-    // store and entry list writes
-    output wire         store_write,
-    output wire [5:0]   store_write_slot,
-    output wire [48:0]  store_write_word,
+    // ring and entry list writes
+    output wire         ring_write,
+    output wire [6:0]   ring_write_index,
+    output wire [63:0]  ring_write_word,
     output wire         record_write,
     output wire [5:0]   record_write_index,
     output wire [63:0]  record_write_word,
 
     // returns to the pools
-    input  wire         store_free,
-    input  wire [5:0]   store_free_slot,
+    input  wire         release_entry,
+    input  wire [6:0]   release_index,
+    input  wire [7:0]   release_chunk0,
+    input  wire [7:0]   release_chunk1,
+    input  wire         release_two,
+    input  wire         release_ring,
+    input  wire         free_ring,
+    input  wire [6:0]   free_ring_index,
     input  wire         record_free,
-    input  wire [5:0]   record_free_index
+    input  wire [5:0]   record_free_index,
+
+    // allocation parity
+    input  wire [6:0]   parity_index,
+    output wire         parity_bit
 );
 
-    localparam [7:0] SHORT_PACKET = 8'd16;
-    localparam [4:0] STAY_WAIT    = 5'd24;
+    localparam [6:0] RING_MARGIN  = 7'd16;
+    localparam [7:0] CHUNK_MARGIN = 8'd32;
+    localparam [3:0] STAY_WAIT    = 4'd12;
 
     // held entries
     reg  [15:0]  wait_valid;
@@ -69,8 +81,7 @@ module txg_splitter (
     // queue choice
     reg  [15:0]  choice_mask;
     reg  [15:0]  stay;
-    reg  [15:0]  queue_starved;
-    reg  [4:0]   stay_gap;
+    reg  [3:0]   stay_gap;
     wire         stay_empty;
     wire         stay_hold;
     reg          shared_free;
@@ -79,7 +90,6 @@ module txg_splitter (
     wire [15:0]  sending_focus;
     wire [15:0]  focus;
     wire [15:0]  focus_ready;
-    wire [15:0]  sending_next;
     wire         focus_starved;
     wire [15:0]  eligible;
     wire [15:0]  eligible_open;
@@ -89,7 +99,9 @@ module txg_splitter (
     wire [15:0]  busy;
     reg  [3:0]   pick_queue;
     integer      pick_index;
+    integer      ring_bit;
     integer      record_bit;
+    integer      chunk_bit;
 
     // compute stage
     reg          compute_valid;
@@ -127,22 +139,33 @@ module txg_splitter (
     wire         attempt;
 
     // pools
-    reg  [47:0]  slot_free;
+    reg  [127:0] ring_free;
+    reg  [251:0] chunk_free;
     reg  [63:0]  record_free_map;
-    reg  [6:0]   cut_stamp;
+    reg  [127:0] parity;
+    reg          prefer_odd;
 
-    // slot choice
-    wire [31:0]  slot_shared;
-    wire [31:0]  slot_shared_first;
-    wire         slot_shared_any;
+    // ring choice
+    wire [111:0] ring_shared;
+    wire [111:0] ring_shared_first;
+    wire         ring_shared_any;
     wire         shared_held_back;
+    wire         shared_admitted;
+    wire         whole_admitted;
+    wire         whole_fits;
+    wire         alone;
     reg  [15:0]  packet_open;
+    reg  [6:0]   shared_ring_count;
+    reg  [7:0]   shared_chunk_count;
+    wire [1:0]   chunks_returned;
+    wire [1:0]   chunks_taken;
+    wire [1:0]   ring_returned;
+    wire         ring_taken;
     wire [15:0]  queue_select;
-    wire         slot_reserve;
-    wire         slot_ok;
-    reg  [5:0]   slot_index;
-    wire [47:0]  slot_take;
-    integer      slot_bit;
+    wire         ring_reserve;
+    wire         ring_ok;
+    reg  [6:0]   ring_index;
+    wire [127:0] ring_take;
 
     // record choice
     wire [47:0]  record_shared;
@@ -152,9 +175,38 @@ module txg_splitter (
     wire         record_ok;
     reg  [5:0]   record_index;
     wire [63:0]  record_take;
+
+    // chunk choice
+    wire [109:0] chunk_even;
+    wire [109:0] chunk_odd;
+    wire [109:0] chunk_even_first;
+    wire [109:0] chunk_odd_first;
+    wire         chunk_even_any;
+    wire         chunk_odd_any;
+    reg  [7:0]   chunk_even_index;
+    reg  [7:0]   chunk_odd_index;
+    wire [7:0]   reserve_even_index;
+    wire [7:0]   reserve_odd_index;
+    wire         reserve_even_free;
+    wire         reserve_odd_free;
+    wire         shared_pair;
+    wire         reserve_pair;
+    wire         use_even;
+    wire         use_odd;
+    wire         use_reserve_even;
+    wire         chunk_ok;
+    wire [7:0]   chunk0;
+    wire [7:0]   chunk1;
+    wire [251:0] chunk_take;
+    wire [251:0] chunk_even_full;
+    wire [251:0] chunk_odd_full;
+    wire [251:0] reserve_even_full;
+    wire [251:0] reserve_odd_full;
+    wire [251:0] chunk_return;
     wire [5:0]   record_now;
 
     genvar q;
+    genvar j;
 
     // Keep the entries of each queue
     generate
@@ -301,9 +353,9 @@ module txg_splitter (
     end
 
     // Serve the sending queue while its packet is not whole and it waits for
-    // a shared store slot, else the queue whose packet is being cut. Cutting one
-    // packet at a time keeps few packets open, so that the store hands whole
-    // packets to the issuer and their reads leave together.
+    // shared resources, else the queue whose packet is being cut. Cutting one
+    // packet at a time keeps few packets open, so that the ring holds whole
+    // packets and their reads leave together.
     // The sending queue's claim is registered, one cycle late, to keep it off the pick path.
     assign sending_select = 16'd1 << sending_queue;
 
@@ -321,16 +373,9 @@ module txg_splitter (
     assign focus_starved = (focus & queue_starved) != 16'd0;
 
     // Wait for the focus queue while it is in the pipeline, else prefer packets already started
-    // While the focus queue waits for a slot, other queues do not cut into their
-    // reserved slots either, because the issuer takes fragments in cut order and
-    // their fragments would split the focus packet's reads. The sending queue
-    // is still tried while its packet is being cut, so that it can claim the
-    // focus when the stitcher waits for that packet's later fragments.
     assign eligible = current_valid & ~queue_stopped & ~busy;
     assign eligible_open = eligible & packet_open;
-    assign sending_next = (sending_open ? sending_select : 16'd0) & packet_open & current_valid & ~queue_stopped;
-    assign candidates = (focus_ready != 16'd0) ? (focus_ready & ~busy) : (focus != 16'd0) ? ((focus | sending_next) & ~busy) :
-                        stay_hold ? 16'd0 : (eligible_open != 16'd0) ? eligible_open : eligible;
+    assign candidates = (focus_ready != 16'd0) ? (focus_ready & ~busy) : stay_hold ? 16'd0 : (eligible_open != 16'd0) ? eligible_open : eligible;
 
     // Wait a few cycles for the next entry of the packet being cut, which the
     // sender brings soon after the queue's pause falls. A sender that has no
@@ -340,9 +385,9 @@ module txg_splitter (
 
     always @(posedge clk) begin
         if (!rst_sync_n || !stay_empty) begin
-            stay_gap <= 5'd0;
+            stay_gap <= 4'd0;
         end else if (stay_hold) begin
-            stay_gap <= stay_gap + 5'd1;
+            stay_gap <= stay_gap + 4'd1;
         end
     end
 
@@ -367,8 +412,8 @@ module txg_splitter (
 
     // Follow the packet being cut, from the pick of an entry that does not end
     // its packet or does not fit in one fragment
-    // Following a packet from its first pick lets it claim shared slots ahead
-    // of one-fragment packets.
+    // Following a packet from its first pick lets it claim shared entries ahead
+    // of one-fragment packets, which may take the margin.
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             stay <= 16'd0;
@@ -433,36 +478,49 @@ module txg_splitter (
         allocate_next_block <= compute_addr[63:9] + 55'd1;
         allocate_next_rest <= compute_rest - {7'd0, compute_space};
         allocate_next_offset <= compute_offset + {4'd0, compute_addr[11:9] == 3'b111};
-        allocate_short <= entry_end[16:9] <= SHORT_PACKET;
+        allocate_short <= entry_end[16:9] <= {1'b0, RING_MARGIN};
         allocate_fragments <= entry_end[13:9] + 5'd1;
     end
 
-    // Leave shared slots to the focus queue while it waits for them.
+    // Leave shared entries and chunks to the focus queue while it waits for them.
     // The sending queue's packet may have started before its last fragment was
     // cut, and only its own later fragments let it finish.
     assign shared_held_back = focus_starved && (focus & queue_select) == 16'd0;
 
-    // Note whether a fragment would find a shared slot
+    // Note whether a fragment of any size would find shared resources
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             shared_free <= 1'b0;
         end else begin
-            shared_free <= slot_shared != 32'd0;
+            shared_free <= ring_shared != 112'd0 && chunk_even != 110'd0 && chunk_odd != 110'd0;
         end
     end
 
-    // Take a shared store slot, else the queue's own
-    assign slot_shared = slot_free[47:16];
-    assign slot_shared_first = slot_shared & (~slot_shared + 32'd1);
-    assign slot_shared_any = slot_shared != 32'd0 && !shared_held_back;
-    assign slot_reserve = (slot_free[15:0] & queue_select) != 16'd0;
-    assign slot_ok = slot_shared_any || slot_reserve;
-    assign slot_take = slot_shared_any ? {slot_shared_first, 16'd0} : {32'd0, queue_select};
+    // Start a packet on shared resources only while a margin is left for the
+    // packets already started, so that started packets can be completed.
+    // While no packet is open, a packet held whole in one entry may take the
+    // margin if its later fragments, two chunks each, fit in it. Nothing else
+    // then waits for the margin, and the splitter follows that packet alone
+    // until it is whole. It must find all its fragments free unless no other
+    // queue holds an entry, because other queues are held to their reserves
+    // while it waits for space.
+    assign alone = (current_valid & ~queue_select) == 16'd0;
+    assign whole_fits = {1'b0, shared_ring_count} >= {3'd0, allocate_fragments} && shared_chunk_count >= {2'd0, allocate_fragments, 1'b0};
+    assign whole_admitted = allocate_last && allocate_short && packet_open == 16'd0 && (whole_fits || alone);
+    assign shared_admitted = packet_open[allocate_queue] || whole_admitted || (shared_ring_count > RING_MARGIN && shared_chunk_count > CHUNK_MARGIN);
+
+    // Take a shared ring entry, else the queue's own
+    assign ring_shared = ring_free[127:16];
+    assign ring_shared_first = ring_shared & (~ring_shared + 112'd1);
+    assign ring_shared_any = ring_shared != 112'd0 && !shared_held_back && shared_admitted;
+    assign ring_reserve = (ring_free[15:0] & queue_select) != 16'd0;
+    assign ring_ok = ring_shared_any || ring_reserve;
+    assign ring_take = ring_shared_any ? {ring_shared_first, 16'd0} : {112'd0, queue_select};
 
     always @(*) begin
-        slot_index = 6'd0;
-        for (slot_bit = 0; slot_bit < 48; slot_bit = slot_bit + 1) begin
-            slot_index = slot_index | (slot_take[slot_bit] ? slot_bit[5:0] : 6'd0);
+        ring_index = 7'd0;
+        for (ring_bit = 0; ring_bit < 128; ring_bit = ring_bit + 1) begin
+            ring_index = ring_index | (ring_take[ring_bit] ? ring_bit[6:0] : 7'd0);
         end
     end
 
@@ -483,44 +541,124 @@ module txg_splitter (
 
     assign record_now = allocate_first ? record_index : allocate_record;
 
-    // Cut the fragment when a slot and a record are there
+    // Split the shared chunks into even and odd banks
+    generate
+        for (j = 0; j < 110; j = j + 1) begin : bank
+            assign chunk_even[j] = chunk_free[32 + 2 * j];
+            assign chunk_odd[j] = chunk_free[33 + 2 * j];
+        end
+        for (j = 0; j < 126; j = j + 1) begin : spread
+            if (j < 16) begin : reserve
+                assign chunk_even_full[2 * j] = 1'b0;
+                assign chunk_odd_full[2 * j + 1] = 1'b0;
+                assign chunk_even_full[2 * j + 1] = 1'b0;
+                assign chunk_odd_full[2 * j] = 1'b0;
+                assign reserve_even_full[2 * j] = queue_select[j];
+                assign reserve_odd_full[2 * j + 1] = queue_select[j];
+            end else begin : shared
+                assign chunk_even_full[2 * j] = chunk_even_first[j - 16];
+                assign chunk_odd_full[2 * j + 1] = chunk_odd_first[j - 16];
+                assign chunk_even_full[2 * j + 1] = 1'b0;
+                assign chunk_odd_full[2 * j] = 1'b0;
+                assign reserve_even_full[2 * j] = 1'b0;
+                assign reserve_odd_full[2 * j + 1] = 1'b0;
+            end
+            assign reserve_even_full[2 * j + 1] = 1'b0;
+            assign reserve_odd_full[2 * j] = 1'b0;
+        end
+    endgenerate
+
+    assign chunk_even_first = chunk_even & (~chunk_even + 110'd1);
+    assign chunk_odd_first = chunk_odd & (~chunk_odd + 110'd1);
+    assign chunk_even_any = chunk_even != 110'd0 && !shared_held_back && shared_admitted;
+    assign chunk_odd_any = chunk_odd != 110'd0 && !shared_held_back && shared_admitted;
+
+    always @(*) begin
+        chunk_even_index = 8'd0;
+        chunk_odd_index = 8'd0;
+        for (chunk_bit = 0; chunk_bit < 110; chunk_bit = chunk_bit + 1) begin
+            chunk_even_index = chunk_even_index | (chunk_even_first[chunk_bit] ? (8'd32 + 8'd2 * chunk_bit[7:0]) : 8'd0);
+            chunk_odd_index = chunk_odd_index | (chunk_odd_first[chunk_bit] ? (8'd33 + 8'd2 * chunk_bit[7:0]) : 8'd0);
+        end
+    end
+
+    // Choose the chunks of the fragment
+    assign reserve_even_index = {3'd0, allocate_queue, 1'b0};
+    assign reserve_odd_index = {3'd0, allocate_queue, 1'b1};
+    assign reserve_even_free = (chunk_free[31:0] & reserve_even_full[31:0]) != 32'd0;
+    assign reserve_odd_free = (chunk_free[31:0] & reserve_odd_full[31:0]) != 32'd0;
+    assign shared_pair = chunk_even_any && chunk_odd_any;
+    assign reserve_pair = reserve_even_free && reserve_odd_free;
+    assign use_even = chunk_even_any && (!prefer_odd || !chunk_odd_any);
+    assign use_odd = chunk_odd_any && !use_even;
+    assign use_reserve_even = reserve_even_free;
+    assign chunk_ok = allocate_two ? (shared_pair || reserve_pair) : (chunk_even_any || chunk_odd_any || reserve_even_free || reserve_odd_free);
+
+    assign chunk0 = allocate_two ? (shared_pair ? chunk_even_index : reserve_even_index) :
+                    use_even ? chunk_even_index :
+                    use_odd ? chunk_odd_index :
+                    use_reserve_even ? reserve_even_index : reserve_odd_index;
+    assign chunk1 = allocate_two ? (shared_pair ? chunk_odd_index : reserve_odd_index) : 8'd0;
+
+    assign chunk_take = allocate_two ? (shared_pair ? (chunk_even_full | chunk_odd_full) : (reserve_even_full | reserve_odd_full)) :
+                        use_even ? chunk_even_full :
+                        use_odd ? chunk_odd_full :
+                        use_reserve_even ? reserve_even_full : reserve_odd_full;
+
+    // Cut the fragment when every resource is there
     assign attempt = allocate_valid && (queue_stopped & queue_select) == 16'd0;
-    assign fire = attempt && split_ready && slot_ok && (record_ok || !allocate_first);
+    assign fire = attempt && split_ready && ring_ok && chunk_ok && (record_ok || !allocate_first);
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             queue_starved <= 16'd0;
         end else if (attempt) begin
-            queue_starved <= (queue_starved & ~queue_select) | (slot_ok ? 16'd0 : queue_select);
+            queue_starved <= (queue_starved & ~queue_select) | ((ring_ok && chunk_ok) ? 16'd0 : queue_select);
         end
     end
 
-    // Note the queues whose packet is being cut
     always @(posedge clk) begin
         if (!rst_sync_n) begin
+            prefer_odd <= 1'b0;
+        end else if (fire && !allocate_two) begin
+            prefer_odd <= !prefer_odd;
+        end
+    end
+
+    // Count the shared entries and chunks that are free
+    assign ring_returned = {1'b0, free_ring && free_ring_index >= 7'd16} + {1'b0, release_entry && release_ring && release_index >= 7'd16};
+    assign ring_taken = fire && ring_shared_any;
+    assign chunks_returned = {1'b0, release_entry && release_chunk0 >= 8'd32} + {1'b0, release_entry && release_two && release_chunk1 >= 8'd32};
+    assign chunks_taken = !fire ? 2'd0 : allocate_two ? (shared_pair ? 2'd2 : 2'd0) : {1'b0, use_even || use_odd};
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            shared_ring_count <= 7'd112;
+            shared_chunk_count <= 8'd220;
             packet_open <= 16'd0;
-        end else if (fire) begin
-            packet_open <= (packet_open & ~queue_select) | (allocate_last_packet ? 16'd0 : queue_select);
-        end
-    end
-
-    // Stamp each fragment in cut order, for the issuer to take the oldest
-    always @(posedge clk) begin
-        if (!rst_sync_n) begin
-            cut_stamp <= 7'd0;
-        end else if (fire) begin
-            cut_stamp <= cut_stamp + 7'd1;
-        end
-    end
-
-    // Return freed slots and records to the pools
-    always @(posedge clk) begin
-        if (!rst_sync_n) begin
-            slot_free <= {48{1'b1}};
-            record_free_map <= {64{1'b1}};
         end else begin
-            slot_free <= (slot_free & ~(fire ? slot_take : 48'd0)) | (store_free ? (48'd1 << store_free_slot) : 48'd0);
+            shared_ring_count <= shared_ring_count + {5'd0, ring_returned} - {6'd0, ring_taken};
+            shared_chunk_count <= shared_chunk_count + {6'd0, chunks_returned} - {6'd0, chunks_taken};
+            if (fire) begin
+                packet_open <= (packet_open & ~queue_select) | (allocate_last_packet ? 16'd0 : queue_select);
+            end
+        end
+    end
+
+    // Return released entries and chunks to the pools
+    assign chunk_return = (release_entry ? (252'd1 << release_chunk0) : 252'd0) | ((release_entry && release_two) ? (252'd1 << release_chunk1) : 252'd0);
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            ring_free <= {128{1'b1}};
+            chunk_free <= {252{1'b1}};
+            record_free_map <= {64{1'b1}};
+            parity <= 128'd0;
+        end else begin
+            ring_free <= (ring_free & ~(fire ? ring_take : 128'd0)) | (free_ring ? (128'd1 << free_ring_index) : 128'd0) | ((release_entry && release_ring) ? (128'd1 << release_index) : 128'd0);
+            chunk_free <= (chunk_free & ~(fire ? chunk_take : 252'd0)) | chunk_return;
             record_free_map <= (record_free_map & ~((fire && allocate_first) ? record_take : 64'd0)) | (record_free ? (64'd1 << record_free_index) : 64'd0);
+            parity <= parity ^ (fire ? ring_take : 128'd0);
         end
     end
 
@@ -542,22 +680,26 @@ module txg_splitter (
     // Check that nothing is returned twice
     always @(posedge clk) begin
         if (checking && rst_sync_n) begin
-            assert (!(store_free && slot_free[store_free_slot]));
+            assert (!(free_ring && ring_free[free_ring_index]));
+            assert (!(release_entry && release_ring && ring_free[release_index]));
+            assert (!(free_ring && release_entry && release_ring && free_ring_index == release_index));
+            assert ((chunk_return & chunk_free) == 252'd0);
             assert (!(record_free && record_free_map[record_free_index]));
         end
     end
 
-    // Send the fragment to the tracker and the store
+    assign parity_bit = parity[parity_index];
+
+    // Send the fragment to the tracker and the ring
     assign split_valid = fire;
     assign split_queue = allocate_queue;
     assign split_page = allocate_page;
-    assign split_slot = slot_index;
-    assign queue_held = current_valid;
+    assign split_ring = ring_index;
+    assign split_last_packet = allocate_last_packet;
 
-    assign store_write = fire;
-    assign store_write_slot = slot_index;
-    assign store_write_word = {cut_stamp, allocate_fragments, allocate_last && allocate_short, allocate_offset, record_now, allocate_last_packet,
-                               allocate_last_entry, allocate_two, allocate_length, allocate_addr};
+    assign ring_write = fire;
+    assign ring_write_index = ring_index;
+    assign ring_write_word = {9'd0, allocate_offset, record_now, allocate_queue, allocate_last_entry, allocate_last_packet, chunk1, chunk0, allocate_length, allocate_addr};
 
     assign record_write = fire && allocate_first;
     assign record_write_index = record_index;

@@ -37,7 +37,6 @@ module txg_stitcher (
     output wire         free_ring,
     output wire [6:0]   free_ring_index,
     output wire [15:0]  parked,
-    output wire [15:0]  parking,
 
     // payload buffer reads
     output wire         read_enable,
@@ -603,12 +602,6 @@ module txg_stitcher (
     end
 
     assign park_done = (park_write_q && park_ready) || (park_pending && drained && (packing == 6'd0) && !park_write_q);
-
-    // Hold the issue of a queue that is being parked
-    // The park is decided while the queue is paused and written when the read pipeline
-    // has drained. A resume that issued the faulted fragment in between would leave the
-    // packet open without a pause.
-    assign parking = park_pending ? (16'd1 << open_queue) : 16'd0;
 
     always @(posedge clk) begin
         park_queue <= open_queue;

@@ -13,20 +13,22 @@ module txg_tracker #(
     output wire                     split_ready,
     input  wire [3:0]               split_queue,
     input  wire [51:0]              split_page,
-    input  wire [5:0]               split_slot,
+    input  wire [6:0]               split_ring,
+    input  wire                     split_last_packet,
 
     // replay lookups
     input  wire                     replay_valid,
     output wire                     replay_ready,
     input  wire [3:0]               replay_queue,
     input  wire [51:0]              replay_page,
-    input  wire [5:0]               replay_slot,
+    input  wire [6:0]               replay_ring,
 
     // lookup results
     output reg                      done_valid,
     output reg                      done_replay,
-    output reg  [5:0]               done_slot,
+    output reg  [6:0]               done_ring,
     output reg  [3:0]               done_queue,
+    output reg                      done_last_packet,
     output reg  [4:0]               done_entry,
     output wire [15:0]              split_in_flight,
 
@@ -67,7 +69,8 @@ module txg_tracker #(
     reg         lookup_replay;
     reg  [3:0]  lookup_queue;
     reg  [51:0] lookup_page;
-    reg  [5:0]  lookup_slot;
+    reg  [6:0]  lookup_ring;
+    reg         lookup_last_packet;
 
     // answer input register
     reg         answer_valid;
@@ -137,7 +140,8 @@ module txg_tracker #(
         lookup_replay <= replay_valid;
         lookup_queue <= replay_valid ? replay_queue : split_queue;
         lookup_page <= replay_valid ? replay_page : split_page;
-        lookup_slot <= replay_valid ? replay_slot : split_slot;
+        lookup_ring <= replay_valid ? replay_ring : split_ring;
+        lookup_last_packet <= split_last_packet && !replay_valid;
     end
 
     assign lookup_key = {lookup_queue, lookup_page};
@@ -282,8 +286,9 @@ module txg_tracker #(
     always @(posedge clk) begin
         if (lookup_done) begin
             done_replay <= lookup_replay;
-            done_slot <= lookup_slot;
+            done_ring <= lookup_ring;
             done_queue <= lookup_queue;
+            done_last_packet <= lookup_last_packet;
             done_entry <= hit ? hit_entry : free_entry;
         end
     end

@@ -1,8 +1,8 @@
-// Internal checks of the splitter, issuer, stitcher and payload buffer
+// Internal checks of the splitter, stitcher and payload buffer
 
 `timescale 1ns/1ps
 
-// Check the held entries of the splitter
+// Check the held entries of the splitter and record the chunks of each ring entry
 // A queue with no entry held keeps the address and length of its last fragment in its held registers.
 module txg_splitter_check (
     input wire        clk,
@@ -14,7 +14,10 @@ module txg_splitter_check (
     input wire [63:0] entry_iova,
     input wire [16:0] entry_length,
     input wire [63:0] current_addr [0:15],
-    input wire [16:0] current_rest [0:15]
+    input wire [16:0] current_rest [0:15],
+    input wire        ring_write,
+    input wire [6:0]  ring_write_index,
+    input wire [63:0] ring_write_word
 );
 
   import txg_model_pkg::*;
@@ -36,27 +39,11 @@ module txg_splitter_check (
       for (int q = 0; q < QUEUES; q++)
         if (arrive[q] === 1'b1)
           bench_model.splitter_entry(q, entry_iova, int'(entry_length));
-    end
-  end
 
-endmodule
-
-// Record the chunks of each ring entry as the issuer writes it
-module txg_issuer_check (
-    input wire        clk,
-    input wire        rst_sync_n,
-    input wire        ring_write,
-    input wire [6:0]  ring_write_index,
-    input wire [63:0] ring_write_word
-);
-
-  import txg_model_pkg::*;
-
-  always @(negedge clk) begin
-    if (bench_model != null && bench_model.ports_live && rst_sync_n === 1'b1 && ring_write === 1'b1) begin
-      bench_model.inside_view = 1'b1;
-      bench_model.ring_chunk0[ring_write_index] = int'(ring_write_word[29:22]);
-      bench_model.ring_chunk1[ring_write_index] = int'(ring_write_word[37:30]);
+      if (ring_write === 1'b1) begin
+        bench_model.ring_chunk0[ring_write_index] = int'(ring_write_word[29:22]);
+        bench_model.ring_chunk1[ring_write_index] = int'(ring_write_word[37:30]);
+      end
     end
   end
 
@@ -141,12 +128,7 @@ bind txg_splitter txg_splitter_check u_splitter_check (
     .entry_iova       (entry_iova),
     .entry_length     (entry_length),
     .current_addr     (current_addr),
-    .current_rest     (current_rest)
-);
-
-bind txg_issuer txg_issuer_check u_issuer_check (
-    .clk              (clk),
-    .rst_sync_n       (rst_sync_n),
+    .current_rest     (current_rest),
     .ring_write       (ring_write),
     .ring_write_index (ring_write_index),
     .ring_write_word  (ring_write_word)

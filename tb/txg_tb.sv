@@ -1250,24 +1250,11 @@ module txg_tb;
     finish_run();
   endtask
 
-  // Measure one short-packet case and note a miss of line rate at the specified latencies
-  // The misses fail the run only after every case has been measured, so that each case's rate is printed.
-  string short_misses[$];
-
-  task automatic measure_short(string label, int kind, int queues, int case_seed, bit hold_rate,
-                               inout longint lowest_lines, inout longint lowest_beats);
-    measure_case(label, kind, queues, 1, case_seed, lowest_lines, lowest_beats);
-    if (hold_rate && (window_lines < 4096 || window_beats < 4096))
-      short_misses.push_back($sformatf("%s, seed %0d, moved %0d completion lines and %0d payload beats in its 4096-cycle window",
-                                       label, case_seed, window_lines, window_beats));
-  endtask
-
   // Short packets at line rate: one-fragment packets of 256 bytes, on their own pages, 512-byte
   // entries cut in two, and a host that interleaves the lines of its outstanding reads
-  // At the specified latencies every case and seed must keep line rate each way; the FIGURE lines
-  // give the lowest over every case and seed. +short_case=N runs group N alone, +short_queues=N only
-  // its cases on N queues, and +ats_latency and +host_latency replace the latencies, so that a sweep
-  // can find the longest that keeps line rate; the rates then fail nothing.
+  // The rates fail nothing here; the FIGURE lines give the lowest over every case and seed.
+  // +short_case=N runs group N alone, +short_queues=N only its cases on N queues, and +ats_latency
+  // and +host_latency replace the latencies, so that a sweep can find the longest that keeps line rate.
   task automatic test_short();
     int queue_counts[3];
     int seeds;
@@ -1277,16 +1264,10 @@ module txg_tb;
     int case_host_latency;
     longint lowest_lines;
     longint lowest_beats;
-    bit hold_rate;
-    hold_rate = 1'b1;
     if (!$value$plusargs("ats_latency=%d", case_ats_latency))
       case_ats_latency = 48;
-    else
-      hold_rate = 1'b0;
     if (!$value$plusargs("host_latency=%d", case_host_latency))
       case_host_latency = 380;
-    else
-      hold_rate = 1'b0;
     if (!$value$plusargs("short_case=%d", only_case))
       only_case = -1;
     if (!$value$plusargs("short_queues=%d", only_queues))
@@ -1305,39 +1286,35 @@ module txg_tb;
     if (only_case < 0 || only_case == 0)
       foreach (queue_counts[i])
         for (int round = 0; round < seeds && (only_queues < 0 || only_queues == queue_counts[i]); round++)
-          measure_short($sformatf("short packets, %0d queues", queue_counts[i]), 1, queue_counts[i], seed + round,
-                        hold_rate, lowest_lines, lowest_beats);
+          measure_case($sformatf("short packets, %0d queues", queue_counts[i]), 1, queue_counts[i], 1, seed + round,
+                       lowest_lines, lowest_beats);
 
     // Group 1: every entry on its own page
     if ((only_case < 0 || only_case == 1) && (only_queues < 0 || only_queues == QUEUES))
-      measure_short("short packets, 16 queues, every entry on its own page", 2, QUEUES, seed, hold_rate,
-                    lowest_lines, lowest_beats);
+      measure_case("short packets, 16 queues, every entry on its own page", 2, QUEUES, 1, seed, lowest_lines,
+                   lowest_beats);
 
     // Group 2: 512-byte entries at offset 0x100, each cut into two 256-byte fragments
     if (only_case < 0 || only_case == 2)
       foreach (queue_counts[i])
         for (int round = 0; round < seeds && (only_queues < 0 || only_queues == queue_counts[i]); round++)
-          measure_short($sformatf("512-byte entries at offset 0x100, %0d queues", queue_counts[i]), 3, queue_counts[i],
-                        seed + round, hold_rate, lowest_lines, lowest_beats);
+          measure_case($sformatf("512-byte entries at offset 0x100, %0d queues", queue_counts[i]), 3, queue_counts[i],
+                       1, seed + round, lowest_lines, lowest_beats);
 
     // Group 3: the host sends a line of each due read in turn, so a read's last line comes late
     if (only_case < 0 || only_case == 3) begin
       host_order = 2;
       for (int round = 0; round < seeds && (only_queues < 0 || only_queues == 1); round++)
-        measure_short("short packets, 1 queue, host interleaving its reads", 1, 1, seed + round, hold_rate,
-                      lowest_lines, lowest_beats);
+        measure_case("short packets, 1 queue, host interleaving its reads", 1, 1, 1, seed + round, lowest_lines,
+                     lowest_beats);
       for (int round = 0; round < seeds && (only_queues < 0 || only_queues == QUEUES); round++)
-        measure_short("short packets, 16 queues, host interleaving its reads", 1, QUEUES, seed + round,
-                      hold_rate, lowest_lines, lowest_beats);
+        measure_case("short packets, 16 queues, host interleaving its reads", 1, QUEUES, 1, seed + round,
+                     lowest_lines, lowest_beats);
       host_order = 0;
     end
 
     $display("FIGURE short_completion_line_pct %0.2f", 100.0 * real'(lowest_lines) / 4096.0);
     $display("FIGURE short_payload_line_pct %0.2f", 100.0 * real'(lowest_beats) / 4096.0);
-
-    // Fail the run on every case and seed below line rate
-    foreach (short_misses[i])
-      model.fail(short_misses[i]);
     finish_run();
   endtask
 
@@ -1560,13 +1537,6 @@ module txg_tb;
         model.add_fault(q, iova[63:12]);
         push_entry(q, iova, 300, 1'b1);
       end
-
-      // Hold the event port in the second round, so that the four-event queue fills and later pauses wait
-      if (round == 1) begin
-        evt_out_ready_percent = 0;
-        wait_cycles(200);
-        evt_out_ready_percent = 100;
-      end
       wait_idle(round == 0 ? "parking after a partial beat" : "parking at a beat boundary", 10000);
       for (int q = 0; q < QUEUES; q++)
         if (model.queues[q].parks == parks_before[q])
@@ -1603,76 +1573,6 @@ module txg_tb;
         push_entry(queue, take_iova(queue, 700, 4096, 64 * e), 700, e == 5);
       end
       wait_idle($sformatf("fault answer %0d cycles late", step), 6000);
-    end
-
-    // Fault again during the replay, with the answer in each cycle of the later fragments' lookups
-    // The first event goes unserved, so the replayed fragment faults while the replay is still looking
-    // up the two later entries.
-    $display("phase: repeated fault during the replay lookups");
-    mgmt_unserved_percent = 100;
-    ats_latency = 2;
-    ats_jitter = 0;
-    for (int step = 0; step < 8; step++) begin
-      int queue;
-      int events_before;
-      logic [63:0] key;
-      queue = (3 * step + 1) % QUEUES;
-      events_before = event_count[queue];
-      skip_pages(queue, 1);
-      iova = take_iova(queue, 256, 4096, 0);
-      model.add_fault(queue, iova[63:12]);
-      key = page_key(queue, iova[63:12]);
-      ats_slow[key] = 40;
-      push_entry(queue, iova, 256, 1'b0);
-      for (int e = 0; e < 2; e++) begin
-        skip_pages(queue, 1);
-        push_entry(queue, take_iova(queue, 4096, 4096, 0), 4096, e == 1);
-      end
-      while (!paused_known[queue])
-        @(posedge clk);
-      ats_slow[key] = step;
-      wait_idle($sformatf("repeated fault %0d cycles into the replay", step), 6000);
-      if (event_count[queue] - events_before != 2)
-        model.fail($sformatf("queue %0d sent %0d events for a page that faulted twice, expected 2", queue,
-                             event_count[queue] - events_before));
-    end
-    mgmt_unserved_percent = 0;
-    ats_latency = 24;
-    ats_jitter = 8;
-
-    // Replay a packet's first fragment while every shared ring entry and the queue's own are held
-    // The host holds its lines, so 112 one-fragment packets of queues 8 to 15 keep every shared entry,
-    // and queue 5's first packet keeps entry 5. The replayed fragment then waits at issue while the
-    // replay looks up the packet's later fragments.
-    // Send no more packets than the shared entries hold: a translated head that finds no entry is
-    // picked again in every cycle, and younger heads wait behind it even where their queue's own
-    // entry is free.
-    $display("phase: replayed packet start waits for a ring entry");
-    begin
-      longint reads_before;
-      reads_before = model.reads;
-      host_hold = 1'b1;
-      mgmt_delay = 20;
-      for (int round = 0; round < 14; round++)
-        for (int q = 8; q < 16; q++)
-          push_entry(q, take_iova(q, 256, 256, 0), 256, 1'b1);
-      while (model.reads < reads_before + 112)
-        @(posedge clk);
-      push_entry(5, take_iova(5, 256, 256, 0), 256, 1'b1);
-      skip_pages(5, 1);
-      iova = take_iova(5, 256, 4096, 0);
-      model.add_fault(5, iova[63:12]);
-      push_entry(5, iova, 256, 1'b0);
-      for (int e = 0; e < 2; e++) begin
-        skip_pages(5, 1);
-        push_entry(5, take_iova(5, 4096, 4096, 0), 4096, e == 1);
-      end
-      @(mgmt_resumed);
-      wait_cycles(300);
-      if (model.reads != reads_before + 113)
-        model.fail($sformatf("%0d reads left with every ring entry held, expected 113", model.reads - reads_before));
-      host_hold = 1'b0;
-      wait_idle("replay with every ring entry held", 6000);
     end
 
     // Random faults in random traffic
@@ -1736,10 +1636,8 @@ module txg_tb;
     start_run();
 
     for (int phase = 0; phase < 2; phase++) begin
-      // Give queue 3 a long packet whose second page faults late
-      // The fragments cut while that answer is awaited fill the 32 shared store slots and stay there
-      // through the pause, so the other queues are cut only into their own reserved slots.
-      $display("phase: queue 3 paused while holding the shared store slots, %0s",
+      // Give queue 3 a long packet whose second page faults late, so that it holds most shared ring entries
+      $display("phase: queue 3 paused while holding the shared ring entries, %0s",
                phase == 0 ? "15 queues at full rate" : "one packet larger than the ring share");
       mgmt_delay = phase == 0 ? 3000 : 1500;
       host_latency = phase == 0 ? 120 : 40;

@@ -1,3 +1,2 @@
-# Let a packet start only when its last fragment has issued, with the ring at its reserves
+# Let a packet start only when its last fragment is in the ring
 s/^  EARLY_ELIGIBLE: true;/  EARLY_ELIGIBLE: false;/
-s/^  RING: 3;/  RING: 2;/
