@@ -25,11 +25,12 @@ MUTANTS ?= mutants
 # Extra options of the whole run: SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: help ci bench line-rate-latency function equiv-placed early signoff signoff-function power-sources check-fails
+.PHONY: help ci bench bench-directed line-rate-latency function equiv-placed early signoff signoff-function power-sources check-fails
 
 help:
 	@echo "make ci         what CI runs: function checks, layout through placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench      the testbench runs on the RTL"
+	@echo "make bench-directed  the directed runs that stand outside sign-off's bench"
 	@echo "make line-rate-latency  the longest latencies that keep line rate in the short-packet cases (outside CI)"
 	@echo "make synth      synthesis into build/synth"
 	@echo "make layout     floorplan, macros, pins, power grid, placement and scan into build/layout"
@@ -51,6 +52,10 @@ comma := ,
 # Testbench in both simulators
 bench:
 	bash checks/sim_bench.sh
+
+# Directed runs outside sign-off's bench, in both simulators
+bench-directed:
+	BENCH_RANDOM_START=0 bash checks/sim_bench.sh +test=review12
 
 # Longest ATS plus host latency that keeps line rate in each case of the short-packet run
 line-rate-latency:

@@ -27,6 +27,7 @@ step platform make platform
 
 # Check the function before any layout work
 step function make function
+step directed make bench-directed
 
 # Build the layout through placement
 step synthesis make synth

@@ -1,13 +1,16 @@
 #!/bin/bash
 # Testbench runs in both simulators
 # Usage: checks/sim_bench.sh [PLUSARGS ...]   (each argument one run, for example "+test=faults");
-# with no argument, every run that the design description (DESIGN_JSON, default design.json) lists.
+# with no argument, every run that the design description (DESIGN_JSON, default design.json) lists and
+# the directed runs below.
 cd "$(dirname "$0")/.."
 
 out=${BENCH_OUT:-build/bench}
 design=${DESIGN_JSON:-design.json}
 period="+period_ns=0.943"
 random_start_runs=("+test=resets" "+test=cdc_resets")
+# Directed cases outside sign-off's bench, whose mutant check needs every one of its runs to pass
+directed_runs=("+test=review12")
 mkdir -p "$out/logs"
 
 # Read the sources and runs from the design description
@@ -18,6 +21,7 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 else
   mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["bench"]["plusargs"]))')
+  runs+=("${directed_runs[@]}")
 fi
 
 # The clock gate wrapper instantiates a kit cell, whose model comes from the installed platform
@@ -64,6 +68,7 @@ pending() {
   local name=$2
   [ -f signoff/pending ] || return 1
   grep -qF "txg:bench:run/$name " signoff/pending && return 0
+  grep '^directed_bench ' signoff/pending | grep -qE "(^| )$name[ ,:]" && return 0
   [ "$simulator" != verilator ] && grep '^four_state_bench ' signoff/pending | grep -qE "(^| )$name[ ,:]"
 }
 
@@ -122,9 +127,11 @@ simulate() {
 for run in "${runs[@]}"; do
   simulate "$run" 0 simulator
 done
-for run in "${random_start_runs[@]}"; do
-  simulate "$run" 7 random-start
-done
+if [ "${BENCH_RANDOM_START:-1}" = 1 ]; then
+  for run in "${random_start_runs[@]}"; do
+    simulate "$run" 7 random-start
+  done
+fi
 
 # Summarize
 echo "bench: results (logs in $out/logs)"

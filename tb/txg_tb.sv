@@ -2333,6 +2333,292 @@ module txg_tb;
     finish_run();
   endtask
 
+  // Release 1.2 review cases: the store, its hold-back rule, the cut stamp, the release walk and the park
+  // A case that hangs is noted, the block is reset, and the run fails once every case has been tried.
+  string review_misses[$];
+
+  // Wait for a case's traffic to drain; when no port moves for 2000 cycles note a miss and reset both domains
+  task automatic review_drain(string label, int limit);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 24 && waited < limit && cycle - last_progress_cycle < 2000) begin
+      @(posedge clk);
+      waited++;
+      quiet = all_idle() ? quiet + 1 : 0;
+    end
+    if (quiet >= 24) begin
+      $display("review12: %s: drained at cycle %0d (%0d beats, %0d packets)", label, cycle, model.beats, model.packets);
+      return;
+    end
+    review_misses.push_back($sformatf("%s: not drained after %0d cycles, no port progress since cycle %0d", label,
+                                      waited, last_progress_cycle));
+    $display("review12: MISS %s: not drained after %0d cycles, last port progress at cycle %0d of %0d", label, waited,
+             last_progress_cycle, cycle);
+    $display("review12:   %0d descriptor beats, %0d host reads and %0d translations waiting, open packets:", dma_backlog(),
+             host_reads.size(), ats_items.size());
+    for (int q = 0; q < QUEUES; q++)
+      if (model.queues[q].packet_open || model.queues[q].packets_closed != model.queues[q].packets_done)
+        $display("review12:   queue %0d: %0d of %0d packets sent, packet open %0d, faulted %0d", q,
+                 model.queues[q].packets_done, model.queues[q].packets_closed, model.queues[q].packet_open,
+                 model.queues[q].faulted);
+    #(period_ns * 0.3);
+    start_run();
+  endtask
+
+  // Wait for the translation request of one queue's page
+  task automatic review_wait_request(int queue, logic [51:0] page, int limit);
+    int waited;
+    waited = 0;
+    while (!(ats_req_valid === 1'b1 && ats_req_ready === 1'b1 && ats_req_data[81:78] == 4'(queue) &&
+             ats_req_data[51:0] == page) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // Queue 1 sends a 20-entry packet of 4 KB entries (160 fragments of 512 bytes), which starts early, and stops
+  // after entry 15 for a gap. Queue 2's 20-entry packet waits behind it: 4 KB entries, or with own_pages 160
+  // entries of 256 bytes each on its own page, so that each stored fragment holds a translation entry.
+  task automatic review_hold_back(int gap, bit own_pages);
+    logic [63:0] iova;
+    logic [51:0] page1;
+    logic [51:0] page15;
+    string label;
+    label = $sformatf("queue 1 stops %0d cycles after entry 15, queue 2 %0s", gap,
+                      own_pages ? "160 entries on their own pages" : "20 entries of 4 KB");
+    $display("review12: case %s", label);
+    skip_pages(1, 1);
+    for (int e = 0; e < 15; e++) begin
+      iova = take_iova(1, 4096, 4096, 0);
+      push_entry(1, iova, 4096, 1'b0);
+      if (e == 0)
+        page1 = iova[63:12];
+      if (e == 14)
+        page15 = iova[63:12];
+    end
+
+    // Give queue 2 its packet once queue 1's packet is being cut, so that the splitter follows queue 1
+    review_wait_request(1, page1, 2000);
+    skip_pages(2, 1);
+    for (int e = 0; e < (own_pages ? 160 : 20); e++)
+      push_entry(2, take_iova(2, own_pages ? 256 : 4096, 4096, 0), own_pages ? 256 : 4096,
+                 e == (own_pages ? 159 : 19));
+
+    // Bring entries 16 to 20 after entry 15 is cut and the gap has passed
+    review_wait_request(1, page15, 8000);
+    wait_cycles(24 + gap);
+    $display("review12:   at cycle %0d queue 1 has sent %0d beats and queue 2 %0d reads; queue 1 started at %0d",
+             cycle, model.beats, model.reads, packet_start_cycle[1]);
+    for (int e = 15; e < 20; e++)
+      push_entry(1, take_iova(1, 4096, 4096, 0), 4096, e == 19);
+    review_drain(label, 8000);
+  endtask
+
+  // Queue 3 faults in mid-packet with 20 later fragments on their own pages, and the resume comes at the
+  // shortest latency, while the stitcher is in queue 3's packet and queue 1 waits for lookups
+  task automatic review_replay_fill();
+    logic [63:0] iova;
+    $display("review12: case replay lookups of 20 pages with the park under way");
+    mgmt_delay = 0;
+    skip_pages(3, 1);
+    push_entry(3, take_iova(3, 1024, 4096, 0), 1024, 1'b0);
+    skip_pages(3, 1);
+    iova = take_iova(3, 256, 4096, 0);
+    model.add_fault(3, iova[63:12]);
+    ats_slow[page_key(3, iova[63:12])] = 120;
+    push_entry(3, iova, 256, 1'b0);
+    for (int e = 0; e < 20; e++) begin
+      skip_pages(3, 1);
+      push_entry(3, take_iova(3, 256, 4096, 0), 256, e == 19);
+    end
+    skip_pages(1, 1);
+    for (int e = 0; e < 8; e++)
+      push_entry(1, take_iova(1, 4096, 4096, 0), 4096, e == 7);
+
+    // Hold the payload stream from the fault answer, so that the park stays under way through the replay lookups
+    @(ats_fault_answered);
+    tx_force_low = 1'b1;
+    wait_cycles(300);
+    tx_force_low = 1'b0;
+    review_drain("replay lookups with the park under way", 8000);
+    mgmt_delay = 8;
+  endtask
+
+  // Queue 5's 64 KB packet fills the store while its first page waits for a slow answer that faults.
+  // Queues 6 and 7 send 256-byte packets during the pause, and their rate is compared with the same
+  // traffic with no paused queue.
+  task automatic review_store_pause();
+    logic [63:0] iova;
+    longint beats_before;
+    longint start;
+    real alone_rate;
+    real paused_rate;
+    $display("review12: case queues 6 and 7 beside a paused queue that holds the store");
+    mgmt_delay = 700;
+
+    // Measure queues 6 and 7 alone
+    start = cycle;
+    while (cycle - start < 400) begin
+      for (int q = 6; q < 8; q++)
+        if (dma_queue_beats[q].size() < 4)
+          push_entry(q, take_iova(q, 256, 256, 0), 256, 1'b1);
+      @(posedge clk);
+    end
+    beats_before = tx_beats;
+    start = cycle;
+    while (cycle - start < 1000) begin
+      for (int q = 6; q < 8; q++)
+        if (dma_queue_beats[q].size() < 4)
+          push_entry(q, take_iova(q, 256, 256, 0), 256, 1'b1);
+      @(posedge clk);
+    end
+    alone_rate = 100.0 * real'(tx_beats - beats_before) / 1000.0;
+    review_drain("queues 6 and 7 alone", 4000);
+
+    // Fill the store with queue 5 and fault its first page
+    skip_pages(5, 1);
+    iova = take_iova(5, 65536, 4096, 0);
+    model.add_fault(5, iova[63:12]);
+    ats_slow[page_key(5, iova[63:12])] = 200;
+    push_entry(5, iova, 0, 1'b1);
+    while (!paused_known[5] && cycle - start < 6000)
+      @(posedge clk);
+    wait_cycles(100);
+    beats_before = tx_beats;
+    start = cycle;
+    while (paused_known[5] && cycle - start < 1000) begin
+      for (int q = 6; q < 8; q++)
+        if (dma_queue_beats[q].size() < 4)
+          push_entry(q, take_iova(q, 256, 256, 0), 256, 1'b1);
+      @(posedge clk);
+    end
+    paused_rate = 100.0 * real'(tx_beats - beats_before) / real'(cycle - start);
+    $display("review12:   queues 6 and 7 sent %0.1f%% of cycles alone and %0.1f%% over %0d cycles of queue 5's pause",
+             alone_rate, paused_rate, cycle - start);
+    if (paused_rate < 0.9 * alone_rate)
+      review_misses.push_back($sformatf("queues 6 and 7 fell from %0.1f%% to %0.1f%% of line rate while queue 5 was paused",
+                                        alone_rate, paused_rate));
+    review_drain("paused queue holding the store", 8000);
+    mgmt_delay = 8;
+  endtask
+
+  // Fault the head of queue 4 in each cycle of the lookups of its later fragments, with resumes during the walk
+  task automatic review_walk_lookups();
+    logic [63:0] iova;
+    $display("review12: case fault while first lookups of the same queue are in the tracker");
+    ats_latency = 4;
+    for (int step = 0; step < 12; step++) begin
+      int queue;
+      queue = 4 + step % 4;
+      mgmt_delay = step % 3;
+      skip_pages(queue, 1);
+      iova = take_iova(queue, 256, 4096, 0);
+      model.add_fault(queue, iova[63:12]);
+      ats_slow[page_key(queue, iova[63:12])] = step;
+      push_entry(queue, iova, 256, 1'b0);
+      for (int e = 0; e < 8; e++) begin
+        skip_pages(queue, 1);
+        push_entry(queue, take_iova(queue, 512, 4096, 0), 512, e == 7);
+      end
+      review_drain($sformatf("fault answer %0d cycles late", step), 4000);
+    end
+    mgmt_delay = 8;
+  endtask
+
+  // Fault a packet's first fragment, and a fragment after a full beat, with the resume at the shortest latency
+  task automatic review_park_edges();
+    logic [63:0] iova;
+    $display("review12: case faults with nothing to park and the shortest resume");
+    for (int step = 0; step < 4; step++) begin
+      mgmt_delay = step;
+      skip_pages(14, 1);
+      iova = take_iova(14, 300, 4096, 0);
+      model.add_fault(14, iova[63:12]);
+      push_entry(14, iova, 300, 1'b0);
+      push_entry(14, take_iova(14, 500, 1, 0), 500, 1'b1);
+      review_drain($sformatf("fault on a packet's first fragment, resume after %0d cycles", step), 3000);
+
+      // Answer the faulted page late, so that the stitcher reaches the fault with the two beats before it sent
+      skip_pages(13, 1);
+      push_entry(13, take_iova(13, 128, 4096, 0), 128, 1'b0);
+      skip_pages(13, 1);
+      iova = take_iova(13, 192, 4096, 0);
+      model.add_fault(13, iova[63:12]);
+      ats_slow[page_key(13, iova[63:12])] = 150;
+      push_entry(13, iova, 192, 1'b1);
+      review_drain($sformatf("fault after two full beats, resume after %0d cycles", step), 3000);
+    end
+    mgmt_delay = 8;
+  endtask
+
+  // Queue 15's page answers 300 cycles late while queues 8 to 10 cut more than 64 fragments
+  task automatic review_stamp_wrap();
+    logic [63:0] iova;
+    longint answered;
+    longint issued;
+    int tag;
+    int others;
+    $display("review12: case cut stamp wrap behind a late answer");
+    ats_latency = 8;
+    skip_pages(15, 1);
+    iova = take_iova(15, 256, 4096, 0);
+    ats_slow[page_key(15, iova[63:12])] = 300;
+    push_entry(15, iova, 256, 1'b1);
+    tag = -1;
+    answered = -1;
+    issued = -1;
+    others = 0;
+    for (int waited = 0; waited < 2000 && issued < 0; waited++) begin
+      for (int q = 8; q < 11; q++)
+        if (answered < 0 && dma_queue_beats[q].size() < 3)
+          push_entry(q, take_iova(q, 256, 256, 0), 256, 1'b1);
+      if (ats_req_valid === 1'b1 && ats_req_ready === 1'b1 && ats_req_data[81:78] == 4'd15)
+        tag = int'(ats_req_data[77:73]);
+      if (tag >= 0 && answered < 0 && ats_rsp_valid === 1'b1 && int'(ats_rsp_data[50:46]) == tag)
+        answered = cycle;
+      if (rd_req_valid === 1'b1 && rd_req_ready === 1'b1) begin
+        if (rd_req_data[57:12] == host_page(15, iova[63:12]))
+          issued = cycle;
+        else if (tag >= 0 && answered < 0)
+          others++;
+      end
+      @(posedge clk);
+    end
+    $display("review12:   %0d reads of other queues during the wait, queue 15 read %0d cycles after its answer", others,
+             issued - answered);
+    if (answered < 0 || issued < 0 || issued - answered > 200)
+      review_misses.push_back($sformatf("queue 15's read left %0d cycles after its late answer (answer at %0d)",
+                                        issued - answered, answered));
+    review_drain("cut stamp wrap", 3000);
+  endtask
+
+  // Review cases of release 1.2; the cases that can hang come last, after the check for lost translation entries
+  task automatic test_review12();
+    max_cycles = 150000;
+    ats_latency = 24;
+    host_latency = 60;
+    start_run();
+    review_park_edges();
+    review_walk_lookups();
+    review_stamp_wrap();
+    $display("review12: check that every translation entry is free");
+    check_tracker_free();
+    wait_idle("tracker check", 4000);
+    ats_latency = 48;
+    host_latency = 100;
+    review_store_pause();
+    review_replay_fill();
+    review_hold_back(30, 1'b0);
+    review_hold_back(1000, 1'b0);
+    review_hold_back(300, 1'b1);
+    review_hold_back(1000, 1'b1);
+    foreach (review_misses[i])
+      model.fail(review_misses[i]);
+    finish_run();
+  endtask
+
   // Run the chosen test
   initial begin
     model = new();
@@ -2365,6 +2651,7 @@ module txg_tb;
       "tags": test_tags();
       "cdc_resets": test_cdc_resets();
       "registers": test_registers();
+      "review12": test_review12();
       default: stop_failed($sformatf("unknown test %s", test_name));
     endcase
   end
