@@ -12,7 +12,10 @@ are changes made after the freeze, each for a failing run, and rows M are the
 cases that a review of the line-rate change (row L1) found, working from the
 requirements and the plan alone. Rows E are the cases of release 1.1, a
 functional change of release 1.0 for the failing cases of the short-packet run,
-and what a review of that change found. Testbench runs are named by their plusargs. Where a row is covered only in part, it says so.
+and what a review of that change found. Rows G are the work toward release 1.2
+for the short-packet cases that release 1.1 misses: the ring budget, the causes
+of two losses, the structural attempts, and what a review of the candidate found
+(the candidate is not in the tree, see runs/line-rate-1.2.rst). Testbench runs are named by their plusargs. Where a row is covered only in part, it says so.
 
 .. list-table::
    :header-rows: 1
@@ -564,3 +567,104 @@ and what a review of that change found. Testbench runs are named by their plusar
      - Whole run signoff-1.1b (commit 51a777b): sign-off's clocks check passes,
        worst clock pin 42.2 ps at TT, 0 of 25,518 over; setup at SS +7.7 ps,
        ``clk`` port skew 33.7 ps at SS (runs/signoff-1.1b.rst, runs/eco-1.1.rst)
+   * - G1
+     - Release 1.1 misses line rate with 512-byte entries on four and sixteen
+       queues and with an interleaving host, and no rule tried in release 1.1
+       shortened the ring hold. Where the hold goes was not measured.
+     - high
+     - The ring budget of the specification (Throughput, Ring budget) splits
+       each case's hold into its parts: the ATS wait (33 to 53 cycles) and the
+       queueing at the host behind issue bursts (41 to 45 cycles on four and
+       sixteen queues of 512-byte entries) hold a ring entry without being
+       needed for order; the interleaving host adds a late last line and a
+       wait to be taken.
+     - Run budget-1.1 (a probe of every case on one, four and sixteen queues,
+       seeds 1 to 4; runs/line-rate-1.1.rst)
+   * - G2
+     - Sixteen queues of 512-byte entries keep line rate only up to 312 cycles
+       of ATS plus host latency on release 1.1, against 388 on release 1.0.
+     - medium
+     - Cause found: the admission of a whole packet on the margin (lr11-a)
+       spends the margin while the host is the bottleneck, so packets open on
+       their reserves and their second fragments wait up to 98 cycles for a
+       shared entry; such a packet is offered once its first fragment is in,
+       and the stitcher waits on the second. The 312 is the first edge of the
+       bisection, not a bound (the case holds at 360, 384 and 400). No fix in
+       release 1.1; two admission variants were measured and dropped.
+     - Run cause-a (release 1.0, 1.1 and each change alone, every 8 cycles
+       from 200 to 376; runs/line-rate-1.1.rst, Causes of the two latency
+       losses)
+   * - G3
+     - The interleaving host on sixteen queues loses completions from 96 cycles
+       of latency on, on both releases, where the ring was thought not full.
+     - medium
+     - Cause found: the ring is full. At each case start 128 reads fall due
+       together, the interleaving host finishes none until about three lines
+       of each are sent, the stitcher sends little meanwhile, and 75 to 87
+       fragments with all their lines stay untaken through the window; the
+       backlog drains only in cycles without a completion. A fix must free the
+       ring entry at the tag's completion, or take the ring entry later.
+     - Run cause-b (runs/line-rate-1.1.rst)
+   * - G4
+     - Structural attempt 1: translation ahead of the cut (early lookups of the
+       held entries' pages).
+     - medium
+     - Dropped: 512-byte entries on four queues reached 99.02%, sixteen queues
+       94.73% (99.83% with 32 CAM entries), and the workload lost 0.76% of
+       completions at seed 2; the sender is at most three entries ahead, so
+       the ATS wait is never hidden whole.
+     - Runs pf-1 to pf-3 (runs/line-rate-1.2.rst)
+   * - G5
+     - Structural attempt 2: ring entries, chunks and tags taken at issue, with
+       fragments waiting for their translation in a 48-slot store; then issue
+       in cut order, an owed count in place of the margin for one-entry
+       packets, no interleaving of packets at the cut, and a whole packet
+       offered before its last line while the completions arrive at line rate.
+     - high
+     - Candidate (commit c7e6641): every short-packet case at 100.00% but the
+       interleaving host (99.80% and 99.90% at worst), the workload 100.00% on
+       sixteen and four queues. Not in the tree (commit 59c1408), because of rows
+       G6 to G9 and a starting utilization of 54.6% (50 +- 2).
+     - Runs ri-1 to ri-3e (runs/line-rate-1.2.rst)
+   * - G6
+     - A queue's packet starts early, its sender stops for 1,000 cycles after
+       the 15th entry, and another queue's packet of 20 entries of 4 KB fills
+       the free space; the block hangs.
+     - high
+     - Open. On the candidate the issuer keeps trying the other queue's oldest
+       head, which finds no chunk, and never tries the started packet's next
+       fragment, so that queue never comes into focus. Release 1.1 hangs in the
+       same case, for a cause not yet found. A fix must let the issuer (or, on
+       release 1.1, the splitter) serve the queue that the stitcher waits for.
+     - ``+test=review12`` (fails on release 1.1 and on the candidate; listed in
+       signoff/pending)
+   * - G7
+     - As G6, with the other queue's packet made of 160 entries on their own
+       pages: fragments that wait at issue keep their translation references,
+       so all 16 translation entries are held and the started queue's next
+       lookup never comes.
+     - high
+     - Open, the candidate only (release 1.1 passes the case). A fix must bound
+       the references of fragments that can't issue, or hold the host page in
+       the store and release the reference when the translation is valid.
+     - ``+test=review12`` (the candidate fails it)
+   * - G8
+     - A paused queue keeps the shared places it took before its fault, so two
+       other queues fall from 100.0% to 24.0% of line rate on release 1.1 (the
+       shared ring entries) and to 11.2% on the candidate (the shared store
+       slots) for the length of the pause.
+     - medium
+     - Open. A cap on one queue's shared places (about 16 store slots cover
+       the translation wait of all queues at line rate) would keep the others
+       flowing. The interface promises line rate without an exception for a
+       pause, and the requirements that other queues keep flowing.
+     - ``+test=review12`` (fails on both; listed in signoff/pending)
+   * - G9
+     - The reviewer's further cases on the candidate: a walk that misses a
+       first lookup in the tracker, a park with nothing to park, and a head
+       whose cut stamp wraps behind 64 cuts.
+     - medium
+     - No fault: the walk waits for the queue's lookups in flight, a fault on a
+       packet's first fragment starts no park, and the stamp delay is bounded
+       (the late head read 97 cycles after its answer).
+     - ``+test=review12`` (passes on both)

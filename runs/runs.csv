@@ -68,3 +68,4 @@ signoff-1.1b,2026-12-25,51a777b,signoff,7.7,,11.3,,0,18254.1,110840,"whole run o
 handoff-1.1b,2026-12-25,51a777b,handoff,11.4,,12.2,,0,,,"hand-off views of signoff-1.1b's build, one session a corner; SS setup +11.4 ps, FF hold +12.2 ps with the views' constraints; clk arrives 266.7 to 353.1 ps at SS; pin order equal to release 1.0's; runs/handoff-1.1b.rst"
 release-1.1,2026-12-25,51a777b,signoff,7.7,,11.3,,0,18254.1,110840,"signoff run signoff/txg_eco.toml --release on the build of signoff-1.1b: SIGNOFF FAIL (27 passed, record 19 of 19; failed: routing tool row, goals 90.53/90.72, the rows that the plain run reports as open); runs/release-1.1.rst"
 sources-1.1,2026-12-25,dba25fd,equiv,,,,,,,,"release 1.1's change folded into rtl/ and tb/ (identical to signoff-1.1b's patched copy by diff -r) and proved equal to signoff-1.1b's synthesized netlist of 85544 cells with make equiv: exit 0 in 40 s; bench passed in both simulators (workload 100.00/100.00, short packets 90.53/90.72); frozen check against the committed release 1.0 reference passed on signoff-1.1b's layout and failed on a moved pin and a taller die; make ci passed 8 of 8 steps with a synthesized netlist equal to signoff-1.1b's byte for byte; runs/sources-1.1.rst"
+layout-1.2a,2026-12-26,c7e6641,route,-139.2,,12.8,33216,664,16566.8,101391,"run ri-2m of the release 1.2 candidate (c7e6641 without ri-3e) on the release floorplan with release 1.1's flow: placement +5.4 ps at 60.0% utilization (starting 54.6%), +0.4 ps after the clock tree, global route left 33216 tracks of overflow in the bottom rows from 150 to 250 um, detailed route 664 violations after mending, SS setup -139.2 ps on u_stitcher.tdata_q[489]; ECO stopped; cell area and count of synthesis; runs/line-rate-1.2.rst"

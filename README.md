@@ -127,6 +127,17 @@ The whole run signoff-1.1b (runs/signoff-1.1b.rst) rebuilt that layout from a cl
 42.2 ps at worst, setup at SS +7.7 ps, hold at FF +11.3 ps, and the own checks all passed,
 the clock tree's own skew bound too (86.3 ps), so make returned exit status 0.
 
+Work toward release 1.2 (runs/line-rate-1.2.rst, design review G1 to G9) first measured
+where release 1.1's ring hold goes (run budget-1.1, now the plan's Ring budget) and found the
+causes of two losses that release 1.1 left open (runs cause-a and cause-b). Three structural
+attempts followed. The last, ring entries taken at issue from a store of fragments that wait
+for their translation, reached every short-packet case but the interleaving host (99.80% and
+99.90% at worst) and kept the workload at 100.00%, but it is not in the tree: directed cases
+hang it, a paused queue slows the others, its starting utilization is 54.6%, and its layout
+did not route. It stands in the history (commit c7e6641, taken back by 59c1408). rtl/ and tb/
+hold release 1.1, whose figures below still stand. The same directed cases found a hang and a
+loss of isolation in release 1.1 itself (`make bench-directed`, below).
+
 Open, each in signoff/pending (release 1.0's rows are those of its commit):
 
 - The routing check's rule item: the check's router stops on the cut technology (DRT-0233, V9
@@ -141,6 +152,14 @@ Open, each in signoff/pending (release 1.0's rows are those of its commit):
     95.65%), limited by the fragment ring (design review E1, E2); one queue reaches 100.00%.
   - A host that sends a line of each due read in turn: 98.68% on one queue and 96.39% on
     sixteen (design review M4, E3).
+  - Three structural attempts toward release 1.2 are recorded (runs/line-rate-1.2.rst); the
+    best reaches 99.80% and 99.90% but is not in the tree (design review G5 to G8).
+- Directed cases of the review of that work, run by `make bench-directed` and in CI, not by
+  sign-off's bench, whose mutant check needs every one of its runs to pass (`directed_bench`):
+  on release 1.1 a queue whose packet started early and whose sender stops for 1,000 cycles,
+  while another queue's large packet takes the free space, hangs (cause not yet found, design
+  review G6), and two queues beside a paused queue fall from 100.0% to 24.0% of line rate
+  (design review G8).
 - The block is far over its size estimate: 85,544 cells at synthesis and 110,840 after routing
   on release 1.1 (84,792 and 110,074 on release 1.0), against about 47,000 (doc/plan.rst,
   section Size).
@@ -363,8 +382,9 @@ Each earlier release builds from its own commit, in a clone or a worktree of its
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of the sign-off command (lock, design, bench, mutants), synthesis, layout through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check (and its bad input), early sign-off of the placed layout |
-| `make bench` | every testbench run in both simulators |
+| `make ci` | the test command: function checks of the sign-off command (lock, design, bench, mutants), the directed bench runs, synthesis, layout through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check (and its bad input), early sign-off of the placed layout |
+| `make bench` | every testbench run in both simulators, the directed runs included |
+| `make bench-directed` | the directed runs that stand outside sign-off's bench (`+test=review12`); a failing run passes the target only if signoff/pending lists it under `directed_bench` |
 | `make line-rate-latency` | the longest ATS plus host latency at which each short-packet case keeps line rate on one, four and sixteen queues (outside CI) |
 | `make layout-final` | clock tree, routing, ECO and GDS |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
