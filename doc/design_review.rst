@@ -628,16 +628,26 @@ of two losses, the structural attempts, and what a review of the candidate found
      - Runs ri-1 to ri-3e (runs/line-rate-1.2.rst)
    * - G6
      - A queue's packet starts early, its sender stops for 1,000 cycles after
-       the 15th entry, and another queue's packet of 20 entries of 4 KB fills
-       the free space; the block hangs.
+       the 15th entry, and another queue's packet of 20 entries of 4 KB takes
+       the free space. The candidate hangs. Release 1.1 does not hang but
+       crawls: the stitcher stays in the started packet, whose next fragments
+       find no shared chunk while the other queue's 111 fragments, which can't
+       be sent before it, hold 111 shared ring entries and every shared chunk,
+       so the started queue moves one fragment at a time on its reserve, at 4
+       to 5% of line rate for about 7,000 cycles (the case's 8,000-cycle budget
+       runs out; with a longer one it drains 9,226 cycles after the resume).
      - high
      - Open. On the candidate the issuer keeps trying the other queue's oldest
        head, which finds no chunk, and never tries the started packet's next
-       fragment, so that queue never comes into focus. Release 1.1 hangs in the
-       same case, for a cause not yet found. A fix must let the issuer (or, on
-       release 1.1, the splitter) serve the queue that the stitcher waits for.
+       fragment. On release 1.1 the margin holds back only a new packet's
+       first fragment, and a queue without an entry never lacks space, so
+       nothing keeps shared space for the started packet during its sender's
+       stop. A fix tried outside the tree, every fragment of another queue held
+       to the margin while the stitcher sends a packet that started early, let
+       the case drain at once with every sign-off run unchanged; it is not in
+       the RTL.
      - ``+test=review12`` (fails on release 1.1 and on the candidate; listed in
-       signoff/pending)
+       signoff/pending); runs hk-base, hk-long and hk-fix
    * - G7
      - As G6, with the other queue's packet made of 160 entries on their own
        pages: fragments that wait at issue keep their translation references,

@@ -333,14 +333,25 @@ Traffic                                          Queues Longest ATS + host (cycl
 512-byte entries at offset 0x100 (two fragments) 16     312
 ================================================ ====== ==========================
 
-The figures of four queues were not measured; at 428 cycles four queues of
-512-byte entries reach 90.53%. The specification's section Throughput gives
-the other cases.
+Run lat-1.1b added the four-queue cases: 256-byte one-fragment packets keep line
+rate up to 436 cycles, and 512-byte entries on four queues miss at every latency
+tried but 96 (90.53% at 428 cycles). The 312 of sixteen queues is the first edge
+of the search, not a bound: that case holds again at 360, 384 and 400 cycles
+(run cause-a). The specification's section Throughput gives the other cases.
 
 The descriptor sender must act on ``desc_pause`` within one register stage for one
 queue to reach line rate: a sender with a second register stage keeps the sending
 rule and loses nothing, but one queue then reaches 88.8% of line rate. The pause
 rule itself is release 1.0's, unchanged.
+
+A sender should also bring a packet's entries without long gaps. When a queue's
+packet has started before it is whole and its sender stops for long after an
+entry, another queue's large packet can take every shared chunk meanwhile, and
+the started packet then goes on one fragment at a time, at 4 to 5% of line rate
+(1,000 cycles of stop gave about 7,000 such cycles, run hk-base). While a queue
+is paused by a fault, the shared ring entries that it took stay with it, and two
+other queues then reached 24.0% of line rate (``make bench-directed``). Both are
+open items of release 1.1 (design review G6 and G8).
 
 Estimates
 ---------

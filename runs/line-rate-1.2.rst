@@ -380,8 +380,13 @@ the started packet's next fragment); the same with 160 entries on their own
 pages hung with all 16 translation entries held by fragments waiting at issue;
 and two queues beside a paused queue that held every shared store slot fell from
 100.0% to 11.2% of line rate. Run on release 1.1's RTL (run rv12-1.1), the same
-cases gave a hang in the first (cause not yet found), 24.0% in the third, and no
-fault in the second, which needs the store. In ``+test=pause`` the fifteen queues
+cases gave no hang but a crawl in the first: the started queue moved one
+fragment at a time on its reserve, at 4 to 5% of line rate for about 7,000
+cycles, while the other queue's 111 fragments held every shared chunk (runs
+hk-base and hk-long; it drained 9,226 cycles after the resume, past the case's
+8,000-cycle budget). They gave 24.0% in the third, and no fault in the second,
+which needs the store. ``make bench-directed`` passed with the run listed in
+signoff/pending (exit status 0) and failed without the row (exit status 2). In ``+test=pause`` the fifteen queues
 beside the paused one moved 18.3% payload on the candidate, against 64.3 to
 65.9% on release 1.1: with the shared store full, each has one slot.
 

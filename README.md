@@ -135,8 +135,8 @@ for their translation, reached every short-packet case but the interleaving host
 99.90% at worst) and kept the workload at 100.00%, but it is not in the tree: directed cases
 hang it, a paused queue slows the others, its starting utilization is 54.6%, and its layout
 did not route. It stands in the history (commit c7e6641, taken back by 59c1408). rtl/ and tb/
-hold release 1.1, whose figures below still stand. The same directed cases found a hang and a
-loss of isolation in release 1.1 itself (`make bench-directed`, below).
+hold release 1.1, whose figures below still stand. The same directed cases found a long
+slowdown and a loss of isolation in release 1.1 itself (`make bench-directed`, below).
 
 Open, each in signoff/pending (release 1.0's rows are those of its commit):
 
@@ -157,9 +157,10 @@ Open, each in signoff/pending (release 1.0's rows are those of its commit):
 - Directed cases of the review of that work, run by `make bench-directed` and in CI, not by
   sign-off's bench, whose mutant check needs every one of its runs to pass (`directed_bench`):
   on release 1.1 a queue whose packet started early and whose sender stops for 1,000 cycles,
-  while another queue's large packet takes the free space, hangs (cause not yet found, design
-  review G6), and two queues beside a paused queue fall from 100.0% to 24.0% of line rate
-  (design review G8).
+  while another queue's large packet takes the free space, then moves at 4 to 5% of line rate
+  for about 7,000 cycles, since the other queue holds every shared chunk (design review G6),
+  and two queues beside a paused queue fall from 100.0% to 24.0% of line rate (design review
+  G8).
 - The block is far over its size estimate: 85,544 cells at synthesis and 110,840 after routing
   on release 1.1 (84,792 and 110,074 on release 1.0), against about 47,000 (doc/plan.rst,
   section Size).
