@@ -365,7 +365,16 @@ um, where the payload buffer's read data registers of slices 0 and 1 meet the
 splitter's logic. Detailed routing left 664 violations after mending, and the
 extracted slow corner missed setup by 139.2 ps on the transmit data register
 (``u_stitcher.tdata_q[489]``), whose read data wires detour round the crowded
-rows. The ECO stage was stopped, as the run could not converge.
+rows. The ECO stage was stopped, as the run could not converge. The routed picture
+(doc/figures/routed_layout-1.2a.png, drawn from the route stage's DEF by
+flow/txg/picture_routed.tcl with ``PICTURE_DEF``) shows the wiring of the
+centre and the west slices. The route stage's own lines::
+
+   [INFO GRT-9038] Overflow: 33216 tracks on 22503 gcell edges, 86 edges short of tracks.
+   layout: detailed route left 770 violations
+   layout: 664 violations after mending
+   layout: extracted, slow corner, worst setup slack -139.2 ps, worst hold slack 12.8 ps
+   layout: extracted, fast corner, worst setup slack 2.6 ps, worst hold slack -3.5 ps
 
 Review of the candidate
 -----------------------

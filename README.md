@@ -132,10 +132,13 @@ where release 1.1's ring hold goes (run budget-1.1, now the plan's Ring budget) 
 causes of two losses that release 1.1 left open (runs cause-a and cause-b). Three structural
 attempts followed. The last, ring entries taken at issue from a store of fragments that wait
 for their translation, reached every short-packet case but the interleaving host (99.80% and
-99.90% at worst) and kept the workload at 100.00%, but it is not in the tree: directed cases
-hang it, a paused queue slows the others, its starting utilization is 54.6%, and its layout
-did not route. It stands in the history (commit c7e6641, taken back by 59c1408). rtl/ and tb/
-hold release 1.1, whose figures below still stand. The same directed cases found a long
+99.90% at worst, seeds 1 to 4, runs ri-2m and ri-3e, whose sources are commit c7e6641) and
+kept the workload at 100.00%, but it is not in the tree: directed cases hang it (run rv12a), a
+paused queue slows two others to 11.2% (rv12a), its starting utilization is 54.6% against the
+floorplan check's 50 +- 2% (synthesis of ri-2m), and its layout did not route (run
+layout-1.2a: 33,216 tracks of global-route overflow, -139.2 ps at SS). It stands in the history
+(commit c7e6641, taken back by 59c1408). rtl/ and tb/ hold release 1.1, whose figures below
+still stand (run signoff-1.1b). The same directed cases found a long
 slowdown and a loss of isolation in release 1.1 itself (`make bench-directed`, below).
 
 Open, each in signoff/pending (release 1.0's rows are those of its commit):
@@ -156,11 +159,14 @@ Open, each in signoff/pending (release 1.0's rows are those of its commit):
     best reaches 99.80% and 99.90% but is not in the tree (design review G5 to G8).
 - Directed cases of the review of that work, run by `make bench-directed` and in CI, not by
   sign-off's bench, whose mutant check needs every one of its runs to pass (`directed_bench`):
-  on release 1.1 a queue whose packet started early and whose sender stops for 1,000 cycles,
-  while another queue's large packet takes the free space, then moves at 4 to 5% of line rate
-  for about 7,000 cycles, since the other queue holds every shared chunk (design review G6),
-  and two queues beside a paused queue fall from 100.0% to 24.0% of line rate (design review
-  G8).
+  on release 1.1 (the bench of commit 40b8eb1) a queue whose packet started early and whose sender stops
+  for 1,000 cycles, while another queue's large packet takes the free space, then moves at 4
+  to 5% of line rate for about 7,000 cycles, since the other queue holds every shared chunk
+  (runs hk-base and hk-long, design review G6), and two queues beside a paused queue fall from
+  100.0% to 24.0% of line rate (run rv12-1.1, design review G8).
+- `make line-rate-latency` exits with status 1 on release 1.1: the search for four queues of
+  512-byte entries finds no latency above 96 cycles that keeps line rate (run lat-1.1b, row
+  line_rate_two_fragment).
 - The block is far over its size estimate: 85,544 cells at synthesis and 110,840 after routing
   on release 1.1 (84,792 and 110,074 on release 1.0), against about 47,000 (doc/plan.rst,
   section Size).
