@@ -96,6 +96,8 @@ Bits      Field
 [84]      last: this entry ends its packet
 ========= ===================================================
 
+An entry must end at or below the top of the 64-bit IOVA space.
+
 A packet is the sequence of one queue's entries from the entry after that
 queue's previous last entry up to and including its next entry with last set.
 Queues are independent, so the entries of different queues can be mixed in any
@@ -143,9 +145,11 @@ The block holds up to three entries of each queue that are not yet fully cut
 into fragments. ``desc_pause[q]`` is 1 in the cycle that begins at the edge at
 which an entry of queue q is accepted. It is also 1 in the cycle that begins at
 edge t when, in the cycle before, queue q held two or more such entries (the one
-accepted at edge t-1 counts), or while the queue is paused by a translation
-fault. A queue that holds one entry therefore takes its next entry at once, so
-one queue alone can keep up with 256-byte entries.
+accepted at edge t-1 counts), or from the queue's pause at a translation fault
+until, after its resume, the block has looked up again every fragment of the
+queue that it had cut from the faulted one on. A queue that holds one entry
+therefore takes its next entry at once, so one queue alone can keep up with
+256-byte entries.
 
 You may send a beat of queue q at edge t only if ``desc_pause[q]`` was 0 in the
 cycle that began at edge t-1 or in the cycle that began at edge t-2. A sender
@@ -160,7 +164,10 @@ Translation requests and answers
 
 The block asks for one translation for each queue and IOVA page that it needs.
 Fragments of one queue on one page share a translation while the block holds it,
-and the requests leave in the order in which the pages were first needed.
+and the requests leave in the order in which the pages were first needed. A
+fragment never shares a translation whose answer was a fault. A later fragment
+on that page sends a new request instead, never two at once, until the queue
+pauses.
 
 ========= ==========================================================
 Bits      Translation request (``ats_req_data``)
@@ -184,10 +191,12 @@ Bits      Translation answer (``ats_rsp_data``)
 [45:0]    host page number (host physical address [57:12])
 [50:46]   request tag
 [51]      fault: no translation (page not present or no permission)
-[63:52]   0
+[63:52]   0 (ignored)
 ========= ==========================================================
 
-The block ignores an answer whose tag is not waiting for an answer.
+A tag waits for its answer from its request's transfer until the answer
+arrives. The block ignores an answer whose tag is not waiting, with no other
+effect.
 
 Read requests
 -------------
@@ -225,8 +234,8 @@ host line, byte i at ``cpl_data[8i+7:8i]``, including bytes outside the read.
 Lines may come in any order and interleaved between tags, one line per cycle at
 most, and the first may come one cycle after the read request's transfer.
 
-The block drops a completion whose tag is not allocated, that is, with no read
-outstanding under that tag or with all its lines already received. It also
+A read is outstanding from its request's transfer until all its lines have
+arrived. The block drops a completion whose tag has no read outstanding. It also
 drops a completion whose line number is lines or more. Neither has any other
 effect. A line sent twice breaks the rule above, and its outcome is not
 specified.
@@ -244,7 +253,7 @@ Packets of one queue leave in order. The block sends a packet to its end before
 it starts another, except when a queue is paused by a fault in the middle of a
 packet. Beats of other queues then go out, and the paused queue's packet goes
 on after its resume from the byte where it stopped. The block may leave the
-paused packet at any point while the queue waits on its fault, and after the
+paused packet at any time while the queue waits on its fault, and after the
 resume other queues' packets, parked or not, may still go out before the resumed
 packet goes on (the order is free). You must therefore track an open packet for
 each value of ``tx_tdest``.
@@ -272,15 +281,20 @@ Bits      Resume command (``evt_in_data``)
 [15:4]    0 (ignored)
 ========= ==========================================================
 
+``evt_in_ready`` is an ordinary ready. It can be 0 for up to 3 ``ev_clk``
+cycles in a row after resumes are taken, while they cross to the core.
+
 The fault and resume rules are these:
 
 * The queue pauses at its oldest fragment whose page faulted (fragment k). Its
-  older fragments are read and sent as usual, and its payload stops after the
-  last byte before fragment k. No read of fragment k or a later fragment of the
-  queue leaves while it is paused.
+  older fragments are read and sent as usual. Its payload stops at the last full
+  beat before fragment k, and the bytes of the partial beat after it wait in the
+  block and go on after the resume. No read of fragment k or a later fragment
+  of the queue leaves while it is paused.
 * A resume for a paused queue makes the block translate fragment k and the later
-  fragments again, in order, and read them. If fragment k faults again, the
-  queue pauses again and sends another event.
+  fragments again, in order, and read them. Requests that the block queued
+  before the pause can still leave after the resume, ahead of the replay's. If
+  fragment k faults again, the queue pauses again and sends another event.
 * A resume that arrives while the block is still stopping the queue takes effect
   when the stopping is finished. It is not lost.
 * A resume for a queue that is not paused when the core sees it is ignored.
@@ -319,11 +333,12 @@ resource, or states that the order is free.
      - Outcome
    * - A fragment of queue q on page p is looked up in the cycle after another
        fragment of q allocated a translation entry for p
-     - It shares that entry. Fragments of one queue on one page share one
-       translation request while the entry is held. Once every fragment on it has
-       been read (or released by a pause) and its answer has come back, the
-       entry is freed, and a later
-       fragment on p sends a new request. Two queues never share an entry.
+     - It shares that entry. Once every fragment on it has been issued (its
+       read request built, which can be before the request transfers on
+       ``rd_req``) or released by a pause, and its answer has come back, the
+       entry is freed, and a later fragment on p sends a new request. An entry
+       whose answer was a fault is never shared. Two queues never share an
+       entry.
    * - A fault on fragment k of queue q while other pages of q are outstanding
      - Reads of q's fragments older than k continue and their payload is sent.
        Answers for q's younger pages are still taken when they come, and no
@@ -335,8 +350,8 @@ resource, or states that the order is free.
        pauses at the older fragment and sends one event, for the older page.
        After the resume, the younger page is translated again, and if it faults
        again the queue pauses there and sends a second event.
-   * - A completion for a tag that is not allocated, or with a line number at
-       or beyond its read's line count
+   * - A completion for a tag with no read outstanding, or with a line number
+       at or beyond its read's line count
      - Dropped, with no other effect.
    * - A payload read and a completion write on one bank group of the payload
        buffer in one cycle
@@ -382,7 +397,7 @@ ats_req_valid 0                       0 until the first request
 rd_req_valid  0                       0 until the first read
 tx_tvalid     0                       0 until the first beat
 evt_out_valid 0                       0 until an event is due
-evt_in_ready  0                       1
+evt_in_ready  0                       1 until resumes are taken
 ============= ======================= ======================================
 
 Data outputs carry no meaning while their valid is 0.
