@@ -301,13 +301,13 @@ the line rate is unchanged, and other queues issue meanwhile.
 Translation tracker
 -------------------
 
-A CAM entry is free, waiting (request queued or sent), valid or faulted. Each
+A CAM entry is free, requested (request queued or sent), valid or faulted. Each
 entry counts the fragments that refer to it, up to 128. Issuing a fragment
-releases its reference. An entry is freed when its count is 0 and it is not
-waiting, so a late answer never lands in an entry that another queue has taken.
-A lookup never hits a faulted entry, and allocates a new one instead. A miss
-with no free entry stalls the lookup. The result memory holds each valid entry's
-46-bit host page.
+releases its reference. An entry is freed when its count is 0 and it is no
+longer requested, so a late answer never lands in an entry that another queue
+has taken. A lookup never hits a faulted entry, and allocates a new one
+instead. A miss with no free entry stalls the lookup. The result memory holds
+each valid entry's 46-bit host page.
 
 Faults and order
 ----------------
