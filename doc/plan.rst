@@ -485,10 +485,14 @@ from binding.
 
 ``make line-rate-latency`` measures, for each case of the short-packet run, the
 longest ATS plus host latency at which all four seeds keep line rate each way,
-with the ATS latency at 48 cycles. The host and ATS paths must meet the figure of
-release 1.1 (run lat-1.1) for the cases that their traffic resembles. A case
-whose figure lies below the 428 cycles of the specified latencies misses line
-rate there.
+with the ATS latency at 48 cycles. In that run every queue always has entries
+to send, and the sender takes the queues round robin, passes over a queue that
+``desc_pause`` holds, and acts on ``desc_pause`` within one register stage. The
+figures are bounds for that order of the queues' entries and not for others,
+such as packets each sent to a queue chosen at random. The host and ATS paths
+must meet the figure of release 1.1 (run lat-1.1) for the cases that their
+traffic resembles. A case whose figure lies below the 428 cycles of the
+specified latencies misses line rate there.
 
 .. list-table:: Longest ATS + host latency at line rate, cycles (runs lat-1.0 and lat-1.1)
    :header-rows: 1
