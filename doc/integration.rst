@@ -320,7 +320,11 @@ Line rate rests on the latency of the paths at the north edge. Counted from a
 request's transfer to its answer (ATS) and from a read request's transfer to its
 first line (host), the sum must stay within the figures below, measured with the
 ATS latency at 48 cycles by ``make line-rate-latency`` on release 1.1's RTL (run
-lat-1.1). The host must return the lines of each read in order, one read after
+lat-1.1). The figures of this section hold for traffic in which each queue
+always has entries to send and the descriptor sender takes the queues round
+robin, passing over a queue that ``desc_pause`` holds. They are not bounds for
+other orders of the queues' entries, such as packets each sent to a queue chosen
+at random. The host must return the lines of each read in order, one read after
 another; a host that sends a line of each due read in turn keeps line rate only
 up to 424 cycles on one queue and 92 on sixteen.
 
