@@ -71,7 +71,7 @@ one resume. It may be told at the start never to answer one queue's events
 
 The model reports an error when:
 
-* an ATS answer reaches an entry that is not waiting for it, or a completion
+* an ATS answer reaches an entry that is not requested, or a completion
   arrives for a tag that is not live (a message that the state does not expect)
 * a ring entry, chunk, entry record or tag is taken while another fragment holds
   it, or a line is written into another fragment's chunk
@@ -150,7 +150,7 @@ two), and up to three answers may fault.
 
 The model holds these registers and tables:
 
-* the CAM entries with their state (free, waiting, valid, faulted), key (queue
+* the CAM entries with their state (free, requested, valid, faulted), key (queue
   and page) and count
 * the result table, written when a valid answer arrives and read in the cycle
   after issue
@@ -162,11 +162,11 @@ The model holds these registers and tables:
 It has only the stall and bypass that the specification states. The compare and
 allocate take one cycle, and a lookup sees the entry allocated in the cycle
 before. A miss with no free entry stalls the lookup. An entry is freed in the
-cycle in which its updated count is 0 and it is not waiting. The walk releases
+cycle in which its updated count is 0 and it is not requested. The walk releases
 one fragment per queue and cycle.
 
-The model reports an error when an answer reaches an entry that is not waiting
-for it, when two live entries hold one page of one queue, when a count differs
+The model reports an error when an answer reaches an entry that is not
+requested, when two live entries hold one page of one queue, when a count differs
 from the fragments that refer to the entry or falls below zero, when a fragment
 refers to a free entry or one of another page, when a walk leaves a reference
 behind, when a read is built from another page's translation, and when a state
@@ -290,7 +290,7 @@ The specification left these points open, and the models fix them:
 * The walk and the issuer need each looked-up fragment's CAM entry index, for
   which the ring word has no field. The tracker keeps a 5-bit index per ring
   entry.
-* The models treat an ATS answer for an entry that is not waiting, and a
+* The models treat an ATS answer for an entry that is not requested, and a
   completion for a tag that is not live, as errors. Neither occurs, because an
   entry is freed only after its answer and the neighbours discard their
   outstanding work at a core reset. The block still ignores both, as the

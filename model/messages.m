@@ -47,7 +47,7 @@ type
   Line: 0..1;
   FifoCount: 0..FIFO_DEPTH;
   FifoIndex: 0..FIFO_DEPTH-1;
-  CamState: enum { CamFree, CamWaiting, CamValid, CamFaulted };
+  CamState: enum { CamFree, CamRequested, CamValid, CamFaulted };
 
   FragmentState: record
     ring: RingIndex;
@@ -548,7 +548,7 @@ ruleset q: Queue do
   rule "lookup"
     !paused[q] & lookup_pointer[q] < split_pointer[q]
     & exists e: CamIndex do cam[e].state = CamFree
-        | ((cam[e].state = CamWaiting | cam[e].state = CamValid)
+        | ((cam[e].state = CamRequested | cam[e].state = CamValid)
            & cam[e].queue = q
            & cam[e].page = fragment_page(fragment_at(q, lookup_pointer[q])))
       endexists
@@ -561,7 +561,7 @@ ruleset q: Queue do
     p := fragment_page(f);
     hit := false;
     for e: CamIndex do
-      if (cam[e].state = CamWaiting | cam[e].state = CamValid)
+      if (cam[e].state = CamRequested | cam[e].state = CamValid)
          & cam[e].queue = q & cam[e].page = p then
         assert !hit "two live entries hold one page";
         hit := true;
@@ -573,7 +573,7 @@ ruleset q: Queue do
       for e: CamIndex do
         if !hit & cam[e].state = CamFree then
           hit := true;
-          cam[e].state := CamWaiting;
+          cam[e].state := CamRequested;
           cam[e].queue := q;
           cam[e].page := p;
           cam[e].count := 1;
@@ -597,7 +597,7 @@ ruleset e: CamIndex; fault: boolean do
     ats[e].present & (!fault | faults_left > 0)
   ==>
   begin
-    if cam[e].state = CamWaiting & cam[e].queue = ats[e].queue & cam[e].page = ats[e].page then
+    if cam[e].state = CamRequested & cam[e].queue = ats[e].queue & cam[e].page = ats[e].page then
       if fault then
         cam[e].state := CamFaulted;
         faults_left := faults_left - 1;
@@ -612,7 +612,7 @@ ruleset e: CamIndex; fault: boolean do
         undefine cam[e].host;
       endif;
     else
-      error "ATS answer for an entry that is not waiting for it";
+      error "ATS answer for an entry that is not requested";
     endif;
     ats[e].present := false;
     undefine ats[e].queue;
@@ -931,9 +931,9 @@ invariant "held entry has the fragment's queue and page"
        & cam[fragment[f].entry].page = true_page(f))
   endforall;
 
-invariant "waiting entry has its request outstanding"
+invariant "requested entry has its request outstanding"
   forall e: CamIndex do
-    (cam[e].state = CamWaiting) = ats[e].present
+    (cam[e].state = CamRequested) = ats[e].present
   endforall;
 
 invariant "record counts"

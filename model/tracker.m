@@ -28,7 +28,7 @@ type
   Page: 0..PAGES-1;
   HostPage: 0..QUEUES*PAGES-1;
   Count: 0..QUEUES*MAX_FRAGMENTS;
-  CamState: enum { CamFree, CamWaiting, CamValid, CamFaulted };
+  CamState: enum { CamFree, CamRequested, CamValid, CamFaulted };
 
   CamEntry: record
     state: CamState;
@@ -86,7 +86,7 @@ end;
 
 function live(e: CamIndex): boolean;
 begin
-  return cam[e].state = CamWaiting | cam[e].state = CamValid;
+  return cam[e].state = CamRequested | cam[e].state = CamValid;
 end;
 
 function holders(e: CamIndex): Count;
@@ -245,9 +245,9 @@ ruleset look: QueueChoice; issue: QueueChoice; answer: CamChoice; fault: boolean
 
     -- take the ATS answer
     if answer < CAM then
-      if !(cam[answer].state = CamWaiting & cam[answer].queue = outstanding_queue[answer]
+      if !(cam[answer].state = CamRequested & cam[answer].queue = outstanding_queue[answer]
            & cam[answer].page = outstanding_page[answer]) then
-        error "ATS answer for an entry that is not waiting for it";
+        error "ATS answer for an entry that is not requested";
       endif;
     endif;
 
@@ -348,7 +348,7 @@ ruleset look: QueueChoice; issue: QueueChoice; answer: CamChoice; fault: boolean
     undefine last_allocation;
     if allocate then
       assert cam[allocated].state = CamFree "allocated entry is in use";
-      cam[allocated].state := CamWaiting;
+      cam[allocated].state := CamRequested;
       cam[allocated].queue := look;
       cam[allocated].page := p;
       undefine result[allocated];
@@ -383,9 +383,9 @@ invariant "one live entry per page"
     e = f | !live(e) | !live(f) | cam[e].queue != cam[f].queue | cam[e].page != cam[f].page
   endforall endforall;
 
-invariant "waiting entry has its request queued or outstanding"
+invariant "requested entry has its request queued or outstanding"
   forall e: CamIndex do
-    (cam[e].state = CamWaiting)
+    (cam[e].state = CamRequested)
     = (outstanding[e] | exists i: CamIndex do i < request_count & request_fifo[i] = e endexists)
   endforall;
 
