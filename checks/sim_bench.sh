@@ -48,17 +48,46 @@ if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module "$t
 fi
 echo "bench: built in $((SECONDS - start)) s"
 
-# Judge a log: the last line of the bench is BENCH PASS, with no failure or assertion before it
+# Judge a log: the last line of the bench is BENCH PASS, with no failure, missed case or assertion before it
 judge() {
   local log=$1
   local status=$2
   local last
   last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)
-  if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|ProcAssertFail|Assertion failed|%Error|\$error' "$log"; then
+  if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|BENCH MISS|ProcAssertFail|Assertion failed|%Error|\$error' "$log"; then
     echo fail
   else
     echo pass
   fi
+}
+
+# Print the directed_bench row of signoff/pending when it names the run
+directed_row() {
+  local name=$1
+  [ -f signoff/pending ] || return 1
+  grep '^directed_bench ' signoff/pending | grep -E "(^| )$name[ ,:]"
+}
+
+# Tell whether a directed run failed with exactly the missed cases that the directed_bench row names
+# The run must reach its end with a BENCH MISSED line of case keys and no other failure. The row's case
+# keys are its words with an underscore, so a case that starts to pass must be taken out of the row.
+directed_missed() {
+  local name=$1
+  local log=$2
+  local status=$3
+  local row last missed printed listed
+  row=$(directed_row "$name") || return 1
+  last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)
+  if [ "$status" -ne 0 ] || [[ "$last" != "BENCH MISSED: "* ]] ||
+      grep -qE 'BENCH FAIL|ProcAssertFail|Assertion failed|%Error|\$error' "$log"; then
+    echo "bench: $name did not end with missed cases alone (exit status $status, last line: $last)"
+    return 1
+  fi
+  missed=$(echo "${last#BENCH MISSED: }" | tr ' ' '\n' | sort -u | xargs)
+  printed=$(sed -n 's/^BENCH MISS \([a-z0-9_]*\): .*/\1/p' "$log" | sort -u | xargs)
+  listed=$(echo "${row#directed_bench }" | grep -oE '\b[a-z0-9]+(_[a-z0-9]+)+\b' | sort -u | xargs)
+  echo "bench: $name missed cases: $missed; directed_bench lists: $listed"
+  [ "$missed" = "$printed" ] && [ "$missed" = "$listed" ]
 }
 
 # Tell whether a failing run is listed in signoff/pending
@@ -66,9 +95,14 @@ judge() {
 pending() {
   local simulator=$1
   local name=$2
+  local log=$3
+  local status=$4
   [ -f signoff/pending ] || return 1
   grep -qF "txg:bench:run/$name " signoff/pending && return 0
-  grep '^directed_bench ' signoff/pending | grep -qE "(^| )$name[ ,:]" && return 0
+  if directed_row "$name" > /dev/null; then
+    directed_missed "$name" "$log" "$status"
+    return
+  fi
   [ "$simulator" != verilator ] && grep '^four_state_bench ' signoff/pending | grep -qE "(^| )$name[ ,:]"
 }
 
@@ -82,13 +116,18 @@ record() {
   local name=$2
   local verdict=$3
   local seconds=$4
+  local log=$5
+  local status=$6
   local note=""
   if [ "$verdict" = fail ]; then
-    if pending "$simulator" "$name"; then
+    if pending "$simulator" "$name" "$log" "$status"; then
       note=" (pending)"
     else
       failures=$((failures + 1))
     fi
+  elif directed_row "$name" > /dev/null; then
+    note=" (passes, but directed_bench still lists it)"
+    failures=$((failures + 1))
   fi
   results+=("$(printf '%-12s %-28s %-5s %6s s%s' "$simulator" "$name" "$verdict" "$seconds" "$note")")
   echo "bench: $simulator $name: $verdict$note in $seconds s"
@@ -103,7 +142,7 @@ for run in "${runs[@]}"; do
   status=$?
   seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
   total_time=$(echo "$total_time + $seconds" | bc)
-  record verilator "$name" "$(judge "$log" $status)" "$seconds"
+  record verilator "$name" "$(judge "$log" $status)" "$seconds" "$log" $status
   grep '^FIGURE' "$log"
 done
 echo "bench: Verilator runs took $total_time s together"
@@ -121,7 +160,7 @@ simulate() {
   bash tools/sim_run.sh "$top" txg "$out/sources.f" "$log" "$seed" $run "$period"
   status=$?
   seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
-  record "$label" "$name" "$(judge "$log" $status)" "$seconds"
+  record "$label" "$name" "$(judge "$log" $status)" "$seconds" "$log" $status
 }
 
 for run in "${runs[@]}"; do

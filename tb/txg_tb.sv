@@ -97,6 +97,7 @@ module txg_tb;
   longint ev_cycle = 0;
   bit finished = 1'b0;
   bit trace = 1'b0;
+  string missed_cases[$];
 
   // reset tracking per domain
   bit core_void = 1'b1;
@@ -1147,7 +1148,18 @@ module txg_tb;
     $display("summary: %0d core resets, %0d event resets, shortest completion-to-payload latency %0d cycles",
              core_resets, ev_resets, model.min_line_latency);
     finished = 1'b1;
-    $display("BENCH PASS");
+
+    // End with the keys of the directed cases that missed, which fail the run
+    // A simulator may run the rest of the task after a $finish, so print only one of the two last lines.
+    if (missed_cases.size() != 0) begin
+      string keys;
+      keys = missed_cases[0];
+      for (int i = 1; i < missed_cases.size(); i++)
+        keys = {keys, " ", missed_cases[i]};
+      $display("BENCH MISSED: %s", keys);
+    end else begin
+      $display("BENCH PASS");
+    end
     $finish;
   endtask
 
@@ -2334,8 +2346,18 @@ module txg_tb;
   endtask
 
   // Release 1.2 review cases: the store, its hold-back rule, the cut stamp, the release walk and the park
-  // A case that hangs is noted, the block is reset, and the run fails once every case has been tried.
-  string review_misses[$];
+  // A case that misses prints a BENCH MISS line with its key, a hung case resets the block, and the run
+  // ends with the keys of every missed case once all cases have been tried.
+  string review_case;
+
+  // Note a miss of the current case
+  function automatic void review_miss(string message);
+    $display("BENCH MISS %s: cycle %0d: %s", review_case, cycle, message);
+    foreach (missed_cases[i])
+      if (missed_cases[i] == review_case)
+        return;
+    missed_cases.push_back(review_case);
+  endfunction
 
   // Wait for a case's traffic to drain; when no port moves for 2000 cycles note a miss and reset both domains
   task automatic review_drain(string label, int limit);
@@ -2352,10 +2374,8 @@ module txg_tb;
       $display("review12: %s: drained at cycle %0d (%0d beats, %0d packets)", label, cycle, model.beats, model.packets);
       return;
     end
-    review_misses.push_back($sformatf("%s: not drained after %0d cycles, no port progress since cycle %0d", label,
-                                      waited, last_progress_cycle));
-    $display("review12: MISS %s: not drained after %0d cycles, last port progress at cycle %0d of %0d", label, waited,
-             last_progress_cycle, cycle);
+    review_miss($sformatf("%s: not drained after %0d cycles, no port progress since cycle %0d", label, waited,
+                          last_progress_cycle));
     $display("review12:   %0d descriptor beats, %0d host reads and %0d translations waiting, open packets:", dma_backlog(),
              host_reads.size(), ats_items.size());
     for (int q = 0; q < QUEUES; q++)
@@ -2388,7 +2408,8 @@ module txg_tb;
     string label;
     label = $sformatf("queue 1 stops %0d cycles after entry 15, queue 2 %0s", gap,
                       own_pages ? "160 entries on their own pages" : "20 entries of 4 KB");
-    $display("review12: case %s", label);
+    review_case = $sformatf("hold_%0s_%0d", own_pages ? "pages" : "4k", gap);
+    $display("review12: case %s (%s)", review_case, label);
     skip_pages(1, 1);
     for (int e = 0; e < 15; e++) begin
       iova = take_iova(1, 4096, 4096, 0);
@@ -2420,7 +2441,8 @@ module txg_tb;
   // shortest latency, while the stitcher is in queue 3's packet and queue 1 waits for lookups
   task automatic review_replay_fill();
     logic [63:0] iova;
-    $display("review12: case replay lookups of 20 pages with the park under way");
+    review_case = "replay_fill";
+    $display("review12: case %s (replay lookups of 20 pages with the park under way)", review_case);
     mgmt_delay = 0;
     skip_pages(3, 1);
     push_entry(3, take_iova(3, 1024, 4096, 0), 1024, 1'b0);
@@ -2455,7 +2477,8 @@ module txg_tb;
     longint start;
     real alone_rate;
     real paused_rate;
-    $display("review12: case queues 6 and 7 beside a paused queue that holds the store");
+    review_case = "store_pause";
+    $display("review12: case %s (queues 6 and 7 beside a paused queue that holds the store)", review_case);
     mgmt_delay = 700;
 
     // Measure queues 6 and 7 alone
@@ -2498,8 +2521,8 @@ module txg_tb;
     $display("review12:   queues 6 and 7 sent %0.1f%% of cycles alone and %0.1f%% over %0d cycles of queue 5's pause",
              alone_rate, paused_rate, cycle - start);
     if (paused_rate < 0.9 * alone_rate)
-      review_misses.push_back($sformatf("queues 6 and 7 fell from %0.1f%% to %0.1f%% of line rate while queue 5 was paused",
-                                        alone_rate, paused_rate));
+      review_miss($sformatf("queues 6 and 7 fell from %0.1f%% to %0.1f%% of line rate while queue 5 was paused",
+                            alone_rate, paused_rate));
     review_drain("paused queue holding the store", 8000);
     mgmt_delay = 8;
   endtask
@@ -2507,7 +2530,8 @@ module txg_tb;
   // Fault the head of queue 4 in each cycle of the lookups of its later fragments, with resumes during the walk
   task automatic review_walk_lookups();
     logic [63:0] iova;
-    $display("review12: case fault while first lookups of the same queue are in the tracker");
+    review_case = "walk_lookups";
+    $display("review12: case %s (fault while first lookups of the same queue are in the tracker)", review_case);
     ats_latency = 4;
     for (int step = 0; step < 12; step++) begin
       int queue;
@@ -2530,7 +2554,8 @@ module txg_tb;
   // Fault a packet's first fragment, and a fragment after a full beat, with the resume at the shortest latency
   task automatic review_park_edges();
     logic [63:0] iova;
-    $display("review12: case faults with nothing to park and the shortest resume");
+    review_case = "park_edges";
+    $display("review12: case %s (faults with nothing to park and the shortest resume)", review_case);
     for (int step = 0; step < 4; step++) begin
       mgmt_delay = step;
       skip_pages(14, 1);
@@ -2560,7 +2585,8 @@ module txg_tb;
     longint issued;
     int tag;
     int others;
-    $display("review12: case cut stamp wrap behind a late answer");
+    review_case = "stamp_wrap";
+    $display("review12: case %s (cut stamp wrap behind a late answer)", review_case);
     ats_latency = 8;
     skip_pages(15, 1);
     iova = take_iova(15, 256, 4096, 0);
@@ -2589,8 +2615,8 @@ module txg_tb;
     $display("review12:   %0d reads of other queues during the wait, queue 15 read %0d cycles after its answer", others,
              issued - answered);
     if (answered < 0 || issued < 0 || issued - answered > 200)
-      review_misses.push_back($sformatf("queue 15's read left %0d cycles after its late answer (answer at %0d)",
-                                        issued - answered, answered));
+      review_miss($sformatf("queue 15's read left %0d cycles after its late answer (answer at %0d)", issued - answered,
+                            answered));
     review_drain("cut stamp wrap", 3000);
   endtask
 
@@ -2614,8 +2640,6 @@ module txg_tb;
     review_hold_back(1000, 1'b0);
     review_hold_back(300, 1'b1);
     review_hold_back(1000, 1'b1);
-    foreach (review_misses[i])
-      model.fail(review_misses[i]);
     finish_run();
   endtask
 
