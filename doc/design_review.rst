@@ -646,8 +646,9 @@ of two losses, the structural attempts, and what a review of the candidate found
        to the margin while the stitcher sends a packet that started early, let
        the case drain at once with every sign-off run unchanged; it is not in
        the RTL.
-     - ``+test=review12`` (fails on release 1.1 and on the candidate; listed in
-       signoff/pending); runs hk-base, hk-long and hk-fix
+     - ``+test=review12``, case ``hold_4k_1000`` (fails on release 1.1 and on
+       the candidate; listed in signoff/pending); runs hk-base, hk-long and
+       hk-fix
    * - G7
      - As G6, with the other queue's packet made of 160 entries on their own
        pages: fragments that wait at issue keep their translation references,
@@ -657,7 +658,7 @@ of two losses, the structural attempts, and what a review of the candidate found
      - Open, the candidate only (release 1.1 passes the case). A fix must bound
        the references of fragments that can't issue, or hold the host page in
        the store and release the reference when the translation is valid.
-     - ``+test=review12`` (the candidate fails it)
+     - ``+test=review12``, case ``hold_pages_1000`` (the candidate fails it)
    * - G8
      - A paused queue keeps the shared places it took before its fault, so two
        other queues fall from 100.0% to 24.0% of line rate on release 1.1 (the
@@ -668,7 +669,8 @@ of two losses, the structural attempts, and what a review of the candidate found
        the translation wait of all queues at line rate) would keep the others
        flowing. The interface promises line rate without an exception for a
        pause, and the requirements that other queues keep flowing.
-     - ``+test=review12`` (fails on both; listed in signoff/pending)
+     - ``+test=review12``, case ``store_pause`` (fails on both; listed in
+       signoff/pending)
    * - G9
      - The reviewer's further cases on the candidate: a walk that misses a
        first lookup in the tracker, a park with nothing to park, and a head
@@ -677,4 +679,5 @@ of two losses, the structural attempts, and what a review of the candidate found
      - No fault: the walk waits for the queue's lookups in flight, a fault on a
        packet's first fragment starts no park, and the stamp delay is bounded
        (the late head read 97 cycles after its answer).
-     - ``+test=review12`` (passes on both)
+     - ``+test=review12``, cases ``walk_lookups``, ``park_edges`` and
+       ``stamp_wrap`` (passes on both)

@@ -158,12 +158,13 @@ Open, each in signoff/pending (release 1.0's rows are those of its commit):
   - Three structural attempts toward release 1.2 are recorded (runs/line-rate-1.2.rst); the
     best reaches 99.80% and 99.90% but is not in the tree (design review G5 to G8).
 - Directed cases of the review of that work, run by `make bench-directed` and in CI, not by
-  sign-off's bench, whose mutant check needs every one of its runs to pass (`directed_bench`):
-  on release 1.1 (the bench of commit 40b8eb1) a queue whose packet started early and whose sender stops
-  for 1,000 cycles, while another queue's large packet takes the free space, then moves at 4
-  to 5% of line rate for about 7,000 cycles, since the other queue holds every shared chunk
-  (runs hk-base and hk-long, design review G6), and two queues beside a paused queue fall from
-  100.0% to 24.0% of line rate (run rv12-1.1, design review G8).
+  sign-off's bench, whose mutant check needs every one of its runs to pass (`directed_bench`).
+  Two cases miss on release 1.1 (the bench of commit 40b8eb1). In case `hold_4k_1000` a queue
+  whose packet started early and whose sender stops for 1,000 cycles, while another queue's
+  large packet takes the free space, then moves at 4 to 5% of line rate for about 7,000
+  cycles, since the other queue holds every shared chunk (runs hk-base and hk-long, design
+  review G6). In case `store_pause` two queues beside a paused queue fall from 100.0% to 24.0%
+  of line rate (run rv12-1.1, design review G8).
 - `make line-rate-latency` exits with status 1 on release 1.1: the search for four queues of
   512-byte entries finds no latency above 96 cycles that keeps line rate (run lat-1.1b, row
   line_rate_two_fragment).
@@ -391,7 +392,7 @@ Each earlier release builds from its own commit, in a clone or a worktree of its
 |---|---|
 | `make ci` | the test command: function checks of the sign-off command (lock, design, bench, mutants), the directed bench runs, synthesis, layout through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check (and its bad input), early sign-off of the placed layout |
 | `make bench` | every testbench run in both simulators, the directed runs included |
-| `make bench-directed` | the directed runs that stand outside sign-off's bench (`+test=review12`); a failing run passes the target only if signoff/pending lists it under `directed_bench` |
+| `make bench-directed` | the directed runs that stand outside sign-off's bench (`+test=review12`). Each case has a key, and a missed case prints `BENCH MISS <key>:`. A failing run passes the target only if it reaches its end with `BENCH MISSED: <keys>`, has no other failure and misses exactly the cases that the `directed_bench` row of signoff/pending names. A passing run fails the target while the row still names it. |
 | `make line-rate-latency` | the longest ATS plus host latency at which each short-packet case keeps line rate on one, four and sixteen queues (outside CI) |
 | `make layout-final` | clock tree, routing, ECO and GDS |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
