@@ -154,6 +154,7 @@ module txg #(
     wire [15:0]  parked;
     wire [3:0]   sending_queue;
     wire         sending_open;
+    wire         sending_waiting;
 
     // events
     wire         event_valid;
@@ -212,6 +213,7 @@ module txg #(
         .queue_starved      (queue_starved),
         .sending_queue      (sending_queue),
         .sending_open       (sending_open),
+        .sending_waiting    (sending_waiting),
         .split_valid        (split_valid),
         .split_ready        (split_ready),
         .split_queue        (split_queue),
@@ -447,6 +449,7 @@ module txg #(
         .free_ring      (free_ring),
         .free_ring_index (free_ring_index),
         .parked         (parked),
+        .open_waiting   (sending_waiting),
         .read_enable    (read_enable),
         .read_address   (read_address),
         .read_data      (read_data),

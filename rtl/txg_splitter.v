@@ -19,6 +19,7 @@ module txg_splitter (
     output reg  [15:0]  queue_starved,
     input  wire [3:0]   sending_queue,
     input  wire         sending_open,
+    input  wire         sending_waiting,
 
     // lookups
     output wire         split_valid,
@@ -91,6 +92,9 @@ module txg_splitter (
     wire [15:0]  focus;
     wire [15:0]  focus_ready;
     wire         focus_starved;
+    reg          focus_waits;
+    reg  [15:0]  sending_offer;
+    wire [15:0]  beside_focus;
     wire [15:0]  eligible;
     wire [15:0]  eligible_open;
     wire [15:0]  candidates;
@@ -372,10 +376,26 @@ module txg_splitter (
     assign focus_ready = focus & (shared_free ? 16'hffff : ~queue_starved);
     assign focus_starved = (focus & queue_starved) != 16'd0;
 
+    // Serve the sending queue beside a focus queue that waits for space, while the
+    // stitcher waits for the next fragment of its packet that is not yet whole.
+    // Only that queue's own later fragments let the stitcher go on and free the
+    // space, and the queue is held to its reserve until it lacks space itself.
+    // Both terms are registered to keep them off the pick path.
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            focus_waits <= 1'b0;
+            sending_offer <= 16'd0;
+        end else begin
+            focus_waits <= focus_starved;
+            sending_offer <= (sending_open && sending_waiting) ? sending_select : 16'd0;
+        end
+    end
+
     // Wait for the focus queue while it is in the pipeline, else prefer packets already started
     assign eligible = current_valid & ~queue_stopped & ~busy;
     assign eligible_open = eligible & packet_open;
-    assign candidates = (focus_ready != 16'd0) ? (focus_ready & ~busy) : stay_hold ? 16'd0 : (eligible_open != 16'd0) ? eligible_open : eligible;
+    assign beside_focus = focus_waits ? (eligible & sending_offer) : 16'd0;
+    assign candidates = (focus_ready != 16'd0) ? ((focus_ready & ~busy) | beside_focus) : stay_hold ? 16'd0 : (eligible_open != 16'd0) ? eligible_open : eligible;
 
     // Wait a few cycles for the next entry of the packet being cut, which the
     // sender brings soon after the queue's pause falls. A sender that has no

@@ -37,6 +37,7 @@ module txg_stitcher (
     output wire         free_ring,
     output wire [6:0]   free_ring_index,
     output wire [15:0]  parked,
+    output wire         open_waiting,
 
     // payload buffer reads
     output wire         read_enable,
@@ -337,6 +338,9 @@ module txg_stitcher (
             retry_wait <= 1'b0;
         end
     end
+
+    // Tell the splitter when the open packet waits for its next fragment
+    assign open_waiting = open && retry_wait;
 
     // Pop the answered head
     always @(posedge clk) begin
