@@ -511,11 +511,13 @@ module txg_order (
     assign queue_stopped = paused | walking | replaying;
 
     // Queue an event for every pause, and again for every paused queue after an event reset
+    // A fault in the last cycle of the event reset reaches paused only at this edge,
+    // so the reset branch takes it from the fault report too.
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             event_due <= 16'd0;
         end else if (event_link_reset) begin
-            event_due <= paused & ~resume_pending;
+            event_due <= (paused | (fault ? (16'd1 << fault_queue) : 16'd0)) & ~resume_pending;
         end else begin
             event_due <= (event_due | (fault ? (16'd1 << fault_queue) : 16'd0)) & ~(page_start_event ? event_pick : 16'd0);
         end
