@@ -117,6 +117,8 @@ module txg #(
     wire [3:0]   tag_write_lines;
     wire         tag_free;
     wire [7:0]   tag_free_tag;
+    wire         read_sent;
+    wire [7:0]   read_sent_tag;
     wire         read_enable;
     wire [9:0]   read_address;
     wire [511:0] read_data;
@@ -319,7 +321,9 @@ module txg #(
         .record_free_index   (record_free_index),
         .rd_req_valid        (rd_req_valid),
         .rd_req_ready        (rd_req_ready),
-        .rd_req_data         (rd_req_data)
+        .rd_req_data         (rd_req_data),
+        .read_sent           (read_sent),
+        .read_sent_tag       (read_sent_tag)
     );
 
     // Keep fragment order, pauses and replays
@@ -403,6 +407,8 @@ module txg #(
         .tag_write_lines  (tag_write_lines),
         .tag_free         (tag_free),
         .tag_free_tag     (tag_free_tag),
+        .read_sent        (read_sent),
+        .read_sent_tag    (read_sent_tag),
         .read_enable      (read_enable),
         .read_address     (read_address),
         .read_data        (read_data),

@@ -53,7 +53,11 @@ module txg_issuer #(
     // read port
     output reg                      rd_req_valid,
     input  wire                     rd_req_ready,
-    output reg  [127:0]             rd_req_data
+    output reg  [127:0]             rd_req_data,
+
+    // read transfers
+    output reg                      read_sent,
+    output reg  [7:0]               read_sent_tag
 );
 
     // Index the entry states with as many bits as the depth needs
@@ -284,6 +288,19 @@ module txg_issuer #(
 
     always @(posedge output_clk) begin
         rd_req_data <= {30'd0, requester_id, queue_head[75:68], queue_head[67:58], 6'd0, queue_head[57:0]};
+    end
+
+    // Report each read transfer with its tag
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            read_sent <= 1'b0;
+        end else begin
+            read_sent <= rd_req_valid && rd_req_ready;
+        end
+    end
+
+    always @(posedge clk) begin
+        read_sent_tag <= rd_req_data[81:74];
     end
 
 endmodule

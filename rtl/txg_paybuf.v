@@ -19,6 +19,8 @@ module txg_paybuf (
     input  wire [3:0]   tag_write_lines,
     output wire         tag_free,
     output wire [7:0]   tag_free_tag,
+    input  wire         read_sent,
+    input  wire [7:0]   read_sent_tag,
 
     // stitcher reads
     input  wire         read_enable,
@@ -55,6 +57,7 @@ module txg_paybuf (
     // tag state
     reg  [511:0] tag_count;
     reg  [127:0] tag_parity;
+    reg  [127:0] tag_sent;
     reg          tag_free_q;
     reg  [7:0]   tag_free_tag_q;
     wire [63:0]  tag_word0;
@@ -66,6 +69,7 @@ module txg_paybuf (
     reg  [2:0]   lookup_slot;
     reg  [7:0]   lookup_tag;
     reg  [2:0]   lookup_line;
+    reg          lookup_sent;
     wire [6:0]   lookup_index;
     wire [3:0]   lookup_count;
     wire         lookup_live;
@@ -128,7 +132,26 @@ module txg_paybuf (
     // Check that the tag is live and the line is inside its read
     assign lookup_index = lookup_tag[6:0];
     assign lookup_count = tag_count[4 * lookup_index +: 4];
-    assign lookup_live = lookup_valid && (lookup_count != 4'd0) && (tag_parity[lookup_index] == lookup_tag[7]) && ({1'b0, lookup_line} < tag_word[19:16]);
+    assign lookup_live = lookup_valid && lookup_sent && (lookup_count != 4'd0) && (tag_parity[lookup_index] == lookup_tag[7]) && ({1'b0, lookup_line} < tag_word[19:16]);
+
+    // Note which ring indices have a read outstanding at the host
+    // A bit rises one edge after the read's transfer and falls at the tag's next
+    // write or one edge after its last line, where the line count already drops
+    // any later line. A line is judged by the bit at its own arrival edge, so a
+    // line that comes before or with its read's transfer is dropped.
+    always @(posedge clk) begin
+        for (tag_index = 0; tag_index < 128; tag_index = tag_index + 1) begin
+            if (!rst_sync_n) begin
+                tag_sent[tag_index] <= 1'b0;
+            end else if (read_sent && (read_sent_tag[6:0] == tag_index[6:0])) begin
+                tag_sent[tag_index] <= 1'b1;
+            end else if (tag_write && (tag_write_tag[6:0] == tag_index[6:0])) begin
+                tag_sent[tag_index] <= 1'b0;
+            end else if (tag_free_q && (tag_free_tag_q[6:0] == tag_index[6:0])) begin
+                tag_sent[tag_index] <= 1'b0;
+            end
+        end
+    end
 
     // Count the lines still expected per ring index
     // Only one parity of a ring index is live at a time, because a ring entry is reallocated only after all its lines were read.
@@ -230,6 +253,7 @@ module txg_paybuf (
         lookup_slot <= {cpl_pick[7] | cpl_pick[6] | cpl_pick[5] | cpl_pick[4], cpl_pick[7] | cpl_pick[6] | cpl_pick[3] | cpl_pick[2], cpl_pick[7] | cpl_pick[5] | cpl_pick[3] | cpl_pick[1]};
         lookup_tag <= cpl_tag_q;
         lookup_line <= cpl_line_q;
+        lookup_sent <= tag_sent[cpl_tag_q[6:0]];
     end
 
     // Compute the line address
@@ -420,7 +444,7 @@ module txg_paybuf (
         if (checking && rst_sync_n && tag_write) begin
             assert (tag_count[4 * tag_write_tag[6:0] +: 4] == 4'd0);
         end
-        if (checking && rst_sync_n && lookup_valid && lookup_count != 4'd0 && tag_parity[lookup_index] == lookup_tag[7]) begin
+        if (checking && rst_sync_n && lookup_valid && lookup_sent && lookup_count != 4'd0 && tag_parity[lookup_index] == lookup_tag[7]) begin
             assert (tag_word[63:20] == 44'd0);
         end
     end

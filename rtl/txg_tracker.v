@@ -78,6 +78,11 @@ module txg_tracker #(
     reg  [4:0]  answer_tag;
     reg         answer_fault;
 
+    // request transfers
+    reg         request_sent;
+    reg  [4:0]  request_sent_entry;
+    reg  [TRACKER_DEPTH-1:0] entry_sent;
+
     // entry table
     reg  [1:0]  entry_state [0:TRACKER_DEPTH-1];
     reg  [7:0]  entry_count [0:TRACKER_DEPTH-1];
@@ -189,7 +194,7 @@ module txg_tracker #(
 
             assign entry_free[i] = entry_state[i] == STATE_FREE;
             assign entry_match[i] = (entry_state[i] == STATE_WAITING || entry_state[i] == STATE_VALID) && key == lookup_key;
-            assign entry_answered[i] = answer_valid && answer_tag == i && entry_state[i] == STATE_WAITING;
+            assign entry_answered[i] = answer_valid && answer_tag == i && entry_state[i] == STATE_WAITING && entry_sent[i];
             assign entry_allocate[i] = allocate && free_first[i];
             assign entry_valid[i] = entry_state[i] == STATE_VALID;
             assign entry_faulted[i] = entry_state[i] == STATE_FAULTED;
@@ -220,6 +225,17 @@ module txg_tracker #(
                     entry_count[i] <= 8'd1;
                 end else begin
                     entry_count[i] <= count_next;
+                end
+            end
+
+            // Note the transfer of the entry's request
+            // The transfer is registered, so an answer that arrives at the edge of its
+            // own request's transfer still finds the bit clear and is ignored.
+            always @(posedge clk) begin
+                if (!rst_sync_n || entry_allocate[i]) begin
+                    entry_sent[i] <= 1'b0;
+                end else if (request_sent && request_sent_entry == i) begin
+                    entry_sent[i] <= 1'b1;
                 end
             end
 
@@ -341,6 +357,19 @@ module txg_tracker #(
 
     always @(posedge request_clk) begin
         ats_req_data <= {14'd0, request_key[55:52], request_entry, request_pasid, request_key[51:0]};
+    end
+
+    // Register each request transfer
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            request_sent <= 1'b0;
+        end else begin
+            request_sent <= ats_req_valid && ats_req_ready;
+        end
+    end
+
+    always @(posedge clk) begin
+        request_sent_entry <= ats_req_data[77:73];
     end
 
     // Store the host page of each answered entry
