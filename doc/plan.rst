@@ -201,7 +201,9 @@ Two rules keep shared space for the packets that have started:
   is open, so every other new packet again needs the margin. The splitter
   follows a packet of more than one fragment from its first pick, so that
   when such a packet waits for the margin, the other queues are held to their
-  reserves until it has its space.
+  reserves until it has its space. The queue whose packet the stitcher sends
+  and waits on is still picked beside it, on its reserve, because only that
+  queue's next fragment lets the stitcher go on and free the space.
 
 .. list-table::
    :header-rows: 1
