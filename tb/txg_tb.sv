@@ -146,6 +146,9 @@ module txg_tb;
   int ats_order = 0;
   int ats_ready_percent = 100;
   int ats_spurious_percent = 0;
+  int ats_stray_percent = 0;
+  bit ats_force_low = 1'b0;
+  longint stray_answers = 0;
   int ats_gather = 0;
   int ats_gather_wait = 0;
   int ats_slow[logic [63:0]];
@@ -183,6 +186,9 @@ module txg_tb;
   longint beyond_completions = 0;
   bit host_garbage_in_reset = 1'b0;
   int host_stray_after_reset = 0;
+  int host_stray_percent = 0;
+  bit rd_force_low = 1'b0;
+  longint stray_lines = 0;
   longint free_tag_completions = 0;
   longint completion_lines = 0;
 
@@ -495,6 +501,8 @@ module txg_tb;
     int tag;
     logic [63:0] key;
     logic [63:0] answer;
+    bit stray;
+    stray = 1'b0;
     if (core_void) begin
       ats_items.delete();
       ats_rsp_valid <= 1'b0;
@@ -547,6 +555,9 @@ module txg_tb;
         ats_fault_answer_cycle = cycle;
         -> ats_fault_answered;
       end
+    end else if (ats_stray_percent > 0 && random.chance(ats_stray_percent) && send_stray_answer()) begin
+      stray = 1'b1;
+      stray_answers++;
     end else if (random.chance(ats_spurious_percent)) begin
       // Answer with a tag that names no tracker entry
       ats_rsp_valid <= 1'b1;
@@ -555,8 +566,29 @@ module txg_tb;
       ats_rsp_valid <= 1'b0;
       ats_rsp_data <= 64'(random.next());
     end
-    ats_req_ready <= random.chance(ats_ready_percent);
+    ats_req_ready <= random.chance(ats_ready_percent) && !ats_force_low && !stray;
   endtask
+
+  // Answer a tag whose request has not left the block: the one on offer, or another that no request waits under
+  // Ready stays low at the answer's edge, so the stray always comes before its request's transfer.
+  function automatic bit send_stray_answer();
+    int tag;
+    bit fault;
+    tag = -1;
+    if (ats_req_valid === 1'b1 && ats_req_ready !== 1'b1 && random.chance(50))
+      tag = int'(ats_req_data[77:73]);
+    for (int attempt = 0; attempt < 8 && tag < 0; attempt++) begin
+      tag = random.below(TRACKER_DEPTH);
+      if (model.ats_waiting[tag])
+        tag = -1;
+    end
+    if (tag < 0)
+      return 1'b0;
+    fault = random.chance(50);
+    ats_rsp_valid <= 1'b1;
+    ats_rsp_data <= {12'd0, fault, 5'(tag), 46'(random.next())};
+    return 1'b1;
+  endfunction
 
   // Host read engine
   task automatic host_edge();
@@ -567,6 +599,8 @@ module txg_tb;
     int due_count;
     int tag;
     bit holding;
+    bit stray;
+    stray = 1'b0;
     if (core_void) begin
       host_reads.delete();
       host_releasing = 1'b0;
@@ -660,6 +694,9 @@ module txg_tb;
       host_reads[pick].count++;
       if (host_reads[pick].count == host_reads[pick].lines)
         host_reads.delete(pick);
+    end else if (host_stray_percent > 0 && random.chance(host_stray_percent) && send_stray_line()) begin
+      stray = 1'b1;
+      stray_lines++;
     end else if (cycle - core_void_end_cycle <= 2 && host_stray_after_reset > 0) begin
       // Send a completion just after a reset, when no tag can be allocated yet
       host_stray_after_reset--;
@@ -674,8 +711,34 @@ module txg_tb;
       cpl_valid <= 1'b0;
       cpl_data <= {8{random.next()}};
     end
-    rd_req_ready <= random.chance(rd_ready_percent);
+    rd_req_ready <= random.chance(rd_ready_percent) && !rd_force_low && !stray;
   endtask
+
+  // Send a line for a read that has not left the block: the one on offer, or the next read of a ring index
+  // Tag {!g, r} is the next read of ring index r after one of parity g, or is not allocated. Ready stays low at
+  // the line's edge, so the stray always comes before its read's transfer.
+  function automatic bit send_stray_line();
+    int tag;
+    int line;
+    int ring;
+    tag = -1;
+    line = 0;
+    if (rd_req_valid === 1'b1 && rd_req_ready !== 1'b1 && random.chance(50)) begin
+      tag = int'(rd_req_data[81:74]);
+      line = random.below((int'(rd_req_data[5:0]) + int'(rd_req_data[73:64]) + 63) >> 6);
+    end else begin
+      ring = random.below(RING_ENTRIES);
+      tag = (model.ring_known[ring] ? int'(!model.ring_parity[ring]) : random.below(2)) * RING_ENTRIES + ring;
+      line = random.below(2);
+    end
+    if (model.tag_owner[tag] != null)
+      return 1'b0;
+    cpl_valid <= 1'b1;
+    cpl_tag <= 8'(tag);
+    cpl_line <= 3'(line);
+    cpl_data <= {8{random.next()}};
+    return 1'b1;
+  endfunction
 
   // Send a completion for a tag that is not allocated
   task automatic send_free_tag();
@@ -1368,6 +1431,7 @@ module txg_tb;
     finish_run();
   endtask
 
+
   // Sixteen interleaved queues, a sender at the limit of the pause rule, and tx_tready toggling
   task automatic test_queues();
     ats_latency = 20;
@@ -1399,6 +1463,7 @@ module txg_tb;
     measure_queue_rates();
     finish_run();
   endtask
+
 
   // Measure a sender one cycle slower to react to desc_pause
   // The rates are printed for information and fail nothing.
@@ -2227,7 +2292,62 @@ module txg_tb;
     if (free_tag_completions < 50 || beyond_completions < 20)
       model.fail($sformatf("only %0d completions for free tags and %0d beyond their reads were sent", free_tag_completions,
                            beyond_completions));
+    test_strays();
     finish_run();
+  endtask
+
+  // Answers and lines for requests that wait in the block or are on offer, with their ready low
+  // The block must ignore them, send the real request and use its own answer and lines. The model never
+  // hears of a stray, so a taken one shows as a wrong request, event or byte.
+  task automatic test_strays();
+    int only_case;
+    if (!$value$plusargs("stray_case=%d", only_case))
+      only_case = -1;
+    if (only_case < 0 || only_case == 0)
+      stray_answers_case();
+    if (only_case < 0 || only_case == 1)
+      stray_lines_case();
+    $display("%0d stray answers and %0d stray lines sent", stray_answers, stray_lines);
+    if ((only_case < 0 || only_case == 0) && stray_answers < 50 || (only_case < 0 || only_case == 1) && stray_lines < 50)
+      model.fail($sformatf("only %0d stray answers and %0d stray lines were sent", stray_answers, stray_lines));
+  endtask
+
+  task automatic stray_answers_case();
+    $display("phase: translation answers before their request leaves");
+    ats_force_low = 1'b1;
+    ats_stray_percent = 100;
+    for (int q = 0; q < 8; q++) begin
+      skip_pages(q, 1);
+      push_entry(q, take_iova(q, 700, 4096, 64 * q), 700, 1'b1);
+    end
+    wait_cycles(60);
+    ats_force_low = 1'b0;
+    ats_ready_percent = 30;
+    ats_stray_percent = 30;
+    for (int p = 0; p < 30; p++)
+      push_random_packet(random.below(QUEUES), random.range(1, 2), 1, 1500, 0);
+    wait_idle("translation answers before their request leaves", 10000);
+    ats_ready_percent = 100;
+    ats_stray_percent = 0;
+  endtask
+
+  task automatic stray_lines_case();
+    $display("phase: completion lines before their read leaves");
+    rd_force_low = 1'b1;
+    host_stray_percent = 100;
+    for (int q = 8; q < 16; q++) begin
+      skip_pages(q, 1);
+      push_entry(q, take_iova(q, 700, 4096, 64 * (q - 8)), 700, 1'b1);
+    end
+    wait_cycles(60);
+    rd_force_low = 1'b0;
+    rd_ready_percent = 30;
+    host_stray_percent = 30;
+    for (int p = 0; p < 30; p++)
+      push_random_packet(random.below(QUEUES), random.range(1, 2), 1, 1500, 0);
+    wait_idle("completion lines before their read leaves", 10000);
+    rd_ready_percent = 100;
+    host_stray_percent = 0;
   endtask
 
   // Sweep the reset instant across the transfers between the clocks
@@ -2284,6 +2404,7 @@ module txg_tb;
     end
     finish_run();
   endtask
+
 
   // Registers: holding space, reserved beats, other addresses, values around entries
   task automatic test_registers();
