@@ -184,8 +184,15 @@ of two losses, the structural attempts, and what a review of the candidate found
      - Reset assertion is synchronized too. Ready and valid fall from flops at
        the edge that starts the internal reset, and the neighbours void
        transfers from the first edge with the reset low.
-     - ``+test=cdc_resets`` (reset swept across every cycle of a crossing);
-       ``+test=resets``; both on the RTL, also from a random start state
+     - ``+test=cdc_resets``, in part: a core reset, an event reset or both,
+       of the minimum length, start in each of the 28 core cycles after a
+       fault answer while its event crosses to the event clock, and in each
+       of the 16 core cycles after a resume while it crosses to the core
+       clock. An event reset alone also ends in each of 26 core cycles around
+       a fault answer, from two points of the core cycle, and the page-request
+       event must follow. No other reset's end is swept across a crossing.
+       ``+test=resets`` asserts each reset between edges with handshakes
+       pending. Both run on the RTL, also from a random start state.
    * - C1
      - A replay needs the IOVA page of each fragment after the tracker has
        released it, and the ring word has no room for it.

@@ -148,6 +148,7 @@ module txg_tb;
   int ats_spurious_percent = 0;
   int ats_stray_percent = 0;
   bit ats_force_low = 1'b0;
+  bit ats_hold = 1'b0;
   longint stray_answers = 0;
   int ats_gather = 0;
   int ats_gather_wait = 0;
@@ -539,7 +540,7 @@ module txg_tb;
     // Answer one request
     pick = -1;
     foreach (ats_items[i])
-      if (ats_items[i].due <= cycle && ats_items[i].released) begin
+      if (ats_items[i].due <= cycle && ats_items[i].released && !ats_hold) begin
         if (pick < 0 || ats_order == 2 || (ats_order == 1 && random.chance(40)))
           pick = i;
         if (ats_order == 0)
@@ -2402,9 +2403,54 @@ module txg_tb;
       end
       wait_idle($sformatf("reset %0d after a resume", step), 4000);
     end
+
+    // End an event reset in each core cycle around a fault answer, from two points of the core cycle
+    // The answer is held in the ATS cache and released a set number of core cycles after ev_rst_n falls, so
+    // the fault reaches the core from well inside the reset to well after its release has crossed.
+    $display("phase: end of an event reset swept across a fault answer");
+    for (int step = 0; step < 2 * RESET_END_STEPS; step++)
+      reset_end_across_fault(step % QUEUES, RESET_END_FIRST + step % RESET_END_STEPS,
+                             period_ns * (0.1 + 0.45 * (step / RESET_END_STEPS)));
     finish_run();
   endtask
 
+  // Hold a fault answer, reset the event domain for its minimum length and release the answer after the given
+  // number of core cycles. The queue's event must follow, and its packet must end after the resume.
+  localparam int RESET_END_FIRST = 26;
+  localparam int RESET_END_STEPS = 26;
+
+  task automatic reset_end_across_fault(int queue, int answer_cycles, real offset_ns);
+    logic [63:0] iova;
+    int events_before;
+    int waited;
+    skip_pages(queue, 1);
+    iova = take_iova(queue, 300, 4096, 64);
+    model.add_fault(queue, iova[63:12]);
+    ats_hold = 1'b1;
+    push_entry(queue, iova, 300, 1'b1);
+    waited = 0;
+    while (!(ats_items.size() != 0 && model.ats_page[ats_items[0].tag] == iova[63:12]) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    events_before = event_count[queue];
+    fork
+      reset_pulse(1'b0, 1'b1, 32.0, offset_ns);
+    join_none
+    wait_cycles(answer_cycles + 1);
+    #(period_ns * 0.2);
+    ats_hold = 1'b0;
+    wait_out_of_reset();
+    waited = 0;
+    while (event_count[queue] == events_before && waited < 600) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (event_count[queue] == events_before)
+      model.fail($sformatf("no page-request event for queue %0d after its fault answer %0d core cycles into a 32 ns event reset",
+                           queue, answer_cycles));
+    wait_idle($sformatf("fault answer %0d cycles into an event reset", answer_cycles), 4000);
+  endtask
 
   // Registers: holding space, reserved beats, other addresses, values around entries
   task automatic test_registers();
