@@ -1461,10 +1461,92 @@ module txg_tb;
     rate_report("16 queues, tx_tready random");
     if (dma_beats_after_rise == 0)
       model.fail("no beat was sent in the cycle after desc_pause rose");
+    test_early_start_behind_margin();
     measure_queue_rates();
     finish_run();
   endtask
 
+  // Queue 9's packet starts early and ends its first entry; queue 10 then picks a new packet of several
+  // fragments that the margin refuses, with its reserve held, before queue 9's next entry arrives.
+  // Queue 4's whole packet of 96 fragments leaves 16 shared ring entries and 14 shared chunk pairs, and its
+  // last page's lines are held, as are those of queue 10's first packet, so nothing else can leave. Queue 9's
+  // packet must still end, and then the others.
+  task automatic test_early_start_behind_margin();
+    logic [63:0] iova;
+    longint reads_before;
+    int done_before;
+    int waited;
+    $display("phase: early start whose next entry waits behind a packet waiting for the margin");
+    ats_latency = 4;
+    ats_jitter = 0;
+    host_latency = 20;
+    host_jitter = 0;
+    host_order = 0;
+    tx_ready_percent = 100;
+    dma_strict = 1'b1;
+
+    // Fill all but 16 shared ring entries with queue 4's packet
+    reads_before = model.reads;
+    skip_pages(4, 1);
+    for (int e = 0; e < 12; e++) begin
+      iova = take_iova(4, 4096, 4096, 0);
+      if (e == 11)
+        host_held_pages[host_page(4, iova[63:12])] = 1'b1;
+      push_entry(4, iova, 4096, e == 11);
+    end
+    waited = 0;
+    while (model.reads < reads_before + 96 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    // Start queue 10's packet on its reserve, then let the splitter give up waiting for its next entry
+    skip_pages(10, 1);
+    push_entry(10, take_iova(10, 512, 4096, 0), 512, 1'b0);
+    wait_cycles(40);
+
+    // Cut queue 9's first entry of 20 fragments, more than the shared space, so that the packet starts early
+    skip_pages(9, 1);
+    reads_before = model.reads;
+    push_entry(9, take_iova(9, 10240, 4096, 0), 10240, 1'b0);
+    waited = 0;
+    while (model.reads < reads_before + 20 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(100);
+    $display("queue 9's first entry is cut, %0d of its 20 fragments not yet sent", model.queues[9].pending.size());
+
+    // End queue 10's packet with its lines held, and give it a new packet of four fragments
+    skip_pages(10, 1);
+    iova = take_iova(10, 256, 4096, 0);
+    host_held_pages[host_page(10, iova[63:12])] = 1'b1;
+    push_entry(10, iova, 256, 1'b1);
+    skip_pages(10, 1);
+    push_entry(10, take_iova(10, 2048, 4096, 0), 2048, 1'b0);
+    wait_cycles(60);
+
+    // Send queue 9's last entry, then every held line
+    done_before = model.queues[9].packets_done;
+    push_entry(9, take_iova(9, 3127, 1, 0), 3127, 1'b1);
+    wait_cycles(100);
+    host_held_pages.delete();
+    waited = 0;
+    while (model.queues[9].packets_done == done_before && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.queues[9].packets_done == done_before) begin
+      model.fail("queue 9's packet, started early, did not end in 3000 cycles while queue 10's new packet waited for the margin");
+      return;
+    end
+    $display("queue 9's packet ended %0d cycles after its last entry was sent", waited + 100);
+
+    // Close queue 10's new packet
+    push_entry(10, take_iova(10, 300, 1, 0), 300, 1'b1);
+    dma_strict = 1'b0;
+    wait_idle("early start behind a packet waiting for the margin", 6000);
+  endtask
 
   // Measure a sender one cycle slower to react to desc_pause
   // The rates are printed for information and fail nothing.
