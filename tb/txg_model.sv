@@ -686,6 +686,24 @@ package txg_model_pkg;
       state.last_event_cycle = cycle;
     endfunction
 
+    function int fragments_held();
+      int count;
+      count = 0;
+      for (int q = 0; q < QUEUES; q++)
+        foreach (queues[q].pending[i])
+          if (queues[q].pending[i].issued)
+            count++;
+      return count;
+    endfunction
+
+    function int packets_waiting();
+      int count;
+      count = 0;
+      for (int q = 0; q < QUEUES; q++)
+        count += queues[q].packets_closed - queues[q].packets_done;
+      return count;
+    endfunction
+
     function bit queue_idle(int queue);
       return queues[queue].pending.size() == 0;
     endfunction

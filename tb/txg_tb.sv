@@ -1429,9 +1429,121 @@ module txg_tb;
     end
     wait_idle("random traffic", 40000);
     rate_report("random alignments and lengths");
+    test_random_fill();
     finish_run();
   endtask
 
+  // Long packets on sixteen queues, all handed to the sender at once, so that nothing but the block's own
+  // pools limits the fragments in flight and the ring fills
+  // The packets and stalls draw from a stream of their own, so +fill_seed changes them alone.
+  bit stalls_on = 1'b0;
+
+  task automatic test_random_fill();
+    int fill_seed;
+    int packets;
+    int most_held;
+    txg_random stalls;
+    if (!$value$plusargs("fill_seed=%d", fill_seed))
+      fill_seed = FILL_SEED;
+    if (!$value$plusargs("fill_packets=%d", packets))
+      packets = 8;
+    if (!$value$plusargs("fill_entries=%d", fill_entries))
+      fill_entries = 6;
+    if (!$value$plusargs("fill_length=%d", fill_length))
+      fill_length = 8192;
+    $display("phase: %0d long packets that fill the ring, seed %0d", packets, fill_seed);
+    traffic = new(fill_seed);
+    stalls = new(fill_seed + 1);
+    ats_latency = 1;
+    ats_jitter = 1;
+    ats_order = 0;
+    ats_spurious_percent = 0;
+    ats_ready_percent = 100;
+    host_latency = 1;
+    host_jitter = 199;
+    host_order = 1;
+    host_free_tag_percent = 0;
+    rd_ready_percent = 100;
+    tx_ready_percent = 100;
+    dma_idle_percent = 30;
+    max_cycles = cycle + 60000;
+    rate_mark();
+    stalls_on = 1'b1;
+    fork
+      random_stalls(stalls);
+    join_none
+    for (int p = 0; p < packets; p++)
+      push_fill_packet(traffic.below(QUEUES), traffic.range(fill_entries, 12));
+
+    // Fail once no beat has left for far longer than a stall and a host latency
+    most_held = 0;
+    while (!all_idle() && !finished) begin
+      @(posedge clk);
+      if (model.fragments_held() > most_held)
+        most_held = model.fragments_held();
+      if (cycle - last_beat_cycle > 3000) begin
+        model.fail($sformatf("no payload beat for 3000 cycles with %0d descriptor beats and %0d packets waiting", dma_backlog(),
+                             model.packets_waiting()));
+        break;
+      end
+    end
+    wait_idle("long packets that fill the ring", 4000);
+    stalls_on = 1'b0;
+    rate_report("long packets that fill the ring");
+    $display("at most %0d fragments were read and not yet sent", most_held);
+    if (most_held < RING_ENTRIES - QUEUES)
+      model.fail($sformatf("at most %0d fragments were read and not yet sent, so the ring never filled", most_held));
+  endtask
+
+  localparam int FILL_SEED = 5;
+  int fill_entries;
+  int fill_length;
+
+  // Push a packet of entries from 1 byte to 16 KB at any offset, most of them up to 4 KB
+  task automatic push_fill_packet(int queue, int entries);
+    int length;
+    logic [63:0] iova;
+    for (int e = 0; e < entries; e++) begin
+      length = traffic.range(1, traffic.chance(20) ? fill_length : 4096);
+      if (traffic.chance(30))
+        skip_pages(queue, traffic.range(1, 8));
+      iova = take_iova(queue, length, 1, 0);
+      if (traffic.chance(30))
+        iova = take_iova(queue, length, 4096, traffic.below(4096));
+      push_entry(queue, iova, length, e == entries - 1);
+    end
+  endtask
+
+  // Stall ats_req_ready, rd_req_ready and tx_tready now and then for 20 to 400 cycles, about a tenth of the time each
+  task automatic random_stalls(txg_random stalls);
+    int request_stall;
+    int read_stall;
+    int payload_stall;
+    request_stall = 0;
+    read_stall = 0;
+    payload_stall = 0;
+    while (stalls_on) begin
+      @(posedge clk);
+      if (request_stall > 0)
+        request_stall--;
+      else if (stalls.below(2000) == 0)
+        request_stall = stalls.range(20, 400);
+      if (read_stall > 0)
+        read_stall--;
+      else if (stalls.below(2000) == 0)
+        read_stall = stalls.range(20, 400);
+      if (payload_stall > 0)
+        payload_stall--;
+      else if (stalls.below(2000) == 0)
+        payload_stall = stalls.range(20, 400);
+      ats_force_low = request_stall > 0;
+      rd_force_low = read_stall > 0;
+      tx_force_low = payload_stall > 0;
+    end
+    ats_force_low = 1'b0;
+    rd_force_low = 1'b0;
+    tx_force_low = 1'b0;
+  endtask
 
   // Sixteen interleaved queues, a sender at the limit of the pause rule, and tx_tready toggling
   task automatic test_queues();
