@@ -1433,11 +1433,15 @@ module txg_tb;
     finish_run();
   endtask
 
-  // Long packets on sixteen queues, all handed to the sender at once, so that nothing but the block's own
-  // pools limits the fragments in flight and the ring fills
-  // The packets and stalls draw from a stream of their own, so +fill_seed changes them alone.
+  // Ring fill traffic
+  localparam int FILL_SEED = 5;
+  int fill_entries;
+  int fill_length;
   bit stalls_on = 1'b0;
 
+  // Long packets on random queues, all handed to the sender at once, so that nothing but the block's own
+  // pools limits the fragments in flight and the ring fills
+  // The packets and stalls draw from a stream of their own, so +fill_seed changes them alone.
   task automatic test_random_fill();
     int fill_seed;
     int packets;
@@ -1495,11 +1499,7 @@ module txg_tb;
       model.fail($sformatf("at most %0d fragments were read and not yet sent, so the ring never filled", most_held));
   endtask
 
-  localparam int FILL_SEED = 5;
-  int fill_entries;
-  int fill_length;
-
-  // Push a packet of entries from 1 byte to 16 KB at any offset, most of them up to 4 KB
+  // Push a packet of entries at any offset, most of 1 byte to 4 KB and a fifth up to the fill length
   task automatic push_fill_packet(int queue, int entries);
     int length;
     logic [63:0] iova;
@@ -1578,7 +1578,7 @@ module txg_tb;
     finish_run();
   endtask
 
-  // Queue 9's packet starts early and ends its first entry; queue 10 then picks a new packet of several
+  // Queue 9's packet starts early and its first entry is cut. Queue 10 then picks a new packet of several
   // fragments that the margin refuses, with its reserve held, before queue 9's next entry arrives.
   // Queue 4's whole packet of 96 fragments leaves 16 shared ring entries and 14 shared chunk pairs, and its
   // last page's lines are held, as are those of queue 10's first packet, so nothing else can leave. Queue 9's
@@ -2545,6 +2545,10 @@ module txg_tb;
     host_stray_percent = 0;
   endtask
 
+  // Fault answers in the core cycles around the end of an event reset
+  localparam int RESET_END_FIRST = 26;
+  localparam int RESET_END_STEPS = 26;
+
   // Sweep the reset instant across the transfers between the clocks
   task automatic test_cdc_resets();
     logic [63:0] iova;
@@ -2610,9 +2614,6 @@ module txg_tb;
 
   // Hold a fault answer, reset the event domain for its minimum length and release the answer after the given
   // number of core cycles. The queue's event must follow, and its packet must end after the resume.
-  localparam int RESET_END_FIRST = 26;
-  localparam int RESET_END_STEPS = 26;
-
   task automatic reset_end_across_fault(int queue, int answer_cycles, real offset_ns);
     logic [63:0] iova;
     int events_before;
