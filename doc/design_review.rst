@@ -15,7 +15,8 @@ functional change of release 1.0 for the failing cases of the short-packet run,
 and what a review of that change found. Rows G are the work toward release 1.2
 for the short-packet cases that release 1.1 misses: the ring budget, the causes
 of two losses, the structural attempts, and what a review of the candidate found
-(the candidate is not in the tree, see runs/line-rate-1.2.rst). Testbench runs are named by their plusargs. Where a row is covered only in part, it says so.
+(the candidate is not in the tree, see runs/line-rate-1.2.rst). Rows H are failing
+cases of release 1.1 found after its release, and the mends of release 1.1.1. Testbench runs are named by their plusargs. Where a row is covered only in part, it says so.
 
 .. list-table::
    :header-rows: 1
@@ -61,11 +62,10 @@ of two losses, the structural attempts, and what a review of the candidate found
        from before the reset still return, so old lines land in a new packet.
      - medium
      - The DMA engine discards the block's outstanding reads at ``rst_n``, and
-       the block drops completions for tags that are not allocated.
+       the block drops completions for tags with no read outstanding.
      - ``+test=resets`` (core reset in mid-traffic, host model discarding);
-       ``+test=tags`` (completions for free tags). In the four-state simulator
-       both runs are still open: their payload checks pass, but an internal check
-       of the tag word of a tag never written fails.
+       ``+test=tags`` (completions for free tags, and lines for reads that
+       have not transferred), in both simulators
    * - R5
      - ``rst_n`` falls between edges with ``desc_valid`` and ``desc_ready``
        high. The sender counts the beat at the next edge and the block loses
@@ -688,3 +688,38 @@ of two losses, the structural attempts, and what a review of the candidate found
        (the late head read 97 cycles after its answer).
      - ``+test=review12``, cases ``walk_lookups``, ``park_edges`` and
        ``stamp_wrap`` (passes on both)
+   * - H1
+     - A packet that the stitcher started early waits for its next fragment,
+       while the splitter follows another queue's new packet of several
+       fragments that waits for the margin with its reserve held. Only that
+       queue is picked, the sending queue never makes the attempt that marks it
+       as lacking space, and the payload stream stops for good (release 1.1).
+     - high
+     - The queue whose packet the stitcher sends and waits on is picked beside
+       the waiting focus queue, on its reserve, until it lacks space itself
+       and takes the focus. By reasoning, a started packet of a queue that the
+       stitcher does not send (opened in a gap of the focus, or before a pause)
+       is still not picked while a new packet waits for the margin; no run has
+       shown a stall from it.
+     - ``+test=queues`` (the directed case fails on release 1.1);
+       ``+test=random`` (long packets that fill the ring, with no limit on
+       the fragments in flight; passes on release 1.1 too)
+   * - H2
+     - A fault answer in the last core cycle of an event reset: the reset
+       branch of the event queue loads the paused queues before the fault
+       reaches them, so the queue stays paused with no event.
+     - high
+     - The reset branch takes the fault report too.
+     - ``+test=cdc_resets`` (the end of the event reset swept across a fault
+       answer; fails on release 1.1)
+   * - H3
+     - A translation answer for a tag whose request still waits in the block,
+       or a completion line for a read that has not transferred, was taken:
+       a second request for the page, an event for a page that never faulted,
+       or another page's data on the payload stream. Only a neighbour that
+       breaks its own rule sends them.
+     - low
+     - A tracker entry takes an answer, and a ring index a line, only from
+       the request's transfer until the answer or the read's last line.
+     - ``+test=tags`` (stray answers with and without the fault bit, and
+       stray lines; fails on release 1.1)
