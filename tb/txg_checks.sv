@@ -95,12 +95,16 @@ module txg_stitcher_check (
 
 endmodule
 
-// Record how full the payload buffer's write queue gets and how often the stitcher yields
+// Record how full the payload buffer's write queue gets and how often the stitcher yields, and
+// check that a ring index's read is no longer outstanding when its next tag word is written
 module txg_paybuf_check (
-    input wire       clk,
-    input wire       rst_sync_n,
-    input wire [3:0] busy_count,
-    input wire       write_yield
+    input wire         clk,
+    input wire         rst_sync_n,
+    input wire [3:0]   busy_count,
+    input wire         write_yield,
+    input wire         tag_write,
+    input wire [7:0]   tag_write_tag,
+    input wire [127:0] tag_sent
 );
 
   import txg_model_pkg::*;
@@ -111,6 +115,9 @@ module txg_paybuf_check (
         bench_model.write_queue_most = int'(busy_count);
       if (write_yield === 1'b1)
         bench_model.yield_cycles++;
+      if (tag_write === 1'b1 && tag_sent[tag_write_tag[6:0]] !== 1'b0)
+        bench_model.fail($sformatf("ring index %0d's tag word written while its read is still outstanding",
+                                   tag_write_tag[6:0]));
     end
   end
 
@@ -146,6 +153,9 @@ bind txg_stitcher txg_stitcher_check u_stitcher_check (
 bind txg_paybuf txg_paybuf_check u_paybuf_check (
     .clk         (clk),
     .rst_sync_n  (rst_sync_n),
-    .busy_count  (busy_count),
-    .write_yield (write_yield)
+    .busy_count    (busy_count),
+    .write_yield   (write_yield),
+    .tag_write     (tag_write),
+    .tag_write_tag (tag_write_tag),
+    .tag_sent      (tag_sent)
 );
