@@ -5,7 +5,12 @@
 package txg_model_pkg;
 
   localparam int QUEUES = 16;
+  // Set the design's tracker depth with +define+TXG_TRACKER_DEPTH=N
+`ifdef TXG_TRACKER_DEPTH
+  localparam int TRACKER_DEPTH = `TXG_TRACKER_DEPTH;
+`else
   localparam int TRACKER_DEPTH = 16;
+`endif
   localparam int TAGS = 256;
   localparam int RING_ENTRIES = 128;
 

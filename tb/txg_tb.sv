@@ -48,7 +48,9 @@ module txg_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
-  txg dut (
+  txg #(
+    .TRACKER_DEPTH(TRACKER_DEPTH)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .ev_clk(ev_clk),
@@ -132,6 +134,7 @@ module txg_tb;
   longint first_beat_cycle = -1;
   logic [63:0] iova_next[QUEUES];
   bit descriptor_filler = 1'b0;
+  bit random_queues = 1'b0;
 
   // ATS cache
   typedef struct {
@@ -559,7 +562,7 @@ module txg_tb;
     end else if (ats_stray_percent > 0 && random.chance(ats_stray_percent) && send_stray_answer()) begin
       stray = 1'b1;
       stray_answers++;
-    end else if (random.chance(ats_spurious_percent)) begin
+    end else if (TRACKER_DEPTH < 32 && random.chance(ats_spurious_percent)) begin
       // Answer with a tag that names no tracker entry
       ats_rsp_valid <= 1'b1;
       ats_rsp_data <= {12'd0, random.chance(50), 5'(random.range(TRACKER_DEPTH, 31)), 46'(random.next())};
@@ -1231,36 +1234,30 @@ module txg_tb;
   // Kind 0 is the workload's mix, kind 1 one-fragment packets of 256 bytes, which skip up to three
   // 256-byte places so that the seed moves the page crossings, and kind 2 one-fragment packets with
   // every entry on its own 4 KB page. Kind 3 puts 512-byte entries at offset 0x100 of 512 bytes, so
-  // each is cut into two 256-byte fragments, and skips up to three 512-byte places. Kinds 1 and 3 draw
-  // from a stream of their own, because the event-clock neighbour also draws from the common one, in an
-  // order that differs between simulators where the two clocks' edges meet.
+  // each is cut into two 256-byte fragments, and skips up to three 512-byte places. Kind 4 is a packet
+  // of 1 to 4 entries of 256 to 4,096 bytes on 256-byte boundaries, a fifth of them after a gap of up
+  // to 1,792 bytes. Kinds 1 to 4 draw from a stream of their own, because the event-clock neighbour
+  // also draws from the common one, in an order that differs between simulators where the two clocks'
+  // edges meet. With random_queues set, each packet goes to a queue drawn from that stream while the
+  // queues together hold fewer than four beats a queue.
   task automatic fill_window(int kind, int queues, int most_entries);
-    int packet_entries;
-    int length;
-    logic [63:0] iova;
+    int backlog;
     window_restart();
     while (window_start < 0 || cycle < window_start + 4096) begin
-      for (int q = 0; q < queues; q++)
-        if (dma_queue_beats[q].size() < 4) begin
-          if (kind == 1) begin
-            push_entry(q, take_iova(q, 256, 256, 256 * traffic.below(4)), 256, 1'b1);
-          end else if (kind == 2) begin
-            push_entry(q, take_iova(q, 256, 4096, 0), 256, 1'b1);
-          end else if (kind == 3) begin
-            push_entry(q, take_iova(q, 512, 512, 256 + 512 * traffic.below(4)), 512, 1'b1);
-          end else if (random.chance(30)) begin
-            length = random.chance(50) ? 256 : 512;
-            iova = take_iova(q, length, length, 0);
-            push_entry(q, iova, length, 1'b1);
-          end else begin
-            packet_entries = random.range(1, most_entries);
-            for (int e = 0; e < packet_entries; e++) begin
-              length = 256 * random.range(1, 8);
-              iova = take_iova(q, length, 256, 0);
-              push_entry(q, iova, length, e == packet_entries - 1);
-            end
-          end
+      if (random_queues) begin
+        backlog = 0;
+        for (int q = 0; q < queues; q++)
+          backlog += dma_queue_beats[q].size();
+        while (backlog < 4 * queues) begin
+          push_window_packet(kind, traffic.below(queues), most_entries);
+          backlog = 0;
+          for (int q = 0; q < queues; q++)
+            backlog += dma_queue_beats[q].size();
         end
+      end else
+        for (int q = 0; q < queues; q++)
+          if (dma_queue_beats[q].size() < 4)
+            push_window_packet(kind, q, most_entries);
       @(posedge clk);
 
       // Measure from here when the 1,024th beat is far too late, so that the figures still show the rate
@@ -1268,6 +1265,38 @@ module txg_tb;
         window_start = cycle;
         $display("only %0d beats in 6000 cycles: the window starts at cycle 6000 of the case instead of the 1,024th beat",
                  tx_beats - window_beat_base);
+      end
+    end
+  endtask
+
+  // Push one packet of a measured case's kind to a queue
+  task automatic push_window_packet(int kind, int q, int most_entries);
+    int packet_entries;
+    int length;
+    logic [63:0] iova;
+    if (kind == 1) begin
+      push_entry(q, take_iova(q, 256, 256, 256 * traffic.below(4)), 256, 1'b1);
+    end else if (kind == 2) begin
+      push_entry(q, take_iova(q, 256, 4096, 0), 256, 1'b1);
+    end else if (kind == 3) begin
+      push_entry(q, take_iova(q, 512, 512, 256 + 512 * traffic.below(4)), 512, 1'b1);
+    end else if (kind == 4) begin
+      packet_entries = traffic.range(1, most_entries);
+      for (int e = 0; e < packet_entries; e++) begin
+        length = 256 * traffic.range(1, 16);
+        iova = take_iova(q, length, 256, traffic.chance(20) ? 256 * traffic.range(1, 7) : 0);
+        push_entry(q, iova, length, e == packet_entries - 1);
+      end
+    end else if (random.chance(30)) begin
+      length = random.chance(50) ? 256 : 512;
+      iova = take_iova(q, length, length, 0);
+      push_entry(q, iova, length, 1'b1);
+    end else begin
+      packet_entries = random.range(1, most_entries);
+      for (int e = 0; e < packet_entries; e++) begin
+        length = 256 * random.range(1, 8);
+        iova = take_iova(q, length, 256, 0);
+        push_entry(q, iova, length, e == packet_entries - 1);
       end
     end
   endtask
@@ -1309,12 +1338,17 @@ module txg_tb;
       most_entries = 4;
     if (!$value$plusargs("seeds=%d", seeds))
       seeds = 4;
+    random_queues = $test$plusargs("random_queues");
     max_cycles = 12000 * seeds;
     lowest_lines = 4096;
     lowest_beats = 4096;
     for (int round = 0; round < seeds; round++) begin
-      measure_case($sformatf("workload, %0d queues", queues), 0, queues, most_entries, seed + round, lowest_lines,
-                   lowest_beats);
+      if (random_queues)
+        measure_case($sformatf("workload, %0d queues chosen at random", queues), 4, queues, most_entries, seed + round,
+                     lowest_lines, lowest_beats);
+      else
+        measure_case($sformatf("workload, %0d queues", queues), 0, queues, most_entries, seed + round, lowest_lines,
+                     lowest_beats);
 
       // Hold the run's own seed to line rate; the figures give the lowest rate over all seeds
       if (round == 0 && (window_lines < 4096 || window_beats < 4096))
@@ -1353,6 +1387,7 @@ module txg_tb;
     ats_latency = case_ats_latency;
     host_latency = case_host_latency;
     host_order = 0;
+    random_queues = $test$plusargs("random_queues");
     queue_counts = '{1, 4, 16};
     max_cycles = 7000 * (9 * seeds + 2) + 80 * seeds * (case_ats_latency + case_host_latency);
     lowest_lines = 4096;
