@@ -1,0 +1,182 @@
+Workload with queues drawn at random, release 1.1c
+===================================================
+
+The bench's workload sends its packets to the queues in a fixed chain and keeps line rate. With
+``+random_queues`` each packet of the measured case goes to one of the 16 queues drawn at random,
+and the mix follows the customer's traffic: one to four entries of 256 to 4,096 bytes on 256-byte
+boundaries, a fifth entry after a gap of up to 1,792 bytes, ATS latency 48 and host latency 380
+cycles, every ready held high and the sender at its first allowed edge. The window is the 4,096
+cycles from the 1,024th beat. ``+define+TXG_TRACKER_DEPTH=N`` builds the design and the model at
+another tracker depth. All figures below are from Verilator at the bench's clock (0.943 ns) on
+release 1.1 with the splitter, order, tracker and payload buffer changes that precede this record
+(RTL 3de20ea), unless a row says otherwise.
+
+Cause
+-----
+
+On the worst seed (13, tracker depth 16) the ring was nearly full and the shared space was gone
+for most of the window:
+
+.. code-block:: text
+
+   workload, 16 queues chosen at random, seed 13: completion lines 47.58%, payload beats 39.89%
+   ring entries in use 121.1 of 128, shared entries free 0.3, cycles with no shared entry 3264
+   cuts 222, reads 225, splitter attempts refused 3238 (ring 3170, chunk 2191)
+
+A queue that lacks space is offered to the stitcher for an early start while no whole packet has
+all its lines. When the shared space is gone at that moment, the started packet's later fragments
+can only be cut from the space that its own sends free, one fragment at a time, and the stitcher
+holds the packet until its end. The whole packets of other queues, whose lines are in or on the
+way, wait behind it, and their space is not freed either. With the fixed chain this seldom
+happens, because the queue being cut is also the next one sent.
+
+The ring budget of the plan's Throughput section assumes that a fragment is cut while the ones
+before it are read, so its lines are in when the stitcher gets to it. A fragment of the crawling
+packet is cut only after one of its own sends frees space, and then waits for its translation and
+its read, about 48 + 380 cycles, while the stitcher stays in the packet. The port then carries the
+few beats of one fragment in each such round trip.
+
+Change
+------
+
+While a whole packet waits for its lines, the order block offers early starts only to the
+queue being sent and to queues whose head packet is whole, which need no more cuts. An early
+start of a packet that is not yet whole is barred for at most 512 cycles, counted while it is
+held back, and the count clears when an early start is taken. After 512 cycles the release 1.1
+rule applies again. The queue being sent always stays offered, so a started packet can finish.
+
+The bar can't starve a queue. While a queue X waits for an early start and a whole packet exists,
+the counter rises every cycle, and when no whole packet exists X is offered. After 512 counted
+cycles the offer is exactly the release 1.1 offer until some early start is taken, so X waits at
+most 512 cycles longer than under release 1.1 for each early start that is taken. The order run
+shows it: queue 0's 64 KB packet, which can only start early beside a queue 1 packet whose last
+lines are held back and a stream of one-fragment packets on queue 2, starts 894 cycles after its
+entry against 382 on release 1.1 and ends at 1,917 cycles against the bound of 3,000.
+
+Attempts
+--------
+
+Every attempt changed only the offer of early starts in the order block (``ready_now``). The
+figures are the lowest completion and payload rates over seeds 1 to 60 of the random-queue
+workload at tracker depth 16, then the fixed-chain workload's four seeds (``+test=workload``,
+which must stay at 100.00%) and the short-packet run's lowest (90.53% and 90.72% before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offer of early starts while a whole packet waits for lines
+     - Random queues, lowest (seed)
+     - Fixed chain
+     - Short packets
+   * - None barred (RTL 3de20ea)
+     - 47.58 (13) / 39.89 (13)
+     - 100.00 / 100.00
+     - 90.53 / 90.72
+   * - Sending queue only, unbounded
+     - 100.00 / 96.97 (24)
+     - seed 1: 100.00 / 99.90, fails
+     - 91.53 / 91.80
+   * - Sending queue only, up to 1, 4 and 16 packets sent
+     - 47.58 / 39.89, 75.15 / 59.01, 88.23 (18) / 78.74 (26)
+     - seed 1 100.00 / 100.00, lowest payload 98.90, 97.34, 99.02
+     - 91.53 / 91.80 (1 packet), others not run
+   * - Sending queue and whole heads, unbounded
+     - 94.68 (59) / 87.79 (24)
+     - 100.00 / 100.00
+     - 90.53 / 90.72
+   * - The same, up to 16 and 64 packets sent
+     - 88.77 (14) / 85.64 (14), 94.68 (59) / 87.79 (24)
+     - 100.00 / 100.00
+     - 90.53 / 90.72
+   * - The same, up to 256, 512, 768 and 1,024 cycles
+     - 34.18 (8) / 28.17 (8), 86.72 (15) / 78.74 (26), 87.45 (52) / 78.74 (26) for both longer
+       bounds
+     - 100.00 / 100.00
+     - 90.53 / 90.72 (256 and 512)
+
+Barring the sending queue alone also stopped whole heads of queues that lack space, and on the
+fixed chain's seed 1 this cost 4 payload beats. The unbounded forms and the packet bounds fail
+the order run, because the held packet of queue 1 keeps a whole packet waiting for lines while
+queue 2 sends few packets (5 in 3,000 cycles), so the 64 KB packet of queue 0 never starts. A
+bound in cycles passes it, and the 64 KB packet starts later by exactly the bound (638, 894, 1,150
+and 1,406 cycles after its entry). Bounds beyond 512 cycles raise no lowest figure but seed 52's
+completions, so 512 is kept, which leaves the order run 1,083 cycles of margin. Before the splitter change of RTL af0cbd2, three other forms were
+tried on release 1.1 and dropped: barring only while the shared space is empty (46.80 / 30.10),
+offering the splitter's focus queue beside the sending queue (77.15 / 73.00), and offering the
+queues that are not being cut (94.68 / 87.79).
+
+Results
+-------
+
+Random-queue workload, seeds 1 to 60 each, 16 queues (``+test=workload +random_queues +seed=N
++seeds=1``). The fixed chain is the bench's run (``+test=workload``, seeds 1 to 4) and the short
+packets are the bench's short-packet run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Tracker depth
+     - Lowest completions (seed)
+     - Lowest payload (seed)
+     - Mean
+     - Seeds at 100.00 / 100.00
+     - Fixed chain
+     - Short packets
+   * - 3de20ea
+     - 16
+     - 47.58 (13)
+     - 39.89 (13)
+     - 95.32 / 92.84
+     - 4
+     - 100.00 / 100.00
+     - 90.53 / 90.72
+   * - 15e8a5e
+     - 16
+     - 86.72 (15)
+     - 78.74 (26)
+     - 99.06 / 97.16
+     - 4
+     - 100.00 / 100.00
+     - 90.53 / 90.72
+   * - 15e8a5e
+     - 24, 32
+     - 86.72 (15)
+     - 78.74 (26)
+     - 99.06 / 97.16
+     - 4
+     - not run
+     - not run
+
+Every seed gives the same figures at tracker depths 16, 24 and 32, on 15e8a5e and on release 1.1
+before 3de20ea (47.58 / 39.89 at the lowest, mean 95.31 / 92.83), so the tracker is not what
+limits this traffic.
+The seeds still below line rate are led by seed 26 (91.63 / 78.74) and seed 24 (99.54 / 81.25).
+The bench (``BENCH_JOBS=4 make bench``) on 15e8a5e:
+
+Every run passed in both simulators except the directed review run, which fails as signoff/pending
+lists it, with the same two lines as on 3de20ea:
+
+.. code-block:: text
+
+   bench: verilator test=order: pass in 1.9 s
+   bench: verilator test=short: pass in 28.9 s
+   FIGURE short_completion_line_pct 90.53
+   FIGURE short_payload_line_pct 90.72
+   queue 0's 64 KB packet started 894 and ended 1917 cycles after its entry, while queue 2 sent 0 packets
+   BENCH FAIL: cycle 38489: queue 1 stops 1000 cycles after entry 15, queue 2 20 entries of 4 KB: not drained after 8000 cycles, no port progress since cycle 26904
+   bench: every run passed or is pending
+
+The runs that can hang (queues, random with seed 1, faults, pause, order and the directed review
+run) were also run alone on the change and end as above.
+
+Not checked
+-----------
+
+Line rate is not restored: 56 of 60 seeds stay below 100.00% on one figure or both, and seed 26
+loses a fifth of its payload beats. Its cause was not traced. The depth 24 and 32 builds were not
+checked to carry the depth into the design beyond the bench's source, and they gave the same
+figure on every seed. The synthesis cost of the 10-bit counter, the other listed cases (512-byte
+entries on 4 and 16 queues, total latencies 360, 400 and 96, the interleaving host) with queues
+drawn at random, and the longest latency that keeps one-fragment packets at line rate with queues
+drawn at random were not measured on this change.
