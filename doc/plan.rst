@@ -146,9 +146,13 @@ in this order of preference:
 A whole packet whose last fragment still lacks lines is not offered. Taken
 early, such a packet held the stitcher for up to a host latency (103 cycles in
 one case of the workload), and the lag stays while completions come at line
-rate. Such a packet does not bar an early start either: a queue that waits for
-space would otherwise starve while another queue keeps a whole packet waiting
-for its lines (``+test=order``).
+rate. While such a packet waits, early starts are offered only to the queue
+being sent and to queues whose head packet is whole, for at most 512 cycles and
+until an early start is taken. A packet that is not yet whole, started when the
+shared space is gone, is cut one fragment at a time as its own sends free space
+and holds the stitcher meanwhile. The bound keeps a queue that waits for space
+from starving while another queue keeps a whole packet waiting for its lines
+(``+test=order``).
 
 Lines of one queue arrive about in order, so the arrival of a packet's last
 fragment stands for the whole packet. Where a queue holds three or more whole
