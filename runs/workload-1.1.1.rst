@@ -1,5 +1,5 @@
-Workload with queues drawn at random, release 1.1c
-===================================================
+Workload with queues drawn at random (workload-1.1.1)
+=====================================================
 
 The bench's workload sends its packets to the queues in a fixed chain and keeps line rate. With
 ``+random_queues`` each packet of the measured case goes to one of the 16 queues drawn at random,
@@ -174,9 +174,9 @@ Not checked
 -----------
 
 Line rate is not restored: 56 of 60 seeds stay below 100.00% on one figure or both, and seed 26
-loses a fifth of its payload beats. Its cause was not traced. The depth 24 and 32 builds were not
-checked to carry the depth into the design beyond the bench's source, and they gave the same
-figure on every seed. The synthesis cost of the 10-bit counter, the other listed cases (512-byte
+loses a fifth of its payload beats. Its cause was not traced. The bench passes the define to the
+design's ``TRACKER_DEPTH`` parameter, and the depth 24 and 32 builds gave the same figure on
+every seed. The synthesis cost of the 10-bit counter, the other listed cases (512-byte
 entries on 4 and 16 queues, total latencies 360, 400 and 96, the interleaving host) with queues
 drawn at random, and the longest latency that keeps one-fragment packets at line rate with queues
 drawn at random were not measured on this change.
