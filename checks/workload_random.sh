@@ -1,0 +1,81 @@
+#!/bin/bash
+# Workload with queues drawn at random
+# Usage: checks/workload_random.sh [FIRST_SEED LAST_SEED]   (default seeds 1 to 60)
+# Runs the workload with each packet sent to a queue drawn at random, one seed a run, and prints the
+# lowest completion and payload figures. Exits 1 when a seed misses line rate or a run fails otherwise.
+cd "$(dirname "$0")/.."
+
+out=${WORKLOAD_OUT:-build/workload_random}
+design=${DESIGN_JSON:-design.json}
+first=${1:-1}
+last=${2:-60}
+period="+period_ns=0.943"
+jobs=${WORKLOAD_JOBS:-4}
+mkdir -p "$out/logs"
+rm -f "$out"/logs/*.log
+
+# Read the sources from the design description
+top=$(python3 -c 'import json; print(json.load(open("'"$design"'"))["bench"]["top"])')
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["files"]))')
+mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["bench"]["files"]))')
+cell_model="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+if [ ! -f "$cell_model" ]; then
+  echo "workload: missing the kit's cell model $cell_model"
+  exit 1
+fi
+sources=("${rtl[@]}" tb/macros/*.v "$cell_model" "${bench[@]}" "$(dirname "${bench[-1]}")/txg_checks.sv")
+
+# Build the bench in Verilator
+echo "workload: building $top in Verilator, log in $out/verilator_build.log"
+start=$SECONDS
+if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module "$top" -j "$jobs" \
+    -Mdir "$out/verilator" -o bench "${sources[@]}" > "$out/verilator_build.log" 2>&1; then
+  grep -E '^%Error' "$out/verilator_build.log" | head -n 20
+  echo "workload: Verilator build failed"
+  exit 1
+fi
+echo "workload: built in $((SECONDS - start)) s"
+
+# Run the seeds, a few at a time
+echo "workload: seeds $first to $last, $jobs at a time"
+seq "$first" "$last" | xargs -P "$jobs" -I{} sh -c \
+  "timeout 600 '$out/verilator/bench' +test=workload +random_queues +seed={} +seeds=1 $period > '$out/logs/seed{}.log' 2>&1; echo \$? > '$out/logs/seed{}.status'"
+
+# Judge each seed: a miss of line rate is the only failure that a measured seed may show
+errors=0
+misses=0
+lowest_lines=""
+lowest_beats=""
+for seed in $(seq "$first" "$last"); do
+  log="$out/logs/seed$seed.log"
+  lines=$(sed -n 's/^FIGURE completion_line_pct //p' "$log")
+  beats=$(sed -n 's/^FIGURE payload_line_pct //p' "$log")
+  other=$(grep 'BENCH FAIL: cycle' "$log" | grep -v 'the workload moved' | head -n 1)
+  if [ -z "$lines" ] || [ -z "$beats" ] || [ -n "$other" ] || grep -qE '%Error|Assertion failed' "$log" ||
+      ! grep -qE '^BENCH (PASS|FAIL: 1 errors)$' "$log"; then
+    echo "workload: seed $seed did not measure (exit status $(cat "$out/logs/seed$seed.status"), ${other:-see $log})"
+    errors=$((errors + 1))
+    continue
+  fi
+  if [ "$lines" != "100.00" ] || [ "$beats" != "100.00" ]; then
+    misses=$((misses + 1))
+    echo "workload: seed $seed: completions $lines%, payload $beats%"
+  fi
+  if [ -z "$lowest_lines" ] || awk "BEGIN { exit !($lines < $lowest_lines) }"; then
+    lowest_lines=$lines
+    lines_seed=$seed
+  fi
+  if [ -z "$lowest_beats" ] || awk "BEGIN { exit !($beats < $lowest_beats) }"; then
+    lowest_beats=$beats
+    beats_seed=$seed
+  fi
+done
+
+# Summarize
+if [ $errors -ne 0 ]; then
+  echo "workload: $errors seeds failed to measure"
+  exit 1
+fi
+echo "workload: lowest completions $lowest_lines% (seed $lines_seed), payload $lowest_beats% (seed $beats_seed);" \
+  "$misses of $((last - first + 1)) seeds below line rate"
+[ $misses -eq 0 ]
