@@ -123,9 +123,6 @@ module txg_order (
     wire [15:0]  ready_early;
     wire [15:0]  sending_select;
     wire [15:0]  ready_now;
-    wire         early_barred;
-    wire         early_taken;
-    reg  [9:0]   bar_count;
     reg  [255:0] whole_before;
     wire [15:0]  whole_start;
     wire [15:0]  ready_first;
@@ -449,7 +446,9 @@ module txg_order (
     endgenerate
 
     // Offer early starts only when no whole packet is offered, because the stitcher
-    // holds an early start until its last fragment has been cut, read and sent.
+    // holds an early start until its last fragment has been cut, read and sent. A
+    // whole packet that still waits for lines must not bar them, or a queue waiting
+    // for space starves behind another queue's one-fragment packets.
     // The queue being sent stays offered, so a started packet can always finish.
     assign sending_select = 16'd1 << sending_queue;
 
@@ -458,26 +457,7 @@ module txg_order (
     // in can hold the stitcher for up to a host latency, and the lag never
     // shrinks while completions come at line rate.
     assign ready_whole = ready_full;
-    assign ready_now = (ready_whole != 16'd0) ? (ready_whole | (ready_early & sending_select)) :
-                       (ready_whole_any != 16'd0 && bar_count != 10'd512) ? (ready_early & (sending_select | ready_whole_any)) :
-                       ready_early;
-
-    // Bar early starts of packets not yet whole while a whole packet waits for lines
-    // Such a start can take the stitcher when the shared space is gone, and then its
-    // packet is cut one fragment at a time as its own sends free space, while the
-    // whole packets wait behind it. The bar lasts at most 512 cycles while it holds
-    // a queue back and clears when an early start is taken, so a packet that can
-    // only start early is never held for good.
-    assign early_barred = ready_whole_any != 16'd0 && (ready_early & ~sending_select & ~ready_whole_any) != 16'd0;
-    assign early_taken = info_request && info_queue != sending_queue && !ready_whole_any[info_queue];
-
-    always @(posedge clk) begin
-        if (!rst_sync_n || early_taken) begin
-            bar_count <= 10'd0;
-        end else if (early_barred && bar_count != 10'd512) begin
-            bar_count <= bar_count + 10'd1;
-        end
-    end
+    assign ready_now = (ready_whole != 16'd0) ? (ready_whole | (ready_early & sending_select)) : ready_early;
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
