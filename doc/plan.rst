@@ -146,16 +146,9 @@ in this order of preference:
 A whole packet whose last fragment still lacks lines is not offered. Taken
 early, such a packet held the stitcher for up to a host latency (103 cycles in
 one case of the workload), and the lag stays while completions come at line
-rate. While such a packet waits, early starts are offered only to the queue
-being sent and to queues whose head packet is whole. A packet that is not yet
-whole, started when the shared space is gone, is cut one fragment at a time as
-its own sends free space and holds the stitcher meanwhile. A count of the cycles
-in which this bar holds an early start back lifts the bar at 512, and only an
-early start of such a packet clears the count. The waiting queues then take early starts
-round robin as before, so a queue that waits for space never starves while
-other queues keep whole packets waiting for their lines (``+test=order``). A
-queue whose head packet is whole can take it by an early start while its last
-fragment still lacks lines, as before the bar.
+rate. Such a packet does not bar an early start either: a queue that waits for
+space would otherwise starve while another queue keeps a whole packet waiting
+for its lines (``+test=order``).
 
 Lines of one queue arrive about in order, so the arrival of a packet's last
 fragment stands for the whole packet. Where a queue holds three or more whole
@@ -1577,10 +1570,4 @@ Changes since the reviewed version
        packet that waits for the margin (release 1.1.1)
      - Only that queue was held back, so neither packet could go on, and the
        payload stream stopped for good.
-   * - While a whole packet waits for its lines, early starts of packets that
-       are not yet whole are barred for up to 512 counted cycles (release
-       1.1.1)
-     - With each packet sent to a queue drawn at random, a packet started when
-       the shared space was gone held the stitcher one fragment at a time, and
-       the workload fell to 39.89% payload on one seed.
 
