@@ -17,7 +17,8 @@ for the short-packet cases that release 1.1 misses: the ring budget, the causes
 of two losses, the structural attempts, and what a review of the candidate found
 (the candidate is not in the tree, see runs/line-rate-1.2.rst). Rows H are failing
 cases of release 1.1 found after its release, the mends of release 1.1.1, and
-what a review of the two changed rules of the plan found (H5 to H7). Testbench runs are named by their plusargs. Where a row is covered only in part, it says so.
+what a review of the changed splitter rule and of the bar tried for H4 found
+(H5 to H7). Testbench runs are named by their plusargs. Where a row is covered only in part, it says so.
 
 .. list-table::
    :header-rows: 1
@@ -729,32 +730,32 @@ what a review of the two changed rules of the plan found (H5 to H7). Testbench r
        that lacks space is offered an early start while no whole packet has
        all its lines. Started when the shared space is gone, its packet is cut
        one fragment at a time as its own sends free space, and the whole
-       packets of other queues wait behind it. Release 1.1 reached 47.58%
-       completions and 39.89% payload at worst over 60 seeds.
+       packets of other queues wait behind it. Release 1.1 and release 1.1.1
+       reach 47.58% completions and 39.89% payload at worst over 60 seeds.
      - high
-     - While a whole packet waits for its lines, early starts go only to the
-       queue being sent and to queues whose head packet is whole, for at most
-       512 cycles (the bound keeps ``+test=order``'s packet that can only
-       start early from starving). The lowest figures rose to 86.72% and
-       78.74%. Line rate is not restored, and the miss stays open
+     - Open. A bar tried outside release 1.1.1 (while a whole packet waits
+       for its lines, early starts only for the queue being sent and for
+       queues whose head packet is whole, for up to 512 counted cycles)
+       raised the lowest figures to 86.72% and 78.74% with every bench run
+       passing, but its first layout (run layout-1.1.1b) did not route, so it
+       is not in the tree (runs/workload-1.1.1.rst). The miss is listed
        (signoff/pending, ``line_rate_random_queues``).
-     - ``+test=workload +random_queues`` (outside the bench's twelve runs;
-       runs/workload-1.1.1.rst); ``+test=order`` (the bound)
+     - ``make workload-random`` (seeds 1 to 60, outside the bench's twelve
+       runs and CI)
    * - H5
-     - The bar of H4, read as 512 cycles from each new whole packet's wait:
-       queues that send one-fragment packets in turn always keep one whole
-       packet waiting for its lines, so a 64 KB packet that can only start
-       early never starts, holds 110 shared ring entries, and the other
-       queues run on their reserves at about 14% of line rate.
-     - high as read; none in the design
-     - The count runs over every cycle in which the bar holds an early start
+     - The bar of H4 (not in the tree), read as 512 cycles from each new
+       whole packet's wait: queues that send one-fragment packets in turn
+       always keep one whole packet waiting for its lines, so a 64 KB packet
+       that can only start early never starts, holds 110 shared ring entries,
+       and the other queues run on their reserves at about 14% of line rate.
+     - high as read; none in the bar as built
+     - The bar's count runs over every cycle in which it holds an early start
        back, and only an early start of a packet that is not yet whole clears
        it, so the bar lifts after 512 such cycles however the whole packets
-       come and go, and early starts then go round robin. The plan now says
-       so.
-     - ``+test=order`` (a 64 KB packet that can only start early starts 894
-       cycles after its entry, 512 more than on release 1.1, beside a whole
-       packet whose lines are held and a stream of one-fragment packets)
+       come and go, and early starts then go round robin. A plan that takes
+       the bar must say so.
+     - ``+test=order`` on the bar (a 64 KB packet that can only start early
+       starts 894 cycles after its entry, 512 more than without it)
    * - H6
      - The sending queue picked "on its reserve" beside a packet that waits
        for the margin (H1) would move one fragment per round trip, about 1.8%
@@ -767,15 +768,15 @@ what a review of the two changed rules of the plan found (H5 to H7). Testbench r
      - by reading the RTL (``sending_wait`` and ``sending_focus`` in the
        splitter); no bench case builds this state
    * - H7
-     - During the bar, a queue whose head packet is whole but lacks lines can
-       still be started early, so the stitcher can wait up to a host latency
-       on it while another whole packet's lines come in. Also, the sending
-       queue popped in the last two cycles could be the only queue offered.
+     - Under the bar of H4 (not in the tree), a queue whose head packet is
+       whole but lacks lines can still be started early, so the stitcher can
+       wait up to a host latency on it while another whole packet's lines
+       come in. Also, the sending queue popped in the last two cycles could
+       be the only queue offered.
      - low
-     - Kept as release 1.1 had it: barring these starts too (the sending
-       queue alone exempt) cost 4 payload beats on the workload's seed 1
-       (run workload-1.1.1). The stitcher asks the order block for the head
-       before it starts a queue, so a stale offer costs a retry, not a wrong
-       start.
+     - Kept in the bar as release 1.1 has it: barring these starts too (the
+       sending queue alone exempt) cost 4 payload beats on the workload's
+       seed 1 (run workload-1.1.1). The stitcher asks the order block for the
+       head before it starts a queue, so a stale offer costs a retry, not a
+       wrong start.
      - ``+test=workload`` (the chain at 100.00%); ``+test=order``
-

@@ -36,6 +36,10 @@ packet is cut only after one of its own sends frees space, and then waits for it
 its read, about 48 + 380 cycles, while the stitcher stays in the packet. The port then carries the
 few beats of one fragment in each such round trip.
 
+The change described below, a bar on early starts, is not in release 1.1.1: its first layout did
+not route (see "Layout of the bar" below). Release 1.1.1 keeps release 1.1's offer of early
+starts, and its figure for this workload is the first row of each table.
+
 Change
 ------
 
@@ -180,3 +184,42 @@ every seed. The synthesis cost of the 10-bit counter, the other listed cases (51
 entries on 4 and 16 queues, total latencies 360, 400 and 96, the interleaving host) with queues
 drawn at random, and the longest latency that keeps one-fragment packets at line rate with queues
 drawn at random were not measured on this change.
+
+Layout of the bar
+-----------------
+
+The tree with the bar (commit eb20ba0) was laid out as the first stage of a whole run from a
+clean clone (run layout-1.1.1b), beside the same flow's layout of the RTL without the bar (run
+layout-1.1.1a, commit 3de20ea of the splitter, order and tracker mends). Synthesis gave 86,722
+cells against 86,430, and placement +17.3 ps at 55.9% against +21.9 ps at 56.0%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - layout-1.1.1a (no bar)
+     - layout-1.1.1b (bar)
+   * - global route, first routes' overflow (tracks)
+     - 194,222
+     - 234,404
+   * - global route, setup at SS before and after repair
+     - -279.4 and -45.9 ps
+     - -594.8 and -202.8 ps
+   * - detailed route, violations left and after mending
+     - 0
+     - 349, then 245
+   * - extracted, setup at SS
+     - -11.8 ps
+     - -23.4 ps
+   * - ECO, last round
+     - +10.0 ps, 0 router violations
+     - +1.1 ps, 247 router violations, 28 slew and capacitance violations
+
+The worst global-route congestion of both lies in the first row of the south edge, where the
+payload output pins are (capacity 22 to 25 tracks, usage up to 35 near x 184 and 208 um in
+layout-1.1.1b). The bar adds 292 cells at synthesis, all in the order block, far from the south edge, so
+by reasoning the difference comes from a different placement rather than from the bar's own
+wires. No setting was found in the time left that was justified
+by the cause, so the run was stopped in its ECO stage and the bar was taken back out (commit
+b95b515). A layout that takes the bar needs the south edge's first row relieved first.
+
