@@ -41,25 +41,33 @@ echo "workload: seeds $first to $last, $jobs at a time"
 seq "$first" "$last" | xargs -P "$jobs" -I{} sh -c \
   "timeout 600 '$out/verilator/bench' +test=workload +random_queues +seed={} +seeds=1 $period > '$out/logs/seed{}.log' 2>&1; echo \$? > '$out/logs/seed{}.status'"
 
-# Judge each seed: a miss of line rate is the only failure that a measured seed may show
+# Judge each seed: a miss of line rate, or a drain that outlasts the run's cycles after the
+# measured window, is a miss; anything else that stops a seed is an error
 errors=0
 misses=0
+undrained=0
 lowest_lines=""
 lowest_beats=""
 for seed in $(seq "$first" "$last"); do
   log="$out/logs/seed$seed.log"
-  lines=$(sed -n 's/^FIGURE completion_line_pct //p' "$log")
-  beats=$(sed -n 's/^FIGURE payload_line_pct //p' "$log")
-  other=$(grep 'BENCH FAIL: cycle' "$log" | grep -v 'the workload moved' | head -n 1)
+  measure=$(grep -E 'chosen at random, seed [0-9]+: completion lines [0-9.]+%, payload beats [0-9.]+%' "$log" | head -n 1)
+  lines=$(echo "$measure" | sed -n 's/.*completion lines \([0-9.]*\)%.*/\1/p')
+  beats=$(echo "$measure" | sed -n 's/.*payload beats \([0-9.]*\)%.*/\1/p')
+  other=$(grep 'BENCH FAIL: ' "$log" | grep -vE 'the workload moved|watchdog|BENCH FAIL: [0-9]+ errors' | head -n 1)
   if [ -z "$lines" ] || [ -z "$beats" ] || [ -n "$other" ] || grep -qE '%Error|Assertion failed' "$log" ||
-      ! grep -qE '^BENCH (PASS|FAIL: 1 errors)$' "$log"; then
+      ! grep -qE '^BENCH (PASS|FAIL)' "$log"; then
     echo "workload: seed $seed did not measure (exit status $(cat "$out/logs/seed$seed.status"), ${other:-see $log})"
     errors=$((errors + 1))
     continue
   fi
-  if [ "$lines" != "100.00" ] || [ "$beats" != "100.00" ]; then
+  note=""
+  if grep -q 'BENCH FAIL: watchdog' "$log"; then
+    undrained=$((undrained + 1))
+    note=", not drained within the run's cycles"
+  fi
+  if [ "$lines" != "100.00" ] || [ "$beats" != "100.00" ] || [ -n "$note" ]; then
     misses=$((misses + 1))
-    echo "workload: seed $seed: completions $lines%, payload $beats%"
+    echo "workload: seed $seed: completions $lines%, payload $beats%$note"
   fi
   if [ -z "$lowest_lines" ] || awk "BEGIN { exit !($lines < $lowest_lines) }"; then
     lowest_lines=$lines
@@ -77,5 +85,5 @@ if [ $errors -ne 0 ]; then
   exit 1
 fi
 echo "workload: lowest completions $lowest_lines% (seed $lines_seed), payload $lowest_beats% (seed $beats_seed);" \
-  "$misses of $((last - first + 1)) seeds below line rate"
+  "$misses of $((last - first + 1)) seeds missed, $undrained of them not drained within the run's cycles"
 [ $misses -eq 0 ]
