@@ -5,7 +5,9 @@
 package txg_model_pkg;
 
   localparam int QUEUES = 16;
-  // Set the design's tracker depth with +define+TXG_TRACKER_DEPTH=N
+  // Give the model the tracker depth of a design built at another depth
+  // The bench leaves the design's parameter at its default, since sign-off's bench and netlist runs
+  // allow no override, so a build at another depth also needs a copy of rtl/txg.v with that default.
 `ifdef TXG_TRACKER_DEPTH
   localparam int TRACKER_DEPTH = `TXG_TRACKER_DEPTH;
 `else

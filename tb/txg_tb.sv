@@ -48,9 +48,7 @@ module txg_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
-  txg #(
-    .TRACKER_DEPTH(TRACKER_DEPTH)
-  ) dut (
+  txg dut (
     .clk(clk),
     .rst_n(rst_n),
     .ev_clk(ev_clk),
