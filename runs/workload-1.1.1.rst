@@ -6,8 +6,11 @@ The bench's workload sends its packets to the queues in a fixed chain and keeps 
 and the mix follows the customer's traffic: one to four entries of 256 to 4,096 bytes on 256-byte
 boundaries, a fifth entry after a gap of up to 1,792 bytes, ATS latency 48 and host latency 380
 cycles, every ready held high and the sender at its first allowed edge. The window is the 4,096
-cycles from the 1,024th beat. ``+define+TXG_TRACKER_DEPTH=N`` builds the design and the model at
-another tracker depth. All figures below are from Verilator at the bench's clock (0.943 ns) on
+cycles from the 1,024th beat. The figures at tracker depths 24 and 32 come from the bench of
+commit 03c1e7f, whose ``+define+TXG_TRACKER_DEPTH=N`` set the design's parameter and the model's
+depth. The tree's bench sets only the model's depth with it, since sign-off's design check allows
+no override of the design's parameters, so a build at another depth also needs a copy of
+rtl/txg.v with that default. All figures below are from Verilator at the bench's clock (0.943 ns) on
 release 1.1 with the splitter, order, tracker and payload buffer changes that precede this record
 (RTL 3de20ea), unless a row says otherwise.
 
@@ -178,9 +181,9 @@ Not checked
 -----------
 
 Line rate is not restored: 56 of 60 seeds stay below 100.00% on one figure or both, and seed 26
-loses a fifth of its payload beats. Its cause was not traced. The bench passes the define to the
-design's ``TRACKER_DEPTH`` parameter, and the depth 24 and 32 builds gave the same figure on
-every seed. The synthesis cost of the 10-bit counter, the other listed cases (512-byte
+loses a fifth of its payload beats. Its cause was not traced. The depth 24 and 32 builds, whose bench
+passed the define to the design's ``TRACKER_DEPTH`` parameter, gave the same figure on every
+seed. The synthesis cost of the 10-bit counter, the other listed cases (512-byte
 entries on 4 and 16 queues, total latencies 360, 400 and 96, the interleaving host) with queues
 drawn at random, and the longest latency that keeps one-fragment packets at line rate with queues
 drawn at random were not measured on this change.
