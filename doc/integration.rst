@@ -322,11 +322,13 @@ first line (host), the sum must stay within the figures below, measured with the
 ATS latency at 48 cycles by ``make line-rate-latency`` on release 1.1's RTL (run
 lat-1.1). The figures of this section hold for traffic in which each queue
 always has entries to send and the descriptor sender takes the queues round
-robin, passing over a queue that ``desc_pause`` holds. They are not bounds for
-other orders of the queues' entries, such as packets each sent to a queue chosen
-at random. The host must return the lines of each read in order, one read after
-another; a host that sends a line of each due read in turn keeps line rate only
-up to 424 cycles on one queue and 92 on sixteen.
+robin, passing over a queue that ``desc_pause`` holds, for four seeds. With each
+packet sent to a queue drawn at random, 256-byte packets keep line rate up to
+433 cycles on four queues and 467 on sixteen, over seeds 1 to 50 (436 and 472
+with the queues in turn). The host must return the lines of each read in order,
+one read after another; a host that sends a line of each due read in turn keeps
+line rate up to 424 cycles on one queue over four seeds, and on sixteen queues
+misses even at 92 cycles (99.98% on 2 of 50 seeds).
 
 ================================================ ====== ==========================
 Traffic                                          Queues Longest ATS + host (cycles)
@@ -338,10 +340,11 @@ Traffic                                          Queues Longest ATS + host (cycl
 ================================================ ====== ==========================
 
 Run lat-1.1b added the four-queue cases: 256-byte one-fragment packets keep line
-rate up to 436 cycles, and 512-byte entries on four queues miss at every latency
-tried but 96 (90.53% at 428 cycles). The 312 of sixteen queues is the first edge
-of the search, not a bound: that case holds again at 360, 384 and 400 cycles
-(run cause-a). The specification's section Throughput gives the other cases.
+rate up to 436 cycles. 512-byte entries at offset 0x100 keep it at no latency
+that was tried on four or sixteen queues: over seeds 1 to 50 they miss at 96
+cycles on four queues (99.34%) and at 360 and 400 cycles on sixteen (99.22% and
+98.58%), and at 428 cycles they reach 88.23% on four queues and 93.60% on
+sixteen. The specification's section Throughput gives the other cases.
 
 The descriptor sender must act on ``desc_pause`` within one register stage for one
 queue to reach line rate: a sender with a second register stage keeps the sending
@@ -355,7 +358,15 @@ the started packet then goes on one fragment at a time, at 4 to 5% of line rate
 (1,000 cycles of stop gave about 7,000 such cycles, run hk-base). While a queue
 is paused by a fault, the shared ring entries that it took stay with it, and two
 other queues then reached 24.0% of line rate (``make bench-directed``). Both are
-open items of release 1.1 (design review G6 and G8).
+open items of release 1.1.1 (design review G6 and G8).
+
+Line rate on the specification's workload holds when the sender takes the
+queues in turn. When each packet goes to a queue drawn at random, a queue that
+waits for space can start a packet while the shared space is gone, and its
+packet then goes on one fragment at a time while other queues' whole packets
+wait. Over 60 seeds of that traffic the lowest figures are 47.58% of the
+completion lines and 39.89% of the payload beats (``make workload-random``,
+design review H4).
 
 Estimates
 ---------

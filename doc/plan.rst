@@ -533,9 +533,23 @@ specified latencies misses line rate there.
      - 92
      - 92
 
-At the specified latencies release 1.1 reaches, at worst over four seeds, 90.53%
-with 512-byte entries on four queues, 93.80% on sixteen, and 98.68% and 96.39%
-with the interleaving host on one and sixteen queues (runs/line-rate-1.1.rst).
+These figures hold for four seeds with the queues in turn. Over seeds 1 to 50 on
+release 1.1.1, each seed a run of its own, with the queues in turn and with each
+packet sent to a queue drawn at random (runs/workload-1.1.1.rst):
+
+* 256-byte packets keep line rate up to 433 cycles on four queues and 467 on
+  sixteen with the queues drawn at random, and up to 436 and 472 with the queues
+  in turn, so they keep it at the specified 428 in either order.
+* 512-byte entries at offset 0x100 reach at worst 88.23% of the completion lines
+  and 88.62% of the payload beats on four queues, and 93.60% of the payload
+  beats on sixteen, at the specified latencies. They also miss at 96 cycles on
+  four queues (99.34%) and at 360 and 400 cycles on sixteen (99.22% and 98.58%),
+  so no latency was found at which they keep line rate on four or sixteen
+  queues.
+* The interleaving host on sixteen queues misses at 92 cycles as well (99.98%).
+  At the specified latencies it reaches 98.68% on one queue and 96.39% on
+  sixteen over four seeds (runs/line-rate-1.1.rst).
+
 These cases are open items.
 
 The testbench's workload uses these two latencies. It prints
