@@ -71,3 +71,5 @@ sources-1.1,2026-12-25,dba25fd,equiv,,,,,,,,"release 1.1's change folded into rt
 layout-1.2a,2026-12-26,c7e6641,route,-139.2,,12.8,33216,664,16566.8,101391,"run ri-2m of the release 1.2 candidate (c7e6641 without ri-3e) on the release floorplan with release 1.1's flow: placement +5.4 ps at 60.0% utilization (starting 54.6%), +0.4 ps after the clock tree, global route left 33216 tracks of overflow in the bottom rows from 150 to 250 um, detailed route 664 violations after mending, SS setup -139.2 ps on u_stitcher.tdata_q[489]; ECO stopped; cell area and count of synthesis; runs/line-rate-1.2.rst"
 layout-1.1.1a,2026-12-26,3de20ea,eco,10.1,,12.3,,0,,86430,"release 1.1.1's splitter, order, tracker, issuer and payload buffer mends with release 1.1's flow: synthesis 86430 cells (86409 standard cells), placement +21.9 ps at 56.0%, clock tree +0.6 ps at SS and +5.3 ps hold at FF, detailed route 0 violations, extracted -11.8 ps at SS, after the ECO +10.1 ps at SS and +12.3 ps hold at FF with 0 router, slew or capacitance violations; reproduced exactly by the layout stage of signoff-1.1.1; runs/mends-1.1.1.rst"
 layout-1.1.1b,2026-12-26,eb20ba0,eco,1.1,,12.1,,247,,86722,"layout stage of a whole run from a clean clone with the bar on early starts: synthesis 86722 cells, placement +17.3 ps at 55.9%, global route -594.8 ps at SS (-202.8 after repair), detailed route 349 violations and 245 after mending, extracted -23.4 ps, ECO last round +1.1 ps at SS with 247 router and 28 slew and capacitance violations; stopped before sign-off, the bar taken back out (b95b515); runs/workload-1.1.1.rst"
+signoff-1.1.1,2026-12-26,7abd7df,signoff,5.1,,12.1,,0,18372,112119,"make signoff SIGNOFF_FLAGS=--record from a clean clone: layout reproduced layout-1.1.1a, SIGNOFF OPEN (26 passed; open: routing tool row, goals 90.53/90.72); clk port skew 34.6 of 47.15 ps at SS, clock-pin slew 43.3 ps at TT, IR 2.30% and 2.58% at 183.7 mW; own checks passed but the clock tree's own skew bound (106.2 ps against 94.3), make exit status 2; runs/signoff-1.1.1.rst"
+handoff-1.1.1,2026-12-26,7abd7df,handoff,10.9,,8.7,,,,,"make handoff on signoff-1.1.1's layout: views of SS, TT and FF in one session each (setup +10.9 ps at SS, hold +8.7 ps at FF from the views' constraints), no connection fault, pins and grid shares as release 1.1; runs/handoff-1.1.1.rst"
