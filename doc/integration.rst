@@ -7,11 +7,11 @@ strip of 672.84 x 112.05 um on ASAP7 with the metal stack cut at M7, clocked at
 what the block hands off, how you build it, and what the top must provide at the
 block's edges. What the ports do is given in the interface specification.
 
-The figures of the views, pins, clocks and power below are those of release 1.1
-(hand-off build handoff-1.1b, from the layout of the whole sign-off run
-signoff-1.1b). Release 1.1 keeps release 1.0's outline, pins, pin order and
-interface; where a figure of release 1.0 (hand-off build handoff-6) differs, it
-is named beside it.
+The figures of the views, pins, clocks and power below are those of release
+1.1.1 (hand-off build handoff-1.1.1, from the layout of the whole sign-off run
+signoff-1.1.1). Release 1.1.1 keeps release 1.0's outline, pins, pin order and
+interface; where a figure of release 1.1 (hand-off build handoff-1.1b) or
+release 1.0 (handoff-6) differs, it is named beside it.
 
 Hand-off views
 --------------
@@ -136,8 +136,8 @@ names the ports in another order.
 Completion bytes 16s to 16s+15 of each line enter above payload slice s, so the
 host DMA engine must deliver ``cpl_data`` in this order along the edge. The
 transmit pipeline meets the whole payload stream in the centre of the south edge.
-The spans are from run ``handoff-1.1b`` (its ``pin_order.txt``), and
-equal release 1.0's (handoff-6).
+The spans are from run ``handoff-1.1.1`` (its ``pin_order.txt``), and
+equal those of releases 1.0 and 1.1.
 
 Clocks and resets
 -----------------
@@ -199,7 +199,7 @@ Resets. At a reset the neighbours have these duties, from the same section:
 
 The block's clock tree delay is in the timing models. The top's tree must allow
 for it when it balances the block against its own registers. From run
-``handoff-1.1b``, at 0 ps slew on the clock pin, earliest to latest over the
+``handoff-1.1.1``, at 0 ps slew on the clock pin, earliest to latest over the
 register and macro clock pins:
 
 .. list-table::
@@ -211,18 +211,20 @@ register and macro clock pins:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 266.7 to 353.1
-     - 207.4 to 283.2
-     - 174.1 to 245.0
+     - 245.5 to 351.7
+     - 188.2 to 272.4
+     - 156.7 to 229.7
    * - ``ev_clk``
-     - 110.6 to 116.4
-     - 85.2 to 91.8
-     - 70.8 to 77.9
+     - 124.5 to 127.6
+     - 97.2 to 99.7
+     - 81.6 to 84.0
 
-Release 1.0 (handoff-6) differs: ``clk`` 251.3 to 397.6 ps at SS, 189.3 to 314.1
+Release 1.1 (handoff-1.1b) differs: ``clk`` 266.7 to 353.1 ps at SS, 207.4 to
+283.2 at TT and 174.1 to 245.0 at FF; ``ev_clk`` 110.6 to 116.4, 85.2 to 91.8 and
+70.8 to 77.9 ps. Release 1.0 (handoff-6) differs: ``clk`` 251.3 to 397.6 ps at SS, 189.3 to 314.1
 at TT and 155.0 to 267.1 at FF; ``ev_clk`` 178.2 to 185.2, 142.0 to 148.3 and
-121.3 to 127.2 ps. A top built for one release must be balanced again for the
-other.
+121.3 to 127.2 ps. A top built for one release must be balanced again for
+another.
 
 The earliest ``clk`` pins are macro clock pins, which the block clocks one tree
 stage early on purpose for hold. The port registers lie near the mean arrival
@@ -242,8 +244,8 @@ both long edges. The M7 straps are 0.544 um wide, with one ``VDD`` and one ``VSS
 at the file's outline.
 
 The straps take these shares of the routing tracks, measured on the routed
-database of run ``handoff-1.1b`` (its ``grid_tracks.txt``), equal to
-release 1.0's:
+database of run ``handoff-1.1.1`` (its ``grid_tracks.txt``), equal to
+those of releases 1.0 and 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -290,14 +292,15 @@ levels: the top may lose at the M7 strap ends only what the block leaves.
      - ``VSS``
      - Source
    * - the block, from the strap ends
-     - 2.08%
-     - 2.64%
-     - sign-off run signoff-1.1b, 182.3 mW at the typical corner on the
-       workload, from the 228 strap ends of the committed list (release 1.0,
+     - 2.30%
+     - 2.58%
+     - sign-off run signoff-1.1.1, 183.7 mW at the typical corner on the
+       workload, from the 228 strap ends of the committed list (release 1.1,
+       signoff-1.1b: 2.08% and 2.64% at 182.3 mW; release 1.0,
        signoff-release: 2.18% and 2.65% at 182.9 mW)
    * - left for the top, to the strap ends
-     - 0.92%
-     - 0.36%
+     - 0.70%
+     - 0.42%
      - 3% less the block's drop
 
 The block's figure counts, for each macro, the specification's 3.0 mW (each
@@ -377,12 +380,14 @@ delays instead of 5%, so every path through a macro in ``txg_SS.lib`` and
 ``txg_FF.lib`` is an estimate. The macros have no layout in the kit, so the GDS
 holds them as empty cells.
 
-Release 1.1's layout is not signed off: its whole run signoff-1.1b ended in
+Release 1.1.1's layout is not signed off: its whole run signoff-1.1.1 ended in
 SIGNOFF OPEN, with the sign-off's routing rule item, which cannot run on the cut
-stack, and the short-packet run's two line-rate goals open (README, Release 1.1).
-Every timing, clock, electrical, IR, DRC and LVS check of that run passed.
+stack, and the short-packet run's two line-rate goals open. Every timing, clock,
+electrical, IR, DRC and LVS check of that run passed. Of the project's own
+checks, the clock tree's own skew bound failed (106.2 ps against 94.3 ps).
 
-The database of run ``handoff-1.1b`` is routed with no router violation, and its
+The database of run ``handoff-1.1.1`` is routed with no router violation, and its
 extraction found no connection fault. In the FF view the worst hold slack is
-+12.2 ps, as in the flow; the views' inputs have an ideal edge (no driving cell),
-and the top's driver adds its own delay to the input paths.
++8.7 ps (+12.3 ps in the flow, which times the inputs with their driving cell).
+The views' inputs have an ideal edge, and the top's driver adds its own delay to
+the input paths.
