@@ -8,57 +8,57 @@ within each of 16 queues. A translation fault pauses only its queue, sends a pag
 replays from the faulted fragment on resume. The block is one flat level on ASAP7 with the metal
 stack cut at M7, clocked at 1.06 GHz, with 21 SRAM macros.
 
-![Routed layout of run signoff-1.1b (release 1.1)](doc/figures/routed_signoff-1.1b.png)
+![Routed layout of run signoff-1.1.1 (release 1.1.1)](doc/figures/routed_signoff-1.1.1.png)
 
 The block is **not signed off**, since only SIGNOFF PASS is. The whole sign-off run of release
-1.1, signoff-1.1b (a clean clone of commit 51a777b, `make signoff SIGNOFF_FLAGS=--record`),
-ended in **SIGNOFF OPEN**: 26 checks passed, and two stayed open on rows of signoff/pending
-that the requirements let stand. They are the routing check's rule item, which the command
-cannot run on the cut technology ('tool:'; the own check route-rules stands in and passes),
-and the short-packet run's two line-rate goals, 90.53% and 90.72% against 100%, missed after
-two kept changes and eight dropped variants. Every timing, clock, electrical, IR, DRC, LVS
-and function check passed, and so did every own check; make returned exit status 0. The
-run before it, signoff-1.1 (commit 1d92588), had failed the clock-pin slew at TT on 29 pins
-(69.1 ps against 60); the clock tree stage now splits clock leaves at macros and feeds the
-clock gates from buffers of their own, and the worst clock pin reads 42.2 ps. Release 1.1 is
-the released block; see "Hand-off and release" below.
+1.1.1, signoff-1.1.1 (a clean clone of commit 7abd7df, `make signoff SIGNOFF_FLAGS=--record`),
+ended in **SIGNOFF OPEN**. 26 checks passed, and two stayed open on rows of signoff/pending
+that the requirements let stand: the routing check's rule item, which the command cannot run on
+the cut technology ('tool:'; the own check route-rules stands in and passes), and the
+short-packet run's two line-rate goals, 90.53% and 90.72% against 100%. Every timing, clock,
+electrical, IR, DRC, LVS and function check passed, with setup at SS met by 5.1 ps (7.7 ps on
+release 1.1). Of the own checks that followed, the clock tree's own skew bound failed (106.2 ps
+of `clk` skew against 94.3 ps; 86.3 ps on release 1.1), so make returned exit status 2 after
+the verdict; that miss is listed (`clock_skew_clk`).
 
-Release 1.1 is a functional change of release 1.0 (commit 2071184) for the failing cases of
-a wider short-packet run. rtl/ and tb/ hold release 1.1's sources, and signoff/txg.toml
-judges them, with release 1.0's die, core, ports and pins as the start of its frozen check.
-Each earlier release builds from its own commit (see "Building" below).
+Release 1.1.1 mends three faults of release 1.1's RTL: a stall of the payload stream, an event
+lost at the end of an event reset, and stray answers and completion lines that were used (see
+Status). The specification's workload keeps line rate with the queues in turn, but not with each
+packet sent to a queue drawn at random (39.89% payload at the lowest over 60 seeds, listed). rtl/ and tb/ hold release 1.1.1's sources, and signoff/txg.toml judges them, with
+release 1.0's die, core, ports and pins as the start of its frozen check. Release 1.1 (commit
+fa3b4ba) is the last released block; each earlier release builds from its own commit (see
+"Building" below).
 
 ## Targets and results
 
-Figures come from the whole run signoff-1.1b at commit 51a777b (release 1.1, whose RTL and
-testbench changes then stood as a patch that make applied to a copy of release 1.0's
-sources, laid out at a placement density of 0.65 with the clock tree rules of release 1.1)
-and the project's own checks that `make signoff` ran after it, unless a row names another run (runs/runs.csv, runs/signoff-1.1b.rst; excerpts in
-runs/signoff-excerpt.txt). Release 1.0's figures (run signoff-release) stand in
-runs/signoff-release.rst. SS is 0.63 V and 100 C, with 5% OCV. The SRAM paths rest on
-typical-only macro views, so their timing, power and IR figures are estimates.
+Figures come from the whole run signoff-1.1.1 at commit 7abd7df (release 1.1.1) and the
+project's own checks that `make signoff` ran after it, unless a row names another run
+(runs/runs.csv, runs/signoff-1.1.1.rst; excerpts in runs/signoff-excerpt.txt). Release 1.1's
+figures (run signoff-1.1b) stand in runs/signoff-1.1b.rst and release 1.0's (run
+signoff-release) in runs/signoff-release.rst. SS is 0.63 V and 100 C, with 5% OCV. The SRAM
+paths rest on typical-only macro views, so their timing, power and IR figures are estimates.
 
 | Target (requirements) | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, setup uncertainty 28.3 ps | +7.7 ps at SS (`tx_tready` to the transmit data register `u_stitcher.tdata_q[260]`), +107.9 ps at TT, +153.9 ps at FF | signoff-1.1b | yes |
-| Event clock | 2.0 ns, asynchronous | included in the setup figure above | signoff-1.1b | yes |
-| Scan shift | 10 ns, 300 ps setup uncertainty | +550.7 ps at SS | signoff-1.1b | yes |
-| Hold, SS and FF, both modes | 8 ps uncertainty | +25.2 ps at SS, +16.7 ps at TT, +11.3 ps at FF in both modes | signoff-1.1b | yes |
-| Port budgets and port skew | north, south, west as specified | every budget met at every corner; `clk` port registers within 33.7 ps of the mean clock arrival at SS (limit 47.15 ps; 45.3 ps on release 1.0), 38.1 ps at TT, 40.5 ps at FF, 0 of 1,542 over | signoff-1.1b | yes |
-| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at any corner in either mode (worst slew 0.286 ns against 0.32 ns at SS) | signoff-1.1b | yes |
-| Full scan | every flip-flop but the synchronizers | 16 chains, 25,486 flip-flops, synchronizer flip-flops unchained; every chain shifts 256 bits | signoff-1.1b, own check scan-shift | yes |
-| Clock gating | ICG cells, test enable on `scan_en` | ICG clock gates kept from the RTL wrappers, the take-ahead queue's eight among them | synthesis of 51a777b | yes |
-| Outline | 6:1 strip at 50% starting utilization | die 672.84 x 112.05 um (75,392 um2, limit 75,400), 6.00:1, fixed at RTL freeze (50.0%) and kept by release 1.1; 51.1% with release 1.1's RTL | signoff-1.1b (frozen check), own check outline | yes |
-| Grid track share | M7 25%, M5 and M6 15% | by track length M7 23.93%, M5 13.97%, M6 13.58%; as whole tracks touched M5 15.96%, M6 24.46% (doc/plan.rst, section Power grid) | signoff-1.1b, own check grid-tracks | yes |
-| No M8, M9, V7 or V8 in the GDS | none | 0 shapes | signoff-1.1b, own check gds-layers | yes |
-| Static IR drop | 3% per rail | 2.08% on VDD and 2.64% on VSS at 182.3 mW, the macro power counted on top of Liberty's | signoff-1.1b | yes |
-| SLVT share | at most 35% of cells | 9.0% (9,996 of 110,840) | signoff-1.1b, own check slvt-share | yes |
-| Throughput, short packets | one 64-byte line per cycle each way | 90.53% completion, 90.72% payload at worst over the short-packet run's 33 cases (512-byte entries at offset 0x100 on four queues); 100.00% for one-fragment packets of 256 bytes and for one queue of 512-byte entries | signoff-1.1b (goals) | no |
-| Throughput, workload | one 64-byte line per cycle each way | 100.00% completion and payload (lowest of the bench's chain of four seeds) | signoff-1.1b (goals) | yes |
-| Size | about 47,000 placed cells, 21 macros | 85,544 cells synthesized, 110,840 placed and routed, 21 macros | signoff-1.1b | no (estimate missed) |
-| DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the rule classes that stock blocks break (14 classes seen); LVS: 0 shorts, 0 of 114,493 nets open, every one of the 1,797 ports labelled (metal traced, macros as black boxes) | signoff-1.1b | yes |
-| Routing rules | no violation | 0 violations of the router's rules on 114,116 nets; the sign-off routing check cannot run its rule item on the cut stack | signoff-1.1b, own check route-rules | own check only |
-| Clock slew, skew, insertion | sign-off: 60 ps slew at TT; own bounds: 10% and 50% of the period | clock-pin slew 42.2 ps at TT, 0 of 25,518 pins over; clk 86.3 ps of skew (own bound 94.3 ps; the macros clocked a stage early for hold count in it) and 382.7 ps of insertion at SS; ev_clk 5.7 ps and 129.8 ps | signoff-1.1b, own check clock-tree | yes |
+| Core clock | 943 ps at SS, setup uncertainty 28.3 ps | +5.1 ps at SS (`tx_tready` to the transmit data register `u_stitcher.tdata_q[409]`; +7.7 ps on release 1.1), +91.7 ps at TT, +134.6 ps at FF | signoff-1.1.1 | yes |
+| Event clock | 2.0 ns, asynchronous | included in the setup figure above | signoff-1.1.1 | yes |
+| Scan shift | 10 ns, 300 ps setup uncertainty | +567.7 ps at SS | signoff-1.1.1 | yes |
+| Hold, SS and FF, both modes | 8 ps uncertainty | +22.1 ps at SS, +18.5 ps at TT, +12.1 ps at FF in both modes | signoff-1.1.1 | yes |
+| Port budgets and port skew | north, south, west as specified | every budget met at every corner; `clk` port registers within 34.6 ps of the mean clock arrival at SS (limit 47.15 ps; 33.7 ps on release 1.1), 29.9 ps at TT, 29.7 ps at FF, 0 of 1,545 over | signoff-1.1.1 | yes |
+| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at any corner in either mode (worst slew 0.302 ns against 0.32 ns at SS) | signoff-1.1.1 | yes |
+| Full scan | every flip-flop but the synchronizers | 16 chains, 25,662 flip-flops, synchronizer flip-flops unchained; every chain shifts 256 bits | signoff-1.1.1, own check scan-shift | yes |
+| Clock gating | ICG cells, test enable on `scan_en` | ICG clock gates kept from the RTL wrappers, the take-ahead queue's eight among them | synthesis of 7abd7df | yes |
+| Outline | 6:1 strip at 50% starting utilization | die 672.84 x 112.05 um (75,392 um2, limit 75,400), 6.00:1, fixed at RTL freeze (50.0%) and kept since; 51.3% with release 1.1.1's RTL | signoff-1.1.1 (frozen check), own check outline | yes |
+| Grid track share | M7 25%, M5 and M6 15% | by track length M7 23.93%, M5 13.97%, M6 13.58%; as whole tracks touched M5 15.96%, M6 24.46% (doc/plan.rst, section Power grid) | signoff-1.1.1, own check grid-tracks | yes |
+| No M8, M9, V7 or V8 in the GDS | none | 0 shapes | signoff-1.1.1, own check gds-layers | yes |
+| Static IR drop | 3% per rail | 2.30% on VDD and 2.58% on VSS at 183.7 mW, the macro power counted on top of Liberty's | signoff-1.1.1 | yes |
+| SLVT share | at most 35% of cells | 9.7% (10,892 of 112,119) | signoff-1.1.1, own check slvt-share | yes |
+| Throughput, short packets | one 64-byte line per cycle each way | 90.53% completion, 90.72% payload at worst over the short-packet run's 33 cases (512-byte entries at offset 0x100 on four queues, seeds 1 to 4); over seeds 1 to 50, 88.23% and 88.62%; 100.00% for one-fragment packets of 256 bytes and for one queue of 512-byte entries | signoff-1.1.1 (goals), run workload-1.1.1 | no |
+| Throughput, workload | one 64-byte line per cycle each way | 100.00% completion and payload over the bench's chain of four seeds, with the queues in turn; with each packet sent to a queue drawn at random, 47.58% and 39.89% at the lowest over seeds 1 to 60 | signoff-1.1.1 (goals), make workload-random | no |
+| Size | about 47,000 placed cells, 21 macros | 86,430 cells synthesized (86,409 standard cells), 112,119 placed and routed, 21 macros | signoff-1.1.1 | no (estimate missed) |
+| DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the rule classes that stock blocks break (14 classes seen, 133,374 markers not judged); LVS: 0 shorts, 0 of 115,771 nets open, every one of the 1,797 ports labelled (metal traced, macros as black boxes) | signoff-1.1.1 | yes |
+| Routing rules | no violation | 0 violations of the router's rules on 115,391 routed nets (own check); sign-off: 0 of 115,769 signal nets open, 0 shorts, but its rule item cannot run on the cut stack | signoff-1.1.1, own check route-rules | own check only |
+| Clock slew, skew, insertion | sign-off: 60 ps slew at TT; own bounds: 10% and 50% of the period | clock-pin slew 43.3 ps at TT, 0 of 25,694 pins over; `clk` 106.2 ps of skew (own bound 94.3 ps, missed and listed; the payload macros clocked a stage early for hold count in it) and 380.3 ps of insertion at SS; `ev_clk` 3.1 ps and 140.9 ps | signoff-1.1.1, own check clock-tree | no (own skew bound) |
 
 ## Status
 
@@ -141,6 +141,27 @@ layout-1.2a: 33,216 tracks of global-route overflow, -139.2 ps at SS). It stands
 still stand (run signoff-1.1b). The same directed cases found a long
 slowdown and a loss of isolation in release 1.1 itself (`make bench-directed`, below).
 
+Release 1.1.1 (runs/mends-1.1.1.rst, design review H1 to H7) mends three faults of release
+1.1's RTL, each with a bench case that fails on release 1.1 and passes on release 1.1.1:
+
+- The splitter served only a queue whose new packet waited for the margin, while the stitcher
+  waited for the next fragment of another queue's packet that had started early, so the
+  payload stream could stop for good (H1, `+test=queues`). The queue that the stitcher sends
+  and waits on is now picked beside it.
+- A fault answer in the last core cycle of an event reset left its queue paused with no
+  page-request event (H2, `+test=cdc_resets`, which now sweeps the reset's end across a fault
+  answer).
+- A translation answer or a completion line that came before its request had transferred was
+  used (H3, `+test=tags`). A tracker entry and a ring index now count only from their
+  request's transfer, and the strays are dropped with no other effect.
+
+The workload with each packet sent to a queue drawn at random misses line rate on release 1.1
+and 1.1.1 alike (H4, `make workload-random`). A bar on early starts raised its lowest figures
+from 47.58% and 39.89% to 86.72% and 78.74%, but its first layout (run layout-1.1.1b) left 245
+router violations, so it is not in the tree (runs/workload-1.1.1.rst). Release 1.1.1's own
+layout (run layout-1.1.1a, reproduced by the layout stage of signoff-1.1.1) routed with no
+violation and +10.1 ps at SS after the ECO.
+
 Open, each in signoff/pending (release 1.0's rows are those of its commit):
 
 - The routing check's rule item: the check's router stops on the cut technology (DRT-0233, V9
@@ -159,26 +180,40 @@ Open, each in signoff/pending (release 1.0's rows are those of its commit):
     best reaches 99.80% and 99.90% but is not in the tree (design review G5 to G8).
 - Directed cases of the review of that work, run by `make bench-directed` and in CI, not by
   sign-off's bench, whose mutant check needs every one of its runs to pass (`directed_bench`).
-  Two cases miss on release 1.1 (the bench of commit 40b8eb1). In case `hold_4k_1000` a queue
+  Two cases miss on release 1.1 (the bench of commit 40b8eb1) and on release 1.1.1 (the bench
+  of commit 6948cc0), with the same lines, and the target passes the run only when exactly
+  those two cases miss. In case `hold_4k_1000` a queue
   whose packet started early and whose sender stops for 1,000 cycles, while another queue's
   large packet takes the free space, then moves at 4 to 5% of line rate for about 7,000
   cycles, since the other queue holds every shared chunk (runs hk-base and hk-long, design
   review G6). In case `store_pause` two queues beside a paused queue fall from 100.0% to 24.0%
   of line rate (run rv12-1.1, design review G8).
-- `make line-rate-latency` exits with status 1 on release 1.1: the search for four queues of
+- The workload with each packet sent to a queue drawn at random (`line_rate_random_queues`,
+  design review H4): 47.58% completions and 39.89% payload at the lowest over seeds 1 to 60 on
+  release 1.1.1, 56 of the 60 seeds below line rate (`make workload-random`, exit status 1).
+  A queue started early while the shared space is gone holds the stitcher one fragment at a
+  time. A bar on such starts reached 86.72% and 78.74%, but its first layout did not route
+  (run layout-1.1.1b), so it is not in the tree (runs/workload-1.1.1.rst).
+- `make line-rate-latency` exits with status 1 on release 1.1 (not run on release 1.1.1): the search for four queues of
   512-byte entries finds no latency above 96 cycles that keeps line rate (run lat-1.1b, row
   line_rate_two_fragment).
-- The block is far over its size estimate: 85,544 cells at synthesis and 110,840 after routing
-  on release 1.1 (84,792 and 110,074 on release 1.0), against about 47,000 (doc/plan.rst,
+- The block is far over its size estimate: 86,430 cells at synthesis and 112,119 after routing
+  on release 1.1.1 (85,544 and 110,840 on release 1.1), against about 47,000 (doc/plan.rst,
   section Size).
+- The clock tree's own skew bound (`clock_skew_clk`): 106.2 ps of `clk` skew on release 1.1.1's
+  layout against 94.3 ps (86.3 ps on release 1.1). The earliest pin is a payload macro's clock
+  pin, clocked a tree stage early for hold on purpose; sign-off's clock checks (clock-pin slew,
+  port skew) pass.
 - The bench's run time: 42 s for the twelve runs in sign-off's bench check in signoff-1.1b,
   alone on the machine, and 43 to 51 s beside other work, against the 40 s that its guidance
-  gives, since the short-packet run now measures 33 cases.
+  gives, since the short-packet run now measures 33 cases; signoff-1.1.1's bench check gave no
+  such note, and the project's own Verilator runs took 42.5 s on release 1.1.1.
 - Three low findings of the review of release 1.1 that no bench run covers
   (`review_untested_e8_e10`, design review E8 to E10).
 
-The workload's payload figure, open on release 1.0 at 99.32%, is 100.00% on release 1.1's RTL
-over the bench's chain of four seeds, so its row went. A sender one cycle slower on
+The workload's payload figure, open on release 1.0 at 99.32%, is 100.00% on releases 1.1 and
+1.1.1 over the bench's chain of four seeds, with the queues in turn; with the queues drawn at
+random it misses (above). A sender one cycle slower on
 `desc_pause` (design review M3) is no longer an open row: release 1.1 keeps three held entries
 per queue, and the plan, the interface and the integration notes state that one queue reaches
 line rate only with a sender that acts on the pause within one register stage (88.8% with the
@@ -187,6 +222,17 @@ slower one). The own clock skew bound, open on release 1.0 (146.3 ps) and on sig
 of signoff-1.1.
 
 Weaknesses that are known and not open items of the sign-off:
+
+- By reasoning, a started packet of a queue that the stitcher does not send (opened in a gap of
+  the splitter's focus, or before a pause) is still not picked while another queue's new packet
+  waits for the margin; no run has shown a stall from it (design review H1). The sending
+  queue's claim on shared space once its reserve runs short rests on reading the RTL, with no
+  bench case (H6).
+- The bench sends no stray translation answer or completion line at the very edge of its
+  request's transfer (design review H3).
+- `make bench-directed` waives the directed run's misses by case: a second, different miss
+  inside one of the two listed cases passes as that case's miss. A data error, an assertion or
+  a stop in any case still fails it.
 
 - Setup at SS is met by 7.7 ps on release 1.1 (3.8 ps on release 1.0; 17.8 ps on signoff-1.1,
   before the clock gate feeds), on the transmit data registers that capture `tx_tready`; the
@@ -207,7 +253,11 @@ Weaknesses that are known and not open items of the sign-off:
   whole-packet exemption asks two chunks a fragment and counts both chunk halves together, and
   its test that no other queue holds an entry is weaker than the message model's (design review
   E8 to E10).
-- Three of the 30 mutants of the sign-off draw survive. Two can't be seen at the ports: a reload
+- Four of the 30 mutants of the sign-off draw survive (`make function` on release 1.1.1). The
+  new one holds the clear of a ring index's sent bit at its next tag write at 0
+  (`rtl/txg_paybuf.v`, line 148). The index's last line clears the bit before the index can be
+  written again, so the clear never acts; the bench's internal checks hold this on every run
+  and fail on a copy that never clears the bit. The other three are release 1.1's. Two can't be seen at the ports: a reload
   of a queue's held-entry registers on its last fragment (`rtl/txg_splitter.v`,
   `allocate_last_entry`) and the reset value of a park count (`rtl/txg_stitcher.v`,
   `park_count`). The project's own bench runs (`make bench`) check both against the model and
@@ -239,13 +289,19 @@ Weaknesses that are known and not open items of the sign-off:
 ## Hand-off and release
 
 `make handoff` builds every view from the final layout; none of them is committed. The record of
-the last build is runs/handoff-1.1b.rst (handoff-1.1b, from the layout of signoff-1.1b at
-commit 51a777b; release 1.0's, handoff-6, is runs/handoff.rst): merged GDS, abstract (LEF) with the pin order, the routed netlist without and with
+the last build is runs/handoff-1.1.1.rst (handoff-1.1.1, from the layout of signoff-1.1.1 at
+commit 7abd7df; release 1.1's, handoff-1.1b, is runs/handoff-1.1b.rst and release 1.0's,
+handoff-6, runs/handoff.rst): merged GDS, abstract (LEF) with the pin order, the routed netlist without and with
 taps and fillers and the power-aware netlist, SPEF and Liberty for SS, TT and FF (one session
 each, from constraints without the driving cell), the SDC of both modes and the grid's track
 share by layer. The pin order is kept once, in `flow/txg/pins_*.txt` by edge: the layout places
 the pins from it, and the floorplan check, the abstract step and `checks/pin_doc.py` (the
 integration notes' pin table) fail on any other order.
+
+Release 1.1.1 has its whole run (signoff-1.1.1) and its hand-off views (handoff-1.1.1), but no
+run of the release bars (`signoff run signoff/txg.toml --release`) has been made on it yet, so
+release 1.1 stays the last released commit. The release bars allow nothing open; on releases
+1.0 and 1.1 they ended in SIGNOFF FAIL on the rows that the plain run reported as open.
 
 ### Release 1.0
 
@@ -394,6 +450,7 @@ Each earlier release builds from its own commit, in a clone or a worktree of its
 | `make bench` | every testbench run in both simulators, the directed runs included |
 | `make bench-directed` | the directed runs that stand outside sign-off's bench (`+test=review12`). Each case has a key, and a missed case prints `BENCH MISS <key>:`. A failing run passes the target only if it reaches its end with `BENCH MISSED: <keys>`, has no other failure and misses exactly the cases that the `directed_bench` row of signoff/pending names. A passing run fails the target while the row still names it. |
 | `make line-rate-latency` | the longest ATS plus host latency at which each short-packet case keeps line rate on one, four and sixteen queues (outside CI) |
+| `make workload-random` | the workload with each packet sent to a queue drawn at random, seeds 1 to 60 one a run, with the lowest figures; exits 1 when a seed misses line rate (outside CI) |
 | `make layout-final` | clock tree, routing, ECO and GDS |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
 | `signoff run signoff/txg.toml --record` | a whole run that also writes runs/signoff.csv, the figures that the record check compares (the file is generated by this command) |
