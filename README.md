@@ -24,7 +24,8 @@ the verdict; that miss is listed (`clock_skew_clk`).
 Release 1.1.1 mends three faults of release 1.1's RTL: a stall of the payload stream, an event
 lost at the end of an event reset, and stray answers and completion lines that were used (see
 Status). The specification's workload keeps line rate with the queues in turn, but not with each
-packet sent to a queue drawn at random (39.89% payload at the lowest over 60 seeds, listed). rtl/ and tb/ hold release 1.1.1's sources, and signoff/txg.toml judges them, with
+packet sent to a queue drawn at random (39.89% payload at the lowest over 60 seeds, run
+workload-1.1.1 and `make workload-random` at 7abd7df, listed). rtl/ and tb/ hold release 1.1.1's sources, and signoff/txg.toml judges them, with
 release 1.0's die, core, ports and pins as the start of its frozen check. Release 1.1 (commit
 fa3b4ba) is the last released block; each earlier release builds from its own commit (see
 "Building" below).
@@ -54,7 +55,7 @@ paths rest on typical-only macro views, so their timing, power and IR figures ar
 | Static IR drop | 3% per rail | 2.30% on VDD and 2.58% on VSS at 183.7 mW, the macro power counted on top of Liberty's | signoff-1.1.1 | yes |
 | SLVT share | at most 35% of cells | 9.7% (10,892 of 112,119) | signoff-1.1.1, own check slvt-share | yes |
 | Throughput, short packets | one 64-byte line per cycle each way | 90.53% completion, 90.72% payload at worst over the short-packet run's 33 cases (512-byte entries at offset 0x100 on four queues, seeds 1 to 4); over seeds 1 to 50, 88.23% and 88.62%; 100.00% for one-fragment packets of 256 bytes and for one queue of 512-byte entries | signoff-1.1.1 (goals), run workload-1.1.1 | no |
-| Throughput, workload | one 64-byte line per cycle each way | 100.00% completion and payload over the bench's chain of four seeds, with the queues in turn; with each packet sent to a queue drawn at random, 47.58% and 39.89% at the lowest over seeds 1 to 60 | signoff-1.1.1 (goals), make workload-random | no |
+| Throughput, workload | one 64-byte line per cycle each way | 100.00% completion and payload over the bench's chain of four seeds, with the queues in turn; with each packet sent to a queue drawn at random, 47.58% and 39.89% at the lowest over seeds 1 to 60 | signoff-1.1.1 (goals), workload-1.1.1 and make workload-random at 7abd7df | no |
 | Size | about 47,000 placed cells, 21 macros | 86,430 cells synthesized (86,409 standard cells), 112,119 placed and routed, 21 macros | signoff-1.1.1 | no (estimate missed) |
 | DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the rule classes that stock blocks break (14 classes seen, 133,374 markers not judged); LVS: 0 shorts, 0 of 115,771 nets open, every one of the 1,797 ports labelled (metal traced, macros as black boxes) | signoff-1.1.1 | yes |
 | Routing rules | no violation | 0 violations of the router's rules on 115,391 routed nets (own check); sign-off: 0 of 115,769 signal nets open, 0 shorts, but its rule item cannot run on the cut stack | signoff-1.1.1, own check route-rules | own check only |
@@ -157,7 +158,8 @@ Release 1.1.1 (runs/mends-1.1.1.rst, design review H1 to H7) mends three faults 
 
 The workload with each packet sent to a queue drawn at random misses line rate on release 1.1
 and 1.1.1 alike (H4, `make workload-random`). A bar on early starts raised its lowest figures
-from 47.58% and 39.89% to 86.72% and 78.74%, but its first layout (run layout-1.1.1b) left 245
+from 47.58% and 39.89% (commit 7abd7df) to 86.72% and 78.74% (commit eb20ba0, run
+workload-1.1.1), but its first layout (run layout-1.1.1b) left 245
 router violations, so it is not in the tree (runs/workload-1.1.1.rst). Release 1.1.1's own
 layout (run layout-1.1.1a, reproduced by the layout stage of signoff-1.1.1) routed with no
 violation and +10.1 ps at SS after the ECO.
@@ -207,7 +209,8 @@ Open, each in signoff/pending (release 1.0's rows are those of its commit):
 - The bench's run time: 42 s for the twelve runs in sign-off's bench check in signoff-1.1b,
   alone on the machine, and 43 to 51 s beside other work, against the 40 s that its guidance
   gives, since the short-packet run now measures 33 cases; signoff-1.1.1's bench check gave no
-  such note, and the project's own Verilator runs took 42.5 s on release 1.1.1.
+  such note, and the project's own Verilator runs took 42.5 s on release 1.1.1 (`make bench` at
+commit 6948cc0).
 - Three low findings of the review of release 1.1 that no bench run covers
   (`review_untested_e8_e10`, design review E8 to E10).
 
