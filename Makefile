@@ -25,14 +25,14 @@ MUTANTS ?= mutants
 # Extra options of the whole run: SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: help ci bench bench-directed line-rate-latency workload-random function equiv-placed early signoff signoff-function power-sources check-fails
+.PHONY: help ci bench bench-directed line-rate-latency workload-plan function equiv-placed early signoff signoff-function power-sources check-fails
 
 help:
 	@echo "make ci         what CI runs: function checks, layout through placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench      the testbench runs on the RTL"
 	@echo "make bench-directed  the directed runs that stand outside sign-off's bench"
 	@echo "make line-rate-latency  the longest latencies that keep line rate in the short-packet cases (outside CI)"
-	@echo "make workload-random  the workload with each packet sent to a queue drawn at random, seeds 1 to 60 (outside CI)"
+	@echo "make workload-plan    the workload on the specification's mix, queues in turn and at random, seeds 1 to 40 (outside CI)"
 	@echo "make synth      synthesis into build/synth"
 	@echo "make layout     floorplan, macros, pins, power grid, placement and scan into build/layout"
 	@echo "make equiv      equivalence of the last netlist with the RTL"
@@ -62,9 +62,9 @@ bench-directed:
 line-rate-latency:
 	bash checks/line_rate_latency.sh
 
-# Workload with each packet sent to a queue drawn at random
-workload-random:
-	bash checks/workload_random.sh
+# Workload on the specification's mix, with the queues in turn and drawn at random
+workload-plan:
+	bash checks/workload_plan.sh
 
 # Equivalence of the placed netlist with the RTL
 equiv-placed:

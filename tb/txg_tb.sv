@@ -1321,10 +1321,16 @@ module txg_tb;
   endtask
 
   // Sustained workload on several seeds: 256-byte-aligned entries, lengths in multiples of 256 bytes
+  // The default mix has the queues in turn and holds the run's own seed to line rate. +mix=plan draws
+  // the specification's mix (fill_window's kind 4) and holds every case to line rate, with the queues
+  // in turn and then drawn at random; +order=turn or +order=random runs one order alone.
   task automatic test_workload();
     int queues;
     int most_entries;
     int seeds;
+    string mix;
+    string order;
+    string label;
     longint lowest_lines;
     longint lowest_beats;
     ats_latency = 48;
@@ -1336,23 +1342,52 @@ module txg_tb;
       most_entries = 4;
     if (!$value$plusargs("seeds=%d", seeds))
       seeds = 4;
-    random_queues = $test$plusargs("random_queues");
-    max_cycles = 12000 * seeds;
+    if (!$value$plusargs("mix=%s", mix))
+      mix = "bench";
+    if (!$value$plusargs("order=%s", order))
+      order = "both";
+    if (mix != "bench" && mix != "plan" || order != "both" && order != "turn" && order != "random") begin
+      stop_failed($sformatf("unknown workload +mix=%s or +order=%s", mix, order));
+      return;
+    end
     lowest_lines = 4096;
     lowest_beats = 4096;
-    for (int round = 0; round < seeds; round++) begin
-      if (random_queues)
-        measure_case($sformatf("workload, %0d queues chosen at random", queues), 4, queues, most_entries, seed + round,
-                     lowest_lines, lowest_beats);
-      else
+
+    // Run the default mix in turn
+    if (mix == "bench") begin
+      max_cycles = 12000 * seeds;
+      for (int round = 0; round < seeds; round++) begin
         measure_case($sformatf("workload, %0d queues", queues), 0, queues, most_entries, seed + round, lowest_lines,
                      lowest_beats);
 
-      // Hold the run's own seed to line rate; the figures give the lowest rate over all seeds
-      if (round == 0 && (window_lines < 4096 || window_beats < 4096))
-        model.fail($sformatf("the workload moved %0d completion lines and %0d payload beats in its 4096-cycle window",
-                             window_lines, window_beats));
+        // Hold the run's own seed to line rate; the figures give the lowest rate over all seeds
+        if (round == 0 && (window_lines < 4096 || window_beats < 4096))
+          model.fail($sformatf("the workload moved %0d completion lines and %0d payload beats in its 4096-cycle window",
+                               window_lines, window_beats));
+      end
     end
+
+    // Run the specification's mix in each order asked for
+    if (mix == "plan") begin
+      max_cycles = 16000 * seeds * (order == "both" ? 2 : 1);
+      for (int pass = 0; pass < 2; pass++) begin
+        random_queues = pass == 1;
+        if (order == "turn" && random_queues || order == "random" && !random_queues)
+          continue;
+        if (random_queues)
+          label = $sformatf("workload mix of the specification, %0d queues chosen at random", queues);
+        else
+          label = $sformatf("workload mix of the specification, %0d queues in turn", queues);
+        for (int round = 0; round < seeds; round++) begin
+          measure_case(label, 4, queues, most_entries, seed + round, lowest_lines, lowest_beats);
+          if (window_lines < 4096 || window_beats < 4096)
+            model.fail($sformatf("%s, seed %0d: the workload moved %0d completion lines and %0d payload beats in its 4096-cycle window",
+                                 label, seed + round, window_lines, window_beats));
+        end
+      end
+      random_queues = 1'b0;
+    end
+
     $display("FIGURE completion_line_pct %0.2f", 100.0 * real'(lowest_lines) / 4096.0);
     $display("FIGURE payload_line_pct %0.2f", 100.0 * real'(lowest_beats) / 4096.0);
     finish_run();
