@@ -321,33 +321,26 @@ Latencies and the descriptor sender
 
 Line rate rests on the latency of the paths at the north edge. Counted from a
 request's transfer to its answer (ATS) and from a read request's transfer to its
-first line (host), the sum must stay within the figures below, measured with the
-ATS latency at 48 cycles by ``make line-rate-latency`` on release 1.1's RTL (run
-lat-1.1). The figures of this section hold for traffic in which each queue
-always has entries to send and the descriptor sender takes the queues round
-robin, passing over a queue that ``desc_pause`` holds, for four seeds. With each
-packet sent to a queue drawn at random, 256-byte packets keep line rate up to
-433 cycles on four queues and 467 on sixteen, over seeds 1 to 50 (436 and 472
-with the queues in turn). The host must return the lines of each read in order,
-one read after another; a host that sends a line of each due read in turn keeps
-line rate up to 424 cycles on one queue over four seeds, and on sixteen queues
-misses even at 92 cycles (99.98% on 2 of 50 seeds).
+first line (host), the specification gives line rate up to 48 cycles of ATS
+latency and 380 cycles of host latency, and the block is measured there and not
+beyond. The host must return the lines of each read in order, one read after
+another. At those latencies 256-byte one-fragment packets keep line rate on one,
+four and sixteen queues, and so do 512-byte entries at offset 0x100 on one queue.
+These cases miss it (open items):
 
-================================================ ====== ==========================
-Traffic                                          Queues Longest ATS + host (cycles)
-================================================ ====== ==========================
-256-byte one-fragment packets                    1      428
-256-byte one-fragment packets                    16     472
-512-byte entries at offset 0x100 (two fragments) 1      428
-512-byte entries at offset 0x100 (two fragments) 16     312
-================================================ ====== ==========================
+============================================ ====== ======================
+Traffic                                      Queues Lowest figure
+============================================ ====== ======================
+512-byte entries at offset 0x100             4      88.23% (seeds 1 to 50)
+512-byte entries at offset 0x100             16     93.60% (seeds 1 to 50)
+host sending a line of each due read in turn 1      98.68% (four seeds)
+host sending a line of each due read in turn 16     96.39% (four seeds)
+============================================ ====== ======================
 
-Run lat-1.1b added the four-queue cases: 256-byte one-fragment packets keep line
-rate up to 436 cycles. 512-byte entries at offset 0x100 keep it at no latency
-that was tried on four or sixteen queues: over seeds 1 to 50 they miss at 96
-cycles on four queues (99.34%) and at 360 and 400 cycles on sixteen (99.22% and
-98.58%), and at 428 cycles they reach 88.23% on four queues and 93.60% on
-sixteen. The specification's section Throughput gives the other cases.
+All figures are at the block's ``TRACKER_DEPTH`` of 16. The 512-byte figures
+hold with the queues in turn and at random. The interleaving host was measured
+with the queues in turn. The specification's section Throughput gives the runs
+of each case.
 
 The descriptor sender must act on ``desc_pause`` within one register stage for one
 queue to reach line rate: a sender with a second register stage keeps the sending
@@ -363,13 +356,15 @@ is paused by a fault, the shared ring entries that it took stay with it, and two
 other queues then reached 24.0% of line rate (``make bench-directed``). Both are
 open items of release 1.1.1 (design review G6 and G8).
 
-Line rate on the specification's workload holds when the sender takes the
-queues in turn. When each packet goes to a queue drawn at random, a queue that
-waits for space can start a packet while the shared space is gone, and its
-packet then goes on one fragment at a time while other queues' whole packets
-wait. Over 60 seeds of that traffic the lowest figures are 47.58% of the
-completion lines and 39.89% of the payload beats (``make workload-random``,
-design review H4).
+On the specification's workload mix (1 to 4 entries of 256 to 4,096 bytes on
+256-byte boundaries, a fifth after a gap of up to 1,792 bytes, 16 queues) the
+block misses line rate whichever order the sender takes the queues in. Over
+seeds 1 to 40, 34 seeds miss with the queues in turn and 38 with each packet sent
+to a queue drawn at random. The lowest figures are 21.22% of the completion
+lines and 3.44% of the payload beats, with the queues in turn (``make
+workload-plan``, run workload-plan-1.1.1, design review H4). The testbench's own workload, whose mix is milder (entries of 256 to
+2,048 bytes with no gaps, 30% of the packets a single 256- or 512-byte entry,
+queues in turn), keeps line rate.
 
 Estimates
 ---------

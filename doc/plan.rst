@@ -486,77 +486,69 @@ bound leaves 7 cycles, so ``TRACKER_DEPTH`` stays at 16. Fragments on
 sequential pages share a translation entry, so the tracker bound is then far
 from binding.
 
-``make line-rate-latency`` measures, for each case of the short-packet run, the
-longest ATS plus host latency at which all four seeds keep line rate each way,
-with the ATS latency at 48 cycles. In that run every queue always has entries
-to send, and the sender takes the queues round robin, passes over a queue that
-``desc_pause`` holds, and acts on ``desc_pause`` within one register stage. The
-figures are bounds for that order of the queues' entries and not for others,
-such as packets each sent to a queue chosen at random. The host and ATS paths
-must meet the figure of release 1.1 (run lat-1.1) for the cases that their
-traffic resembles. A case whose figure lies below the 428 cycles of the
-specified latencies misses line rate there.
+Line rate is specified up to an ATS latency of 48 cycles and a host latency of
+380 cycles. The short-packet cases give these results there, at the block's
+``TRACKER_DEPTH`` of 16, with the sender at its first allowed edge and, but for
+the last two rows, the host returning each read's lines in order, one read after
+another:
 
-.. list-table:: Longest ATS + host latency at line rate, cycles (runs lat-1.0 and lat-1.1)
+.. list-table:: Short packets at the specified latencies (runs lat-1.1, line-rate-1.1, workload-1.1.1 and signoff-1.1.1)
    :header-rows: 1
 
    * - Case
      - Queues
-     - Release 1.0
-     - Release 1.1
+     - Result
+     - Seeds and queue order
    * - 256-byte packets
      - 1
-     - 428
-     - 428
+     - line rate
+     - four seeds
    * - 256-byte packets
-     - 16
-     - 472
-     - 472
+     - 4, 16
+     - line rate
+     - seeds 1 to 50, queues in turn and at random
    * - 256-byte packets, every entry on its own page
      - 16
-     - 472
-     - 472
+     - line rate
+     - four seeds, queues in turn
    * - 512-byte entries at offset 0x100 (two fragments)
      - 1
-     - 364
-     - 428
+     - line rate
+     - four seeds
+   * - 512-byte entries at offset 0x100 (two fragments)
+     - 4
+     - 88.23% at worst
+     - seeds 1 to 50, queues in turn and at random
    * - 512-byte entries at offset 0x100 (two fragments)
      - 16
-     - 388
-     - 312
+     - 93.60% at worst
+     - seeds 1 to 50, queues in turn and at random
    * - host sending a line of each due read in turn
      - 1
-     - 424
-     - 424
+     - 98.68%
+     - four seeds
    * - host sending a line of each due read in turn
      - 16
-     - 92
-     - 92
+     - 96.39%
+     - four seeds
 
-These figures hold for four seeds with the queues in turn. Over seeds 1 to 50 on
-release 1.1.1, each seed a run of its own, with the queues in turn and with each
-packet sent to a queue drawn at random (runs/workload-1.1.1.rst):
-
-* 256-byte packets keep line rate up to 433 cycles on four queues and 467 on
-  sixteen with the queues drawn at random, and up to 436 and 472 with the queues
-  in turn, so they keep it at the specified 428 in either order.
-* 512-byte entries at offset 0x100 reach at worst 88.23% of the completion lines
-  and 88.62% of the payload beats on four queues, and 93.60% of the payload
-  beats on sixteen, at the specified latencies. They also miss at 96 cycles on
-  four queues (99.34%) and at 360 and 400 cycles on sixteen (99.22% and 98.58%),
-  so no latency was found at which they keep line rate on four or sixteen
-  queues.
-* The interleaving host on sixteen queues misses at 92 cycles as well (99.98%).
-  At the specified latencies it reaches 98.68% on one queue and 96.39% on
-  sixteen over four seeds (runs/line-rate-1.1.rst).
-
-These cases are open items.
+The cases that miss are open items. ``make line-rate-latency`` prints, for each
+case, the longest latency at which four seeds keep line rate with the queues in
+turn. That figure moves with the queue order, the seed and ``TRACKER_DEPTH``, so
+it is for information only and no bound for a host or ATS design.
 
 The testbench's workload uses these two latencies. It prints
 ``FIGURE completion_line_pct`` and ``FIGURE payload_line_pct``, each the
 percentage of cycles that moved a line in the 4,096 cycles that start at the
 1,024th payload beat, on 256-byte-aligned entries whose lengths are multiples of
-256 bytes. Both must be 100. The short-packet run prints
+256 bytes. Both must be 100. Its default mix has packets of 1 to 4 entries of 256
+to 2,048 bytes with no gaps, 30% of them a single 256- or 512-byte entry, and
+takes the queues in turn. With ``+mix=plan`` it sends the workload mix of this
+specification (1 to 4 entries of 256 to 4,096 bytes, a fifth of them after a
+gap of up to 1,792 bytes), first with the queues in turn and then with each
+packet sent to a queue drawn at random, and holds every case to line rate.
+``make workload-plan`` runs that mix on seeds 1 to 40, and release 1.1.1 misses
+there (run workload-plan-1.1.1). The short-packet run prints
 ``FIGURE short_completion_line_pct`` and ``FIGURE short_payload_line_pct`` the
 same way, the lowest over its cases and seeds: one-fragment 256-byte packets on
 one, four and sixteen queues and on their own pages, 512-byte entries at offset
@@ -564,7 +556,7 @@ one, four and sixteen queues and on their own pages, 512-byte entries at offset
 sixteen queues. Both must be 100 too. Runs on other alignments print their rates
 for information.
 
-The sixteen-queue workload gave these figures (percent of line rate):
+The sixteen-queue workload on the default mix gave these figures (percent of line rate):
 
 =============================================================== ========== =======
 Design                                                          Completion Payload
@@ -885,8 +877,7 @@ issuer behind a page's translation) take up whatever the other parts leave. A
 headroom near 0 in such a case is not a loss, but it is no margin either. With
 256-byte packets on one queue line rate holds at ATS + host = 428 cycles and
 misses at 429 (99.95% completions on seed 1 at a host latency of 381, run
-budget-1.1), so the longest latencies of run lat-1.1 give each case's real
-margin.
+budget-1.1), so that case keeps no margin at the specified latencies.
 
 The entries in use can stay under the usable count, because the margin rules
 hold shared entries back. With 512-byte entries on four queues the case then
