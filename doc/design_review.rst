@@ -726,22 +726,23 @@ what a review of the changed splitter rule and of the bar tried for H4 found
      - ``+test=tags`` (stray answers with and without the fault bit, and
        stray lines; fails on release 1.1)
    * - H4
-     - The workload with each packet sent to a queue drawn at random: a queue
-       that lacks space is offered an early start while no whole packet has
-       all its lines. Started when the shared space is gone, its packet is cut
-       one fragment at a time as its own sends free space, and the whole
-       packets of other queues wait behind it. Release 1.1 and release 1.1.1
-       reach 47.58% completions and 39.89% payload at worst over 60 seeds.
+     - The workload on the specification's mix misses line rate in both queue
+       orders. A queue that lacks space is offered an early start while no
+       whole packet has all its lines. Started when the shared space is gone,
+       its packet is cut one fragment at a time as its own sends free space,
+       and the whole packets of other queues wait behind it. A whole packet is
+       sent only with its last lines in, so the stitcher also runs dry between
+       packets. Release 1.1.1 reaches 21.22% completions and 3.44% payload at
+       worst over seeds 1 to 40 with the queues in turn, and 47.58% and 39.89%
+       with the queues drawn at random.
      - high
-     - Open. A bar tried outside release 1.1.1 (while a whole packet waits
-       for its lines, early starts only for the queue being sent and for
-       queues whose head packet is whole, for up to 512 counted cycles)
-       raised the lowest figures to 86.72% and 78.74% with every bench run
-       passing, but its first layout (run layout-1.1.1b) did not route, so it
-       is not in the tree (runs/workload-1.1.1.rst). The miss is listed
-       (signoff/pending, ``line_rate_random_queues``).
-     - ``make workload-random`` (seeds 1 to 60, outside the bench's twelve
-       runs and CI)
+     - Open. Seven forms of the order block's offer (a bar on early starts,
+       no early start of a whole packet, and five forms of taking a whole
+       packet before its lines are in) left 30 to 39 of the 40 seeds below
+       line rate in each order (run workload-plan-1.1.1). The miss is listed
+       (signoff/pending, ``line_rate_workload_mix``).
+     - ``make workload-plan`` (seeds 1 to 40 in each order, outside the
+       bench's twelve runs and CI), fails on release 1.1.1
    * - H5
      - The bar of H4 (not in the tree), read as 512 cycles from each new
        whole packet's wait: queues that send one-fragment packets in turn
@@ -776,7 +777,9 @@ what a review of the changed splitter rule and of the bar tried for H4 found
      - low
      - Kept in the bar as release 1.1 has it: barring these starts too (the
        sending queue alone exempt) cost 4 payload beats on the workload's
-       seed 1 (run workload-1.1.1). The stitcher asks the order block for the
-       head before it starts a queue, so a stale offer costs a retry, not a
-       wrong start.
+       seed 1 (run workload-1.1.1). On the specification's mix it left 35 and
+       37 of 40 seeds below line rate in turn and at random, against 34 and 38
+       with the bar alone (probe P2 of run workload-plan-1.1.1). The stitcher
+       asks the order block for the head before it starts a queue, so a stale
+       offer costs a retry, not a wrong start.
      - ``+test=workload`` (the chain at 100.00%); ``+test=order``

@@ -23,9 +23,10 @@ the verdict; that miss is listed (`clock_skew_clk`).
 
 Release 1.1.1 mends three faults of release 1.1's RTL: a stall of the payload stream, an event
 lost at the end of an event reset, and stray answers and completion lines that were used (see
-Status). The specification's workload keeps line rate with the queues in turn, but not with each
-packet sent to a queue drawn at random (39.89% payload at the lowest over 60 seeds, run
-workload-1.1.1 and `make workload-random` at 7abd7df, listed). rtl/ and tb/ hold release 1.1.1's sources, and signoff/txg.toml judges them, with
+Status). On the specification's workload mix the block misses line rate with the queues in turn
+and with each packet sent to a queue drawn at random (3.44% payload at the lowest over 40 seeds,
+run workload-plan-1.1.1, `make workload-plan`, listed); the testbench's milder default mix keeps
+it. rtl/ and tb/ hold release 1.1.1's sources, and signoff/txg.toml judges them, with
 release 1.0's die, core, ports and pins as the start of its frozen check. Release 1.1 (commit
 fa3b4ba) is the last released block; each earlier release builds from its own commit (see
 "Building" below).
@@ -55,7 +56,7 @@ paths rest on typical-only macro views, so their timing, power and IR figures ar
 | Static IR drop | 3% per rail | 2.30% on VDD and 2.58% on VSS at 183.7 mW, the macro power counted on top of Liberty's | signoff-1.1.1 | yes |
 | SLVT share | at most 35% of cells | 9.7% (10,892 of 112,119) | signoff-1.1.1, own check slvt-share | yes |
 | Throughput, short packets | one 64-byte line per cycle each way | 90.53% completion, 90.72% payload at worst over the short-packet run's 33 cases (512-byte entries at offset 0x100 on four queues, seeds 1 to 4); over seeds 1 to 50, 88.23% and 88.62%; 100.00% for one-fragment packets of 256 bytes and for one queue of 512-byte entries | signoff-1.1.1 (goals), run workload-1.1.1 | no |
-| Throughput, workload | one 64-byte line per cycle each way | 100.00% completion and payload over the bench's chain of four seeds, with the queues in turn; with each packet sent to a queue drawn at random, 47.58% and 39.89% at the lowest over seeds 1 to 60 | signoff-1.1.1 (goals), workload-1.1.1 and make workload-random at 7abd7df | no |
+| Throughput, workload | one 64-byte line per cycle each way | the bench's default mix (entries of 256 to 2,048 bytes, no gaps, 30% of the packets a single 256- or 512-byte entry, queues in turn): 100.00% completion and payload over its chain of four seeds; the specification's mix (1 to 4 entries of 256 to 4,096 bytes, a fifth after a gap): 21.22% and 3.44% at the lowest over seeds 1 to 40 in turn, 47.58% and 39.89% at random, 72 of the 80 seeds below line rate | signoff-1.1.1 (goals), workload-plan-1.1.1 | no |
 | Size | about 47,000 placed cells, 21 macros | 86,430 cells synthesized (86,409 standard cells), 112,119 placed and routed, 21 macros | signoff-1.1.1 | no (estimate missed) |
 | DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the rule classes that stock blocks break (14 classes seen, 133,374 markers not judged); LVS: 0 shorts, 0 of 115,771 nets open, every one of the 1,797 ports labelled (metal traced, macros as black boxes) | signoff-1.1.1 | yes |
 | Routing rules | no violation | 0 violations of the router's rules on 115,391 routed nets (own check); sign-off: 0 of 115,769 signal nets open, 0 shorts, but its rule item cannot run on the cut stack | signoff-1.1.1, own check route-rules | own check only |
@@ -156,13 +157,14 @@ Release 1.1.1 (runs/mends-1.1.1.rst, design review H1 to H7) mends three faults 
   used (H3, `+test=tags`). A tracker entry and a ring index now count only from their
   request's transfer, and the strays are dropped with no other effect.
 
-The workload with each packet sent to a queue drawn at random misses line rate on release 1.1
-and 1.1.1 alike (H4, `make workload-random`). A bar on early starts raised its lowest figures
-from 47.58% and 39.89% (commit 7abd7df) to 86.72% and 78.74% (commit eb20ba0, run
-workload-1.1.1), but its first layout (run layout-1.1.1b) left 245
-router violations, so it is not in the tree (runs/workload-1.1.1.rst). Release 1.1.1's own
-layout (run layout-1.1.1a, reproduced by the layout stage of signoff-1.1.1) routed with no
-violation and +10.1 ps at SS after the ECO.
+The workload on the specification's mix misses line rate on release 1.1.1 with the queues in
+turn and at random (H4, `make workload-plan`, run workload-plan-1.1.1). A bar on early starts
+raised the lowest figures with the queues at random from 47.58% and 39.89% to 86.72% and 78.74%
+(commit eb20ba0, run workload-1.1.1), but its first layout (run layout-1.1.1b) left 245 router
+violations, so it is not in the tree. Six further forms of the order block's offer, measured in
+run workload-plan-1.1.1, left 30 to 39 of the 40 seeds below line rate in each order. Release
+1.1.1's own layout (run layout-1.1.1a, reproduced by the layout stage of signoff-1.1.1) routed
+with no violation and +10.1 ps at SS after the ECO.
 
 Open, each in signoff/pending (release 1.0's rows are those of its commit):
 
@@ -190,12 +192,13 @@ Open, each in signoff/pending (release 1.0's rows are those of its commit):
   cycles, since the other queue holds every shared chunk (runs hk-base and hk-long, design
   review G6). In case `store_pause` two queues beside a paused queue fall from 100.0% to 24.0%
   of line rate (run rv12-1.1, design review G8).
-- The workload with each packet sent to a queue drawn at random (`line_rate_random_queues`,
-  design review H4): 47.58% completions and 39.89% payload at the lowest over seeds 1 to 60 on
-  release 1.1.1, 56 of the 60 seeds below line rate (`make workload-random`, exit status 1).
-  A queue started early while the shared space is gone holds the stitcher one fragment at a
-  time. A bar on such starts reached 86.72% and 78.74%, but its first layout did not route
-  (run layout-1.1.1b), so it is not in the tree (runs/workload-1.1.1.rst).
+- The workload on the specification's mix (`line_rate_workload_mix`, design review H4): over
+  seeds 1 to 40, 34 seeds miss with the queues in turn (21.22% completions and 3.44% payload at
+  the lowest) and 38 with the queues drawn at random (47.58% and 39.89%) on release 1.1.1
+  (`make workload-plan`, exit status 1, run workload-plan-1.1.1). A queue started early while
+  the shared space is gone holds the stitcher one fragment at a time, and a whole packet goes
+  only with its last lines in, so the stitcher runs dry between packets. No form of the order
+  block's offer measured so far reaches line rate (run workload-plan-1.1.1).
 - `make line-rate-latency` exits with status 1 on release 1.1 (not run on release 1.1.1): the search for four queues of
   512-byte entries finds no latency above 96 cycles that keeps line rate (run lat-1.1b, row
   line_rate_two_fragment).
@@ -215,8 +218,8 @@ commit 6948cc0).
   (`review_untested_e8_e10`, design review E8 to E10).
 
 The workload's payload figure, open on release 1.0 at 99.32%, is 100.00% on releases 1.1 and
-1.1.1 over the bench's chain of four seeds, with the queues in turn; with the queues drawn at
-random it misses (above). A sender one cycle slower on
+1.1.1 over the bench's chain of four seeds of its default mix, with the queues in turn; on the
+specification's mix it misses (above). A sender one cycle slower on
 `desc_pause` (design review M3) is no longer an open row: release 1.1 keeps three held entries
 per queue, and the plan, the interface and the integration notes state that one queue reaches
 line rate only with a sender that acts on the pause within one register stage (88.8% with the
@@ -394,8 +397,8 @@ sources-1.1, runs/sources-1.1.rst).
   TT 55.9 against 42.2 ps; own clock skew 146.3 against 86.3 ps; synthesis 84,792 against
   85,544 cells and 25,076 against 25,518 flip-flops, estimated slack +19 against +2 ps;
   starting utilization 50.9% against 51.1% in the fixed outline; placed and routed cells
-  110,074 against 110,840; longest latency at line rate in runs lat-1.0 and lat-1.1
-  (doc/plan.rst, section Throughput).
+  110,074 against 110,840; longest latency at line rate with the queues in turn in runs
+  lat-1.0 and lat-1.1.
 - The release bars: `signoff run signoff/txg_eco.toml --release -j 8` on the same build, with
   the configuration, signoff/pending and runs/signoff.csv of that run (at fa3b4ba
   signoff/txg_eco.toml was release 1.1's configuration and signoff/txg.toml judged release
@@ -453,7 +456,7 @@ Each earlier release builds from its own commit, in a clone or a worktree of its
 | `make bench` | every testbench run in both simulators, the directed runs included |
 | `make bench-directed` | the directed runs that stand outside sign-off's bench (`+test=review12`). Each case has a key, and a missed case prints `BENCH MISS <key>:`. A failing run passes the target only if it reaches its end with `BENCH MISSED: <keys>`, has no other failure and misses exactly the cases that the `directed_bench` row of signoff/pending names. A passing run fails the target while the row still names it. |
 | `make line-rate-latency` | the longest ATS plus host latency at which each short-packet case keeps line rate on one, four and sixteen queues (outside CI) |
-| `make workload-random` | the workload with each packet sent to a queue drawn at random, seeds 1 to 60 one a run, with the lowest figures; exits 1 when a seed misses line rate (outside CI) |
+| `make workload-plan` | the workload on the specification's mix, with the queues in turn and drawn at random, seeds 1 to 40 each one a run, with the lowest figures of each order; exits 1 when a seed misses line rate (outside CI) |
 | `make layout-final` | clock tree, routing, ECO and GDS |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
 | `signoff run signoff/txg.toml --record` | a whole run that also writes runs/signoff.csv, the figures that the record check compares (the file is generated by this command) |
