@@ -736,11 +736,14 @@ what a review of the changed splitter rule and of the bar tried for H4 found
        worst over seeds 1 to 40 with the queues in turn, and 47.58% and 39.89%
        with the queues drawn at random.
      - high
-     - Open. Seven forms of the order block's offer (a bar on early starts,
-       no early start of a whole packet, and five forms of taking a whole
-       packet before its lines are in) left 30 to 39 of the 40 seeds below
-       line rate in each order (run workload-plan-1.1.1). The miss is listed
-       (signoff/pending, ``line_rate_workload_mix``).
+     - Open. Fourteen probes (bars on early starts, no early start of a
+       whole packet, forms of taking a whole packet before its lines are in,
+       and the splitter's margins) left 30 to 40 of the 40 seeds below line
+       rate in each order. The best, a bar that lifts only when no open packet
+       grows, keeps every completion figure at 100.00% but misses payload
+       (96.97% at worst) and the bench's own workload (run
+       workload-plan-1.1.1). The miss is listed (signoff/pending,
+       ``line_rate_workload_mix``).
      - ``make workload-plan`` (seeds 1 to 40 in each order, outside the
        bench's twelve runs and CI), fails on release 1.1.1
    * - H5

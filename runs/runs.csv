@@ -73,4 +73,4 @@ layout-1.1.1a,2026-12-26,3de20ea,eco,10.1,,12.3,,0,,86430,"release 1.1.1's split
 layout-1.1.1b,2026-12-26,eb20ba0,eco,1.1,,12.1,,247,,86722,"layout stage of a whole run from a clean clone with the bar on early starts: synthesis 86722 cells, placement +17.3 ps at 55.9%, global route -594.8 ps at SS (-202.8 after repair), detailed route 349 violations and 245 after mending, extracted -23.4 ps, ECO last round +1.1 ps at SS with 247 router and 28 slew and capacitance violations; stopped before sign-off, the bar taken back out (b95b515); runs/workload-1.1.1.rst"
 signoff-1.1.1,2026-12-26,7abd7df,signoff,5.1,,12.1,,0,18372,112119,"make signoff SIGNOFF_FLAGS=--record from a clean clone: layout reproduced layout-1.1.1a, SIGNOFF OPEN (26 passed; open: routing tool row, goals 90.53/90.72); clk port skew 34.6 of 47.15 ps at SS, clock-pin slew 43.3 ps at TT, IR 2.30% and 2.58% at 183.7 mW; own checks passed but the clock tree's own skew bound (106.2 ps against 94.3), make exit status 2; runs/signoff-1.1.1.rst"
 handoff-1.1.1,2026-12-26,7abd7df,handoff,10.9,,8.7,,,,,"make handoff on signoff-1.1.1's layout: views of SS, TT and FF in one session each (setup +10.9 ps at SS, hold +8.7 ps at FF from the views' constraints), no connection fault, pins and grid shares as release 1.1; runs/handoff-1.1.1.rst"
-workload-plan-1.1.1,2026-12-26,53960cc,bench,,,,,,,,"make workload-plan on release 1.1.1's RTL (specification's mix, 16 queues, seeds 1 to 40 in each order): 34 seeds miss in turn (lowest 21.22/3.44, seed 20), 38 at random (47.58/39.89, seed 13); seven probes of the order block's offer measured and dropped, none at 100.00 in either order; runs/workload-plan-1.1.1.rst"
+workload-plan-1.1.1,2026-12-26,53960cc,bench,,,,,,,,"make workload-plan on release 1.1.1's RTL (specification's mix, 16 queues, seeds 1 to 40 in each order): 34 seeds miss in turn (lowest 21.22/3.44, seed 20), 38 at random (47.58/39.89, seed 13); fourteen probes of the order block's offer and the splitter's margins measured and dropped, none at 100.00 in either order (best: completions 100.00 on every seed, payload 96.97 at worst, bench workload 99.90); runs/workload-plan-1.1.1.rst"

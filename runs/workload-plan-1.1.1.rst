@@ -63,10 +63,11 @@ a later fragment's lines.
 Probes
 ------
 
-Each probe changes only the order block (``rtl/txg_order.v``) and was measured on seeds 1 to 40 in
-each order with ``+mix=plan``. None reached 100.00% on a single order. ``make bench`` was not run
-on any probe, no probe was laid out, and none is in the tree. The patches against release 1.1.1
-are kept under ``runs/probes/workload-plan-1.1.1/`` (P1 is commit 1d03904).
+Each probe changes the order block (``rtl/txg_order.v``), or the splitter's constants on top of
+P2, and was measured on seeds 1 to 40 in each order with ``+mix=plan``. None reached 100.00% on a
+single order. ``make bench`` was run on P13 alone, no probe was laid out, and none is in the tree.
+The patches against release 1.1.1 are kept under ``runs/probes/workload-plan-1.1.1/`` (P1 is
+commit 1d03904).
 
 .. list-table::
    :header-rows: 1
@@ -126,8 +127,55 @@ are kept under ``runs/probes/workload-plan-1.1.1/`` (P1 is commit 1d03904).
      - 86.87 / 79.91
      - 80.27 / 72.73
 
+   * - P8
+     - P2, with the splitter waiting 15 cycles instead of 12 for the next entry of the packet being
+       cut (``p8-stay-wait.patch``)
+     - 35 / 37
+     - 87.60 / 84.08
+     - 86.72 / 78.74
+   * - P9
+     - P2, with the shared margins raised from 16 ring entries and 32 chunks to 48 and 96
+       (``p9-margins.patch``)
+     - 40 / 40
+     - 78.52 / 78.88
+     - 78.59 / 80.69
+   * - P10
+     - P2 without the bar's 512-cycle limit: a packet not yet whole starts early only while no
+       whole packet exists
+     - 34 / 35
+     - 100.00 / 97.56
+     - 100.00 / 96.97
+   * - P11, P12
+     - P5 at 16 reads and P7, each without the bar's limit
+     - as P5 at 16 reads and P7, seed by seed
+     -
+     -
+   * - P13
+     - P2 with the bar's count cleared whenever a fragment that does not end its packet is
+       looked up, so the bar lifts only after 512 barred cycles in which no open packet grows
+       (``p13-bar-on-progress.patch``)
+     - 34 / 35
+     - 100.00 / 97.56
+     - 100.00 / 96.97
+   * - P14
+     - P13, and a whole packet is offered before its lines are in once at most one read is still
+       to come up to its last fragment's read (``p14-through-last-read.patch``)
+     - 34 / 32
+     - 100.00 / 97.75
+     - 100.00 / 97.66
+
 P1 and P2 remove the deep misses of the early starts on most seeds and leave the short episodes
-above. P3 and P4 lose more than they gain, for the reason given under Cause. P5 to P7 count the
+above. On P2 the bar still lifts every 512 barred cycles, since its count clears only when an
+early start is taken, and each lift lets a packet start early and crawl (33 idle cycles a seed in
+turn with the stitcher waiting inside such a packet, on average). P10 and P13 end that: no seed
+waits inside a packet for a later fragment, every seed keeps 100.00% of the completion lines, and
+the payload loss, 0.8% on average, is left to the episodes of the stitcher running dry and the
+start latency. P13 keeps a bound on the bar: on the order run, queue 0's 64 KB packet, which can
+only start early, starts 894 cycles after its entry and ends after 1,917 (bound 3,000). But on
+P13 the bench's own workload run fails on its seed 1 (4,092 payload beats of 4,096), as the bar of
+P1 did, and the directed run misses only its two listed cases. P14 shows that offering a packet
+whose last read is the next to complete recovers little of the start latency. P8 changes
+nothing, and P9 loses the space that line rate needs. P3 and P4 lose more than they gain, for the reason given under Cause. P5 to P7 count the
 reads still to come: on P6, queue 14's packet was taken with 51 reads to come and waited about 320
 cycles, while queue 15's packet, 29 reads away but with its first fragment not yet in, finished
 first. P7 waits for the packet that finishes first and loses as much on the episodes in which that
@@ -137,7 +185,7 @@ those seeds were not traced.
 Not checked
 -----------
 
-- The bench's twelve runs, mutants and coverage on any probe.
+- The bench's runs on any probe but P13, and mutants and coverage on every probe.
 - Tracker depths other than 16, and traffic other than this mix, on any probe.
 - Whether the figures reach 100.00% once the window starts later, with the lag built up. The
   plan's measure was kept.
