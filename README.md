@@ -456,7 +456,7 @@ Each earlier release builds from its own commit, in a clone or a worktree of its
 | `make ci` | the test command: function checks of the sign-off command (lock, design, bench, mutants), the directed bench runs, synthesis, layout through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check (and its bad input), early sign-off of the placed layout |
 | `make bench` | every testbench run in both simulators, the directed runs included |
 | `make bench-directed` | the directed runs that stand outside sign-off's bench (`+test=review12`). Each case has a key, and a missed case prints `BENCH MISS <key>:`. A failing run passes the target only if it reaches its end with `BENCH MISSED: <keys>`, has no other failure and misses exactly the cases that the `directed_bench` row of signoff/pending names. A passing run fails the target while the row still names it. |
-| `make line-rate-latency` | the longest ATS plus host latency at which each short-packet case keeps line rate on one, four and sixteen queues (outside CI) |
+| `make line-rate-latency` | for information, the longest ATS plus host latency at which four seeds of each short-packet case keep line rate on one, four and sixteen queues with the queues in turn (outside CI) |
 | `make workload-plan` | the workload on the specification's mix, with the queues in turn and drawn at random, seeds 1 to 40 each one a run, with the lowest figures of each order; exits 1 when a seed misses line rate (outside CI) |
 | `make layout-final` | clock tree, routing, ECO and GDS |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
