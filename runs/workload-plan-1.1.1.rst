@@ -173,7 +173,8 @@ the payload loss, 0.8% on average, is left to the episodes of the stitcher runni
 start latency. P13 keeps a bound on the bar: on the order run, queue 0's 64 KB packet, which can
 only start early, starts 894 cycles after its entry and ends after 1,917 (bound 3,000). But on
 P13 the bench's own workload run fails on its seed 1 (4,092 payload beats of 4,096), as the bar of
-P1 did, and the directed run misses only its two listed cases. P14 shows that offering a packet
+P1 did, the short-packet run's lowest figures rise from 90.53% and 90.72% to 91.53% and 91.80%,
+and the directed run misses only its two listed cases. P14 shows that offering a packet
 whose last read is the next to complete recovers little of the start latency. P8 changes
 nothing, and P9 loses the space that line rate needs. P3 and P4 lose more than they gain, for the reason given under Cause. P5 to P7 count the
 reads still to come: on P6, queue 14's packet was taken with 51 reads to come and waited about 320
