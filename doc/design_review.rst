@@ -741,9 +741,10 @@ what a review of the changed splitter rule and of the bar tried for H4 found
        and the splitter's margins) left 30 to 40 of the 40 seeds below line
        rate in each order. The best, a bar that lifts only when no open packet
        grows, keeps every completion figure at 100.00% but misses payload
-       (96.97% at worst) and the bench's own workload (run
-       workload-plan-1.1.1). The miss is listed (signoff/pending,
-       ``line_rate_workload_mix``).
+       (96.97% at worst) and the bench's own workload. A candidate with a
+       hold on packet starts reaches 100.00% on all 80 seeds of the mix but
+       fails the bench's own workload run (run workload-plan-1.1.1). The miss
+       is listed (signoff/pending, ``line_rate_workload_mix``).
      - ``make workload-plan`` (seeds 1 to 40 in each order, outside the
        bench's twelve runs and CI), fails on release 1.1.1
    * - H5

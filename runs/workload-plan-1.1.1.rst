@@ -183,6 +183,45 @@ first. P7 waits for the packet that finishes first and loses as much on the epis
 packet's first fragment is late. On every probe some seeds still fall below 90% on both figures;
 those seeds were not traced.
 
+Candidate with a start hold
+---------------------------
+
+A candidate that combines three changes reaches line rate on the specification's mix but not on
+the bench's own workload, so it is not in the tree (``c1-start-hold.patch`` against release
+1.1.1, touching the order block, stitcher, splitter, payload buffer and top):
+
+- the bar on early starts lifts only after 512 cycles in a row in which it holds a queue back
+  and no whole packet is offered, and a whole packet is never offered as an early start;
+- when no packet has all its lines in, the oldest whole packet is offered once the first line of
+  its last read has returned, since the host sends a read's lines one after another;
+- the stitcher holds a packet start while completions have come in each of the last 15 cycles,
+  fewer than 48 shared chunks are free and fewer than 256 completion lines wait untaken, which
+  builds the lead that store and forward needs once, when traffic starts.
+
+.. code-block:: text
+
+   make workload-plan (the candidate applied to release 1.1.1's tree):
+   workload: turn: lowest completions 100.00% (seed 1), payload 100.00% (seed 1); 0 of 40 seeds missed, 0 of them not drained within the run's cycles
+   workload: random: lowest completions 100.00% (seed 1), payload 100.00% (seed 1); 0 of 40 seeds missed, 0 of them not drained within the run's cycles
+
+   make function (same tree):
+   FAIL  bench        15 of 16 items passed, 96 s
+         fail run/test=workload: BENCH FAIL: cycle 8859: the workload moved 4051 completion lines and 4055 payload beats in its 4096-cycle window
+
+On the bench's default mix, whose packets are short and often single 256- or 512-byte entries,
+the hold delays starts while the ring rather than the buffer binds, and seed 1 loses 1.1% of
+its completion lines and 1.0% of its payload beats, so sign-off's bench, coverage and mutant
+checks fail. Holding only while at least 16 or 32 shared ring entries are free as well lets the default run
+pass on its own seed, but its figure over the chain of four seeds falls to 99.32% payload, below
+the goal, and 68 and 66 of the 80 seeds of the specification's mix stay below line rate, since
+the ring is then nearly always the scarcer pool. The short-packet, order, banks and resets runs passed on both of these variants.
+A whole sign-off run of the candidate was started and stopped in routing once the function check
+had failed. Two weaknesses of the candidate are known by reasoning: its count of waiting lines
+takes the lines of completions that a paused queue drops and never gives them back, so after a
+fault the hold builds less lead, and its bar can keep clearing while other queues offer
+one-fragment packets on their reserves, so a 64 KB packet that can only start early may wait
+on (design review H5).
+
 Not checked
 -----------
 

@@ -163,7 +163,9 @@ raised the lowest figures with the queues at random from 47.58% and 39.89% to 86
 (commit eb20ba0, run workload-1.1.1), but its first layout (run layout-1.1.1b) left 245 router
 violations, so it is not in the tree. Thirteen further probes, measured in run
 workload-plan-1.1.1, left 30 to 40 of the 40 seeds below line rate in each order; the best keeps
-the completions at line rate on every seed but reaches 96.97% payload at worst. Release
+the completions at line rate on every seed but reaches 96.97% payload at worst, and a candidate
+with a hold on packet starts reaches line rate on all 80 seeds but fails the bench's own workload
+run, so neither is in the tree. Release
 1.1.1's own layout (run layout-1.1.1a, reproduced by the layout stage of signoff-1.1.1) routed
 with no violation and +10.1 ps at SS after the ECO.
 
