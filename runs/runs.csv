@@ -74,3 +74,4 @@ layout-1.1.1b,2026-12-26,eb20ba0,eco,1.1,,12.1,,247,,86722,"layout stage of a wh
 signoff-1.1.1,2026-12-26,7abd7df,signoff,5.1,,12.1,,0,18372,112119,"make signoff SIGNOFF_FLAGS=--record from a clean clone: layout reproduced layout-1.1.1a, SIGNOFF OPEN (26 passed; open: routing tool row, goals 90.53/90.72); clk port skew 34.6 of 47.15 ps at SS, clock-pin slew 43.3 ps at TT, IR 2.30% and 2.58% at 183.7 mW; own checks passed but the clock tree's own skew bound (106.2 ps against 94.3), make exit status 2; runs/signoff-1.1.1.rst"
 handoff-1.1.1,2026-12-26,7abd7df,handoff,10.9,,8.7,,,,,"make handoff on signoff-1.1.1's layout: views of SS, TT and FF in one session each (setup +10.9 ps at SS, hold +8.7 ps at FF from the views' constraints), no connection fault, pins and grid shares as release 1.1; runs/handoff-1.1.1.rst"
 workload-plan-1.1.1,2026-12-26,53960cc,bench,,,,,,,,"make workload-plan on release 1.1.1's RTL (specification's mix, 16 queues, seeds 1 to 40 in each order): 34 seeds miss in turn (lowest 21.22/3.44, seed 20), 38 at random (47.58/39.89, seed 13); fourteen probes of the order block's offer and the splitter's margins measured and dropped, none at 100.00 in either order (best: completions 100.00 on every seed, payload 96.97 at worst, bench workload 99.90); runs/workload-plan-1.1.1.rst"
+signoff-c1,2026-12-26,,cts,0.1,,5.2,,,14198.7,87127,"whole sign-off run of the start-hold candidate of run workload-plan-1.1.1 (patch c1-start-hold, applied to release 1.1.1 in a work tree), stopped in routing once its function check had failed on the bench's own workload run: synthesis 87127 cells (25736 registers), placement +4.1 ps, clock tree +0.1 ps setup and +18.0 ps hold at SS, +5.2 ps hold at FF; starting utilization 51.4%"
