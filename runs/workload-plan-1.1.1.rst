@@ -216,7 +216,26 @@ pass on its own seed, but its figure over the chain of four seeds falls to 99.32
 the goal, and 68 and 66 of the 80 seeds of the specification's mix stay below line rate, since
 the ring is then nearly always the scarcer pool. The short-packet, order, banks and resets runs passed on both of these variants.
 A whole sign-off run of the candidate was started and stopped in routing once the function check
-had failed. Two weaknesses of the candidate are known by reasoning: its count of waiting lines
+had failed.
+
+Two later forms of the hold also miss the default mix. Holding only while the host still has
+more than 448 lines to return (``c2-host-guard.patch``) keeps 199 of 200 cases of the
+specification's mix at line rate over seeds 1 to 100 (random seed 78 gives 99.95% payload, as on
+the first candidate, and tracker depths 24 and 32 give the same), but the default mix's seed 1
+falls to 98.80% each way. Holding only while the reads at the host average at least seven lines
+as well (``c3-read-size.patch``) keeps the default mix's completions at 100.00% on seeds 1 to 12
+and its payload at 100.00% on seeds 1, 3, 6 and 7 only, and lets 6 of the 200 cases of the
+specification's mix miss (lowest payload 97.31%). The bench runs pass on all three forms except
+the default workload. Run alone, one seed a run, release 1.1.1 itself keeps the default mix at
+line rate only on seeds 1, 3, 4, 9 and 11 of seeds 1 to 12 (lowest 98.80% payload, seed 8), so
+the bench's figure holds for its chain of seeds 1 to 4 and not for every start.
+
+The lead that store and forward needs on 16 KB packets, about 256 lines, is not in the plan's
+ring and buffer budget, which covers only the ATS latency, the host latency and the pipeline. On
+the specification's mix the buffer has room for it; on the default mix, whose short fragments are
+bound by ring entries, holding that lead costs completions. A mend likely needs more ring entries
+and buffer, or reads issued in packet order so that packets arrive back to back. Neither was
+tried. Two weaknesses of the candidate are known by reasoning: its count of waiting lines
 takes the lines of completions that a paused queue drops and never gives them back, so after a
 fault the hold builds less lead, and its bar can keep clearing while other queues offer
 one-fragment packets on their reserves, so a 64 KB packet that can only start early may wait
