@@ -226,7 +226,8 @@ falls to 98.80% each way. Holding only while the reads at the host average at le
 as well (``c3-read-size.patch``) keeps the default mix's completions at 100.00% on seeds 1 to 12
 and its payload at 100.00% on seeds 1, 3, 6 and 7 only, and lets 6 of the 200 cases of the
 specification's mix miss (lowest payload 97.31%). The bench runs pass on all three forms except
-the default workload. Run alone, one seed a run, release 1.1.1 itself keeps the default mix at
+the default workload. Run alone, one seed a run (``+test=workload +seed=N +seeds=1``, bench of
+commit 53960cc), release 1.1.1 itself keeps the default mix at
 line rate only on seeds 1, 3, 4, 9 and 11 of seeds 1 to 12 (lowest 98.80% payload, seed 8), so
 the bench's figure holds for its chain of seeds 1 to 4 and not for every start.
 

@@ -258,7 +258,8 @@ Weaknesses that are known and not open items of the sign-off:
   the three survivors below.
 - The workload's 100.00% on releases 1.1 and 1.1.1 holds for the bench's chain of seeds 1 to
   4. Run alone, seeds 2, 5, 6, 7, 8, 10 and 12 of seeds 1 to 12 miss on release 1.1.1, at
-  98.80% payload at the lowest (seed 8; design review E7, run workload-plan-1.1.1).
+  98.80% payload at the lowest (seed 8; `workload_seed_start`, design review E7, run
+  workload-plan-1.1.1).
 - The review of release 1.1 found three low cases by reading the RTL, none simulated: the
   whole-packet exemption asks two chunks a fragment and counts both chunk halves together, and
   its test that no other queue holds an entry is weaker than the message model's (design review
