@@ -746,8 +746,13 @@ what a review of the changed splitter rule and of the bar tried for H4 found
        grows, keeps every completion figure at 100.00% but misses payload
        (96.97% at worst) and the bench's own workload. A candidate with a
        hold on packet starts reaches 100.00% on all 80 seeds of the mix but
-       fails the bench's own workload run (run workload-plan-1.1.1). The miss
-       is listed (signoff/pending, ``line_rate_workload_mix``).
+       fails the bench's own workload run (run workload-plan-1.1.1). Holding
+       the other queues to packets already started while the splitter's
+       packet waits for space puts the reads in packet order, and with an
+       offer of whole packets by their last line's distance in the host's
+       line stream it misses 1 of the 80 seeds (99.98%), but the bench's
+       default chain then falls to 99.44% payload (run workload-read-order).
+       The miss is listed (signoff/pending, ``line_rate_workload_mix``).
      - ``make workload-plan`` (seeds 1 to 40 in each order, outside the
        bench's twelve runs and CI), fails on release 1.1.1
    * - H5

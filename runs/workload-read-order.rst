@@ -1,0 +1,126 @@
+Workload mix: reads in packet order and a line-distance offer (workload-read-order)
+===================================================================================
+
+This run follows run workload-plan-1.1.1 on the specification's workload mix (16 queues, 1 to 4
+entries of 256 to 4,096 bytes on 256-byte boundaries, a fifth after a gap of up to 1,792 bytes,
+ATS 48 and host 380 cycles). It measured three RTL candidates against release 1.1.1 in
+Verilator at 0.943 ns, one seed a run, on seeds 1 to 40 of ``+mix=plan`` in each order, on the
+bench's default workload chain (``+test=workload``, seeds 1 to 4 in one run, the sign-off
+figure) and on the short-packet run. None reaches 100.00% on both the specification's mix and the
+bench's default chain, so rtl/ stays release 1.1.1's and the patches are kept under
+``runs/probes/workload-plan-1.1.1/``.
+
+Cause found
+-----------
+
+A read-order probe (``diag-s3.svh`` in the same folder, for candidate S3) followed every read
+from its cut to the read port. On release 1.1.1 (16 queues in turn, seed 1) a packet's reads are
+spread among the reads of other packets: 48 packets around the window had 913 reads of other
+packets between their own first and last read, 65 at worst, and a packet's reads took 210
+cycles on average to leave. The host answers in order, so a whole packet's lines come in over
+several hundred cycles, and neither store and forward nor cut-through can keep the stitcher busy
+without a lag of about the longest packet.
+
+The spread comes from the splitter. While the packet that it follows waits for shared space,
+every other queue may start a new packet on its reserve. That first fragment leaves at once, and
+the rest of its packet follows only when the splitter comes to it, often 500 cycles later.
+
+Candidates
+----------
+
+- **S1** (``s1-serial-cut.patch``, the splitter alone): while the packet that the splitter
+  follows waits for space, the other queues cut only packets that they have already started, on
+  their reserves, and start no new one.
+- **S2** (``s2-line-distance.patch``): S1, and the order block counts the lines issued to the
+  host and the completion lines returned. For the oldest one or two whole packets of each queue
+  that have issued to their end it keeps the line count and the place in the host's line stream
+  where the packet's last read ends. Such a packet is offered before its lines are all in once
+  its last line is at most 8 lines further off than its own line count, since the host returns
+  one line a cycle in order and the stitcher then reads the packet no faster than its lines come.
+- **S3** (``s3-backlog-credit.patch``): S2 with the stitcher's backlog (lines taken and not yet
+  read) credited to the offer: a packet is offered while its last line is at most its line
+  count plus the backlog, less 8 lines of start latency, away (the backlog counted as at least 7).
+  Variants with the backlog at least 6 less 6, at least 8 less 6 and at least 6 less 4 were
+  measured too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Mix seeds missed, in turn / at random (of 40)
+     - Lowest mix payload, at random
+     - Default chain payload (seeds 1 / 2 / 3 / 4)
+     - Short-packet run, completions / payload
+   * - release 1.1.1
+     - 34 / 38
+     - 39.89% (seed 13)
+     - 100.00 / 100.00 / 100.00 / 100.00
+     - 90.53 / 90.72
+   * - S1
+     - 28 / 29
+     - 97.85% (seed 24)
+     - seed 1 at 99.90, the bench fails
+     - not run
+   * - S2
+     - 0 / 1
+     - 99.98% (seed 18)
+     - 100.00 / 100.00 / 99.44 / 100.00
+     - not run
+   * - S3
+     - 0 / 2
+     - 99.90% (seed 22)
+     - 100.00 / 99.80 / 99.61 / 99.80
+     - not run
+   * - S3, backlog at least 6, less 6
+     - 0 / 2
+     - 99.93% (seed 22)
+     - 100.00 / 99.83 / 99.73 / 100.00
+     - 95.73 / 96.31
+   * - S3, backlog at least 8, less 6
+     - 0 / 2
+     - 99.98% (seeds 18 and 22)
+     - seed 1 at 99.90, the bench fails
+     - 95.73 / 96.31
+   * - S3, backlog at least 6, less 4
+     - 0 / 1
+     - 99.98% (seed 18)
+     - seed 1 at 99.90, the bench fails
+     - 95.73 / 96.31
+
+Every candidate keeps 100.00% of the completion lines on every seed of the mix and on the default
+chain. S2 was also measured with the bar on early starts of probe P13 beside it, with the same
+figures, so the bar is not part of it. On seeds 41 to 100, S2 with the bar misses no seed in
+turn and 4 of 60 at random (lowest 99.78% payload, seed 56). Offering the packets before their
+lines only while no packet with all its lines is offered lost more (1 and 3 seeds of 40, default
+chain 99.71%), and so did offering them before their head fragment's lines are in (1 and 2
+seeds of 40).
+
+Remaining loss
+--------------
+
+With the reads in packet order the stitcher follows the host's line stream closely, so it keeps
+almost no lag. Each change of packet then costs the stitcher's start latency, about 8 cycles
+from the request to the first beat, unless the next packet was offered while the stitcher still
+had lines to read. On the default chain's seed 3 (S3) all 16 idle cycles of the window fall in
+two episodes of 8 cycles right after a packet start, and no read waited for a line. An offer can
+also lapse while the backlog drains and come back too late (S3, seed 2 of the chain). On the
+specification's mix the few misses are single episodes of the same kind, 1 to 8 beats.
+
+Trial layout
+------------
+
+S3 was laid out through the clock tree from its own checkout (make layout-cts, run
+layout-s3): synthesis 91,461 cells with 26,764 registers (release 1.1.1: 86,430 cells), starting
+utilization 52.2%, placement +18.6 ps, and at the clock tree -0.04 ps setup at SS on the
+splitter's pick path (``u_splitter.compute_addr[16]``), +15.1 ps hold at SS and +5.1 ps hold
+at FF. The new term in the splitter's choice is on that path, so a landed form should register
+it.
+
+Not checked
+-----------
+
+- Mutants, coverage and the bench's other runs, on every candidate; the short-packet run on S1,
+  S2 and S3 as named.
+- A queue paused by a fault on S2 and S3: the line count of a queue is reset by no pause, which
+  is right only while every fragment issues once.
+- Tracker depths other than 16, and a whole layout or sign-off of any candidate.

@@ -165,7 +165,10 @@ violations, so it is not in the tree. Thirteen further probes, measured in run
 workload-plan-1.1.1, left 30 to 40 of the 40 seeds below line rate in each order; the best keeps
 the completions at line rate on every seed but reaches 96.97% payload at worst, and a candidate
 with a hold on packet starts reaches line rate on all 80 seeds but fails the bench's own workload
-run, so neither is in the tree. Release
+run, so neither is in the tree. Reads in packet order with a whole packet offered by its last
+line's distance in the host's line stream miss 1 of the 80 seeds by one beat but bring the
+bench's default chain to 99.44% payload (run workload-read-order), so that is not in the tree
+either. Release
 1.1.1's own layout (run layout-1.1.1a, reproduced by the layout stage of signoff-1.1.1) routed
 with no violation and +10.1 ps at SS after the ECO.
 
@@ -201,7 +204,9 @@ Open, each in signoff/pending (release 1.0's rows are those of its commit):
   (`make workload-plan`, exit status 1, run workload-plan-1.1.1). A queue started early while
   the shared space is gone holds the stitcher one fragment at a time, and a whole packet goes
   only with its last lines in, so the stitcher runs dry between packets. No form of the order
-  block's offer measured so far reaches line rate (run workload-plan-1.1.1).
+  block's offer measured so far reaches line rate (run workload-plan-1.1.1). A packet's reads
+  also leave spread among those of other packets; the candidates that put them in packet order
+  come within one beat on the mix but miss the bench's default chain (run workload-read-order).
 - `make line-rate-latency` exits with status 1 on release 1.1 (not run on release 1.1.1): the search for four queues of
   512-byte entries finds no latency above 96 cycles that keeps line rate (run lat-1.1b, row
   line_rate_two_fragment).
