@@ -3,7 +3,7 @@ Workload mix: reads in packet order and a line-distance offer (workload-read-ord
 
 This run follows run workload-plan-1.1.1 on the specification's workload mix (16 queues, 1 to 4
 entries of 256 to 4,096 bytes on 256-byte boundaries, a fifth after a gap of up to 1,792 bytes,
-ATS 48 and host 380 cycles). It measured three RTL candidates against release 1.1.1 in
+ATS 48 and host 380 cycles). It measured four RTL candidates against release 1.1.1 in
 Verilator at 0.943 ns, one seed a run, on seeds 1 to 40 of ``+mix=plan`` in each order, on the
 bench's default workload chain (``+test=workload``, seeds 1 to 4 in one run, the sign-off
 figure) and on the short-packet run. None reaches 100.00% on both the specification's mix and the
@@ -42,6 +42,9 @@ Candidates
   count plus the backlog, less 8 lines of start latency, away (the backlog counted as at least 7).
   Variants with the backlog at least 6 less 6, at least 8 less 6 and at least 6 less 4 were
   measured too.
+- **S4** (``s4-head-not-in.patch``): S3 with the backlog at least 6 less 6, and a packet offered
+  by its distance is offered, and its head answered as ready, before its head fragment's lines
+  are in, so that the stitcher can take it while it still reads the packet before.
 
 .. list-table::
    :header-rows: 1
@@ -86,11 +89,22 @@ Candidates
      - 99.98% (seed 18)
      - seed 1 at 99.90, the bench fails
      - 95.73 / 96.31
+   * - S4
+     - 0 / 0
+     - 100.00%
+     - 100.00 / 100.00 / 99.71 / 99.49
+     - 74.88 / 70.39
+   * - S4, head early only for packets of 16 lines or more
+     - 15 / 13
+     - 99.73% (seed 28)
+     - 100.00 / 100.00 / 99.83 / 99.63
+     - 95.73 / 96.31
 
 Every candidate keeps 100.00% of the completion lines on every seed of the mix and on the default
 chain. S2 was also measured with the bar on early starts of probe P13 beside it, with the same
 figures, so the bar is not part of it. On seeds 41 to 100, S2 with the bar misses no seed in
-turn and 4 of 60 at random (lowest 99.78% payload, seed 56). Offering the packets before their
+turn and 4 of 60 at random (lowest 99.78% payload, seed 56), and S4 misses no seed in turn and 1
+of 60 at random (99.85%, seed 76). Offering the packets before their
 lines only while no packet with all its lines is offered lost more (1 and 3 seeds of 40, default
 chain 99.71%), and so did offering them before their head fragment's lines are in (1 and 2
 seeds of 40).
@@ -106,15 +120,24 @@ two episodes of 8 cycles right after a packet start, and no read waited for a li
 also lapse while the backlog drains and come back too late (S3, seed 2 of the chain). On the
 specification's mix the few misses are single episodes of the same kind, 1 to 8 beats.
 
+Taking the next packet's head before its lines are in (S4) hides that latency on the
+specification's mix, but a fragment taken before its lines are in keeps its ring entry until its
+last line is read, so that its tag is not used again early. On the short-packet run, where the
+ring is the scarcer pool, that hold costs a fifth of the line rate, and the default chain still
+misses. Allowing it only for packets of 16 lines or more keeps the short-packet run but brings
+back the one-beat misses on the mix. A landed mend therefore likely needs the next packet's head
+taken early without holding its ring entry longer, or a lag of a few lines kept once so that the
+next head is in before the stitcher turns to it.
+
 Trial layout
 ------------
 
-S3 was laid out through the clock tree from its own checkout (make layout-cts, run
-layout-s3): synthesis 91,461 cells with 26,764 registers (release 1.1.1: 86,430 cells), starting
-utilization 52.2%, placement +18.6 ps, and at the clock tree -0.04 ps setup at SS on the
-splitter's pick path (``u_splitter.compute_addr[16]``), +15.1 ps hold at SS and +5.1 ps hold
-at FF. The new term in the splitter's choice is on that path, so a landed form should register
-it.
+S3 was laid out to GDS from its own checkout (make layout-final, run layout-s3): synthesis
+91,461 cells with 26,764 registers (release 1.1.1: 86,430 cells), starting utilization 52.2%,
+placement +18.6 ps, and at the clock tree -0.04 ps setup at SS on the splitter's pick path
+(``u_splitter.compute_addr[16]``). The router left no violation, and after the ECO the layout
+has +13.0 ps setup at SS, +12.1 ps hold at FF and no slew or capacitance violation. The new
+term in the splitter's choice is on the pick path, so a landed form should register it.
 
 Not checked
 -----------
@@ -123,4 +146,4 @@ Not checked
   S2 and S3 as named.
 - A queue paused by a fault on S2 and S3: the line count of a queue is reset by no pause, which
   is right only while every fragment issues once.
-- Tracker depths other than 16, and a whole layout or sign-off of any candidate.
+- Tracker depths other than 16, and a sign-off run of any candidate.
