@@ -3,7 +3,7 @@ Workload mix: reads in packet order and a line-distance offer (workload-read-ord
 
 This run follows run workload-plan-1.1.1 on the specification's workload mix (16 queues, 1 to 4
 entries of 256 to 4,096 bytes on 256-byte boundaries, a fifth after a gap of up to 1,792 bytes,
-ATS 48 and host 380 cycles). It measured four RTL candidates against release 1.1.1 in
+ATS 48 and host 380 cycles). It measured five RTL candidates against release 1.1.1 in
 Verilator at 0.943 ns, one seed a run, on seeds 1 to 40 of ``+mix=plan`` in each order, on the
 bench's default workload chain (``+test=workload``, seeds 1 to 4 in one run, the sign-off
 figure) and on the short-packet run. None reaches 100.00% on both the specification's mix and the
@@ -45,6 +45,9 @@ Candidates
 - **S4** (``s4-head-not-in.patch``): S3 with the backlog at least 6 less 6, and a packet offered
   by its distance is offered, and its head answered as ready, before its head fragment's lines
   are in, so that the stitcher can take it while it still reads the packet before.
+- **S5** (``s5-ring-free-at-arrival.patch``): S4, and the ring entry of a fragment taken before
+  its lines are in is freed when its tag is free, not when its last line is read, since the
+  tag alone needs it by then.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +97,11 @@ Candidates
      - 100.00%
      - 100.00 / 100.00 / 99.71 / 99.49
      - 74.88 / 70.39
+   * - S5
+     - 0 / 0
+     - 100.00%
+     - 100.00 / 98.97 / 99.61 / 100.00
+     - 77.08 / 75.39
    * - S4, head early only for packets of 16 lines or more
      - 15 / 13
      - 99.73% (seed 28)
@@ -121,13 +129,19 @@ also lapse while the backlog drains and come back too late (S3, seed 2 of the ch
 specification's mix the few misses are single episodes of the same kind, 1 to 8 beats.
 
 Taking the next packet's head before its lines are in (S4) hides that latency on the
-specification's mix, but a fragment taken before its lines are in keeps its ring entry until its
-last line is read, so that its tag is not used again early. On the short-packet run, where the
-ring is the scarcer pool, that hold costs a fifth of the line rate, and the default chain still
-misses. Allowing it only for packets of 16 lines or more keeps the short-packet run but brings
-back the one-beat misses on the mix. A landed mend therefore likely needs the next packet's head
-taken early without holding its ring entry longer, or a lag of a few lines kept once so that the
-next head is in before the stitcher turns to it.
+specification's mix, but the short-packet run falls to 74.88% and 70.39%, and the default chain
+still misses. Freeing such a fragment's ring entry when its tag is free (S5) recovers little of
+it (77.08% and 75.39%), so the longer ring hold is not the main cost. The likely cause, found by
+reasoning and not traced, is that the distance counts lines, and it foretells the arrival only
+while the host has reads waiting: where the ring rather than the host binds, as on the short-
+packet run and the bench's default mix, the host idles between reads and a read's lines come a
+host latency after its transfer, later than its place in the line stream says. The head
+fragment's lines being in (S2, S3) is the evidence that a packet's reads have begun to return.
+Allowing an early head only for packets of 16 lines or more keeps the short-packet run but
+brings back the one-beat misses on the mix. A landed mend therefore likely needs an offer that
+also knows when the host's reads are due, for example from the age of the oldest read still to
+return, or a lag of a few lines kept once so that the next head is in before the stitcher turns
+to it.
 
 Trial layout
 ------------
@@ -143,7 +157,8 @@ Not checked
 -----------
 
 - Mutants, coverage and the bench's other runs, on every candidate; the short-packet run on S1,
-  S2 and S3 as named.
-- A queue paused by a fault on S2 and S3: the line count of a queue is reset by no pause, which
+  S2 and S3 as named. S5's new ring return was run only in these runs, with the splitter's
+  checks that no entry is returned twice.
+- A queue paused by a fault on S2 to S5: the line count of a queue is reset by no pause, which
   is right only while every fragment issues once.
 - Tracker depths other than 16, and a sign-off run of any candidate.
