@@ -133,9 +133,9 @@ specification's mix, but the short-packet run falls to 74.88% and 70.39%, and th
 still misses. Freeing such a fragment's ring entry when its tag is free (S5) recovers little of
 it (77.08% and 75.39%), so the longer ring hold is not the main cost. The likely cause, found by
 reasoning and not traced, is that the distance counts lines, and it foretells the arrival only
-while the host has reads waiting: where the ring rather than the host binds, as on the short-
-packet run and the bench's default mix, the host idles between reads and a read's lines come a
-host latency after its transfer, later than its place in the line stream says. The head
+while the host has reads waiting: where the ring rather than the host binds, as on the
+short-packet run and the bench's default mix, the host idles between reads and a read's lines
+come a host latency after its transfer, later than its place in the line stream says. The head
 fragment's lines being in (S2, S3) is the evidence that a packet's reads have begun to return.
 Allowing an early head only for packets of 16 lines or more keeps the short-packet run but
 brings back the one-beat misses on the mix. A landed mend therefore likely needs an offer that
