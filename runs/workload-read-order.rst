@@ -3,7 +3,7 @@ Workload mix: reads in packet order and a line-distance offer (workload-read-ord
 
 This run follows run workload-plan-1.1.1 on the specification's workload mix (16 queues, 1 to 4
 entries of 256 to 4,096 bytes on 256-byte boundaries, a fifth after a gap of up to 1,792 bytes,
-ATS 48 and host 380 cycles). It measured six RTL candidates against release 1.1.1 in
+ATS 48 and host 380 cycles). It measured seven RTL candidates against release 1.1.1 in
 Verilator at 0.943 ns, one seed a run, on seeds 1 to 40 of ``+mix=plan`` in each order, on the
 bench's default workload chain (``+test=workload``, seeds 1 to 4 in one run, the sign-off
 figure) and on the short-packet run. None reaches 100.00% on both the specification's mix and the
@@ -50,6 +50,9 @@ Candidates
   tag alone needs it by then.
 - **S6** (``s6-head-started.patch``): S4, with the early head allowed only once its first line is
   in the buffer.
+- **S7** (``s7-single-beside.patch``): S3 with the backlog at least 6 less 6, and a queue whose
+  next packet is one entry cut in one fragment may start it beside a focus that waits for space,
+  since such a packet spreads no reads.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +112,11 @@ Candidates
      - 99.41% (seed 21)
      - 100.00 / 99.61 / 100.00 / 99.32
      - 84.11 / 84.18
+   * - S7
+     - 21 / 23
+     - 96.41% (seed 15)
+     - seed 1 at 99.63, the bench fails
+     - 96.66 / 96.39
    * - S4, head early only for packets of 16 lines or more
      - 15 / 13
      - 99.73% (seed 28)
@@ -146,9 +154,11 @@ come a host latency after its transfer, later than its place in the line stream 
 fragment's lines being in (S2, S3) is the evidence that a packet's reads have begun to return.
 Allowing an early head only for packets of 16 lines or more keeps the short-packet run but
 brings back the one-beat misses on the mix. Allowing it once the head's first line is in (S6)
-loses on all three measures. A landed mend therefore likely needs an offer that also knows when
-the host's reads are due, for example from the age of the oldest read still to return, or a lag
-of a few lines kept once so that the next head is in before the stitcher turns to it.
+loses on all three measures. Letting one-fragment packets start beside a focus that waits (S7)
+spreads the reads again and loses most of the mix. A landed mend therefore likely needs an offer
+that also knows when the host's reads are due, for example from the age of the oldest read still
+to return, or a lag of a few lines kept once so that the next head is in before the stitcher
+turns to it.
 
 Trial layout
 ------------
