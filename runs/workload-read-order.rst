@@ -3,7 +3,7 @@ Workload mix: reads in packet order and a line-distance offer (workload-read-ord
 
 This run follows run workload-plan-1.1.1 on the specification's workload mix (16 queues, 1 to 4
 entries of 256 to 4,096 bytes on 256-byte boundaries, a fifth after a gap of up to 1,792 bytes,
-ATS 48 and host 380 cycles). It measured seven RTL candidates against release 1.1.1 in
+ATS 48 and host 380 cycles). It measured eight RTL candidates against release 1.1.1 in
 Verilator at 0.943 ns, one seed a run, on seeds 1 to 40 of ``+mix=plan`` in each order, on the
 bench's default workload chain (``+test=workload``, seeds 1 to 4 in one run, the sign-off
 figure) and on the short-packet run. None reaches 100.00% on both the specification's mix and the
@@ -53,6 +53,8 @@ Candidates
 - **S7** (``s7-single-beside.patch``): S3 with the backlog at least 6 less 6, and a queue whose
   next packet is one entry cut in one fragment may start it beside a focus that waits for space,
   since such a packet spreads no reads.
+- **S8** (``s8-hold-when-chunks-scarce.patch``): S3 with the backlog at least 6 less 6, and the
+  hold on new packets of S1 only while fewer than 48 shared chunks are free (96 measured too).
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +119,11 @@ Candidates
      - 96.41% (seed 15)
      - seed 1 at 99.63, the bench fails
      - 96.66 / 96.39
+   * - S8, at 48 and at 96 chunks
+     - 0 / 2
+     - 99.93% (seed 22)
+     - 100.00 / 99.83 / 99.73 / 100.00
+     - 90.53 / 90.72
    * - S4, head early only for packets of 16 lines or more
      - 15 / 13
      - 99.73% (seed 28)
@@ -155,10 +162,13 @@ fragment's lines being in (S2, S3) is the evidence that a packet's reads have be
 Allowing an early head only for packets of 16 lines or more keeps the short-packet run but
 brings back the one-beat misses on the mix. Allowing it once the head's first line is in (S6)
 loses on all three measures. Letting one-fragment packets start beside a focus that waits (S7)
-spreads the reads again and loses most of the mix. A landed mend therefore likely needs an offer
-that also knows when the host's reads are due, for example from the age of the oldest read still
-to return, or a lag of a few lines kept once so that the next head is in before the stitcher
-turns to it.
+spreads the reads again and loses most of the mix. Holding new packets back only while chunks
+are scarce (S8) leaves the mix and the default chain exactly as S3 with the same constants, and
+the short-packet run back at release 1.1.1's figures, so the hold gives the short-packet run its
+gain, and the default chain's loss comes from the offers by distance. A landed mend therefore
+likely needs an offer that also knows when the host's reads are due, for example from the age of
+the oldest read still to return, or a lag of a few lines kept once so that the next head is in
+before the stitcher turns to it.
 
 Trial layout
 ------------
