@@ -3,7 +3,7 @@ Workload mix: reads in packet order and a line-distance offer (workload-read-ord
 
 This run follows run workload-plan-1.1.1 on the specification's workload mix (16 queues, 1 to 4
 entries of 256 to 4,096 bytes on 256-byte boundaries, a fifth after a gap of up to 1,792 bytes,
-ATS 48 and host 380 cycles). It measured eight RTL candidates against release 1.1.1 in
+ATS 48 and host 380 cycles). It measured nine RTL candidates against release 1.1.1 in
 Verilator at 0.943 ns, one seed a run, on seeds 1 to 40 of ``+mix=plan`` in each order, on the
 bench's default workload chain (``+test=workload``, seeds 1 to 4 in one run, the sign-off
 figure) and on the short-packet run. None reaches 100.00% on both the specification's mix and the
@@ -55,6 +55,9 @@ Candidates
   since such a packet spreads no reads.
 - **S8** (``s8-hold-when-chunks-scarce.patch``): S3 with the backlog at least 6 less 6, and the
   hold on new packets of S1 only while fewer than 48 shared chunks are free (96 measured too).
+- **S9** (``s9-long-only.patch``): S3 with the backlog at least 6 less 6, and the offer by
+  distance only for packets of 32 lines or more (64 measured too), the shorter ones going only
+  with all their lines in, as on release 1.1.1.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +127,16 @@ Candidates
      - 99.93% (seed 22)
      - 100.00 / 99.83 / 99.73 / 100.00
      - 90.53 / 90.72
+   * - S9, at 32 lines
+     - 30 / 35
+     - 99.51% (seed 19)
+     - seed 1 at 99.80, the bench fails
+     - 95.73 / 96.31
+   * - S9, at 64 lines
+     - 22 / 25
+     - 98.54% (seed 22)
+     - seed 1 at 99.90, the bench fails
+     - 95.73 / 96.31
    * - S4, head early only for packets of 16 lines or more
      - 15 / 13
      - 99.73% (seed 28)
@@ -165,7 +178,8 @@ loses on all three measures. Letting one-fragment packets start beside a focus t
 spreads the reads again and loses most of the mix. Holding new packets back only while chunks
 are scarce (S8) leaves the mix and the default chain exactly as S3 with the same constants, and
 the short-packet run back at release 1.1.1's figures, so the hold gives the short-packet run its
-gain, and the default chain's loss comes from the offers by distance. A landed mend therefore
+gain, and the default chain's loss comes from the offers by distance. Yet keeping those offers
+to long packets only (S9) loses both, so short packets need them too. A landed mend therefore
 likely needs an offer that also knows when the host's reads are due, for example from the age of
 the oldest read still to return, or a lag of a few lines kept once so that the next head is in
 before the stitcher turns to it.
