@@ -143,14 +143,14 @@ Candidates
      - 100.00 / 100.00 / 99.83 / 99.63
      - 95.73 / 96.31
 
-Every candidate keeps 100.00% of the completion lines on every seed of the mix and on the default
-chain. S2 was also measured with the bar on early starts of probe P13 beside it, with the same
-figures, so the bar is not part of it. On seeds 41 to 100, S2 with the bar misses no seed in
-turn and 4 of 60 at random (lowest 99.78% payload, seed 56), and S4 misses no seed in turn and 1
-of 60 at random (99.85%, seed 76). Offering the packets before their
-lines only while no packet with all its lines is offered lost more (1 and 3 seeds of 40, default
-chain 99.71%), and so did offering them before their head fragment's lines are in (1 and 2
-seeds of 40).
+Every candidate keeps 100.00% of the completion lines on every seed of the mix and on the
+default chain. S2 was also measured with the bar on early starts of probe P13 beside it, with
+the same figures, so the bar is not part of it. On seeds 41 to 100, S2 with the bar misses no
+seed in turn and 4 of 60 at random (lowest 99.78% payload, seed 56), and S4 misses no seed in
+turn and 1 of 60 at random (99.85%, seed 76). On S2, offering the packets before their lines
+only while no packet with all its lines is offered lost more (1 and 3 seeds of 40, default chain
+99.71%), and so did offering them before their head fragment's lines are in (1 and 2 seeds of
+40).
 
 Remaining loss
 --------------
