@@ -104,3 +104,15 @@ tree stage early for hold, to ``u_paybuf.read_data_q[487]``; ``ev_clk`` 3.1 ps o
 The bench check gave no note on its run time this time (row ``bench_run_time``). The mutant check left four survivors, the three of release 1.1 and the
 clear of a ring index's sent bit at its tag write (``rtl/txg_paybuf.v``, line 148), which
 never acts (runs/mends-1.1.1.rst).
+
+Routing check tried again
+-------------------------
+
+On 2026-12-26 the routing check was run alone on this run's layout, with the same installed
+command (``signoff run signoff/txg.toml --only routing``, signoff 1.6d, run rt-retry). It
+stopped in the same way, so the 'tool:' row stays:
+
+.. code-block:: text
+
+   error rules: openroad exited with 1: [ERROR DRT-0233] V9 does not have any vias.
+   SIGNOFF PARTIAL txg (not signed off): 0 passed; open: routing; not run: lock, design, ...

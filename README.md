@@ -167,7 +167,7 @@ the completions at line rate on every seed but reaches 96.97% payload at worst, 
 with a hold on packet starts reaches line rate on all 80 seeds but fails the bench's own workload
 run, so neither is in the tree. Reads in packet order with a whole packet offered by its last
 line's distance in the host's line stream miss 1 of the 80 seeds by one beat but bring the
-bench's default chain to 99.44% payload (run workload-read-order), so that is not in the tree
+bench's default chain to 99.44% payload (run workload-read-order, patches against commit 6dbc030), so that is not in the tree
 either. Release
 1.1.1's own layout (run layout-1.1.1a, reproduced by the layout stage of signoff-1.1.1) routed
 with no violation and +10.1 ps at SS after the ECO.
