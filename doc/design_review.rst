@@ -498,13 +498,13 @@ what a review of the changed splitter rule and of the bar tried for H4 found
      - The workload's payload figure is 100.00% only for seeds 1 to 4 run in
        one chain; a run started alone at seed 2, 5 or 6 gives 99.32%, 99.19%
        and 99.98%, since a case's traffic depends on the random stream that
-       earlier cases leave. On release 1.1.1, seeds 2, 5, 6, 7, 8, 10 and 12
-       of seeds 1 to 12 miss when run alone (98.80% at the lowest, seed 8).
+       earlier cases leave. On release 1.1.1, 34 of seeds 1 to 60 miss when
+       run alone (97.73% at the lowest, seed 34).
      - low
      - Open and listed (signoff/pending, ``workload_seed_start``); the plan
        states the figure as a chain from seed 1.
-     - ``+test=workload +seed=N +seeds=1`` for N = 1 to 12, each alone (not in
-       the bench; run workload-plan-1.1.1)
+     - ``+test=workload +seed=N +seeds=1`` for N = 1 to 60, each alone (not in
+       the bench; run workload-seed-alone-1.1.1)
    * - E8
      - The whole-packet exemption asks for two shared chunks a fragment, so a
        one-chunk one-fragment packet with exactly one shared chunk free, while

@@ -364,7 +364,9 @@ to a queue drawn at random. The lowest figures are 21.22% of the completion
 lines and 3.44% of the payload beats, with the queues in turn (``make
 workload-plan``, run workload-plan-1.1.1, design review H4). The testbench's own workload, whose mix is milder (entries of 256 to
 2,048 bytes with no gaps, 30% of the packets a single 256- or 512-byte entry,
-queues in turn), keeps line rate.
+queues in turn), misses line rate too: its chain of seeds 1 to 4 keeps 100.00%,
+but 34 of seeds 1 to 60 run alone miss, at 97.73% payload at the lowest (seed 34,
+run workload-seed-alone-1.1.1).
 
 Estimates
 ---------

@@ -78,3 +78,4 @@ signoff-c1,2026-12-26,,cts,0.1,,5.2,,,14198.7,87127,"whole sign-off run of the s
 workload-read-order,2026-12-26,6dbc030,bench,,,,,,,,"three RTL candidates on release 1.1.1 (patches s1 to s3 under runs/probes/workload-plan-1.1.1): the splitter holds the other queues to packets already started while its packet waits for space (S1: 28 and 29 of 40 mix seeds missed), with whole packets offered by their last line's distance in the host's line stream (S2: 0 and 1 missed, 99.98 at worst; default chain 99.44) and the stitcher's backlog credited (S3: 0 and 2, 99.90; chain 99.61); short-packet run 95.73/96.31 on an S3 variant; none in the tree; runs/workload-read-order.rst"
 layout-s3,2026-12-26,,eco,13.0,,12.1,,0,14847.4,91461,"candidate S3 of run workload-read-order laid out to GDS in a work tree (make layout-final): synthesis 91461 cells (26764 registers), starting utilization 52.2%, placement +18.6 ps, clock tree -0.04 ps setup at SS on the splitter's pick path; routed with 0 router violations, after the ECO +13.0 ps setup at SS, +12.1 ps hold at FF, no slew or capacitance violation; no sign-off run"
 rt-retry,2026-12-26,7abd7df,signoff,,,,,,,,"the routing check alone (signoff 1.6d, --only routing) on signoff-1.1.1's layout, after the note on the closing guide: DRT-0233 again (V9 does not have any vias), SIGNOFF PARTIAL with routing open; the tool row stays"
+workload-seed-alone-1.1.1,2026-12-27,afa746d,bench,,,,,,,,"bench's default workload one seed a run (+test=workload +seed=N +seeds=1) on release 1.1.1's RTL, seeds 1 to 60: 34 miss, lowest 97.73 payload (seed 34), every completion figure 100.00; the chain of seeds 1 to 4 keeps 100.00"

@@ -25,8 +25,9 @@ Release 1.1.1 mends three faults of release 1.1's RTL: a stall of the payload st
 lost at the end of an event reset, and stray answers and completion lines that were used (see
 Status). On the specification's workload mix the block misses line rate with the queues in turn
 and with each packet sent to a queue drawn at random (3.44% payload at the lowest over 40 seeds,
-run workload-plan-1.1.1, `make workload-plan`, listed); the testbench's milder default mix keeps
-it. rtl/ and tb/ hold release 1.1.1's sources, and signoff/txg.toml judges them, with
+run workload-plan-1.1.1, `make workload-plan`, listed). The testbench's milder default mix misses
+it too: its chain of seeds 1 to 4 keeps 100.00%, but 34 of seeds 1 to 60 run alone miss, at 97.73%
+payload at the lowest (seed 34, run workload-seed-alone-1.1.1, listed). rtl/ and tb/ hold release 1.1.1's sources, and signoff/txg.toml judges them, with
 release 1.0's die, core, ports and pins as the start of its frozen check. Release 1.1 (commit
 fa3b4ba) is the last released block; each earlier release builds from its own commit (see
 "Building" below).
@@ -262,9 +263,9 @@ Weaknesses that are known and not open items of the sign-off:
   mutant ("got ab expected f8"), and sign-off's mutant check in CI now catches it too, leaving
   the three survivors below.
 - The workload's 100.00% on releases 1.1 and 1.1.1 holds for the bench's chain of seeds 1 to
-  4. Run alone, seeds 2, 5, 6, 7, 8, 10 and 12 of seeds 1 to 12 miss on release 1.1.1, at
-  98.80% payload at the lowest (seed 8; `workload_seed_start`, design review E7, run
-  workload-plan-1.1.1).
+  4. Run alone, 34 of seeds 1 to 60 miss on release 1.1.1, at 97.73% payload at the lowest
+  (seed 34), with every completion figure at 100.00% (`workload_seed_start`, design review E7,
+  run workload-seed-alone-1.1.1).
 - The review of release 1.1 found three low cases by reading the RTL, none simulated: the
   whole-packet exemption asks two chunks a fragment and counts both chunk halves together, and
   its test that no other queue holds an entry is weaker than the message model's (design review
