@@ -752,7 +752,10 @@ what a review of the changed splitter rule and of the bar tried for H4 found
        offer of whole packets by their last line's distance in the host's
        line stream it misses 1 of the 80 seeds (99.98%), but the bench's
        default chain then falls to 99.44% payload (run workload-read-order).
-       The miss is listed (signoff/pending, ``line_rate_workload_mix``).
+       A hold on new starts until 32 lines wait in the buffer brings that
+       candidate to 100.00% on all 80 seeds and on the default chain, but
+       the offer by line distance fails the bench's ``order`` run, whose host
+       holds lines back (run workload-lag-hold). The miss is listed (signoff/pending, ``line_rate_workload_mix``).
      - ``make workload-plan`` (seeds 1 to 40 in each order, outside the
        bench's twelve runs and CI), fails on release 1.1.1
    * - H5

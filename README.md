@@ -169,7 +169,10 @@ with a hold on packet starts reaches line rate on all 80 seeds but fails the ben
 run, so neither is in the tree. Reads in packet order with a whole packet offered by its last
 line's distance in the host's line stream miss 1 of the 80 seeds by one beat but bring the
 bench's default chain to 99.44% payload (run workload-read-order, patches against commit 6dbc030), so that is not in the tree
-either. Release
+either. With a hold on new packet starts until 32 lines wait in the buffer, the same offers reach
+line rate on all 80 seeds and keep the default chain, but 4 of 40 seeds of the default mix run
+alone still miss, and every offer by line distance fails the bench's `order` run, whose host
+holds lines back (run workload-lag-hold, patches against commit afa746d). Release
 1.1.1's own layout (run layout-1.1.1a, reproduced by the layout stage of signoff-1.1.1) routed
 with no violation and +10.1 ps at SS after the ECO.
 
@@ -207,7 +210,9 @@ Open, each in signoff/pending (release 1.0's rows are those of its commit):
   only with its last lines in, so the stitcher runs dry between packets. No form of the order
   block's offer measured so far reaches line rate (run workload-plan-1.1.1). A packet's reads
   also leave spread among those of other packets; the candidates that put them in packet order
-  come within one beat on the mix but miss the bench's default chain (run workload-read-order).
+  come within one beat on the mix but miss the bench's default chain (run workload-read-order);
+  with a hold that builds the stitcher's lag they reach the mix and the chain but fail the
+  bench's `order` run (run workload-lag-hold).
 - `make line-rate-latency` exits with status 1 on release 1.1 (not run on release 1.1.1): the search for four queues of
   512-byte entries finds no latency above 96 cycles that keeps line rate (run lat-1.1b, row
   line_rate_two_fragment).
