@@ -79,4 +79,4 @@ workload-read-order,2026-12-26,6dbc030,bench,,,,,,,,"three RTL candidates on rel
 layout-s3,2026-12-26,,eco,13.0,,12.1,,0,14847.4,91461,"candidate S3 of run workload-read-order laid out to GDS in a work tree (make layout-final): synthesis 91461 cells (26764 registers), starting utilization 52.2%, placement +18.6 ps, clock tree -0.04 ps setup at SS on the splitter's pick path; routed with 0 router violations, after the ECO +13.0 ps setup at SS, +12.1 ps hold at FF, no slew or capacitance violation; no sign-off run"
 rt-retry,2026-12-26,7abd7df,signoff,,,,,,,,"the routing check alone (signoff 1.6d, --only routing) on signoff-1.1.1's layout, after the note on the closing guide: DRT-0233 again (V9 does not have any vias), SIGNOFF PARTIAL with routing open; the tool row stays"
 workload-seed-alone-1.1.1,2026-12-27,afa746d,bench,,,,,,,,"bench's default workload one seed a run (+test=workload +seed=N +seeds=1) on release 1.1.1's RTL, seeds 1 to 60: 34 miss, lowest 97.73 payload (seed 34), every completion figure 100.00; the chain of seeds 1 to 4 keeps 100.00"
-workload-lag-hold,2026-12-27,afa746d,bench,,,,,,,,"the stitcher's lag on candidate S3 (buffer lines held constant while completions come at line rate, raised only by idle cycles) and seven candidates under runs/probes/workload-lag: S10 (credit margin 12/16/24) keeps 2 to 3 mix misses and 29 to 31 default seeds alone; S11 (S3 with a hold on starts until 32 lines wait) 0 of 80 mix seeds missed, default chain 100.00, 4 of 40 default seeds alone (99.34), short 94.53/94.53, fails the order run; S12 (S11 with a guard) fails the order run's early-start phase; S13 (no line-distance offer, hold 128/256) misses 57 of 80 or takes the reads' space; none in the tree"
+workload-lag-hold,2026-12-27,afa746d,bench,,,,,,,,"the stitcher's lag on candidate S3 (buffer lines held constant while completions come at line rate, raised only by idle cycles) and eight candidates under runs/probes/workload-lag: S10 (credit margin 12/16/24) keeps 2 to 3 mix misses and 29 to 31 default seeds alone; S11 (S3 with a hold on starts until 32 lines wait) 0 of 80 mix seeds missed, default chain 100.00, 4 of 40 default seeds alone (99.34), short 94.53/94.53, fails the order run; S12 (S11 with a guard) fails the order run's early-start phase; S13 (no line-distance offer, hold 128/256) misses 57 of 80 or takes the reads' space; S14 (hold level from the longest packet sent) misses 57 to 62 of 80 mix seeds and passes the order run; none in the tree"

@@ -3,7 +3,7 @@ Workload mix: the stitcher's lag and a hold that builds it (workload-lag-hold)
 
 This run follows run workload-read-order. It measured where the stitcher's idle cycles come from
 on candidate S3 of that run (``s3-backlog-credit.patch`` with the backlog at least 6 less 6), and
-seven new RTL candidates, against the same measures: seeds 1 to 40 of ``+mix=plan`` in each order
+new RTL candidates, against the same measures: seeds 1 to 40 of ``+mix=plan`` in each order
 (one seed a run), the bench's default workload chain (``+test=workload``, seeds 1 to 4 in one run,
 the sign-off figure), the default mix one seed a run (``+test=workload +seed=N +seeds=1``, seeds 1
 to 40), the short-packet run, and the bench's ``order``, ``banks`` and ``resets`` runs. All ran in
@@ -45,6 +45,10 @@ Candidates
   host that does not answer in order.
 - **S13** (``s13-whole-lag-hold.patch``): release 1.1.1 with S1's hold on new packets beside a
   waiting focus and S11's lag hold, with no offer by line distance (L = 128; 256 measured too).
+- **S14** (``s14-packet-lag-hold.patch``): S13 with the hold's level taken from the packets sent:
+  the longest packet read, less one line for each packet since, at most 256 lines. Less eight
+  lines a packet, and the longest packet plus 32 lines (at most 288), were measured too, and a
+  hold that lapses while any queue lacks space gave the same figures as without.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +119,24 @@ Candidates
      - 34; 97.80%, completions missed as well
      - 63.09 / 65.65
      - passes; the ``resets`` run fails
+   * - S14, less one line a packet
+     - 28 / 29; 97.85%
+     - seed 1 at 99.90, the bench fails
+     - 30; 99.12%
+     - 95.73 / 96.31
+     - passes
+   * - S14, less eight lines a packet
+     - 28 / 29; 97.85%
+     - seed 1 at 99.90, the bench fails
+     - 30; 99.02%
+     - 95.73 / 96.31
+     - passes
+   * - S14, the longest packet plus 32 lines
+     - 32 / 30; 97.88%
+     - 100.00 / 99.71 / 100.00 / 99.29
+     - 25; 98.97%
+     - 92.97 / 92.97
+     - passes
 
 The ``banks`` run passes on every candidate, and ``resets`` on all but S13 at 256 lines, where no
 payload beat leaves during the event reset. The default-mix figure of release 1.1.1 is for seeds 1 to
@@ -143,7 +165,10 @@ Findings
   S3. A larger hold costs the short-packet run more and gains nothing.
 - Without the offer by line distance (S13) the hold must cover whole packets: at 128 lines the
   specification's mix still misses 57 of 80 seeds, and at 256 lines the held lines take the space
-  that the reads need, so completions miss too.
+  that the reads need, so completions miss too. A level taken from the packets sent (S14) rises
+  only once long packets have gone, inside the window, where each held cycle is a miss; on one
+  seed of the mix (seed 1 in turn, less eight lines a packet) 216 lines stayed in the buffer
+  through the window, above the level, and the window still lost 48 beats.
 - A landed form therefore still needs an offer before a packet's lines are all in that holds for a
   host that answers out of order, for example one that counts, in issue order, the reads that have
   returned whole, and offers a packet only while that count runs with the host's line count; with
@@ -160,3 +185,5 @@ Not checked
 - Mutants, coverage, the bench's directed runs beyond ``order``, ``banks`` and ``resets``, and a
   queue paused by a fault, on every candidate.
 - Seeds beyond 40, tracker depths other than 16, and any layout of these candidates.
+- The declarations that S11 to S14 add in the stitcher follow their first use, which Verilator
+  accepts; they were not read by synthesis.
