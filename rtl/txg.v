@@ -115,6 +115,13 @@ module txg #(
     wire [7:0]   tag_write_chunk0;
     wire [7:0]   tag_write_chunk1;
     wire [3:0]   tag_write_lines;
+    wire         issued_valid;
+    wire [3:0]   issued_queue;
+    wire [3:0]   issued_lines;
+    wire         issued_last;
+    wire         line_in;
+    wire         host_streaming;
+    wire [9:0]   backlog_lines;
     wire         tag_free;
     wire [7:0]   tag_free_tag;
     wire         read_sent;
@@ -317,6 +324,10 @@ module txg #(
         .tag_write_chunk0    (tag_write_chunk0),
         .tag_write_chunk1    (tag_write_chunk1),
         .tag_write_lines     (tag_write_lines),
+        .issued_valid        (issued_valid),
+        .issued_queue        (issued_queue),
+        .issued_lines        (issued_lines),
+        .issued_last         (issued_last),
         .record_free         (record_free),
         .record_free_index   (record_free_index),
         .rd_req_valid        (rd_req_valid),
@@ -356,6 +367,13 @@ module txg #(
         .fault              (fault),
         .fault_queue        (fault_queue),
         .ring_data          (ring_data),
+        .issued_valid       (issued_valid),
+        .issued_queue       (issued_queue),
+        .issued_lines       (issued_lines),
+        .issued_last        (issued_last),
+        .line_in            (line_in),
+        .backlog_lines      (backlog_lines),
+        .host_streaming     (host_streaming),
         .walk_release       (walk_release),
         .walk_release_entry (walk_release_entry),
         .replay_valid       (replay_valid),
@@ -400,6 +418,7 @@ module txg #(
         .cpl_tag          (cpl_tag),
         .cpl_line         (cpl_line),
         .cpl_data         (cpl_data),
+        .line_in          (line_in),
         .tag_write        (tag_write),
         .tag_write_tag    (tag_write_tag),
         .tag_write_chunk0 (tag_write_chunk0),
@@ -462,6 +481,9 @@ module txg #(
         .check_address  (check_address),
         .check_valid    (check_valid),
         .write_yield    (write_yield),
+        .backlog_lines  (backlog_lines),
+        .line_in        (line_in),
+        .host_streaming (host_streaming),
         .park_write     (park_write),
         .park_ready     (park_ready),
         .park_address   (park_address),

@@ -46,6 +46,12 @@ module txg_issuer #(
     output reg  [7:0]               tag_write_chunk1,
     output reg  [3:0]               tag_write_lines,
 
+    // issued lines
+    output wire                     issued_valid,
+    output wire [3:0]               issued_queue,
+    output wire [3:0]               issued_lines,
+    output wire                     issued_last,
+
     // entry list records
     output reg                      record_free,
     output reg  [5:0]               record_free_index,
@@ -186,6 +192,12 @@ module txg_issuer #(
     assign end_offset = {1'b0, ring_data[8:0]} + read_length - 10'd1;
     assign lines = {1'b0, end_offset[8:6]} - {1'b0, ring_data[8:6]} + 4'd1;
     assign request = {parity_bit, read_ring, read_length, result_page, ring_data[11:0]};
+
+    // Report the lines of each issued read
+    assign issued_valid = read_valid;
+    assign issued_queue = ring_data[43:40];
+    assign issued_lines = lines;
+    assign issued_last = ring_data[38];
 
     // Announce the tag to the payload buffer
     always @(posedge clk) begin

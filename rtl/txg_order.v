@@ -37,6 +37,15 @@ module txg_order (
     input  wire         fault,
     input  wire [3:0]   fault_queue,
     output wire [63:0]  ring_data,
+    input  wire         issued_valid,
+    input  wire [3:0]   issued_queue,
+    input  wire [3:0]   issued_lines,
+    input  wire         issued_last,
+
+    // payload buffer lines
+    input  wire         line_in,
+    input  wire [9:0]   backlog_lines,
+    output wire         host_streaming,
 
     // tracker
     output reg          walk_release,
@@ -86,6 +95,8 @@ module txg_order (
     localparam PAGE_SUM   = 3'd3;
     localparam PAGE_DONE  = 3'd4;
 
+    localparam [9:0]  NEAR_IDLE = 10'd6;
+
     localparam REPLAY_IDLE   = 2'd0;
     localparam REPLAY_PAGE   = 2'd1;
     localparam REPLAY_LOOKUP = 2'd2;
@@ -118,6 +129,20 @@ module txg_order (
     reg  [6:0]   newest_last [0:15];
     reg  [15:0]  whole_last_known;
     wire [15:0]  whole_arrived;
+    reg  [11:0]  lines_issued;
+    reg  [11:0]  lines_returned;
+    reg  [11:0]  packet_mark [0:15];
+    reg  [11:0]  packet_mark_before [0:15];
+    reg  [9:0]   packet_sum [0:15];
+    reg  [9:0]   packet_lines [0:15];
+    reg  [9:0]   packet_lines_before [0:15];
+    reg  [6:0]   issued_complete [0:15];
+    reg  [15:0]  packet_starts;
+    reg  [15:0]  issued_recent;
+    reg  [15:0]  packet_near;
+    reg  [11:0]  near_credit;
+    reg  [3:0]   host_run;
+    wire [15:0]  ready_through;
     wire [15:0]  whole_new;
     wire [15:0]  whole_issued;
     wire [15:0]  ready_early;
@@ -308,6 +333,34 @@ module txg_order (
     assign pop_end = pop_head == list_tail[pop_queue];
     assign pop_last_packet = link_last_packet[pop_head];
 
+    // Credit the stitcher's backlog, counted as at least six lines, less six lines
+    // of start latency, to the packets offered by their line distance
+    always @(posedge clk) begin
+        near_credit <= {2'd0, (backlog_lines > NEAR_IDLE) ? backlog_lines : NEAR_IDLE} - 12'd6;
+    end
+
+    // Note whether the host streams: a completion line in each of the last 15 cycles
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            host_run <= 4'd0;
+        end else begin
+            host_run <= !line_in ? 4'd0 : (host_run == 4'd15) ? 4'd15 : host_run + 4'd1;
+        end
+    end
+
+    assign host_streaming = host_run == 4'd15;
+
+    // Count the lines issued to the host and the lines returned
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            lines_issued <= 12'd0;
+            lines_returned <= 12'd0;
+        end else begin
+            lines_issued <= lines_issued + (issued_valid ? {8'd0, issued_lines} : 12'd0);
+            lines_returned <= lines_returned + {11'd0, line_in};
+        end
+    end
+
     generate
         for (q = 0; q < 16; q = q + 1) begin : queue
             wire append_here;
@@ -393,11 +446,68 @@ module txg_order (
                 end
             end
 
+            // Note where the last two packets issued to their end finish in the
+            // host's line stream, and their lines
+            always @(posedge clk) begin
+                if (!rst_sync_n) begin
+                    packet_starts[q] <= 1'b1;
+                    issued_recent[q] <= 1'b0;
+                end else begin
+                    if (issued_valid && issued_queue == q) begin
+                        packet_starts[q] <= issued_last;
+                    end
+                    issued_recent[q] <= advance_here || (issued_valid && issued_queue == q);
+                end
+            end
+
+            always @(posedge clk) begin
+                if (issued_valid && issued_queue == q) begin
+                    packet_sum[q] <= (packet_starts[q] ? 10'd0 : packet_sum[q]) + {6'd0, issued_lines};
+                end
+                if (issued_valid && issued_queue == q && issued_last) begin
+                    packet_lines[q] <= (packet_starts[q] ? 10'd0 : packet_sum[q]) + {6'd0, issued_lines};
+                    packet_lines_before[q] <= packet_lines[q];
+                    packet_mark[q] <= lines_issued + {8'd0, issued_lines};
+                    packet_mark_before[q] <= packet_mark[q];
+                end
+            end
+
+            // Count the whole packets in the list that have issued to their end
+            always @(posedge clk) begin
+                if (!rst_sync_n) begin
+                    issued_complete[q] <= 7'd0;
+                end else begin
+                    issued_complete[q] <= issued_complete[q] + {6'd0, issued_valid && issued_queue == q && issued_last} - {6'd0, pop_here && pop_last_packet};
+                end
+            end
+
+            // Judge whether the host returns the packet's lines no later than the
+            // stitcher would read them, counting one line a cycle in the order of
+            // the reads. Once the host's line count has passed the packet's end by
+            // eight lines without its lines all in, the host answers out of order,
+            // and the packet waits for its lines.
+            always @(posedge clk) begin
+                if (issued_complete[q] == 7'd2) begin
+                    packet_near[q] <= ($signed(packet_mark_before[q] - lines_returned) <= $signed({2'd0, packet_lines_before[q]} + near_credit)) &&
+                                     ($signed(packet_mark_before[q] - lines_returned) > -12'sd8);
+                end else begin
+                    packet_near[q] <= ($signed(packet_mark[q] - lines_returned) <= $signed({2'd0, packet_lines[q]} + near_credit)) &&
+                                     ($signed(packet_mark[q] - lines_returned) > -12'sd8);
+                end
+            end
+
             // Find the heads that the stitcher can send
             assign head_sendable[q] = list_busy[q] && head_arrived[q] && !(issue_point_valid[q] && issue_point[q] == list_head[q]);
             assign ready_whole_any[q] = head_sendable[q] && (list_complete[q] != 7'd0 || parked[q]);
             assign ready_full[q] = ready_whole_any[q] && (whole_arrived[q] || parked[q]);
             assign ready_early[q] = head_sendable[q] && queue_starved[q];
+
+            // Offer the oldest whole packet before its lines are in when one or two
+            // whole packets of the queue have issued to their end, the host streams,
+            // and the host returns the oldest one's lines no later than the stitcher
+            // reads them
+            assign ready_through[q] = ready_whole_any[q] && (issued_complete[q] == 7'd1 || issued_complete[q] == 7'd2) && !issued_recent[q] &&
+                                      !queue_paused[q] && packet_near[q] && host_streaming;
 
             // Keep the last fragment of the oldest whole packet
             // It is known unless three or more whole packets of the queue were
@@ -446,17 +556,16 @@ module txg_order (
     endgenerate
 
     // Offer early starts only when no whole packet is offered, because the stitcher
-    // holds an early start until its last fragment has been cut, read and sent. A
-    // whole packet that still waits for lines must not bar them, or a queue waiting
-    // for space starves behind another queue's one-fragment packets.
+    // holds an early start until its last fragment has been cut, read and sent.
     // The queue being sent stays offered, so a started packet can always finish.
     assign sending_select = 16'd1 << sending_queue;
 
-    // Offer only the whole packets whose lines have all arrived, so that the
-    // stitcher seldom waits inside a packet. A packet taken before its lines are
-    // in can hold the stitcher for up to a host latency, and the lag never
+    // Offer the whole packets whose lines have all arrived, and those whose lines
+    // the streaming host returns no later than the stitcher reads them, so that
+    // the stitcher seldom waits inside a packet. A packet taken before its lines
+    // are in can hold the stitcher for up to a host latency, and the lag never
     // shrinks while completions come at line rate.
-    assign ready_whole = ready_full;
+    assign ready_whole = ready_full | ready_through;
     assign ready_now = (ready_whole != 16'd0) ? (ready_whole | (ready_early & sending_select)) : ready_early;
 
     always @(posedge clk) begin

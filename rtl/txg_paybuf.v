@@ -10,6 +10,7 @@ module txg_paybuf (
     input  wire [7:0]   cpl_tag,
     input  wire [2:0]   cpl_line,
     input  wire [511:0] cpl_data,
+    output wire         line_in,
 
     // tag allocation
     input  wire         tag_write,
@@ -448,5 +449,8 @@ module txg_paybuf (
             assert (tag_word[63:20] == 44'd0);
         end
     end
+
+    // Report each completion line
+    assign line_in = cpl_valid_q;
 
 endmodule

@@ -46,6 +46,9 @@ module txg_stitcher (
     output wire [9:0]   check_address,
     input  wire         check_valid,
     input  wire         write_yield,
+    output reg  [9:0]   backlog_lines,
+    input  wire         line_in,
+    input  wire         host_streaming,
 
     // parking writes
     output wire         park_write,
@@ -55,6 +58,7 @@ module txg_stitcher (
 );
 
     localparam TAKE_DEPTH = 8;
+    localparam [11:0] LAG_LINES = 12'd32;
 
     genvar slot;
     genvar place;
@@ -94,6 +98,9 @@ module txg_stitcher (
     reg  [3:0]   choice_queue;
     wire         continue_request;
     wire         start_request;
+    reg  [11:0]  lines_in_count;
+    reg  [11:0]  lines_read_count;
+    reg          lag_hold;
     wire         nxt_free;
     wire         answer_ok;
     wire         unused_word;
@@ -110,6 +117,7 @@ module txg_stitcher (
     reg  [2:0]   taken_write;
     reg  [2:0]   taken_read;
     reg  [3:0]   taken_count;
+    wire [9:0]   answer_lines;
     wire [3:0]   taken_kept;
     wire [3:0]   taken_left;
     reg  [7:0]   taken_resume;
@@ -271,7 +279,7 @@ module txg_stitcher (
     // A request waits one cycle after a pop so that the answer describes the new head.
     assign nxt_free = taken_count != TAKE_DEPTH || take_nxt;
     assign continue_request = open && !park_pending && (!retry_wait || queue_ready[open_queue] || queue_paused[open_queue]);
-    assign start_request = !open && (candidates != 16'd0);
+    assign start_request = !open && (candidates != 16'd0) && !lag_hold;
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
@@ -422,6 +430,37 @@ module txg_stitcher (
     assign nxt_resume = taken_resume[taken_read];
     assign {nxt_park_count, nxt_queue, nxt_index, nxt_chunk0, nxt_chunk1, nxt_two, nxt_last_packet, nxt_offset, nxt_bytes,
             nxt_remaining, nxt_single, nxt_arrived} = nxt_word;
+
+    // Count the lines taken and not yet read, which the order block adds to the
+    // time that a packet offered now has before its lines are read
+    assign answer_lines = ({4'd0, answer_offset} + answer_length + 10'd63) >> 6;
+
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            backlog_lines <= 10'd0;
+        end else begin
+            backlog_lines <= backlog_lines + (answer_ok ? answer_lines : 10'd0) - {9'd0, issue && !cand_park};
+        end
+    end
+
+    // Build a lag behind the host's line stream once, while the host streams: hold
+    // new packet starts while fewer than LAG_LINES lines wait in the buffer. While
+    // completions come at line rate the lag only grows, so a lag built when traffic
+    // starts covers the changes of packet that follow. The next fragment of a
+    // started packet is not held, and nothing is held while the host pauses. The
+    // lines waiting are counted as completion lines in less lines read, so a
+    // completion line that the buffer drops counts as waiting from then on.
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            lines_in_count <= 12'd0;
+            lines_read_count <= 12'd0;
+            lag_hold <= 1'b0;
+        end else begin
+            lines_in_count <= lines_in_count + {11'd0, line_in};
+            lines_read_count <= lines_read_count + {11'd0, issue && !cand_park};
+            lag_hold <= host_streaming && (lines_in_count - lines_read_count) < LAG_LINES;
+        end
+    end
 
     // Advance to the next line
     assign more_lines = cand_valid && !cand_last_fragment && !cand_park;
