@@ -29,6 +29,9 @@ step platform make platform
 step function make function
 step directed make bench-directed
 
+# Hold the specification's workload mix to line rate in both queue orders
+step workload-plan make workload-plan
+
 # Build the layout through placement
 step synthesis make synth
 step layout make layout
