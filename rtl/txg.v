@@ -120,7 +120,7 @@ module txg #(
     wire [3:0]   issued_lines;
     wire         issued_last;
     wire         line_in;
-    wire         host_streaming;
+    wire         lag_ok;
     wire [9:0]   backlog_lines;
     wire         tag_free;
     wire [7:0]   tag_free_tag;
@@ -373,7 +373,7 @@ module txg #(
         .issued_last        (issued_last),
         .line_in            (line_in),
         .backlog_lines      (backlog_lines),
-        .host_streaming     (host_streaming),
+        .lag_ok             (lag_ok),
         .walk_release       (walk_release),
         .walk_release_entry (walk_release_entry),
         .replay_valid       (replay_valid),
@@ -483,7 +483,7 @@ module txg #(
         .write_yield    (write_yield),
         .backlog_lines  (backlog_lines),
         .line_in        (line_in),
-        .host_streaming (host_streaming),
+        .lag_ok         (lag_ok),
         .park_write     (park_write),
         .park_ready     (park_ready),
         .park_address   (park_address),

@@ -45,7 +45,7 @@ module txg_order (
     // payload buffer lines
     input  wire         line_in,
     input  wire [9:0]   backlog_lines,
-    output wire         host_streaming,
+    input  wire         lag_ok,
 
     // tracker
     output reg          walk_release,
@@ -142,6 +142,7 @@ module txg_order (
     reg  [15:0]  packet_near;
     reg  [11:0]  near_credit;
     reg  [3:0]   host_run;
+    wire         host_streaming;
     wire [15:0]  ready_through;
     wire [15:0]  whole_new;
     wire [15:0]  whole_issued;
@@ -504,10 +505,10 @@ module txg_order (
 
             // Offer the oldest whole packet before its lines are in when one or two
             // whole packets of the queue have issued to their end, the host streams,
-            // and the host returns the oldest one's lines no later than the stitcher
-            // reads them
+            // the stitcher keeps its lag, and the host returns the oldest one's lines
+            // no later than the stitcher reads them
             assign ready_through[q] = ready_whole_any[q] && (issued_complete[q] == 7'd1 || issued_complete[q] == 7'd2) && !issued_recent[q] &&
-                                      !queue_paused[q] && packet_near[q] && host_streaming;
+                                      !queue_paused[q] && packet_near[q] && host_streaming && lag_ok;
 
             // Keep the last fragment of the oldest whole packet
             // It is known unless three or more whole packets of the queue were

@@ -48,7 +48,7 @@ module txg_stitcher (
     input  wire         write_yield,
     output reg  [9:0]   backlog_lines,
     input  wire         line_in,
-    input  wire         host_streaming,
+    output reg          lag_ok,
 
     // parking writes
     output wire         park_write,
@@ -100,7 +100,6 @@ module txg_stitcher (
     wire         start_request;
     reg  [11:0]  lines_in_count;
     reg  [11:0]  lines_read_count;
-    reg          lag_hold;
     wire         nxt_free;
     wire         answer_ok;
     wire         unused_word;
@@ -279,7 +278,7 @@ module txg_stitcher (
     // A request waits one cycle after a pop so that the answer describes the new head.
     assign nxt_free = taken_count != TAKE_DEPTH || take_nxt;
     assign continue_request = open && !park_pending && (!retry_wait || queue_ready[open_queue] || queue_paused[open_queue]);
-    assign start_request = !open && (candidates != 16'd0) && !lag_hold;
+    assign start_request = !open && (candidates != 16'd0);
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
@@ -443,22 +442,21 @@ module txg_stitcher (
         end
     end
 
-    // Build a lag behind the host's line stream once, while the host streams: hold
-    // new packet starts while fewer than LAG_LINES lines wait in the buffer. While
-    // completions come at line rate the lag only grows, so a lag built when traffic
-    // starts covers the changes of packet that follow. The next fragment of a
-    // started packet is not held, and nothing is held while the host pauses. The
+    // Tell the order block when at least LAG_LINES lines wait in the buffer, the lag
+    // behind the host's line stream that offers before a packet's lines are in
+    // need. Until then packets go only with their lines in, and the stitcher's
+    // waits build the lag; while completions come at line rate it only grows. The
     // lines waiting are counted as completion lines in less lines read, so a
     // completion line that the buffer drops counts as waiting from then on.
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             lines_in_count <= 12'd0;
             lines_read_count <= 12'd0;
-            lag_hold <= 1'b0;
+            lag_ok <= 1'b0;
         end else begin
             lines_in_count <= lines_in_count + {11'd0, line_in};
             lines_read_count <= lines_read_count + {11'd0, issue && !cand_park};
-            lag_hold <= host_streaming && (lines_in_count - lines_read_count) < LAG_LINES;
+            lag_ok <= (lines_in_count - lines_read_count) >= LAG_LINES;
         end
     end
 
