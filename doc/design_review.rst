@@ -498,13 +498,13 @@ what a review of the changed splitter rule and of the bar tried for H4 found
      - The workload's payload figure is 100.00% only for seeds 1 to 4 run in
        one chain; a run started alone at seed 2, 5 or 6 gives 99.32%, 99.19%
        and 99.98%, since a case's traffic depends on the random stream that
-       earlier cases leave. On release 1.1.1, 34 of seeds 1 to 60 miss when
-       run alone (97.73% at the lowest, seed 34).
+       earlier cases leave. On release 1.1.2, 9 of seeds 1 to 60 miss when
+       run alone (99.10% at the lowest, seed 15; release 1.1.1: 34, 97.73%).
      - low
      - Open and listed (signoff/pending, ``workload_seed_start``); the plan
        states the figure as a chain from seed 1.
      - ``+test=workload +seed=N +seeds=1`` for N = 1 to 60, each alone (not in
-       the bench; run workload-seed-alone-1.1.1)
+       the bench; runs workload-1.1.2 and workload-seed-alone-1.1.1)
    * - E8
      - The whole-packet exemption asks for two shared chunks a fragment, so a
        one-chunk one-fragment packet with exactly one shared chunk free, while
@@ -739,25 +739,17 @@ what a review of the changed splitter rule and of the bar tried for H4 found
        worst over seeds 1 to 40 with the queues in turn, and 47.58% and 39.89%
        with the queues drawn at random.
      - high
-     - Open. Fourteen probes (bars on early starts, no early start of a
-       whole packet, forms of taking a whole packet before its lines are in,
-       and the splitter's margins) left 30 to 40 of the 40 seeds below line
-       rate in each order. The best, a bar that lifts only when no open packet
-       grows, keeps every completion figure at 100.00% but misses payload
-       (96.97% at worst) and the bench's own workload. A candidate with a
-       hold on packet starts reaches 100.00% on all 80 seeds of the mix but
-       fails the bench's own workload run (run workload-plan-1.1.1). Holding
-       the other queues to packets already started while the splitter's
-       packet waits for space puts the reads in packet order, and with an
-       offer of whole packets by their last line's distance in the host's
-       line stream it misses 1 of the 80 seeds (99.98%), but the bench's
-       default chain then falls to 99.44% payload (run workload-read-order).
-       A hold on new starts until 32 lines wait in the buffer brings that
-       candidate to 100.00% on all 80 seeds and on the default chain, but
-       the offer by line distance fails the bench's ``order`` run, whose host
-       holds lines back (run workload-lag-hold). The miss is listed (signoff/pending, ``line_rate_workload_mix``).
-     - ``make workload-plan`` (seeds 1 to 40 in each order, outside the
-       bench's twelve runs and CI), fails on release 1.1.1
+     - Mended in release 1.1.2 (run workload-1.1.2). While a focus queue
+       waits for space the other queues cut only packets already started, so
+       a packet's reads leave together. The order block offers the oldest
+       whole packet before its lines are in while the host streams and
+       returns them no later than the stitcher reads them, once 32 lines wait
+       in the buffer, and takes the offer back once the host has passed the
+       packet's end without its lines. 100.00% each way on seeds 1 to 100 in
+       each order; the earlier probes and candidates are in runs
+       workload-plan-1.1.1, workload-read-order and workload-lag-hold.
+     - ``make workload-plan`` (seeds 1 to 40 in each order, in CI, outside
+       the bench's twelve runs), fails on release 1.1.1 on 72 of the 80 cases
    * - H5
      - The bar of H4 (not in the tree), read as 512 cycles from each new
        whole packet's wait: queues that send one-fragment packets in turn
@@ -796,5 +788,10 @@ what a review of the changed splitter rule and of the bar tried for H4 found
        37 of 40 seeds below line rate in turn and at random, against 34 and 38
        with the bar alone (probe P2 of run workload-plan-1.1.1). The stitcher
        asks the order block for the head before it starts a queue, so a stale
-       offer costs a retry, not a wrong start.
+       offer costs a retry, not a wrong start. Release 1.1.2 also offers a
+       whole packet before its lines are in, but only while the host streams
+       and its line distance says the lines come in time, and takes the offer
+       back once the host has passed the packet's end; the ``order`` run's
+       host, which holds such lines back, then finds no such start (run
+       workload-1.1.2).
      - ``+test=workload`` (the chain at 100.00%); ``+test=order``

@@ -331,15 +331,15 @@ These cases miss it (open items):
 ============================================ ====== ======================
 Traffic                                      Queues Lowest figure
 ============================================ ====== ======================
-512-byte entries at offset 0x100             4      88.23% (seeds 1 to 50)
-512-byte entries at offset 0x100             16     93.60% (seeds 1 to 50)
+512-byte entries at offset 0x100             4      97.73% (seeds 1 to 50)
+512-byte entries at offset 0x100             16     99.90% (seeds 1 to 50)
 host sending a line of each due read in turn 1      98.68% (four seeds)
-host sending a line of each due read in turn 16     96.39% (four seeds)
+host sending a line of each due read in turn 16     95.73% (four seeds)
 ============================================ ====== ======================
 
-All figures are at the block's ``TRACKER_DEPTH`` of 16. The 512-byte figures
-hold with the queues in turn and at random. The interleaving host was measured
-with the queues in turn. The specification's section Throughput gives the runs
+All figures are at the block's ``TRACKER_DEPTH`` of 16 (run workload-1.1.2).
+The 512-byte figures are the lower of the two queue orders, in turn and at
+random. The interleaving host was measured with the queues in turn. The specification's section Throughput gives the runs
 of each case.
 
 The descriptor sender must act on ``desc_pause`` within one register stage for one
@@ -354,19 +354,22 @@ the started packet then goes on one fragment at a time, at 4 to 5% of line rate
 (1,000 cycles of stop gave about 7,000 such cycles, run hk-base). While a queue
 is paused by a fault, the shared ring entries that it took stay with it, and two
 other queues then reached 24.0% of line rate (``make bench-directed``). Both are
-open items of release 1.1.1 (design review G6 and G8).
+open items (design review G6 and G8).
 
 On the specification's workload mix (1 to 4 entries of 256 to 4,096 bytes on
 256-byte boundaries, a fifth after a gap of up to 1,792 bytes, 16 queues) the
-block misses line rate whichever order the sender takes the queues in. Over
-seeds 1 to 40, 34 seeds miss with the queues in turn and 38 with each packet sent
-to a queue drawn at random. The lowest figures are 21.22% of the completion
-lines and 3.44% of the payload beats, with the queues in turn (``make
-workload-plan``, run workload-plan-1.1.1, design review H4). The testbench's own workload, whose mix is milder (entries of 256 to
-2,048 bytes with no gaps, 30% of the packets a single 256- or 512-byte entry,
-queues in turn), misses line rate too: its chain of seeds 1 to 4 keeps 100.00%,
-but 34 of seeds 1 to 60 run alone miss, at 97.73% payload at the lowest (seed 34,
-run workload-seed-alone-1.1.1).
+block keeps line rate with the sender taking the queues in turn and with each
+packet sent to a queue drawn at random: 100.00% of the completion lines and
+payload beats on seeds 1 to 100 in each order (``make workload-plan`` runs
+seeds 1 to 40, run workload-1.1.2). This rests on the host rule above. Once 32
+lines wait in the buffer, the block starts sending a packet before all its lines
+are in when the host's stream of lines will bring them in time; while the host
+does not stream, or once it has passed a packet's end without that packet's
+lines, packets go only with all their lines in. The testbench's own workload,
+whose mix is milder (entries of 256 to 2,048 bytes with no gaps, 30% of the
+packets a single 256- or 512-byte entry, queues in turn), keeps 100.00% on its
+chain of seeds 1 to 4, but 9 of seeds 1 to 60 run alone miss, at 99.10% payload
+at the lowest (seed 15, run workload-1.1.2).
 
 Estimates
 ---------

@@ -313,10 +313,9 @@ queue's next entry at the first edge that the sending rule allows. A sender with
 a second register stage on the pause keeps the rule and loses no beat, but one
 queue of 256-byte packets then reaches 88.8% of line rate.
 
-Release 1.1.1 does not reach line rate in every such case. Two-fragment packets
-of 512-byte entries at offset 0x100 on four or sixteen queues, a host that sends
-a line of each due read in turn, and the specification's workload mix of packets
-up to 16 KB stay below it. The specification's section Throughput gives the
+Release 1.1.2 does not reach line rate in every such case. Two-fragment packets
+of 512-byte entries at offset 0x100 on four or sixteen queues and a host that
+sends a line of each due read in turn stay below it. The specification's section Throughput gives the
 figures at the specified latencies.
 
 Where requests meet

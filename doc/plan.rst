@@ -85,7 +85,10 @@ started until that packet's last fragment is cut, while the queue has an entry
 and can get a ring entry and chunks. When that queue has no entry left, the
 splitter waits up to 12 cycles for the queue's next entry, which the sender
 brings soon after the queue's pause falls, and then serves the other queues
-round robin, packets already started first. A queue whose packet is being cut
+round robin, packets already started first. While that queue waits for a ring
+entry or chunks, the other queues cut only packets that they have already
+started, so that a packet's reads leave together rather than spread among the
+reads of packets started on the reserves. A queue whose packet is being cut
 gives one fragment every three cycles (its entry is read, cut and written back),
 and different queues give one fragment per cycle. Cutting fragment by fragment
 round robin kept 16 packets open at once, more than the ring holds, and the
@@ -138,17 +141,30 @@ issued and has all its lines in the buffer. Among the offered queues it starts,
 in this order of preference:
 
 #. a parked queue
-#. a whole packet whose last fragment has all its lines, the one whose last read
-   left first
+#. a whole packet whose last fragment has all its lines, or whose lines the host
+   brings in time (below), the one whose last read left first
 #. when no whole packet is offered, an early start (see Pools and reserves),
    round robin among the queues that wait for space.
 
-A whole packet whose last fragment still lacks lines is not offered. Taken
-early, such a packet held the stitcher for up to a host latency (103 cycles in
-one case of the workload), and the lag stays while completions come at line
-rate. Such a packet does not bar an early start either: a queue that waits for
-space would otherwise starve while another queue keeps a whole packet waiting
-for its lines (``+test=order``).
+A whole packet whose last fragment still lacks lines is offered only when the
+host brings its lines no later than the stitcher reads them. The order block
+counts the lines issued to the host and the completion lines returned, and keeps
+for each queue the line count of the last two packets issued to their end and
+the point in the host's stream of lines at which each one's last read ends. The
+oldest of them is offered when that point lies no further ahead of the lines
+returned than its line count plus the stitcher's backlog (counted as at least 6
+lines) less 6 lines of start latency. The offer needs the host to stream (a
+completion line in each of the last 15 cycles) and 32 lines waiting in the
+buffer, and it lapses once the lines returned have passed the packet's end by 8
+lines while its lines are not all in. Until 32 lines wait, packets go only with
+their lines in, and the stitcher's waits build the lag that hides its start
+latency at each change of packet; while completions come at line rate the lag
+only grows. The rule relies on the host returning each read's lines in order,
+one read after another. A packet taken before its lines can hold the stitcher
+for up to a host latency (103 cycles in one case of release 1.1's workload). A
+whole packet that is not offered does not bar an early start: a queue that waits
+for space would otherwise starve while another queue keeps a whole packet
+waiting for its lines (``+test=order``).
 
 Lines of one queue arrive about in order, so the arrival of a packet's last
 fragment stands for the whole packet. Where a queue holds three or more whole
@@ -492,7 +508,7 @@ Line rate is specified up to an ATS latency of 48 cycles and a host latency of
 the last two rows, the host returning each read's lines in order, one read after
 another:
 
-.. list-table:: Short packets at the specified latencies (runs lat-1.1, line-rate-1.1, workload-1.1.1 and signoff-1.1.1)
+.. list-table:: Short packets at the specified latencies (run workload-1.1.2)
    :header-rows: 1
 
    * - Case
@@ -517,11 +533,11 @@ another:
      - four seeds
    * - 512-byte entries at offset 0x100 (two fragments)
      - 4
-     - 88.23% at worst
+     - 97.73% at worst
      - seeds 1 to 50, queues in turn and at random
    * - 512-byte entries at offset 0x100 (two fragments)
      - 16
-     - 93.60% at worst
+     - 99.90% at worst
      - seeds 1 to 50, queues in turn and at random
    * - host sending a line of each due read in turn
      - 1
@@ -529,7 +545,7 @@ another:
      - four seeds
    * - host sending a line of each due read in turn
      - 16
-     - 96.39%
+     - 95.73%
      - four seeds
 
 The cases that miss are open items. ``make line-rate-latency`` prints, for each
@@ -547,8 +563,8 @@ takes the queues in turn. With ``+mix=plan`` it sends the workload mix of this
 specification (1 to 4 entries of 256 to 4,096 bytes, a fifth of them after a
 gap of up to 1,792 bytes), first with the queues in turn and then with each
 packet sent to a queue drawn at random, and holds every case to line rate.
-``make workload-plan`` runs that mix on seeds 1 to 40, and release 1.1.1 misses
-there (run workload-plan-1.1.1). The short-packet run prints
+``make workload-plan`` runs that mix on seeds 1 to 40 in each order, in CI
+(100.00% on every case, run workload-1.1.2). The short-packet run prints
 ``FIGURE short_completion_line_pct`` and ``FIGURE short_payload_line_pct`` the
 same way, the lowest over its cases and seeds: one-fragment 256-byte packets on
 one, four and sixteen queues and on their own pages, 512-byte entries at offset
@@ -565,6 +581,7 @@ fragments cut round robin, whole packets taken round robin      77.6       85.4
 one packet cut at a time, whole packets in the order reads left 100.00     100.00
 three held entries, early ring free, only arrived packets       100.00     100.00
 whole-packet margin, eight fragments taken ahead (release 1.1)  100.00     100.00
+reads in packet order, offers by line distance (release 1.1.2)  100.00     100.00
 =============================================================== ========== =======
 
 The last rows hold at the default ``TRACKER_DEPTH`` of 16. On 256-byte
@@ -572,7 +589,8 @@ fragments of one, four and sixteen queues, release 1.0 and 1.1 reach 100.00% eac
 way (runs line-rate and lr11-c). Release 1.0's payload figure was 100.00% on
 seed 1 and 99.32% at worst over seeds 1 to 4; release 1.1's is 100.00% on each of
 seeds 1 to 4 run in one chain, as the bench runs them, but a run started alone at
-seed 2, 5 or 6 gives 99.32%, 99.19% and 99.98%.
+seed 2, 5 or 6 gives 99.32%, 99.19% and 99.98%. On release 1.1.2, 9 of seeds 1 to 60
+run alone miss, at 99.10% at worst (run workload-1.1.2).
 
 Ring budget
 ~~~~~~~~~~~

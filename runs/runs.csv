@@ -80,3 +80,4 @@ layout-s3,2026-12-26,,eco,13.0,,12.1,,0,14847.4,91461,"candidate S3 of run workl
 rt-retry,2026-12-26,7abd7df,signoff,,,,,,,,"the routing check alone (signoff 1.6d, --only routing) on signoff-1.1.1's layout, after the note on the closing guide: DRT-0233 again (V9 does not have any vias), SIGNOFF PARTIAL with routing open; the tool row stays"
 workload-seed-alone-1.1.1,2026-12-27,afa746d,bench,,,,,,,,"bench's default workload one seed a run (+test=workload +seed=N +seeds=1) on release 1.1.1's RTL, seeds 1 to 60: 34 miss, lowest 97.73 payload (seed 34), every completion figure 100.00; the chain of seeds 1 to 4 keeps 100.00"
 workload-lag-hold,2026-12-27,afa746d,bench,,,,,,,,"the stitcher's lag on candidate S3 (buffer lines held constant while completions come at line rate, raised only by idle cycles) and eight candidates under runs/probes/workload-lag: S10 (credit margin 12/16/24) keeps 2 to 3 mix misses and 29 to 31 default seeds alone; S11 (S3 with a hold on starts until 32 lines wait) 0 of 80 mix seeds missed, default chain 100.00, 4 of 40 default seeds alone (99.34), short 94.53/94.53, fails the order run; S12 (S11 with a guard) fails the order run's early-start phase; S13 (no line-distance offer, hold 128/256) misses 57 of 80 or takes the reads' space; S14 (hold level from the longest packet sent) misses 57 to 62 of 80 mix seeds and passes the order run; none in the tree"
+workload-1.1.2,2026-12-27,6a062ae,bench,,,,,,,,"release 1.1.2's RTL in Verilator: the specification's mix 100.00 each way on seeds 1 to 100 in each order (release 1.1.1: 72 of seeds 1 to 40 missed), default chain 100.00, default mix alone 9 of seeds 1 to 60 missed (99.10, seed 15), short-packet run 95.73/96.31 (90.53/90.72), 512-byte entries on four queues 97.73 over seeds 1 to 50 (88.23), the order run passes; commit 06117c6's hold on every start cost one-queue cases 5.3 points and was replaced"
