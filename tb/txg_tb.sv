@@ -154,6 +154,7 @@ module txg_tb;
   int ats_gather = 0;
   int ats_gather_wait = 0;
   int ats_slow[logic [63:0]];
+  int ats_last_tag[logic [63:0]];
   longint ats_fault_answer_cycle = -1;
   event ats_fault_answered;
   event ats_requested;
@@ -522,6 +523,7 @@ module txg_tb;
       if (ats_slow.exists(key))
         item.due += ats_slow[key];
       item.tag = int'(ats_req_data[77:73]);
+      ats_last_tag[key] = item.tag;
       item.released = ats_gather == 0;
       ats_items.push_back(item);
     end
@@ -1960,6 +1962,55 @@ module txg_tb;
       skip_pages(12, 1);
       push_entry(12, take_iova(12, 2048, 4096, 0), 2048, 1'b1);
       wait_idle("resume while the freed entry serves another queue", 6000);
+    end
+
+    // Resume a queue whose freed entry holds another queue's translated page, with the replay answered late
+    // The other queue's first page answers last, so its second page stays valid and unissued in that entry
+    // through the resume. The tags of the requests show that the entry was taken over and that the replay
+    // got another one, so the case cannot pass without reaching this state.
+    $display("phase: resume while the freed entry holds another queue's translated page");
+    mgmt_delay = 20;
+    for (int round = 0; round < 2; round++) begin
+      int queue;
+      int other;
+      int fault_tag;
+      logic [63:0] fault_key;
+      logic [63:0] taken_key;
+      queue = (round == 0) ? 0 : 15;
+      other = (round == 0) ? 6 : 9;
+
+      // Fault one fragment, then start the other queue on a page that answers late
+      skip_pages(queue, 1);
+      iova = take_iova(queue, 256, 4096, 128);
+      fault_key = page_key(queue, iova[63:12]);
+      model.add_fault(queue, iova[63:12]);
+      push_entry(queue, iova, 256, 1'b1);
+      skip_pages(other, 1);
+      iova = take_iova(other, 256, 4096, 0);
+      ats_slow[page_key(other, iova[63:12])] = 300;
+      push_entry(other, iova, 256, 1'b0);
+      while (!paused_known[queue])
+        @(posedge clk);
+      fault_tag = ats_last_tag[fault_key];
+
+      // Translate the other queue's next page into the freed entry, and slow the replay's answer
+      ats_slow[fault_key] = 100;
+      skip_pages(other, 1);
+      iova = take_iova(other, 2048, 4096, 0);
+      taken_key = page_key(other, iova[63:12]);
+      push_entry(other, iova, 2048, 1'b1);
+
+      // Check the state at the resume
+      while (paused_known[queue])
+        @(posedge clk);
+      if (!ats_last_tag.exists(taken_key) || ats_last_tag[taken_key] != fault_tag)
+        model.fail($sformatf("queue %0d's page did not take entry %0d that queue %0d's fault freed", other, fault_tag, queue));
+      if (model.queues[other].unissued.size() != 5)
+        model.fail($sformatf("queue %0d had %0d fragments unissued at queue %0d's resume, expected 5", other,
+                             model.queues[other].unissued.size(), queue));
+      wait_idle("resume while the freed entry holds a translated page", 3000);
+      if (ats_last_tag[fault_key] == fault_tag)
+        model.fail($sformatf("queue %0d's replay got its old entry %0d back", queue, fault_tag));
     end
     dma_strict = 1'b0;
     finish_run();
