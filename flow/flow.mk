@@ -9,8 +9,9 @@ RTL_FILES ?= rtl/*.v
 # Target density of global placement
 # At 0.60, release 1.0's setting, the splitter's held entries of release 1.1 spread west over
 # slice 1's last macro, and the wires back to the centre overflowed M6, the only layer across
-# the macro (runs/eco-1.1.rst).
-PLACE_DENSITY ?= 0.65
+# the macro (runs/eco-1.1.rst). Release 1.1.2's 7% more cells overflowed it again at 0.65 and
+# 0.68; at 0.70 the centre's logic stays east of slice 1 (runs/signoff-1.1.2.rst).
+PLACE_DENSITY ?= 0.70
 
 # Split clock leaves at macros in the clock tree stage
 # A leaf whose registers stand on both sides of a macro gets a second buffer. At a density of
