@@ -9,8 +9,10 @@ block's edges. What the ports do is given in the interface specification.
 
 The figures of the views, pins, clocks and power below are those of release
 1.1.1 (hand-off build handoff-1.1.1, from the layout of the whole sign-off run
-signoff-1.1.1). Release 1.1.1 keeps release 1.0's outline, pins, pin order and
-interface; where a figure of release 1.1 (hand-off build handoff-1.1b) or
+signoff-1.1.1). Release 1.1.2 changes the RTL and the layout's placement density
+only, and its views have not been built yet; its whole run signoff-1.1.2b is
+described in the README. Releases 1.1.1 and 1.1.2 keep release 1.0's outline,
+pins, pin order and interface; where a figure of release 1.1 (hand-off build handoff-1.1b) or
 release 1.0 (handoff-6) differs, it is named beside it.
 
 Hand-off views

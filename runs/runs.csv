@@ -81,3 +81,9 @@ rt-retry,2026-12-26,7abd7df,signoff,,,,,,,,"the routing check alone (signoff 1.6
 workload-seed-alone-1.1.1,2026-12-27,afa746d,bench,,,,,,,,"bench's default workload one seed a run (+test=workload +seed=N +seeds=1) on release 1.1.1's RTL, seeds 1 to 60: 34 miss, lowest 97.73 payload (seed 34), every completion figure 100.00; the chain of seeds 1 to 4 keeps 100.00"
 workload-lag-hold,2026-12-27,afa746d,bench,,,,,,,,"the stitcher's lag on candidate S3 (buffer lines held constant while completions come at line rate, raised only by idle cycles) and eight candidates under runs/probes/workload-lag: S10 (credit margin 12/16/24) keeps 2 to 3 mix misses and 29 to 31 default seeds alone; S11 (S3 with a hold on starts until 32 lines wait) 0 of 80 mix seeds missed, default chain 100.00, 4 of 40 default seeds alone (99.34), short 94.53/94.53, fails the order run; S12 (S11 with a guard) fails the order run's early-start phase; S13 (no line-distance offer, hold 128/256) misses 57 of 80 or takes the reads' space; S14 (hold level from the longest packet sent) misses 57 to 62 of 80 mix seeds and passes the order run; none in the tree"
 workload-1.1.2,2026-12-27,6a062ae,bench,,,,,,,,"release 1.1.2's RTL in Verilator: the specification's mix 100.00 each way on seeds 1 to 100 in each order (release 1.1.1: 72 of seeds 1 to 40 missed), default chain 100.00, default mix alone 9 of seeds 1 to 60 missed (99.10, seed 15), short-packet run 95.73/96.31 (90.53/90.72), 512-byte entries on four queues 97.73 over seeds 1 to 50 (88.23), the order run passes; commit 06117c6's hold on every start cost one-queue cases 5.3 points and was replaced"
+signoff-1.1.2a,2026-12-27,8246580,eco,10.1,,10.1,11376,0,,91617,"whole run of the first form of release 1.1.2 (RTL of 06117c6, a hold on every start), stopped by hand in its mutant check once its one-queue loss was found: clock tree +0.2 ps at SS, global route 11376 tracks of overflow (7382 on M6), 27 then 0 router violations, after the ECO +10.1 ps setup at SS and +10.1 ps hold at FF; CI's mutant check caught 25 of 30"
+signoff-1.1.2,2026-12-27,6a062ae,route,0.3,,5.2,44423,,,91544,"whole run of release 1.1.2 from a clean clone, stopped at global routing (GRT-0116): 44423 tracks of overflow, 30290 on M6, up to 139% of what detailed routing can fill over slice 1's third payload macro; placed wire length 1191587 um (signoff-1.1.2a: 1146236); no verdict"
+lay-rd,2026-12-27,6a062ae,route,0.3,,5.2,44423,,,,"layout of release 1.1.2 with the second global placement routability-driven, in a work tree: the same placement and congestion report byte for byte; not kept"
+lay-d68,2026-12-27,6a062ae,route,0.2,,5.5,18478,,,,"layout of release 1.1.2 at a placement density of 0.68, in a work tree: global routing stopped by hand after 9 iterations with the overflow falling from 91102 to 18478 tracks"
+lay-d70,2026-12-27,6a062ae,route,0.2,,5.4,2873,,,,"layout of release 1.1.2 at a placement density of 0.70, in a work tree: global routing 2873 tracks of overflow, no edge short of tracks; stopped in detailed routing, the setting committed (928c624)"
+signoff-1.1.2b,2026-12-27,928c624,signoff,14.1,,11.3,2873,0,,91544,"whole run of release 1.1.2 at placement density 0.70 from a clean clone: layout 0 router violations, +10.0 ps SS setup and +12.0 ps FF hold after the ECO; sign-off step: 21 checks passed up to slack and corners (setup SS +14.1, hold FF +11.3, shift SS +526.1), the rest still running when recorded"

@@ -1,0 +1,113 @@
+Sign-off runs and layouts of release 1.1.2 (signoff-1.1.2a, signoff-1.1.2, lay-rd, lay-d68, lay-d70)
+=====================================================================================================
+
+Two whole runs (``make signoff SIGNOFF_FLAGS=--record``, each from a clean clone) were started on
+release 1.1.2's RTL. Neither reached a verdict, so release 1.1.2 has no sign-off record.
+
+signoff-1.1.2a (commit 8246580, the RTL of commit 06117c6)
+---------------------------------------------------------
+
+This form held every new packet start while fewer than 32 lines waited. Its layout stage ran to
+the end:
+
+- synthesis: 91,617 cells, 26,793 of them registers, 91,596 standard cells, SLVT 4.9%
+- clock tree: +0.2 ps setup at SS (``tx_tready`` to ``u_stitcher.tdata_q[431]``), +5.0 ps hold
+  at FF
+- global routing: 11,376 tracks of overflow, 7,382 of them on M6, within what detailed routing
+  filled
+- detailed routing: 27 router violations, then 0 after the repair; after the ECO +10.1 ps setup at
+  SS and +10.1 ps hold at FF, and 0 slew or capacitance violations
+
+The run was stopped by hand in its mutant check, once the one-queue loss of that form had been
+found in simulation (run workload-1.1.2). The same check in CI caught 25 of 30 mutants, against
+the 85% that it needs.
+
+signoff-1.1.2 (commit 6a062ae)
+------------------------------
+
+Synthesis gave 91,544 cells (91,523 standard cells, 26,793 registers, SLVT 4.4%), and the clock
+tree stage +0.3 ps setup at SS and +5.2 ps hold at FF. Global routing then stopped:
+
+::
+
+    M6             1207424        652851           54.07%             3 /  0 / 30290
+    Total          8190631       2952748           36.05%            10 / 10 / 44423
+    [WARNING GRT-9012] 8% of the die asks for more than detailed routing can fill, up to 139% near (182.4, 45.6) um.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The tightest gcells lie over slice 1's third payload macro (x 168.8 to 185.5 um). The placement's wire length was 1,191,587 um against 1,146,236 um for
+signoff-1.1.2a, whose netlist differs only in the stitcher's hold, and the placer had put 1,796 of
+the splitter's cells west of x = 200 um against 1,302.
+
+lay-rd
+------
+
+A layout of commit 6a062ae with the second global placement also routability-driven
+(``-routability_driven``, in a work tree) gave the same placement and the same congestion report,
+byte for byte, so the placer's routability estimate already ran without the option. It was not
+kept.
+
+lay-d68 and lay-d70
+-------------------
+
+Release 1.1 had the same failure at a target density of 0.60, with the splitter's cells spread
+west over slice 1 and too many nets across its last macro, and a target of 0.65 cured it (run
+eco-d65). Release 1.1.2 has 7% more cells than release 1.1.1, so two work-tree layouts of commit
+6a062ae were placed more densely:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Target density
+     - Clock tree, SS setup / FF hold
+     - Global routing
+   * - signoff-1.1.2
+     - 0.65
+     - +0.3 / +5.2 ps
+     - stopped, 44,423 tracks of overflow
+   * - lay-d68
+     - 0.68
+     - +0.2 / +5.5 ps
+     - stopped by hand after 9 of its iterations, the overflow falling from 91,102 to 18,478
+       tracks
+   * - lay-d70
+     - 0.70
+     - +0.2 / +5.4 ps
+     - 2,873 tracks of overflow, no gcell edge short of tracks
+
+The flow now places at 0.70 (commit 928c624, whose message calls lay-d68's overflow rising when it
+was falling). lay-d70 was stopped in detailed routing, since the whole run below builds the same
+layout.
+
+signoff-1.1.2b (commit 928c624)
+-------------------------------
+
+The whole run of release 1.1.2 with the placement at 0.70, from a clean clone, started at
+06:19 UTC. Its layout stage reproduced lay-d70 to the clock tree (+0.2 ps setup at SS, +5.4 ps
+hold at FF), routed with no router violation, and after the ECO had +10.0 ps of setup at SS and
++12.0 ps of hold at FF, with no slew or capacitance violation. These checks of the sign-off step
+passed: design, size, structure, bench, placement, coverage, crossings, equiv, frozen, rtl,
+gatesim, mutants (the four survivors of the draw ``all`` that release 1.1.1 had, and one of the
+draw ``control`` in the order block's new logic), lvs, grid, drc (134,872 markers in the 14 rule
+classes that stock blocks break, not judged), power, parasitics, electrical (worst slew 0.274 ns
+at SS against 0.32), macros, slack and corners. Slack, from the sign-off's own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff-1.1.2b (928c624)
+     - signoff-1.1.1 (7abd7df)
+   * - setup, func (ps)
+     - SS +14.1 (``tx_tready`` to ``u_stitcher.tdata_q[8]``), TT +101.4, FF +149.4
+     - SS +5.1, TT +91.7, FF +134.6
+   * - hold, func and shift (ps)
+     - SS +24.3, TT +17.1, FF +11.3
+     - SS +22.1, TT +18.5, FF +12.1
+   * - setup, shift (ps)
+     - SS +526.1
+     - SS +567.7
+
+The checks that had not ended when this record was written were exceptions, constrained, sdc,
+ir, clocks, routing and goals, with the project's own checks after them.

@@ -10,9 +10,17 @@ stack cut at M7, clocked at 1.06 GHz, with 21 SRAM macros.
 
 ![Routed layout of run signoff-1.1.1 (release 1.1.1)](doc/figures/routed_signoff-1.1.1.png)
 
-The block is **not signed off**, since only SIGNOFF PASS is. The whole sign-off run of release
-1.1.1, signoff-1.1.1 (a clean clone of commit 7abd7df, `make signoff SIGNOFF_FLAGS=--record`),
-ended in **SIGNOFF OPEN**. 26 checks passed, and two stayed open on rows of signoff/pending
+The block is **not signed off**, since only SIGNOFF PASS is. rtl/ holds release 1.1.2, which has
+no sign-off verdict yet. Its layout, placed at a target density of 0.70, routes with no router
+violation, and after the ECO has +10.0 ps of setup at SS and +12.0 ps of hold at FF with no slew
+or capacitance violation (the layout stage of the whole run signoff-1.1.2b, a clean clone of
+commit 928c624). Of that run's checks, design, size, structure, bench, placement, coverage,
+crossings, equiv, frozen, rtl, gatesim, mutants, lvs, grid, drc, power, parasitics, electrical,
+macros, slack and corners passed (setup at SS +14.1 ps, hold at FF +11.3 ps; 5.1 ps and 12.1 ps
+on release 1.1.1); the rest had not ended when these documents were last changed. The layout
+figures in the table below are release 1.1.1's. Its whole sign-off run, signoff-1.1.1 (a clean
+clone of commit 7abd7df, `make signoff SIGNOFF_FLAGS=--record`), ended in **SIGNOFF OPEN**. 26
+checks passed, and two stayed open on rows of signoff/pending
 that the requirements let stand: the routing check's rule item, which the command cannot run on
 the cut technology ('tool:'; the own check route-rules stands in and passes), and the
 short-packet run's two line-rate goals, 90.53% and 90.72% against 100%. Every timing, clock,
@@ -21,13 +29,14 @@ release 1.1). Of the own checks that followed, the clock tree's own skew bound f
 of `clk` skew against 94.3 ps; 86.3 ps on release 1.1), so make returned exit status 2 after
 the verdict; that miss is listed (`clock_skew_clk`).
 
-Release 1.1.1 mends three faults of release 1.1's RTL: a stall of the payload stream, an event
+Release 1.1.2 keeps line rate on the specification's workload mix, which release 1.1.1 missed:
+100.00% of the completion lines and payload beats on seeds 1 to 100 with the queues in turn and
+with each packet sent to a queue drawn at random (`make workload-plan`, in CI, runs seeds 1 to
+40; run workload-1.1.2). The testbench's milder default mix keeps 100.00% on its chain of seeds 1
+to 4, but 9 of seeds 1 to 60 run alone miss, at 99.10% payload at the lowest (seed 15, listed).
+Release 1.1.1 mended three faults of release 1.1's RTL: a stall of the payload stream, an event
 lost at the end of an event reset, and stray answers and completion lines that were used (see
-Status). On the specification's workload mix the block misses line rate with the queues in turn
-and with each packet sent to a queue drawn at random (3.44% payload at the lowest over 40 seeds,
-run workload-plan-1.1.1, `make workload-plan`, listed). The testbench's milder default mix misses
-it too: its chain of seeds 1 to 4 keeps 100.00%, but 34 of seeds 1 to 60 run alone miss, at 97.73%
-payload at the lowest (seed 34, run workload-seed-alone-1.1.1, listed). rtl/ and tb/ hold release 1.1.1's sources, and signoff/txg.toml judges them, with
+Status). rtl/ and tb/ hold release 1.1.2's sources, and signoff/txg.toml judges them, with
 release 1.0's die, core, ports and pins as the start of its frozen check. Release 1.1 (commit
 fa3b4ba) is the last released block; each earlier release builds from its own commit (see
 "Building" below).
@@ -35,7 +44,8 @@ fa3b4ba) is the last released block; each earlier release builds from its own co
 ## Targets and results
 
 Figures come from the whole run signoff-1.1.1 at commit 7abd7df (release 1.1.1) and the
-project's own checks that `make signoff` ran after it, unless a row names another run
+project's own checks that `make signoff` ran after it, unless a row names another run; the
+throughput rows give release 1.1.2's RTL in simulation (run workload-1.1.2)
 (runs/runs.csv, runs/signoff-1.1.1.rst; excerpts in runs/signoff-excerpt.txt). Release 1.1's
 figures (run signoff-1.1b) stand in runs/signoff-1.1b.rst and release 1.0's (run
 signoff-release) in runs/signoff-release.rst. SS is 0.63 V and 100 C, with 5% OCV. The SRAM
@@ -56,9 +66,9 @@ paths rest on typical-only macro views, so their timing, power and IR figures ar
 | No M8, M9, V7 or V8 in the GDS | none | 0 shapes | signoff-1.1.1, own check gds-layers | yes |
 | Static IR drop | 3% per rail | 2.30% on VDD and 2.58% on VSS at 183.7 mW, the macro power counted on top of Liberty's | signoff-1.1.1 | yes |
 | SLVT share | at most 35% of cells | 9.7% (10,892 of 112,119) | signoff-1.1.1, own check slvt-share | yes |
-| Throughput, short packets | one 64-byte line per cycle each way | 90.53% completion, 90.72% payload at worst over the short-packet run's 33 cases (512-byte entries at offset 0x100 on four queues, seeds 1 to 4); over seeds 1 to 50, 88.23% and 88.62%; 100.00% for one-fragment packets of 256 bytes and for one queue of 512-byte entries | signoff-1.1.1 (goals), run workload-1.1.1 | no |
-| Throughput, workload | one 64-byte line per cycle each way | the bench's default mix (entries of 256 to 2,048 bytes, no gaps, 30% of the packets a single 256- or 512-byte entry, queues in turn): 100.00% completion and payload over its chain of four seeds; the specification's mix (1 to 4 entries of 256 to 4,096 bytes, a fifth after a gap): 21.22% and 3.44% at the lowest over seeds 1 to 40 in turn, 47.58% and 39.89% at random, 72 of the 80 seeds below line rate | signoff-1.1.1 (goals), workload-plan-1.1.1 | no |
-| Size | about 47,000 placed cells, 21 macros | 86,430 cells synthesized (86,409 standard cells), 112,119 placed and routed, 21 macros | signoff-1.1.1 | no (estimate missed) |
+| Throughput, short packets | one 64-byte line per cycle each way | 95.73% completion, 96.31% payload at worst over the short-packet run's 33 cases (the host that sends a line of each due read in turn, sixteen queues); 512-byte entries at offset 0x100 on four queues 97.73% over seeds 1 to 50; 100.00% for one-fragment packets of 256 bytes and for one queue of 512-byte entries (release 1.1.1: 90.53% and 90.72%) | workload-1.1.2 | no |
+| Throughput, workload | one 64-byte line per cycle each way | the specification's mix (1 to 4 entries of 256 to 4,096 bytes, a fifth after a gap): 100.00% each way on seeds 1 to 100, queues in turn and at random (release 1.1.1: 72 of seeds 1 to 40 below line rate, 3.44% payload at the lowest); the bench's default mix: 100.00% over its chain of four seeds, 9 of seeds 1 to 60 run alone below line rate (99.10% at the lowest) | workload-1.1.2 | yes on the specification's mix |
+| Size | about 47,000 placed cells, 21 macros | 91,544 cells synthesized on release 1.1.2 (86,430 on release 1.1.1, 112,119 placed and routed), 21 macros | signoff-1.1.2 (synthesis), signoff-1.1.1 | no (estimate missed) |
 | DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the rule classes that stock blocks break (14 classes seen, 133,374 markers not judged); LVS: 0 shorts, 0 of 115,771 nets open, every one of the 1,797 ports labelled (metal traced, macros as black boxes) | signoff-1.1.1 | yes |
 | Routing rules | no violation | 0 violations of the router's rules on 115,391 routed nets (own check); sign-off: 0 of 115,769 signal nets open, 0 shorts, but its rule item cannot run on the cut stack | signoff-1.1.1, own check route-rules | own check only |
 | Clock slew, skew, insertion | sign-off: 60 ps slew at TT; own bounds: 10% and 50% of the period | clock-pin slew 43.3 ps at TT, 0 of 25,694 pins over; `clk` 106.2 ps of skew (own bound 94.3 ps, missed and listed; the payload macros clocked a stage early for hold count in it) and 380.3 ps of insertion at SS; `ev_clk` 3.1 ps and 140.9 ps | signoff-1.1.1, own check clock-tree | no (own skew bound) |
@@ -158,23 +168,29 @@ Release 1.1.1 (runs/mends-1.1.1.rst, design review H1 to H7) mends three faults 
   used (H3, `+test=tags`). A tracker entry and a ring index now count only from their
   request's transfer, and the strays are dropped with no other effect.
 
-The workload on the specification's mix misses line rate on release 1.1.1 with the queues in
-turn and at random (H4, `make workload-plan`, run workload-plan-1.1.1). A bar on early starts
-raised the lowest figures with the queues at random from 47.58% and 39.89% to 86.72% and 78.74%
-(commit eb20ba0, run workload-1.1.1), but its first layout (run layout-1.1.1b) left 245 router
-violations, so it is not in the tree. Thirteen further probes, measured in run
-workload-plan-1.1.1, left 30 to 40 of the 40 seeds below line rate in each order; the best keeps
-the completions at line rate on every seed but reaches 96.97% payload at worst, and a candidate
-with a hold on packet starts reaches line rate on all 80 seeds but fails the bench's own workload
-run, so neither is in the tree. Reads in packet order with a whole packet offered by its last
-line's distance in the host's line stream miss 1 of the 80 seeds by one beat but bring the
-bench's default chain to 99.44% payload (run workload-read-order, patches against commit 6dbc030), so that is not in the tree
-either. With a hold on new packet starts until 32 lines wait in the buffer, the same offers reach
-line rate on all 80 seeds and keep the default chain, but 4 of 40 seeds of the default mix run
-alone still miss, and every offer by line distance fails the bench's `order` run, whose host
-holds lines back (run workload-lag-hold, patches against commit afa746d). Release
-1.1.1's own layout (run layout-1.1.1a, reproduced by the layout stage of signoff-1.1.1) routed
-with no violation and +10.1 ps at SS after the ECO.
+Release 1.1.2 (runs/workload-1.1.2.rst, design review H4) mends the line rate on the
+specification's workload mix, which release 1.1.1 missed on 72 of 80 cases (run
+workload-plan-1.1.1). A queue started early while the shared space was gone was cut one
+fragment at a time with whole packets waiting behind it, a packet's reads left spread among
+those of other packets, and a whole packet went only with its last lines in, so the stitcher ran
+dry between packets. Now, while a focus queue waits for space, the other queues cut only packets
+already started; the order block offers a whole packet before its lines are in when the
+streaming host brings them no later than the stitcher reads them, once 32 lines wait in the
+buffer; and the offer lapses for a host that has passed the packet's end without its lines. The
+probes and candidates on the way are in runs workload-plan-1.1.1, workload-read-order and
+workload-lag-hold, with their patches. `make workload-plan` (seeds 1 to 40 in each order) is
+now a CI step. Its first form, which held every packet start until 32 lines waited (commit
+06117c6), cost one queue of 256-byte packets 5.3 points of line rate, because those lines held
+ring entries that the queue has no slack for.
+
+Release 1.1.2's layout places at a target density of 0.70 (runs/signoff-1.1.2.rst). At
+release 1.1.1's 0.65 the whole run signoff-1.1.2 (a clean clone of commit 6a062ae) stopped at
+global routing (GRT-0116) with 44,423 tracks of overflow, 30,290 of them on M6 over slice 1's
+payload macros next to the centre, where 8% of the die asked for more than detailed routing can
+fill. Release 1.1.2 has 7% more cells than release 1.1.1, and the centre's logic spread west over
+slice 1, as release 1.1's had at 0.60. At 0.68 global routing still overflowed (run lay-d68),
+and a routability-driven placement changed nothing (run lay-rd); at 0.70 global routing ends
+with 2,873 tracks of overflow and no gcell edge short of tracks (run lay-d70).
 
 Open, each in signoff/pending (release 1.0's rows are those of its commit):
 
@@ -183,12 +199,13 @@ Open, each in signoff/pending (release 1.0's rows are those of its commit):
   fault of the command on the stack that the specification requires ('tool:'); the own check
   route-rules stands in, and the check's opens, shorts and inside items pass.
 - The short-packet run's two figures (goals `bench_short_completion_line_pct` and
-  `bench_short_payload_line_pct`): 90.53% and 90.72% at worst on release 1.1's RTL (84.01% and
-  84.40% on release 1.0's), from two cases that stay open after two kept changes and eight
-  dropped variants (runs/line-rate-1.1.rst):
-  - 512-byte entries at offset 0x100 on four queues (90.53 to 94.97%) and sixteen (93.80 to
-    95.65%), limited by the fragment ring (design review E1, E2); one queue reaches 100.00%.
-  - A host that sends a line of each due read in turn: 98.68% on one queue and 96.39% on
+  `bench_short_payload_line_pct`): 95.73% and 96.31% at worst on release 1.1.2's RTL in
+  simulation (90.53% and 90.72% on releases 1.1 and 1.1.1, 84.01% and 84.40% on release 1.0's),
+  from two cases that stay open (runs/line-rate-1.1.rst, run workload-1.1.2):
+  - 512-byte entries at offset 0x100 on four queues (98.05 to 98.54% over seeds 1 to 4, 97.73%
+    at worst over seeds 1 to 50) and sixteen (100.00%; 99.90% at worst over seeds 1 to 50),
+    limited by the fragment ring (design review E1, E2); one queue reaches 100.00%.
+  - A host that sends a line of each due read in turn: 98.68% on one queue and 95.73% on
     sixteen (design review M4, E3).
   - Three structural attempts toward release 1.2 are recorded (runs/line-rate-1.2.rst); the
     best reaches 99.80% and 99.90% but is not in the tree (design review G5 to G8).
@@ -202,23 +219,12 @@ Open, each in signoff/pending (release 1.0's rows are those of its commit):
   cycles, since the other queue holds every shared chunk (runs hk-base and hk-long, design
   review G6). In case `store_pause` two queues beside a paused queue fall from 100.0% to 24.0%
   of line rate (run rv12-1.1, design review G8).
-- The workload on the specification's mix (`line_rate_workload_mix`, design review H4): over
-  seeds 1 to 40, 34 seeds miss with the queues in turn (21.22% completions and 3.44% payload at
-  the lowest) and 38 with the queues drawn at random (47.58% and 39.89%) on release 1.1.1
-  (`make workload-plan`, exit status 1, run workload-plan-1.1.1). A queue started early while
-  the shared space is gone holds the stitcher one fragment at a time, and a whole packet goes
-  only with its last lines in, so the stitcher runs dry between packets. No form of the order
-  block's offer measured so far reaches line rate (run workload-plan-1.1.1). A packet's reads
-  also leave spread among those of other packets; the candidates that put them in packet order
-  come within one beat on the mix but miss the bench's default chain (run workload-read-order);
-  with a hold that builds the stitcher's lag they reach the mix and the chain but fail the
-  bench's `order` run (run workload-lag-hold).
-- `make line-rate-latency` exits with status 1 on release 1.1 (not run on release 1.1.1): the search for four queues of
+- `make line-rate-latency` exits with status 1 on release 1.1 (not run on releases 1.1.1 and 1.1.2): the search for four queues of
   512-byte entries finds no latency above 96 cycles that keeps line rate (run lat-1.1b, row
   line_rate_two_fragment).
-- The block is far over its size estimate: 86,430 cells at synthesis and 112,119 after routing
-  on release 1.1.1 (85,544 and 110,840 on release 1.1), against about 47,000 (doc/plan.rst,
-  section Size).
+- The block is far over its size estimate: 91,544 cells at synthesis on release 1.1.2, and
+  86,430 at synthesis and 112,119 after routing on release 1.1.1 (85,544 and 110,840 on release
+  1.1), against about 47,000 (doc/plan.rst, section Size).
 - The clock tree's own skew bound (`clock_skew_clk`): 106.2 ps of `clk` skew on release 1.1.1's
   layout against 94.3 ps (86.3 ps on release 1.1). The earliest pin is a payload macro's clock
   pin, clocked a tree stage early for hold on purpose; sign-off's clock checks (clock-pin slew,
@@ -231,9 +237,9 @@ commit 6948cc0).
 - Three low findings of the review of release 1.1 that no bench run covers
   (`review_untested_e8_e10`, design review E8 to E10).
 
-The workload's payload figure, open on release 1.0 at 99.32%, is 100.00% on releases 1.1 and
-1.1.1 over the bench's chain of four seeds of its default mix, with the queues in turn; on the
-specification's mix it misses (above). A sender one cycle slower on
+The workload's payload figure, open on release 1.0 at 99.32%, is 100.00% on releases 1.1 to
+1.1.2 over the bench's chain of four seeds of its default mix, with the queues in turn, and on
+release 1.1.2 on the specification's mix in both orders. A sender one cycle slower on
 `desc_pause` (design review M3) is no longer an open row: release 1.1 keeps three held entries
 per queue, and the plan, the interface and the integration notes state that one queue reaches
 line rate only with a sender that acts on the pause within one register stage (88.8% with the
@@ -267,16 +273,27 @@ Weaknesses that are known and not open items of the sign-off:
   that the stitcher waits on 888 lines before their writes, and fails on a reproduction of the
   mutant ("got ab expected f8"), and sign-off's mutant check in CI now catches it too, leaving
   the three survivors below.
-- The workload's 100.00% on releases 1.1 and 1.1.1 holds for the bench's chain of seeds 1 to
-  4. Run alone, 34 of seeds 1 to 60 miss on release 1.1.1, at 97.73% payload at the lowest
-  (seed 34), with every completion figure at 100.00% (`workload_seed_start`, design review E7,
-  run workload-seed-alone-1.1.1).
+- The default mix's 100.00% holds for the bench's chain of seeds 1 to 4. Run alone, 9 of seeds
+  1 to 60 miss on release 1.1.2, at 99.10% payload at the lowest (seed 15; release 1.1.1: 34 and
+  97.73%), with every completion figure at 100.00% (`workload_seed_start`, design review E7,
+  runs workload-1.1.2 and workload-seed-alone-1.1.1).
+- Release 1.1.2's offer of a packet before its lines are in relies on the host returning each
+  read's lines in order, one read after another (integration notes). A fault that replays a
+  queue's last fragment makes the order block count that packet twice, and the queue's packets
+  then go only with their lines in; completion lines that the buffer drops count as waiting in
+  its 32-line lag. Both were found by reasoning and not run (run workload-1.1.2).
 - The review of release 1.1 found three low cases by reading the RTL, none simulated: the
   whole-packet exemption asks two chunks a fragment and counts both chunk halves together, and
   its test that no other queue holds an entry is weaker than the message model's (design review
   E8 to E10).
-- Four of the 30 mutants of the sign-off draw survive (`make function` on release 1.1.1). The
-  new one holds the clear of a ring index's sent bit at its next tag write at 0
+- Four of the 30 mutants of the sign-off draw survive on release 1.1.2 (`make function`), the
+  same four as on release 1.1.1. The RTL change moved the draw onto a fifth, which holds the order
+  block's flag that a queue's next fragment has its translation (`issue_point_held`) at 1 for
+  queue 0; the faults run now resumes a queue while the tracker entry that its fault freed holds
+  another queue's translated page, and catches it. The draw `control` keeps one survivor in the
+  new logic (`rtl/txg_order.v`, a queue's `packet_lines` never updated), which changes only when
+  a packet is offered and so shows at most in line rate. On release 1.1.1 the fourth survivor
+  was new: it holds the clear of a ring index's sent bit at its next tag write at 0
   (`rtl/txg_paybuf.v`, line 148). The index's last line clears the bit before the index can be
   written again, so the clear never acts; the bench's internal checks hold this on every run
   and fail on a copy that never clears the bit. The other three are release 1.1's. Two can't be seen at the ports: a reload
