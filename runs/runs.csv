@@ -86,4 +86,4 @@ signoff-1.1.2,2026-12-27,6a062ae,route,0.3,,5.2,44423,,,91544,"whole run of rele
 lay-rd,2026-12-27,6a062ae,route,0.3,,5.2,44423,,,,"layout of release 1.1.2 with the second global placement routability-driven, in a work tree: the same placement and congestion report byte for byte; not kept"
 lay-d68,2026-12-27,6a062ae,route,0.2,,5.5,18478,,,,"layout of release 1.1.2 at a placement density of 0.68, in a work tree: global routing stopped by hand after 9 iterations with the overflow falling from 91102 to 18478 tracks"
 lay-d70,2026-12-27,6a062ae,route,0.2,,5.4,2873,,,,"layout of release 1.1.2 at a placement density of 0.70, in a work tree: global routing 2873 tracks of overflow, no edge short of tracks; stopped in detailed routing, the setting committed (928c624)"
-signoff-1.1.2b,2026-12-27,928c624,signoff,14.1,,11.3,2873,0,,91544,"whole run of release 1.1.2 at placement density 0.70 from a clean clone: layout 0 router violations, +10.0 ps SS setup and +12.0 ps FF hold after the ECO; sign-off step: 21 checks passed up to slack and corners (setup SS +14.1, hold FF +11.3, shift SS +526.1), the rest still running when recorded"
+signoff-1.1.2b,2026-12-27,928c624,signoff,14.1,,11.3,2873,0,,91544,"whole run of release 1.1.2 at placement density 0.70 from a clean clone: layout 0 router violations, +10.0 ps SS setup and +12.0 ps FF hold after the ECO; sign-off step: SIGNOFF FAIL, 25 passed, clocks failed on clk port skew at TT and FF (52.8 and 55.7 ps against 47.15, 25 of 1542 port registers over, slice 2's completion input registers), routing (tool row, DRT-0233) and goals (95.73/96.31) open; setup SS +14.1, hold FF +11.3, shift SS +526.1"

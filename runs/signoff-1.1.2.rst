@@ -109,5 +109,22 @@ at SS against 0.32), macros, slack and corners. Slack, from the sign-off's own r
      - SS +526.1
      - SS +567.7
 
-The checks that had not ended when this record was written were exceptions, constrained, sdc,
-ir, clocks, routing and goals, with the project's own checks after them.
+Verdict: **SIGNOFF FAIL** (25 passed; failed: clocks; open: routing, goals; not applicable:
+lock, antenna, rebuilt, levels, faults, record), at 8,760 s of the sign-off step. The run wrote
+runs/signoff.csv (17 figures), committed as written.
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 8743 s
+           fail port_skew/func/TT/clk: 0.05278 ns (at most 0.04715), u_paybuf.slice_lanes[2].u_slice.cpl_data_q[30]$_DFF_P_/CLK at 0.2897, mean 0.2369; 25 of 1542 port registers over
+           fail port_skew/func/FF/clk: 0.055745 ns (at most 0.04715), u_paybuf.slice_lanes[2].u_slice.cpl_data_q[30]$_DFF_P_/CLK at 0.2504, mean 0.1946; 25 of 1542 port registers over
+   OPEN  routing      5 of 6 items passed, 8760 s  (the 'tool:' row, DRT-0233 again)
+   OPEN  goals        3 of 5 items passed, 0 s     (bench_short_completion_line_pct 95.73, bench_short_payload_line_pct 96.31)
+   SIGNOFF FAIL txg (not signed off): 25 passed; failed: clocks; open: routing, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+exceptions, constrained and sdc passed too. The port skew at SS passed. The 25 registers over the
+budget at TT and FF are completion input registers of slice 2, clocked about 53 ps after the mean
+arrival of the port registers; release 1.1.1's layout at 0.65 kept every port register within
+34.6 ps at SS and 29.7 ps at FF. The denser placement changed the clock tree there, and no
+mend was tried in this session. The routing check's rule item stopped again on DRT-0233 with
+signoff 1.6d, so the 'tool:' row stays.

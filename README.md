@@ -10,15 +10,18 @@ stack cut at M7, clocked at 1.06 GHz, with 21 SRAM macros.
 
 ![Routed layout of run signoff-1.1.1 (release 1.1.1)](doc/figures/routed_signoff-1.1.1.png)
 
-The block is **not signed off**, since only SIGNOFF PASS is. rtl/ holds release 1.1.2, which has
-no sign-off verdict yet. Its layout, placed at a target density of 0.70, routes with no router
-violation, and after the ECO has +10.0 ps of setup at SS and +12.0 ps of hold at FF with no slew
-or capacitance violation (the layout stage of the whole run signoff-1.1.2b, a clean clone of
-commit 928c624). Of that run's checks, design, size, structure, bench, placement, coverage,
-crossings, equiv, frozen, rtl, gatesim, mutants, lvs, grid, drc, power, parasitics, electrical,
-macros, slack and corners passed (setup at SS +14.1 ps, hold at FF +11.3 ps; 5.1 ps and 12.1 ps
-on release 1.1.1); the rest had not ended when these documents were last changed. The layout
-figures in the table below are release 1.1.1's. Its whole sign-off run, signoff-1.1.1 (a clean
+The block is **not signed off**, since only SIGNOFF PASS is. rtl/ holds release 1.1.2. Its whole
+sign-off run, signoff-1.1.2b (a clean clone of commit 928c624, `make signoff
+SIGNOFF_FLAGS=--record`), ended in **SIGNOFF FAIL**: 25 checks passed, the clocks check failed,
+and the routing rule item ('tool:') and the short-packet goals (95.73% and 96.31%) stayed open on
+their rows of signoff/pending. The clocks check failed on the port skew of `clk` at TT and FF:
+52.8 ps and 55.7 ps against the budget of 47.15 ps, with 25 of 1,542 port registers over, the
+latest being slice 2's completion input registers (`u_paybuf.slice_lanes[2].u_slice.cpl_data_q`).
+The layout, placed at a target density of 0.70 (0.65 did not route), routed with no router
+violation; setup at SS is met by 14.1 ps and hold at FF by 11.3 ps (5.1 ps and 12.1 ps on release
+1.1.1), and every other timing, electrical, DRC, LVS, IR and function check passed. The port skew
+miss is not mended, so release 1.1.2 does not keep release 1.1.1's margins. The layout figures in
+the table below are release 1.1.1's. Its whole sign-off run, signoff-1.1.1 (a clean
 clone of commit 7abd7df, `make signoff SIGNOFF_FLAGS=--record`), ended in **SIGNOFF OPEN**. 26
 checks passed, and two stayed open on rows of signoff/pending
 that the requirements let stand: the routing check's rule item, which the command cannot run on
