@@ -195,6 +195,18 @@ slice 1, as release 1.1's had at 0.60. At 0.68 global routing still overflowed (
 and a routability-driven placement changed nothing (run lay-rd); at 0.70 global routing ends
 with 2,873 tracks of overflow and no gcell edge short of tracks (run lay-d70).
 
+The whole run signoff-1.1.2b failed its clocks check on the port skew of `clk` at TT and FF
+(52.8 ps and 55.7 ps against 47.15 ps; slice 2's completion input registers, about 53 ps after
+the mean arrival of the port registers), which release 1.1.1's layout met (29.7 ps at FF). It is
+not mended and has no row in signoff/pending, since a failed check is not one that the
+requirements let stand (runs/signoff-1.1.2.rst).
+Of the own checks that followed, two failed, so make returned an error after the verdict: the
+clock tree's own skew bound (111.8 ps of `clk` skew against 94.3 ps, listed as
+`clock_skew_clk`) and the starting utilization, 52.3% of the core against 50 +- 2%, because
+release 1.1.2's RTL has about 5,000 more cells on release 1.0's frozen outline (listed as
+`start_utilization`). The same utilization item fails the floorplan step of CI (`make
+layout-check`), so CI fails on release 1.1.2 until the RTL shrinks or the outline changes.
+
 Open, each in signoff/pending (release 1.0's rows are those of its commit):
 
 - The routing check's rule item: the check's router stops on the cut technology (DRT-0233, V9
