@@ -8,7 +8,7 @@ within each of 16 queues. A translation fault pauses only its queue, sends a pag
 replays from the faulted fragment on resume. The block is one flat level on ASAP7 with the metal
 stack cut at M7, clocked at 1.06 GHz, with 21 SRAM macros.
 
-![Routed layout of run signoff-1.1.1 (release 1.1.1)](doc/figures/routed_signoff-1.1.1.png)
+![Routed layout of run signoff-1.1.2b (release 1.1.2)](doc/figures/routed_signoff-1.1.2b.png)
 
 The block is **not signed off**, since only SIGNOFF PASS is. rtl/ holds release 1.1.2. Its whole
 sign-off run, signoff-1.1.2b (a clean clone of commit 928c624, `make signoff
