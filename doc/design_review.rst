@@ -18,7 +18,7 @@ of two losses, the structural attempts, and what a review of the candidate found
 (the candidate is not in the tree, see runs/line-rate-1.2.rst). Rows H are failing
 cases of release 1.1 found after its release, the mends of release 1.1.1, and
 what a review of the changed splitter rule and of the bar tried for H4 found
-(H5 to H7). Testbench runs are named by their plusargs. Where a row is covered only in part, it says so.
+(H5 to H7), and the failing cases of release 1.1.2's change and layout (H8 to H11). Testbench runs are named by their plusargs. Where a row is covered only in part, it says so.
 
 .. list-table::
    :header-rows: 1
@@ -795,3 +795,38 @@ what a review of the changed splitter rule and of the bar tried for H4 found
        host, which holds such lines back, then finds no such start (run
        workload-1.1.2).
      - ``+test=workload`` (the chain at 100.00%); ``+test=order``
+   * - H8
+     - Release 1.1.2's change moved the sign-off mutant draw onto a mutant
+       that holds the order block's ``issue_point_held`` at 1 for queue 0, so
+       a replayed fragment could issue before its replay lookup returns,
+       with the tracker entry that its fault freed. No bench run saw it,
+       since the replay usually gets the same entry back (25 of 30 caught).
+     - medium
+     - Covered. The faults run resumes a queue while the freed entry holds
+       another queue's translated, unissued page and the replay's answer is
+       late, and checks that this state was reached.
+     - ``+test=faults`` (fails on a copy with the flag held for queue 0);
+       sign-off's mutant check, 26 of 30 (run signoff-1.1.2b)
+   * - H9
+     - Release 1.1.2's layout at a placement density of 0.65 does not
+       route: 44,423 tracks of global-route overflow on M6 over slice 1's
+       payload macros, as the centre's larger logic spreads west.
+     - high
+     - Placement density 0.70; global routing then ends with 2,873 tracks of
+       overflow and detailed routing with no violation.
+     - runs signoff-1.1.2, lay-d68, lay-d70 and signoff-1.1.2b
+   * - H10
+     - On release 1.1.2's layout at 0.70 the port skew of ``clk`` at TT and
+       FF is 52.8 ps and 55.7 ps against 47.15 ps; slice 2's completion input
+       registers are clocked about 53 ps after the mean.
+     - high
+     - Open and listed (signoff/pending,
+       ``txg:clocks:port_skew/func/TT/clk`` and ``.../FF/clk``).
+     - sign-off's clocks check (run signoff-1.1.2b)
+   * - H11
+     - Release 1.1.2's cells and macros fill 52.3% of the frozen core before
+       placement, against the floorplan's 50 +- 2%.
+     - low
+     - Open and listed (signoff/pending, ``start_utilization``).
+     - ``make layout-check`` (CI's floorplan step) and the own check outline
+       (run signoff-1.1.2b)
