@@ -73,7 +73,9 @@ check-route-rules:
 # The scan chain file states chain 3 one flip-flop short with the wrong polarity; the
 # block stand-in leaves its payload valid without a reset; the small layouts have a square
 # outline, mostly SLVT cells, a wide M5 strap, an M8 shape, a long clock branch and two
-# overlapping wires.
+# overlapping wires. The pending list given to the outline check with the layout's own
+# floorplan names another starting utilization than the layout's, which is a bad input
+# only while that figure misses its target, as it does on this RTL.
 own-checks-fails:
 	@mkdir -p build/checks/cases
 	@failed=""; \
@@ -89,6 +91,8 @@ own-checks-fails:
 		$(LAYOUT_CHECK) grid_tracks build/checks/cases/grid_tracks.tool.log $(PNR) checks/grid_tracks.tcl; \
 	expect_fail gds-layers gds_no_M8 $(PYTHON_EXE) checks/gds_layers.py $(CHECK_CASES)/m8_strap.gds.txt $(LAYER_MAP); \
 	expect_fail outline outline_aspect env CHECK_LAYOUT=$(CHECK_CASES)/bad_block.def $(LAYOUT_CHECK) outline build/checks/cases/outline.tool.log $(PNR) checks/outline.tcl; \
+	expect_fail outline-listed start_utilization env CHECK_LAYOUT=$(LAYOUT_DIR)/1_floorplan.odb PENDING_FILE=tests/cases/pending_moved \
+		$(LAYOUT_CHECK) outline build/checks/cases/outline_listed.tool.log $(PNR) checks/outline.tcl; \
 	expect_fail clock-tree clock_skew_clk env CHECK_LAYOUT=$(CHECK_CASES)/long_clock_branch.def CHECK_SDC=$(CHECK_CASES)/long_clock_branch.sdc CHECK_CLOCKS=clk \
 		$(LAYOUT_CHECK) clock_tree build/checks/cases/clock_tree.tool.log $(PNR) checks/clock_tree.tcl; \
 	expect_fail route-rules route_rules env CHECK_LAYOUT=$(CHECK_CASES)/shorted_wires.def \

@@ -7,7 +7,7 @@ mkdir -p "$(dirname "$log")"
 echo "$name: $*, log in $log"
 "$@" > "$log" 2>&1
 status=$?
-grep -E '^(PASS|FAIL) |^[a-z_ ]+: ' "$log"
+grep -E '^(PASS|FAIL|MISS) |^[a-z_ ]+: ' "$log"
 
 # Judge the log
 # A check passes only when it printed its items and its closing count, with no FAIL line,

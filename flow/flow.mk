@@ -101,14 +101,19 @@ layout-picture: $(LAYOUT_DIR)/5_place.odb
 	$(LAYOUT_ENV) PICTURE_STAGE=5_place PICTURE=$(LAYOUT_DIR)/5_place.png $(LAYOUT_VIEW) flow/txg/picture.tcl
 	$(PYTHON_EXE) flow/shrink_picture.py $(LAYOUT_DIR)/5_place.png doc/figures/placed.png
 
-# See the check fail on pin files that put slice 0's completion bytes over slice 1, and on
-# pin files that swap desc_valid and desc_ready
+# See the check fail on pin files that put slice 0's completion bytes over slice 1, on pin
+# files that swap desc_valid and desc_ready, and on a pending list whose start_utilization
+# row names another figure than the layout's (a bad input only while the starting
+# utilization misses its target, as it does on this RTL)
 layout-check-fails: $(LAYOUT_DIR)/5_place.odb
 	@for case in floorplan_check_pins pins_swapped; do \
 		if $(LAYOUT_ENV) CHECK_STAGE=5_place PIN_DIR=tests/cases/$$case $(PNR) checks/floorplan_check.tcl | grep '^FAIL'; then \
 			echo "layout: the floorplan check failed on the pin files of $$case, as it must"; \
 		else echo "layout: the floorplan check passed the pin files of $$case"; exit 1; fi; \
 	done
+	@if $(LAYOUT_ENV) CHECK_STAGE=5_place PENDING_FILE=tests/cases/pending_moved $(PNR) checks/floorplan_check.tcl | grep '^FAIL utilization'; then \
+		echo "layout: the floorplan check failed on a pending row that names another figure, as it must"; \
+	else echo "layout: the floorplan check took a pending row that names another figure"; exit 1; fi
 	@if python3 checks/pin_doc.py tests/cases/pins_swapped | grep '^FAIL'; then \
 		echo "layout: the pin table check failed on the swapped pin files, as it must"; \
 	else echo "layout: the pin table check passed the swapped pin files"; exit 1; fi
