@@ -6,7 +6,7 @@
 # the scan flip-flops' SI hold checks stay timed with scan_en low.
 BACKEND_SDC ?= constraints/txg_func.sdc
 BACKEND_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(BACKEND_SDC) CLOCK_LEAF_SPLIT=$(CLOCK_LEAF_SPLIT) \
-	CLOCK_GATE_FEED=$(CLOCK_GATE_FEED)
+	CLOCK_GATE_FEED=$(CLOCK_GATE_FEED) CLOCK_TRUNK_STRAIGHTEN=$(CLOCK_TRUNK_STRAIGHTEN)
 
 # Cores of the detailed router
 # The router runs eight threads, pinned to eight cores so that it shares the machine evenly.

@@ -25,6 +25,13 @@ CLOCK_LEAF_SPLIT ?= 1
 # eco-csp (runs/eco-1.1.rst). Release 1.0 was built with 0.
 CLOCK_GATE_FEED ?= 1
 
+# Straighten the clock trunk, and feed late port leaves one stage higher, in the clock tree stage
+# The builder ran the trunk to slice 2 east, west and east again, and its long segments,
+# routed with detours, clocked slice 2's completion input registers 48 ps after the mean at
+# SS and 59 ps at FF in sign-off, against the port budget of 47.15 ps (run signoff-1.1.2b;
+# runs/port-skew-1.1.2.rst). Release 1.1.2's layout of that run was built with 0.
+CLOCK_TRUNK_STRAIGHTEN ?= 1
+
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) \
 	FLOW_SDC=$(FLOW_SDC) RTL_FILES='$(RTL_FILES)' PLACE_DENSITY=$(PLACE_DENSITY) \
 	CLOCK_LEAF_SPLIT=$(CLOCK_LEAF_SPLIT)

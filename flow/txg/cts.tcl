@@ -153,6 +153,83 @@ proc driver_of {net} {
   return NULL
 }
 
+# Straighten the trunk above the branch buffers
+# The builder may leave a trunk buffer beside its driver, or on the far side of it, and
+# run a long wire to its loads. On release 1.1.2's layout at a density of 0.70 the trunk to
+# slice 2 ran east, west and east again over some 360 um, and its last span of about 150 um,
+# routed with detours, clocked slice 2's branch about 48 ps after the mean at SS and 59 ps
+# at FF in sign-off's extraction, where the builder's estimate had it 20 to 35 ps after
+# (run port-skew-1.1.2). Each trunk buffer moves, from the root down, to the middle between
+# its driver and the centre of its loads, so that a long span is cut into two halves and
+# the wire's delay, which grows with the square of its length, is about halved. The port
+# stage below gives a stage more to port registers that this leaves early.
+# Release 1.1.2's layout of run signoff-1.1.2b was built without it, nor the late port
+# leaves of the port stage (CLOCK_TRUNK_STRAIGHTEN 0).
+if {[flow_setting CLOCK_TRUNK_STRAIGHTEN 1]} {
+  # The trunk: the builder's buffers from the clock port down to the branch buffers and
+  # the clones that it makes of them
+  set trunk {}
+  set nets [list $core_clock]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        # The builder's trunk nets end in _clk; its branch nets name the branch
+        set out [[$inst findITerm Y] getNet]
+        if {![string match clknet_*_clk [$out getName]]} {
+          continue
+        }
+        lappend trunk $inst
+        lappend next $out
+      }
+    }
+    set nets $next
+  }
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set longest 0
+    foreach inst $trunk {
+      # The root, fed by the port, stays
+      set driver [driver_of [[$inst findITerm A] getNet]]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set x_sum 0.0
+      set y_sum 0.0
+      set count 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+        incr count
+      }
+      if {$count == 0} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set load_x [expr {$x_sum / $count}]
+      set load_y [expr {$y_sum / $count}]
+      set span [expr {abs($x - $load_x) + abs($y - $load_y)}]
+      set longest [expr {max($longest, $span)}]
+      $inst setLocation [expr {round(($driver_x + $load_x) / 2.0)}] [expr {round(($driver_y + $load_y) / 2.0)}]
+    }
+    puts [format "layout: trunk pass %d, %d buffers, longest span to the loads' centre before it %.1f um" \
+      $pass [llength $trunk] [to_um $longest]]
+  }
+  global_connect
+  detailed_placement
+}
+
 # Split each leaf whose registers stand on both sides of a macro
 # The builder clusters registers by distance and does not see a macro between them, so
 # the routed leaf runs round the macro: two leaves of 32 registers round slice 1's last

@@ -83,6 +83,52 @@ load_timing
 set port_pins [port_register_pins $skipped_ports]
 puts "layout: [llength $port_pins] registers on port paths of clk"
 
+# Feed late port leaves from one stage higher
+# The builder's wire estimate takes a long trunk as faster than it routes, so a branch at
+# a far end of the strip can clock its port registers late: slice 2's completion input
+# registers 48 ps after the mean at SS and 59 ps at FF in sign-off on release 1.1.2's
+# layout, where the estimate here had them 23 and 35 ps after (run port-skew-1.1.2). A leaf
+# buffer with port registers more than the late tolerance after the mean leaves its net
+# and hangs on the net that feeds that net's driver, one stage higher. The rounds below
+# give a stage back to any port register that this leaves early.
+set port_clock_late [flow_setting PORT_CLOCK_LATE_PS 30.0]
+if {![flow_setting CLOCK_TRUNK_STRAIGHTEN 1]} {
+  set port_clock_late 1e9
+}
+set reference [lindex [at_mean_arrival clk] end]
+set mean [get_property [get_pins $reference] arrival_max_rise]
+set late_leaves [dict create]
+foreach pin $port_pins {
+  if {[get_property $pin arrival_max_rise] > $mean + $port_clock_late} {
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+    dict incr late_leaves [[$iterm getNet] getName]
+  }
+}
+set lifted 0
+dict for {net_name count} $late_leaves {
+  set leaf [driver_of [$block findNet $net_name]]
+  if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  set input [[$leaf findITerm A] getNet]
+  set parent [driver_of $input]
+  # A parent that feeds this leaf alone would be left driving nothing
+  if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]] || [llength [$input getITerms]] < 3} {
+    puts "layout: leaf $net_name ($count port registers late) kept: no stage above it to skip"
+    continue
+  }
+  set above [[$parent findITerm A] getNet]
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $above
+  incr lifted
+  puts "layout: leaf $net_name ($count port registers more than $port_clock_late ps late) fed from [$above getName], above [$parent getName]"
+}
+puts "layout: $lifted late port leaves fed one stage higher (mean [format %.1f $mean] ps)"
+if {$lifted > 0} {
+  detailed_placement
+  load_timing
+}
+
 set added 0
 for {set round 1} {$round <= $port_clock_rounds} {incr round} {
   # The mean, as the port constraints take it
