@@ -1468,6 +1468,16 @@ it; each leaf whose registers stand on both sides of a macro gets a second leaf
 buffer for the far side. The worst clock pin then reads 42.2 ps at TT (run
 signoff-1.1b). Release 1.0's tree has neither rule.
 
+Release 1.1.2's layout adds two rules for the port skew limit of 5% of the period:
+after the tree is built, each trunk buffer above the branch buffers moves, from the
+root down, to the middle between its driver and the centre of its loads, so that
+the trunk takes no detour and no span runs long; and before the port stage below,
+a leaf buffer whose port registers lie more than 30 ps after the mean hangs on the
+net one stage higher. The builder's wire estimate had priced a trunk to slice 2
+that ran east, west and east again far lower than it routed, and slice 2's
+completion input registers stood 59 ps after the mean at FF (runs signoff-1.1.2b
+and port-skew-1.1.2).
+
 The port budgets count from the mean clock arrival at the registers, so the
 registers on port paths are clocked near that mean. Once the tree stands, a port
 register that arrives more than 15 ps before the mean gets one more buffer stage

@@ -43,8 +43,10 @@ Variants
 Figures are the flow's own: slack after the ECO stage, and the port registers' clock
 arrival against the mean (the constraints' reference register) with the flow's extraction
 of the ECO database, one corner loaded at a time (probe script of this run, outside the
-tree). Sign-off's extraction put signoff-1.1.2b's latest port registers 10 ps (SS) and
-6 ps (FF) later than this one did.
+tree). Read by the same probe from sign-off's own extraction, signoff-1.1.2b's latest port
+registers stood 10 ps (SS) and 6 ps (FF) later than in the flow's, and port-skew-a's at FF
+0.2 ps later (+36.4 ps; a sign-off run of the clocks check alone on port-skew-a was
+stopped before its verdict, once that figure was read).
 
 .. list-table::
    :header-rows: 1
