@@ -818,15 +818,24 @@ what a review of the changed splitter rule and of the bar tried for H4 found
    * - H10
      - On release 1.1.2's layout at 0.70 the port skew of ``clk`` at TT and
        FF is 52.8 ps and 55.7 ps against 47.15 ps; slice 2's completion input
-       registers are clocked about 53 ps after the mean.
+       registers are clocked about 53 ps after the mean, behind a trunk that
+       ran east, west and east again and routed with detours.
      - high
-     - Open and listed (signoff/pending,
-       ``txg:clocks:port_skew/func/TT/clk`` and ``.../FF/clk``).
-     - sign-off's clocks check (run signoff-1.1.2b)
+     - Mended in the clock tree stage: the trunk is straightened, and port
+       leaves more than 30 ps after the mean are fed one stage higher (runs
+       port-skew-1.1.2). Port skew 28.7, 26.7 and 30.0 ps at SS, TT and FF,
+       0 of 1,542 port registers over.
+     - sign-off's clocks check (run signoff-1.1.2c; signoff-1.1.2b failed it)
    * - H11
      - Release 1.1.2's cells and macros fill 52.3% of the frozen core before
        placement, against the floorplan's 50 +- 2%.
      - low
-     - Open and listed (signoff/pending, ``start_utilization``).
-     - ``make layout-check`` (CI's floorplan step) and the own check outline
-       (run signoff-1.1.2b)
+     - Open and listed (signoff/pending, ``start_utilization``). No form of
+       the RTL that keeps line rate reaches 52.0%: clock-gated marks give
+       52.1%, and the two forms that fit miss line rate (run area-1.1.2). The
+       floorplan and outline checks print 52.3% as MISS while the row names
+       it, and fail on any other figure.
+     - ``make layout-check`` (CI's floorplan step), ``make
+       layout-check-fails`` and the own checks' bad-input case
+       ``outline-listed`` (both fail on a row that names another figure,
+       ``tests/cases/pending_moved``); the own check outline

@@ -8,12 +8,11 @@ what the block hands off, how you build it, and what the top must provide at the
 block's edges. What the ports do is given in the interface specification.
 
 The figures of the views, pins, clocks and power below are those of release
-1.1.1 (hand-off build handoff-1.1.1, from the layout of the whole sign-off run
-signoff-1.1.1). Release 1.1.2 changes the RTL and the layout's placement density
-only, and its views have not been built yet; its whole run signoff-1.1.2b is
-described in the README. Releases 1.1.1 and 1.1.2 keep release 1.0's outline,
-pins, pin order and interface; where a figure of release 1.1 (hand-off build handoff-1.1b) or
-release 1.0 (handoff-6) differs, it is named beside it.
+1.1.2 (hand-off build handoff-1.1.2, from the layout of the whole sign-off run
+signoff-1.1.2c). Releases 1.1.1 and 1.1.2 keep release 1.0's outline, pins, pin
+order and interface; where a figure of release 1.1.1 (hand-off build
+handoff-1.1.1), release 1.1 (handoff-1.1b) or release 1.0 (handoff-6) differs, it
+is named beside it.
 
 Hand-off views
 --------------
@@ -138,8 +137,8 @@ names the ports in another order.
 Completion bytes 16s to 16s+15 of each line enter above payload slice s, so the
 host DMA engine must deliver ``cpl_data`` in this order along the edge. The
 transmit pipeline meets the whole payload stream in the centre of the south edge.
-The spans are from run ``handoff-1.1.1`` (its ``pin_order.txt``), and
-equal those of releases 1.0 and 1.1.
+The spans are from run ``handoff-1.1.2`` (its ``pin_order.txt``), and
+equal those of releases 1.0 to 1.1.1.
 
 Clocks and resets
 -----------------
@@ -201,7 +200,7 @@ Resets. At a reset the neighbours have these duties, from the same section:
 
 The block's clock tree delay is in the timing models. The top's tree must allow
 for it when it balances the block against its own registers. From run
-``handoff-1.1.1``, at 0 ps slew on the clock pin, earliest to latest over the
+``handoff-1.1.2``, at 0 ps slew on the clock pin, earliest to latest over the
 register and macro clock pins:
 
 .. list-table::
@@ -213,15 +212,17 @@ register and macro clock pins:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 245.5 to 351.7
-     - 188.2 to 272.4
-     - 156.7 to 229.7
+     - 228.0 to 340.2
+     - 175.3 to 256.6
+     - 145.6 to 212.1
    * - ``ev_clk``
-     - 124.5 to 127.6
-     - 97.2 to 99.7
-     - 81.6 to 84.0
+     - 128.5 to 136.5
+     - 100.1 to 106.3
+     - 83.9 to 89.4
 
-Release 1.1 (handoff-1.1b) differs: ``clk`` 266.7 to 353.1 ps at SS, 207.4 to
+Release 1.1.1 (handoff-1.1.1) differs: ``clk`` 245.5 to 351.7 ps at SS, 188.2 to
+272.4 at TT and 156.7 to 229.7 at FF; ``ev_clk`` 124.5 to 127.6, 97.2 to 99.7 and
+81.6 to 84.0 ps. Release 1.1 (handoff-1.1b) differs: ``clk`` 266.7 to 353.1 ps at SS, 207.4 to
 283.2 at TT and 174.1 to 245.0 at FF; ``ev_clk`` 110.6 to 116.4, 85.2 to 91.8 and
 70.8 to 77.9 ps. Release 1.0 (handoff-6) differs: ``clk`` 251.3 to 397.6 ps at SS, 189.3 to 314.1
 at TT and 155.0 to 267.1 at FF; ``ev_clk`` 178.2 to 185.2, 142.0 to 148.3 and
@@ -246,8 +247,8 @@ both long edges. The M7 straps are 0.544 um wide, with one ``VDD`` and one ``VSS
 at the file's outline.
 
 The straps take these shares of the routing tracks, measured on the routed
-database of run ``handoff-1.1.1`` (its ``grid_tracks.txt``), equal to
-those of releases 1.0 and 1.1:
+database of run ``handoff-1.1.2`` (its ``grid_tracks.txt``), equal to
+those of releases 1.0 to 1.1.1:
 
 .. list-table::
    :header-rows: 1
@@ -294,15 +295,16 @@ levels: the top may lose at the M7 strap ends only what the block leaves.
      - ``VSS``
      - Source
    * - the block, from the strap ends
-     - 2.30%
-     - 2.58%
-     - sign-off run signoff-1.1.1, 183.7 mW at the typical corner on the
-       workload, from the 228 strap ends of the committed list (release 1.1,
+     - 2.62%
+     - 2.75%
+     - sign-off run signoff-1.1.2c, 187.2 mW at the typical corner on the
+       workload, from the 228 strap ends of the committed list (release
+       1.1.1, signoff-1.1.1: 2.30% and 2.58% at 183.7 mW; release 1.1,
        signoff-1.1b: 2.08% and 2.64% at 182.3 mW; release 1.0,
        signoff-release: 2.18% and 2.65% at 182.9 mW)
    * - left for the top, to the strap ends
-     - 0.70%
-     - 0.42%
+     - 0.38%
+     - 0.25%
      - 3% less the block's drop
 
 The block's figure counts, for each macro, the specification's 3.0 mW (each
@@ -382,14 +384,16 @@ delays instead of 5%, so every path through a macro in ``txg_SS.lib`` and
 ``txg_FF.lib`` is an estimate. The macros have no layout in the kit, so the GDS
 holds them as empty cells.
 
-Release 1.1.1's layout is not signed off: its whole run signoff-1.1.1 ended in
+Release 1.1.2's layout is not signed off: its whole run signoff-1.1.2c ended in
 SIGNOFF OPEN, with the sign-off's routing rule item, which cannot run on the cut
-stack, and the short-packet run's two line-rate goals open. Every timing, clock,
-electrical, IR, DRC and LVS check of that run passed. Of the project's own
-checks, the clock tree's own skew bound failed (106.2 ps against 94.3 ps).
+stack, and the short-packet run's two line-rate goals (95.73% and 96.31%) open.
+Every timing, clock, electrical, IR, DRC and LVS check of that run passed, with
+setup at SS met by 8.0 ps, hold at FF by 12.1 ps and the ``clk`` port registers
+within 30.0 ps of the mean at every corner. Of the project's own checks, the clock
+tree's own skew bound failed (112.3 ps against 94.3 ps), and the starting
+utilization, 52.3% against 50 +- 2%, stands as a listed miss.
 
-The database of run ``handoff-1.1.1`` is routed with no router violation, and its
+The database of run ``handoff-1.1.2`` is routed with no router violation, and its
 extraction found no connection fault. In the FF view the worst hold slack is
-+8.7 ps (+12.3 ps in the flow, which times the inputs with their driving cell).
-The views' inputs have an ideal edge, and the top's driver adds its own delay to
-the input paths.
++12.3 ps, as in the flow. The views' inputs have an ideal edge, and the top's
+driver adds its own delay to the input paths.

@@ -1,8 +1,10 @@
-Sign-off runs and layouts of release 1.1.2 (signoff-1.1.2a, signoff-1.1.2, lay-rd, lay-d68, lay-d70)
-=====================================================================================================
+Sign-off runs and layouts of release 1.1.2 (signoff-1.1.2a, signoff-1.1.2, lay-rd, lay-d68, lay-d70, signoff-1.1.2b, signoff-1.1.2c)
+=====================================================================================================================================
 
-Two whole runs (``make signoff SIGNOFF_FLAGS=--record``, each from a clean clone) were started on
-release 1.1.2's RTL. Neither reached a verdict, so release 1.1.2 has no sign-off record.
+Four whole runs (``make signoff SIGNOFF_FLAGS=--record``, each from a clean clone) were started on
+release 1.1.2's RTL. The first two reached no verdict; signoff-1.1.2b ended in SIGNOFF FAIL on the
+port skew of ``clk``, and signoff-1.1.2c, with the clock tree stage of run port-skew-1.1.2, in
+SIGNOFF OPEN.
 
 signoff-1.1.2a (commit 8246580, the RTL of commit 06117c6)
 ---------------------------------------------------------
@@ -125,6 +127,83 @@ runs/signoff.csv (17 figures), committed as written.
 exceptions, constrained and sdc passed too. The port skew at SS passed. The 25 registers over the
 budget at TT and FF are completion input registers of slice 2, clocked about 53 ps after the mean
 arrival of the port registers; release 1.1.1's layout at 0.65 kept every port register within
-34.6 ps at SS and 29.7 ps at FF. The denser placement changed the clock tree there, and no
-mend was tried in this session. The routing check's rule item stopped again on DRT-0233 with
-signoff 1.6d, so the 'tool:' row stays.
+34.6 ps at SS and 29.7 ps at FF. The cause and the mend are in runs/port-skew-1.1.2.rst. The
+routing check's rule item stopped again on DRT-0233 with signoff 1.6d, so the 'tool:' row stays.
+
+signoff-1.1.2c (layout at commit 07fe32c, sign-off step at 913c70f)
+-------------------------------------------------------------------
+
+The whole run of release 1.1.2 with the clock tree stage of run port-skew-1.1.2 (the trunk
+straightened, late port leaves fed one stage higher). A clean clone of commit 07fe32c started
+``make signoff SIGNOFF_FLAGS=--record`` at 11:17 UTC on 2026-12-27 and built the layout: the same
+synthesis and placement as signoff-1.1.2b, and the clock tree, routing and ECO of run port-skew-b
+to the picosecond (+10.0 ps setup at SS and +12.3 ps hold at FF after the ECO, 0 router
+violations, 0 slew or capacitance violations). Its sign-off step was stopped a few minutes in,
+since signoff/pending still held the two port skew rows of signoff-1.1.2b, and sign-off fails a
+row under which nothing fails. Commit 913c70f took them out (and changed documents only); the
+clone was brought to it, and ``make signoff SIGNOFF_FLAGS=--record`` ran again at 11:38 UTC on the
+same layout, whose stages make found unchanged by their inputs' hashes.
+
+Verdict: **SIGNOFF OPEN** (26 passed; open: routing, goals; not applicable: lock, antenna,
+rebuilt, levels, faults, record), at 8,576 s of the sign-off step. The run wrote runs/signoff.csv
+(17 figures), committed as written. Every check that ran passed but the two open ones: design,
+size, structure, bench, coverage, equiv, crossings, frozen, rtl, mutants (26 of 30 with the
+draw ``all``, 19 of 20 with ``control``: the same survivors as signoff-1.1.2b), gatesim, power,
+lvs, drc (136,463 markers in the rule classes that stock blocks break, not judged), placement,
+parasitics, electrical, slack, corners, grid, exceptions, constrained, clocks, sdc, macros and
+ir. From the sign-off's own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff-1.1.2c
+     - signoff-1.1.2b
+     - signoff-1.1.1
+   * - setup, func (ps)
+     - SS +8.0 (``tx_tready`` to ``u_stitcher.load_q``), TT +88.8, FF +136.1
+     - SS +14.1, TT +101.4, FF +149.4
+     - SS +5.1, TT +91.7, FF +134.6
+   * - hold, func and shift (ps)
+     - SS +22.9, TT +17.8, FF +12.1
+     - SS +24.3, TT +17.1, FF +11.3
+     - SS +22.1, TT +18.5, FF +12.1
+   * - setup, shift (ps)
+     - SS +509.0
+     - SS +526.1
+     - SS +567.7
+   * - ``clk`` port skew, limit 47.15 ps
+     - SS 28.7, TT 26.7, FF 30.0; 0 of 1,542 over
+     - SS 45.8, TT 52.8, FF 55.7; 25 over at TT and FF
+     - SS 34.6, TT 29.9, FF 29.7
+   * - clock-pin slew at TT, limit 60 ps
+     - 42.3 ps
+     - 43.9 ps
+     - 43.3 ps
+   * - worst slew, limit 0.32 ns
+     - 0.280 ns at SS
+     - 0.274 ns
+     - 0.302 ns
+   * - static IR drop, limit 3%
+     - VDD 2.62%, VSS 2.75% at 187.2 mW
+     - VDD 2.43%, VSS 2.75% at 187.0 mW
+     - VDD 2.30%, VSS 2.58% at 183.7 mW
+   * - placed cells
+     - 119,566
+     - 119,738
+     - 112,119
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 8359 s
+   OPEN  routing      5 of 6 items passed, 8576 s  (the 'tool:' row, DRT-0233 again)
+   OPEN  goals        3 of 5 items passed, 0 s     (bench_short_completion_line_pct 95.73, bench_short_payload_line_pct 96.31)
+   SIGNOFF OPEN txg (not signed off): 26 passed; open: routing, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The latest ``clk`` port registers are now slice 1's completion input registers at TT and FF and
+a transmit output register at SS. Of the own checks that followed, seven passed (scan-shift,
+xcheck, slvt-share at 9.7%, grid-tracks, gds-layers, outline with the starting utilization of
+52.3% as a listed miss, route-rules with 0 violations on 123,219 nets) and clock-tree failed its
+own skew bound (112.3 ps against 94.3 ps; listed as ``clock_skew_clk``), so make returned an
+error after the verdict. The routing check's rule item stopped again on DRT-0233 with signoff
+1.6d, so the 'tool:' row stays. The hand-off views of this layout are run handoff-1.1.2.

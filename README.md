@@ -8,29 +8,27 @@ within each of 16 queues. A translation fault pauses only its queue, sends a pag
 replays from the faulted fragment on resume. The block is one flat level on ASAP7 with the metal
 stack cut at M7, clocked at 1.06 GHz, with 21 SRAM macros.
 
-![Routed layout of run signoff-1.1.2b (release 1.1.2)](doc/figures/routed_signoff-1.1.2b.png)
+![Routed layout of run signoff-1.1.2c (release 1.1.2)](doc/figures/routed_signoff-1.1.2c.png)
 
 The block is **not signed off**, since only SIGNOFF PASS is. rtl/ holds release 1.1.2. Its whole
-sign-off run, signoff-1.1.2b (a clean clone of commit 928c624, `make signoff
-SIGNOFF_FLAGS=--record`), ended in **SIGNOFF FAIL**: 25 checks passed, the clocks check failed,
-and the routing rule item ('tool:') and the short-packet goals (95.73% and 96.31%) stayed open on
-their rows of signoff/pending. The clocks check failed on the port skew of `clk` at TT and FF:
-52.8 ps and 55.7 ps against the budget of 47.15 ps, with 25 of 1,542 port registers over, the
-latest being slice 2's completion input registers (`u_paybuf.slice_lanes[2].u_slice.cpl_data_q`).
-The layout, placed at a target density of 0.70 (0.65 did not route), routed with no router
-violation; setup at SS is met by 14.1 ps and hold at FF by 11.3 ps (5.1 ps and 12.1 ps on release
-1.1.1), and every other timing, electrical, DRC, LVS, IR and function check passed. The port skew
-miss is not mended, so release 1.1.2 does not keep release 1.1.1's margins. The layout figures in
-the table below are release 1.1.1's. Its whole sign-off run, signoff-1.1.1 (a clean
-clone of commit 7abd7df, `make signoff SIGNOFF_FLAGS=--record`), ended in **SIGNOFF OPEN**. 26
-checks passed, and two stayed open on rows of signoff/pending
-that the requirements let stand: the routing check's rule item, which the command cannot run on
-the cut technology ('tool:'; the own check route-rules stands in and passes), and the
-short-packet run's two line-rate goals, 90.53% and 90.72% against 100%. Every timing, clock,
-electrical, IR, DRC, LVS and function check passed, with setup at SS met by 5.1 ps (7.7 ps on
-release 1.1). Of the own checks that followed, the clock tree's own skew bound failed (106.2 ps
-of `clk` skew against 94.3 ps; 86.3 ps on release 1.1), so make returned exit status 2 after
-the verdict; that miss is listed (`clock_skew_clk`).
+sign-off run, signoff-1.1.2c (`make signoff SIGNOFF_FLAGS=--record`; a clean clone of commit
+07fe32c built the layout, and the sign-off step ran at commit 913c70f, which changes only documents
+and the pending list, on the same layout), ended in **SIGNOFF OPEN**: 26 checks passed, and two
+stayed open on rows of signoff/pending that the requirements let stand: the routing check's rule
+item, which the command cannot run on the cut technology ('tool:'; the own check route-rules
+stands in and passes), and the short-packet run's two line-rate goals, 95.73% and 96.31% against
+100%. Every timing, clock, electrical, IR, DRC, LVS and function check passed. Setup at SS is met
+by 8.0 ps and hold at FF by 12.1 ps (release 1.1.1: 5.1 ps and 12.1 ps), the `clk` port
+registers lie within 28.7, 26.7 and 30.0 ps of the mean clock arrival at SS, TT and FF (budget
+47.15 ps), and no pin breaks a slew, capacitance or clock-pin slew limit. The layout places at a
+target density of 0.70, and its clock tree stage straightens the clock trunk and feeds late port
+leaves one stage higher (runs/port-skew-1.1.2.rst): on the same placement without them, run
+signoff-1.1.2b failed the port skew at TT and FF (52.8 and 55.7 ps). Of the own checks that
+followed, the clock tree's own skew bound failed (112.3 ps of `clk` skew against 94.3 ps; 106.2 ps
+on release 1.1.1), so make returned an error after the verdict; that miss is listed
+(`clock_skew_clk`). The starting utilization, 52.3% of the frozen core against 50 +- 2%, is a
+listed miss too (`start_utilization`, run area-1.1.2): the floorplan check in CI and the own
+check outline print it as MISS while its row names that figure, and fail on any other.
 
 Release 1.1.2 keeps line rate on the specification's workload mix, which release 1.1.1 missed:
 100.00% of the completion lines and payload beats on seeds 1 to 100 with the queues in turn and
@@ -46,35 +44,36 @@ fa3b4ba) is the last released block; each earlier release builds from its own co
 
 ## Targets and results
 
-Figures come from the whole run signoff-1.1.1 at commit 7abd7df (release 1.1.1) and the
-project's own checks that `make signoff` ran after it, unless a row names another run; the
-throughput rows give release 1.1.2's RTL in simulation (run workload-1.1.2)
-(runs/runs.csv, runs/signoff-1.1.1.rst; excerpts of both runs in runs/signoff-excerpt.txt). Release 1.1's
-figures (run signoff-1.1b) stand in runs/signoff-1.1b.rst and release 1.0's (run
-signoff-release) in runs/signoff-release.rst. SS is 0.63 V and 100 C, with 5% OCV. The SRAM
-paths rest on typical-only macro views, so their timing, power and IR figures are estimates.
+Figures come from the whole run signoff-1.1.2c (release 1.1.2; layout at commit 07fe32c, sign-off
+step at 913c70f) and the project's own checks that `make signoff` ran after it, unless a row names
+another run; the throughput rows give release 1.1.2's RTL in simulation (run workload-1.1.2)
+(runs/runs.csv, runs/signoff-1.1.2.rst; excerpts in runs/signoff-excerpt.txt). Release 1.1.1's
+figures (run signoff-1.1.1) stand in runs/signoff-1.1.1.rst, release 1.1's (run signoff-1.1b) in
+runs/signoff-1.1b.rst and release 1.0's (run signoff-release) in runs/signoff-release.rst. SS is
+0.63 V and 100 C, with 5% OCV. The SRAM paths rest on typical-only macro views, so their timing,
+power and IR figures are estimates.
 
 | Target (requirements) | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, setup uncertainty 28.3 ps | +5.1 ps at SS (`tx_tready` to the transmit data register `u_stitcher.tdata_q[409]`; +7.7 ps on release 1.1), +91.7 ps at TT, +134.6 ps at FF | signoff-1.1.1 | yes |
-| Event clock | 2.0 ns, asynchronous | included in the setup figure above | signoff-1.1.1 | yes |
-| Scan shift | 10 ns, 300 ps setup uncertainty | +567.7 ps at SS | signoff-1.1.1 | yes |
-| Hold, SS and FF, both modes | 8 ps uncertainty | +22.1 ps at SS, +18.5 ps at TT, +12.1 ps at FF in both modes | signoff-1.1.1 | yes |
-| Port budgets and port skew | north, south, west as specified | every budget met at every corner; `clk` port registers within 34.6 ps of the mean clock arrival at SS (limit 47.15 ps; 33.7 ps on release 1.1), 29.9 ps at TT, 29.7 ps at FF, 0 of 1,545 over | signoff-1.1.1 | yes |
-| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at any corner in either mode (worst slew 0.302 ns against 0.32 ns at SS) | signoff-1.1.1 | yes |
-| Full scan | every flip-flop but the synchronizers | 16 chains, 25,662 flip-flops, synchronizer flip-flops unchained; every chain shifts 256 bits | signoff-1.1.1, own check scan-shift | yes |
-| Clock gating | ICG cells, test enable on `scan_en` | ICG clock gates kept from the RTL wrappers, the take-ahead queue's eight among them | synthesis of 7abd7df | yes |
-| Outline | 6:1 strip at 50% starting utilization | die 672.84 x 112.05 um (75,392 um2, limit 75,400), 6.00:1, fixed at RTL freeze (50.0%) and kept since; 51.3% with release 1.1.1's RTL | signoff-1.1.1 (frozen check), own check outline | yes |
-| Grid track share | M7 25%, M5 and M6 15% | by track length M7 23.93%, M5 13.97%, M6 13.58%; as whole tracks touched M5 15.96%, M6 24.46% (doc/plan.rst, section Power grid) | signoff-1.1.1, own check grid-tracks | yes |
-| No M8, M9, V7 or V8 in the GDS | none | 0 shapes | signoff-1.1.1, own check gds-layers | yes |
-| Static IR drop | 3% per rail | 2.30% on VDD and 2.58% on VSS at 183.7 mW, the macro power counted on top of Liberty's | signoff-1.1.1 | yes |
-| SLVT share | at most 35% of cells | 9.7% (10,892 of 112,119) | signoff-1.1.1, own check slvt-share | yes |
+| Core clock | 943 ps at SS, setup uncertainty 28.3 ps | +8.0 ps at SS (`tx_tready` to `u_stitcher.load_q`; +5.1 ps on release 1.1.1), +88.8 ps at TT, +136.1 ps at FF | signoff-1.1.2c | yes |
+| Event clock | 2.0 ns, asynchronous | included in the setup figure above | signoff-1.1.2c | yes |
+| Scan shift | 10 ns, 300 ps setup uncertainty | +509.0 ps at SS | signoff-1.1.2c | yes |
+| Hold, SS and FF, both modes | 8 ps uncertainty | +22.9 ps at SS, +17.8 ps at TT, +12.1 ps at FF in both modes (release 1.1.1: +12.1 ps at FF) | signoff-1.1.2c | yes |
+| Port budgets and port skew | north, south, west as specified | every budget met at every corner; `clk` port registers within 28.7 ps of the mean clock arrival at SS (limit 47.15 ps; 34.6 ps on release 1.1.1), 26.7 ps at TT, 30.0 ps at FF, 0 of 1,542 over (signoff-1.1.2b, without the clock tree stage's new rules: 52.8 ps at TT and 55.7 ps at FF) | signoff-1.1.2c | yes |
+| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at any corner in either mode (worst slew 0.280 ns against 0.32 ns at SS, worst load 14.1 fF against 23.0 fF) | signoff-1.1.2c | yes |
+| Full scan | every flip-flop but the synchronizers | 16 chains, 26,761 flip-flops, synchronizer flip-flops unchained; every chain shifts 256 bits | signoff-1.1.2c, own check scan-shift | yes |
+| Clock gating | ICG cells, test enable on `scan_en` | ICG clock gates kept from the RTL wrappers, the take-ahead queue's eight among them | synthesis of release 1.1.2 (signoff-1.1.2c) | yes |
+| Outline | 6:1 strip at 50% starting utilization | die 672.84 x 112.05 um (75,392 um2, limit 75,400), 6.00:1, fixed at RTL freeze (50.0%) and kept since; 52.3% with release 1.1.2's RTL against the floorplan's 50 +- 2%, listed (`start_utilization`; no form that keeps line rate reaches 52.0%, run area-1.1.2; release 1.1.1: 51.3%) | signoff-1.1.2c (frozen check), own check outline | outline yes; starting utilization no (listed) |
+| Grid track share | M7 25%, M5 and M6 15% | by track length M7 23.93%, M5 13.97%, M6 13.58%; as whole tracks touched M5 15.96%, M6 24.46% (doc/plan.rst, section Power grid) | signoff-1.1.2c, own check grid-tracks | yes |
+| No M8, M9, V7 or V8 in the GDS | none | 0 shapes | signoff-1.1.2c, own check gds-layers | yes |
+| Static IR drop | 3% per rail | 2.62% on VDD and 2.75% on VSS at 187.2 mW, the macro power counted on top of Liberty's | signoff-1.1.2c | yes |
+| SLVT share | at most 35% of cells | 9.7% (11,554 of 119,566) | signoff-1.1.2c, own check slvt-share | yes |
 | Throughput, short packets | one 64-byte line per cycle each way | 95.73% completion, 96.31% payload at worst over the short-packet run's 33 cases (the host that sends a line of each due read in turn, sixteen queues); 512-byte entries at offset 0x100 on four queues 97.73% over seeds 1 to 50; 100.00% for one-fragment packets of 256 bytes and for one queue of 512-byte entries (release 1.1.1: 90.53% and 90.72%) | workload-1.1.2 | no |
 | Throughput, workload | one 64-byte line per cycle each way | the specification's mix (1 to 4 entries of 256 to 4,096 bytes, a fifth after a gap): 100.00% each way on seeds 1 to 100, queues in turn and at random (release 1.1.1: 72 of seeds 1 to 40 below line rate, 3.44% payload at the lowest); the bench's default mix: 100.00% over its chain of four seeds, 9 of seeds 1 to 60 run alone below line rate (99.10% at the lowest) | workload-1.1.2 | yes on the specification's mix |
-| Size | about 47,000 placed cells, 21 macros | 91,544 cells synthesized on release 1.1.2 (86,430 on release 1.1.1, 112,119 placed and routed), 21 macros | signoff-1.1.2 (synthesis), signoff-1.1.1 | no (estimate missed) |
-| DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the rule classes that stock blocks break (14 classes seen, 133,374 markers not judged); LVS: 0 shorts, 0 of 115,771 nets open, every one of the 1,797 ports labelled (metal traced, macros as black boxes) | signoff-1.1.1 | yes |
-| Routing rules | no violation | 0 violations of the router's rules on 115,391 routed nets (own check); sign-off: 0 of 115,769 signal nets open, 0 shorts, but its rule item cannot run on the cut stack | signoff-1.1.1, own check route-rules | own check only |
-| Clock slew, skew, insertion | sign-off: 60 ps slew at TT; own bounds: 10% and 50% of the period | clock-pin slew 43.3 ps at TT, 0 of 25,694 pins over; `clk` 106.2 ps of skew (own bound 94.3 ps, missed and listed; the payload macros clocked a stage early for hold count in it) and 380.3 ps of insertion at SS; `ev_clk` 3.1 ps and 140.9 ps | signoff-1.1.1, own check clock-tree | no (own skew bound) |
+| Size | about 47,000 placed cells, 21 macros | 91,544 cells synthesized on release 1.1.2, 119,566 placed and routed (release 1.1.1: 86,430 and 112,119), 21 macros | signoff-1.1.2c | no (estimate missed) |
+| DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the rule classes that stock blocks break (14 classes seen, 136,463 markers not judged); LVS: 0 shorts, 0 of 123,685 nets open, every one of the 1,797 ports labelled (metal traced, macros as black boxes) | signoff-1.1.2c | yes |
+| Routing rules | no violation | 0 violations of the router's rules on 123,219 routed nets (own check); sign-off: 0 of 123,683 signal nets open, 0 shorts, but its rule item cannot run on the cut stack | signoff-1.1.2c, own check route-rules | own check only |
+| Clock slew, skew, insertion | sign-off: 60 ps slew at TT; own bounds: 10% and 50% of the period | clock-pin slew 42.3 ps at TT, 0 of 26,793 pins over; `clk` 112.3 ps of skew (own bound 94.3 ps, missed and listed; the payload macros clocked a stage early for hold count in it) and 368.1 ps of insertion at SS; `ev_clk` 8.0 ps and 153.7 ps | signoff-1.1.2c, own check clock-tree | no (own skew bound) |
 
 ## Status
 
@@ -195,18 +194,25 @@ slice 1, as release 1.1's had at 0.60. At 0.68 global routing still overflowed (
 and a routability-driven placement changed nothing (run lay-rd); at 0.70 global routing ends
 with 2,873 tracks of overflow and no gcell edge short of tracks (run lay-d70).
 
-The whole run signoff-1.1.2b failed its clocks check on the port skew of `clk` at TT and FF
-(52.8 ps and 55.7 ps against 47.15 ps; slice 2's completion input registers, about 53 ps after
-the mean arrival of the port registers), which release 1.1.1's layout met (29.7 ps at FF). It is
-not mended. Its two items now stand in signoff/pending (`txg:clocks:port_skew/func/TT/clk` and
-`.../FF/clk`), added after the run, so a later run of the same layout reads them as open, not as
-passed (runs/signoff-1.1.2.rst; excerpt in runs/signoff-excerpt.txt).
-Of the own checks that followed, two failed, so make returned an error after the verdict: the
-clock tree's own skew bound (111.8 ps of `clk` skew against 94.3 ps, listed as
-`clock_skew_clk`) and the starting utilization, 52.3% of the core against 50 +- 2%, because
-release 1.1.2's RTL has about 5,000 more cells on release 1.0's frozen outline (listed as
-`start_utilization`). The same utilization item fails the floorplan step of CI (`make
-layout-check`), so CI fails on release 1.1.2 until the RTL shrinks or the outline changes.
+The whole run signoff-1.1.2b, on that placement, failed its clocks check on the port skew of
+`clk` at TT and FF (52.8 ps and 55.7 ps against 47.15 ps; slice 2's completion input registers,
+about 53 ps after the mean arrival of the port registers), which release 1.1.1's layout met (29.7
+ps at FF; runs/signoff-1.1.2.rst). The tree builder had run the trunk to slice 2 east, west and
+east again, and priced its long last span, which routed with detours, far below its routed delay.
+The clock tree stage now straightens the trunk, moving each trunk buffer between its driver and
+its loads, and feeds a leaf whose port registers lie more than 30 ps after the mean from one stage
+higher (runs/port-skew-1.1.2.rst, design review H10). On the same placement the whole run
+signoff-1.1.2c then passed the clocks check, with the port registers within 30.0 ps of the mean at
+every corner, and kept setup at SS (+8.0 ps) and hold at FF (+12.1 ps).
+
+Release 1.1.2's RTL puts about 5,000 more cells on release 1.0's frozen outline: its cells and
+macros fill 52.3% of the core before placement, against the floorplan's 50 +- 2%. No form of the
+RTL that keeps line rate reaches 52.0% (run area-1.1.2): clock gates on the order block's marks
+and line counts give 52.1% with the same function, and the two forms that fit drop the marks of
+the packet before and miss line rate on the bench's default chain and on 30 of 40 seeds of its
+default mix. The RTL stays, and the figure is a listed miss (`start_utilization`, design review
+H11): the floorplan check, in CI, and the own check outline print it as MISS while that row names
+the very figure, and fail on any other, as their bad-input cases show.
 
 Open, each in signoff/pending (release 1.0's rows are those of its commit):
 
@@ -238,18 +244,21 @@ Open, each in signoff/pending (release 1.0's rows are those of its commit):
 - `make line-rate-latency` exits with status 1 on release 1.1 (not run on releases 1.1.1 and 1.1.2): the search for four queues of
   512-byte entries finds no latency above 96 cycles that keeps line rate (run lat-1.1b, row
   line_rate_two_fragment).
-- The block is far over its size estimate: 91,544 cells at synthesis on release 1.1.2, and
-  86,430 at synthesis and 112,119 after routing on release 1.1.1 (85,544 and 110,840 on release
-  1.1), against about 47,000 (doc/plan.rst, section Size).
-- The clock tree's own skew bound (`clock_skew_clk`): 106.2 ps of `clk` skew on release 1.1.1's
-  layout against 94.3 ps (86.3 ps on release 1.1). The earliest pin is a payload macro's clock
-  pin, clocked a tree stage early for hold on purpose; sign-off's clock checks (clock-pin slew,
-  port skew) pass.
+- The block is far over its size estimate: 91,544 cells at synthesis and 119,566 after routing
+  on release 1.1.2 (86,430 and 112,119 on release 1.1.1, 85,544 and 110,840 on release 1.1),
+  against about 47,000 (doc/plan.rst, section Size).
+- The clock tree's own skew bound (`clock_skew_clk`): 112.3 ps of `clk` skew on release 1.1.2's
+  layout against 94.3 ps (106.2 ps on release 1.1.1, 86.3 ps on release 1.1). The earliest pin
+  is a payload macro's clock pin, clocked a tree stage early for hold on purpose; sign-off's
+  clock checks (clock-pin slew, port skew) pass.
+- The starting utilization (`start_utilization`): 52.3% of the frozen core on release 1.1.2
+  against 50 +- 2% (51.3% on release 1.1.1); no form of the RTL that keeps line rate reaches
+  52.0% (run area-1.1.2).
 - The bench's run time: 42 s for the twelve runs in sign-off's bench check in signoff-1.1b,
   alone on the machine, and 43 to 51 s beside other work, against the 40 s that its guidance
   gives, since the short-packet run now measures 33 cases; signoff-1.1.1's bench check gave no
-  such note, and the project's own Verilator runs took 42.5 s on release 1.1.1 (`make bench` at
-commit 6948cc0).
+  such note, nor did signoff-1.1.2c's (32.7 s of simulation), and the project's own Verilator
+  runs took 42.5 s on release 1.1.1 (`make bench` at commit 6948cc0).
 - Three low findings of the review of release 1.1 that no bench run covers
   (`review_untested_e8_e10`, design review E8 to E10).
 
@@ -276,10 +285,10 @@ Weaknesses that are known and not open items of the sign-off:
   inside one of the two listed cases passes as that case's miss. A data error, an assertion or
   a stop in any case still fails it.
 
-- Setup at SS is met by 7.7 ps on release 1.1 (3.8 ps on release 1.0; 17.8 ps on signoff-1.1,
-  before the clock gate feeds), on the transmit data registers that capture `tx_tready`; the
-  `clk` port skew keeps 13.4 ps of its 47.15 ps budget at SS and 6.6 ps at FF (1.9 ps at SS on
-  release 1.0).
+- Setup at SS is met by 8.0 ps on release 1.1.2 (5.1 ps on release 1.1.1, 7.7 ps on release
+  1.1, 3.8 ps on release 1.0), behind `tx_tready`; the `clk` port skew keeps 17.2 ps of its
+  47.15 ps budget at FF on release 1.1.2, with the clock tree stage's straightened trunk and
+  late-leaf rule, whose effect rests on one layout (runs/port-skew-1.1.2.rst).
 - On release 1.1's first bench a fourth mutant of the sign-off draw survived (`make
   function`): it inverts the next value of one line's valid bit in the payload buffer
   (`rtl/txg_paybuf.v`, `line_valid`, line 551), so the bit toggles while the line is idle, and
@@ -344,18 +353,19 @@ Weaknesses that are known and not open items of the sign-off:
 ## Hand-off and release
 
 `make handoff` builds every view from the final layout; none of them is committed. The record of
-the last build is runs/handoff-1.1.1.rst (handoff-1.1.1, from the layout of signoff-1.1.1 at
-commit 7abd7df; release 1.1's, handoff-1.1b, is runs/handoff-1.1b.rst and release 1.0's,
-handoff-6, runs/handoff.rst): merged GDS, abstract (LEF) with the pin order, the routed netlist without and with
+the last build is runs/handoff-1.1.2.rst (handoff-1.1.2, from the layout of signoff-1.1.2c at
+commit 07fe32c; release 1.1.1's, handoff-1.1.1, is runs/handoff-1.1.1.rst, release 1.1's,
+handoff-1.1b, runs/handoff-1.1b.rst and release 1.0's, handoff-6, runs/handoff.rst): merged GDS, abstract (LEF) with the pin order, the routed netlist without and with
 taps and fillers and the power-aware netlist, SPEF and Liberty for SS, TT and FF (one session
 each, from constraints without the driving cell), the SDC of both modes and the grid's track
 share by layer. The pin order is kept once, in `flow/txg/pins_*.txt` by edge: the layout places
 the pins from it, and the floorplan check, the abstract step and `checks/pin_doc.py` (the
 integration notes' pin table) fail on any other order.
 
-Release 1.1.1 has its whole run (signoff-1.1.1) and its hand-off views (handoff-1.1.1), but no
-run of the release bars (`signoff run signoff/txg.toml --release`) has been made on it yet, so
-release 1.1 stays the last released commit. The release bars allow nothing open; on releases
+Releases 1.1.1 and 1.1.2 have their whole runs (signoff-1.1.1, signoff-1.1.2c) and their
+hand-off views (handoff-1.1.1, handoff-1.1.2), but no run of the release bars (`signoff run
+signoff/txg.toml --release`) has been made on either, so release 1.1 stays the last released
+commit. The release bars allow nothing open; on releases
 1.0 and 1.1 they ended in SIGNOFF FAIL on the rows that the plain run reported as open.
 
 ### Release 1.0
@@ -501,11 +511,11 @@ Each earlier release builds from its own commit, in a clone or a worktree of its
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of the sign-off command (lock, design, bench, mutants), the directed bench runs, synthesis, layout through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check (and its bad input), early sign-off of the placed layout |
+| `make ci` | the test command: function checks of the sign-off command (lock, design, bench, mutants), the directed bench runs, the workload on the specification's mix, synthesis, layout through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check (and its bad inputs), early sign-off of the placed layout. The floorplan check prints the starting utilization, 52.3%, as MISS, since the `start_utilization` row of signoff/pending names that figure; any other figure outside 50 +- 2% fails it |
 | `make bench` | every testbench run in both simulators, the directed runs included |
 | `make bench-directed` | the directed runs that stand outside sign-off's bench (`+test=review12`). Each case has a key, and a missed case prints `BENCH MISS <key>:`. A failing run passes the target only if it reaches its end with `BENCH MISSED: <keys>`, has no other failure and misses exactly the cases that the `directed_bench` row of signoff/pending names. A passing run fails the target while the row still names it. |
 | `make line-rate-latency` | for information, the longest ATS plus host latency at which four seeds of each short-packet case keep line rate on one, four and sixteen queues with the queues in turn (outside CI) |
-| `make workload-plan` | the workload on the specification's mix, with the queues in turn and drawn at random, seeds 1 to 40 each one a run, with the lowest figures of each order; exits 1 when a seed misses line rate (outside CI) |
+| `make workload-plan` | the workload on the specification's mix, with the queues in turn and drawn at random, seeds 1 to 40 each one a run, with the lowest figures of each order; exits 1 when a seed misses line rate (a CI step) |
 | `make layout-final` | clock tree, routing, ECO and GDS |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_FLAGS=--record` also writes runs/signoff.csv |
 | `signoff run signoff/txg.toml --record` | a whole run that also writes runs/signoff.csv, the figures that the record check compares (the file is generated by this command) |
