@@ -806,15 +806,18 @@ what a review of the changed splitter rule and of the bar tried for H4 found
        another queue's translated, unissued page and the replay's answer is
        late, and checks that this state was reached.
      - ``+test=faults`` (fails on a copy with the flag held for queue 0);
-       sign-off's mutant check, 26 of 30 (run signoff-1.1.2b)
+       sign-off's mutant check, 26 of 30 (runs signoff-1.1.2b and
+       signoff-1.1.2c)
    * - H9
      - Release 1.1.2's layout at a placement density of 0.65 does not
        route: 44,423 tracks of global-route overflow on M6 over slice 1's
        payload macros, as the centre's larger logic spreads west.
      - high
      - Placement density 0.70; global routing then ends with 2,873 tracks of
-       overflow and detailed routing with no violation.
-     - runs signoff-1.1.2, lay-d68, lay-d70 and signoff-1.1.2b
+       overflow (2,456 with the straightened clock trunk of signoff-1.1.2c)
+       and detailed routing with no violation.
+     - runs signoff-1.1.2, lay-d68, lay-d70, signoff-1.1.2b and
+       signoff-1.1.2c (0 router violations)
    * - H10
      - On release 1.1.2's layout at 0.70 the port skew of ``clk`` at TT and
        FF is 52.8 ps and 55.7 ps against 47.15 ps; slice 2's completion input
