@@ -33,11 +33,11 @@ and the short-packet run. Patches of the variants are in ``runs/probes/area-1.1.
      - 14,829.6
      - 52.2%
      - not run
-   * - synthesis at effort high
+   * - synthesis with its longer search, which also keeps the better of two builds
      - 14,767.4
      - 52.1%
      - not run
-   * - synthesis with the goal area
+   * - synthesis that weighs area above the clock
      - 14,846.4
      - 52.2%
      - not run
@@ -62,7 +62,7 @@ and the short-packet run. Patches of the variants are in ``runs/probes/area-1.1.
      - 14,734.0
      - 52.1%
      - not run
-   * - the gated form at effort high
+   * - the gated form with the longer search
      - 14,733.8
      - 52.1%
      - not run
@@ -77,8 +77,8 @@ Findings
 - The marks of the packet before are what keeps line rate: without them the bench's
   default chain and 30 of 40 seeds of the default mix miss, and so do one or two seeds of
   the specification's mix. Both forms that fit under 52.0% were dropped.
-- The forms that keep the function reach 52.1% at best, as does synthesis at effort high;
-  the goal area gains 21 um2. The narrower counts change the area by less than a build's
+- The forms that keep the function reach 52.1% at best, as does synthesis's longer search;
+  weighing area above the clock gains 21 um2. The narrower counts change the area by less than a build's
   own spread.
 - None reaches 52.0% with the function kept, so release 1.1.2's RTL stays as it is, and
   its 52.3% stands as a listed miss: the floorplan and outline checks print it as MISS

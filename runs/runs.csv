@@ -87,7 +87,7 @@ lay-rd,2026-12-27,6a062ae,route,0.3,,5.2,44423,,,,"layout of release 1.1.2 with 
 lay-d68,2026-12-27,6a062ae,route,0.2,,5.5,18478,,,,"layout of release 1.1.2 at a placement density of 0.68, in a work tree: global routing stopped by hand after 9 iterations with the overflow falling from 91102 to 18478 tracks"
 lay-d70,2026-12-27,6a062ae,route,0.2,,5.4,2873,,,,"layout of release 1.1.2 at a placement density of 0.70, in a work tree: global routing 2873 tracks of overflow, no edge short of tracks; stopped in detailed routing, the setting committed (928c624)"
 signoff-1.1.2b,2026-12-27,928c624,signoff,14.1,,11.3,2873,0,,91544,"whole run of release 1.1.2 at placement density 0.70 from a clean clone: layout 0 router violations, +10.0 ps SS setup and +12.0 ps FF hold after the ECO; sign-off step: SIGNOFF FAIL, 25 passed, clocks failed on clk port skew at TT and FF (52.8 and 55.7 ps against 47.15, 25 of 1542 port registers over, slice 2's completion input registers), routing (tool row, DRT-0233) and goals (95.73/96.31) open; setup SS +14.1, hold FF +11.3, shift SS +526.1"
-area-1.1.2,2026-12-27,f72e355,synth,,,,,,14867.6,91544,"starting utilization of release 1.1.2: cell area of RTL variants in synthesis against the 14674 um2 that 52.0% allows; the forms that keep the function reach 14733.8 (52.1%, clock-gated marks), synthesis at effort high 14767.4; the two that fit drop the marks of the packet before and miss line rate (default chain, 30 of 40 default seeds alone); RTL kept, 52.3% listed"
+area-1.1.2,2026-12-27,f72e355,synth,,,,,,14867.6,91544,"starting utilization of release 1.1.2: cell area of RTL variants in synthesis against the 14674 um2 that 52.0% allows; the forms that keep the function reach 14733.8 (52.1%, clock-gated marks), synthesis's longer search 14767.4; the two that fit drop the marks of the packet before and miss line rate (default chain, 30 of 40 default seeds alone); RTL kept, 52.3% listed"
 port-skew-a,2026-12-27,f72e355,eco,10.0,,12.1,2903,0,43143,,"signoff-1.1.2b's placement with the clock trunk straightened (buffers moved between driver and loads): port registers -29.7 to +37.9 ps from the mean at slow and -14.0 to +36.2 at fast in the flow's extraction (signoff-1.1.2b: -20.7 to +40.9 and -11.9 to +52.7); slice 0's branch left late"
 port-skew-b,2026-12-27,f72e355,eco,10.0,,12.3,2456,0,43233,,"as port-skew-a, and leaves with port registers over 30 ps late fed one stage higher (slice 0's five): port registers -28.5 to +29.6 ps at slow and -13.7 to +23.7 at fast in the flow's extraction; committed"
 signoff-1.1.2c,2026-12-27,913c70f,signoff,8.0,,12.1,2456,0,19328.6,119566,"make signoff SIGNOFF_FLAGS=--record from a clean clone: layout at 07fe32c reproduced port-skew-b, sign-off step at 913c70f (port skew rows taken out of signoff/pending, documents only) on the same layout: SIGNOFF OPEN (26 passed; open: routing tool row DRT-0233, goals 95.73/96.31); clk port skew 28.7/26.7/30.0 ps at SS/TT/FF of 47.15, clock-pin slew 42.3 ps at TT, hold FF +12.1, shift SS +509.0, IR VDD 2.62% VSS 2.75% at 187.2 mW; own checks: clock-tree 112.3 ps against 94.3 (listed), outline 52.3% listed"
