@@ -81,8 +81,8 @@ The RTL was frozen at commit ede14f5 with the outline that 50% starting utilizat
 die of 672.84 x 112.05 um. Two changes followed, each for a failing run: the line-rate change
 (runs/line-rate.rst, design review L1), after a probe with 256-byte one-fragment packets reached
 only 66.7% of line rate, and its review fix (design review M1), after a review of the change
-found that a queue waiting for space could starve. The outline stayed, and the starting
-utilization is now 50.9%. `TRACKER_DEPTH` stays at its RTL default of 16.
+found that a queue waiting for space could starve. The outline stayed, and release 1.0's starting
+utilization came to 50.9% (52.3% on release 1.1.2). `TRACKER_DEPTH` stays at its RTL default of 16.
 
 The hold repair was moved to its causes (runs/hold.rst, design review L2): the clock tree stage
 orders each scan chain by leaf buffer, clocks 20 of the 21 macros one tree stage early, and hold
