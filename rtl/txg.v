@@ -120,6 +120,7 @@ module txg #(
     wire [3:0]   issued_lines;
     wire         issued_last;
     wire         line_in;
+    wire         line_dropped;
     wire         lag_ok;
     wire [9:0]   backlog_lines;
     wire         tag_free;
@@ -372,6 +373,7 @@ module txg #(
         .issued_lines       (issued_lines),
         .issued_last        (issued_last),
         .line_in            (line_in),
+        .line_dropped       (line_dropped),
         .backlog_lines      (backlog_lines),
         .lag_ok             (lag_ok),
         .walk_release       (walk_release),
@@ -419,6 +421,7 @@ module txg #(
         .cpl_line         (cpl_line),
         .cpl_data         (cpl_data),
         .line_in          (line_in),
+        .line_dropped     (line_dropped),
         .tag_write        (tag_write),
         .tag_write_tag    (tag_write_tag),
         .tag_write_chunk0 (tag_write_chunk0),
@@ -483,6 +486,7 @@ module txg #(
         .write_yield    (write_yield),
         .backlog_lines  (backlog_lines),
         .line_in        (line_in),
+        .line_dropped   (line_dropped),
         .lag_ok         (lag_ok),
         .park_write     (park_write),
         .park_ready     (park_ready),

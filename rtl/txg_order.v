@@ -44,6 +44,7 @@ module txg_order (
 
     // payload buffer lines
     input  wire         line_in,
+    input  wire         line_dropped,
     input  wire [9:0]   backlog_lines,
     input  wire         lag_ok,
 
@@ -351,14 +352,15 @@ module txg_order (
 
     assign host_streaming = host_run == 4'd15;
 
-    // Count the lines issued to the host and the lines returned
+    // Count the lines issued to the host and the lines returned, less the lines
+    // that the buffer dropped
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             lines_issued <= 12'd0;
             lines_returned <= 12'd0;
         end else begin
             lines_issued <= lines_issued + (issued_valid ? {8'd0, issued_lines} : 12'd0);
-            lines_returned <= lines_returned + {11'd0, line_in};
+            lines_returned <= lines_returned + {11'd0, line_in} - {11'd0, line_dropped};
         end
     end
 

@@ -11,6 +11,7 @@ module txg_paybuf (
     input  wire [2:0]   cpl_line,
     input  wire [511:0] cpl_data,
     output wire         line_in,
+    output wire         line_dropped,
 
     // tag allocation
     input  wire         tag_write,
@@ -450,7 +451,10 @@ module txg_paybuf (
         end
     end
 
-    // Report each completion line
+    // Report each completion line, and one cycle later each line that the lookup
+    // dropped: a stray tag, a line number past its read's lines, or a line before
+    // any read was sent, such as one sampled at the edge that ends a core reset
     assign line_in = cpl_valid_q;
+    assign line_dropped = lookup_valid && !lookup_live;
 
 endmodule

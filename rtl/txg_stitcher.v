@@ -48,6 +48,7 @@ module txg_stitcher (
     input  wire         write_yield,
     output reg  [9:0]   backlog_lines,
     input  wire         line_in,
+    input  wire         line_dropped,
     output reg          lag_ok,
 
     // parking writes
@@ -446,15 +447,15 @@ module txg_stitcher (
     // behind the host's line stream that offers before a packet's lines are in
     // need. Until then packets go only with their lines in, and the stitcher's
     // waits build the lag; while completions come at line rate it only grows. The
-    // lines waiting are counted as completion lines in less lines read, so a
-    // completion line that the buffer drops counts as waiting from then on.
+    // lines waiting are counted as completion lines in less the lines that the
+    // buffer dropped and the lines read.
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             lines_in_count <= 12'd0;
             lines_read_count <= 12'd0;
             lag_ok <= 1'b0;
         end else begin
-            lines_in_count <= lines_in_count + {11'd0, line_in};
+            lines_in_count <= lines_in_count + {11'd0, line_in} - {11'd0, line_dropped};
             lines_read_count <= lines_read_count + {11'd0, issue && !cand_park};
             lag_ok <= (lines_in_count - lines_read_count) >= LAG_LINES;
         end
