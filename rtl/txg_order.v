@@ -133,10 +133,14 @@ module txg_order (
     reg  [11:0]  lines_issued;
     reg  [11:0]  lines_returned;
     reg  [11:0]  packet_mark [0:15];
-    reg  [11:0]  packet_mark_before [0:15];
+    reg  [11:0]  oldest_mark [0:15];
     reg  [9:0]   packet_sum [0:15];
     reg  [9:0]   packet_lines [0:15];
-    reg  [9:0]   packet_lines_before [0:15];
+    reg  [9:0]   oldest_lines [0:15];
+    reg  [15:0]  oldest_known;
+    wire [6:0]   complete_left [0:15];
+    wire [11:0]  near_mark [0:15];
+    wire [9:0]   near_lines [0:15];
     reg  [6:0]   issued_complete [0:15];
     reg  [15:0]  packet_starts;
     reg  [15:0]  issued_recent;
@@ -449,8 +453,8 @@ module txg_order (
                 end
             end
 
-            // Note where the last two packets issued to their end finish in the
-            // host's line stream, and their lines
+            // Note where the last packet issued to its end finishes in the host's
+            // line stream, and its lines
             always @(posedge clk) begin
                 if (!rst_sync_n) begin
                     packet_starts[q] <= 1'b1;
@@ -469,9 +473,29 @@ module txg_order (
                 end
                 if (issued_valid && issued_queue == q && issued_last) begin
                     packet_lines[q] <= (packet_starts[q] ? 10'd0 : packet_sum[q]) + {6'd0, issued_lines};
-                    packet_lines_before[q] <= packet_lines[q];
                     packet_mark[q] <= lines_issued + {8'd0, issued_lines};
-                    packet_mark_before[q] <= packet_mark[q];
+                end
+            end
+
+            // Keep the oldest one's while later ones are issued to their end behind
+            // it. Once it leaves, the next one's is known only if that is the last,
+            // and otherwise that packet goes only with its lines in.
+            assign complete_left[q] = issued_complete[q] - {6'd0, pop_here && pop_last_packet};
+
+            always @(posedge clk) begin
+                if (!rst_sync_n) begin
+                    oldest_known[q] <= 1'b0;
+                end else if (issued_valid && issued_queue == q && issued_last && complete_left[q] == 7'd1) begin
+                    oldest_known[q] <= 1'b1;
+                end else if (pop_here && pop_last_packet) begin
+                    oldest_known[q] <= 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (issued_valid && issued_queue == q && issued_last && complete_left[q] == 7'd1) begin
+                    oldest_mark[q] <= packet_mark[q];
+                    oldest_lines[q] <= packet_lines[q];
                 end
             end
 
@@ -489,14 +513,12 @@ module txg_order (
             // the reads. Once the host's line count has passed the packet's end by
             // eight lines without its lines all in, the host answers out of order,
             // and the packet waits for its lines.
+            assign near_mark[q] = (issued_complete[q] == 7'd1) ? packet_mark[q] : oldest_mark[q];
+            assign near_lines[q] = (issued_complete[q] == 7'd1) ? packet_lines[q] : oldest_lines[q];
+
             always @(posedge clk) begin
-                if (issued_complete[q] == 7'd2) begin
-                    packet_near[q] <= ($signed(packet_mark_before[q] - lines_returned) <= $signed({2'd0, packet_lines_before[q]} + near_credit)) &&
-                                     ($signed(packet_mark_before[q] - lines_returned) > -12'sd8);
-                end else begin
-                    packet_near[q] <= ($signed(packet_mark[q] - lines_returned) <= $signed({2'd0, packet_lines[q]} + near_credit)) &&
-                                     ($signed(packet_mark[q] - lines_returned) > -12'sd8);
-                end
+                packet_near[q] <= ($signed(near_mark[q] - lines_returned) <= $signed({2'd0, near_lines[q]} + near_credit)) &&
+                                 ($signed(near_mark[q] - lines_returned) > -12'sd8);
             end
 
             // Find the heads that the stitcher can send
@@ -505,11 +527,11 @@ module txg_order (
             assign ready_full[q] = ready_whole_any[q] && (whole_arrived[q] || parked[q]);
             assign ready_early[q] = head_sendable[q] && queue_starved[q];
 
-            // Offer the oldest whole packet before its lines are in when one or two
-            // whole packets of the queue have issued to their end, the host streams,
-            // the stitcher keeps its lag, and the host returns the oldest one's lines
-            // no later than the stitcher reads them
-            assign ready_through[q] = ready_whole_any[q] && (issued_complete[q] == 7'd1 || issued_complete[q] == 7'd2) && !issued_recent[q] &&
+            // Offer the oldest whole packet before its lines are in when it has issued
+            // to its end and its place is known, the host streams, the stitcher keeps
+            // its lag, and the host returns its lines no later than the stitcher
+            // reads them
+            assign ready_through[q] = ready_whole_any[q] && (issued_complete[q] == 7'd1 || oldest_known[q]) && !issued_recent[q] &&
                                       !queue_paused[q] && packet_near[q] && host_streaming && lag_ok;
 
             // Keep the last fragment of the oldest whole packet
