@@ -56,7 +56,7 @@ bench:
 
 # Directed runs outside sign-off's bench, in both simulators
 bench-directed:
-	BENCH_RANDOM_START=0 bash checks/sim_bench.sh +test=review12
+	BENCH_RANDOM_START=0 bash checks/sim_bench.sh +test=review12 +test=review13
 
 # Longest ATS plus host latency that keeps line rate in each case of the short-packet run
 line-rate-latency:

@@ -10,7 +10,7 @@ design=${DESIGN_JSON:-design.json}
 period="+period_ns=0.943"
 random_start_runs=("+test=resets" "+test=cdc_resets")
 # Directed cases outside sign-off's bench, whose mutant check needs every one of its runs to pass
-directed_runs=("+test=review12")
+directed_runs=("+test=review12" "+test=review13")
 mkdir -p "$out/logs"
 
 # Read the sources and runs from the design description

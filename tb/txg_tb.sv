@@ -190,6 +190,8 @@ module txg_tb;
   bit host_garbage_in_reset = 1'b0;
   int host_stray_after_reset = 0;
   int host_stray_percent = 0;
+  int host_unread_percent = 0;
+  longint unread_lines = 0;
   bit rd_force_low = 1'b0;
   longint stray_lines = 0;
   longint free_tag_completions = 0;
@@ -701,6 +703,8 @@ module txg_tb;
     end else if (host_stray_percent > 0 && random.chance(host_stray_percent) && send_stray_line()) begin
       stray = 1'b1;
       stray_lines++;
+    end else if (host_unread_percent > 0 && random.chance(host_unread_percent) && send_unread_line()) begin
+      unread_lines++;
     end else if (cycle - core_void_end_cycle <= 2 && host_stray_after_reset > 0) begin
       // Send a completion just after a reset, when no tag can be allocated yet
       host_stray_after_reset--;
@@ -740,6 +744,24 @@ module txg_tb;
     cpl_valid <= 1'b1;
     cpl_tag <= 8'(tag);
     cpl_line <= 3'(line);
+    cpl_data <= {8{random.next()}};
+    return 1'b1;
+  endfunction
+
+  // Send a line with a random line number for a tag that has no read outstanding
+  function automatic bit send_unread_line();
+    int tag;
+    tag = -1;
+    for (int attempt = 0; attempt < 8 && tag < 0; attempt++) begin
+      tag = random.below(TAGS);
+      if (model.tag_owner[tag] != null)
+        tag = -1;
+    end
+    if (tag < 0)
+      return 1'b0;
+    cpl_valid <= 1'b1;
+    cpl_tag <= 8'(tag);
+    cpl_line <= 3'(random.next());
     cpl_data <= {8{random.next()}};
     return 1'b1;
   endfunction
@@ -1151,8 +1173,8 @@ module txg_tb;
              100.0 * real'(completion_lines - rate_start_lines) / real'(cycles), cycles);
   endtask
 
-  // Start a run: reset both domains and write the registers
-  task automatic start_run();
+  // Start a run: reset both domains and write the registers, unless they are to keep their reset values
+  task automatic start_run(bit registers = 1'b1);
     rst_n = 1'b0;
     ev_rst_n = 1'b0;
     #40.0;
@@ -1160,7 +1182,8 @@ module txg_tb;
     #0.391 rst_n = 1'b1;
     wait_out_of_reset();
     $display("out of reset at cycle %0d", cycle);
-    write_registers();
+    if (registers)
+      write_registers();
   endtask
 
   // Check that the tracker has lost no entry: hold the answers and ask for 16 pages at once
@@ -1239,12 +1262,16 @@ module txg_tb;
   // to 1,792 bytes. Kinds 1 to 4 draw from a stream of their own, because the event-clock neighbour
   // also draws from the common one, in an order that differs between simulators where the two clocks'
   // edges meet. With random_queues set, each packet goes to a queue drawn from that stream while the
-  // queues together hold fewer than four beats a queue.
+  // queues together hold fewer than four beats a queue. Kind 5 is a held order of rounds, one beat a
+  // queue ahead, with one long and two short packets of queue 10.
   task automatic fill_window(int kind, int queues, int most_entries);
     int backlog;
     window_restart();
     while (window_start < 0 || cycle < window_start + 4096) begin
-      if (random_queues) begin
+      if (kind == 5) begin
+        while (dma_ordered.size() < queues)
+          push_behind_two_round();
+      end else if (random_queues) begin
         backlog = 0;
         for (int q = 0; q < queues; q++)
           backlog += dma_queue_beats[q].size();
@@ -1301,6 +1328,9 @@ module txg_tb;
     end
   endtask
 
+  // Idle cycles of lines for tags with no read outstanding before a measured case's traffic
+  int unread_cycles = 0;
+
   // Measure one case from a reset, then send out every packet that it holds
   task automatic measure_case(string label, int kind, int queues, int most_entries, int case_seed,
                               inout longint lowest_lines, inout longint lowest_beats);
@@ -1312,6 +1342,14 @@ module txg_tb;
     if (cycle > 0)
       #(period_ns * 0.3);
     start_run();
+
+    // Send lines for tags with no read outstanding in idle cycles before the traffic, when asked
+    if (unread_cycles > 0) begin
+      host_unread_percent = 25;
+      wait_cycles(unread_cycles);
+      host_unread_percent = 0;
+      $display("%0d completion lines for tags with no read outstanding in %0d idle cycles", unread_lines, unread_cycles);
+    end
     fill_window(kind, queues, most_entries);
     $display("%s, seed %0d: completion lines %0.2f%%, payload beats %0.2f%% of the 4096-cycle window", label, case_seed,
              100.0 * real'(window_lines) / 4096.0, 100.0 * real'(window_beats) / 4096.0);
@@ -2830,6 +2868,7 @@ module txg_tb;
   // A case that misses prints a BENCH MISS line with its key, a hung case resets the block, and the run
   // ends with the keys of every missed case once all cases have been tried.
   string review_case;
+  string review_test = "review12";
 
   // Note a miss of the current case
   function automatic void review_miss(string message);
@@ -2852,16 +2891,16 @@ module txg_tb;
       quiet = all_idle() ? quiet + 1 : 0;
     end
     if (quiet >= 24) begin
-      $display("review12: %s: drained at cycle %0d (%0d beats, %0d packets)", label, cycle, model.beats, model.packets);
+      $display("%s: %s: drained at cycle %0d (%0d beats, %0d packets)", review_test, label, cycle, model.beats, model.packets);
       return;
     end
     review_miss($sformatf("%s: not drained after %0d cycles, no port progress since cycle %0d", label, waited,
                           last_progress_cycle));
-    $display("review12:   %0d descriptor beats, %0d host reads and %0d translations waiting, open packets:", dma_backlog(),
-             host_reads.size(), ats_items.size());
+    $display("%s:   %0d descriptor beats, %0d host reads and %0d translations waiting, open packets:", review_test,
+             dma_backlog(), host_reads.size(), ats_items.size());
     for (int q = 0; q < QUEUES; q++)
       if (model.queues[q].packet_open || model.queues[q].packets_closed != model.queues[q].packets_done)
-        $display("review12:   queue %0d: %0d of %0d packets sent, packet open %0d, faulted %0d", q,
+        $display("%s:   queue %0d: %0d of %0d packets sent, packet open %0d, faulted %0d", review_test, q,
                  model.queues[q].packets_done, model.queues[q].packets_closed, model.queues[q].packet_open,
                  model.queues[q].faulted);
     #(period_ns * 0.3);
@@ -3124,6 +3163,192 @@ module txg_tb;
     finish_run();
   endtask
 
+  // Release 1.1.2 review cases: a queue beside a paused queue, completion lines for tags with no read
+  // before the workload, and a queue's oldest whole packet with two later packets issued after it
+  // +review13_case=N runs case N alone.
+  localparam int BESIDE_BOUND = 600;
+
+  // Queue 0's two 64 KB entries take the shared ring entries, and the answer for its second page comes
+  // with the fault bit 3,000 cycles after the request. Queue 1 then sends four 512-byte packets, each on
+  // its reserve alone, which must all leave within the bound while queue 0 stays paused for 60 us.
+  task automatic review_pause_beside();
+    logic [51:0] fault_page;
+    longint event_cycle;
+    longint sent_cycle[4];
+    bit sent_paused[4];
+    int done_before;
+    int sent;
+    int waited;
+    review_case = "pause_beside";
+    $display("review13: case %s (queue 1's four packets while queue 0 is paused with the shared ring entries)", review_case);
+    ats_latency = 2;
+    ats_jitter = 0;
+    ats_order = 0;
+    host_latency = 1;
+    host_jitter = 19;
+    host_order = 0;
+    mgmt_delay = 30000;
+    if (cycle > 0)
+      #(period_ns * 0.3);
+    start_run(1'b0);
+
+    // Send queue 0's packet and hold its second page's answer
+    fault_page = 52'h9b0_0001;
+    model.add_fault(0, fault_page);
+    ats_slow[page_key(0, fault_page)] = 3000;
+    push_entry(0, 64'h9b_0000_0000, 0, 1'b0);
+    push_entry(0, 64'h9b_0001_0000, 0, 1'b1);
+    waited = 0;
+    while (!paused_known[0] && waited < 10000) begin
+      @(posedge clk);
+      waited++;
+    end
+    ats_slow.delete(page_key(0, fault_page));
+    if (!paused_known[0]) begin
+      review_miss("no page-request event for queue 0 within 10000 cycles");
+      review_drain("queue 0's fault", 4000);
+      return;
+    end
+    event_cycle = cycle;
+    $display("review13:   queue 0's event at cycle %0d, fault answer at cycle %0d, %0d reads issued", event_cycle,
+             ats_fault_answer_cycle, model.reads);
+
+    // Send queue 1's packets and time each one from the event
+    $display("review13:   queue 1's packets must each leave within %0d cycles of the event, with queue 0 still paused",
+             BESIDE_BOUND);
+    done_before = model.queues[1].packets_done;
+    for (int p = 0; p < 4; p++)
+      push_entry(1, 64'h9c_0000_0100 + 64'(4096 * p), 512, 1'b1);
+    sent = 0;
+    while (sent < 4 && cycle - event_cycle <= BESIDE_BOUND) begin
+      @(posedge clk);
+      while (sent < 4 && model.queues[1].packets_done - done_before > sent) begin
+        sent_cycle[sent] = cycle;
+        sent_paused[sent] = paused_known[0];
+        sent++;
+      end
+    end
+    if (sent < 4)
+      review_miss($sformatf("queue 1 sent %0d of its 4 packets within %0d cycles of queue 0's event", sent, BESIDE_BOUND));
+
+    // Wait for the resume; nothing has to move before it, so the watchdog is held off
+    while (paused_known[0] && !finished) begin
+      last_progress_cycle = cycle;
+      @(posedge clk);
+      while (sent < 4 && model.queues[1].packets_done - done_before > sent) begin
+        sent_cycle[sent] = cycle;
+        sent_paused[sent] = paused_known[0];
+        sent++;
+      end
+    end
+    $display("review13:   queue 0 resumed %0d cycles after its event", cycle - event_cycle);
+
+    // Time the packets that are left after the resume
+    waited = 0;
+    while (sent < 4 && waited < 4000 && !finished) begin
+      @(posedge clk);
+      waited++;
+      while (sent < 4 && model.queues[1].packets_done - done_before > sent) begin
+        sent_cycle[sent] = cycle;
+        sent_paused[sent] = paused_known[0];
+        sent++;
+      end
+    end
+    for (int p = 0; p < sent; p++) begin
+      if (sent_paused[p]) begin
+        $display("review13:   queue 1's packet %0d left %0d cycles after the event", p, sent_cycle[p] - event_cycle);
+      end else begin
+        $display("review13:   queue 1's packet %0d left %0d cycles after the event, after queue 0's resume", p,
+                 sent_cycle[p] - event_cycle);
+        review_miss($sformatf("queue 1's packet %0d left after queue 0's resume", p));
+      end
+    end
+    review_drain("queue 1 beside paused queue 0", 20000);
+    mgmt_delay = 8;
+  endtask
+
+  // Lines for tags with no read outstanding in 400 idle cycles, then the specification's mix
+  task automatic review_stray_lines_workload();
+    longint lowest_lines;
+    longint lowest_beats;
+    review_case = "stray_lines_workload";
+    $display("review13: case %s (lines for tags with no read in 400 idle cycles, then the specification's mix)", review_case);
+    ats_latency = 48;
+    ats_jitter = 0;
+    host_latency = 380;
+    host_jitter = 0;
+    host_order = 0;
+    random_queues = 1'b0;
+    lowest_lines = 4096;
+    lowest_beats = 4096;
+    unread_lines = 0;
+    unread_cycles = 400;
+    measure_case("workload mix of the specification, 16 queues in turn, after lines for tags with no read", 4, QUEUES, 4,
+                 seed, lowest_lines, lowest_beats);
+    unread_cycles = 0;
+    if (window_lines < 4096 || window_beats < 4096)
+      review_miss($sformatf("the workload moved %0d completion lines and %0d payload beats in its 4096-cycle window after %0d lines for tags with no read",
+                            window_lines, window_beats, unread_lines));
+  endtask
+
+  // Queue 10 sends a packet of three entries that fill one page (2,048, 1,280 and 768 bytes, 64 lines), then
+  // two packets of one 512-byte entry on the next page, among 1,280-byte packets of the other queues
+  // The descriptor stream is held in this order, so that the long packet's reads leave together and the two
+  // short ones issue soon after them, long before the long packet's lines are in. Queue 10 starts once the
+  // window has, while the stitcher keeps its smallest lag.
+  bit behind_two_sent = 1'b0;
+
+  task automatic push_behind_two_round();
+    for (int q = 0; q < QUEUES; q++)
+      if (q != 10)
+        push_entry(q, take_iova(q, 1280, 512, 0), 1280, 1'b1);
+    if (window_start < 0 || behind_two_sent)
+      return;
+    push_entry(10, take_iova(10, 2048, 4096, 0), 2048, 1'b0);
+    push_entry(10, take_iova(10, 1280, 1, 0), 1280, 1'b0);
+    push_entry(10, take_iova(10, 768, 1, 0), 768, 1'b1);
+    push_entry(10, take_iova(10, 512, 1, 0), 512, 1'b1);
+    push_entry(10, take_iova(10, 512, 1, 0), 512, 1'b1);
+    behind_two_sent = 1'b1;
+  endtask
+
+  task automatic review_oldest_behind_two();
+    longint lowest_lines;
+    longint lowest_beats;
+    review_case = "oldest_behind_two";
+    $display("review13: case %s (queue 10's long packet with two short packets issued after it)", review_case);
+    ats_latency = 48;
+    ats_jitter = 0;
+    host_latency = 380;
+    host_jitter = 0;
+    host_order = 0;
+    random_queues = 1'b0;
+    lowest_lines = 4096;
+    lowest_beats = 4096;
+    behind_two_sent = 1'b0;
+    dma_strict = 1'b1;
+    measure_case("queue 10's long packet and two short ones among 1,280-byte packets", 5, QUEUES, 1, seed, lowest_lines,
+                 lowest_beats);
+    dma_strict = 1'b0;
+    if (window_beats < 4096)
+      review_miss($sformatf("the stream moved %0d payload beats in its 4096-cycle window", window_beats));
+  endtask
+
+  task automatic test_review13();
+    int only_case;
+    if (!$value$plusargs("review13_case=%d", only_case))
+      only_case = -1;
+    review_test = "review13";
+    max_cycles = 200000;
+    if (only_case < 0 || only_case == 0)
+      review_pause_beside();
+    if (only_case < 0 || only_case == 1)
+      review_stray_lines_workload();
+    if (only_case < 0 || only_case == 2)
+      review_oldest_behind_two();
+    finish_run();
+  endtask
+
   // Run the chosen test
   initial begin
     model = new();
@@ -3157,6 +3382,7 @@ module txg_tb;
       "cdc_resets": test_cdc_resets();
       "registers": test_registers();
       "review12": test_review12();
+      "review13": test_review13();
       default: stop_failed($sformatf("unknown test %s", test_name));
     endcase
   end
