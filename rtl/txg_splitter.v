@@ -394,15 +394,15 @@ module txg_splitter (
     // Wait for the focus queue while it is in the pipeline, else prefer packets already started.
     // While a focus queue waits for space, the other queues cut only packets already started,
     // so that a packet's reads leave together rather than spread among the reads of packets
-    // started on the reserves. With no started packet to cut, the focus queue itself is
-    // tried again: the mark that it lacked space changes only at an attempt, and its own
-    // reserve may have come back since, while the shared pool stays empty for as long as
-    // a paused queue holds it.
+    // started on the reserves. With no started packet to cut, the focus queue waits for
+    // shared space, except while a queue is paused: a paused queue can hold the shared
+    // space until its resume, and the mark that the focus queue lacked space changes only
+    // at an attempt, so the focus queue is then tried again and can cut on its reserve.
     assign eligible = current_valid & ~queue_stopped & ~busy;
     assign eligible_open = eligible & packet_open;
     assign beside_focus = focus_waits ? (eligible & sending_offer) : 16'd0;
     assign candidates = (focus_ready != 16'd0) ? ((focus_ready & ~busy) | beside_focus) : stay_hold ? 16'd0 :
-                        (eligible_open != 16'd0) ? eligible_open : (focus != 16'd0) ? (focus & eligible) : eligible;
+                        (eligible_open != 16'd0) ? eligible_open : (focus == 16'd0) ? eligible : (queue_stopped != 16'd0) ? (focus & eligible) : 16'd0;
 
     // Wait a few cycles for the next entry of the packet being cut, which the
     // sender brings soon after the queue's pause falls. A sender that has no
