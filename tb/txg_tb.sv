@@ -1262,8 +1262,8 @@ module txg_tb;
   // to 1,792 bytes. Kinds 1 to 4 draw from a stream of their own, because the event-clock neighbour
   // also draws from the common one, in an order that differs between simulators where the two clocks'
   // edges meet. With random_queues set, each packet goes to a queue drawn from that stream while the
-  // queues together hold fewer than four beats a queue. Kind 5 is a held order of rounds, one beat a
-  // queue ahead, with one long and two short packets of queue 10.
+  // queues together hold fewer than four beats a queue. Kind 5 is a held order of rounds, sixteen beats
+  // ahead, with one long and two short packets of queue 10.
   task automatic fill_window(int kind, int queues, int most_entries);
     int backlog;
     window_restart();
@@ -3291,22 +3291,33 @@ module txg_tb;
                             window_lines, window_beats, unread_lines));
   endtask
 
-  // Queue 10 sends a packet of three entries that fill one page (2,048, 1,280 and 768 bytes, 64 lines), then
-  // two packets of one 512-byte entry on the next page, among 1,280-byte packets of the other queues
-  // The descriptor stream is held in this order, so that the long packet's reads leave together and the two
-  // short ones issue soon after them, long before the long packet's lines are in. Queue 10 starts once the
-  // window has, while the stitcher keeps its smallest lag.
+  // Queue 10 sends a packet of nine entries over three pages (2,048, 1,280 and 768 bytes on each, 192 lines),
+  // then two packets of one 512-byte entry on the next page, among 1,280-byte packets of queues 0 to 3
+  // The descriptor stream is held in this order. With four other queues the splitter comes back to queue 10
+  // soon, so the two short packets issue to their end long before the long packet's lines are in, and the
+  // long one is then the only whole packet. Queue 10 starts once the window has.
+  // The first round sends one 4,096-byte packet a queue instead. The stitcher waits for the first one's 64
+  // lines, which sets its lag flag (32 lines waiting) long before the window, and the lag then holds while
+  // the lines come at line rate. Without it the stitcher builds its lag by such a wait inside the window,
+  // which would stop the payload whatever the order block knows.
+  localparam int BEHIND_TWO_QUEUES = 4;
+  localparam int BEHIND_TWO_PAGES = 3;
   bit behind_two_sent = 1'b0;
+  bit behind_two_opened = 1'b0;
 
   task automatic push_behind_two_round();
-    for (int q = 0; q < QUEUES; q++)
-      if (q != 10)
-        push_entry(q, take_iova(q, 1280, 512, 0), 1280, 1'b1);
+    int length;
+    length = behind_two_opened ? 1280 : 4096;
+    behind_two_opened = 1'b1;
+    for (int q = 0; q < BEHIND_TWO_QUEUES; q++)
+      push_entry(q, take_iova(q, length, (length == 4096) ? 4096 : 512, 0), length, 1'b1);
     if (window_start < 0 || behind_two_sent)
       return;
-    push_entry(10, take_iova(10, 2048, 4096, 0), 2048, 1'b0);
-    push_entry(10, take_iova(10, 1280, 1, 0), 1280, 1'b0);
-    push_entry(10, take_iova(10, 768, 1, 0), 768, 1'b1);
+    for (int page = 0; page < BEHIND_TWO_PAGES; page++) begin
+      push_entry(10, take_iova(10, 2048, 4096, 0), 2048, 1'b0);
+      push_entry(10, take_iova(10, 1280, 1, 0), 1280, 1'b0);
+      push_entry(10, take_iova(10, 768, 1, 0), 768, page == BEHIND_TWO_PAGES - 1);
+    end
     push_entry(10, take_iova(10, 512, 1, 0), 512, 1'b1);
     push_entry(10, take_iova(10, 512, 1, 0), 512, 1'b1);
     behind_two_sent = 1'b1;
@@ -3317,6 +3328,7 @@ module txg_tb;
     longint lowest_beats;
     review_case = "oldest_behind_two";
     $display("review13: case %s (queue 10's long packet with two short packets issued after it)", review_case);
+    $display("review13:   one 4,096-byte packet a queue first, whose wait for its lines sets the stitcher's lag flag before the window");
     ats_latency = 48;
     ats_jitter = 0;
     host_latency = 380;
@@ -3326,12 +3338,14 @@ module txg_tb;
     lowest_lines = 4096;
     lowest_beats = 4096;
     behind_two_sent = 1'b0;
+    behind_two_opened = 1'b0;
     dma_strict = 1'b1;
-    measure_case("queue 10's long packet and two short ones among 1,280-byte packets", 5, QUEUES, 1, seed, lowest_lines,
-                 lowest_beats);
+    measure_case("queue 10's long packet and two short ones among 1,280-byte packets of four queues", 5, QUEUES, 1, seed,
+                 lowest_lines, lowest_beats);
     dma_strict = 1'b0;
-    if (window_beats < 4096)
-      review_miss($sformatf("the stream moved %0d payload beats in its 4096-cycle window", window_beats));
+    if (window_lines < 4096 || window_beats < 4096)
+      review_miss($sformatf("the stream moved %0d completion lines and %0d payload beats in its 4096-cycle window",
+                            window_lines, window_beats));
   endtask
 
   task automatic test_review13();
