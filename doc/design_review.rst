@@ -18,7 +18,8 @@ of two losses, the structural attempts, and what a review of the candidate found
 (the candidate is not in the tree, see runs/line-rate-1.2.rst). Rows H are failing
 cases of release 1.1 found after its release, the mends of release 1.1.1, and
 what a review of the changed splitter rule and of the bar tried for H4 found
-(H5 to H7), and the failing cases of release 1.1.2's change and layout (H8 to H11). Testbench runs are named by their plusargs. Where a row is covered only in part, it says so.
+(H5 to H7), the failing cases of release 1.1.2's change and layout (H8 to H11), and the
+faults of release 1.1.2's RTL that release 1.1.3 mends (H12 to H14). Testbench runs are named by their plusargs. Where a row is covered only in part, it says so.
 
 .. list-table::
    :header-rows: 1
@@ -842,3 +843,55 @@ what a review of the changed splitter rule and of the bar tried for H4 found
        layout-check-fails`` and the own checks' bad-input case
        ``outline-listed`` (both fail on a row that names another figure,
        ``tests/cases/pending_moved``); the own check outline
+   * - H12
+     - While a focus queue waits for space and no started packet can be cut,
+       release 1.1.2's splitter picks no queue. A queue's mark that it lacked
+       space changes only at an attempt, so a focus queue whose own reserve
+       has come back is never tried again while a paused queue holds the
+       shared space. A queue beside a paused queue sends one packet and then
+       nothing until the other queue's resume, about 66,000 cycles later.
+     - high
+     - Mended in release 1.1.3 (run workload-1.1.3). While any queue is
+       paused, the focus queue itself is tried again in that state and cuts
+       on its reserve. Without a pause the rule of release 1.1.2 stands,
+       since the shared space then comes back as the stitcher sends; trying
+       the focus queue always lowered the short-packet run's lowest case to
+       94.41% payload.
+     - ``+test=review13``, case ``pause_beside`` (four packets within 600
+       cycles of the event; fails on release 1.1.2)
+   * - H13
+     - The payload buffer reports every completion line, the dropped ones too
+       (a tag with no read outstanding, a line number at or past its read's
+       lines, a line sampled at the edge that ends a core reset). The
+       stitcher counts each as a line waiting for good, so after 32 of them
+       its lag flag is set before any lag is built, and the order block's
+       count of lines returned moves every later packet's line distance.
+       After about 100 stray lines the specification's mix falls to 97.95% to
+       98.93% payload.
+     - medium
+     - Mended in release 1.1.3. The buffer also reports each dropped line,
+       one cycle after the line, and both counts subtract it. By reasoning,
+       no line of a read is dropped at a fault, since a fault stops a queue
+       before the read of the faulted fragment. A dropped line still counts
+       in the run of 15 lines that marks the host as streaming, for at most
+       15 cycles.
+     - ``+test=review13``, case ``stray_lines_workload`` (100.00% each way;
+       fails on release 1.1.2)
+   * - H14
+     - The order block keeps the line marks of the last two packets of a
+       queue issued to their end, so the oldest whole packet with two later
+       packets of its queue issued behind it goes only with all its lines in,
+       and the payload stops for 16 to 48 cycles while it is the only whole
+       packet. The default mix run one seed at a time misses on 9 of seeds 1
+       to 60 (99.10% at the lowest).
+     - medium
+     - Mended in release 1.1.3 for a packet with any number of packets of its
+       queue issued behind it while it is the oldest. Once it leaves, the next
+       one's mark is known only if that is the last issued, and otherwise
+       that packet goes with its lines in; a probe of default seeds 1 to 150
+       found no such packet waiting for lines. The default mix still misses on
+       5 of seeds 1 to 60 (99.37% at the lowest), each a gap at a change of
+       packet that the offer by line distance leaves (listed,
+       ``workload_seed_start``).
+     - ``+test=review13``, case ``oldest_behind_two`` (fails on release
+       1.1.2); the default mix one seed a run (run workload-1.1.3)

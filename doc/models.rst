@@ -126,7 +126,11 @@ What the message model leaves out:
 * the splitter's focus as the RTL registers it: the RTL takes the queue whose
   packet it is cutting, one packet at a time, and sets its starved flag one cycle
   after a failed attempt, where the model takes any queue with a started packet
-  that lacks space now (only queue 0 has packets of two fragments)
+  that lacks space now (only queue 0 has packets of two fragments). Nor does it
+  have the RTL's candidate rule while the focus queue waits and no started
+  packet can be cut, under which release 1.1.2 tried no queue while a paused
+  queue held the shared space (design review H12): the model splits queues in
+  any order, so its goal could not show that stall
 * the alternation of one-chunk fragments between the even and odd shared chunks
   (the model takes the lowest free chunk)
 * the effect of holding shared space back for the queue in focus. Queue 0 does

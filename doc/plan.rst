@@ -88,7 +88,11 @@ brings soon after the queue's pause falls, and then serves the other queues
 round robin, packets already started first. While that queue waits for a ring
 entry or chunks, the other queues cut only packets that they have already
 started, so that a packet's reads leave together rather than spread among the
-reads of packets started on the reserves. A queue whose packet is being cut
+reads of packets started on the reserves. With no such packet to cut, the
+splitter waits for shared space, except while a queue is paused. A paused queue
+can hold the shared space until its resume, and a queue's mark that it lacks
+space changes only when it is tried, so the waiting queue is then tried again
+and cuts on its own reserve once that is free. A queue whose packet is being cut
 gives one fragment every three cycles (its entry is read, cut and written back),
 and different queues give one fragment per cycle. Cutting fragment by fragment
 round robin kept 16 packets open at once, more than the ring holds, and the
@@ -148,15 +152,19 @@ in this order of preference:
 
 A whole packet whose last fragment still lacks lines is offered only when the
 host brings its lines no later than the stitcher reads them. The order block
-counts the lines issued to the host and the completion lines returned, and keeps
-for each queue the line count of the last two packets issued to their end and
-the point in the host's stream of lines at which each one's last read ends. The
-oldest of them is offered when that point lies no further ahead of the lines
-returned than its line count plus the stitcher's backlog (counted as at least 6
-lines) less 6 lines of start latency. The offer needs the host to stream (a
-completion line in each of the last 15 cycles) and 32 lines waiting in the
-buffer, and it lapses once the lines returned have passed the packet's end by 8
-lines while its lines are not all in. Until 32 lines wait, packets go only with
+counts the lines issued to the host and the completion lines returned, less
+those that the buffer drops, and keeps for each queue the line count of the
+last packet issued to its end and the point in the host's stream of lines at
+which its last read ends, and the same for the oldest such packet while later
+ones are issued behind it. Once the oldest leaves, the next one's point is known
+only if that packet is the last issued, and otherwise it goes with its lines in.
+The oldest whole packet is offered when its point lies no further ahead of the
+lines returned than its line count plus the stitcher's backlog (counted as at
+least 6 lines) less 6 lines of start latency. The offer needs the host to stream
+(a completion line in each of the last 15 cycles) and 32 lines waiting in the
+buffer (completion lines in, less those dropped and those read), and it lapses
+once the lines returned have passed the packet's end by 8 lines while its lines
+are not all in. Until 32 lines wait, packets go only with
 their lines in, and the stitcher's waits build the lag that hides its start
 latency at each change of packet; while completions come at line rate the lag
 only grows. The rule relies on the host returning each read's lines in order,
@@ -590,7 +598,8 @@ way (runs line-rate and lr11-c). Release 1.0's payload figure was 100.00% on
 seed 1 and 99.32% at worst over seeds 1 to 4; release 1.1's is 100.00% on each of
 seeds 1 to 4 run in one chain, as the bench runs them, but a run started alone at
 seed 2, 5 or 6 gives 99.32%, 99.19% and 99.98%. On release 1.1.2, 9 of seeds 1 to 60
-run alone miss, at 99.10% at worst (run workload-1.1.2).
+run alone miss, at 99.10% at worst (run workload-1.1.2), and on release 1.1.3, 5 of
+them at 99.37% (run workload-1.1.3).
 
 Ring budget
 ~~~~~~~~~~~
