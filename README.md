@@ -214,6 +214,25 @@ default mix. The RTL stays, and the figure is a listed miss (`start_utilization`
 H11): the floorplan check, in CI, and the own check outline print it as MISS while that row names
 the very figure, and fail on any other, as their bad-input cases show.
 
+Release 1.1.3 (runs/workload-1.1.3.rst, design review H12 to H14) mends three faults of
+release 1.1.2's RTL, each with a case of `+test=review13` that fails on release 1.1.2:
+
+- A queue beside a paused queue stopped after one packet until the paused queue's resume,
+  because the splitter tried no queue while its focus queue waited for space and no started
+  packet could be cut (`pause_beside`). While a queue is paused, the focus queue is now tried
+  again and cuts on its own reserve; without a pause the rule of release 1.1.2 stands, which
+  keeps the short-packet figures.
+- Completion lines that the payload buffer dropped counted as lines waiting in the stitcher's
+  32-line lag and as lines returned in the order block's line distance, so about 100 stray
+  lines before the specification's mix took it to 97.95% payload (`stray_lines_workload`).
+  The buffer now reports each dropped line, and both counts subtract it.
+- The order block lost the line mark of the oldest whole packet once two later packets of its
+  queue had been issued to their end, so that packet went only with all its lines in
+  (`oldest_behind_two`). It now keeps the oldest one's mark however many follow. The default
+  mix run one seed at a time misses on 5 of seeds 1 to 60 (99.37% at the lowest), against 9
+  (99.10%) on release 1.1.2, and the misses left are gaps at a change of packet that the offer
+  by line distance leaves (listed, `workload_seed_start`).
+
 Open, each in signoff/pending (release 1.0's rows are those of its commit):
 
 - The routing check's rule item: the check's router stops on the cut technology (DRT-0233, V9
@@ -298,15 +317,23 @@ Weaknesses that are known and not open items of the sign-off:
   that the stitcher waits on 888 lines before their writes, and fails on a reproduction of the
   mutant ("got ab expected f8"), and sign-off's mutant check in CI now catches it too, leaving
   the three survivors below.
-- The default mix's 100.00% holds for the bench's chain of seeds 1 to 4. Run alone, 9 of seeds
-  1 to 60 miss on release 1.1.2, at 99.10% payload at the lowest (seed 15; release 1.1.1: 34 and
-  97.73%), with every completion figure at 100.00% (`workload_seed_start`, design review E7,
-  runs workload-1.1.2 and workload-seed-alone-1.1.1).
-- Release 1.1.2's offer of a packet before its lines are in relies on the host returning each
-  read's lines in order, one read after another (integration notes). A fault that replays a
-  queue's last fragment makes the order block count that packet twice, and the queue's packets
-  then go only with their lines in; completion lines that the buffer drops count as waiting in
-  its 32-line lag. Both were found by reasoning and not run (run workload-1.1.2).
+- The default mix's 100.00% holds for the bench's chain of seeds 1 to 4. Run alone, 5 of seeds
+  1 to 60 miss on release 1.1.3, at 99.37% payload at the lowest (seed 54; release 1.1.2: 9 and
+  99.10%; release 1.1.1: 34 and 97.73%), and 11 of seeds 1 to 150, with every completion figure
+  at 100.00% (`workload_seed_start`, design review E7 and H14, runs workload-1.1.3,
+  workload-1.1.2 and workload-seed-alone-1.1.1).
+- The offer of a packet before its lines are in relies on the host returning each read's lines
+  in order, one read after another (integration notes). A fault that replays a queue's last
+  fragment makes the order block count that packet twice, and the queue's packets then go only
+  with their lines in; this was found by reasoning and not run (run workload-1.1.2). Once the
+  oldest whole packet leaves, the next one's line mark is known only if it is the last packet of
+  its queue issued to its end, and otherwise that packet goes with its lines in; no run reached
+  that state with a packet waiting for lines (run workload-1.1.3).
+- A completion line that the buffer drops still counts, for at most 15 cycles, in the run of
+  lines that marks the host as streaming (by reasoning, design review H13).
+- Without a paused queue, a focus queue whose own reserve has come back still waits for shared
+  space while no started packet can be cut, as on release 1.1.2; the stitcher's sends bring
+  that space back, and no run has shown a long wait (by reasoning, design review H12).
 - The review of release 1.1 found three low cases by reading the RTL, none simulated: the
   whole-packet exemption asks two chunks a fragment and counts both chunk halves together, and
   its test that no other queue holds an entry is weaker than the message model's (design review
@@ -513,7 +540,7 @@ Each earlier release builds from its own commit, in a clone or a worktree of its
 |---|---|
 | `make ci` | the test command: function checks of the sign-off command (lock, design, bench, mutants), the directed bench runs, the workload on the specification's mix, synthesis, layout through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check (and its bad inputs), early sign-off of the placed layout. The floorplan check prints the starting utilization, 52.3%, as MISS, since the `start_utilization` row of signoff/pending names that figure; any other figure outside 50 +- 2% fails it |
 | `make bench` | every testbench run in both simulators, the directed runs included |
-| `make bench-directed` | the directed runs that stand outside sign-off's bench (`+test=review12`). Each case has a key, and a missed case prints `BENCH MISS <key>:`. A failing run passes the target only if it reaches its end with `BENCH MISSED: <keys>`, has no other failure and misses exactly the cases that the `directed_bench` row of signoff/pending names. A passing run fails the target while the row still names it. |
+| `make bench-directed` | the directed runs that stand outside sign-off's bench (`+test=review12` and `+test=review13`). Each case has a key, and a missed case prints `BENCH MISS <key>:`. A failing run passes the target only if it reaches its end with `BENCH MISSED: <keys>`, has no other failure and misses exactly the cases that the `directed_bench` row of signoff/pending names. A passing run fails the target while the row still names it. |
 | `make line-rate-latency` | for information, the longest ATS plus host latency at which four seeds of each short-packet case keep line rate on one, four and sixteen queues with the queues in turn (outside CI) |
 | `make workload-plan` | the workload on the specification's mix, with the queues in turn and drawn at random, seeds 1 to 40 each one a run, with the lowest figures of each order; exits 1 when a seed misses line rate (a CI step) |
 | `make layout-final` | clock tree, routing, ECO and GDS |
