@@ -10,7 +10,9 @@ stack cut at M7, clocked at 1.06 GHz, with 21 SRAM macros.
 
 ![Routed layout of run signoff-1.1.2c (release 1.1.2)](doc/figures/routed_signoff-1.1.2c.png)
 
-The block is **not signed off**, since only SIGNOFF PASS is. rtl/ holds release 1.1.2. Its whole
+The block is **not signed off**, since only SIGNOFF PASS is. rtl/ holds release 1.1.3, which
+mends three faults of release 1.1.2's RTL (see Status); its whole sign-off run has not finished,
+so the last finished layout and every layout figure below are release 1.1.2's. Release 1.1.2's whole
 sign-off run, signoff-1.1.2c (`make signoff SIGNOFF_FLAGS=--record`; a clean clone of commit
 07fe32c built the layout, and the sign-off step ran at commit 913c70f, which changes only documents
 and the pending list, on the same layout), ended in **SIGNOFF OPEN**: 26 checks passed, and two
@@ -33,11 +35,12 @@ check outline print it as MISS while its row names that figure, and fail on any 
 Release 1.1.2 keeps line rate on the specification's workload mix, which release 1.1.1 missed:
 100.00% of the completion lines and payload beats on seeds 1 to 100 with the queues in turn and
 with each packet sent to a queue drawn at random (`make workload-plan`, in CI, runs seeds 1 to
-40; run workload-1.1.2). The testbench's milder default mix keeps 100.00% on its chain of seeds 1
-to 4, but 9 of seeds 1 to 60 run alone miss, at 99.10% payload at the lowest (seed 15, listed).
+40; run workload-1.1.2), as release 1.1.3 does (run workload-1.1.3). The testbench's milder
+default mix keeps 100.00% on its chain of seeds 1 to 4, but 5 of seeds 1 to 60 run alone miss on
+release 1.1.3, at 99.37% payload at the lowest (seed 54, listed; release 1.1.2: 9, at 99.10%).
 Release 1.1.1 mended three faults of release 1.1's RTL: a stall of the payload stream, an event
 lost at the end of an event reset, and stray answers and completion lines that were used (see
-Status). rtl/ and tb/ hold release 1.1.2's sources, and signoff/txg.toml judges them, with
+Status). rtl/ and tb/ hold release 1.1.3's sources, and signoff/txg.toml judges them, with
 release 1.0's die, core, ports and pins as the start of its frozen check. Release 1.1 (commit
 fa3b4ba) is the last released block; each earlier release builds from its own commit (see
 "Building" below).
