@@ -1,4 +1,4 @@
-// Internal checks of the splitter, stitcher and payload buffer
+// Internal checks of the splitter, stitcher, payload buffer and order block
 
 `timescale 1ns/1ps
 
@@ -123,6 +123,44 @@ module txg_paybuf_check (
 
 endmodule
 
+// Check that a queue's line mark of its oldest whole packet changes only in the cycle after the
+// issuer reports the end of one of the queue's packets
+module txg_order_check (
+    input wire        clk,
+    input wire        rst_sync_n,
+    input wire        issued_valid,
+    input wire [3:0]  issued_queue,
+    input wire        issued_last,
+    input wire [11:0] oldest_mark [0:15],
+    input wire [9:0]  oldest_lines [0:15]
+);
+
+  import txg_model_pkg::*;
+
+  logic [11:0] mark_before [0:15];
+  logic [9:0]  lines_before [0:15];
+  logic [15:0] reported;
+  bit          sampled = 1'b0;
+
+  always @(negedge clk) begin
+    if (bench_model != null && bench_model.ports_live && rst_sync_n === 1'b1) begin
+      for (int q = 0; q < QUEUES; q++)
+        if (sampled && !reported[q] && (oldest_mark[q] !== mark_before[q] || oldest_lines[q] !== lines_before[q]))
+          bench_model.fail($sformatf("order block queue %0d's oldest line mark changed from %0d to %0d with no packet end reported",
+                                     q, mark_before[q], oldest_mark[q]));
+      for (int q = 0; q < QUEUES; q++) begin
+        mark_before[q] = oldest_mark[q];
+        lines_before[q] = oldest_lines[q];
+        reported[q] = issued_valid === 1'b1 && issued_queue === 4'(q) && issued_last === 1'b1;
+      end
+      sampled = 1'b1;
+    end else begin
+      sampled = 1'b0;
+    end
+  end
+
+endmodule
+
 // Bind the checks into the RTL
 // Only the project's own bench script compiles this file. Sign-off's bench sees the ports alone.
 bind txg_splitter txg_splitter_check u_splitter_check (
@@ -158,4 +196,14 @@ bind txg_paybuf txg_paybuf_check u_paybuf_check (
     .tag_write     (tag_write),
     .tag_write_tag (tag_write_tag),
     .tag_sent      (tag_sent)
+);
+
+bind txg_order txg_order_check u_order_check (
+    .clk          (clk),
+    .rst_sync_n   (rst_sync_n),
+    .issued_valid (issued_valid),
+    .issued_queue (issued_queue),
+    .issued_last  (issued_last),
+    .oldest_mark  (oldest_mark),
+    .oldest_lines (oldest_lines)
 );
