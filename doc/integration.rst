@@ -8,11 +8,11 @@ what the block hands off, how you build it, and what the top must provide at the
 block's edges. What the ports do is given in the interface specification.
 
 The figures of the views, pins, clocks and power below are those of release
-1.1.2 (hand-off build handoff-1.1.2, from the layout of the whole sign-off run
-signoff-1.1.2c). Releases 1.1.1 and 1.1.2 keep release 1.0's outline, pins, pin
-order and interface; where a figure of release 1.1.1 (hand-off build
-handoff-1.1.1), release 1.1 (handoff-1.1b) or release 1.0 (handoff-6) differs, it
-is named beside it.
+1.1.3 (hand-off build handoff-1.1.3, from the layout of the whole sign-off run
+signoff-1.1.3). Releases 1.1.1 to 1.1.3 keep release 1.0's outline, pins, pin
+order and interface; where a figure of release 1.1.2 (hand-off build
+handoff-1.1.2), release 1.1.1 (handoff-1.1.1), release 1.1 (handoff-1.1b) or
+release 1.0 (handoff-6) differs, it is named beside it.
 
 Hand-off views
 --------------
@@ -137,8 +137,8 @@ names the ports in another order.
 Completion bytes 16s to 16s+15 of each line enter above payload slice s, so the
 host DMA engine must deliver ``cpl_data`` in this order along the edge. The
 transmit pipeline meets the whole payload stream in the centre of the south edge.
-The spans are from run ``handoff-1.1.2`` (its ``pin_order.txt``), and
-equal those of releases 1.0 to 1.1.1.
+The spans are from run ``handoff-1.1.3`` (its ``pin_order.txt``), and
+equal those of releases 1.0 to 1.1.2.
 
 Clocks and resets
 -----------------
@@ -200,7 +200,7 @@ Resets. At a reset the neighbours have these duties, from the same section:
 
 The block's clock tree delay is in the timing models. The top's tree must allow
 for it when it balances the block against its own registers. From run
-``handoff-1.1.2``, at 0 ps slew on the clock pin, earliest to latest over the
+``handoff-1.1.3``, at 0 ps slew on the clock pin, earliest to latest over the
 register and macro clock pins:
 
 .. list-table::
@@ -212,15 +212,17 @@ register and macro clock pins:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 228.0 to 340.2
-     - 175.3 to 256.6
-     - 145.6 to 212.1
+     - 215.2 to 349.5
+     - 163.9 to 267.2
+     - 136.2 to 223.4
    * - ``ev_clk``
-     - 128.5 to 136.5
-     - 100.1 to 106.3
-     - 83.9 to 89.4
+     - 110.6 to 117.0
+     - 85.0 to 93.2
+     - 70.7 to 79.9
 
-Release 1.1.1 (handoff-1.1.1) differs: ``clk`` 245.5 to 351.7 ps at SS, 188.2 to
+Release 1.1.2 (handoff-1.1.2) differs: ``clk`` 228.0 to 340.2 ps at SS, 175.3 to
+256.6 at TT and 145.6 to 212.1 at FF; ``ev_clk`` 128.5 to 136.5, 100.1 to 106.3
+and 83.9 to 89.4 ps. Release 1.1.1 (handoff-1.1.1) differs: ``clk`` 245.5 to 351.7 ps at SS, 188.2 to
 272.4 at TT and 156.7 to 229.7 at FF; ``ev_clk`` 124.5 to 127.6, 97.2 to 99.7 and
 81.6 to 84.0 ps. Release 1.1 (handoff-1.1b) differs: ``clk`` 266.7 to 353.1 ps at SS, 207.4 to
 283.2 at TT and 174.1 to 245.0 at FF; ``ev_clk`` 110.6 to 116.4, 85.2 to 91.8 and
@@ -247,8 +249,8 @@ both long edges. The M7 straps are 0.544 um wide, with one ``VDD`` and one ``VSS
 at the file's outline.
 
 The straps take these shares of the routing tracks, measured on the routed
-database of run ``handoff-1.1.2`` (its ``grid_tracks.txt``), equal to
-those of releases 1.0 to 1.1.1:
+database of run ``handoff-1.1.3`` (its ``grid_tracks.txt``), equal to
+those of releases 1.0 to 1.1.2:
 
 .. list-table::
    :header-rows: 1
@@ -295,11 +297,12 @@ levels: the top may lose at the M7 strap ends only what the block leaves.
      - ``VSS``
      - Source
    * - the block, from the strap ends
-     - 2.62%
-     - 2.75%
-     - sign-off run signoff-1.1.2c, 187.2 mW at the typical corner on the
+     - 2.29%
+     - 2.70%
+     - sign-off run signoff-1.1.3, 186.9 mW at the typical corner on the
        workload, from the 228 strap ends of the committed list (release
-       1.1.1, signoff-1.1.1: 2.30% and 2.58% at 183.7 mW; release 1.1,
+       1.1.2, signoff-1.1.2c: 2.62% and 2.75% at 187.2 mW; release 1.1.1,
+       signoff-1.1.1: 2.30% and 2.58% at 183.7 mW; release 1.1,
        signoff-1.1b: 2.08% and 2.64% at 182.3 mW; release 1.0,
        signoff-release: 2.18% and 2.65% at 182.9 mW)
    * - left for the top, to the strap ends
@@ -341,7 +344,8 @@ host sending a line of each due read in turn 1      98.68% (four seeds)
 host sending a line of each due read in turn 16     95.73% (four seeds)
 ============================================ ====== ======================
 
-All figures are at the block's ``TRACKER_DEPTH`` of 16 (run workload-1.1.2).
+All figures are at the block's ``TRACKER_DEPTH`` of 16 (runs workload-1.1.2 and
+workload-1.1.3; release 1.1.3 keeps every case of release 1.1.2).
 The 512-byte figures are the lower of the two queue orders, in turn and at
 random. The interleaving host was measured with the queues in turn. The specification's section Throughput gives the runs
 of each case.
@@ -365,15 +369,17 @@ On the specification's workload mix (1 to 4 entries of 256 to 4,096 bytes on
 block keeps line rate with the sender taking the queues in turn and with each
 packet sent to a queue drawn at random: 100.00% of the completion lines and
 payload beats on seeds 1 to 100 in each order (``make workload-plan`` runs
-seeds 1 to 40, run workload-1.1.2). This rests on the host rule above. Once 32
+seeds 1 to 40, runs workload-1.1.2 and workload-1.1.3). This rests on the host rule above. Once 32
 lines wait in the buffer, the block starts sending a packet before all its lines
 are in when the host's stream of lines will bring them in time; while the host
 does not stream, or once it has passed a packet's end without that packet's
 lines, packets go only with all their lines in. The testbench's own workload,
 whose mix is milder (entries of 256 to 2,048 bytes with no gaps, 30% of the
 packets a single 256- or 512-byte entry, queues in turn), keeps 100.00% on its
-chain of seeds 1 to 4, but 9 of seeds 1 to 60 run alone miss, at 99.10% payload
-at the lowest (seed 15, run workload-1.1.2).
+chain of seeds 1 to 4, but 5 of seeds 1 to 60 run alone miss, at 99.37% payload
+at the lowest (seed 54, run workload-1.1.3). Completion lines for tags with no
+read outstanding, or past their read's lines, are dropped and change nothing,
+line rate included.
 
 Estimates
 ---------
@@ -384,16 +390,16 @@ delays instead of 5%, so every path through a macro in ``txg_SS.lib`` and
 ``txg_FF.lib`` is an estimate. The macros have no layout in the kit, so the GDS
 holds them as empty cells.
 
-Release 1.1.2's layout is not signed off: its whole run signoff-1.1.2c ended in
+Release 1.1.3's layout is not signed off: its whole run signoff-1.1.3 ended in
 SIGNOFF OPEN, with the sign-off's routing rule item, which cannot run on the cut
 stack, and the short-packet run's two line-rate goals (95.73% and 96.31%) open.
 Every timing, clock, electrical, IR, DRC and LVS check of that run passed, with
-setup at SS met by 8.0 ps, hold at FF by 12.1 ps and the ``clk`` port registers
-within 30.0 ps of the mean at every corner. Of the project's own checks, the clock
-tree's own skew bound failed (112.3 ps against 94.3 ps), and the starting
+setup at SS met by 19.2 ps, hold at FF by 9.8 ps and the ``clk`` port registers
+within 33.6 ps of the mean at every corner. Of the project's own checks, the clock
+tree's own skew bound failed (134.3 ps against 94.3 ps), and the starting
 utilization, 52.3% against 50 +- 2%, stands as a listed miss.
 
-The database of run ``handoff-1.1.2`` is routed with no router violation, and its
+The database of run ``handoff-1.1.3`` is routed with no router violation, and its
 extraction found no connection fault. In the FF view the worst hold slack is
-+12.3 ps, as in the flow. The views' inputs have an ideal edge, and the top's
++11.1 ps (sign-off: +9.8 ps). The views' inputs have an ideal edge, and the top's
 driver adds its own delay to the input paths.

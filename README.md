@@ -8,29 +8,27 @@ within each of 16 queues. A translation fault pauses only its queue, sends a pag
 replays from the faulted fragment on resume. The block is one flat level on ASAP7 with the metal
 stack cut at M7, clocked at 1.06 GHz, with 21 SRAM macros.
 
-![Routed layout of run signoff-1.1.2c (release 1.1.2)](doc/figures/routed_signoff-1.1.2c.png)
+![Routed layout of run signoff-1.1.3 (release 1.1.3)](doc/figures/routed_signoff-1.1.3.png)
 
 The block is **not signed off**, since only SIGNOFF PASS is. rtl/ holds release 1.1.3, which
-mends three faults of release 1.1.2's RTL (see Status); its whole sign-off run has not finished,
-so the last finished layout and every layout figure below are release 1.1.2's. Release 1.1.2's whole
-sign-off run, signoff-1.1.2c (`make signoff SIGNOFF_FLAGS=--record`; a clean clone of commit
-07fe32c built the layout, and the sign-off step ran at commit 913c70f, which changes only documents
-and the pending list, on the same layout), ended in **SIGNOFF OPEN**: 26 checks passed, and two
-stayed open on rows of signoff/pending that the requirements let stand: the routing check's rule
-item, which the command cannot run on the cut technology ('tool:'; the own check route-rules
-stands in and passes), and the short-packet run's two line-rate goals, 95.73% and 96.31% against
-100%. Every timing, clock, electrical, IR, DRC, LVS and function check passed. Setup at SS is met
-by 8.0 ps and hold at FF by 12.1 ps (release 1.1.1: 5.1 ps and 12.1 ps), the `clk` port
-registers lie within 28.7, 26.7 and 30.0 ps of the mean clock arrival at SS, TT and FF (budget
-47.15 ps), and no pin breaks a slew, capacitance or clock-pin slew limit. The layout places at a
-target density of 0.70, and its clock tree stage straightens the clock trunk and feeds late port
-leaves one stage higher (runs/port-skew-1.1.2.rst): on the same placement without them, run
-signoff-1.1.2b failed the port skew at TT and FF (52.8 and 55.7 ps). Of the own checks that
-followed, the clock tree's own skew bound failed (112.3 ps of `clk` skew against 94.3 ps; 106.2 ps
-on release 1.1.1), so make returned an error after the verdict; that miss is listed
-(`clock_skew_clk`). The starting utilization, 52.3% of the frozen core against 50 +- 2%, is a
-listed miss too (`start_utilization`, run area-1.1.2): the floorplan check in CI and the own
-check outline print it as MISS while its row names that figure, and fail on any other.
+mends three faults of release 1.1.2's RTL (see Status). Its whole sign-off run, signoff-1.1.3
+(`make signoff SIGNOFF_FLAGS=--record`; a clean clone of commit bfc14b7 built the layout, and the
+sign-off step ran at commit 0be1e20, which changes only the pending list's wording, on the same
+layout), ended in **SIGNOFF OPEN**: 26 checks passed, and two stayed open on rows of
+signoff/pending that the requirements let stand: the routing check's rule item, which the
+command cannot run on the cut technology ('tool:'; the own check route-rules stands in and
+passes), and the short-packet run's two line-rate goals, 95.73% and 96.31% against 100%, as on
+release 1.1.2. Every timing, clock, electrical, IR, DRC, LVS and function check passed. Setup at
+SS is met by 19.2 ps and hold at FF by 9.8 ps (release 1.1.2: 8.0 ps and 12.1 ps), the `clk`
+port registers lie within 33.6, 32.8 and 32.4 ps of the mean clock arrival at SS, TT and FF
+(budget 47.15 ps), and no pin breaks a slew, capacitance or clock-pin slew limit. The layout
+keeps release 1.1.2's flow: placement at a target density of 0.70, and a clock tree stage that
+straightens the clock trunk and feeds late port leaves one stage higher (runs/port-skew-1.1.2.rst).
+Of the own checks that followed, the clock tree's own skew bound failed (134.3 ps of `clk` skew
+against 94.3 ps; 112.3 ps on release 1.1.2), so make returned an error after the verdict; that
+miss is listed (`clock_skew_clk`). The starting utilization, 52.3% of the frozen core against
+50 +- 2%, is a listed miss too (`start_utilization`, run area-1.1.2): the floorplan check in CI
+and the own check outline print it as MISS while its row names that figure, and fail on any other.
 
 Release 1.1.2 keeps line rate on the specification's workload mix, which release 1.1.1 missed:
 100.00% of the completion lines and payload beats on seeds 1 to 100 with the queues in turn and
@@ -47,36 +45,37 @@ fa3b4ba) is the last released block; each earlier release builds from its own co
 
 ## Targets and results
 
-Figures come from the whole run signoff-1.1.2c (release 1.1.2; layout at commit 07fe32c, sign-off
-step at 913c70f) and the project's own checks that `make signoff` ran after it, unless a row names
-another run; the throughput rows give release 1.1.2's RTL in simulation (run workload-1.1.2)
-(runs/runs.csv, runs/signoff-1.1.2.rst; excerpts in runs/signoff-excerpt.txt). Release 1.1.1's
-figures (run signoff-1.1.1) stand in runs/signoff-1.1.1.rst, release 1.1's (run signoff-1.1b) in
+Figures come from the whole run signoff-1.1.3 (release 1.1.3; layout at commit bfc14b7, sign-off
+step at 0be1e20) and the project's own checks that `make signoff` ran after it, unless a row names
+another run; the throughput rows give release 1.1.3's RTL in simulation (run workload-1.1.3)
+(runs/runs.csv, runs/signoff-1.1.3.rst; excerpts in runs/signoff-excerpt.txt). Release 1.1.2's
+figures (run signoff-1.1.2c) stand in runs/signoff-1.1.2.rst, release 1.1.1's (run signoff-1.1.1)
+in runs/signoff-1.1.1.rst, release 1.1's (run signoff-1.1b) in
 runs/signoff-1.1b.rst and release 1.0's (run signoff-release) in runs/signoff-release.rst. SS is
 0.63 V and 100 C, with 5% OCV. The SRAM paths rest on typical-only macro views, so their timing,
 power and IR figures are estimates.
 
 | Target (requirements) | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, setup uncertainty 28.3 ps | +8.0 ps at SS (`tx_tready` to `u_stitcher.load_q`; +5.1 ps on release 1.1.1), +88.8 ps at TT, +136.1 ps at FF | signoff-1.1.2c | yes |
-| Event clock | 2.0 ns, asynchronous | included in the setup figure above | signoff-1.1.2c | yes |
-| Scan shift | 10 ns, 300 ps setup uncertainty | +509.0 ps at SS | signoff-1.1.2c | yes |
-| Hold, SS and FF, both modes | 8 ps uncertainty | +22.9 ps at SS, +17.8 ps at TT, +12.1 ps at FF in both modes (release 1.1.1: +12.1 ps at FF) | signoff-1.1.2c | yes |
-| Port budgets and port skew | north, south, west as specified | every budget met at every corner; `clk` port registers within 28.7 ps of the mean clock arrival at SS (limit 47.15 ps; 34.6 ps on release 1.1.1), 26.7 ps at TT, 30.0 ps at FF, 0 of 1,542 over (signoff-1.1.2b, without the clock tree stage's new rules: 52.8 ps at TT and 55.7 ps at FF) | signoff-1.1.2c | yes |
-| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at any corner in either mode (worst slew 0.280 ns against 0.32 ns at SS, worst load 14.1 fF against 23.0 fF) | signoff-1.1.2c | yes |
-| Full scan | every flip-flop but the synchronizers | 16 chains, 26,761 flip-flops, synchronizer flip-flops unchained; every chain shifts 256 bits | signoff-1.1.2c, own check scan-shift | yes |
-| Clock gating | ICG cells, test enable on `scan_en` | ICG clock gates kept from the RTL wrappers, the take-ahead queue's eight among them | synthesis of release 1.1.2 (signoff-1.1.2c) | yes |
-| Outline | 6:1 strip at 50% starting utilization | die 672.84 x 112.05 um (75,392 um2, limit 75,400), 6.00:1, fixed at RTL freeze (50.0%) and kept since; 52.3% with release 1.1.2's RTL against the floorplan's 50 +- 2%, listed (`start_utilization`; no form that keeps line rate reaches 52.0%, run area-1.1.2; release 1.1.1: 51.3%) | signoff-1.1.2c (frozen check), own check outline | outline yes; starting utilization no (listed) |
-| Grid track share | M7 25%, M5 and M6 15% | by track length M7 23.93%, M5 13.97%, M6 13.58%; as whole tracks touched M5 15.96%, M6 24.46% (doc/plan.rst, section Power grid) | signoff-1.1.2c, own check grid-tracks | yes |
-| No M8, M9, V7 or V8 in the GDS | none | 0 shapes | signoff-1.1.2c, own check gds-layers | yes |
-| Static IR drop | 3% per rail | 2.62% on VDD and 2.75% on VSS at 187.2 mW, the macro power counted on top of Liberty's | signoff-1.1.2c | yes |
-| SLVT share | at most 35% of cells | 9.7% (11,554 of 119,566) | signoff-1.1.2c, own check slvt-share | yes |
-| Throughput, short packets | one 64-byte line per cycle each way | 95.73% completion, 96.31% payload at worst over the short-packet run's 33 cases (the host that sends a line of each due read in turn, sixteen queues); 512-byte entries at offset 0x100 on four queues 97.73% over seeds 1 to 50; 100.00% for one-fragment packets of 256 bytes and for one queue of 512-byte entries (release 1.1.1: 90.53% and 90.72%) | workload-1.1.2 | no |
-| Throughput, workload | one 64-byte line per cycle each way | the specification's mix (1 to 4 entries of 256 to 4,096 bytes, a fifth after a gap): 100.00% each way on seeds 1 to 100, queues in turn and at random (release 1.1.1: 72 of seeds 1 to 40 below line rate, 3.44% payload at the lowest); the bench's default mix: 100.00% over its chain of four seeds, 9 of seeds 1 to 60 run alone below line rate (99.10% at the lowest) | workload-1.1.2 | yes on the specification's mix |
-| Size | about 47,000 placed cells, 21 macros | 91,544 cells synthesized on release 1.1.2, 119,566 placed and routed (release 1.1.1: 86,430 and 112,119), 21 macros | signoff-1.1.2c | no (estimate missed) |
-| DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the rule classes that stock blocks break (14 classes seen, 136,463 markers not judged); LVS: 0 shorts, 0 of 123,685 nets open, every one of the 1,797 ports labelled (metal traced, macros as black boxes) | signoff-1.1.2c | yes |
-| Routing rules | no violation | 0 violations of the router's rules on 123,219 routed nets (own check); sign-off: 0 of 123,683 signal nets open, 0 shorts, but its rule item cannot run on the cut stack | signoff-1.1.2c, own check route-rules | own check only |
-| Clock slew, skew, insertion | sign-off: 60 ps slew at TT; own bounds: 10% and 50% of the period | clock-pin slew 42.3 ps at TT, 0 of 26,793 pins over; `clk` 112.3 ps of skew (own bound 94.3 ps, missed and listed; the payload macros clocked a stage early for hold count in it) and 368.1 ps of insertion at SS; `ev_clk` 8.0 ps and 153.7 ps | signoff-1.1.2c, own check clock-tree | no (own skew bound) |
+| Core clock | 943 ps at SS, setup uncertainty 28.3 ps | +19.2 ps at SS (`u_order.replaying[1]` to `u_splitter.compute_addr[32]`; +8.0 ps on release 1.1.2), +103.7 ps at TT, +148.0 ps at FF | signoff-1.1.3 | yes |
+| Event clock | 2.0 ns, asynchronous | included in the setup figure above | signoff-1.1.3 | yes |
+| Scan shift | 10 ns, 300 ps setup uncertainty | +590.4 ps at SS | signoff-1.1.3 | yes |
+| Hold, SS and FF, both modes | 8 ps uncertainty | +21.4 ps at SS, +17.0 ps at TT, +9.8 ps at FF in both modes (into a tag memory's write address; release 1.1.2: +12.1 ps at FF) | signoff-1.1.3 | yes |
+| Port budgets and port skew | north, south, west as specified | every budget met at every corner; `clk` port registers within 33.6 ps of the mean clock arrival at SS (limit 47.15 ps; 28.7 ps on release 1.1.2), 32.8 ps at TT, 32.4 ps at FF, 0 of 1,539 over | signoff-1.1.3 | yes |
+| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over at any corner in either mode (worst slew 0.288 ns against 0.32 ns at SS, worst load 38.9 fF against 46.1 fF) | signoff-1.1.3 | yes |
+| Full scan | every flip-flop but the synchronizers | 16 chains, 26,777 flip-flops, synchronizer flip-flops unchained; every chain shifts 256 bits | signoff-1.1.3, own check scan-shift | yes |
+| Clock gating | ICG cells, test enable on `scan_en` | ICG clock gates kept from the RTL wrappers, the take-ahead queue's eight among them | synthesis of release 1.1.3 (signoff-1.1.3) | yes |
+| Outline | 6:1 strip at 50% starting utilization | die 672.84 x 112.05 um (75,392 um2, limit 75,400), 6.00:1, fixed at RTL freeze (50.0%) and kept since; 52.3% with release 1.1.3's RTL, as with release 1.1.2's, against the floorplan's 50 +- 2%, listed (`start_utilization`; no form that keeps line rate reaches 52.0%, run area-1.1.2; release 1.1.1: 51.3%) | signoff-1.1.3 (frozen check), own check outline | outline yes; starting utilization no (listed) |
+| Grid track share | M7 25%, M5 and M6 15% | by track length M7 23.93%, M5 13.97%, M6 13.58%; as whole tracks touched M5 15.96%, M6 24.46% (doc/plan.rst, section Power grid) | signoff-1.1.3, own check grid-tracks | yes |
+| No M8, M9, V7 or V8 in the GDS | none | 0 shapes | signoff-1.1.3, own check gds-layers | yes |
+| Static IR drop | 3% per rail | 2.29% on VDD and 2.70% on VSS at 186.9 mW, the macro power counted on top of Liberty's | signoff-1.1.3 | yes |
+| SLVT share | at most 35% of cells | 8.8% (10,039 of 114,409) | signoff-1.1.3, own check slvt-share | yes |
+| Throughput, short packets | one 64-byte line per cycle each way | 95.73% completion, 96.31% payload at worst over the short-packet run's 33 cases (the host that sends a line of each due read in turn, sixteen queues), every case as on release 1.1.2; 512-byte entries at offset 0x100 on four queues 97.73% over seeds 1 to 50 on release 1.1.2; 100.00% for one-fragment packets of 256 bytes and for one queue of 512-byte entries (release 1.1.1: 90.53% and 90.72%) | workload-1.1.3, workload-1.1.2 | no |
+| Throughput, workload | one 64-byte line per cycle each way | the specification's mix (1 to 4 entries of 256 to 4,096 bytes, a fifth after a gap): 100.00% each way on seeds 1 to 100, queues in turn and at random (release 1.1.1: 72 of seeds 1 to 40 below line rate, 3.44% payload at the lowest), also after about 100 stray completion lines; the bench's default mix: 100.00% over its chain of four seeds, 5 of seeds 1 to 60 run alone below line rate (99.37% at the lowest; release 1.1.2: 9, 99.10%) | workload-1.1.3 | yes on the specification's mix |
+| Size | about 47,000 placed cells, 21 macros | 92,043 cells synthesized on release 1.1.3 (sign-off's count), 114,409 placed and routed (release 1.1.2: 91,544 and 119,566), 21 macros | signoff-1.1.3 | no (estimate missed) |
+| DRC and LVS | no class of error beyond a stock block's | DRC: no marker outside the rule classes that stock blocks break (13 classes seen, 131,998 markers not judged); LVS: 0 shorts, 0 of 118,468 nets open, every one of the 1,797 ports labelled (metal traced, macros as black boxes) | signoff-1.1.3 | yes |
+| Routing rules | no violation | 0 violations of the router's rules on 117,984 routed nets (own check); sign-off: 0 of 118,466 signal nets open, 0 shorts, but its rule item cannot run on the cut stack | signoff-1.1.3, own check route-rules | own check only |
+| Clock slew, skew, insertion | sign-off: 60 ps slew at TT; own bounds: 10% and 50% of the period | clock-pin slew 47.4 ps at TT, 0 of 26,809 pins over; `clk` 134.3 ps of skew (own bound 94.3 ps, missed and listed; the macros clocked a stage early for hold count in it, the order block's entry memory earliest) and 378.1 ps of insertion at SS; `ev_clk` 6.4 ps and 130.6 ps | signoff-1.1.3, own check clock-tree | no (own skew bound) |
 
 ## Status
 
@@ -85,7 +84,7 @@ die of 672.84 x 112.05 um. Two changes followed, each for a failing run: the lin
 (runs/line-rate.rst, design review L1), after a probe with 256-byte one-fragment packets reached
 only 66.7% of line rate, and its review fix (design review M1), after a review of the change
 found that a queue waiting for space could starve. The outline stayed, and release 1.0's starting
-utilization came to 50.9% (52.3% on release 1.1.2). `TRACKER_DEPTH` stays at its RTL default of 16.
+utilization came to 50.9% (52.3% on releases 1.1.2 and 1.1.3). `TRACKER_DEPTH` stays at its RTL default of 16.
 
 The hold repair was moved to its causes (runs/hold.rst, design review L2): the clock tree stage
 orders each scan chain by leaf buffer, clocks 20 of the 21 macros one tree stage early, and hold
@@ -243,8 +242,8 @@ Open, each in signoff/pending (release 1.0's rows are those of its commit):
   fault of the command on the stack that the specification requires ('tool:'); the own check
   route-rules stands in, and the check's opens, shorts and inside items pass.
 - The short-packet run's two figures (goals `bench_short_completion_line_pct` and
-  `bench_short_payload_line_pct`): 95.73% and 96.31% at worst on release 1.1.2's RTL in
-  simulation (90.53% and 90.72% on releases 1.1 and 1.1.1, 84.01% and 84.40% on release 1.0's),
+  `bench_short_payload_line_pct`): 95.73% and 96.31% at worst on release 1.1.3's RTL, as on
+  release 1.1.2's, in simulation (90.53% and 90.72% on releases 1.1 and 1.1.1, 84.01% and 84.40% on release 1.0's),
   from two cases that stay open (runs/line-rate-1.1.rst, run workload-1.1.2):
   - 512-byte entries at offset 0x100 on four queues (98.05 to 98.54% over seeds 1 to 4, 97.73%
     at worst over seeds 1 to 50) and sixteen (100.00%; 99.90% at worst over seeds 1 to 50),
@@ -263,30 +262,33 @@ Open, each in signoff/pending (release 1.0's rows are those of its commit):
   cycles, since the other queue holds every shared chunk (runs hk-base and hk-long, design
   review G6). In case `store_pause` two queues beside a paused queue fall from 100.0% to 24.0%
   of line rate (run rv12-1.1, design review G8).
-- `make line-rate-latency` exits with status 1 on release 1.1 (not run on releases 1.1.1 and 1.1.2): the search for four queues of
+- `make line-rate-latency` exits with status 1 on release 1.1 (not run on releases 1.1.1 to 1.1.3): the search for four queues of
   512-byte entries finds no latency above 96 cycles that keeps line rate (run lat-1.1b, row
   line_rate_two_fragment).
-- The block is far over its size estimate: 91,544 cells at synthesis and 119,566 after routing
-  on release 1.1.2 (86,430 and 112,119 on release 1.1.1, 85,544 and 110,840 on release 1.1),
+- The block is far over its size estimate: 92,043 cells at synthesis and 114,409 after routing
+  on release 1.1.3 (91,544 and 119,566 on release 1.1.2, 86,430 and 112,119 on release 1.1.1,
+  85,544 and 110,840 on release 1.1),
   against about 47,000 (doc/plan.rst, section Size).
-- The clock tree's own skew bound (`clock_skew_clk`): 112.3 ps of `clk` skew on release 1.1.2's
-  layout against 94.3 ps (106.2 ps on release 1.1.1, 86.3 ps on release 1.1). The earliest pin
-  is a payload macro's clock pin, clocked a tree stage early for hold on purpose; sign-off's
-  clock checks (clock-pin slew, port skew) pass.
-- The starting utilization (`start_utilization`): 52.3% of the frozen core on release 1.1.2
-  against 50 +- 2% (51.3% on release 1.1.1); no form of the RTL that keeps line rate reaches
+- The clock tree's own skew bound (`clock_skew_clk`): 134.3 ps of `clk` skew on release 1.1.3's
+  layout against 94.3 ps (112.3 ps on release 1.1.2, 106.2 ps on release 1.1.1, 86.3 ps on
+  release 1.1). The earliest pin is a macro's clock pin (the order block's entry memory), clocked
+  a tree stage early for hold on purpose; sign-off's clock checks (clock-pin slew, port skew)
+  pass.
+- The starting utilization (`start_utilization`): 52.3% of the frozen core on releases 1.1.2
+  and 1.1.3 against 50 +- 2% (51.3% on release 1.1.1); no form of the RTL that keeps line rate reaches
   52.0% (run area-1.1.2).
 - The bench's run time: 42 s for the twelve runs in sign-off's bench check in signoff-1.1b,
   alone on the machine, and 43 to 51 s beside other work, against the 40 s that its guidance
   gives, since the short-packet run now measures 33 cases; signoff-1.1.1's bench check gave no
-  such note, nor did signoff-1.1.2c's (32.7 s of simulation), and the project's own Verilator
+  such note, nor did signoff-1.1.2c's (32.7 s of simulation) or signoff-1.1.3's (20.1 s), and
+  the project's own Verilator
   runs took 42.5 s on release 1.1.1 (`make bench` at commit 6948cc0).
 - Three low findings of the review of release 1.1 that no bench run covers
   (`review_untested_e8_e10`, design review E8 to E10).
 
 The workload's payload figure, open on release 1.0 at 99.32%, is 100.00% on releases 1.1 to
-1.1.2 over the bench's chain of four seeds of its default mix, with the queues in turn, and on
-release 1.1.2 on the specification's mix in both orders. A sender one cycle slower on
+1.1.3 over the bench's chain of four seeds of its default mix, with the queues in turn, and on
+releases 1.1.2 and 1.1.3 on the specification's mix in both orders. A sender one cycle slower on
 `desc_pause` (design review M3) is no longer an open row: release 1.1 keeps three held entries
 per queue, and the plan, the interface and the integration notes state that one queue reaches
 line rate only with a sender that acts on the pause within one register stage (88.8% with the
@@ -307,10 +309,12 @@ Weaknesses that are known and not open items of the sign-off:
   inside one of the two listed cases passes as that case's miss. A data error, an assertion or
   a stop in any case still fails it.
 
-- Setup at SS is met by 8.0 ps on release 1.1.2 (5.1 ps on release 1.1.1, 7.7 ps on release
-  1.1, 3.8 ps on release 1.0), behind `tx_tready`; the `clk` port skew keeps 17.2 ps of its
-  47.15 ps budget at FF on release 1.1.2, with the clock tree stage's straightened trunk and
-  late-leaf rule, whose effect rests on one layout (runs/port-skew-1.1.2.rst).
+- Setup at SS is met by 19.2 ps on release 1.1.3 (8.0 ps on release 1.1.2, 5.1 ps on release
+  1.1.1, 7.7 ps on release 1.1, 3.8 ps on release 1.0), and hold at FF by 9.8 ps, 2.3 ps less
+  than on release 1.1.2, into a tag memory's write address; the `clk` port skew keeps 13.5 ps of
+  its 47.15 ps budget at SS on release 1.1.3, with the clock tree stage's straightened trunk and
+  late-leaf rule, whose effect now rests on two layouts (runs/port-skew-1.1.2.rst,
+  runs/signoff-1.1.3.rst).
 - On release 1.1's first bench a fourth mutant of the sign-off draw survived (`make
   function`): it inverts the next value of one line's valid bit in the payload buffer
   (`rtl/txg_paybuf.v`, `line_valid`, line 551), so the bit toggles while the line is idle, and
@@ -341,13 +345,20 @@ Weaknesses that are known and not open items of the sign-off:
   whole-packet exemption asks two chunks a fragment and counts both chunk halves together, and
   its test that no other queue holds an entry is weaker than the message model's (design review
   E8 to E10).
-- Four of the 30 mutants of the sign-off draw survive on release 1.1.2 (`make function`), the
-  same four as on release 1.1.1. The RTL change moved the draw onto a fifth, which holds the order
-  block's flag that a queue's next fragment has its translation (`issue_point_held`) at 1 for
-  queue 0; the faults run now resumes a queue while the tracker entry that its fault freed holds
-  another queue's translated page, and catches it. The draw `control` keeps one survivor in the
-  new logic (`rtl/txg_order.v`, a queue's `packet_lines` never updated), which changes only when
-  a packet is offered and so shows at most in line rate. On release 1.1.1 the fourth survivor
+- Four of the 30 mutants of the sign-off draw survive on release 1.1.3 (`make function`), the
+  same four as on releases 1.1.1 and 1.1.2. Release 1.1.2's change had moved the draw onto a
+  fifth, which holds the order block's flag that a queue's next fragment has its translation
+  (`issue_point_held`) at 1 for queue 0; the faults run resumes a queue while the tracker entry
+  that its fault freed holds another queue's translated page, and catches it. The draw `control`
+  keeps two survivors in the order block's line marks (18 of 20 caught). One, from release
+  1.1.2 (`rtl/txg_order.v`, a queue's `packet_lines` never updated), changes only when a packet
+  is offered and so shows at most in line rate; no bench run was found to show it. The other is
+  new in release 1.1.3: the issuer's valid held at 1 where a queue's line mark is copied into
+  its oldest mark (`rtl/txg_order.v`, line 496). The copy then also happens in idle cycles, but
+  only while the oldest mark is not read, so no port shows it; the bench's internal checks now
+  require that the oldest mark change only after the issuer reports the end of one of its
+  queue's packets, and fail on a copy with that mutant in the workload, random, faults and short
+  runs, while sign-off's mutant check, on the flattened netlist, cannot reach them. On release 1.1.1 the fourth survivor
   was new: it holds the clear of a ring index's sent bit at its next tag write at 0
   (`rtl/txg_paybuf.v`, line 148). The index's last line clears the bit before the index can be
   written again, so the clear never acts; the bench's internal checks hold this on every run
@@ -383,8 +394,8 @@ Weaknesses that are known and not open items of the sign-off:
 ## Hand-off and release
 
 `make handoff` builds every view from the final layout; none of them is committed. The record of
-the last build is runs/handoff-1.1.2.rst (handoff-1.1.2, from the layout of signoff-1.1.2c at
-commit 07fe32c; release 1.1.1's, handoff-1.1.1, is runs/handoff-1.1.1.rst, release 1.1's,
+the last build is runs/handoff-1.1.3.rst (handoff-1.1.3, from the layout of signoff-1.1.3 at
+commit bfc14b7; release 1.1.2's, handoff-1.1.2, is runs/handoff-1.1.2.rst, release 1.1.1's, handoff-1.1.1, is runs/handoff-1.1.1.rst, release 1.1's,
 handoff-1.1b, runs/handoff-1.1b.rst and release 1.0's, handoff-6, runs/handoff.rst): merged GDS, abstract (LEF) with the pin order, the routed netlist without and with
 taps and fillers and the power-aware netlist, SPEF and Liberty for SS, TT and FF (one session
 each, from constraints without the driving cell), the SDC of both modes and the grid's track
@@ -392,10 +403,10 @@ share by layer. The pin order is kept once, in `flow/txg/pins_*.txt` by edge: th
 the pins from it, and the floorplan check, the abstract step and `checks/pin_doc.py` (the
 integration notes' pin table) fail on any other order.
 
-Releases 1.1.1 and 1.1.2 have their whole runs (signoff-1.1.1, signoff-1.1.2c) and their
-hand-off views (handoff-1.1.1, handoff-1.1.2), but no run of the release bars (`signoff run
-signoff/txg.toml --release`) has been made on either, so release 1.1 stays the last released
-commit. The release bars allow nothing open; on releases
+Releases 1.1.1, 1.1.2 and 1.1.3 have their whole runs (signoff-1.1.1, signoff-1.1.2c,
+signoff-1.1.3) and their hand-off views (handoff-1.1.1, handoff-1.1.2, handoff-1.1.3), but no
+run of the release bars (`signoff run signoff/txg.toml --release`) has been made on any of them,
+so release 1.1 stays the last released commit. The release bars allow nothing open; on releases
 1.0 and 1.1 they ended in SIGNOFF FAIL on the rows that the plain run reported as open.
 
 ### Release 1.0
