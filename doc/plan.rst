@@ -590,6 +590,7 @@ one packet cut at a time, whole packets in the order reads left 100.00     100.0
 three held entries, early ring free, only arrived packets       100.00     100.00
 whole-packet margin, eight fragments taken ahead (release 1.1)  100.00     100.00
 reads in packet order, offers by line distance (release 1.1.2)  100.00     100.00
+oldest mark kept, dropped lines not counted (release 1.1.3)     100.00     100.00
 =============================================================== ========== =======
 
 The last rows hold at the default ``TRACKER_DEPTH`` of 16. On 256-byte
