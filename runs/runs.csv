@@ -95,3 +95,4 @@ handoff-1.1.2,2026-12-27,07fe32c,handoff,11.6,,12.3,,,,,"make handoff on signoff
 workload-1.1.3,2026-12-28,bfc14b7,bench,,,,,,,,"release 1.1.3's RTL in Verilator: review13 cases pause_beside, stray_lines_workload and oldest_behind_two fail on release 1.1.2 (the last 97.85) and pass; the specification's mix 100.00 each way on seeds 1 to 100 in each order; default mix alone 5 of seeds 1 to 60 missed (99.37, seed 54; release 1.1.2: 9, 99.10) and 11 of 1 to 150 (17, 98.73); short-packet run 95.73/96.31 as release 1.1.2; the focus queue tried always cost the short run 94.41 payload and was replaced by the rule while a queue is paused"
 signoff-1.1.3,2026-12-28,0be1e20,signoff,19.2,,9.8,2368,0,18955.4,114409,"make signoff SIGNOFF_FLAGS=--record: layout from a clean clone of bfc14b7 (release 1.1.3, flow of release 1.1.2), sign-off step at 0be1e20 (pending wording only) on the same layout: SIGNOFF OPEN (26 passed; open: routing tool row DRT-0233, goals 95.73/96.31); setup SS +19.2 TT +103.7 FF +148.0, hold FF +9.8, shift SS +590.4; clk port skew 33.6/32.8/32.4 ps of 47.15, clock-pin slew 47.4 ps at TT; IR VDD 2.29% VSS 2.70% at 186.9 mW; mutants 26/30 and 18/20; own checks: clock-tree 134.3 ps against 94.3 (listed), outline 52.3% listed"
 handoff-1.1.3,2026-12-28,bfc14b7,handoff,11.0,,11.1,,,,,"make handoff on signoff-1.1.3's layout: views of SS, TT and FF in one session each (setup +11.0 ps at SS, hold +11.1 ps at FF from the views' constraints), no connection fault, pins and grid shares as release 1.1.2; runs/handoff-1.1.3.rst"
+release-1.1.3,2026-12-28,f3c09d5,signoff,,,,,,,,"signoff run signoff/txg.toml --release on signoff-1.1.3's build: SIGNOFF FAIL (27 passed, record 19 of 19; failed: routing, the tool row DRT-0233, and goals 95.73/96.31), the two rows that the plain run reports as open; runs/release-1.1.3.rst"

@@ -404,9 +404,11 @@ the pins from it, and the floorplan check, the abstract step and `checks/pin_doc
 integration notes' pin table) fail on any other order.
 
 Releases 1.1.1, 1.1.2 and 1.1.3 have their whole runs (signoff-1.1.1, signoff-1.1.2c,
-signoff-1.1.3) and their hand-off views (handoff-1.1.1, handoff-1.1.2, handoff-1.1.3), but no
-run of the release bars (`signoff run signoff/txg.toml --release`) has been made on any of them,
-so release 1.1 stays the last released commit. The release bars allow nothing open; on releases
+signoff-1.1.3) and their hand-off views (handoff-1.1.1, handoff-1.1.2, handoff-1.1.3). The
+release bars (`signoff run signoff/txg.toml --release`) were run on release 1.1.3's build only
+(run release-1.1.3, runs/release-1.1.3.rst) and ended in SIGNOFF FAIL on the two rows that the
+plain run reports as open (routing, goals; the record check passed 19 of 19), so release 1.1
+stays the last released commit. The release bars allow nothing open; on releases
 1.0 and 1.1 they ended in SIGNOFF FAIL on the rows that the plain run reported as open.
 
 ### Release 1.0
